@@ -1,0 +1,186 @@
+Udine-ULGB specification
+========================
+
+Udine-ULGB is the uplink resource-grid builder of a 5G handset modem, one instance per uplink carrier. Four
+mappers write 128-bit words of four REs into a double-buffered grid of sixteen SRAM banks, and a drain streams
+each finished OFDM symbol to the IFFT at four REs per layer per cycle. A descriptor engine tells the mappers where
+each channel goes in every symbol. The block is implemented flat in ASAP7 at 1.0625 GHz (941 ps). What is seen
+at the ports and registers is in :doc:`interface`.
+
+Data flow
+---------
+
+A word enters through its stream's input FIFO and a mapper, which works out its grid word, bank and row and puts
+it in its output register. The bank crossbar of its layer grants it in the same cycle and loads the bank input
+register beside the bank, and the SRAM writes it at the next edge. Word ``w`` of a symbol goes to bank
+``w mod 8`` at row ``{buffer, w / 8}``, so row bit 7 picks one of the two symbol buffers and each buffer uses rows
+0 to 102.
+
+The drain reads both layers at the same word index in the same cycle. Its request register drives the crossbar,
+which loads the bank input register, the SRAM reads, a capture register beside the bank takes the data, and the
+drain's 8:1 mux with the zero mask loads the east output register. That is five edges from request to port.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_fifo_pusch0``, ``u_fifo_pusch1``, ``u_fifo_ref``, ``u_fifo_pucch``, ``u_fifo_srs``, ``u_fifo_desc``
+     - ``ulgb_in_fifo``
+     - one per input stream, ``FIFO_DEPTH`` entries, each entry behind its own clock gate
+   * - ``u_desc_engine``
+     - ``ulgb_desc_engine``
+     - loads and checks tables into ``u_table0`` and ``u_table1`` (``ulgb_desc_ram``), walks the current table one
+       symbol ahead of the fill, issues symbol commands
+   * - ``u_symbol_ctrl``
+     - ``ulgb_symbol_ctrl``
+     - the two buffers' states, free, filling, full and draining
+   * - ``u_pusch0_mapper``, ``u_pusch1_mapper``
+     - ``ulgb_pusch_mapper``
+     - place PUSCH words of one layer, insert DMRS and PTRS
+   * - ``u_ref_share``
+     - ``ulgb_ref_share``
+     - holds the head reference word for both PUSCH mappers and releases it when every due layer has taken it
+   * - ``u_pucch_mapper``, ``u_srs_mapper``
+     - ``ulgb_pucch_mapper``, ``ulgb_srs_mapper``
+     - place PUCCH and SRS words on layer 0
+   * - ``u_xbar0``, ``u_xbar1``
+     - ``ulgb_bank_xbar``
+     - per-bank grant in the request's cycle, drain first; bank input registers, eight ``ulgb_bank_ram`` banks
+       (``g_bank[b].u_ram``) and capture registers of one layer
+   * - ``u_prb_map``
+     - ``ulgb_prb_map``
+     - written-PRB flags, one per PRB, layer and buffer (1,092 flops)
+   * - ``u_drain``
+     - ``ulgb_drain``
+     - reads both layers in lockstep, zeros unwritten PRBs, drives the IFFT stream
+   * - ``u_ring_node``
+     - ``ulgb_ring_node``
+     - ring transactions, registers, shadow and status snapshot on ``ring_clk``
+   * - ``u_cfg_link``
+     - ``ulgb_cfg_link``
+     - core side of the configuration and status transfers, working configuration, status counters
+   * - ``u_core_reset_sync``, ``u_ring_reset_sync``
+     - ``ulgb_reset_sync``
+     - one per domain
+   * - wrappers
+     - ``ulgb_sync``, ``ulgb_clock_gate``, ``ulgb_bank_ram``, ``ulgb_desc_ram``
+     - two-flop synchronizer, ICG cell, ``fakeram_256x128``, ``fakeram7_128x64``
+
+Shared types are in ``ulgb_pkg`` (``cfg_t``, ``chan_cmd_t``, ``sym_cmd_t``, ``status_t``).
+
+Internal interfaces
+-------------------
+
+All signals below are on ``clk`` and reset by the synchronized core reset, except the ring crossing.
+
+Symbol command
+~~~~~~~~~~~~~~
+
+The engine drives ``sym_cmd`` (``sym_cmd_t``) from a register and pulses ``sym_cmd_valid`` for one cycle per
+symbol. It issues only in a cycle in which ``u_symbol_ctrl`` drives ``sym_issue_ok`` high, and then sets
+``sym_cmd.buffer`` to ``sym_issue_buffer``. ``sym_issue_ok`` is high when no buffer is filling, a buffer is free
+and ``sym_cmd_valid`` is low. The command carries the configuration fields that the mappers need, so a mapper never
+reads the working configuration. For a channel, ``alloc`` means its sources send words for this symbol, ``keep``
+means they are written (else discarded), and ``start`` and ``len`` give the range after hopping. For a rejected
+channel ``keep`` is low and ``len`` still gives the word count. ``pusch_ptrs``, ``ptrs_two_ports`` and the other
+PUSCH fields are those of the table with the rules of :doc:`interface` applied, ``ptrs_two_ports`` already
+limited to two-layer PUSCH.
+
+Every mapper answers each command with exactly one ``done`` pulse (``pusch0_done``, ``pusch1_done``,
+``pucch_done``, ``srs_done``), from a register that is set at the edge at which its last write is stored in the
+bank input register. A mapper with nothing to write pulses ``done`` once it has discarded its words, or at once
+when it owes none, but never in the cycle of ``sym_cmd_valid``. ``u_symbol_ctrl`` marks the buffer full at the
+edge after it has seen all four. A mapper also needs each symbol 0 command to know that a new slot begins
+(``sym_cmd.symbol`` is 0), and then expects a start of slot on its stream.
+
+Writes
+~~~~~~
+
+Each mapper's output register drives ``wr_req``, ``wr_bank[2:0]``, ``wr_row[7:0]`` and ``wr_data[127:0]``, and the
+crossbar answers ``wr_grant`` in the same cycle. The request holds until granted. Layer 0 has three writers,
+index 0 PUSCH layer 0, 1 PUCCH, 2 SRS; layer 1 has one, PUSCH layer 1. The drain's request register drives
+``rd_req``, ``rd_bank[2:0]`` and ``rd_row[7:0]`` to both crossbars, and is always granted. A crossbar's capture
+register for bank ``b`` (``cap_data[b]``) loads only at the edge after a granted read has come out of the SRAM,
+and holds otherwise.
+
+PRB map
+~~~~~~~
+
+Each writer drives ``map_valid``, ``map_value``, ``map_buffer`` and ``map_prb[8:0]`` from a register. A value of 1
+marks a PRB, 0 unmarks it during a framing-error unwind. Marks follow ``wr_req`` (a repeated mark while a request
+waits does no harm). The drain reads ``map_bits[1:0]`` (layer 1, layer 0) for ``map_rd_buffer`` and
+``map_rd_prb`` together with each read request and carries them down its pipeline. At its last request of a
+buffer it pulses ``map_clear`` with ``map_clear_buffer``, and ``u_symbol_ctrl`` frees the buffer at the same edge
+(``drain_free``).
+
+Drain start
+~~~~~~~~~~~
+
+``u_symbol_ctrl`` drives ``drain_start`` and ``drain_buffer`` combinationally when the oldest full buffer can go
+and ``drain_idle`` is high. The drain loads its request register for word 0 at that edge, and the buffer becomes
+draining. A full buffer reaches the port's first beat six edges after it turned full: done pulse, full, request,
+bank input register, SRAM, capture, output register.
+
+The drain keeps at most eight words between request and port. Consecutive words sit in consecutive banks, so the
+capture registers hold every word in flight, and the drain issues word ``w`` only while word ``w - 8`` has
+already left its capture register for the output register. With ``ifft_tready`` high this never stalls.
+
+Configuration and status crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node holds the shadow (``cfg_t``) and a request level ``cfg_req``. The core's ``u_cfg_link``
+synchronizes ``cfg_req`` with a ``ulgb_sync``, copies the shadow into its pending set on the synchronized rising
+edge and raises ``cfg_ack``, which the ring node synchronizes. The ring node then drops ``cfg_req``, and
+``u_cfg_link`` drops ``cfg_ack`` once it sees that. The shadow is held from before ``cfg_req`` rises until
+``cfg_ack`` is seen, so the bus is stable for at least two core cycles before it is copied. The core's request
+after a reset is a level ``cfg_want``, synchronized into the ring domain, held until a copy arrives. The ring node
+starts a transfer when it is idle and has a queued commit or sees ``cfg_want``.
+
+Status goes the other way in the same four-phase form, with ``stat_req``, ``stat_ack`` and a ``status_t``
+snapshot that the core holds during the transfer. ``u_cfg_link`` counts event pulses ``evt_symbol`` (drain,
+a symbol's last beat sent), ``evt_drop`` and ``evt_reject`` (engine, one pulse per channel-symbol),
+``evt_late`` and ``evt_table_error`` (engine) and ``evt_frame_error[4:0]`` (pusch0, pusch1, ref, pucch, srs).
+Pulses may come in the same cycle. ``slot_start`` from the engine applies the pending set at the next edge, and the
+engine reads ``cfg`` one cycle after it. ``cfg_ready`` is low from a core reset until the first copy has arrived.
+
+Framing
+~~~~~~~
+
+Each mapper checks its own stream, and ``u_ref_share`` the reference stream, by the rules of :doc:`interface`.
+The PUSCH group shares one ``pusch_abort`` pulse, which any of the three raises on a framing error. Both PUSCH
+mappers then unwind their marks in the current symbol (one PRB per cycle through the map port), answer ``done``,
+and skip the group's later symbols of the slot. ``u_ref_share`` likewise stops. Realignment at the next slot is
+per stream.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - words per symbol and layer
+     - 819
+     - 273 PRBs x 12 subcarriers / 4 REs
+   * - rows per buffer
+     - 103
+     - ceil(819 / 8) in each bank
+   * - PRB map
+     - 1,092 flops
+     - 273 x 2 layers x 2 buffers
+   * - fill of a data symbol
+     - about 830 cycles
+     - 819 words, FIFO and mapper pipeline, one refusal by the drain
+   * - macro area
+     - 23,194 um2
+     - 16 x 16.72 x 84 + 2 x 16.72 x 21.6
+   * - logic budget in a cycle
+     - about 740 ps
+     - 941 less 28 uncertainty, clock-to-Q and setup of the scan flop, 5% derate
