@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding
+below came with a failing case, and the plan was corrected for each. The last column names the bench run
+(``+test=NAME`` of ``tb/udine_ulgb_tb.sv``), script or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The kit's bank model ORs each write into the old word, so a buffer reused by a later symbol reads
+       ``0x5A82 | 0xA57E = 0xFFFE``
+     - high
+     - Own models of both memories that overwrite and drive X without a read, named in the sign-off
+       configuration; the capture register loads only after a granted read
+     - ``workload`` refills both buffers with other data and checks every word, on RTL and in gate simulation
+   * - DR2
+     - Overlaps compared on the unhopped range let PUSCH hopped to PRBs 200 to 249 write over SRS on 192 to 255
+     - high
+     - The engine resolves overlaps on each symbol's hopped range
+     - ``hopping``, collision only in the second hop and only at the unhopped range
+   * - DR3
+     - Start 250 and length 100 reach word 1049, whose row wraps to 0 and overwrites PRBs 0 to 8
+     - high
+     - Ranges outside PRBs 0 to 272 after the hop are rejected, their words discarded and counted
+     - ``hopping`` (a wrapping hop kept, one past 272 rejected) and ``mixed`` (250 plus 30)
+   * - DR4
+     - A core reset alone after 120 of 300 words shifts every later symbol for good
+     - high
+     - Framing on every stream, checks against the table, realignment at the next slot
+     - ``core_reset``, ``short_source``, and the first-cycle access after each reset
+   * - DR5
+     - Two PTRS ports derived from one shared RE put layer 1's PTRS on the wrong subcarrier, and a pop rule
+       that waits for both mappers hangs with one port
+     - medium
+     - One RE per port at each PTRS PRB in port order, each layer takes its own, release waits only for due
+       layers
+     - ``dmrs_ptrs_one`` and ``dmrs_ptrs_two``
+   * - DR6
+     - The PRB map cleared at the last request zeroes PRB 272 of every symbol
+     - medium
+     - The map bit is read with the request and carried down the read pipeline
+     - ``workload``, back-to-back full-band symbols checked to the last PRB
+   * - DR7
+     - A split update straddles a slot boundary; one-sided resets push defaults or lose programmed values
+     - medium
+     - Commit and shadow in the ring node, copy at the slot boundary, request after a core reset
+     - ``config_split``, ``core_reset``, ``ring_reset``
+   * - DR8
+     - 2,354 SRAM inputs fail hold together at 10 ps of uncertainty, so the ECO passes 4% of instances
+     - high
+     - The base repairs hold at the SRAM inputs against 10 ps, and slew with a margin
+     - the first full pass's run record, with the expected ECO change count by population
+   * - DR9
+     - Scan replacement after sizing the outline lifts utilization to about 55%
+     - medium
+     - The trial outline adds stated growth, and the frozen outline comes from the first routed area
+     - ``checks/floorplan_check.py`` at placement and at route
+   * - DR10
+     - A 25 fF SRAM clock pin on a leaf net gives a 77 ps clock transition at SS
+     - medium
+     - Each macro clock pin on its own clock buffer
+     - clock transition report of the 18 macro clock pins, and the skew script
+   * - DR11
+     - With ``ifft_tready`` low one cycle in four, a writer locks to the drain's rate
+     - low
+     - The fill figure is defined with ``ifft_tready`` high; under backpressure the drain is the bottleneck
+     - ``workload`` (figure) and ``backpressure`` (data and progress)
+   * - DR12
+     - A clock gate in front of the east registers reaches the 350 ps insertion cap
+     - low
+     - No clock gates ahead of the bank-channel and east-strip registers
+     - insertion script at SS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2.1
+     - Realignment waits for every stream to restart, but a stream with no allocation never does, so the block
+       hangs after a reset
+     - high
+     - Alignment is per stream, at the first word it owes in the slot of a newly loaded table; older slots are
+       discarded and a later one is held
+     - ``core_reset`` and ``multi`` slots in which PUCCH or SRS have no allocation
+   * - R2.2
+     - The core copies the shadow at the slot boundary while a later commit may be changing it
+     - medium
+     - Four-phase transfer, the shadow held until acknowledged, copied into a pending set at once and applied at
+       the slot boundary
+     - ``config_split``; the crossing's structure in sign-off
+   * - R2.3
+     - A layer without its own PTRS port puts data on the other port's subcarrier, so ``tlast`` comes 34 words
+       early
+     - high
+     - Both layers leave data off every active port's subcarrier and write zero on the other port's
+     - ``dmrs_ptrs_one`` and ``dmrs_ptrs_two``
+   * - R2.4
+     - The core's single shadow request is lost when the ring is in reset
+     - medium
+     - The request is a level held until the copy arrives, served whenever the ring node is out of reset
+     - ``ring_reset`` and ``core_reset``
+   * - R2.5
+     - After a framing error the half-filled buffer has no defined fate and old PRB flags can reach a later
+       symbol
+     - medium
+     - The failing group unmarks its PRBs of the current symbol and writes nothing more in that slot; the
+       symbol completes and drains, clearing its map
+     - ``short_source``
+   * - R2.6
+     - Two readings of the overlap rule give different results with three channels
+     - medium
+     - Channels are taken from the highest priority, and one is dropped only against channels already kept
+     - ``mixed``, the three-channel case
