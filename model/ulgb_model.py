@@ -1,0 +1,591 @@
+# Reference model of the Udine-ULGB resource grid, slot by slot and symbol by symbol without timing
+
+from dataclasses import dataclass, field
+from typing import NamedTuple
+
+PRBS = 273
+SUBCARRIERS_PER_PRB = 12
+RES_PER_WORD = 4
+WORDS_PER_PRB = SUBCARRIERS_PER_PRB // RES_PER_WORD
+WORDS_PER_SYMBOL = PRBS * WORDS_PER_PRB
+SYMBOLS_PER_SLOT = 14
+SLOT_NUMBERS = 16
+
+PUSCH = 0
+PUCCH = 1
+SRS = 2
+IGNORED = 3
+
+DATA = "data"
+DMRS = "dmrs"
+PTRS = "ptrs"
+
+STREAMS = ("pusch0", "pusch1", "ref", "pucch", "srs")
+GROUPS = {
+    PUSCH: ("pusch0", "pusch1", "ref"),
+    PUCCH: ("pucch",),
+    SRS: ("srs",),
+}
+
+# Equal levels rank PUCCH above PUSCH above SRS
+TIE_RANK = (PUCCH, PUSCH, SRS)
+
+
+def ceil_div(numerator, denominator):
+    return -(-numerator // denominator)
+
+
+class Word(NamedTuple):
+    data: int
+    last: bool = False
+    user: int = 0
+
+    @property
+    def start_of_slot(self):
+        return bool(self.user & 1)
+
+    @property
+    def slot(self):
+        return (self.user >> 1) & 0xF
+
+
+@dataclass(frozen=True)
+class Config:
+    priority: int = 0x9
+    pusch_cfg: int = 0
+
+    def level(self, channel):
+        return (self.priority >> (2 * channel)) & 3
+
+    def priority_order(self):
+        return sorted(TIE_RANK, key=lambda channel: -self.level(channel))
+
+    @property
+    def layer1_dmrs_port(self):
+        return 2 if self.pusch_cfg & 1 else 1
+
+    @property
+    def ptrs_k(self):
+        return 4 if self.pusch_cfg & 2 else 2
+
+    @property
+    def ptrs_l(self):
+        return (1, 2, 4, 4)[(self.pusch_cfg >> 2) & 3]
+
+    @property
+    def two_ptrs_ports(self):
+        return bool(self.pusch_cfg & 0x10)
+
+    @property
+    def port1_subcarrier(self):
+        return 2 if self.layer1_dmrs_port == 1 else 6
+
+
+# Descriptor tables
+
+ENTRY_FIELDS = (
+    ("channel", 0, 2),
+    ("two_layers", 2, 1),
+    ("rb_start", 3, 9),
+    ("rb_len", 12, 9),
+    ("sym_start", 21, 4),
+    ("sym_count", 25, 4),
+    ("hop", 29, 1),
+    ("rb_offset", 30, 9),
+    ("dmrs_mask", 39, 14),
+    ("ptrs", 53, 1),
+)
+
+
+@dataclass(frozen=True)
+class Entry:
+    channel: int = PUSCH
+    two_layers: int = 0
+    rb_start: int = 0
+    rb_len: int = 0
+    sym_start: int = 0
+    sym_count: int = 0
+    hop: int = 0
+    rb_offset: int = 0
+    dmrs_mask: int = 0
+    ptrs: int = 0
+
+    @classmethod
+    def decode(cls, data):
+        values = {}
+        for name, low, width in ENTRY_FIELDS:
+            values[name] = (data >> low) & ((1 << width) - 1)
+        return cls(**values)
+
+    def encode(self):
+        data = 0
+        for name, low, width in ENTRY_FIELDS:
+            value = getattr(self, name)
+            if value >> width:
+                raise ValueError(f"{name} {value} does not fit in {width} bits")
+            data |= value << low
+        return data
+
+    def covers(self, symbol):
+        return self.sym_start <= symbol < min(self.sym_start + self.sym_count, SYMBOLS_PER_SLOT)
+
+    def range_start(self, symbol):
+        in_first_hop = symbol - self.sym_start < self.sym_count // 2
+        if self.hop and not in_first_hop:
+            return (self.rb_start + self.rb_offset) % PRBS
+        return self.rb_start
+
+    def is_dmrs(self, symbol):
+        return self.channel == PUSCH and bool((self.dmrs_mask >> symbol) & 1)
+
+    def dmrs_symbols(self):
+        return [symbol for symbol in range(SYMBOLS_PER_SLOT) if self.covers(symbol) and self.is_dmrs(symbol)]
+
+    def is_ptrs(self, symbol, spacing):
+        if self.channel != PUSCH or not self.ptrs or self.is_dmrs(symbol):
+            return False
+        earlier_dmrs = [dmrs for dmrs in self.dmrs_symbols() if dmrs <= symbol]
+        reference = max(earlier_dmrs, default=self.sym_start)
+        return (symbol - reference) % spacing == 0
+
+
+@dataclass
+class Table:
+    slot: int
+    entries: list
+
+
+class TableError(Exception):
+    pass
+
+
+def read_entries(desc_words, position, count):
+    """Return the entries of a table whose header is just before position, and the position after them."""
+    entries = []
+    while len(entries) < count:
+        if position >= len(desc_words):
+            return None, position
+        word = desc_words[position]
+        if word.start_of_slot:
+            raise TableError(position)
+        position += 1
+        if word.last != (len(entries) == count - 1):
+            raise TableError(position)
+        entries.append(Entry.decode(word.data))
+    return entries, position
+
+
+def read_tables(desc_words):
+    """Return the tables that pass their checks, and the count of table errors."""
+    tables = []
+    errors = 0
+    position = 0
+
+    while position < len(desc_words):
+        header = desc_words[position]
+        position += 1
+        if not header.start_of_slot:
+            continue
+
+        slot = header.data & 0xF
+        count = (header.data >> 4) & 0x7F
+        if slot != header.slot or header.last != (count == 0):
+            errors += 1
+            continue
+
+        try:
+            entries, position = read_entries(desc_words, position, count)
+        except TableError as error:
+            errors += 1
+            position = error.args[0]
+            continue
+        if entries is not None:
+            tables.append(Table(slot, entries))
+
+    return tables, errors
+
+
+# Allocation in a symbol
+
+@dataclass
+class Allocation:
+    entry: Entry
+    start: int
+    kind: str
+    ports: int
+    rejected: bool
+    dropped: bool = False
+
+    @property
+    def channel(self):
+        return self.entry.channel
+
+    @property
+    def length(self):
+        return self.entry.rb_len
+
+    @property
+    def last_prb(self):
+        return self.start + self.length - 1
+
+    @property
+    def layers(self):
+        return 2 if self.channel == PUSCH and self.entry.two_layers else 1
+
+    @property
+    def kept(self):
+        return not self.rejected and not self.dropped
+
+    def overlaps(self, other):
+        return self.start <= other.last_prb and other.start <= self.last_prb
+
+
+def allocate(entry, symbol, config):
+    start = entry.range_start(symbol)
+    rejected = entry.rb_len == 0 or start + entry.rb_len - 1 > PRBS - 1
+
+    kind = DATA
+    if entry.is_dmrs(symbol):
+        kind = DMRS
+    elif entry.is_ptrs(symbol, config.ptrs_l):
+        kind = PTRS
+
+    ports = 2 if config.two_ptrs_ports and entry.channel == PUSCH and entry.two_layers else 1
+    return Allocation(entry, start, kind, ports, rejected)
+
+
+@dataclass
+class SymbolPlan:
+    allocations: dict
+    drops: int
+    rejects: int
+
+
+def plan_symbol(table, symbol, config):
+    allocations = {}
+    rejects = 0
+
+    for entry in table.entries:
+        if entry.channel == IGNORED or not entry.covers(symbol):
+            continue
+        if entry.channel in allocations:
+            rejects += 1
+            continue
+        allocations[entry.channel] = allocate(entry, symbol, config)
+
+    rejects += sum(allocation.rejected for allocation in allocations.values())
+
+    kept = []
+    drops = 0
+    for channel in config.priority_order():
+        allocation = allocations.get(channel)
+        if allocation is None or allocation.rejected:
+            continue
+        if any(allocation.overlaps(other) for other in kept):
+            allocation.dropped = True
+            drops += 1
+        else:
+            kept.append(allocation)
+
+    return SymbolPlan(allocations, drops, rejects)
+
+
+def ptrs_prbs(allocation, config):
+    return ceil_div(allocation.length, config.ptrs_k)
+
+
+def words_owed(allocation, stream, config):
+    """Words that the source of a stream sends for one channel-symbol."""
+    length = allocation.length
+    channel = allocation.channel
+
+    if channel == PUCCH:
+        return 3 * length if stream == "pucch" else 0
+    if channel == SRS:
+        return 3 * length if stream == "srs" else 0
+
+    reference_res = allocation.ports * ptrs_prbs(allocation, config)
+    if stream == "ref":
+        if allocation.kind == DMRS:
+            return ceil_div(3 * length, 2)
+        if allocation.kind == PTRS:
+            return ceil_div(reference_res, RES_PER_WORD)
+        return 0
+
+    if stream == "pusch0" or (stream == "pusch1" and allocation.layers == 2):
+        if allocation.kind == DMRS:
+            return 0
+        if allocation.kind == PTRS:
+            return ceil_div(SUBCARRIERS_PER_PRB * length - reference_res, RES_PER_WORD)
+        return 3 * length
+    return 0
+
+
+# Resource elements
+
+def split_word(data):
+    return [(data >> (32 * index)) & 0xFFFFFFFF for index in range(RES_PER_WORD)]
+
+
+def join_word(res):
+    data = 0
+    for index, re in enumerate(res):
+        data |= re << (32 * index)
+    return data
+
+
+def stream_res(words):
+    res = []
+    for word in words:
+        res.extend(split_word(word.data))
+    return res
+
+
+def negate_half(value):
+    signed = value - 0x10000 if value & 0x8000 else value
+    negated = min(-signed, 0x7FFF)
+    return negated & 0xFFFF
+
+
+def negate(re):
+    return (negate_half(re >> 16) << 16) | negate_half(re & 0xFFFF)
+
+
+def group_words(res):
+    return [join_word(res[index:index + RES_PER_WORD]) for index in range(0, len(res), RES_PER_WORD)]
+
+
+# PUSCH placement
+
+def dmrs_layer_words(allocation, layer, reference, config):
+    words = []
+    for index in range(WORDS_PER_PRB * allocation.length):
+        even = reference[2 * index]
+        odd = reference[2 * index + 1]
+        if layer == 0:
+            res = (even, 0, odd, 0)
+        elif config.layer1_dmrs_port == 1:
+            res = (even, 0, negate(odd), 0)
+        else:
+            res = (0, even, 0, odd)
+        words.append(join_word(res))
+    return words
+
+
+def ptrs_layer_words(allocation, layer, data, reference, config):
+    port_subcarriers = [0]
+    if allocation.ports == 2:
+        port_subcarriers.append(config.port1_subcarrier)
+
+    data_res = iter(data)
+    res = []
+    for prb in range(allocation.length):
+        is_ptrs_prb = prb % config.ptrs_k == 0
+        ptrs_index = prb // config.ptrs_k
+        for subcarrier in range(SUBCARRIERS_PER_PRB):
+            if is_ptrs_prb and subcarrier in port_subcarriers:
+                port = port_subcarriers.index(subcarrier)
+                own_port = port == layer
+                res.append(reference[ptrs_index * allocation.ports + port] if own_port else 0)
+            else:
+                res.append(next(data_res))
+    return group_words(res)
+
+
+def pusch_layer_words(allocation, layer, data_words, reference_words, config):
+    reference = stream_res(reference_words)
+    if allocation.kind == DMRS:
+        return dmrs_layer_words(allocation, layer, reference, config)
+    if allocation.kind == PTRS:
+        return ptrs_layer_words(allocation, layer, stream_res(data_words), reference, config)
+    return [word.data for word in data_words]
+
+
+# Grid of one symbol
+
+class Grid:
+    def __init__(self):
+        self.words = [[0] * WORDS_PER_SYMBOL for _ in range(2)]
+        self.marked = [[False] * PRBS for _ in range(2)]
+
+    def write(self, layer, start, words):
+        first = WORDS_PER_PRB * start
+        self.words[layer][first:first + len(words)] = words
+        for prb in range(start, start + len(words) // WORDS_PER_PRB):
+            self.marked[layer][prb] = True
+
+    def word(self, layer, index):
+        return self.words[layer][index] if self.marked[layer][index // WORDS_PER_PRB] else 0
+
+    def beats(self):
+        beats = []
+        for index in range(WORDS_PER_SYMBOL):
+            beats.append(Beat(
+                layer0=self.word(0, index),
+                layer1=self.word(1, index),
+                user=index == 0,
+                last=index == WORDS_PER_SYMBOL - 1,
+            ))
+        return beats
+
+
+class Beat(NamedTuple):
+    layer0: int
+    layer1: int
+    user: bool
+    last: bool
+
+
+# Stream framing
+
+class FramingError(Exception):
+    def __init__(self, stream, reason):
+        super().__init__(f"{stream}: {reason}")
+        self.stream = stream
+
+
+class StreamEnded(Exception):
+    """A stream ran out of words that the table owes, so the block would wait for ever."""
+
+
+class StreamReader:
+    def __init__(self, name, words):
+        self.name = name
+        self.words = list(words)
+        self.position = 0
+        self.current_slot = None
+
+    def peek(self):
+        if self.position >= len(self.words):
+            raise StreamEnded(f"{self.name} ended at word {self.position}")
+        return self.words[self.position]
+
+    def align(self, slot):
+        while True:
+            word = self.peek()
+            if word.start_of_slot:
+                age = (word.slot - slot) % SLOT_NUMBERS
+                if age == 0:
+                    return
+                if age < SLOT_NUMBERS // 2:
+                    raise FramingError(self.name, f"later slot {word.slot} at alignment to {slot}")
+            self.position += 1
+
+    def read(self, count, slot_index, slot):
+        words = []
+        for index in range(count):
+            first_of_slot = self.current_slot != slot_index
+            if first_of_slot:
+                self.align(slot)
+
+            word = self.peek()
+            if word.start_of_slot and not first_of_slot:
+                raise FramingError(self.name, f"unexpected start of slot at word {self.position}")
+            self.position += 1
+            self.current_slot = slot_index
+
+            if word.last != (index == count - 1):
+                raise FramingError(self.name, f"wrong tlast at word {self.position - 1}")
+            words.append(word)
+        return words
+
+
+# Status counters
+
+@dataclass
+class Status:
+    symbols: int = 0
+    drops: int = 0
+    rejects: int = 0
+    late_tables: int = 0
+    table_errors: int = 0
+    frame_errors: int = 0
+    frame_error_seen: int = 0
+
+    def count_frame_error(self, stream):
+        self.frame_errors += 1
+        self.frame_error_seen |= 1 << STREAMS.index(stream)
+
+    def registers(self):
+        return [
+            self.symbols & 0xFFFF,
+            self.drops & 0xFFFF,
+            self.rejects & 0xFFFF,
+            self.late_tables & 0xFF,
+            self.table_errors & 0xFF,
+            self.frame_errors & 0xFFFF,
+            self.frame_error_seen,
+        ]
+
+
+# Slots
+
+def fill_group(channel, plan, readers, slot_index, slot, config):
+    """Read one group's words for a symbol and give the layer writes of a kept channel."""
+    allocation = plan.allocations.get(channel)
+    if allocation is None:
+        return []
+
+    words = {}
+    for stream in GROUPS[channel]:
+        count = words_owed(allocation, stream, config)
+        words[stream] = readers[stream].read(count, slot_index, slot)
+
+    if not allocation.kept:
+        return []
+
+    if channel != PUSCH:
+        stream = GROUPS[channel][0]
+        return [(0, allocation.start, [word.data for word in words[stream]])]
+
+    writes = []
+    for layer in range(allocation.layers):
+        data_words = words[f"pusch{layer}"]
+        layer_words = pusch_layer_words(allocation, layer, data_words, words["ref"], config)
+        writes.append((layer, allocation.start, layer_words[:WORDS_PER_PRB * allocation.length]))
+    return writes
+
+
+@dataclass
+class Result:
+    beats: list = field(default_factory=list)
+    status: Status = field(default_factory=Status)
+    tables: list = field(default_factory=list)
+
+
+def run(desc_words, configs, streams):
+    """Run tables and streams through the block; configs give the configuration of each processed table."""
+    tables, table_errors = read_tables(desc_words)
+    if len(configs) < len(tables):
+        raise ValueError(f"{len(tables)} tables but {len(configs)} configurations")
+
+    result = Result(tables=tables)
+    result.status.table_errors = table_errors
+    readers = {name: StreamReader(name, streams.get(name, [])) for name in STREAMS}
+
+    for slot_index, table in enumerate(tables):
+        config = configs[slot_index]
+        stopped = set()
+
+        for symbol in range(SYMBOLS_PER_SLOT):
+            plan = plan_symbol(table, symbol, config)
+            result.status.drops += plan.drops
+            result.status.rejects += plan.rejects
+
+            grid = Grid()
+            for channel in GROUPS:
+                if channel in stopped:
+                    continue
+                try:
+                    writes = fill_group(channel, plan, readers, slot_index, table.slot, config)
+                except FramingError as error:
+                    stopped.add(channel)
+                    result.status.count_frame_error(error.stream)
+                    continue
+                for layer, start, words in writes:
+                    grid.write(layer, start, words)
+
+            result.beats.extend(grid.beats())
+            result.status.symbols += 1
+
+    return result
