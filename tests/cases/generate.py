@@ -1,0 +1,375 @@
+#!/usr/bin/env python3
+# Writes every case folder of tests/cases from compliant sources and the reference model
+
+import os
+import random
+import sys
+
+CASES_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(CASES_DIRECTORY, "..", "..", "model"))
+
+from ulgb_model import (  # noqa: E402
+    GROUPS, IGNORED, PRBS, PUCCH, PUSCH, SRS, STREAMS, SYMBOLS_PER_SLOT,
+    Config, Entry, Table, Word, plan_symbol, run, words_owed,
+)
+
+DEFAULT = Config()
+MOST_NEGATIVE = 0x8000
+
+
+# Compliant sources
+
+def random_re(rng, stream):
+    if stream != "ref":
+        return rng.getrandbits(32)
+
+    # Reference REs often carry -32768 so that layer 1's negation saturates
+    halves = []
+    for _ in range(2):
+        halves.append(MOST_NEGATIVE if rng.random() < 0.125 else rng.getrandbits(16))
+    return halves[0] << 16 | halves[1]
+
+
+def random_word(rng, stream):
+    data = 0
+    for index in range(4):
+        data |= random_re(rng, stream) << (32 * index)
+    return data
+
+
+def play_sources(tables, configs, rng):
+    """Return the words that each source sends, and where each channel-symbol sits in its stream."""
+    streams = {name: [] for name in STREAMS}
+    layout = {}
+
+    for slot_index, (table, config) in enumerate(zip(tables, configs)):
+        started = set()
+        for symbol in range(SYMBOLS_PER_SLOT):
+            plan = plan_symbol(table, symbol, config)
+            for allocation in plan.allocations.values():
+                for stream in GROUPS[allocation.channel]:
+                    count = words_owed(allocation, stream, config)
+                    layout[(slot_index, symbol, stream)] = (len(streams[stream]), count)
+                    for index in range(count):
+                        user = 0
+                        if stream not in started:
+                            user = 1 | table.slot << 1
+                            started.add(stream)
+                        word = Word(random_word(rng, stream), last=index == count - 1, user=user)
+                        streams[stream].append(word)
+
+    return streams, layout
+
+
+def descriptor_words(tables, rng, ignored_bits):
+    words = []
+    for table in tables:
+        header = table.slot | len(table.entries) << 4
+        if ignored_bits:
+            header |= rng.getrandbits(53) << 11
+        words.append(Word(header, last=not table.entries, user=1 | table.slot << 1))
+
+        for index, entry in enumerate(table.entries):
+            data = entry.encode()
+            if ignored_bits:
+                data |= rng.getrandbits(10) << 54
+            words.append(Word(data, last=index == len(table.entries) - 1))
+    return words
+
+
+# Faults
+
+def end_early(streams, layout, slot_index, symbol, stream):
+    """Drop the last word of a channel-symbol and move its tlast one word early."""
+    first, count = layout[(slot_index, symbol, stream)]
+    words = streams[stream]
+    last = first + count - 1
+    del words[last]
+    words[last - 1] = words[last - 1]._replace(last=True)
+
+
+# Files
+
+def write_lines(path, lines):
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def stream_line(word):
+    return f"{int(word.last) << 133 | word.user << 128 | word.data:034x}"
+
+
+def desc_line(word):
+    return f"{int(word.last) << 69 | word.user << 64 | word.data:018x}"
+
+
+def ifft_line(beat):
+    value = int(beat.user) << 257 | int(beat.last) << 256 | beat.layer1 << 128 | beat.layer0
+    return f"{value:065x}" if value else "0"
+
+
+def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=False):
+    rng = random.Random(seed)
+    streams, layout = play_sources(tables, configs, rng)
+    if fault:
+        fault(streams, layout)
+    desc = descriptor_words(tables, rng, ignored_bits)
+
+    result = run(desc, configs, streams)
+    if len(result.tables) != len(configs):
+        raise ValueError(f"{name}: {len(result.tables)} tables processed for {len(configs)} configurations")
+
+    folder = os.path.join(CASES_DIRECTORY, name)
+    os.makedirs(folder, exist_ok=True)
+
+    counts = [len(desc)] + [len(streams[stream]) for stream in STREAMS] + [len(result.beats), len(configs)]
+    write_lines(os.path.join(folder, "counts.hex"), [f"{count:08x}" for count in counts])
+    write_lines(os.path.join(folder, "config.hex"), [f"{c.priority:08x}{c.pusch_cfg:08x}" for c in configs])
+    write_lines(os.path.join(folder, "desc.hex"), [desc_line(word) for word in desc])
+    for stream in STREAMS:
+        lines = [stream_line(word) for word in streams[stream]] or ["0"]
+        write_lines(os.path.join(folder, f"{stream}.hex"), lines)
+    write_lines(os.path.join(folder, "ifft.hex"), [ifft_line(beat) for beat in result.beats])
+    write_lines(os.path.join(folder, "status.hex"), [f"{value:08x}" for value in result.status.registers()])
+
+    generated = (
+        "Every file here is written by tests/cases/generate.py with a fixed seed, from compliant sources "
+        "and the reference model in model/ulgb_model.py, so edit the generator and run it again rather than "
+        "editing these files. In ifft.hex a beat that is all zeros is written as a single 0.")
+    write_lines(os.path.join(folder, "about.txt"), [about.strip(), "", generated])
+
+    status = result.status
+    print(f"{name}: {len(configs)} slots, {len(desc)} desc words, "
+          + ", ".join(f"{stream} {len(streams[stream])}" for stream in STREAMS)
+          + f", drops {status.drops}, rejects {status.rejects}, frame errors {status.frame_errors}")
+    return result
+
+
+def pusch(**fields):
+    return Entry(channel=PUSCH, **fields)
+
+
+def pucch(**fields):
+    return Entry(channel=PUCCH, **fields)
+
+
+def srs(**fields):
+    return Entry(channel=SRS, **fields)
+
+
+def mask(*symbols):
+    return sum(1 << symbol for symbol in symbols)
+
+
+# Cases
+
+def workload():
+    table = Table(0, [pusch(two_layers=1, rb_start=0, rb_len=PRBS, sym_count=14)])
+    about = """
+One slot with a two-layer PUSCH on PRBs 0 to 272 in all 14 symbols, without DMRS or PTRS, and the default
+configuration. Every word carries new random data, so a buffer refilled with other data is checked word by word.
+"""
+    write_case("workload", about, [table], [DEFAULT], seed=1)
+
+
+def random_entries(rng):
+    entries = []
+
+    first_count = rng.randint(4, 13)
+    for sym_start, sym_count in ((0, first_count), (first_count, 14 - first_count)):
+        rb_len = rng.randint(8, 90)
+        rb_start = rng.randint(0, PRBS - rb_len)
+        covered = range(sym_start, sym_start + sym_count)
+        dmrs_symbols = rng.sample(list(covered), k=min(len(covered), rng.randint(0, 2)))
+
+        # Most second hops fit the band, a few pass PRB 272 and are rejected
+        hop = int(rng.random() < 0.4)
+        second_start = rng.randint(0, PRBS - rb_len) if rng.random() < 0.8 else rng.randint(0, PRBS - 1)
+        rb_offset = (second_start - rb_start) % PRBS if hop else 0
+
+        entries.append(pusch(
+            two_layers=1 if sym_start == 0 else rng.randint(0, 1), rb_start=rb_start, rb_len=rb_len,
+            sym_start=sym_start, sym_count=sym_count, hop=hop, rb_offset=rb_offset,
+            dmrs_mask=mask(*dmrs_symbols), ptrs=rng.randint(0, 1)))
+
+    for _ in range(rng.randint(1, 3)):
+        rb_len = rng.randint(1, 4)
+        entries.append(pucch(
+            rb_start=rng.randint(0, PRBS - rb_len), rb_len=rb_len, sym_start=rng.randint(0, 13),
+            sym_count=rng.randint(1, 4)))
+
+    for _ in range(rng.randint(1, 2)):
+        rb_len = rng.choice((4, 8, 16, 24, 48))
+        entries.append(srs(
+            rb_start=rng.randint(0, PRBS - rb_len), rb_len=rb_len, sym_start=rng.randint(10, 13),
+            sym_count=rng.randint(1, 2)))
+
+    rng.shuffle(entries)
+    return entries
+
+
+def multi():
+    rng = random.Random(20)
+    tables = [Table(slot, random_entries(rng)) for slot in (14, 15, 0, 1)]
+    about = """
+Four slots (slot numbers 14, 15, 0 and 1) of random allocations of all three channels with the default
+configuration. PUSCH runs on one or two layers, with DMRS symbols, PTRS and hopping in some entries, and some
+channels overlap. Ignored bits of the descriptor words are random.
+"""
+    write_case("multi", about, tables, [DEFAULT] * 4, seed=2, ignored_bits=True)
+
+
+def dmrs_ptrs_one():
+    config = Config(pusch_cfg=0x00)
+    tables = [
+        Table(2, [pusch(two_layers=1, rb_start=0, rb_len=PRBS, sym_start=0, sym_count=7,
+                        dmrs_mask=mask(2), ptrs=1)]),
+        Table(3, [pusch(two_layers=1, rb_start=17, rb_len=45, sym_start=3, sym_count=9,
+                        dmrs_mask=mask(3, 8), ptrs=1)]),
+    ]
+    about = """
+Two slots of two-layer PUSCH with DMRS symbols and PTRS, one PTRS port, K 2, L 1, and layer 1 on DMRS port 1
+(PUSCH_CFG 0). Slot 0 has PRBs 0 to 272 in symbols 0 to 6 with DMRS in symbol 2. Slot 1 has the odd range of
+PRBs 17 to 61 in symbols 3 to 11 with DMRS in symbols 3 and 8. Reference REs often hold -32768, so layer 1's
+negation saturates.
+"""
+    write_case("dmrs_ptrs_one", about, tables, [config] * 2, seed=3)
+
+
+def dmrs_ptrs_two():
+    config = Config(pusch_cfg=0x17)
+    tables = [
+        Table(7, [pusch(two_layers=1, rb_start=30, rb_len=37, sym_start=1, sym_count=13,
+                        dmrs_mask=mask(3, 10), ptrs=1)]),
+        Table(8, [
+            pusch(two_layers=1, rb_start=100, rb_len=22, sym_start=0, sym_count=7, dmrs_mask=mask(2), ptrs=1),
+            pusch(two_layers=0, rb_start=5, rb_len=13, sym_start=7, sym_count=7, dmrs_mask=mask(7), ptrs=1),
+        ]),
+    ]
+    about = """
+Two slots with two PTRS ports, K 4, L 2, and layer 1 on DMRS port 2 (PUSCH_CFG 17). Slot 0 has a two-layer
+PUSCH on PRBs 30 to 66 in symbols 1 to 13 with DMRS in symbols 3 and 10, so PTRS falls in symbols 1, 5, 7, 9
+and 12. Slot 1 has a two-layer PUSCH on PRBs 100 to 121 in symbols 0 to 6 and a one-layer PUSCH on PRBs 5 to 17
+in symbols 7 to 13, where the PTRS ports are limited to one.
+"""
+    write_case("dmrs_ptrs_two", about, tables, [config] * 2, seed=4)
+
+
+def hopping():
+    config = Config(priority=0x39)
+    tables = [
+        Table(9, [
+            pusch(two_layers=1, rb_start=20, rb_len=50, sym_count=14, hop=1, rb_offset=180, dmrs_mask=mask(0, 7)),
+            srs(rb_start=192, rb_len=64, sym_start=13, sym_count=1),
+            pucch(rb_start=30, rb_len=11, sym_start=12, sym_count=1),
+        ]),
+        Table(10, [
+            pusch(two_layers=0, rb_start=250, rb_len=20, sym_count=6, hop=1, rb_offset=30),
+            pusch(two_layers=1, rb_start=200, rb_len=50, sym_start=6, sym_count=8, hop=1, rb_offset=60),
+            pucch(rb_start=268, rb_len=2, sym_start=10, sym_count=4, hop=1, rb_offset=10),
+        ]),
+    ]
+    about = """
+Two slots with PRIORITY 39 (SRS above PUCCH above PUSCH). In slot 0 a two-layer PUSCH on PRBs 20 to 69 hops by
+180 to PRBs 200 to 249 from symbol 7, with DMRS in symbols 0 and 7. SRS on PRBs 192 to 255 in symbol 13 meets
+only the second hop and drops PUSCH there. PUCCH on PRBs 30 to 40 in symbol 12 meets only the unhopped range, so
+PUSCH is kept. In slot 1 a one-layer PUSCH at 250 with length 20 and offset 30 wraps to PRBs 7 to 26 in symbols
+3 to 5. A two-layer PUSCH at 200 with length 50 and offset 60 reaches PRBs 260 to 309 in symbols 10 to 13 and is
+rejected there, its words still sent. A hopping PUCCH moves from PRBs 268 and 269 to PRBs 5 and 6 in symbol 12.
+"""
+    write_case("hopping", about, tables, [config] * 2, seed=5)
+
+
+def mixed():
+    ignored = Entry(channel=IGNORED, two_layers=1, rb_start=0, rb_len=PRBS, sym_start=0, sym_count=14,
+                    dmrs_mask=mask(4), ptrs=1)
+    tables = [
+        Table(11, [
+            pusch(two_layers=1, rb_start=0, rb_len=100, sym_start=0, sym_count=6),
+            pucch(rb_start=110, rb_len=4, sym_start=0, sym_count=2),
+            srs(rb_start=150, rb_len=32, sym_start=0, sym_count=2),
+            ignored,
+            pusch(two_layers=0, rb_start=200, rb_len=10, sym_start=3, sym_count=2),
+            pucch(rb_start=0, rb_len=1, sym_start=5, sym_count=1),
+            srs(rb_start=96, rb_len=4, sym_start=5, sym_count=1),
+            pucch(rb_start=250, rb_len=30, sym_start=8, sym_count=2),
+            srs(rb_start=240, rb_len=33, sym_start=8, sym_count=2),
+            pusch(two_layers=0, rb_start=230, rb_len=20, sym_start=9, sym_count=1),
+            pucch(rb_start=5, rb_len=0, sym_start=12, sym_count=1),
+            srs(rb_start=0, rb_len=PRBS, sym_start=12, sym_count=1),
+        ]),
+        Table(12, [
+            pusch(two_layers=1, rb_start=0, rb_len=100, sym_start=0, sym_count=2),
+            pucch(rb_start=0, rb_len=1, sym_start=0, sym_count=1),
+            srs(rb_start=96, rb_len=4, sym_start=0, sym_count=1),
+            pucch(rb_start=50, rb_len=11, sym_start=1, sym_count=1),
+        ]),
+        Table(13, [
+            pusch(two_layers=0, rb_start=10, rb_len=11, sym_start=0, sym_count=2),
+            srs(rb_start=15, rb_len=2, sym_start=0, sym_count=2),
+            pucch(rb_start=20, rb_len=1, sym_start=1, sym_count=1),
+        ]),
+    ]
+    configs = [DEFAULT, Config(priority=0x36), Config(priority=0x3F)]
+    about = """
+Three slots of PUCCH and SRS with PUSCH. Slot 0 runs the default priority (PUCCH above PUSCH above SRS): in
+symbols 0 and 1 all three are disjoint and kept, in symbol 5 PUSCH on PRBs 0 to 99, PUCCH on PRB 0 and SRS on
+PRBs 96 to 99 give PUCCH and SRS kept and PUSCH dropped. A second PUSCH entry on symbols 3 and 4 is rejected and
+sends nothing. PUCCH at 250 with length 30 in symbols 8 and 9 is rejected, so SRS on PRBs 240 to 272 is kept in
+symbol 8, and in symbol 9 a one-layer PUSCH on PRBs 230 to 249 drops it. PUCCH with length 0 in symbol 12 is
+rejected beside a full-band SRS. An entry with channel code 3 is ignored, and ignored bits of the descriptor
+words are random. Slot 1 runs PRIORITY 36 (SRS above PUSCH above PUCCH), and slot 2 runs PRIORITY 3F (equal
+levels, ranked PUCCH above PUSCH above SRS).
+"""
+    write_case("mixed", about, tables, configs, seed=6, ignored_bits=True)
+
+
+def short_source():
+    entries = [
+        pusch(two_layers=1, rb_start=10, rb_len=50, sym_count=14, dmrs_mask=mask(2, 11)),
+        pucch(rb_start=100, rb_len=2, sym_count=14),
+        srs(rb_start=150, rb_len=20, sym_start=3, sym_count=2),
+    ]
+    tables = [Table(slot, entries) for slot in (0, 1, 2)]
+
+    def fault(streams, layout):
+        end_early(streams, layout, 1, 3, "pusch0")
+
+    about = """
+Three slots of a two-layer PUSCH on PRBs 10 to 59 with DMRS in symbols 2 and 11, PUCCH on PRBs 100 and 101 and
+SRS on PRBs 150 to 169 in symbols 3 and 4. In slot 1 symbol 3 the pusch0 source sends one word short, with tlast
+one word early. PUSCH of that symbol goes out as zeros on both layers, PUSCH writes nothing for the rest of slot
+1, PUCCH and SRS go on, and the PUSCH streams realign in slot 2. One framing error is expected, on pusch0.
+"""
+    write_case("short_source", about, tables, [DEFAULT] * 3, seed=7, fault=fault)
+
+
+def config_split():
+    entries = [
+        pusch(two_layers=1, rb_start=40, rb_len=30, sym_count=14, dmrs_mask=mask(2, 9), ptrs=1),
+        srs(rb_start=60, rb_len=16, sym_start=5, sym_count=2),
+        pucch(rb_start=200, rb_len=3, sym_count=14),
+    ]
+    tables = [Table(slot, entries) for slot in (4, 5, 6)]
+    configs = [DEFAULT, DEFAULT, Config(priority=0x39, pusch_cfg=0x1B)]
+    about = """
+Three slots with the same table: a two-layer PUSCH with PTRS on PRBs 40 to 69 and DMRS in symbols 2 and 9, SRS on
+PRBs 60 to 75 in symbols 5 and 6, and PUCCH on PRBs 200 to 202. Slots 0 and 1 run the default configuration, so
+SRS is dropped, and PTRS has one port with K 2 and L 1. Slot 2 runs PRIORITY 39 and PUSCH_CFG 1B, so PUSCH is
+dropped in symbols 5 and 6, and PTRS has two ports with K 4 and L 4 and layer 1 on DMRS port 2.
+"""
+    write_case("config_split", about, tables, configs, seed=8)
+
+
+CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split)
+
+
+def main():
+    selected = set(sys.argv[1:])
+    for case in CASES:
+        if not selected or case.__name__ in selected:
+            case()
+
+
+if __name__ == "__main__":
+    main()
