@@ -54,6 +54,7 @@ class Config:
     priority: int = 0x9
     pusch_cfg: int = 0
 
+    # PRIORITY holds a two-bit level per channel code
     def level(self, channel):
         return (self.priority >> (2 * channel)) & 3
 
@@ -542,7 +543,7 @@ def fill_group(channel, plan, readers, slot_index, slot, config):
     for layer in range(allocation.layers):
         data_words = words[f"pusch{layer}"]
         layer_words = pusch_layer_words(allocation, layer, data_words, words["ref"], config)
-        writes.append((layer, allocation.start, layer_words[:WORDS_PER_PRB * allocation.length]))
+        writes.append((layer, allocation.start, layer_words))
     return writes
 
 
