@@ -4,6 +4,7 @@
 import os
 import random
 import sys
+import textwrap
 
 CASES_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(CASES_DIRECTORY, "..", "..", "model"))
@@ -136,13 +137,13 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
         "Every file here is written by tests/cases/generate.py with a fixed seed, from compliant sources "
         "and the reference model in model/ulgb_model.py, so edit the generator and run it again rather than "
         "editing these files. In ifft.hex a beat that is all zeros is written as a single 0.")
-    write_lines(os.path.join(folder, "about.txt"), [about.strip(), "", generated])
+    paragraphs = [textwrap.fill(" ".join(about.split()), 112), "", textwrap.fill(generated, 112)]
+    write_lines(os.path.join(folder, "about.txt"), paragraphs)
 
     status = result.status
     print(f"{name}: {len(configs)} slots, {len(desc)} desc words, "
           + ", ".join(f"{stream} {len(streams[stream])}" for stream in STREAMS)
           + f", drops {status.drops}, rejects {status.rejects}, frame errors {status.frame_errors}")
-    return result
 
 
 def pusch(**fields):
@@ -247,7 +248,7 @@ def dmrs_ptrs_two():
         ]),
     ]
     about = """
-Two slots with two PTRS ports, K 4, L 2, and layer 1 on DMRS port 2 (PUSCH_CFG 17). Slot 0 has a two-layer
+Two slots with two PTRS ports, K 4, L 2, and layer 1 on DMRS port 2 (PUSCH_CFG 0x17). Slot 0 has a two-layer
 PUSCH on PRBs 30 to 66 in symbols 1 to 13 with DMRS in symbols 3 and 10, so PTRS falls in symbols 1, 5, 7, 9
 and 12. Slot 1 has a two-layer PUSCH on PRBs 100 to 121 in symbols 0 to 6 and a one-layer PUSCH on PRBs 5 to 17
 in symbols 7 to 13, where the PTRS ports are limited to one.
@@ -270,7 +271,7 @@ def hopping():
         ]),
     ]
     about = """
-Two slots with PRIORITY 39 (SRS above PUCCH above PUSCH). In slot 0 a two-layer PUSCH on PRBs 20 to 69 hops by
+Two slots with PRIORITY 0x39 (SRS above PUCCH above PUSCH). In slot 0 a two-layer PUSCH on PRBs 20 to 69 hops by
 180 to PRBs 200 to 249 from symbol 7, with DMRS in symbols 0 and 7. SRS on PRBs 192 to 255 in symbol 13 meets
 only the second hop and drops PUSCH there. PUCCH on PRBs 30 to 40 in symbol 12 meets only the unhopped range, so
 PUSCH is kept. In slot 1 a one-layer PUSCH at 250 with length 20 and offset 30 wraps to PRBs 7 to 26 in symbols
@@ -318,7 +319,7 @@ PRBs 96 to 99 give PUCCH and SRS kept and PUSCH dropped. A second PUSCH entry on
 sends nothing. PUCCH at 250 with length 30 in symbols 8 and 9 is rejected, so SRS on PRBs 240 to 272 is kept in
 symbol 8, and in symbol 9 a one-layer PUSCH on PRBs 230 to 249 drops it. PUCCH with length 0 in symbol 12 is
 rejected beside a full-band SRS. An entry with channel code 3 is ignored, and ignored bits of the descriptor
-words are random. Slot 1 runs PRIORITY 36 (SRS above PUSCH above PUCCH), and slot 2 runs PRIORITY 3F (equal
+words are random. Slot 1 runs PRIORITY 0x36 (SRS above PUSCH above PUCCH), and slot 2 runs PRIORITY 0x3F (equal
 levels, ranked PUCCH above PUSCH above SRS).
 """
     write_case("mixed", about, tables, configs, seed=6, ignored_bits=True)
@@ -326,7 +327,7 @@ levels, ranked PUCCH above PUSCH above SRS).
 
 def short_source():
     entries = [
-        pusch(two_layers=1, rb_start=10, rb_len=50, sym_count=14, dmrs_mask=mask(2, 11)),
+        pusch(two_layers=1, rb_start=10, rb_len=30, sym_count=14, dmrs_mask=mask(2, 11)),
         pucch(rb_start=100, rb_len=2, sym_count=14),
         srs(rb_start=150, rb_len=20, sym_start=3, sym_count=2),
     ]
@@ -336,7 +337,7 @@ def short_source():
         end_early(streams, layout, 1, 3, "pusch0")
 
     about = """
-Three slots of a two-layer PUSCH on PRBs 10 to 59 with DMRS in symbols 2 and 11, PUCCH on PRBs 100 and 101 and
+Three slots of a two-layer PUSCH on PRBs 10 to 39 with DMRS in symbols 2 and 11, PUCCH on PRBs 100 and 101 and
 SRS on PRBs 150 to 169 in symbols 3 and 4. In slot 1 symbol 3 the pusch0 source sends one word short, with tlast
 one word early. PUSCH of that symbol goes out as zeros on both layers, PUSCH writes nothing for the rest of slot
 1, PUCCH and SRS go on, and the PUSCH streams realign in slot 2. One framing error is expected, on pusch0.
@@ -355,7 +356,7 @@ def config_split():
     about = """
 Three slots with the same table: a two-layer PUSCH with PTRS on PRBs 40 to 69 and DMRS in symbols 2 and 9, SRS on
 PRBs 60 to 75 in symbols 5 and 6, and PUCCH on PRBs 200 to 202. Slots 0 and 1 run the default configuration, so
-SRS is dropped, and PTRS has one port with K 2 and L 1. Slot 2 runs PRIORITY 39 and PUSCH_CFG 1B, so PUSCH is
+SRS is dropped, and PTRS has one port with K 2 and L 1. Slot 2 runs PRIORITY 0x39 and PUSCH_CFG 0x1B, so PUSCH is
 dropped in symbols 5 and 6, and PTRS has two ports with K 4 and L 4 and layer 1 on DMRS port 2.
 """
     write_case("config_split", about, tables, configs, seed=8)
