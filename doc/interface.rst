@@ -104,9 +104,9 @@ Framing of the input streams
 ----------------------------
 
 ``tuser[0]`` (start of slot) is high on the first word that a stream sends in a slot, and ``tuser[4:1]`` then
-carries the slot number modulo 16. On other words ``tuser`` must be zero. ``tlast`` is high on the last word of a
-channel's symbol on the PUSCH, PUCCH and SRS streams, on the last reference word of a symbol on ``ref_``, and on
-the last word of a table on ``desc_``. A stream sends no word for a symbol in which it has nothing to carry.
+carries the slot number modulo 16. On other words ``tuser[0]`` is low and ``tuser[4:1]`` is ignored. ``tlast``
+is high on the last word of a channel's symbol on the PUSCH, PUCCH and SRS streams, on the last reference word of
+a symbol on ``ref_``, and on the last word of a table on ``desc_``. A stream sends no word for a symbol in which it has nothing to carry.
 
 Descriptor tables
 -----------------
@@ -331,12 +331,14 @@ where none is expected, or a later slot at alignment. The word with the wrong ``
 start of slot is left at the head of its stream. On a framing error the channel group stops for the rest of the
 slot. The PRBs that the group had marked in the symbol being filled are unmarked, so its part of that symbol goes
 out as zeros, and it writes nothing in its later symbols of that slot. Its streams are realigned at the next slot
-in which they owe words, by the rule above. The other groups go on.
+in which they owe words, by the rule above. The other groups go on, and the overlap decisions of the slot stay as
+the table gives them, so a stopped PUSCH still drops a lower channel that overlaps it. One error is counted for
+each stop. When several streams of the PUSCH group fail in one symbol, which of them is counted is free.
 
 A descriptor table is checked in the same way. The block waits for a start of slot on ``desc_``, discarding
 other words. A header whose ``slot`` differs from ``tuser[4:1]``, a start of slot inside a table, or a ``tlast``
-that is missing or early discards the table and counts a table error. An unexpected start of slot is left to begin
-the next table.
+that is missing or early discards the table and counts one table error. Words after the error are discarded until
+the next start of slot, and an unexpected start of slot is left to begin the next table.
 
 Configuration ring
 ------------------
