@@ -1,0 +1,81 @@
+// Rest of the configuration ring, one beat in flight at a time
+
+module ulgb_tb_ring_agent (
+  input  logic        ring_clk,
+  output logic        ring_in_valid,
+  output logic [45:0] ring_in_data,
+  input  logic        ring_out_valid,
+  input  logic [45:0] ring_out_data
+);
+
+  localparam int REPLY_TIMEOUT = 16;
+
+  // beats sent that owe a beat back, and beats seen on ring_out
+  int owed = 0;
+  int seen = 0;
+  logic [45:0] last_beat = '0;
+  int last_latency = 0;
+  longint ring_cycle = 0;
+  longint sent_cycle = 0;
+
+  // a beat that nothing asked for, read by the bench
+  int unexpected = 0;
+  logic [45:0] unexpected_beat = '0;
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    if (ring_out_valid === 1'b1) begin
+      if (seen >= owed) begin
+        unexpected <= unexpected + 1;
+        unexpected_beat <= ring_out_data;
+      end else begin
+        seen <= seen + 1;
+        last_beat <= ring_out_data;
+        last_latency <= int'(ring_cycle - sent_cycle);
+      end
+    end
+  end
+
+  // One beat, driven from a falling edge for one ring cycle, away from the edge that samples it. owes_reply is
+  // clear for a beat that the node must ignore.
+  task automatic drive(input logic [45:0] data, input bit owes_reply);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = data;
+    sent_cycle = ring_cycle;
+    if (owes_reply) begin
+      owed = owed + 1;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic wait_reply(output logic [45:0] reply, output int latency, output bit ok);
+    int waited;
+
+    waited = 0;
+    while (seen < owed && waited < REPLY_TIMEOUT) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+    end
+    ok = (seen >= owed);
+    reply = last_beat;
+    latency = last_latency;
+    if (!ok) begin
+      owed = seen;
+    end
+  endtask
+
+  // a beat that the node must answer or pass on, and what comes out of ring_out
+  task automatic exchange(input logic [45:0] data, output logic [45:0] reply, output int latency, output bit ok);
+    drive(data, 1'b1);
+    wait_reply(reply, latency, ok);
+  endtask
+
+endmodule
