@@ -1,0 +1,111 @@
+# Floorplan, power grid, scan and placement of udine_ulgb
+#
+# The place-and-route and picture programs come from the tool settings that the
+# Makefile includes ahead of this file; the open tools stand in where they are unset.
+
+DESIGN        ?= udine_ulgb
+RESULTS_DIR   ?= build/$(DESIGN)
+REPORTS_DIR   ?= $(RESULTS_DIR)/reports
+LOGS_DIR      ?= $(RESULTS_DIR)/logs
+SYNTH_NETLIST ?= $(RESULTS_DIR)/1_synth.v
+FLOW_SDC      ?= constraints/$(DESIGN).sdc
+FLOW_MODE     ?= func
+FLOW_THREADS  ?= 8
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+PYTHON        ?= python3
+PNR_RUN       ?= openroad -no_init -exit -threads $(FLOW_THREADS)
+IMAGE_RUN     ?= openroad -no_init -exit -threads $(FLOW_THREADS)
+
+PLACED_NETLIST = $(RESULTS_DIR)/3_place.v
+PLACED_DEF     = $(RESULTS_DIR)/3_place.def
+
+# Libraries, slow corner for every placement step
+ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+FLOW_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                 $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+FLOW_LIB_FILES = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+                 $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
+                 $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
+# RVT stays for hold buffers; layout sizes no fractional cell and adds no flop without a scan twin.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* ICG* DHL* DLL*
+
+# Floorplan
+CORE_UTILIZATION     = 53
+CORE_ASPECT          = 1.6
+CORE_MARGIN          = 2.16
+SCAN_AREA_PER_FLOP   = 0.073
+SRAM_HOLD_BUFFERS    = 2
+HOLD_BUFFER_CELL     = BUFx2_ASAP7_75t_R
+TREE_REPAIR_GROWTH   = 0.10
+BANK_CHANNEL         = 12.0
+PAIR_GAP             = 3.024
+EAST_STRIP           = 14.0
+DESC_CHANNEL         = 12.0
+MACRO_HALO           = 1.08
+TAP_CELL             = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE         = 25
+ROW_MIN_WIDTH        = 2.0
+PIN_LAYERS_VERTICAL_EDGES   = M4 M6
+PIN_LAYERS_HORIZONTAL_EDGES = M5 M7
+SIGNAL_LAYERS        = M2-M7
+
+# Scan
+SCAN_CHAINS_CLK      = 8
+SCAN_CHAINS_RING_CLK = 1
+SCAN_EXCLUDE         = u_core_reset_sync u_ring_reset_sync
+
+# Placement
+PLACE_DENSITY        = 0.62
+
+export DESIGN RESULTS_DIR REPORTS_DIR SYNTH_NETLIST FLOW_SDC FLOW_MODE FLOW_THREADS PLATFORM_DIR PYTHON
+export FLOW_LEF_FILES FLOW_LIB_FILES FLOW_DONT_USE
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SCAN_AREA_PER_FLOP SRAM_HOLD_BUFFERS HOLD_BUFFER_CELL
+export TREE_REPAIR_GROWTH BANK_CHANNEL PAIR_GAP EAST_STRIP DESC_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE
+export ROW_MIN_WIDTH PIN_LAYERS_VERTICAL_EDGES PIN_LAYERS_HORIZONTAL_EDGES SIGNAL_LAYERS
+export SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK SCAN_EXCLUDE PLACE_DENSITY
+export FLOW_DIR := $(CURDIR)/flow
+export PYTHONDONTWRITEBYTECODE = 1
+
+FLOW_SCRIPTS = flow/flow.mk flow/load.tcl $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+STAGE = mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) && \
+        $(PNR_RUN) $(1) > $(LOGS_DIR)/$(basename $(notdir $(2))).log 2>&1 || \
+        { tail -n 30 $(LOGS_DIR)/$(basename $(notdir $(2))).log; exit 1; }
+
+.PHONY: floorplan place place-image floorplan-check clean-place
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+place: $(RESULTS_DIR)/3_place.odb floorplan-check
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/macro_place.py flow/pin_place.py flow/def_reader.py $(FLOW_SCRIPTS)
+	$(call STAGE,flow/floorplan.tcl,$@)
+
+$(RESULTS_DIR)/2_2_power_grid.odb: $(RESULTS_DIR)/2_1_floorplan.odb flow/power_grid.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/power_grid.tcl,$@)
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_2_power_grid.odb flow/scan_swap.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/scan_swap.tcl,$@)
+
+$(RESULTS_DIR)/3_1_place_initial.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place_initial.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/place_initial.tcl,$@)
+
+$(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_place_initial.odb flow/scan_stitch.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/scan_stitch.tcl,$@)
+
+$(RESULTS_DIR)/3_3_place_global.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb flow/place_global.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/place_global.tcl,$@)
+
+$(RESULTS_DIR)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS_DIR)/3_3_place_global.odb flow/place_detail.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/place_detail.tcl,$(RESULTS_DIR)/3_place.odb)
+
+# The clock tree (4_cts) and routing (5_route) stages follow from 3_place.odb.
+
+floorplan-check: $(PLACED_DEF) checks/floorplan_check.py
+	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --scan-report $(REPORTS_DIR)/scan_chains.rpt
+
+place-image: $(RESULTS_DIR)/3_place.png
+$(RESULTS_DIR)/3_place.png: $(PLACED_DEF) flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS_DIR)/3_place_image.log 2>&1
+
+clean-place:
+	rm -f $(RESULTS_DIR)/2_*.odb $(RESULTS_DIR)/2_*.def $(RESULTS_DIR)/3_*
