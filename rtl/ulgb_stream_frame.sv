@@ -1,0 +1,83 @@
+// Framing of one input stream for the symbol being filled. At the first word owed in a slot it discards words
+// until a start of slot with the table's number, then it counts the owed words and checks tuser and tlast on
+// each. A framing error stops the stream until the next slot begins, and a start of slot that is not taken stays
+// at the head of the stream.
+module ulgb_stream_frame (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // symbol control
+  input  logic        new_slot,
+  input  logic        start,
+  input  logic [10:0] count,
+  input  logic [3:0]  slot,
+  input  logic        abort,
+  input  logic        space,
+
+  // stream head
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic        in_last,
+  input  logic [4:0]  in_user,
+
+  // status
+  output logic        take,
+  output logic        take_last,
+  output logic        stopped,
+  output logic        error
+);
+
+  logic [10:0] remaining;
+  logic        align;
+  logic [3:0]  slot_difference;
+  logic        older;
+  logic        later;
+  logic        active;
+  logic        final_word;
+  logic        discard;
+  logic        bad_start;
+  logic        error_now;
+
+  // slot number at alignment
+  assign slot_difference = in_user[4:1] - slot;
+  assign older = slot_difference[3];
+  assign later = slot_difference != 4'd0 && !slot_difference[3];
+
+  assign active = remaining != 11'd0;
+  assign final_word = remaining == 11'd1;
+  assign discard = align && (!in_user[0] || older);
+  assign bad_start = in_user[0] && (!align || later);
+
+  assign in_ready = active && !abort && !bad_start && (discard || space);
+  assign take = in_valid && in_ready && !discard;
+  assign take_last = take && final_word && in_last;
+  assign error_now = (in_valid && active && !abort && bad_start) || (take && in_last != final_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      align <= 1'b1;
+      stopped <= 1'b0;
+      error <= 1'b0;
+    end else begin
+      error <= error_now;
+
+      if (new_slot) begin
+        align <= 1'b1;
+        stopped <= 1'b0;
+      end else if (take) begin
+        align <= 1'b0;
+      end
+
+      if (abort || error_now) begin
+        stopped <= 1'b1;
+        remaining <= '0;
+      end else if (start) begin
+        remaining <= count;
+      end else if (take) begin
+        remaining <= remaining - 1'b1;
+      end
+    end
+  end
+
+endmodule
