@@ -437,6 +437,7 @@ module ulgb_desc_engine
   end
 
   // command
+  // Fields of a channel without an entry keep their last value, so that no unknown reaches the mappers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sym_cmd_valid <= 1'b0;
@@ -447,22 +448,31 @@ module ulgb_desc_engine
         sym_cmd.buffer <= sym_issue_buffer;
         sym_cmd.slot <= current_slot;
         sym_cmd.symbol <= symbol;
+        sym_cmd.ptrs_k4 <= cfg.ptrs_k4;
+        sym_cmd.l1_port2 <= cfg.l1_port2;
         sym_cmd.pusch.alloc <= alloc[CHANNEL_PUSCH];
         sym_cmd.pusch.keep <= keep[CHANNEL_PUSCH];
+        sym_cmd.pucch.alloc <= alloc[CHANNEL_PUCCH];
+        sym_cmd.pucch.keep <= keep[CHANNEL_PUCCH];
+        sym_cmd.srs.alloc <= alloc[CHANNEL_SRS];
+        sym_cmd.srs.keep <= keep[CHANNEL_SRS];
+      end
+
+      if (issue && alloc[CHANNEL_PUSCH]) begin
         sym_cmd.pusch.start <= range_start[CHANNEL_PUSCH];
         sym_cmd.pusch.len <= range_length[CHANNEL_PUSCH];
         sym_cmd.pusch_two_layers <= pusch_two_layers;
         sym_cmd.pusch_dmrs <= pusch_dmrs;
         sym_cmd.pusch_ptrs <= pusch_ptrs;
-        sym_cmd.ptrs_k4 <= cfg.ptrs_k4;
         sym_cmd.ptrs_two_ports <= cfg.ptrs_two_ports && pusch_two_layers;
-        sym_cmd.l1_port2 <= cfg.l1_port2;
-        sym_cmd.pucch.alloc <= alloc[CHANNEL_PUCCH];
-        sym_cmd.pucch.keep <= keep[CHANNEL_PUCCH];
+      end
+
+      if (issue && alloc[CHANNEL_PUCCH]) begin
         sym_cmd.pucch.start <= range_start[CHANNEL_PUCCH];
         sym_cmd.pucch.len <= range_length[CHANNEL_PUCCH];
-        sym_cmd.srs.alloc <= alloc[CHANNEL_SRS];
-        sym_cmd.srs.keep <= keep[CHANNEL_SRS];
+      end
+
+      if (issue && alloc[CHANNEL_SRS]) begin
         sym_cmd.srs.start <= range_start[CHANNEL_SRS];
         sym_cmd.srs.len <= range_length[CHANNEL_SRS];
       end
