@@ -1,6 +1,6 @@
 # Picture of a layout from its DEF, without the power grid
 
-foreach lef [split $::env(FLOW_LEF_FILES)] {
+foreach lef $::env(FLOW_LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)

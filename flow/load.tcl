@@ -15,7 +15,6 @@ proc read_lefs {} {
 # A name in the constraints that matches nothing stops the stage, since the
 # timer would only warn and drop the constraint.
 proc read_constraints {} {
-  set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
   set lookups {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach lookup $lookups {
     rename $lookup ::flow_plain_$lookup

@@ -54,6 +54,24 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_p
 }
 close $places
 
+# Placed standard cells by threshold flavour, taps and fill left out
+set flavours {L 0 SL 0 R 0}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} continue
+  dict incr flavours $flavour
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+}
+set total [tcl::mathop::+ {*}[dict values $flavours]]
+set cells [open $::env(REPORTS_DIR)/3_place_cells.rpt w]
+puts $cells [format "placed standard cells %d, area %.1f um2" $total $cell_area]
+dict for {flavour count} $flavours {
+  puts $cells [format "  %-3s %7d  %5.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
+}
+close $cells
+
 write_stage 3_place
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -60,32 +60,62 @@ foreach port [dict keys $flops] {
   }
 }
 
-# Synchronizer first stages: data straight from a flop on the other clock.
-# Each one is followed in its chain by its own second stage.
+# Synchronizer first stages: data from a flop on the other clock, through
+# buffers or inverters at most. Each one is followed in its chain by its own
+# second stage, the flop that its output feeds on the same clock.
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc source_flop {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc data_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[is_repeater $inst] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        lappend loads $inst
+      }
+    }
+  }
+  return $loads
+}
+
 set second_stage {}
 foreach inst [dict keys $clock_of] {
   set data_net [[$inst findITerm D] getNet]
   if {$data_net eq "NULL"} continue
-  set driver [driver_of $data_net]
-  if {$driver eq "NULL"} continue
-  set source [$driver getInst]
+  set source [source_flop $data_net]
   if {![dict exists $clock_of $source] || [dict get $clock_of $source] eq [dict get $clock_of $inst]} continue
+  dict set second_stage $inst ""
   set output_net [[$inst findITerm QN] getNet]
   if {$output_net eq "NULL"} continue
-  foreach load [$output_net getITerms] {
-    set next [$load getInst]
-    if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "D" && [dict exists $clock_of $next]
-        && [dict get $clock_of $next] eq [dict get $clock_of $inst]} {
+  foreach next [data_loads $output_net] {
+    if {[dict exists $clock_of $next] && [dict get $clock_of $next] eq [dict get $clock_of $inst]} {
       dict set second_stage $inst $next
     }
   }
-  if {![dict exists $second_stage $inst]} {
-    dict set second_stage $inst ""
-  }
-}
-
-proc location {inst} {
-  [$inst getBBox] xMin
 }
 
 # Order within one strip: north along its west half, back south along its east
@@ -218,7 +248,8 @@ foreach chain $chains {
   puts $report [format "%-6d %-9s %7d  %s %s" $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
   incr index
 }
-puts $report "synchronizer first stages kept off chain ends: [dict size $second_stage]"
+set paired [llength [lsearch -all -not -exact [dict values $second_stage] ""]]
+puts $report "synchronizer first stages kept off chain ends: [dict size $second_stage], $paired followed by their second stage"
 close $report
 
 if {$index != $::env(SCAN_CHAINS_CLK) + $::env(SCAN_CHAINS_RING_CLK)} {
