@@ -202,10 +202,26 @@ def clock_port(net):
 
 
 domain = {flop: clock_port(pins_of.get((flop, "CLK"))) for flop in scan_flops}
+REPEATERS = ("BUF", "INV", "HB")
+
+
+def source_flop(net):
+    """Driving instance of a net, through buffers and inverters."""
+    for _ in range(8):
+        driver = drivers.get(net)
+        if driver is None or driver[0] == "PIN":
+            return None
+        instance = driver[0]
+        if not design.components[instance].master.startswith(REPEATERS):
+            return instance
+        net = pins_of.get((instance, "A"))
+    return None
+
+
 first_stages = set()
 for flop in scan_flops:
-    source = drivers.get(pins_of.get((flop, "D")))
-    if source and source[0] in domain and domain[source[0]] != domain[flop]:
+    source = source_flop(pins_of.get((flop, "D")))
+    if source in domain and domain[source] != domain[flop]:
         first_stages.add(flop)
 
 def through_buffers(net):
@@ -220,7 +236,7 @@ def through_buffers(net):
         visited.add(current)
         for instance, pin in design.nets.get(current, []):
             master = design.components[instance].master if instance in design.components else ""
-            if master.startswith(("BUF", "INV", "HB")) and pin == "A":
+            if master.startswith(REPEATERS) and pin == "A":
                 nets.append(pins_of.get((instance, "Y")))
             else:
                 loads.append((instance, pin))
