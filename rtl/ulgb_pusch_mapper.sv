@@ -53,7 +53,6 @@ module ulgb_pusch_mapper
 
   typedef enum logic [1:0] {
     MAPPER_IDLE,
-    MAPPER_SETUP,
     MAPPER_RUN,
     MAPPER_ABORT
   } mapper_state_t;
@@ -66,10 +65,7 @@ module ulgb_pusch_mapper
   logic          new_slot;
 
   // command fields
-  logic          layer_alloc;
   logic          keep;
-  logic [8:0]    length;
-  logic [8:0]    range_start;
   logic          dmrs;
   logic          ptrs;
   logic          ptrs_k4;
@@ -78,7 +74,8 @@ module ulgb_pusch_mapper
   logic          buffer;
   logic [3:0]    slot;
 
-  // setup
+  // counts of the new symbol
+  logic          layer_alloc;
   logic [10:0]   triple_length;
   logic [9:0]    triple_start;
   logic [8:0]    ptrs_prbs;
@@ -141,8 +138,6 @@ module ulgb_pusch_mapper
   // command
   always_ff @(posedge clk) begin
     if (command) begin
-      length <= sym_cmd.pusch.len;
-      range_start <= sym_cmd.pusch.start;
       dmrs <= sym_cmd.pusch_dmrs;
       ptrs <= sym_cmd.pusch_ptrs && !sym_cmd.pusch_dmrs;
       ptrs_k4 <= sym_cmd.ptrs_k4;
@@ -153,13 +148,15 @@ module ulgb_pusch_mapper
     end
   end
 
-  // word counts, worked out in the setup cycle
-  assign triple_length = {1'b0, length, 1'b0} + {2'b00, length};
-  assign triple_start = {range_start, 1'b0} + {1'b0, range_start};
-  assign ptrs_prbs = ptrs_k4 ? 9'((10'(length) + 10'd3) >> 2) : 9'((10'(length) + 10'd1) >> 1);
-  assign ptrs_res = two_ports ? {ptrs_prbs, 1'b0} : {1'b0, ptrs_prbs};
-  assign word_count = ptrs ? triple_length - 11'(ptrs_res >> 2) : triple_length;
-  assign run = layer_alloc && length != 9'd0 && !stopped;
+  // word counts of the new symbol, taken from the command register
+  assign layer_alloc = sym_cmd.pusch.alloc && (LAYER == 0 || sym_cmd.pusch_two_layers);
+  assign triple_length = {1'b0, sym_cmd.pusch.len, 1'b0} + {2'b00, sym_cmd.pusch.len};
+  assign triple_start = {sym_cmd.pusch.start, 1'b0} + {1'b0, sym_cmd.pusch.start};
+  assign ptrs_prbs = sym_cmd.ptrs_k4 ? 9'((10'(sym_cmd.pusch.len) + 10'd3) >> 2)
+                                     : 9'((10'(sym_cmd.pusch.len) + 10'd1) >> 1);
+  assign ptrs_res = sym_cmd.ptrs_two_ports ? {ptrs_prbs, 1'b0} : {1'b0, ptrs_prbs};
+  assign word_count = (sym_cmd.pusch_ptrs && !sym_cmd.pusch_dmrs) ? triple_length - 11'(ptrs_res >> 2) : triple_length;
+  assign run = layer_alloc && sym_cmd.pusch.len != 9'd0 && (!stopped || new_slot);
 
   // special subcarriers of the current grid word
   assign ptrs_prb = ptrs && group == 2'd0;
@@ -226,11 +223,11 @@ module ulgb_pusch_mapper
 
   // output position
   always_ff @(posedge clk) begin
-    if (state == MAPPER_SETUP) begin
+    if (command) begin
       third <= 2'd0;
       group <= 2'd0;
-      prbs_left <= length;
-      prb <= range_start;
+      prbs_left <= sym_cmd.pusch.len;
+      prb <= sym_cmd.pusch.start;
       word <= triple_start;
       odd <= 1'b0;
       ref_index <= 2'(LAYER);
@@ -273,8 +270,8 @@ module ulgb_pusch_mapper
       out_active <= 1'b0;
       write_high <= 1'b0;
       fill <= '0;
-    end else if (state == MAPPER_SETUP) begin
-      out_active <= run && keep;
+    end else if (command) begin
+      out_active <= run && sym_cmd.pusch.keep;
       write_high <= 1'b0;
       fill <= '0;
     end else begin
@@ -298,7 +295,7 @@ module ulgb_pusch_mapper
     .clk       (clk),
     .rst_n     (rst_n),
     .new_slot  (new_slot),
-    .start     (state == MAPPER_SETUP && run && !dmrs),
+    .start     (command && run && !sym_cmd.pusch_dmrs),
     .count     (word_count),
     .slot      (slot),
     .abort     (pusch_abort),
@@ -357,7 +354,6 @@ module ulgb_pusch_mapper
       answered <= 1'b1;
       own_finished <= 1'b0;
       ref_seen <= 1'b0;
-      layer_alloc <= 1'b0;
       keep <= 1'b0;
       done <= 1'b0;
     end else begin
@@ -375,16 +371,11 @@ module ulgb_pusch_mapper
         case (state)
           MAPPER_IDLE: begin
             if (sym_cmd_valid) begin
-              state <= MAPPER_SETUP;
+              state <= MAPPER_RUN;
               answered <= 1'b0;
-              layer_alloc <= sym_cmd.pusch.alloc && (LAYER == 0 || sym_cmd.pusch_two_layers);
               keep <= sym_cmd.pusch.keep;
+              own_finished <= !(run && (sym_cmd.pusch.keep || !sym_cmd.pusch_dmrs));
             end
-          end
-
-          MAPPER_SETUP: begin
-            state <= MAPPER_RUN;
-            own_finished <= !(run && (keep || !dmrs));
           end
 
           MAPPER_RUN: begin
