@@ -120,8 +120,9 @@ module ulgb_ring_node
 
   assign commit_write = write && addr == ADDR_COMMIT;
 
-  // A transfer starts only once the previous acknowledge has gone, and its setup cycle lets the shadow settle for
-  // a full ring cycle before cfg_req rises.
+  // A transfer starts only once the previous acknowledge has gone. Its setup cycle lets the shadow settle for a
+  // ring cycle before cfg_req rises, and lets an acknowledge that the core gave a withdrawn request as it left
+  // reset die out before the new request watches cfg_ack.
   assign cfg_start = !cfg_setup && !cfg_req && !cfg_ack_sync && (commit_queued || cfg_want_sync);
 
   always_ff @(posedge clk) begin
