@@ -71,7 +71,6 @@ module ulgb_pusch_mapper
   logic          ptrs_k4;
   logic          two_ports;
   logic          port2;
-  logic          buffer;
   logic [3:0]    slot;
 
   // counts of the new symbol
@@ -143,7 +142,6 @@ module ulgb_pusch_mapper
       ptrs_k4 <= sym_cmd.ptrs_k4;
       two_ports <= sym_cmd.ptrs_two_ports;
       port2 <= sym_cmd.l1_port2;
-      buffer <= sym_cmd.buffer;
       slot <= sym_cmd.slot;
     end
   end
@@ -316,7 +314,7 @@ module ulgb_pusch_mapper
     .push        (fire),
     .push_data   (dmrs ? dmrs_word : data_word),
     .push_bank   (word[2:0]),
-    .push_row    ({buffer, word[9:3]}),
+    .push_row    ({map_buffer, word[9:3]}),
     .push_last   (last_out),
     .space       (port_space),
     .last_stored (last_stored),

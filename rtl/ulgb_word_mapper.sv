@@ -46,7 +46,6 @@ module ulgb_word_mapper
 
   mapper_state_t state;
   logic          keep;
-  logic          buffer;
   logic [3:0]    slot;
   logic [9:0]    word;
   logic [8:0]    prb;
@@ -99,7 +98,6 @@ module ulgb_word_mapper
 
   always_ff @(posedge clk) begin
     if (command) begin
-      buffer <= cmd_buffer;
       slot <= cmd_slot;
       word <= first_word;
       prb <= cmd_channel.start;
@@ -121,7 +119,7 @@ module ulgb_word_mapper
     .push        (push),
     .push_data   (in_data),
     .push_bank   (word[2:0]),
-    .push_row    ({buffer, word[9:3]}),
+    .push_row    ({map_buffer, word[9:3]}),
     .push_last   (take_last),
     .space       (port_space),
     .last_stored (last_stored),
