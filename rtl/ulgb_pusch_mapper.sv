@@ -78,7 +78,7 @@ module ulgb_pusch_mapper
   logic [10:0]   triple_length;
   logic [9:0]    triple_start;
   logic [8:0]    ptrs_prbs;
-  logic [9:0]    ptrs_res;
+  logic [9:0]    ptrs_re_count;
   logic [10:0]   word_count;
   logic          run;
 
@@ -89,7 +89,7 @@ module ulgb_pusch_mapper
   logic [8:0]    prbs_left;
   logic [8:0]    prb;
   logic [9:0]    word;
-  logic          odd;
+  logic          odd_word;
   logic [1:0]    ref_index;
 
   // RE buffer
@@ -104,8 +104,8 @@ module ulgb_pusch_mapper
   logic          port0_here;
   logic          port1_here;
   logic          own_here;
-  logic [2:0]    data_res;
-  logic [2:0]    used_res;
+  logic [2:0]    data_count;
+  logic [2:0]    special_count;
   logic          need_ref;
   logic          last_out;
   logic          last_ptrs_prb;
@@ -152,8 +152,9 @@ module ulgb_pusch_mapper
   assign triple_start = {sym_cmd.pusch.start, 1'b0} + {1'b0, sym_cmd.pusch.start};
   assign ptrs_prbs = sym_cmd.ptrs_k4 ? 9'((10'(sym_cmd.pusch.len) + 10'd3) >> 2)
                                      : 9'((10'(sym_cmd.pusch.len) + 10'd1) >> 1);
-  assign ptrs_res = sym_cmd.ptrs_two_ports ? {ptrs_prbs, 1'b0} : {1'b0, ptrs_prbs};
-  assign word_count = (sym_cmd.pusch_ptrs && !sym_cmd.pusch_dmrs) ? triple_length - 11'(ptrs_res >> 2) : triple_length;
+  assign ptrs_re_count = sym_cmd.ptrs_two_ports ? {ptrs_prbs, 1'b0} : {1'b0, ptrs_prbs};
+  assign word_count = (sym_cmd.pusch_ptrs && !sym_cmd.pusch_dmrs) ? triple_length - 11'(ptrs_re_count >> 2)
+                                                                 : triple_length;
   assign run = layer_alloc && sym_cmd.pusch.len != 9'd0 && (!stopped || new_slot);
 
   // special subcarriers of the current grid word
@@ -161,19 +162,19 @@ module ulgb_pusch_mapper
   assign port0_here = ptrs_prb && third == 2'd0;
   assign port1_here = ptrs_prb && two_ports && (port2 ? third == 2'd1 : third == 2'd0);
   assign own_here = (LAYER == 0) ? port0_here : port1_here;
-  assign used_res = 3'(port0_here) + 3'(port1_here);
-  assign data_res = dmrs ? 3'd0 : 3'd4 - used_res;
+  assign special_count = 3'(port0_here) + 3'(port1_here);
+  assign data_count = dmrs ? 3'd0 : 3'd4 - special_count;
   assign need_ref = dmrs || own_here;
   assign last_out = prbs_left == 9'd1 && third == 2'd2;
   assign last_ptrs_prb = ptrs_k4 ? prbs_left <= 9'd4 : prbs_left <= 9'd2;
   assign ref_last_use = two_ports ? ref_index[1] : ref_index == 2'd3;
 
   assign fire = state == MAPPER_RUN && out_active && !pusch_abort && port_space
-             && 4'(data_res) <= fill && (!need_ref || ref_valid);
-  assign ref_take = fire && need_ref && (dmrs ? odd || last_out : ref_last_use || last_ptrs_prb);
+             && 4'(data_count) <= fill && (!need_ref || ref_valid);
+  assign ref_take = fire && need_ref && (dmrs ? odd_word || last_out : ref_last_use || last_ptrs_prb);
 
   // RE buffer space for the next stream word
-  assign fill_after = fire ? fill - 4'(data_res) : fill;
+  assign fill_after = fire ? fill - 4'(data_count) : fill;
   assign space = !keep || fill_after <= 4'd4;
 
   // data word with PTRS subcarriers
@@ -186,7 +187,7 @@ module ulgb_pusch_mapper
     index[0] = read_index;
     index[1] = read_index + (port0_here ? 3'd0 : 3'd1);
     index[2] = read_index + (port0_here ? 3'd1 : 3'd2);
-    index[3] = read_index + 3'd3 - used_res;
+    index[3] = read_index + 3'd3 - special_count;
     ref_re = ref_data[32*ref_index +: 32];
 
     data_word[31:0] = buffered[index[0]];
@@ -202,8 +203,8 @@ module ulgb_pusch_mapper
   end
 
   // DMRS word, CDM group 1 for DMRS port 2 and the cover code for port 1
-  assign first_re = odd ? ref_data[95:64] : ref_data[31:0];
-  assign second_re = odd ? ref_data[127:96] : ref_data[63:32];
+  assign first_re = odd_word ? ref_data[95:64] : ref_data[31:0];
+  assign second_re = odd_word ? ref_data[127:96] : ref_data[63:32];
 
   always_comb begin
     if (LAYER == 0) begin
@@ -227,13 +228,13 @@ module ulgb_pusch_mapper
       prbs_left <= sym_cmd.pusch.len;
       prb <= sym_cmd.pusch.start;
       word <= triple_start;
-      odd <= 1'b0;
+      odd_word <= 1'b0;
       ref_index <= 2'(LAYER);
       read_index <= 3'd0;
     end else if (fire) begin
       word <= word + 1'b1;
-      odd <= !odd;
-      read_index <= read_index + data_res;
+      odd_word <= !odd_word;
+      read_index <= read_index + data_count;
       if (own_here) begin
         ref_index <= ref_index + (two_ports ? 2'd2 : 2'd1);
       end

@@ -57,7 +57,7 @@ module ulgb_ref_share
   logic         release_head;
   logic [10:0]  triple_length;
   logic [8:0]   ptrs_prbs;
-  logic [9:0]   ptrs_res;
+  logic [9:0]   ptrs_re_count;
   logic [10:0]  word_count;
   logic         run;
   logic         stopped;
@@ -84,8 +84,8 @@ module ulgb_ref_share
   // reference words owed, worked out in the setup cycle
   assign triple_length = {1'b0, length, 1'b0} + {2'b00, length};
   assign ptrs_prbs = ptrs_k4 ? 9'((10'(length) + 10'd3) >> 2) : 9'((10'(length) + 10'd1) >> 1);
-  assign ptrs_res = two_ports ? {ptrs_prbs, 1'b0} : {1'b0, ptrs_prbs};
-  assign word_count = dmrs ? (triple_length + 11'd1) >> 1 : 11'((ptrs_res + 10'd3) >> 2);
+  assign ptrs_re_count = two_ports ? {ptrs_prbs, 1'b0} : {1'b0, ptrs_prbs};
+  assign word_count = dmrs ? (triple_length + 11'd1) >> 1 : 11'((ptrs_re_count + 10'd3) >> 2);
   assign run = alloc && length != 9'd0 && (dmrs || ptrs) && !stopped;
 
   // head word
