@@ -60,7 +60,6 @@ module ulgb_pusch_mapper
   mapper_state_t state;
   logic          answered;
   logic          own_finished;
-  logic          ref_seen;
   logic          command;
   logic          new_slot;
 
@@ -345,24 +344,36 @@ module ulgb_pusch_mapper
 
   // symbol progress and done
   assign own_event = keep ? last_stored : take_last;
-  assign ref_finished = ref_seen || ref_done;
+
+  // Layer 0 answers only once the reference stream is through with the symbol. Layer 1 need not wait, because
+  // it owes words only when layer 0 does.
+  if (LAYER == 0) begin : g_ref_wait
+    logic ref_seen;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ref_seen <= 1'b0;
+      end else if (command) begin
+        ref_seen <= 1'b0;
+      end else if (ref_done) begin
+        ref_seen <= 1'b1;
+      end
+    end
+
+    assign ref_finished = ref_seen || ref_done;
+  end else begin : g_no_ref_wait
+    assign ref_finished = 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= MAPPER_IDLE;
       answered <= 1'b1;
       own_finished <= 1'b0;
-      ref_seen <= 1'b0;
       keep <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
-
-      if (command) begin
-        ref_seen <= 1'b0;
-      end else if (ref_done) begin
-        ref_seen <= 1'b1;
-      end
 
       if (pusch_abort && state != MAPPER_ABORT) begin
         state <= MAPPER_ABORT;
