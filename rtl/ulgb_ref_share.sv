@@ -34,21 +34,13 @@ module ulgb_ref_share
 
   typedef enum logic [1:0] {
     SHARE_IDLE,
-    SHARE_SETUP,
     SHARE_RUN
   } share_state_t;
 
   share_state_t state;
   logic         command;
   logic         new_slot;
-  logic         alloc;
   logic         keep;
-  logic [8:0]   length;
-  logic         dmrs;
-  logic         ptrs;
-  logic         ptrs_k4;
-  logic         two_ports;
-  logic         two_layers;
   logic [3:0]   slot;
   logic [1:0]   due;
   logic [1:0]   taken;
@@ -59,6 +51,7 @@ module ulgb_ref_share
   logic [8:0]   ptrs_prbs;
   logic [9:0]   ptrs_re_count;
   logic [10:0]  word_count;
+  logic         ptrs;
   logic         run;
   logic         stopped;
   logic         space;
@@ -68,25 +61,21 @@ module ulgb_ref_share
   assign command = sym_cmd_valid && state == SHARE_IDLE;
   assign new_slot = sym_cmd_valid && sym_cmd.symbol == 4'd0;
 
-  // command
   always_ff @(posedge clk) begin
     if (command) begin
-      length <= sym_cmd.pusch.len;
-      dmrs <= sym_cmd.pusch_dmrs;
-      ptrs <= sym_cmd.pusch_ptrs;
-      ptrs_k4 <= sym_cmd.ptrs_k4;
-      two_ports <= sym_cmd.ptrs_two_ports;
-      two_layers <= sym_cmd.pusch_two_layers;
       slot <= sym_cmd.slot;
     end
   end
 
-  // reference words owed, worked out in the setup cycle
-  assign triple_length = {1'b0, length, 1'b0} + {2'b00, length};
-  assign ptrs_prbs = ptrs_k4 ? 9'((10'(length) + 10'd3) >> 2) : 9'((10'(length) + 10'd1) >> 1);
-  assign ptrs_re_count = two_ports ? {ptrs_prbs, 1'b0} : {1'b0, ptrs_prbs};
-  assign word_count = dmrs ? (triple_length + 11'd1) >> 1 : 11'((ptrs_re_count + 10'd3) >> 2);
-  assign run = alloc && length != 9'd0 && (dmrs || ptrs) && !stopped;
+  // reference words owed, taken from the command register
+  assign ptrs = sym_cmd.pusch_ptrs && !sym_cmd.pusch_dmrs;
+  assign triple_length = {1'b0, sym_cmd.pusch.len, 1'b0} + {2'b00, sym_cmd.pusch.len};
+  assign ptrs_prbs = sym_cmd.ptrs_k4 ? 9'((10'(sym_cmd.pusch.len) + 10'd3) >> 2)
+                                     : 9'((10'(sym_cmd.pusch.len) + 10'd1) >> 1);
+  assign ptrs_re_count = sym_cmd.ptrs_two_ports ? {ptrs_prbs, 1'b0} : {1'b0, ptrs_prbs};
+  assign word_count = sym_cmd.pusch_dmrs ? (triple_length + 11'd1) >> 1 : 11'((ptrs_re_count + 10'd3) >> 2);
+  assign run = sym_cmd.pusch.alloc && sym_cmd.pusch.len != 9'd0 && (sym_cmd.pusch_dmrs || ptrs)
+            && (!stopped || new_slot);
 
   // head word
   assign release_head = head_valid && !pusch_abort && &(taken | ref_take | ~due);
@@ -107,7 +96,7 @@ module ulgb_ref_share
     .clk       (clk),
     .rst_n     (rst_n),
     .new_slot  (new_slot),
-    .start     (state == SHARE_SETUP && run),
+    .start     (command && run),
     .count     (word_count),
     .slot      (slot),
     .abort     (pusch_abort),
@@ -126,7 +115,6 @@ module ulgb_ref_share
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SHARE_IDLE;
-      alloc <= 1'b0;
       keep <= 1'b0;
       due <= 2'b00;
       taken <= 2'b00;
@@ -152,19 +140,13 @@ module ulgb_ref_share
         case (state)
           SHARE_IDLE: begin
             if (sym_cmd_valid) begin
-              state <= SHARE_SETUP;
-              alloc <= sym_cmd.pusch.alloc;
               keep <= sym_cmd.pusch.keep;
-            end
-          end
-
-          SHARE_SETUP: begin
-            due <= {dmrs ? two_layers : two_ports, 1'b1};
-            if (run) begin
-              state <= SHARE_RUN;
-            end else begin
-              state <= SHARE_IDLE;
-              ref_done <= 1'b1;
+              due <= {sym_cmd.pusch_dmrs ? sym_cmd.pusch_two_layers : sym_cmd.ptrs_two_ports, 1'b1};
+              if (run) begin
+                state <= SHARE_RUN;
+              end else begin
+                ref_done <= 1'b1;
+              end
             end
           end
 
