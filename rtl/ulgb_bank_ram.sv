@@ -1,0 +1,20 @@
+// Grid bank wrapper, one 256 x 128 single-port SRAM
+module ulgb_bank_ram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_sram (
+    .rd_out  (read_data),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+endmodule
