@@ -53,8 +53,8 @@ module udine_ulgb_tb;
   real period_ns = 0.941;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [8:0] scan_in = '0;
@@ -190,7 +190,8 @@ module udine_ulgb_tb;
   //--------------------------------------------------------------------------------------------------------------
   // sources and ring agent
 
-  int stream_limit = MAX_WORDS;
+  bit ring_checks_on = 1'b0;
+  int stream_limit = 0;
   int desc_limit = 0;
   int gap_percent = 0;
   int unsigned seed = 1;
@@ -237,6 +238,7 @@ module udine_ulgb_tb;
 
   ulgb_tb_ring_agent u_ring (
     .ring_clk       (ring_clk),
+    .enable         (ring_checks_on),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -255,11 +257,11 @@ module udine_ulgb_tb;
   logic [31:0] expected_status [0:6];
   logic [259:0] expected_beats [0:MAX_BEATS-1];
 
-  int n_desc;
+  int n_desc = 0;
   int n_words [0:4];
-  int n_beats;
-  int n_slots;
-  int n_tables;
+  int n_beats = 0;
+  int n_slots = 0;
+  int n_tables = 0;
   int table_start [0:MAX_TABLES];
   int table_slot [0:MAX_TABLES-1];
 
@@ -339,7 +341,6 @@ module udine_ulgb_tb;
   // port rules in the ring domain
 
   logic ring_rst_n_at_last_edge = 1'b1;
-  bit ring_checks_on = 1'b0;
 
   always @(posedge ring_clk) begin
     if (ring_checks_on) begin
@@ -1050,8 +1051,14 @@ module udine_ulgb_tb;
       find_figure_word();
     end
 
-    // both resets from time 0, the sources offering words throughout
-    wait_cycles(12);
+    // Both resets fall just after time 0, so that flops with an asynchronous clear see an edge. The sources offer
+    // words from the fourth cycle on, in reset too.
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(4);
+    stream_limit = MAX_WORDS;
+    wait_cycles(8);
     @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(posedge ring_clk);

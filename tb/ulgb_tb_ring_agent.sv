@@ -2,6 +2,7 @@
 
 module ulgb_tb_ring_agent (
   input  logic        ring_clk,
+  input  logic        enable,
   output logic        ring_in_valid,
   output logic [45:0] ring_in_data,
   input  logic        ring_out_valid,
@@ -29,7 +30,7 @@ module ulgb_tb_ring_agent (
 
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
-    if (ring_out_valid === 1'b1) begin
+    if (enable && ring_out_valid === 1'b1) begin
       if (seen >= owed) begin
         unexpected <= unexpected + 1;
         unexpected_beat <= ring_out_data;
