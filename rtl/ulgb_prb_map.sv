@@ -20,29 +20,68 @@ module ulgb_prb_map
   input  logic            map_clear_buffer
 );
 
+  localparam int NUM_HIGH = (NUM_PRB + 15) / 16;
   localparam logic [3:0] WRITER_LAYER = 4'b1000;
 
   logic [1:0][1:0][NUM_PRB-1:0] flags;
+  logic [1:0][1:0][NUM_PRB-1:0] set;
+  logic [1:0][1:0][NUM_PRB-1:0] unset;
+  logic [3:0][1:0][NUM_HIGH-1:0] mark_high;
+  logic [3:0][1:0][NUM_HIGH-1:0] unmark_high;
+  logic [3:0][15:0]              prb_low;
+  logic [1:0]                    keep;
 
-  // marks, unmarks and clear
+  // writer decode, split at PRB bit 4 so that each flag takes one gate per writer
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int high = 0; high < NUM_HIGH; high++) begin
+          mark_high[i][buffer][high] = map_valid[i] && map_value[i] && int'(map_buffer[i]) == buffer
+                                       && int'(map_prb[i][8:4]) == high;
+          unmark_high[i][buffer][high] = map_valid[i] && !map_value[i] && int'(map_buffer[i]) == buffer
+                                         && int'(map_prb[i][8:4]) == high;
+        end
+      end
+
+      for (int low = 0; low < 16; low++) begin
+        prb_low[i][low] = int'(map_prb[i][3:0]) == low;
+      end
+    end
+  end
+
+  // set and unset of every flag
+  always_comb begin
+    for (int layer = 0; layer < 2; layer++) begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int prb = 0; prb < NUM_PRB; prb++) begin
+          set[layer][buffer][prb] = 1'b0;
+          unset[layer][buffer][prb] = 1'b0;
+          for (int i = 0; i < 4; i++) begin
+            if (int'(WRITER_LAYER[i]) == layer && prb_low[i][prb % 16]) begin
+              set[layer][buffer][prb] = set[layer][buffer][prb] || mark_high[i][buffer][prb / 16];
+              unset[layer][buffer][prb] = unset[layer][buffer][prb] || unmark_high[i][buffer][prb / 16];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // clear of a drained buffer
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      keep[buffer] = !(map_clear && int'(map_clear_buffer) == buffer);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flags <= '0;
     end else begin
       for (int layer = 0; layer < 2; layer++) begin
         for (int buffer = 0; buffer < 2; buffer++) begin
-          for (int prb = 0; prb < NUM_PRB; prb++) begin
-            for (int i = 0; i < 4; i++) begin
-              if (map_valid[i] && int'(WRITER_LAYER[i]) == layer && int'(map_buffer[i]) == buffer
-                  && int'(map_prb[i]) == prb) begin
-                flags[layer][buffer][prb] <= map_value[i];
-              end
-            end
-
-            if (map_clear && int'(map_clear_buffer) == buffer) begin
-              flags[layer][buffer][prb] <= 1'b0;
-            end
-          end
+          flags[layer][buffer] <= {NUM_PRB{keep[buffer]}}
+                                  & (set[layer][buffer] | (flags[layer][buffer] & ~unset[layer][buffer]));
         end
       end
     end
