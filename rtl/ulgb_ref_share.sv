@@ -93,22 +93,22 @@ module ulgb_ref_share
   assign evt_frame_error = frame_error && !error_ahead;
 
   ulgb_stream_frame u_frame (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .new_slot  (new_slot),
-    .start     (command && run),
-    .count     (word_count),
-    .slot      (slot),
-    .abort     (pusch_abort),
-    .space     (space),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_last   (in_last),
-    .in_user   (in_user),
-    .take      (take),
-    .take_last (take_last),
-    .stopped   (stopped),
-    .error     (frame_error)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .new_slot    (new_slot),
+    .start       (command && run),
+    .count       (word_count),
+    .slot        (slot),
+    .group_abort (pusch_abort),
+    .space       (space),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_last     (in_last),
+    .in_user     (in_user),
+    .take        (take),
+    .take_last   (take_last),
+    .stopped     (stopped),
+    .error       (frame_error)
   );
 
   // symbol progress and done

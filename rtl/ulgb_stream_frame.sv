@@ -11,7 +11,7 @@ module ulgb_stream_frame (
   input  logic        start,
   input  logic [10:0] count,
   input  logic [3:0]  slot,
-  input  logic        abort,
+  input  logic        group_abort,
   input  logic        space,
 
   // stream head
@@ -48,10 +48,10 @@ module ulgb_stream_frame (
   assign discard = align && (!in_user[0] || older);
   assign bad_start = in_user[0] && (!align || later);
 
-  assign in_ready = active && !abort && !bad_start && (discard || space);
+  assign in_ready = active && !group_abort && !bad_start && (discard || space);
   assign take = in_valid && in_ready && !discard;
   assign take_last = take && final_word && in_last;
-  assign error_now = (in_valid && active && !abort && bad_start) || (take && in_last != final_word);
+  assign error_now = (in_valid && active && !group_abort && bad_start) || (take && in_last != final_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,7 +69,7 @@ module ulgb_stream_frame (
         align <= 1'b0;
       end
 
-      if (abort || error_now) begin
+      if (group_abort || error_now) begin
         stopped <= 1'b1;
         remaining <= '0;
       end else if (start) begin

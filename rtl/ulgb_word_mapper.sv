@@ -75,22 +75,22 @@ module ulgb_word_mapper
   assign space = !keep || port_space;
 
   ulgb_stream_frame u_frame (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .new_slot  (new_slot),
-    .start     (command && owe),
-    .count     (word_count),
-    .slot      (slot),
-    .abort     (1'b0),
-    .space     (space),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_last   (in_last),
-    .in_user   (in_user),
-    .take      (take),
-    .take_last (take_last),
-    .stopped   (stopped),
-    .error     (evt_frame_error)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .new_slot    (new_slot),
+    .start       (command && owe),
+    .count       (word_count),
+    .slot        (slot),
+    .group_abort (1'b0),
+    .space       (space),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_last     (in_last),
+    .in_user     (in_user),
+    .take        (take),
+    .take_last   (take_last),
+    .stopped     (stopped),
+    .error       (evt_frame_error)
   );
 
   // placement
