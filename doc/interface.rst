@@ -304,7 +304,9 @@ The fill of a symbol starts once the previous symbol's buffer is full and a buff
 at the clock edge at which its last write is stored in the bank input register. When the drain is idle and
 ``ifft_tready`` is high, that symbol's first beat (``ifft_tvalid`` and ``ifft_tuser`` high) is presented from the
 sixth rising edge after the edge at which it turned full. The five-edge read path (request to port) fixes that
-figure. Beats follow at one per cycle while ``ifft_tready`` is high.
+figure. Within a symbol, beats follow at one per cycle while ``ifft_tready`` is high. Between two symbols the
+stream pauses for a few cycles, because a new symbol's first reads wait until the previous symbol's last three
+words have left their banks' capture registers.
 
 Throughput
 ~~~~~~~~~~
@@ -468,7 +470,8 @@ after two edges of the domain's clock.
      - waits for the configuration copy and for a table, then aligns each stream as in resynchronization
      - serves the core's request
    * - after ``ring_rst_n``
-     - keeps running on its working copy, which changes only on a commit made after the ring leaves reset
+     - keeps running on its working copy, which changes only on a commit made after the ring leaves reset, or on
+       one that the core had already copied before the ring reset
      - resumes with reset values
 
 No port accepts a transfer while the logic behind it is in reset. The IFFT is expected to restart at the next

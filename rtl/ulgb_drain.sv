@@ -124,8 +124,9 @@ module ulgb_drain
   assign map_clear_buffer = buffer;
   assign drain_free = last_request;
 
-  // Word 0 goes to bank 0, which may still hold the previous symbol's word 816.
-  assign drain_idle = !active && !busy[0];
+  // Banks 0 to 2 may still hold the previous symbol's words 816 to 818. A new symbol waits until all three
+  // have left, so that its first words never stall behind them once ifft_tready is high again.
+  assign drain_idle = !active && !busy[0] && !busy[1] && !busy[2];
 
   // words in flight
   always_comb begin
