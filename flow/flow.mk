@@ -38,7 +38,9 @@ CORE_MARGIN          = 2.16
 SCAN_AREA_PER_FLOP   = 0.073
 SRAM_HOLD_BUFFERS    = 2
 HOLD_BUFFER_CELL     = BUFx2_ASAP7_75t_R
-TREE_REPAIR_GROWTH   = 0.10
+# Timing repair in placement grew the first full netlist's cells by a quarter
+# of the synthesized area, and the tree adds a few percent more.
+TREE_REPAIR_GROWTH   = 0.28
 BANK_CHANNEL         = 12.0
 PAIR_GAP             = 3.024
 EAST_STRIP           = 14.0

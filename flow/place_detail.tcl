@@ -11,6 +11,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+
+# Late paths left after the placer's own sizing, mostly logic depth
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 global_connect
 
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/3_place_check_placement.rpt

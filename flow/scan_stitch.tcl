@@ -64,7 +64,7 @@ foreach port [dict keys $flops] {
 # buffers or inverters at most. Each one is followed in its chain by its own
 # second stage, the flop that its output feeds on the same clock.
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc source_flop {net} {
