@@ -202,7 +202,7 @@ def clock_port(net):
 
 
 domain = {flop: clock_port(pins_of.get((flop, "CLK"))) for flop in scan_flops}
-REPEATERS = ("BUF", "INV", "HB")
+REPEATERS = ("BUF", "INV", "CKINV", "HB")
 
 
 def source_flop(net):
