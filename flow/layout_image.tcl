@@ -7,7 +7,7 @@ read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 1200.0}] \
+save_image -resolution [expr {$width / 800.0}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/names false} \

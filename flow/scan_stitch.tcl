@@ -238,7 +238,7 @@ foreach chain $chains {
     set port_net [odb::dbNet_create $block "scan_out_chain_$index"]
     $scan_out connect $port_net
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_chain_end_buffer_$index"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
   set last [[lindex $order end] getLocation]
