@@ -39,6 +39,7 @@ module udine_ulgb_tb;
 
   // edges of the fill_cycles figure: full, request, bank input, SRAM, capture, output register, transfer
   localparam int FULL_TO_TRANSFER = 7;
+  localparam int DRAIN_BOUND_GAP = 5;
 
   // stream numbers
   localparam int PUSCH0 = 0;
@@ -393,6 +394,7 @@ module udine_ulgb_tb;
   // IFFT checker
 
   int next_beat = 0;
+  int beats_checked = 0;
   longint last_beat_cycle = 0;
 
   // After any core reset the output restarts at the first table whose header is taken after it.
@@ -457,6 +459,7 @@ module udine_ulgb_tb;
         fail($sformatf("ifft beat beyond the %0d expected ones", n_beats));
       end
       check_beat(index);
+      beats_checked <= beats_checked + 1;
       next_beat <= index + 1;
       last_beat_cycle <= cycle;
       in_symbol <= ifft_tlast ? 1'b0 : 1'b1;
@@ -515,7 +518,9 @@ module udine_ulgb_tb;
   end
 
   // The symbol turned full FULL_TO_TRANSFER edges before its first beat is taken, when the drain was idle then
-  // and ifft_tready stayed high.
+  // and ifft_tready stayed high. The drain turns idle when the previous symbol's last word leaves its capture
+  // register, one edge before that word is taken, so a start that waited for the drain takes its first beat
+  // exactly DRAIN_BOUND_GAP edges after the previous last beat. A longer gap shows a start that waited for the fill.
   task automatic report_fill_cycles();
     longint full_cycle;
     longint fill;
@@ -527,8 +532,9 @@ module udine_ulgb_tb;
     fill = full_cycle - figure_accept_cycle;
     note($sformatf("fill_cycles: first pusch0 word of symbol %0d taken at edge %0d, previous symbol's last beat at %0d, buffer full at %0d, first beat at %0d",
                    figure_symbol, figure_accept_cycle, figure_previous_last_cycle, full_cycle, figure_first_cycle));
-    if (figure_previous_last_cycle > full_cycle) begin
-      fail("fill_cycles: the drain was still busy when the measured symbol turned full");
+    if (figure_first_cycle - figure_previous_last_cycle <= DRAIN_BOUND_GAP) begin
+      fail($sformatf("fill_cycles: first beat %0d edges after the previous symbol's last, so the drain, not the fill, set it",
+                     figure_first_cycle - figure_previous_last_cycle));
     end
     if (figure_previous_last_cycle <= figure_accept_cycle) begin
       fail("fill_cycles: the previous symbol was not draining during the fill");
@@ -897,13 +903,14 @@ module udine_ulgb_tb;
     expected_late = expected_late + 1;
   endtask
 
-  // rst_n alone, in the middle of a symbol of slot k - 1, with table k held back until the reset so that it is
-  // the first table after it
+  // rst_n alone, in the middle of a symbol of slot k - 2, with table k held back until the reset so that it is
+  // the first table after it. A stream runs ahead of the fill by a FIFO's depth only, so by then it may have
+  // taken words of slot k - 1, which the block drops, but none of slot k.
   task automatic core_reset(input int k);
     logic [63:0] written;
 
     written = slot_config[k - 1];
-    wait_beats((k - 1) * BEATS_PER_SLOT + 5 * WORDS_PER_SYMBOL + 400);
+    wait_beats((k - 2) * BEATS_PER_SLOT + 5 * WORDS_PER_SYMBOL + 400);
     @(negedge clk);
     rst_n = 1'b0;
     reset_seen = 1'b1;
@@ -1080,7 +1087,7 @@ module udine_ulgb_tb;
       if (test_name == "late_table" && k == 2) begin
         hold_late_table(k);
       end
-      if (test_name == "core_reset" && k == 2) begin
+      if (test_name == "core_reset" && k == 3) begin
         core_reset(k);
       end
       release_table(k);
@@ -1093,7 +1100,7 @@ module udine_ulgb_tb;
     end
     check_final_status();
     check_sources_done();
-    note($sformatf("%0d beats checked, %0d core cycles", n_beats, cycle));
+    note($sformatf("%0d beats checked, %0d core cycles", beats_checked, cycle));
     if (!failed) begin
       $display("BENCH PASS");
     end
