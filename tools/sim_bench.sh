@@ -15,8 +15,9 @@ import glob, json, os, sys
 key = sys.argv[1]
 design = json.load(open("design.json")) if os.path.exists("design.json") else None
 if key == "files":
+    # the memory and clock gate cell models stand beside the RTL
     if design:
-        files = design["files"] + design["bench"]["files"]
+        files = design["files"] + sorted(glob.glob("tb/models/*.sv")) + design["bench"]["files"]
     else:
         rtl = sorted(glob.glob("rtl/*.sv"))
         files = [f for f in rtl if f.endswith("_pkg.sv")] + [f for f in rtl if not f.endswith("_pkg.sv")]
