@@ -64,7 +64,7 @@ set flavours {L 0 SL 0 R 0}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} continue
   dict incr flavours $flavour
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
