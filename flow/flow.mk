@@ -70,6 +70,7 @@ export SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK SCAN_EXCLUDE PLACE_DENSITY
 export FLOW_DIR := $(CURDIR)/flow
 export PYTHONDONTWRITEBYTECODE = 1
 
+FLOORPLAN_PLAN = flow/floorplan_plan.py flow/def_reader.py flow/macro_place.py flow/pin_place.py
 FLOW_SCRIPTS = flow/flow.mk flow/load.tcl $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
 STAGE = mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) && \
         $(PNR_RUN) $(1) > $(LOGS_DIR)/$(basename $(notdir $(2))).log 2>&1 || \
@@ -79,7 +80,7 @@ STAGE = mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) && \
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb floorplan-check
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/macro_place.py flow/pin_place.py flow/def_reader.py $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOORPLAN_PLAN) $(FLOW_SCRIPTS)
 	$(call STAGE,flow/floorplan.tcl,$@)
 
 $(RESULTS_DIR)/2_2_power_grid.odb: $(RESULTS_DIR)/2_1_floorplan.odb flow/power_grid.tcl $(FLOW_SCRIPTS)
@@ -102,7 +103,7 @@ $(RESULTS_DIR)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS_DIR)/3_3
 
 # The clock tree (4_cts) and routing (5_route) stages follow from 3_place.odb.
 
-floorplan-check: $(PLACED_DEF) checks/floorplan_check.py
+floorplan-check: $(PLACED_DEF) checks/floorplan_check.py $(FLOORPLAN_PLAN)
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --scan-report $(REPORTS_DIR)/scan_chains.rpt
 
 place-image: $(RESULTS_DIR)/3_place.png
