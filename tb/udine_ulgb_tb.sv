@@ -195,6 +195,7 @@ module udine_ulgb_tb;
   int stream_limit = 0;
   int desc_limit = 0;
   int gap_percent = 0;
+  logic scramble_user = 1'b0;
   int unsigned seed = 1;
   int sent [0:4];
   int desc_sent;
@@ -202,39 +203,93 @@ module udine_ulgb_tb;
   logic desc_accepted;
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_pusch0 (
-    .clk (clk), .tready (pusch0_tready), .tvalid (pusch0_tvalid), .tdata (pusch0_tdata), .tlast (pusch0_tlast),
-    .tuser (pusch0_tuser), .limit (stream_limit), .gap_percent (gap_percent), .seed (seed + 32'd11),
-    .sent (sent[PUSCH0]), .accepted (stream_accepted[PUSCH0])
+    .clk           (clk),
+    .tready        (pusch0_tready),
+    .tvalid        (pusch0_tvalid),
+    .tdata         (pusch0_tdata),
+    .tlast         (pusch0_tlast),
+    .tuser         (pusch0_tuser),
+    .limit         (stream_limit),
+    .gap_percent   (gap_percent),
+    .seed          (seed + 32'd11),
+    .scramble_user (scramble_user),
+    .sent          (sent[PUSCH0]),
+    .accepted      (stream_accepted[PUSCH0])
   );
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_pusch1 (
-    .clk (clk), .tready (pusch1_tready), .tvalid (pusch1_tvalid), .tdata (pusch1_tdata), .tlast (pusch1_tlast),
-    .tuser (pusch1_tuser), .limit (stream_limit), .gap_percent (gap_percent), .seed (seed + 32'd22),
-    .sent (sent[PUSCH1]), .accepted (stream_accepted[PUSCH1])
+    .clk           (clk),
+    .tready        (pusch1_tready),
+    .tvalid        (pusch1_tvalid),
+    .tdata         (pusch1_tdata),
+    .tlast         (pusch1_tlast),
+    .tuser         (pusch1_tuser),
+    .limit         (stream_limit),
+    .gap_percent   (gap_percent),
+    .seed          (seed + 32'd22),
+    .scramble_user (scramble_user),
+    .sent          (sent[PUSCH1]),
+    .accepted      (stream_accepted[PUSCH1])
   );
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_ref (
-    .clk (clk), .tready (ref_tready), .tvalid (ref_tvalid), .tdata (ref_tdata), .tlast (ref_tlast),
-    .tuser (ref_tuser), .limit (stream_limit), .gap_percent (gap_percent), .seed (seed + 32'd33),
-    .sent (sent[REF]), .accepted (stream_accepted[REF])
+    .clk           (clk),
+    .tready        (ref_tready),
+    .tvalid        (ref_tvalid),
+    .tdata         (ref_tdata),
+    .tlast         (ref_tlast),
+    .tuser         (ref_tuser),
+    .limit         (stream_limit),
+    .gap_percent   (gap_percent),
+    .seed          (seed + 32'd33),
+    .scramble_user (scramble_user),
+    .sent          (sent[REF]),
+    .accepted      (stream_accepted[REF])
   );
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_pucch (
-    .clk (clk), .tready (pucch_tready), .tvalid (pucch_tvalid), .tdata (pucch_tdata), .tlast (pucch_tlast),
-    .tuser (pucch_tuser), .limit (stream_limit), .gap_percent (gap_percent), .seed (seed + 32'd44),
-    .sent (sent[PUCCH]), .accepted (stream_accepted[PUCCH])
+    .clk           (clk),
+    .tready        (pucch_tready),
+    .tvalid        (pucch_tvalid),
+    .tdata         (pucch_tdata),
+    .tlast         (pucch_tlast),
+    .tuser         (pucch_tuser),
+    .limit         (stream_limit),
+    .gap_percent   (gap_percent),
+    .seed          (seed + 32'd44),
+    .scramble_user (scramble_user),
+    .sent          (sent[PUCCH]),
+    .accepted      (stream_accepted[PUCCH])
   );
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_srs (
-    .clk (clk), .tready (srs_tready), .tvalid (srs_tvalid), .tdata (srs_tdata), .tlast (srs_tlast),
-    .tuser (srs_tuser), .limit (stream_limit), .gap_percent (gap_percent), .seed (seed + 32'd55),
-    .sent (sent[SRS]), .accepted (stream_accepted[SRS])
+    .clk           (clk),
+    .tready        (srs_tready),
+    .tvalid        (srs_tvalid),
+    .tdata         (srs_tdata),
+    .tlast         (srs_tlast),
+    .tuser         (srs_tuser),
+    .limit         (stream_limit),
+    .gap_percent   (gap_percent),
+    .seed          (seed + 32'd55),
+    .scramble_user (scramble_user),
+    .sent          (sent[SRS]),
+    .accepted      (stream_accepted[SRS])
   );
 
   ulgb_tb_source #(.DATA_BITS(64), .DEPTH(MAX_DESC_WORDS)) u_desc (
-    .clk (clk), .tready (desc_tready), .tvalid (desc_tvalid), .tdata (desc_tdata), .tlast (desc_tlast),
-    .tuser (desc_tuser), .limit (desc_limit), .gap_percent (gap_percent), .seed (seed + 32'd66),
-    .sent (desc_sent), .accepted (desc_accepted)
+    .clk           (clk),
+    .tready        (desc_tready),
+    .tvalid        (desc_tvalid),
+    .tdata         (desc_tdata),
+    .tlast         (desc_tlast),
+    .tuser         (desc_tuser),
+    .limit         (desc_limit),
+    .gap_percent   (gap_percent),
+    .seed          (seed + 32'd66),
+    .scramble_user (scramble_user),
+    .sent          (desc_sent),
+    .accepted      (desc_accepted)
   );
 
   ulgb_tb_ring_agent u_ring (
@@ -530,10 +585,11 @@ module udine_ulgb_tb;
     end
     full_cycle = figure_first_cycle - FULL_TO_TRANSFER;
     fill = full_cycle - figure_accept_cycle;
-    note($sformatf("fill_cycles: first pusch0 word of symbol %0d taken at edge %0d, previous symbol's last beat at %0d, buffer full at %0d, first beat at %0d",
-                   figure_symbol, figure_accept_cycle, figure_previous_last_cycle, full_cycle, figure_first_cycle));
+    note($sformatf("fill_cycles: symbol %0d, first pusch0 word taken at edge %0d, buffer full at %0d, first beat at %0d",
+                   figure_symbol, figure_accept_cycle, full_cycle, figure_first_cycle));
+    note($sformatf("fill_cycles: previous symbol's last beat at edge %0d", figure_previous_last_cycle));
     if (figure_first_cycle - figure_previous_last_cycle <= DRAIN_BOUND_GAP) begin
-      fail($sformatf("fill_cycles: first beat %0d edges after the previous symbol's last, so the drain, not the fill, set it",
+      fail($sformatf("fill_cycles: first beat %0d edges after the previous symbol's last, so the drain set it",
                      figure_first_cycle - figure_previous_last_cycle));
     end
     if (figure_previous_last_cycle <= figure_accept_cycle) begin
@@ -944,6 +1000,44 @@ module udine_ulgb_tb;
     end
   endtask
 
+  // A commit written while the previous one is still in flight is queued and sent when that one ends. A decoy
+  // configuration is committed first and the one of slot k right behind it, on consecutive ring cycles, so slot
+  // k shows the decoy if the queued commit were lost.
+  task automatic queued_commit(input int k);
+    logic [45:0] beats [0:7];
+    logic [45:0] replies [0:7];
+    logic [31:0] expected [0:7];
+    logic [31:0] priority_value;
+    logic [31:0] pusch_cfg_value;
+    bit ok;
+
+    priority_value = slot_config[k][63:32] & PRIORITY_MASK;
+    pusch_cfg_value = slot_config[k][31:0] & PUSCH_CFG_MASK;
+    beats[0] = ring_beat(OP_WRITE, 4'd0, ADDR_PRIORITY, ~priority_value & PRIORITY_MASK);
+    beats[1] = ring_beat(OP_WRITE, 4'd0, ADDR_PUSCH_CFG, ~pusch_cfg_value & PUSCH_CFG_MASK);
+    beats[2] = ring_beat(OP_WRITE, 4'd0, ADDR_COMMIT, 32'd1);
+    beats[3] = ring_beat(OP_WRITE, 4'd0, ADDR_PRIORITY, priority_value);
+    beats[4] = ring_beat(OP_WRITE, 4'd0, ADDR_PUSCH_CFG, pusch_cfg_value);
+    beats[5] = ring_beat(OP_WRITE, 4'd0, ADDR_COMMIT, 32'd1);
+    expected[0] = ~priority_value & PRIORITY_MASK;
+    expected[1] = ~pusch_cfg_value & PUSCH_CFG_MASK;
+    expected[2] = 32'd1;
+    expected[3] = priority_value;
+    expected[4] = pusch_cfg_value;
+    expected[5] = 32'd1;
+    u_ring.burst(beats, 6, replies, ok);
+    if (!ok) begin
+      fail("queued commit: a beat of six on consecutive ring cycles got no reply");
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (replies[i] !== ring_beat(OP_RESPONSE, 4'd0, beats[i][39:32], expected[i])) begin
+        fail($sformatf("queued commit: beat %0d %h answered %h", i, beats[i], replies[i]));
+      end
+    end
+    commit_idle("queued commit");
+    note($sformatf("decoy configuration %02h %02h committed, then slot %0d's behind it", expected[0], expected[1], k));
+  endtask
+
   // ring_rst_n alone during slot k - 2, after the commit for slot k - 1 has reached the core. Nothing is committed
   // again before slot k - 1 begins, so that slot shows whether the core kept that commit. The change for slot k,
   // made after the reset, shows that a new commit works.
@@ -1049,7 +1143,14 @@ module udine_ulgb_tb;
       ready_mode = 1;
       gap_percent = 25;
     end
-    $display("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, period_ns);
+    if (test_name == "dmrs_ptrs_two" || test_name == "hopping") begin
+      gap_percent = 10;
+    end
+    if (test_name == "hopping" || test_name == "mixed" || test_name == "backpressure") begin
+      scramble_user = 1'b1;
+    end
+    $display("test %s, case %s, seed %0d, clk period %0.3f ns, source gaps %0d%%, random tuser[4:1] %0d", test_name,
+             case_name, seed, period_ns, gap_percent, scramble_user);
 
     load_case();
     max_cycles = 3 * longint'(n_beats) + 100000;
@@ -1086,6 +1187,7 @@ module udine_ulgb_tb;
       end
       if (test_name == "late_table" && k == 2) begin
         hold_late_table(k);
+        queued_commit(k);
       end
       if (test_name == "core_reset" && k == 3) begin
         core_reset(k);

@@ -15,6 +15,7 @@ module ulgb_tb_ring_agent (
   int owed = 0;
   int seen = 0;
   logic [45:0] last_beat = '0;
+  logic [45:0] reply_log [0:15];
   int last_latency = 0;
   longint ring_cycle = 0;
   longint sent_cycle = 0;
@@ -37,6 +38,7 @@ module ulgb_tb_ring_agent (
       end else begin
         seen <= seen + 1;
         last_beat <= ring_out_data;
+        reply_log[seen % 16] <= ring_out_data;
         last_latency <= int'(ring_cycle - sent_cycle);
       end
     end
@@ -68,6 +70,38 @@ module ulgb_tb_ring_agent (
     ok = (seen >= owed);
     reply = last_beat;
     latency = last_latency;
+    if (!ok) begin
+      owed = seen;
+    end
+  endtask
+
+  // Beats on consecutive ring cycles, then their replies in order. The ring has no flow control, so a node
+  // must take a beat in every cycle.
+  task automatic burst(input logic [45:0] data [0:7], input int count, output logic [45:0] replies [0:7],
+                       output bit ok);
+    int first;
+    int waited;
+
+    first = owed;
+    @(negedge ring_clk);
+    for (int i = 0; i < count; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = data[i];
+      owed = owed + 1;
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+
+    waited = 0;
+    while (seen < owed && waited < REPLY_TIMEOUT) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+    end
+    ok = (seen >= owed);
+    for (int i = 0; i < count; i++) begin
+      replies[i] = reply_log[(first + i) % 16];
+    end
     if (!ok) begin
       owed = seen;
     end

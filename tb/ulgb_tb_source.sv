@@ -16,6 +16,9 @@ module ulgb_tb_source #(
   input  int                   gap_percent,
   input  int unsigned          seed,
 
+  // random tuser[4:1] on words that do not start a slot, where it is ignored
+  input  logic                 scramble_user,
+
   // words taken so far, and a pulse in the cycle after each transfer
   output int                   sent,
   output logic                 accepted
@@ -110,6 +113,9 @@ module ulgb_tb_source #(
       if (offer) begin
         tdata <= words[next_index][DATA_BITS-1:0];
         tuser <= words[next_index][DATA_BITS+4:DATA_BITS];
+        if (scramble_user && !words[next_index][DATA_BITS]) begin
+          tuser[4:1] <= 4'(state >> 20);
+        end
         tlast <= words[next_index][DATA_BITS+5];
       end else begin
         tdata <= '0;
