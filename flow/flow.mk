@@ -106,9 +106,12 @@ $(RESULTS_DIR)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS_DIR)/3_3
 floorplan-check: $(PLACED_DEF) checks/floorplan_check.py $(FLOORPLAN_PLAN)
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --scan-report $(REPORTS_DIR)/scan_chains.rpt
 
-place-image: $(RESULTS_DIR)/3_place.png
+# The full picture, and a small copy for documents
+place-image: $(RESULTS_DIR)/3_place_small.png
 $(RESULTS_DIR)/3_place.png: $(PLACED_DEF) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS_DIR)/3_place_image.log 2>&1
+$(RESULTS_DIR)/3_place_small.png: $(RESULTS_DIR)/3_place.png
+	convert $< -resize 800x -colors 64 $@
 
 clean-place:
 	rm -f $(RESULTS_DIR)/2_*.odb $(RESULTS_DIR)/2_*.def $(RESULTS_DIR)/3_*

@@ -5,9 +5,11 @@ foreach lef $::env(FLOW_LEF_FILES) {
 }
 read_def $::env(LAYOUT_DEF)
 
+# Cells under one pixel high are not drawn, so a row gets a pixel and a half
 set block [ord::get_db_block]
-set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 800.0}] \
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set resolution [expr {$row_height / double([$block getDbUnitsPerMicron]) / 1.5}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/names false} \
