@@ -324,8 +324,9 @@ module udine_ulgb_tb;
   // index of each stream's start of slot, by slot number, -1 where the stream sends nothing in that slot
   int slot_start_word [0:4][0:15];
 
-  // late tables that the run causes, the end of the case included
+  // late tables that the run causes, the end of the case included, and bad tables that it adds
   int expected_late = 1;
+  int expected_table_errors = 0;
 
   //--------------------------------------------------------------------------------------------------------------
   // verdict
@@ -840,6 +841,55 @@ module udine_ulgb_tb;
     end
   endtask
 
+  // desc file line: {2'b0, tlast, tuser[4:0], tdata}
+  function automatic logic [71:0] desc_line(input bit last, input bit start, input int slot, input logic [63:0] data);
+    return {2'b0, last, 4'(slot), start, data};
+  endfunction
+
+  task automatic insert_desc(input int index, input logic [71:0] value);
+    bit ok;
+
+    u_desc.insert(index, value, ok);
+    if (!ok) begin
+      fail("bench: no room for a bad table in the desc stream");
+    end
+    n_desc = n_desc + 1;
+    for (int k = 0; k <= n_tables; k++) begin
+      if (table_start[k] >= index) begin
+        table_start[k] = table_start[k] + 1;
+      end
+    end
+  endtask
+
+  // Three tables that the block must discard, each counting one table error and sending nothing: a header whose
+  // slot field differs from its tuser, a tlast one entry early, and a table cut short by the next real header.
+  // Their entries are copies of real ones, so a table taken by mistake would show in the output.
+  task automatic insert_bad_tables();
+    logic [63:0] entry;
+    int slot;
+    int at;
+
+    if (n_tables < 3 || table_start[2] - table_start[1] < 2) begin
+      fail("bench: the case has too few tables or entries for bad tables");
+    end
+    entry = u_desc.word(table_start[1] + 1);
+    slot = table_slot[1];
+    at = table_start[1];
+    insert_desc(at, desc_line(1'b0, 1'b1, slot, {53'd0, 7'd2, 4'((slot + 1) % 16)}));
+    insert_desc(at + 1, desc_line(1'b0, 1'b0, 0, entry));
+    insert_desc(at + 2, desc_line(1'b1, 1'b0, 0, entry));
+
+    slot = table_slot[2];
+    at = table_start[2];
+    insert_desc(at, desc_line(1'b0, 1'b1, slot, {53'd0, 7'd3, 4'(slot)}));
+    insert_desc(at + 1, desc_line(1'b0, 1'b0, 0, entry));
+    insert_desc(at + 2, desc_line(1'b1, 1'b0, 0, entry));
+    insert_desc(at + 3, desc_line(1'b0, 1'b1, slot, {53'd0, 7'd3, 4'(slot)}));
+    insert_desc(at + 4, desc_line(1'b0, 1'b0, 0, entry));
+    expected_table_errors = 3;
+    note("three bad tables put in the desc stream ahead of tables 1 and 2");
+  endtask
+
   // first pusch0 word of the measured symbol: the word after the tlast of the symbol before it
   task automatic find_figure_word();
     logic [135:0] word;
@@ -1089,8 +1139,8 @@ module udine_ulgb_tb;
       ring_expect(ADDR_STAT_DROPS, expected_status[1] & 32'hFFFF, "STAT_DROPS");
       ring_expect(ADDR_STAT_REJECTS, expected_status[2] & 32'hFFFF, "STAT_REJECTS");
     end
-    ring_expect(ADDR_STAT_ERRORS, {expected_status[5][15:0], expected_status[4][7:0], 8'(expected_late)},
-                "STAT_ERRORS");
+    ring_expect(ADDR_STAT_ERRORS, {expected_status[5][15:0], expected_status[4][7:0] + 8'(expected_table_errors),
+                                   8'(expected_late)}, "STAT_ERRORS");
     ring_expect(ADDR_STAT_FLAGS, {26'd0, 1'b1, expected_status[6][4:0]}, "STAT_FLAGS");
   endtask
 
@@ -1154,6 +1204,9 @@ module udine_ulgb_tb;
 
     load_case();
     max_cycles = 3 * longint'(n_beats) + 100000;
+    if (test_name == "short_source") begin
+      insert_bad_tables();
+    end
     measure_fill = (test_name == "workload");
     if (measure_fill) begin
       find_figure_word();

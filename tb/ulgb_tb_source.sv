@@ -49,6 +49,19 @@ module ulgb_tb_source #(
     ok = 1'b1;
   endtask
 
+  // a word put in ahead of word index, before the run starts
+  task automatic insert(input int index, input logic [DATA_BITS+7:0] value, output bit ok);
+    ok = (count < DEPTH && index >= 0 && index <= count);
+    if (!ok) begin
+      return;
+    end
+    for (int i = count; i > index; i--) begin
+      words[i] = words[i - 1];
+    end
+    words[index] = value;
+    count = count + 1;
+  endtask
+
   function automatic logic [DATA_BITS+7:0] word(input int index);
     return words[index];
   endfunction
