@@ -29,11 +29,11 @@ set_max_transition 100 [current_design]
 set_max_transition -clock_path 60 [all_clocks]
 
 # Crossings between clk and ring_clk
-# Configuration and status cross on toggles through two-flop synchronizers, and their words are held until the
-# synchronized toggle has arrived, so only the skew between word and toggle matters. One functional core cycle
-# bounds it, far inside the two cycles of the synchronizer.
+# Configuration and status words cross under a request and acknowledge handshake, whose levels pass two-flop
+# synchronizers. A word is held from a cycle before its request until the acknowledge returns, so only the skew
+# between word and request matters. One functional core cycle bounds it, inside the synchronizer's two cycles.
 set_max_delay -ignore_clock_latency $functional_core_period -from [get_clocks ring_clk] -to [get_clocks clk]
-# Same bound for status words and toggles into the ring domain.
+# Same bound for status words and handshake levels into the ring domain.
 set_max_delay -ignore_clock_latency $functional_core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are unrelated, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -41,7 +41,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Resets
-# rst_n is asynchronous and reaches only the clears of the core reset synchronizer; one core cycle bounds its wire.
+# rst_n is asynchronous and reaches only the clears of the core reset synchronizer. One core cycle bounds its wire.
 set_max_delay -ignore_clock_latency $functional_core_period -from [get_ports rst_n]
 # No hold check on an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]
