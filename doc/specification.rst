@@ -157,6 +157,70 @@ mappers then unwind their marks in the current symbol (one PRB per cycle through
 and skip the group's later symbols of the slot. ``u_ref_share`` likewise stops. Realignment at the next slot is
 per stream.
 
+Floorplan
+---------
+
+The block is a rectangle of about 1.6:1, long side east-west, at 53% utilization counted as standard cells, taps
+and macros over the core. The sixteen banks fill the middle and east in two rows, layer 0 flush with the north
+core edge and layer 1 flush with the south edge, so no short rows are left there. Each row holds four
+back-to-back pairs. The west bank of a pair is mirrored (MY) and the east bank is not, so the pins of both, which
+all sit on the bank's west edge on M4, face a 12 um channel between them. That channel holds the pair's bank
+input and capture registers. The rows end about 14 um from the east edge, where the east output register sits
+beside the IFFT pins, and the channel between the rows carries the drain's mux and the layer-0 writer buses.
+
+The west region holds the FIFOs and mappers beside their ports, the descriptor engine with its two memories under
+the ``desc_`` pins, and the ring node. Pins sit on their interface's edge in bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Layers
+   * - west
+     - ``pusch0_`` (north half), ``ref_`` (middle), ``pusch1_`` (south half)
+     - M4, M6
+   * - north, x below about 105 um
+     - ``ring_*`` and ``ring_clk``, ``desc_``, ``pucch_``, ``srs_``, west to east
+     - M5, M7
+   * - east
+     - ``ifft_tdata[127:0]``, the IFFT controls, ``ifft_tdata[255:128]``, north to south
+     - M4, M6
+   * - south, west of the middle
+     - ``clk`` at the southwest corner, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``, scan ports
+     - M5, M7
+
+The trial outline is sized from the first synthesis plus stated growth: 0.073 um2 a flop for the scan flops, two
+hold buffers at each of the 2,354 SRAM input pins, and the area that placement repair was measured to add. The
+outline fixed at RTL freeze comes from the routed cell area of the first full pass. The flow's sizing report
+(``reports/2_1_floorplan_sizing.rpt``) gives each term.
+
+Clocks
+------
+
+``clk`` enters at the southwest corner, and most of its sinks lie 250 to 500 um of wire away, in the bank
+channels and the east strip. The tree is built from a trunk of large buffers on M6 and M7 at double width and
+spacing, from the pin to taps in the west region and along the middle channel, with leaf trees below the taps.
+Each SRAM clock pin hangs on the register tree through its own buffer, because a 25 fF macro pin on a leaf net
+breaks the 60 ps clock transition. Clock gates are used only in the input FIFOs, in the west region, and none
+sits ahead of the bank channels or the east strip, where the trunk is longest. Insertion delay is at most 350 ps
+and skew at most 80 ps, and the port registers lie within 47 ps of the mean arrival.
+
+``ring_clk`` clocks only the ring node, the ring side of the crossing and the ring's reset synchronizer, all in
+the northwest corner under its pin.
+
+Power and scan
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, a macro grid onto the banks' M4 power pins, M7 straps and an M8
+and M9 mesh. The block's supply pins are its M9 straps. Static drop is taken with 3 mW for each bank and 1 mW for
+each descriptor memory.
+
+After the floorplan every flop except the four reset-synchronizer flops becomes an SDFH scan flop, which has
+only QN, so chains invert. Chains are stitched by location after the first global placement, eight on ``clk``
+and one on ``ring_clk``, and none ends on a synchronizer's first stage. ``scan_en`` drives the clock gates' test
+enable, and ``test_mode`` holds both reset synchronizers' outputs inactive.
+
 Sizes and margins
 -----------------
 
@@ -183,4 +247,14 @@ Sizes and margins
      - 16 x 16.72 x 84 + 2 x 16.72 x 21.6
    * - logic budget in a cycle
      - about 740 ps
-     - 941 less 28 uncertainty, clock-to-Q and setup of the scan flop, 5% derate
+     - 941 less 28 uncertainty, about 78 clock-to-Q of the scan flop and its setup, and the 5% derate on data and
+       clock paths
+   * - SRAM read
+     - 240 ps
+     - 218 ps in the typical-only view with the 10% derate, so the capture register sits beside the bank
+   * - middle channel
+     - about 26 um
+     - core height less two 84 um rows
+   * - pair width
+     - 45.4 um
+     - two 16.72 um banks and a 12 um channel
