@@ -4,12 +4,16 @@
 set out $::env(SYNTH_OUT)
 set_thread_count $::env(SYNTH_THREADS)
 
-# Libraries: LVT base and SLVT for late paths, SRAM views last
+# Libraries: LVT base and SLVT for late paths, SRAM views last, and the layers for wire estimates
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavour {LVT SLVT} {
     read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]]
 }
 read_liberty $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_128x64.lib
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/fakeram_256x128.lef $lef_dir/fakeram7_128x64.lef
 set_dont_use $::env(DONT_USE_CELLS)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 set_port_buffer BUFx2_ASAP7_75t_L
