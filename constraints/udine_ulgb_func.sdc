@@ -6,9 +6,9 @@ source [file join [file dirname [info script]] udine_ulgb_common.sdc]
 
 # Test pins
 # Scan shift is off in functional operation.
-set_case_analysis 0 scan_en
+set_case_analysis 0 [get_ports scan_en]
 # The reset synchronizers follow rst_n and ring_rst_n in functional operation.
-set_case_analysis 0 test_mode
+set_case_analysis 0 [get_ports test_mode]
 
 # Core streams
 set core_outside [at_mean_arrival clk]
@@ -23,10 +23,10 @@ set ring_outside [at_mean_arrival ring_clk]
 set_port_budget $ring_outside 4000 {ring_in_* ring_out_*}
 
 # Scan ports
+# Chains 0 to 7 run on clk and chain 8 on ring_clk. In functional operation the tester holds scan_in, which
+# reaches only the unused scan inputs of the chains' first flops, so these ports get their clock and no budget.
+set_port_budget $core_outside 0 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+set_port_budget $core_outside 0 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+set_port_budget $ring_outside 0 {scan_in[8] scan_out[8]}
 # The chains carry nothing in functional operation, and the tester does not watch scan_out then.
-set_false_path -to scan_out*
-# scan_in is held by the tester and feeds only the first scan input of each chain, which scan_en leaves unused;
-# one core cycle still keeps its wire short.
-set_max_delay -ignore_clock_latency $functional_core_period -from scan_in*
-# No hold check on scan_in while it is held.
-set_false_path -hold -from scan_in*
+set_false_path -to [get_ports scan_out*]
