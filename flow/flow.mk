@@ -111,7 +111,7 @@ place-image: $(RESULTS_DIR)/3_place_small.png
 $(RESULTS_DIR)/3_place.png: $(PLACED_DEF) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS_DIR)/3_place_image.log 2>&1
 $(RESULTS_DIR)/3_place_small.png: $(RESULTS_DIR)/3_place.png
-	convert $< -resize 800x -colors 64 $@
+	convert $< -filter Box -resize 800x -colors 64 $@
 
 clean-place:
 	rm -f $(RESULTS_DIR)/2_*.odb $(RESULTS_DIR)/2_*.def $(RESULTS_DIR)/3_*
