@@ -313,7 +313,7 @@ Throughput
 
 With ``ifft_tready`` high, the grid takes one word per layer per cycle. ``fill_cycles`` is counted from the edge
 at which the first PUSCH word of a two-layer 273-PRB data symbol is accepted to the edge at which that symbol's
-buffer turns full, with the previous symbol draining. It is below 850 at ``FIFO_DEPTH`` 8.
+buffer turns full, with the previous symbol draining. It is below 850 at every ``FIFO_DEPTH`` from 4 to 12.
 
 Framing checks and resynchronization
 ------------------------------------

@@ -4,7 +4,7 @@
 module udine_ulgb
   import ulgb_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 4
 ) (
   // clocks and resets
   input  logic         clk,
