@@ -506,7 +506,7 @@ module udine_ulgb_tb;
       index = next_beat;
       if (restart_pending) begin
         if (restart_table < 0) begin
-          fail("ifft beat after a core reset before any table was taken");
+          fail("ifft beat after reset before any table was taken");
         end
         index = restart_table * BEATS_PER_SLOT;
         restart_pending <= 1'b0;
@@ -1014,6 +1014,8 @@ module udine_ulgb_tb;
   // taken words of slot k - 1, which the block drops, but none of slot k.
   task automatic core_reset(input int k);
     logic [63:0] written;
+    logic [31:0] value;
+    int reads;
 
     written = slot_config[k - 1];
     wait_beats((k - 2) * BEATS_PER_SLOT + 5 * WORDS_PER_SYMBOL + 400);
@@ -1033,6 +1035,17 @@ module udine_ulgb_tb;
     ring_expect(ADDR_PRIORITY, written[63:32] & PRIORITY_MASK, "PRIORITY after core reset");
     ring_expect(ADDR_PUSCH_CFG, written[31:0] & PUSCH_CFG_MASK, "PUSCH_CFG after core reset");
     commit_idle("core reset");
+
+    // counters restart at zero, and the snapshot follows within a few ring cycles
+    reads = 0;
+    do begin
+      ring_read(ADDR_STAT_SYMBOLS, value);
+      reads = reads + 1;
+    end while (value != 32'd0 && reads < 20);
+    if (value != 32'd0) begin
+      fail($sformatf("core reset: STAT_SYMBOLS still reads %0d", value));
+    end
+    ring_expect(ADDR_STAT_ERRORS, 32'd0, "STAT_ERRORS after core reset");
   endtask
 
   // The core's request for the shadow after its reset is served without a commit.
