@@ -23,10 +23,13 @@ set ring_outside [at_mean_arrival ring_clk]
 set_port_budget $ring_outside 4000 {ring_in_* ring_out_*}
 
 # Scan ports
-# Chains 0 to 7 run on clk and chain 8 on ring_clk. In functional operation the tester holds scan_in, which
-# reaches only the unused scan inputs of the chains' first flops, so these ports get their clock and no budget.
-set_port_budget $core_outside 0 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+# Chains 0 to 7 run on clk and chain 8 on ring_clk, so each scan output takes its chain's clock.
 set_port_budget $core_outside 0 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
-set_port_budget $ring_outside 0 {scan_in[8] scan_out[8]}
+set_port_budget $ring_outside 0 scan_out[8]
 # The chains carry nothing in functional operation, and the tester does not watch scan_out then.
 set_false_path -to [get_ports scan_out*]
+# The tester holds scan_in in functional operation, and it reaches only the unused scan inputs of the chains'
+# first flops. It is bounded like an asynchronous input, by one core cycle, to keep its wires short.
+set_max_delay -ignore_clock_latency $functional_core_period -from [get_ports scan_in*]
+# No hold check on scan_in while it is held.
+set_false_path -hold -from [get_ports scan_in*]

@@ -6,9 +6,9 @@ source [file join [file dirname [info script]] udine_ulgb_common.sdc]
 
 # Test pins
 # Every scan flop takes its scan input, and every clock gate is open.
-set_case_analysis 1 scan_en
+set_case_analysis 1 [get_ports scan_en]
 # The reset synchronizers' outputs are held inactive while the chains shift.
-set_case_analysis 1 test_mode
+set_case_analysis 1 [get_ports test_mode]
 
 # Core ports, with the eight chains on clk
 set core_outside [at_mean_arrival clk]
