@@ -5,7 +5,7 @@ RESULTS_DIR = build/$(DESIGN)
 REPORTS_DIR = $(RESULTS_DIR)/reports
 LOGS_DIR    = $(RESULTS_DIR)/logs
 STAMP_DIR   = $(RESULTS_DIR)/stamps
-THREADS     = 4
+THREADS     = 8
 FLOW_THREADS = $(THREADS)
 PYTHON     ?= python3
 STAMP       = $(PYTHON) flow/hash/stamp.py
@@ -31,7 +31,7 @@ SYNTH_DONT_USE = DFFHQx4* DFFLQx4* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_NETLIST = $(RESULTS_DIR)/1_synth.v
 SYNTH_SDC     = $(RESULTS_DIR)/1_synth.sdc
 
-.PHONY: all synth eqcheck early ci-flow FORCE
+.PHONY: all synth eqcheck early ci-flow ci FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -48,6 +48,10 @@ early: $(PLACED_DEF) | $(LOGS_DIR)
 	  status=$$?; grep -E "^(PASS|FAIL|N/A) |^ +(fail|note)|^SIGNOFF" $(LOGS_DIR)/early.log; exit $$status
 
 ci-flow: synth place eqcheck early
+
+# Every check of a landing: model, vectors, sign-off of the function, the flow to placement and its checks
+ci:
+	bash checks/ci.sh
 
 # build/ may be a link to a cache that is not there yet
 $(STAMP_DIR) $(LOGS_DIR) $(REPORTS_DIR):
