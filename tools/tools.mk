@@ -7,7 +7,8 @@ SIM_EXE   ?= poppy
 PNR_RUN   ?= $(PNR_EXE) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 IMAGE_RUN ?= openroad -no_init -exit -threads $(FLOW_THREADS)
 
-TOOL_VERSIONS := $(shell for tool in $(SYNTH_EXE) $(EQUIV_EXE) $(PNR_EXE); do $$tool --version 2>&1 | head -n 1; done)
+SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>&1 | head -n 1)
+EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>&1 | head -n 1)
 
 # Slow-corner libraries: LVT and SLVT for synthesis, every flavour for the equivalence check
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -16,8 +17,8 @@ SYNTH_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
              $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
 
-# Synthesis
-SYNTH_SETTINGS = $(TOOL_VERSIONS) | $(DESIGN) | $(THREADS) | $(SYNTH_DONT_USE) | $(SYNTH_LIBS)
+# Synthesis, which gives the same netlist at any thread count
+SYNTH_SETTINGS = $(SYNTH_VERSION) | $(DESIGN) | $(SYNTH_DONT_USE) | $(SYNTH_LIBS)
 
 $(STAMP_DIR)/synth.in: FORCE | $(STAMP_DIR)
 	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl --text "$(SYNTH_SETTINGS)"
@@ -33,7 +34,7 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMP_DIR)/synth.in | $(LOGS_DIR) $(REPORTS_D
 # Equivalence of the last placed netlist with the RTL, scan held off. The checker refuses inputs in its own
 # folder and paths through links, so it runs in the real folder with its inputs one level below.
 EQUIV_DIR = $(RESULTS_DIR)/eqcheck
-EQUIV_SETTINGS = $(TOOL_VERSIONS) | $(DESIGN) | $(THREADS) | $(EQUIV_LIBS)
+EQUIV_SETTINGS = $(SYNTH_VERSION) | $(EQUIV_VERSION) | $(DESIGN) | $(EQUIV_LIBS)
 
 $(STAMP_DIR)/eqcheck.in: $(SYNTH_NETLIST) $(PLACED_NETLIST) FORCE | $(STAMP_DIR)
 	@$(STAMP) $@ $(PLACED_NETLIST) $(RTL_FILES) $(RESULTS_DIR)/1_synth_stages tools/eqcheck_job.yaml tools/remove_ports.py \
