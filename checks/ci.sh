@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Every check that CI runs, each counted; a check that cannot run counts as failed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED, last lines of $OUT/$name.log:"
+    tail -n 25 "$OUT/$name.log"
+  fi
+}
+
+step model_selftest python3 tests/test_model.py
+step vectors_current bash -c "python3 tests/cases/generate.py && git diff --quiet -- tests/cases"
+step signoff_function signoff run signoff/udine_ulgb.toml --only lock,design,bench,mutants --out "$OUT/signoff_function"
+step flow_to_placement make place
+step floorplan_check make floorplan-check
+step equivalence make eqcheck
+step early_signoff make early
+
+grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" "$OUT/signoff_function.log" || true
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
