@@ -28,8 +28,6 @@ set_port_budget $core_outside 0 {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 set_port_budget $ring_outside 0 scan_out[8]
 # The chains carry nothing in functional operation, and the tester does not watch scan_out then.
 set_false_path -to [get_ports scan_out*]
-# The tester holds scan_in in functional operation, and it reaches only the unused scan inputs of the chains'
-# first flops. It is bounded like an asynchronous input, by one core cycle, to keep its wires short.
-set_max_delay -ignore_clock_latency $functional_core_period -from [get_ports scan_in*]
-# No hold check on scan_in while it is held.
-set_false_path -hold -from [get_ports scan_in*]
+# The chip holds scan_in low in functional operation. Its only loads are the scan inputs of the chains' first
+# flops, which scan_en leaves unused, so it is held constant here rather than timed.
+set_case_analysis 0 [get_ports scan_in*]
