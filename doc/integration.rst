@@ -65,4 +65,5 @@ Test
 Scan has eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``ring_clk`` (bit 8). The
 scan flops have only an inverted output, so a chain may invert; the chain's length and polarity are in the
 hand-off. ``test_mode`` holds both internal resets inactive, and ``scan_en`` enables the clock gates during
-shift. In functional mode both are held low.
+shift. In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and the constraints of that mode
+take them as constants.
