@@ -424,18 +424,28 @@ module udine_ulgb_tb;
   int ready_phase = 0;
   int ready_hole = 0;
 
-  // mode 1: low in exactly one cycle of every four, at a random place in each group
+  // Low in exactly one cycle of every four, at a random place in each group. Long stalls, when asked for, hold
+  // the drain so that both buffers stand full while the other waits.
+  int ready_stall = 0;
+  bit long_stalls = 1'b0;
+
   always @(posedge clk) begin
     int unsigned state;
 
     if (ready_mode == 1) begin
       state = ready_state;
-      if (ready_phase == 0) begin
+      if (ready_stall > 0) begin
+        ready_stall <= ready_stall - 1;
+        ifft_tready <= 1'b0;
+      end else if (ready_phase == 0) begin
         state = state ^ (state << 13);
         state = state ^ (state >> 17);
         state = state ^ (state << 5);
         ready_hole <= state % 4;
         ifft_tready <= (state % 4) != 0;
+        if (long_stalls && ((state >> 8) % 128) == 0) begin
+          ready_stall <= 50 + (state >> 16) % 400;
+        end
       end else begin
         ifft_tready <= ready_phase != ready_hole;
       end
@@ -1192,8 +1202,13 @@ module udine_ulgb_tb;
     case (test_name)
       "workload", "dmrs_ptrs_one", "dmrs_ptrs_two", "hopping", "mixed", "short_source", "config_split":
         case_name = test_name;
-      "late_table", "backpressure", "core_reset":
+      "late_table", "core_reset":
         case_name = "multi";
+
+      // Other seeds play the mixed case, whose short and empty symbols, under long stalls, leave both buffers
+      // full with the older one waiting.
+      "backpressure":
+        case_name = (seed == 1) ? "multi" : "mixed";
       "ring_reset":
         case_name = "mixed";
       default: begin
@@ -1205,6 +1220,7 @@ module udine_ulgb_tb;
     if (test_name == "backpressure") begin
       ready_mode = 1;
       gap_percent = 25;
+      long_stalls = (seed != 1);
     end
     if (test_name == "dmrs_ptrs_two" || test_name == "hopping") begin
       gap_percent = 10;

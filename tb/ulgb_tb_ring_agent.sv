@@ -1,4 +1,4 @@
-// Rest of the configuration ring, one beat in flight at a time
+// Rest of the configuration ring: drives ring_in and collects what comes out of ring_out
 
 module ulgb_tb_ring_agent (
   input  logic        ring_clk,
