@@ -5,6 +5,7 @@ EQUIV_EXE ?= eqcheck
 PNR_EXE   ?= laypnr
 SIM_EXE   ?= poppy
 PNR_RUN   ?= $(PNR_EXE) -no_init -no_splash -exit -threads $(FLOW_THREADS)
+export PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
 IMAGE_RUN ?= openroad -no_init -exit -threads $(FLOW_THREADS)
 
 SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>&1 | head -n 1)

@@ -1,0 +1,11 @@
+# Options of the place-and-route program that OpenROAD's commands lack
+
+# Slew and skew aims of the tree builder, in ps
+proc clock_tree_options {} {
+  return [list -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)]
+}
+
+# Routing layers of single nets, kept by global and detailed routing
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
