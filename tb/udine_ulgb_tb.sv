@@ -199,8 +199,6 @@ module udine_ulgb_tb;
   int unsigned seed = 1;
   int sent [0:4];
   int desc_sent;
-  logic stream_accepted [0:4];
-  logic desc_accepted;
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_pusch0 (
     .clk           (clk),
@@ -213,8 +211,7 @@ module udine_ulgb_tb;
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd11),
     .scramble_user (scramble_user),
-    .sent          (sent[PUSCH0]),
-    .accepted      (stream_accepted[PUSCH0])
+    .sent          (sent[PUSCH0])
   );
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_pusch1 (
@@ -228,8 +225,7 @@ module udine_ulgb_tb;
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd22),
     .scramble_user (scramble_user),
-    .sent          (sent[PUSCH1]),
-    .accepted      (stream_accepted[PUSCH1])
+    .sent          (sent[PUSCH1])
   );
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_ref (
@@ -243,8 +239,7 @@ module udine_ulgb_tb;
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd33),
     .scramble_user (scramble_user),
-    .sent          (sent[REF]),
-    .accepted      (stream_accepted[REF])
+    .sent          (sent[REF])
   );
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_pucch (
@@ -258,8 +253,7 @@ module udine_ulgb_tb;
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd44),
     .scramble_user (scramble_user),
-    .sent          (sent[PUCCH]),
-    .accepted      (stream_accepted[PUCCH])
+    .sent          (sent[PUCCH])
   );
 
   ulgb_tb_source #(.DATA_BITS(128), .DEPTH(MAX_WORDS)) u_srs (
@@ -273,8 +267,7 @@ module udine_ulgb_tb;
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd55),
     .scramble_user (scramble_user),
-    .sent          (sent[SRS]),
-    .accepted      (stream_accepted[SRS])
+    .sent          (sent[SRS])
   );
 
   ulgb_tb_source #(.DATA_BITS(64), .DEPTH(MAX_DESC_WORDS)) u_desc (
@@ -288,8 +281,7 @@ module udine_ulgb_tb;
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd66),
     .scramble_user (scramble_user),
-    .sent          (desc_sent),
-    .accepted      (desc_accepted)
+    .sent          (desc_sent)
   );
 
   ulgb_tb_ring_agent u_ring (
@@ -332,12 +324,10 @@ module udine_ulgb_tb;
   // verdict
 
   bit failed = 1'b0;
-  string first_failure = "";
 
   task automatic fail(input string message);
     if (!failed) begin
       failed = 1'b1;
-      first_failure = message;
       $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, cycle, message);
       $display("BENCH FAIL test=%s case=%s: %s", test_name, case_name, message);
       $finish;

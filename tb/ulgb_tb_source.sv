@@ -19,9 +19,8 @@ module ulgb_tb_source #(
   // random tuser[4:1] on words that do not start a slot, where it is ignored
   input  logic                 scramble_user,
 
-  // words taken so far, and a pulse in the cycle after each transfer
-  output int                   sent,
-  output logic                 accepted
+  // words taken so far
+  output int                   sent
 );
 
   // file line: {2'b0, tlast, tuser[4:0], tdata}
@@ -83,7 +82,6 @@ module ulgb_tb_source #(
     tlast = 1'b0;
     tuser = '0;
     sent = 0;
-    accepted = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -101,11 +99,9 @@ module ulgb_tb_source #(
     end
 
     next_index = sent;
-    accepted <= 1'b0;
     if (tvalid && tready) begin
       next_index = sent + 1;
       sent <= next_index;
-      accepted <= 1'b1;
     end
 
     // a word once offered stays until it is taken
