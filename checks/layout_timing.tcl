@@ -1,0 +1,35 @@
+# Libraries, layout, constraints and parasitics for one corner, shared by the project's timing checks
+
+foreach lef $::env(CHECK_LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(CHECK_LIB_FILES) {
+  read_liberty $lib
+}
+read_def $::env(CHECK_DEF)
+read_sdc $::env(CHECK_SDC)
+
+# Clocks propagated through the tree; where the port still drives the registers there is no tree yet, and a
+# check that allows it times with ideal clocks
+set port_loads [llength [get_pins -quiet -of_objects [get_nets clk]]]
+if {$::env(CHECK_CLOCKS) eq "propagated" || $port_loads <= 64} {
+  set_propagated_clock [all_clocks]
+  set clock_kind propagated
+} else {
+  set clock_kind ideal
+}
+
+# Parasitics: a given SPEF, else extracted from routed wires, else estimated from placement
+set parasitics $::env(CHECK_PARASITICS)
+if {$parasitics eq "spef"} {
+  read_spef $::env(CHECK_SPEF)
+} elseif {$parasitics eq "extracted"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(CHECK_RC_RULES)
+  write_spef $::env(CHECK_SPEF)
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $::env(CHECK_RC_SETTINGS)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
