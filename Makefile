@@ -37,6 +37,7 @@ all: ci-flow
 include tools/tools.mk
 FLOW_MK ?= flow/flow.mk
 -include $(FLOW_MK)
+include checks/checks.mk
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 

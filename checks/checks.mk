@@ -1,0 +1,80 @@
+# The project's own checks of a layout, for the targets that the sign-off command does not measure.
+# `make checks` runs them all on the final layout; CHECKS_STAGE=4_cts (or 3_place) runs them on an earlier one.
+
+CHECKS_STAGE       ?= 6_final
+CHECKS_DIR         ?= build/checks
+CHECKS_DEF         ?= $(RESULTS_DIR)/$(CHECKS_STAGE).def
+CHECKS_NETLIST     ?= $(CHECKS_DIR)/$(CHECKS_STAGE).v
+CHECKS_SCAN_REPORT ?= $(REPORTS_DIR)/scan_chains.rpt
+CHECKS_FUNC_SDC    ?= constraints/$(DESIGN)_func.sdc
+CHECKS_SHIFT_SDC   ?= constraints/$(DESIGN)_shift.sdc
+CHECKS_STA_RUN     ?= openroad -no_init -exit -threads 1
+CHECKS_PYTHON      ?= $(or $(PYTHON),python3)
+
+# Bars from the specification
+UTILIZATION_TARGET    = 53
+UTILIZATION_TOLERANCE = 1
+PLANNED_CELLS         = 50000
+SLVT_MAX_PERCENT      = 25
+HOLD_BUFFER_MAX_PERCENT = 10
+CLOCK_MAX_INSERTION   = 350
+CLOCK_MAX_SKEW        = 80
+ECO_HOLD_MARGIN       = 5
+ECO_SLEW_WINDOW       = 80 100
+ECO_BUDGET_PERCENT    = 4
+
+# Hold repair names its buffers so; the final layout has been through it
+HOLD_BUFFER_PATTERN   = hold[0-9]+
+HOLD_BUFFER_REQUIRE   = $(if $(filter 6_final 5_%,$(CHECKS_STAGE)),--require)
+
+CHECKS = utilization slvt_share hold_buffers clock_tree eco_population scan_shift
+CHECK_LOG = $(CHECKS_DIR)/$(CHECKS_STAGE)_$(1).log
+# Runs one check into its log and prints the summary line, keeping the check's exit status
+RUN_CHECK = mkdir -p $(CHECKS_DIR) && export STA_RUN="$(CHECKS_STA_RUN)"; \
+  $(CHECKS_PYTHON) checks/$(1).py $(2) > $(call CHECK_LOG,$(1)) 2>&1; status=$$?; \
+  tail -n 1 $(call CHECK_LOG,$(1)); exit $$status
+
+.PHONY: checks $(addprefix check-,$(CHECKS)) checks-faults
+
+# Every check runs, and the target fails if any of them did
+checks:
+	@status=0; for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check CHECKS_STAGE=$(CHECKS_STAGE) || status=1; \
+	done; exit $$status
+
+check-utilization:
+	@$(call RUN_CHECK,utilization,--def $(CHECKS_DEF) --target $(UTILIZATION_TARGET) \
+	  --tolerance $(UTILIZATION_TOLERANCE) --planned-cells $(PLANNED_CELLS))
+
+check-slvt_share:
+	@$(call RUN_CHECK,slvt_share,--def $(CHECKS_DEF) --max-percent $(SLVT_MAX_PERCENT))
+
+check-hold_buffers:
+	@$(call RUN_CHECK,hold_buffers,--def $(CHECKS_DEF) --max-percent $(HOLD_BUFFER_MAX_PERCENT) \
+	  --pattern '$(HOLD_BUFFER_PATTERN)' $(HOLD_BUFFER_REQUIRE))
+
+check-clock_tree:
+	@$(call RUN_CHECK,clock_tree,--def $(CHECKS_DEF) --sdc $(CHECKS_FUNC_SDC) \
+	  --out $(CHECKS_DIR)/$(CHECKS_STAGE)_clock_tree --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW))
+
+check-eco_population:
+	@$(call RUN_CHECK,eco_population,--def $(CHECKS_DEF) --func-sdc $(CHECKS_FUNC_SDC) \
+	  --shift-sdc $(CHECKS_SHIFT_SDC) --out $(CHECKS_DIR)/$(CHECKS_STAGE)_eco_population \
+	  --hold-margin $(ECO_HOLD_MARGIN) --slew-window $(ECO_SLEW_WINDOW) --budget-percent $(ECO_BUDGET_PERCENT))
+
+check-scan_shift:
+	@[ $(CHECKS_NETLIST) -nt $(CHECKS_DEF) ] || $(call WRITE_NETLIST,$(CHECKS_DEF),$(CHECKS_NETLIST))
+	@$(call RUN_CHECK,scan_shift,--netlist $(CHECKS_NETLIST) --chains $(CHECKS_SCAN_REPORT) \
+	  --out $(CHECKS_DIR)/$(CHECKS_STAGE)_scan_shift)
+
+# The netlist of the checked layout itself, written again whenever the layout is newer
+WRITE_NETLIST = { mkdir -p $(CHECKS_DIR) && CHECK_DEF=$(1) CHECK_OUT=$(2) \
+  CHECK_LEF_FILES="$$($(CHECKS_PYTHON) -c 'import sys; sys.path.insert(0, "checks"); import layout_views; print(*layout_views.lef_files())')" \
+  $(CHECKS_STA_RUN) checks/write_netlist.tcl > $(2:.v=_netlist.log) 2>&1 || { tail -n 20 $(2:.v=_netlist.log); exit 1; }; }
+
+# Each check on a copy of the layout with a planted fault, which it must fail
+checks-faults:
+	@[ $(CHECKS_NETLIST) -nt $(CHECKS_DEF) ] || $(call WRITE_NETLIST,$(CHECKS_DEF),$(CHECKS_NETLIST))
+	$(CHECKS_PYTHON) tests/check_faults.py --def $(CHECKS_DEF) --netlist $(CHECKS_NETLIST) \
+	  --chains $(CHECKS_SCAN_REPORT) --func-sdc $(CHECKS_FUNC_SDC) --shift-sdc $(CHECKS_SHIFT_SDC) \
+	  --out $(CHECKS_DIR)/faults
