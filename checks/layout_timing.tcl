@@ -1,4 +1,4 @@
-# Libraries, layout, constraints and parasitics for one corner, shared by the project's timing checks
+# Libraries, layout, parasitics and constraints for one corner, shared by the project's timing checks
 
 foreach lef $::env(CHECK_LEF_FILES) {
   read_lef $lef
@@ -7,17 +7,6 @@ foreach lib $::env(CHECK_LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(CHECK_DEF)
-read_sdc $::env(CHECK_SDC)
-
-# Clocks propagated through the tree; where the port still drives the registers there is no tree yet, and a
-# check that allows it times with ideal clocks
-set port_loads [llength [get_pins -quiet -of_objects [get_nets clk]]]
-if {$::env(CHECK_CLOCKS) eq "propagated" || $port_loads <= 64} {
-  set_propagated_clock [all_clocks]
-  set clock_kind propagated
-} else {
-  set clock_kind ideal
-}
 
 # Parasitics: a given SPEF, else extracted from routed wires, else estimated from placement
 set parasitics $::env(CHECK_PARASITICS)
@@ -32,4 +21,19 @@ if {$parasitics eq "spef"} {
   source $::env(CHECK_RC_SETTINGS)
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+}
+
+# Clocks propagated through the tree. Where the port still drives the registers there is no tree yet, and a
+# check that allows it times with ideal clocks. The port budgets count from the registers' mean clock arrival
+# once the tree is built, so the parasitics come first.
+set port_loads [llength [get_pins -quiet -of_objects [get_nets clk]]]
+if {$::env(CHECK_CLOCKS) eq "propagated" || $port_loads <= 64} {
+  set clock_kind propagated
+  set ::clock_tree_built [expr {$port_loads <= 64}]
+} else {
+  set clock_kind ideal
+}
+read_sdc $::env(CHECK_SDC)
+if {$clock_kind eq "propagated"} {
+  set_propagated_clock [all_clocks]
 }
