@@ -343,7 +343,9 @@ module udine_ulgb_tb;
   //--------------------------------------------------------------------------------------------------------------
   // port rules in the core domain
 
+  // rst_n at the last three edges, newest in bit 0
   logic rst_n_at_last_edge = 1'b1;
+  logic [2:0] rst_n_history = 3'b111;
   bit core_checks_on = 1'b0;
   bit in_symbol = 1'b0;
   logic held_valid = 1'b0;
@@ -359,7 +361,8 @@ module udine_ulgb_tb;
         fail($sformatf("unknown control output: tready and ifft_tvalid %b, ifft_tlast %b, ifft_tuser %b, scan_out %b",
                        readies, ifft_tlast, ifft_tuser, scan_out[7:0]));
       end
-      if (!rst_n_at_last_edge && readies != 7'd0) begin
+      // the core stays in reset through the two edges after rst_n rises
+      if (rst_n_history != 3'b111 && readies != 7'd0) begin
         fail($sformatf("core in reset but {ifft_tvalid, pusch0, pusch1, ref, pucch, srs, desc tready} = %b", readies));
       end
 
@@ -380,6 +383,7 @@ module udine_ulgb_tb;
       core_checks_on <= 1'b1;
     end
     rst_n_at_last_edge <= rst_n;
+    rst_n_history <= {rst_n_history[1:0], rst_n};
     held_valid <= ifft_tvalid && !ifft_tready;
     held_beat <= {ifft_tuser, ifft_tlast, ifft_tdata};
   end
@@ -388,13 +392,14 @@ module udine_ulgb_tb;
   // port rules in the ring domain
 
   logic ring_rst_n_at_last_edge = 1'b1;
+  logic [2:0] ring_rst_n_history = 3'b111;
 
   always @(posedge ring_clk) begin
     if (ring_checks_on) begin
       if ($isunknown({ring_out_valid, scan_out[8]})) begin
         fail($sformatf("unknown control output: ring_out_valid %b, scan_out[8] %b", ring_out_valid, scan_out[8]));
       end
-      if (!ring_rst_n_at_last_edge && ring_out_valid) begin
+      if (ring_rst_n_history != 3'b111 && ring_out_valid) begin
         fail("ring_out_valid high while the ring is in reset");
       end
     end
@@ -405,6 +410,7 @@ module udine_ulgb_tb;
       ring_checks_on <= 1'b1;
     end
     ring_rst_n_at_last_edge <= ring_rst_n;
+    ring_rst_n_history <= {ring_rst_n_history[1:0], ring_rst_n};
   end
 
   //--------------------------------------------------------------------------------------------------------------
@@ -911,20 +917,21 @@ module udine_ulgb_tb;
     end
   endtask
 
-  // Reset released between edges. The first beat is sampled at the third edge after the release, the first
-  // edge at which the node is out of reset, and it must be answered.
+  // Reset released between edges. The reset lasts through the next two edges, so a write sampled at the second
+  // is ignored. The third edge is the first out of reset, and a read sampled there must be answered.
   task automatic release_ring_reset(input string what);
-    logic [45:0] reply;
-    int latency;
+    logic [45:0] beats [0:7];
+    logic [45:0] replies [0:7];
     bit ok;
 
+    beats[0] = ring_beat(OP_WRITE, 4'd0, ADDR_PRIORITY, 32'h3F);
+    beats[1] = ring_beat(OP_READ, 4'd0, ADDR_ID, 32'd0);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    @(negedge ring_clk);
-    u_ring.exchange(ring_beat(OP_READ, 4'd0, ADDR_ID, 32'd0), reply, latency, ok);
-    if (!ok || reply !== ring_beat(OP_RESPONSE, 4'd0, ADDR_ID, ID_VALUE)) begin
-      fail($sformatf("%s: read of ID in the first cycle after ring reset answered %h (answered %0d)", what, reply,
-                     ok));
+    u_ring.burst(beats, 2, 1, replies, ok);
+    if (!ok || replies[1] !== ring_beat(OP_RESPONSE, 4'd0, ADDR_ID, ID_VALUE)) begin
+      fail($sformatf("%s: read of ID in the first cycle after ring reset answered %h (answered %0d)", what,
+                     replies[1], ok));
     end
   endtask
 
@@ -1088,7 +1095,7 @@ module udine_ulgb_tb;
     expected[3] = priority_value;
     expected[4] = pusch_cfg_value;
     expected[5] = 32'd1;
-    u_ring.burst(beats, 6, replies, ok);
+    u_ring.burst(beats, 6, 0, replies, ok);
     if (!ok) begin
       fail("queued commit: a beat of six on consecutive ring cycles got no reply");
     end

@@ -76,9 +76,9 @@ module ulgb_tb_ring_agent (
   endtask
 
   // Beats on consecutive ring cycles, then their replies in order. The ring has no flow control, so a node
-  // must take a beat in every cycle.
-  task automatic burst(input logic [45:0] data [0:7], input int count, output logic [45:0] replies [0:7],
-                       output bit ok);
+  // must take a beat in every cycle. The first ignored beats owe no reply, for a node still in reset.
+  task automatic burst(input logic [45:0] data [0:7], input int count, input int ignored,
+                       output logic [45:0] replies [0:7], output bit ok);
     int first;
     int waited;
 
@@ -87,7 +87,9 @@ module ulgb_tb_ring_agent (
     for (int i = 0; i < count; i++) begin
       ring_in_valid = 1'b1;
       ring_in_data = data[i];
-      owed = owed + 1;
+      if (i >= ignored) begin
+        owed = owed + 1;
+      end
       @(negedge ring_clk);
     end
     ring_in_valid = 1'b0;
@@ -99,8 +101,8 @@ module ulgb_tb_ring_agent (
       waited = waited + 1;
     end
     ok = (seen >= owed);
-    for (int i = 0; i < count; i++) begin
-      replies[i] = reply_log[(first + i) % 16];
+    for (int i = ignored; i < count; i++) begin
+      replies[i] = reply_log[(first + i - ignored) % 16];
     end
     if (!ok) begin
       owed = seen;
