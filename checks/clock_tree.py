@@ -23,8 +23,8 @@ corners = arguments.corners.split()
 clocks = arguments.clocks.split()
 macros = sorted(name for name, c in layout.design.components.items() if c.master in MACROS)
 _, parasitics = parasitics_kind(layout, arguments.spef)
-outputs = run_corners("clock_arrivals.tcl", layout, [(corner, corner, arguments.sdc) for corner in corners],
-                      arguments.out, arguments.spef)
+runs = [(corner, corner, arguments.sdc) for corner in corners]
+outputs, log_faults = run_corners("clock_arrivals.tcl", layout, runs, arguments.out, arguments.spef)
 
 print(f"layout {arguments.def_file} ({layout.stage()}), parasitics {parasitics}")
 # A sink that the tree inverts gets its rise from the falling edge, half a period late, so it fails insertion.
@@ -32,7 +32,7 @@ print("latency of the rising edge from the clock port, propagated, OCV derates l
       "of all sinks of a clock")
 print(f"{'corner':6} {'clock':9} {'registers':>9} {'macros':>6} {'min ps':>8} {'max ps':>8} {'skew ps':>8}  "
       f"latest sink")
-faults = []
+faults = list(log_faults)
 worst = {}
 for corner in corners:
     sinks = {clock: {} for clock in clocks}

@@ -25,10 +25,10 @@ instances = len(layout.standard_cells()) + sum(1 for c in layout.design.componen
 _, parasitics = parasitics_kind(layout, arguments.spef)
 runs = [(f"{mode}_{corner}", corner, sdc) for mode, sdc in (("func", arguments.func_sdc), ("shift", arguments.shift_sdc))
         for corner in ("FF", "SS")]
-outputs = run_corners("eco_population.tcl", layout, runs, arguments.out, arguments.spef, clocks="auto")
+outputs, log_faults = run_corners("eco_population.tcl", layout, runs, arguments.out, arguments.spef, clocks="auto")
 
 low, high = arguments.slew_window
-faults = []
+faults = list(log_faults)
 hold = {"sram": {}, "register": {}}
 slew = {}
 over = set()

@@ -1,6 +1,7 @@
 """Runs one of the project's timing scripts in OpenROAD for several modes and corners side by side."""
 
 import os
+import re
 import shlex
 import subprocess
 from concurrent.futures import ThreadPoolExecutor
@@ -20,7 +21,8 @@ def parasitics_kind(layout, spef_pattern):
 
 
 def run_corners(script, layout, runs, out_dir, spef_pattern=None, clocks="propagated", timeout=1800):
-    """Output file of each run (label, corner, SDC); raises SystemExit with a FAIL line when one cannot finish."""
+    """Output file of each run (label, corner, SDC) and the faults that its log shows; raises SystemExit with a
+    FAIL line when a run cannot finish."""
     os.makedirs(out_dir, exist_ok=True)
     kind, _ = parasitics_kind(layout, spef_pattern)
     needed = lef_files() + [path for _, corner, sdc in runs for path in [sdc] + lib_files(corner)]
@@ -55,19 +57,24 @@ def run_corners(script, layout, runs, out_dir, spef_pattern=None, clocks="propag
                 status = subprocess.run(command, env=env, stdout=stream, stderr=subprocess.STDOUT,
                                         timeout=timeout).returncode
             except subprocess.TimeoutExpired:
-                return label, None, f"timed out after {timeout} s, see {log}"
+                return label, None, f"timed out after {timeout} s, see {log}", None
             except OSError as error:
-                return label, None, f"cannot start {command[0]}: {error}"
+                return label, None, f"cannot start {command[0]}: {error}", None
         with open(log) as stream:
-            errors = [line.strip() for line in stream if line.startswith(("Error", "[ERROR"))]
+            lines = stream.readlines()
+        errors = [line.strip() for line in lines if line.startswith(("Error", "[ERROR"))]
+        # A parasitic line that the timer could not place leaves its net partly unannotated.
+        unread = [line.strip() for line in lines if re.search(r"\.spef line \d+", line)]
         if status != 0 or errors or not os.path.exists(out):
             reason = errors[0] if errors else f"exit {status}"
-            return label, None, f"{reason}, see {log}"
-        return label, out, None
+            return label, None, f"{reason}, see {log}", None
+        if unread:
+            return label, out, None, f"{label}: {len(unread)} lines of parasitics not read ({unread[0]}), see {log}"
+        return label, out, None, None
 
     with ThreadPoolExecutor(max_workers=min(len(runs), 4)) as pool:
         results = list(pool.map(one, runs))
-    failed = [(label, reason) for label, _, reason in results if reason]
+    failed = [(label, reason) for label, _, reason, _ in results if reason]
     if failed:
         raise SystemExit("FAIL " + "; ".join(f"{label} {reason}" for label, reason in failed))
-    return {label: out for label, out, _ in results}
+    return {label: out for label, out, _, _ in results}, [unread for _, _, _, unread in results if unread]
