@@ -28,6 +28,10 @@ FLOW_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 FLOW_LIB_FILES = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
                  $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
                  $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
+# The fast corner has a second, later RVT file of simple cells, which the slow corner lacks
+FLOW_FAST_LIB_FILES = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
+                 $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
+                 $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
 # RVT stays for hold buffers; layout sizes no fractional cell and adds no flop without a scan twin.
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* ICG* DHL* DLL*
 
@@ -62,7 +66,7 @@ SCAN_EXCLUDE         = u_core_reset_sync u_ring_reset_sync
 PLACE_DENSITY        = 0.62
 
 export DESIGN RESULTS_DIR REPORTS_DIR SYNTH_NETLIST FLOW_SDC FLOW_MODE FLOW_THREADS PLATFORM_DIR PYTHON
-export FLOW_LEF_FILES FLOW_LIB_FILES FLOW_DONT_USE
+export FLOW_LEF_FILES FLOW_LIB_FILES FLOW_FAST_LIB_FILES FLOW_DONT_USE
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SCAN_AREA_PER_FLOP SRAM_HOLD_BUFFERS HOLD_BUFFER_CELL
 export TREE_REPAIR_GROWTH BANK_CHANNEL PAIR_GAP EAST_STRIP DESC_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE
 export ROW_MIN_WIDTH PIN_LAYERS_VERTICAL_EDGES PIN_LAYERS_HORIZONTAL_EDGES SIGNAL_LAYERS
@@ -101,7 +105,80 @@ $(RESULTS_DIR)/3_3_place_global.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb flow/pla
 $(RESULTS_DIR)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS_DIR)/3_3_place_global.odb flow/place_detail.tcl $(FLOW_SCRIPTS)
 	$(call STAGE,flow/place_detail.tcl,$(RESULTS_DIR)/3_place.odb)
 
-# The clock tree (4_cts) and routing (5_route) stages follow from 3_place.odb.
+# Clock tree
+# Slew and skew are the tree builder's aims, in ps, below the 60 ps limit on
+# clock pins and the 80 ps skew target
+CTS_MAX_SLEW     = 45
+CTS_MAX_SKEW     = 50
+
+# Repair after the tree and on global routes: slew margin in percent of the
+# limit, setup and hold margins and uncertainties in ps
+SLEW_MARGIN           = 20
+SETUP_MARGIN          = 10
+HOLD_MARGIN           = 2
+HOLD_UNCERTAINTY      = 5
+SRAM_HOLD_UNCERTAINTY = 10
+HOLD_BUFFER_CELLS     = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+ECO_MAX_SLEW          = 80
+
+# Routing
+ROUTING_ADJUSTMENT = 0.25
+# Filler of each flavour, since a gap next to an SLVT or RVT cell takes its implant
+FILL_CELLS         = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                       DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+GDS_FILES          = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP_TECH     = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
+
+export CTS_MAX_SLEW CTS_MAX_SKEW SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_UNCERTAINTY
+export SRAM_HOLD_UNCERTAINTY HOLD_BUFFER_CELLS ECO_MAX_SLEW ROUTING_ADJUSTMENT FILL_CELLS
+
+REPAIR_SCRIPTS = flow/repair.tcl flow/timing_report.tcl
+FINAL_DEF      = $(RESULTS_DIR)/6_final.def
+FINAL_GDS      = $(RESULTS_DIR)/6_final.gds
+
+.PHONY: cts route final gds signoff final-image
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_4_fill.odb
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS) final-image
+
+$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/cts.tcl,$@)
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+	$(call STAGE,flow/cts_repair.tcl,$@)
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+	$(call STAGE,flow/global_route.tcl,$@)
+
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/detail_route.tcl,$@)
+
+$(RESULTS_DIR)/5_3_route_repair.odb: $(RESULTS_DIR)/5_2_route.odb flow/route_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+	$(call STAGE,flow/route_repair.tcl,$@)
+
+$(RESULTS_DIR)/5_4_fill.odb: $(RESULTS_DIR)/5_3_route_repair.odb flow/fill.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/fill.tcl,$@)
+
+$(RESULTS_DIR)/6_final.odb $(FINAL_DEF) $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/5_4_fill.odb flow/final.tcl flow/timing_report.tcl $(FLOW_SCRIPTS)
+	$(call STAGE,flow/final.tcl,$(RESULTS_DIR)/6_final.odb)
+
+# Cells from the kit's GDS as instances; the SRAMs have none and stay black boxes
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+	$(GDS_PYTHON) flow/gds_merge.py --def $(FINAL_DEF) --tech $(LAYER_MAP_TECH) --lef $(FLOW_LEF_FILES) \
+	  --gds $(GDS_FILES) --black-box 'fakeram.*' --out $@ > $(LOGS_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOGS_DIR)/6_gds.log; exit 1; }
+
+final-image: $(RESULTS_DIR)/6_final_small.png
+$(RESULTS_DIR)/6_final.png: $(FINAL_DEF) flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS_DIR)/6_final_image.log 2>&1
+$(RESULTS_DIR)/6_final_small.png: $(RESULTS_DIR)/6_final.png
+	convert $< -filter Box -resize 800x -colors 64 $@
+
+# Every stage from the netlist up, then the full sign-off run
+signoff: $(FINAL_GDS) final-image
+	signoff run signoff/$(DESIGN).toml --out build/signoff_full > $(LOGS_DIR)/signoff.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|N/A) |^SIGNOFF" $(LOGS_DIR)/signoff.log; exit $$status
 
 floorplan-check: $(PLACED_DEF) checks/floorplan_check.py $(FLOORPLAN_PLAN)
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --scan-report $(REPORTS_DIR)/scan_chains.rpt

@@ -2,8 +2,30 @@
 
 set_thread_count $::env(FLOW_THREADS)
 
-foreach lib $::env(FLOW_LIB_FILES) {
-  read_liberty $lib
+# Stages after the clock tree time hold at the fast corner as well
+if {[info exists ::flow_corners]} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIB_FILES) {
+    read_liberty $lib
+  }
+}
+
+# Options that only the place-and-route program in use takes. Without its
+# hooks the tree builder keeps its own aims and single nets their layers.
+proc clock_tree_options {} {
+  return {}
+}
+proc keep_net_layers {nets layers} {
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
 }
 
 proc read_lefs {} {

@@ -1,0 +1,501 @@
+# Scan enable tree, clock trunk, leaf trees and the SRAM clock buffers
+
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc iterm_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+# Splits a list of {x y item} at the median of its longer side until no part
+# holds more than size entries
+proc split_groups {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+
+proc group_centre {group} {
+  set x 0.0
+  set y 0.0
+  foreach point $group {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+# Scan enable tree
+# Placement's repair left scan_en as a chain of about 900 buffers 24 deep. It
+# is taken out and rebuilt level by level: groups of nearby loads, each behind
+# one buffer at its centre, until the port drives a handful.
+set scan_enable [$block findNet scan_en]
+set chain_buffers {}
+set frontier [list $scan_enable]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend chain_buffers [$inst getName]
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+if {[llength $chain_buffers]} {
+  remove_buffers $chain_buffers
+}
+puts "scan enable: [llength $chain_buffers] buffers removed"
+
+set scan_enable_groups {24 12 6}
+set level 0
+foreach size $scan_enable_groups {
+  incr level
+  set loads {}
+  foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat [iterm_place $iterm] [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  set index 0
+  foreach group [split_groups $loads $size] {
+    set pins [lmap point $group {get_pins [lindex $point 2]}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location [group_centre $group] \
+      -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index
+    incr index
+  }
+  puts "scan enable: level $level, $index buffers"
+}
+detailed_placement
+
+# SRAM clock pins
+# A macro clock pin on a leaf net would break the clock transition limit, so
+# the SRAMs leave the clock net here and get their own buffers once the tree
+# stands.
+set clock_net [$block findNet clk]
+set sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_clock_pins $iterm
+  }
+}
+foreach iterm $sram_clock_pins {
+  $iterm disconnect
+}
+puts "SRAM clock pins taken off the clock net: [llength $sram_clock_pins]"
+
+# Regions of the floorplan from the banks
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend banks $inst
+  }
+}
+set bank_west 1e9
+set bank_east 0
+set south_top 0
+set north_bottom 1e9
+foreach bank $banks {
+  set box [$bank getBBox]
+  set bank_west [expr {min($bank_west, [$box xMin] / double($dbu))}]
+  set bank_east [expr {max($bank_east, [$box xMax] / double($dbu))}]
+  if {[$box yMin] / double($dbu) < ($core_y0 + $core_y1) / 2} {
+    set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
+    lappend south_row [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+  }
+}
+set middle_y [expr {($south_top + $north_bottom) / 2}]
+
+# Each pair's channel, and the east strip
+set columns {}
+set south_row [lsort -real -index 0 $south_row]
+foreach {west east} $south_row {
+  lappend columns [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+}
+lappend columns [expr {($bank_east + $core_x1) / 2}]
+
+# Trunk
+# Large buffers from the pin to a hub at the west end of the middle channel.
+# From there one branch feeds four taps in the west region and the other
+# the taps in the pair channels and the east strip, each at the height of the
+# middle channel. Both branches have the same number of stages.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set trunk_master [$db findMaster $trunk_cell]
+set trunk_nets {}
+set trunk_cells {}
+proc trunk_buffer {name x y input_net} {
+  global block dbu trunk_master trunk_nets trunk_cells
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set width [$trunk_master getWidth]
+  set height [$trunk_master getHeight]
+  $inst setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  lappend trunk_nets $output_net
+  lappend trunk_cells $name
+  return $output_net
+}
+
+set clock_port [$block findBTerm clk]
+lassign [list [expr {[[$clock_port getBBox] xCenter] / double($dbu)}] [expr {[[$clock_port getBBox] yCenter] / double($dbu)}]] pin_x pin_y
+set hub_x [expr {$bank_west - 6.0}]
+set west_x [expr {($core_x0 + $bank_west) / 2}]
+set east_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
+
+# The root stands at the pin. About 200 um of wire lie between it and the
+# hub, too much for one stage within the 60 ps clock slew limit, so a feed
+# buffer halfway takes the hub and the clock gates' branch.
+set root_x [expr {max($pin_x, $core_x0 + 2.0)}]
+set root_y [expr {$core_y0 + 2.0}]
+set root [trunk_buffer clock_trunk_root $root_x $root_y $clock_net]
+set feed [trunk_buffer clock_trunk_feed [expr {($root_x + $hub_x) / 2}] [expr {($root_y + $middle_y) / 2}] $root]
+set hub [trunk_buffer clock_trunk_hub $hub_x $middle_y $feed]
+set west_branch [trunk_buffer clock_trunk_west $west_x $middle_y $hub]
+set east_branch [trunk_buffer clock_trunk_east $east_x $middle_y $hub]
+
+# The FIFOs' clock gates hang on a tap of their own at their centre, fed
+# ahead of the hub. The gate and the tree behind it add about two stages, and the
+# registers behind the gates take every input port, whose hold counts from
+# the mean clock arrival, so they must not come late.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [concat [iterm_place [$inst findITerm CLK]] $inst]
+  }
+}
+lassign [group_centre $gates] gate_x gate_y
+set gate_branch [trunk_buffer clock_trunk_gates [expr {($root_x + $gate_x) / 2}] [expr {($root_y + $gate_y) / 2}] $feed]
+set gate_tap [trunk_buffer clock_tap_gates $gate_x $gate_y $gate_branch]
+
+# Taps: a two by two grid over the west region, one per column elsewhere
+set taps {}
+set tap_index 0
+foreach fraction_y {0.25 0.75} {
+  foreach fraction_x {0.25 0.75} {
+    set x [expr {$core_x0 + $fraction_x * ($bank_west - $core_x0)}]
+    set y [expr {$core_y0 + $fraction_y * ($core_y1 - $core_y0)}]
+    lappend taps [list west $x $y [trunk_buffer clock_tap_$tap_index $x $y $west_branch]]
+    incr tap_index
+  }
+}
+foreach x $columns {
+  lappend taps [list column $x $middle_y [trunk_buffer clock_tap_$tap_index $x $middle_y $east_branch]]
+  incr tap_index
+}
+
+# Sinks to the taps: west of the banks by quadrant, elsewhere by the nearest column
+set west_limit [expr {$bank_west - 3.0}]
+set tap_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || [lsearch -exact $trunk_cells [[$iterm getInst] getName]] >= 0} continue
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm disconnect
+    $iterm connect $gate_tap
+    dict incr tap_loads [$gate_tap getName]
+    continue
+  }
+  lassign [iterm_place $iterm] x y
+  set best ""
+  set best_distance 1e9
+  foreach tap $taps {
+    lassign $tap kind tap_x tap_y net
+    if {($x < $west_limit) != ($kind eq "west")} continue
+    set distance [expr {$kind eq "west" ? abs($x - $tap_x) + abs($y - $tap_y) : abs($x - $tap_x)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr tap_loads [$best getName]
+}
+dict for {net count} $tap_loads {
+  puts "clock tap $net: $count sinks"
+}
+
+# A tap that took no sinks is taken out again
+set used_taps {}
+foreach tap $taps {
+  set net [lindex $tap 3]
+  set net_name [$net getName]
+  if {[dict exists $tap_loads $net_name]} {
+    lappend used_taps $tap
+    continue
+  }
+  set tap_cell [[driver_of $net] getInst]
+  set trunk_cells [lsearch -all -inline -not -exact $trunk_cells [$tap_cell getName]]
+  set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+  odb::dbInst_destroy $tap_cell
+  odb::dbNet_destroy $net
+  puts "clock tap $net_name has no sinks and is removed"
+}
+set taps $used_taps
+
+# Trunk wires on M6 and M7 at double width and spacing
+detailed_placement
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  if {[lsearch -exact [dict keys $tap_loads] [$net getName]] >= 0} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  keep_net_layers [$net getName] M6-M7
+}
+
+# Leaf trees below the taps, behind the FIFOs' clock gates, and on ring_clk
+set leaf_nets [dict keys $tap_loads]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend leaf_nets ring_clk
+
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+  {*}[clock_tree_options]
+
+# The tree builder puts a root buffer of its own right beside each tap, which
+# only adds a stage, so it is taken out and the tap drives the next level.
+set tap_roots {}
+foreach net_name [dict keys $tap_loads] {
+  set loads {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match clkbuf_* [[lindex $loads 0] getName]]} {
+    lappend tap_roots [[lindex $loads 0] getName]
+  }
+}
+if {[llength $tap_roots]} {
+  remove_buffers $tap_roots
+}
+puts "tree roots beside the taps removed: [llength $tap_roots]"
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Taps near the root come early. Delay buffers ahead of them bring their
+# registers' mean arrival within a stage of the latest tap's.
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Mean clock arrival of a sample of the registers below a net
+proc tap_mean_arrival {net_name} {
+  set block [ord::get_db_block]
+  set frontier [list [$block findNet $net_name]]
+  set sinks {}
+  while {[llength $frontier] && [llength $sinks] < 400} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} {
+          set output [$inst findITerm GCLK]
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        } else {
+          lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    set frontier $next
+  }
+  set sum 0.0
+  foreach pin $sinks {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / max([llength $sinks], 1)}]
+}
+
+set tap_arrivals {}
+foreach tap $taps {
+  set net_name [[lindex $tap 3] getName]
+  dict set tap_arrivals $net_name [tap_mean_arrival $net_name]
+}
+set latest [tcl::mathfunc::max {*}[dict values $tap_arrivals]]
+set delay_step 20.0
+dict for {net_name arrival} $tap_arrivals {
+  set stages [expr {int(($latest - $arrival) / $delay_step)}]
+  set tap_cell [[driver_of [$block findNet $net_name]] getInst]
+  set location [lmap value [iterm_place [$tap_cell findITerm A]] {expr {$value + 1.0}}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list [get_pins [$tap_cell getName]/A]] \
+      -location $location -buffer_name [$tap_cell getName]_delay -net_name [$tap_cell getName]_delay
+  }
+  puts [format "tap %s: registers at %.1f ps, latest %.1f, %d delay stages" $net_name $arrival $latest $stages]
+}
+foreach name $trunk_cells {
+  set_dont_touch [get_cells $name]
+}
+
+# SRAM clock buffers
+# Each SRAM clock pin gets a buffer beside it. The buffers of one row of banks
+# below a tap share a feed buffer on the tap's net, two stages against the
+# three levels of the registers' tree, so that each SRAM is clocked a little
+# ahead of its own registers. That eases the 50 ps hold at its inputs and gives the
+# read path to the capture registers the same time again.
+proc register_clock_nets {sram} {
+  # Registers that drive the SRAM's inputs, through buffers
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set clock_iterm [$inst findITerm CLK]
+      if {$clock_iterm ne "NULL"} {
+        dict incr nets [[$clock_iterm getNet] getName]
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  return $nets
+}
+
+# The tap above a clock net
+proc tap_above {net} {
+  global trunk_cells
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[lsearch -exact $trunk_cells [[$driver getInst] getName]] >= 0} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+# SRAMs by tap, with their registers' clock net
+set sram_taps {}
+foreach iterm $sram_clock_pins {
+  set sram [$iterm getInst]
+  set nets [register_clock_nets $sram]
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $nets] 0]
+  set tap [tap_above [$block findNet $leaf]]
+  if {$tap eq "NULL"} {
+    set tap [lindex $taps 0 3]
+  }
+  dict lappend sram_taps [$tap getName] [list $iterm $leaf [dict get $nets $leaf]]
+}
+
+set sram_buffer BUFx8_ASAP7_75t_L
+set sram_report [open $::env(REPORTS_DIR)/4_1_sram_clocks.rpt w]
+puts $sram_report [format "%-40s %-28s %9s %8s" SRAM "tap" registers "ahead"]
+set sram_buffers {}
+set feed_nets {}
+dict for {tap_name srams} $sram_taps {
+  set tap_net [$block findNet $tap_name]
+  set tap_cell [[driver_of $tap_net] getInst]
+
+  # One feed for each row of banks, at the middle of its SRAMs' clock pins
+  set rows {}
+  foreach sram_entry $srams {
+    set iterm [lindex $sram_entry 0]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
+    set pin_y [expr {[$pin_box yCenter] / double($dbu)}]
+    set row [expr {$pin_y < $middle_y ? "south" : "north"}]
+    dict lappend rows $row [list $pin_x $pin_y $sram_entry]
+  }
+  dict for {row pins} $rows {
+    lassign [group_centre $pins] feed_x feed_y
+    set feed [trunk_buffer [$tap_cell getName]_sram_$row $feed_x $feed_y $tap_net]
+    lappend feed_nets [$feed getName]
+    foreach pin $pins {
+      lassign $pin pin_x pin_y sram_entry
+      set iterm [lindex $sram_entry 0]
+      set sram [$iterm getInst]
+      lassign [iterm_place $iterm] x y
+      set side [expr {$pin_x < $x ? -1.5 : 1.5}]
+      set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]_clock
+      set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] ${name}_buffer]
+      $buffer setLocation [expr {round(($pin_x + $side) * $dbu)}] [expr {round($pin_y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      set clock_net [odb::dbNet_create $block $name]
+      $clock_net setSigType CLOCK
+      [$buffer findITerm Y] connect $clock_net
+      $iterm connect $clock_net
+      lappend sram_buffers $buffer
+    }
+  }
+}
+foreach buffer $sram_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+foreach net_name $feed_nets {
+  assign_ndr -ndr clock_trunk -net $net_name
+  set_dont_touch [get_cells [[[driver_of [$block findNet $net_name]] getInst] getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {tap_name srams} $sram_taps {
+  foreach sram_entry $srams {
+    lassign $sram_entry iterm leaf count
+    set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set register_arrival [tap_mean_arrival $leaf]
+    puts $sram_report [format "%-40s %-28s %9d %8.1f" [[$iterm getInst] getName] $tap_name $count \
+      [expr {$register_arrival - [clock_arrival $sram_pin]}]]
+  }
+}
+close $sram_report
+detailed_placement
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $::env(REPORTS_DIR)/4_1_cts_skew.rpt
+report_clock_latency -digits 1 >> $::env(REPORTS_DIR)/4_1_cts_skew.rpt
+write_stage 4_1_cts

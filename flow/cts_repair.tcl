@@ -1,0 +1,21 @@
+# Setup, hold and slew repair on the built tree
+
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/timing_report.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+
+estimate_parasitics -placement
+report_stage 4_1_cts
+repair_stage
+detailed_placement
+global_connect
+
+check_placement -verbose -report_file_name $::env(REPORTS_DIR)/4_cts_check_placement.rpt
+estimate_parasitics -placement
+report_stage 4_cts
+write_stage 4_cts

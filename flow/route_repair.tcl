@@ -1,0 +1,40 @@
+# Slew and hold repair on extracted wires, the changed nets routed again, and the antenna check
+
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/timing_report.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
+}
+
+# Global-route estimates missed some long nets' slew, which extraction
+# shows. The buffers of a first round get wires of their own, which a second
+# round checks.
+read_extraction 5_2_route
+report_stage 5_2_route
+
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+  repair_hold 0
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1
+  read_extraction 5_3_route_repair
+}
+report_stage 5_3_route_repair
+
+# The kit's technology file has no antenna rules, so this is expected to find
+# nothing; it runs so that a change of the kit shows.
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.rpt
+write_stage 5_3_route_repair

@@ -1,0 +1,42 @@
+# Timing, clock and cell figures of a stage, at both corners
+
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set report $::env(REPORTS_DIR)/${stage}_timing.rpt
+  report_worst_slack -max -digits 1 > $report
+  report_tns -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_tns -min -digits 1 >> $report
+  foreach corner {slow fast} {
+    report_check_types -max_delay -min_delay -corner $corner -digits 1 >> $report
+  }
+  report_clock_latency -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $report
+  report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -digits 1 -fields {slew cap fanout} >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
+
+  # Standard cells, taps and fill left out, and the core's use
+  set cells 0
+  set cell_area 0.0
+  set fixed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock] || [regexp {^TAPCELL} [$master getName]]} {
+      set fixed_area [expr {$fixed_area + $area}]
+      continue
+    }
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
+  set stream [open $report a]
+  puts $stream [format "standard cells %d, area %.1f um2, utilization %.1f%%" $cells $cell_area \
+    [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]]
+  close $stream
+}
