@@ -8,7 +8,7 @@ module udine_ulgb_tb;
   localparam int WORDS_PER_SYMBOL = 819;
   localparam int SYMBOLS_PER_SLOT = 14;
   localparam int BEATS_PER_SLOT = WORDS_PER_SYMBOL * SYMBOLS_PER_SLOT;
-  localparam int MAX_BEATS = 65536;
+  localparam int MAX_BEATS = 131072;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_DESC_WORDS = 4096;
   localparam int MAX_TABLES = 16;

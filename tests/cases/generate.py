@@ -16,6 +16,7 @@ from ulgb_model import (  # noqa: E402
 
 DEFAULT = Config()
 MOST_NEGATIVE = 0x8000
+JUNK_DATA = 0x5A5A5A5A_A5A5A5A5_5A5A5A5A_A5A5A5A5
 
 
 # Compliant sources
@@ -80,6 +81,9 @@ def descriptor_words(tables, rng, ignored_bits):
 
 # Faults
 
+# A fault that drops or adds words moves the words after it, so a case applies its faults from the end of the
+# streams backwards.
+
 def end_early(streams, layout, slot_index, symbol, stream):
     """Drop the last word of a channel-symbol and move its tlast one word early."""
     first, count = layout[(slot_index, symbol, stream)]
@@ -87,6 +91,28 @@ def end_early(streams, layout, slot_index, symbol, stream):
     last = first + count - 1
     del words[last]
     words[last - 1] = words[last - 1]._replace(last=True)
+
+
+def lose_last(streams, layout, slot_index, symbol, stream):
+    """Send every word of a channel-symbol but clear tlast on its last one."""
+    first, count = layout[(slot_index, symbol, stream)]
+    words = streams[stream]
+    words[first + count - 1] = words[first + count - 1]._replace(last=False)
+
+
+def skip_slot(streams, layout, slot_index, stream):
+    """Send none of a stream's words of one slot, so its next start of slot carries a later number."""
+    places = [place for (slot, _, name), place in layout.items() if slot == slot_index and name == stream]
+    first = min(first for first, _ in places)
+    end = max(first + count for first, count in places)
+    del streams[stream][first:end]
+
+
+def junk_ahead(streams, layout, slot_index, symbol, stream, count):
+    """Put words that are not a start of slot ahead of a stream's first word of a slot, for alignment to discard."""
+    first, _ = layout[(slot_index, symbol, stream)]
+    for index in range(count):
+        streams[stream].insert(first, Word(JUNK_DATA + index))
 
 
 # Files
@@ -333,16 +359,60 @@ def short_source():
     ]
     tables = [Table(slot, entries) for slot in (0, 1, 2)]
 
+    tables.append(Table(3, [
+        pusch(two_layers=0, rb_start=50, rb_len=30, sym_start=0, sym_count=6, dmrs_mask=mask(2)),
+        pucch(rb_start=100, rb_len=2, sym_start=0, sym_count=6),
+        pucch(rb_start=100, rb_len=2, sym_start=7, sym_count=7),
+        srs(rb_start=0, rb_len=PRBS, sym_start=6, sym_count=1),
+    ]))
+    tables.append(Table(4, [
+        pusch(two_layers=1, rb_start=0, rb_len=PRBS, sym_start=4, sym_count=1),
+        pusch(two_layers=1, rb_start=120, rb_len=10, sym_start=10, sym_count=2),
+        pucch(rb_start=200, rb_len=11, sym_start=8, sym_count=2),
+        pucch(rb_start=200, rb_len=11, sym_start=11, sym_count=1),
+        srs(rb_start=150, rb_len=20, sym_start=12, sym_count=1),
+    ]))
+    tables.append(Table(5, [
+        pusch(two_layers=1, rb_start=0, rb_len=PRBS, sym_start=5, sym_count=1),
+        pucch(rb_start=100, rb_len=2, sym_start=0, sym_count=5),
+        srs(rb_start=30, rb_len=8, sym_start=9, sym_count=2),
+    ]))
+    tables.append(Table(6, entries))
+    tables.append(Table(7, [
+        pusch(two_layers=1, rb_start=10, rb_len=30, sym_start=0, sym_count=3, ptrs=1),
+        pucch(rb_start=100, rb_len=2, sym_count=14),
+    ]))
+    tables.append(Table(8, entries))
+
+    # In slot 7 pusch0 meets a later slot at once, and one word to discard puts the reference stream's start of
+    # slot in the cycle of the abort that follows, where it must not be taken.
     def fault(streams, layout):
+        junk_ahead(streams, layout, 7, 0, "ref", 1)
+        skip_slot(streams, layout, 7, "pusch0")
+        skip_slot(streams, layout, 5, "pucch")
+        lose_last(streams, layout, 5, 5, "pusch0")
+        end_early(streams, layout, 4, 9, "pucch")
+        end_early(streams, layout, 4, 4, "pusch1")
+        end_early(streams, layout, 3, 6, "srs")
+        end_early(streams, layout, 3, 2, "ref")
         end_early(streams, layout, 1, 3, "pusch0")
 
     about = """
-Three slots of a two-layer PUSCH on PRBs 10 to 39 with DMRS in symbols 2 and 11, PUCCH on PRBs 100 and 101 and
-SRS on PRBs 150 to 169 in symbols 3 and 4. In slot 1 symbol 3 the pusch0 source sends one word short, with tlast
-one word early. PUSCH of that symbol goes out as zeros on both layers, PUSCH writes nothing for the rest of slot
-1, PUCCH and SRS go on, and the PUSCH streams realign in slot 2. One framing error is expected, on pusch0.
+Nine slots with framing errors on every stream. Slots 0 to 2, 6 and 8 have a two-layer PUSCH on PRBs 10 to 39
+with DMRS in symbols 2 and 11, PUCCH on PRBs 100 and 101 and SRS on PRBs 150 to 169 in symbols 3 and 4. In slot 1
+symbol 3 the pusch0 source sends one word short, with tlast one word early, so PUSCH of that symbol goes out as
+zeros on both layers and PUSCH writes nothing for the rest of slot 1, while PUCCH and SRS go on. In slot 3 the
+reference stream alone is one word short in the DMRS symbol 2 of a one-layer PUSCH on PRBs 50 to 79, and SRS on
+all 273 PRBs in symbol 6 is one word short. In slot 4 pusch1 alone is one word short in symbol 4, where a
+two-layer PUSCH covers all 273 PRBs, so both layers unwind every PRB, and PUCCH on PRBs 200 to 210 is one word
+short in symbol 9. In slot 5 the last pusch0 word of a two-layer PUSCH on all 273 PRBs in symbol 5 has no tlast,
+and the PUCCH source sends nothing for the slot, so its start of slot 6 is a later slot at alignment. In slot 7,
+whose PUSCH starts with a PTRS symbol, the pusch0 source sends nothing, so pusch0 meets the start of slot 8 at
+alignment, and one word ahead of the reference stream's start of slot 7 is discarded. Each of these stops its
+group for the rest of the slot, with the PRBs of the failed symbol sent as zeros, and every stream realigns in the
+next slot that it owes words in. Eight framing errors are expected, at least one on each stream.
 """
-    write_case("short_source", about, tables, [DEFAULT] * 3, seed=7, fault=fault)
+    write_case("short_source", about, tables, [DEFAULT] * len(tables), seed=7, fault=fault)
 
 
 def config_split():
