@@ -37,6 +37,9 @@ module udine_ulgb_tb;
   localparam longint STALL_LIMIT = 30000;
   localparam int TAIL_CYCLES = 2000;
 
+  // ring reset held past the core's, in core cycles
+  localparam int RING_HOLD_CYCLES = 2000;
+
   // edges of the fill_cycles figure: full, request, bank input, SRAM, capture, output register, transfer
   localparam int FULL_TO_TRANSFER = 7;
   localparam int DRAIN_BOUND_GAP = 5;
@@ -1130,6 +1133,42 @@ module udine_ulgb_tb;
     note($sformatf("STAT_SYMBOLS %0d after ring reset", value));
   endtask
 
+  // Both resets together after a decoy configuration has reached the core, and the ring released RING_HOLD_CYCLES
+  // after the core. The core's request for the configuration waits for the ring, so nothing goes out meanwhile,
+  // and the first slot then runs on the ring's reset values. The streams offer words from this reset on, so that
+  // the core drops none of them.
+  task automatic core_before_ring();
+    logic [63:0] decoy;
+
+    decoy = {32'h0000_0036, 32'h0000_001B};
+    if (slot_config[0] != {PRIORITY_RESET, 32'd0}) begin
+      fail("bench: the ring_reset case must run slot 0 on the reset configuration");
+    end
+    write_config(decoy, 1'b1, 1'b1);
+    commit("decoy commit");
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    stream_limit = MAX_WORDS;
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    note($sformatf("core out of reset at core cycle %0d, ring held for %0d more", cycle, RING_HOLD_CYCLES));
+    release_table(0);
+    for (int i = 0; i < RING_HOLD_CYCLES; i++) begin
+      @(posedge clk);
+      if (ifft_tvalid === 1'b1) begin
+        fail("core out of reset sent a symbol before the ring left reset and served its request");
+      end
+    end
+
+    release_ring_reset("ring released after the core");
+    ring_expect(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after a ring reset longer than the core's");
+    ring_expect(ADDR_PUSCH_CFG, 32'd0, "PUSCH_CFG after a ring reset longer than the core's");
+    commit_idle("the core's request after a ring reset longer than the core's");
+  endtask
+
   task automatic check_final_status();
     logic [31:0] value;
     logic [63:0] last_config;
@@ -1239,12 +1278,14 @@ module udine_ulgb_tb;
     end
 
     // Both resets fall just after time 0, so that flops with an asynchronous clear see an edge. The sources offer
-    // words from the fourth cycle on, in reset too.
+    // words from the fourth cycle on, in reset too, and in the ring reset run from its second core reset on.
     #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     wait_cycles(4);
-    stream_limit = MAX_WORDS;
+    if (test_name != "ring_reset") begin
+      stream_limit = MAX_WORDS;
+    end
     wait_cycles(8);
     @(negedge clk);
     rst_n = 1'b1;
@@ -1253,8 +1294,12 @@ module udine_ulgb_tb;
     check_ring_node();
     check_status_zero();
 
-    write_config(slot_config[0], 1'b1, 1'b1);
-    commit("first commit");
+    if (test_name == "ring_reset") begin
+      core_before_ring();
+    end else begin
+      write_config(slot_config[0], 1'b1, 1'b1);
+      commit("first commit");
+    end
     release_table(0);
 
     for (int k = 1; k < n_tables; k++) begin
