@@ -117,7 +117,8 @@ Second review
      - The core's single shadow request is lost when the ring is in reset
      - medium
      - The request is a level held until the copy arrives, served whenever the ring node is out of reset
-     - ``ring_reset`` and ``core_reset``
+     - ``ring_reset``, which releases the ring 2,000 core cycles after the core and then checks the first slot
+       against the ring's reset values, and ``core_reset``
    * - R2.5
      - After a framing error the half-filled buffer has no defined fate and old PRB flags can reach a later
        symbol
