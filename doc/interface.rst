@@ -400,7 +400,7 @@ told apart only by their position, so the block has no strap pins.
      - ``COMMIT``
      - RW
      - 00000000
-     - write: commit; read: 0 transfer to the core pending or in flight
+     - write: commit; read: bit 0 is 1 while a transfer to the core is pending or in flight
    * - 0x04
      - ``STAT_SYMBOLS``
      - RO
@@ -443,7 +443,8 @@ ends. The core copies the shadow into a pending set within a few core cycles of 
 the pending set in one cycle at the start of the next slot, before it works out that slot's symbol 0. Fields
 written across a slot boundary therefore never take effect apart, as long as one commit follows them.
 
-After a core reset the core asks for the shadow and holds its first slot until the copy arrives. The request is
+After a core reset the core asks for the shadow and holds its first slot until the copy arrives. It takes a
+table meanwhile. The request is
 a level held until the copy arrives, and the ring node serves it whenever it is out of reset, so a ring reset at
 the same time or later only delays the first slot. The copy that answers the request applies at once.
 

@@ -31,7 +31,8 @@ ideal clocks.
 | hold buffers, share of cell area | < 10% | not yet run | |
 | static IR drop per rail | <= 3% | not yet run | |
 | bench, twelve runs on RTL | all pass | all pass | [r03](runs/r03_bench_and_mutants.rst) |
-| mutants over all modules, control logic | >= 85%, >= 70% | 80% (24 of 30), passed | [r03](runs/r03_bench_and_mutants.rst) |
+| mutants over all modules, control logic | >= 85%, >= 70% | 93% (28 of 30), 85% (17 of 20) | [r03](runs/r03_bench_and_mutants.rst) |
+| RTL coverage, lines and branches | >= 90% | 99.2%, 99.3% | [r03](runs/r03_bench_and_mutants.rst) |
 | placed netlist equal to the RTL | proved | proved equivalent | [r04](runs/r04_trial_placement.rst) |
 | scan chains | 8 on `clk`, 1 on `ring_clk` | 8 x 1,418 and 179 flops | [r04](runs/r04_trial_placement.rst) |
 
@@ -42,7 +43,7 @@ the design review table ([doc/design_review.rst](doc/design_review.rst)), the re
 self-checking bench with its twelve runs, the constraints of both modes, synthesis and the flow through placement
 on the planned floorplan, and the choice of `FIFO_DEPTH` 4 ([r02](runs/r02_fifo_depth.rst)).
 
-Open: the mutant score over all modules (listed in [signoff/pending](signoff/pending)); coverage; the clock tree,
+Open: the clock tree,
 hold repair, routing, GDS and the full sign-off run in both modes; the project's own checks of insertion and skew,
 utilization, Vt and hold-buffer shares and the scan shift simulation; RTL freeze and the outline fixed from the
 routed area; the hold and transition ECO revision.
