@@ -55,6 +55,13 @@ proc group_centre {group} {
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
+# Port buffers
+# Every port that switches meets a buffer first. The ports under case
+# analysis (scan_en and test_mode) are left out by the command, so test_mode
+# gets its buffer here and scan_en at the root of its tree below.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name test_mode_port -net_name test_mode_port
+
 # Scan enable tree
 # Placement's repair left scan_en as a chain of about 900 buffers 24 deep. It
 # is taken out and rebuilt level by level: groups of nearby loads, each behind
@@ -80,9 +87,15 @@ if {[llength $chain_buffers]} {
 }
 puts "scan enable: [llength $chain_buffers] buffers removed"
 
-set scan_enable_groups {24 12 6}
+# Loads per buffer and the buffer, level by level from the scan flops up
+set scan_enable_levels {
+  24 BUFx4f_ASAP7_75t_L
+  12 BUFx8_ASAP7_75t_L
+  6 BUFx12f_ASAP7_75t_L
+  4 BUFx16f_ASAP7_75t_L
+}
 set level 0
-foreach size $scan_enable_groups {
+foreach {size cell} $scan_enable_levels {
   incr level
   set loads {}
   foreach iterm [$scan_enable getITerms] {
@@ -93,12 +106,15 @@ foreach size $scan_enable_groups {
   set index 0
   foreach group [split_groups $loads $size] {
     set pins [lmap point $group {get_pins [lindex $point 2]}]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location [group_centre $group] \
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [group_centre $group] \
       -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index
     incr index
   }
   puts "scan enable: level $level, $index buffers"
 }
+set scan_enable_port [$block findBTerm scan_en]
+insert_buffer -net scan_en -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name scan_enable_root -net_name scan_enable_root \
+  -location [list [expr {[[$scan_enable_port getBBox] xCenter] / double($dbu)}] [expr {$core_y0 + 2.0}]]
 detailed_placement
 
 # SRAM clock pins

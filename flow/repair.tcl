@@ -26,10 +26,17 @@ proc repair_hold {margin} {
   set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) $sram_pins
 }
 
-proc repair_stage {} {
-  # Data slew with a margin, so that the tighter limit of the next stepping
-  # finds few nets to mend
+# Data slew with a margin, so that the tighter limit of the next stepping
+# finds few nets to mend. Functional timing holds scan_en at 0, and the
+# repair would then leave its tree alone, so the case analysis is lifted.
+proc repair_limits {} {
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+proc repair_stage {} {
+  repair_limits
 
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_hold $::env(HOLD_MARGIN)

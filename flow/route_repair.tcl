@@ -17,14 +17,17 @@ proc read_extraction {name} {
 }
 
 # Global-route estimates missed some long nets' slew, which extraction
-# shows. The buffers of a first round get wires of their own, which a second
+# shows. The buffers of each round get wires of their own, which the next
 # round checks.
 read_extraction 5_2_route
 report_stage 5_2_route
 
-foreach round {1 2} {
+# Slew buffers go in without regard to the paths they sit on, so setup is
+# repaired after them in each round.
+foreach round {1 2 3} {
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+  repair_limits
+  repair_timing -setup -setup_margin 0
   repair_hold 0
   detailed_placement
   global_connect

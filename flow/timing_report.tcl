@@ -16,7 +16,10 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $report
   report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $report
   report_checks -path_delay min -digits 1 -fields {slew cap fanout} >> $report
+  # scan_en is constant in functional timing, but its tree's slew counts
+  unset_case_analysis [get_ports scan_en]
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
+  set_case_analysis 0 [get_ports scan_en]
 
   # Standard cells, taps and fill left out, and the core's use
   set cells 0
