@@ -70,7 +70,8 @@ check-scan_shift:
 # The netlist of the checked layout itself, written again whenever the layout is newer
 WRITE_NETLIST = { mkdir -p $(CHECKS_DIR) && CHECK_DEF=$(1) CHECK_OUT=$(2) \
   CHECK_LEF_FILES="$$($(CHECKS_PYTHON) -c 'import sys; sys.path.insert(0, "checks"); import layout_views; print(*layout_views.lef_files())')" \
-  $(CHECKS_STA_RUN) checks/write_netlist.tcl > $(2:.v=_netlist.log) 2>&1 || { tail -n 20 $(2:.v=_netlist.log); exit 1; }; }
+  $(CHECKS_STA_RUN) checks/write_netlist.tcl > $(2:.v=_netlist.log) 2>&1 || \
+  { tail -n 5 $(2:.v=_netlist.log); echo "FAIL scan shift: no netlist written from $(1)"; exit 1; }; }
 
 # Each check on a copy of the layout with a planted fault, which it must fail
 checks-faults:
