@@ -15,7 +15,6 @@ repair_stage
 detailed_placement
 global_connect
 
-check_placement -verbose -report_file_name $::env(REPORTS_DIR)/4_cts_check_placement.rpt
 estimate_parasitics -placement
-report_stage 4_cts
-write_stage 4_cts
+report_stage 4_2_repair
+write_stage 4_2_repair

@@ -146,8 +146,13 @@ gds: $(FINAL_GDS) final-image
 $(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl $(FLOW_SCRIPTS)
 	$(call STAGE,flow/cts.tcl,$@)
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/4_2_repair.odb: $(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
 	$(call STAGE,flow/cts_repair.tcl,$@)
+
+# Hold of the shift paths, timed with the shift constraints
+SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_2_repair.odb flow/shift_hold.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+	export FLOW_SDC=$(SHIFT_SDC) && $(call STAGE,flow/shift_hold.tcl,$@)
 
 $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
 	$(call STAGE,flow/global_route.tcl,$@)
