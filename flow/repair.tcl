@@ -10,20 +10,54 @@ proc sram_clock_pins {} {
   return $pins
 }
 
+# Clock pins of the registers that take an input port, through buffers. Port
+# delays count from the register nearest the mean clock arrival, and sign-off
+# picks that register from its own extraction, so the hold of a port path
+# moves by some 10 to 15 ps between the flow and sign-off.
+proc port_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getName] in {clk ring_clk scan_en test_mode rst_n ring_rst_n}} continue
+    set frontier [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL"} {
+            dict set pins [$inst getName]/CLK 1
+          } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [lmap pin [dict keys $pins] {get_pins $pin}]
+}
+
 # Hold at both corners. The SRAM inputs are repaired against the 10 ps of
 # hold uncertainty of the next stepping, so that its ECO finds them met;
-# every other end keeps the 5 ps of the constraints. scan_en is left free so
+# the registers behind input ports get PORT_HOLD_MARGIN on top of the 5 ps
+# that every other end keeps. scan_en is left free so
 # that the chains' shift paths are repaired too. Hold buffers are RVT, which
 # the other steps do not use.
 proc repair_hold {margin} {
   set sram_pins [sram_clock_pins]
+  set port_pins [port_register_clock_pins]
   set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_pins
+  set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(PORT_HOLD_MARGIN)}] $port_pins
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
   repair_timing -hold -hold_margin $margin
   set_dont_use $::env(HOLD_BUFFER_CELLS)
   set_case_analysis 0 [get_ports scan_en]
-  set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) $sram_pins
+  set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) [concat $sram_pins $port_pins]
 }
 
 # Data slew with a margin, so that the tighter limit of the next stepping
