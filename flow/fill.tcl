@@ -1,7 +1,7 @@
 # Filler cells in every gap of the rows
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/5_3_route_repair.odb
+read_db $::env(RESULTS_DIR)/5_3_shift_hold.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -164,7 +164,11 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/detail_route.tcl $
 $(RESULTS_DIR)/5_3_route_repair.odb: $(RESULTS_DIR)/5_2_route.odb flow/route_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
 	$(call STAGE,flow/route_repair.tcl,$@)
 
-$(RESULTS_DIR)/5_4_fill.odb: $(RESULTS_DIR)/5_3_route_repair.odb flow/fill.tcl $(FLOW_SCRIPTS)
+# Shift hold again on the routed wires, with the shift constraints
+$(RESULTS_DIR)/5_3_shift_hold.odb: $(RESULTS_DIR)/5_3_route_repair.odb flow/route_shift_hold.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+	export FLOW_SDC=$(SHIFT_SDC) && $(call STAGE,flow/route_shift_hold.tcl,$@)
+
+$(RESULTS_DIR)/5_4_fill.odb: $(RESULTS_DIR)/5_3_shift_hold.odb flow/fill.tcl $(FLOW_SCRIPTS)
 	$(call STAGE,flow/fill.tcl,$@)
 
 $(RESULTS_DIR)/6_final.odb $(FINAL_DEF) $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/5_4_fill.odb flow/final.tcl flow/timing_report.tcl $(FLOW_SCRIPTS)

@@ -75,3 +75,10 @@ proc repair_stage {} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_hold $::env(HOLD_MARGIN)
 }
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
+}

@@ -9,13 +9,6 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
-}
-
 # Global-route estimates missed some long nets' slew, which extraction
 # shows. The buffers of each round get wires of their own, which the next
 # round checks.

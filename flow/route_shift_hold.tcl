@@ -1,0 +1,24 @@
+# Hold in scan shift on extracted wires, the changed nets routed again
+
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair.tcl
+read_db $::env(RESULTS_DIR)/5_3_route_repair.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+read_extraction 5_3_shift_hold
+
+global_route -start_incremental
+set port_pins [port_register_clock_pins]
+set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(PORT_HOLD_MARGIN)}] $port_pins
+# Only the ends that miss are mended here: padding every shift path that
+# meets narrowly took 516 buffers and the hold buffers over 10% of the area.
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing -hold -hold_margin -0.001
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_shift_hold_drc.rpt -verbose 1
+write_stage 5_3_shift_hold
