@@ -27,7 +27,7 @@ step() {
 step model_selftest python3 tests/test_model.py
 step vectors_current bash -c "python3 tests/cases/generate.py && git diff --quiet -- tests/cases"
 step fourstate_control_outputs bash tools/fourstate_check.sh
-step signoff_function signoff run signoff/udine_ulgb.toml --only lock,design,bench,mutants --out "$OUT/signoff_function"
+step signoff_function signoff run signoff/udine_ulgb.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_function"
 step flow_to_placement make place
 step floorplan_check make floorplan-check
 step equivalence make eqcheck

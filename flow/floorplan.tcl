@@ -59,6 +59,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set rows [expr {round($core_height / $row_height)}]
   set tap_total [expr {$rows * (ceil($core_width / $::env(TAP_DISTANCE)) + 10) * $tap_area}]
 }
+# The outline frozen at RTL freeze overrides the trial sizing
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  if {abs($core_width / $step_x - round($core_width / $step_x)) > 1e-6 || abs($core_height / $step_y - round($core_height / $step_y)) > 1e-6} {
+    error "frozen core $core_width x $core_height um is not a multiple of 8 sites and 8 rows"
+  }
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
