@@ -304,6 +304,8 @@ foreach inst [$block getInsts] {
 }
 lappend leaf_nets ring_clk
 
+# The platform prices clock wires at 51 ohm/um, and the leaves run on M5 and
+# below at about 19, so the estimate takes M5's values.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
