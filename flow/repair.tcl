@@ -82,3 +82,33 @@ proc read_extraction {name} {
   read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
   read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
 }
+
+# The database keeps the brackets of flattened names escaped
+proc db_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+# Nets other than clocks whose slew breaks the limit, scan_en's tree included
+proc slew_violating_nets {} {
+  set report $::env(REPORTS_DIR)/slew_violators.rpt
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -violators -digits 1 > $report
+  set_case_analysis 0 [get_ports scan_en]
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set pattern [string map {[ \\[ ] \\]} $pin]
+    set net [db_net [get_full_name [get_nets -of_objects [get_pins $pattern]]]]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  close $stream
+  return [dict keys $nets]
+}

@@ -28,6 +28,27 @@ foreach round {1 2 3} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1
   read_extraction 5_3_route_repair
 }
+
+# What breaks the slew limit after the rounds are single loads between the
+# southern pair channels, routed round the banks in three times their
+# distance, where no buffer can stand. Double width halves their resistance.
+create_ndr -name wide_signal -width *2 -spacing *2
+foreach round {1 2} {
+  set nets [slew_violating_nets]
+  puts "slew round $round: [llength $nets] nets get double width"
+  if {![llength $nets]} break
+  global_route -start_incremental
+  foreach net_name $nets {
+    set net [db_net $net_name]
+    assign_ndr -ndr wide_signal -net $net_name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1
+  read_extraction 5_3_route_repair
+}
 report_stage 5_3_route_repair
 
 # The kit's technology file has no antenna rules, so this is expected to find
