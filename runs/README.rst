@@ -48,5 +48,75 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not routed
      - 48,263
      - 8,032
+   * - :doc:`l01_clock_trunk`
+     - trial before 12eecc7
+     - global route, run 1
+     - +61.9
+     - 0
+     - +4.7
+     - none
+     - not routed
+     - 58,108
+     - 8,920
+   * - :doc:`l02_sram_clocks`
+     - trial before 12eecc7
+     - global route, run 5
+     - +80.6
+     - 0
+     - +5.3
+     - none
+     - not routed
+     - 59,163
+     - 9,001
+   * - :doc:`l03_routed`
+     - 924b608
+     - final, run 6, full sign-off
+     - +8.4 (sign-off +19.1)
+     - 0
+     - +5.2 (sign-off -77.4, shift)
+     - none
+     - 0
+     - 60,249
+     - 9,049
+   * - :doc:`l03_routed`
+     - 9616b5f
+     - final, run 9, full sign-off
+     - -0.0 (sign-off +7.2)
+     - -0.0
+     - +2.3 (sign-off -12.7)
+     - none
+     - 0
+     - 60,186
+     - 9,062
+   * - :doc:`l03_routed`
+     - d819bb2
+     - final, run 10, full sign-off
+     - +29.9 (sign-off +39.9)
+     - 0
+     - +5.6 (sign-off -2.5, shift)
+     - none
+     - 0
+     - 62,326
+     - 9,263
+   * - :doc:`l03_routed`
+     - ce20b1a
+     - final, run 12, full sign-off
+     - +29.9 (sign-off +39.9)
+     - 0
+     - +5.6 (sign-off +3.4)
+     - none
+     - 0
+     - 62,328
+     - 9,263
+   * - :doc:`l03_routed`
+     - 72b9763
+     - final, run 14, full sign-off, SIGNOFF PASS
+     - +30.2 (sign-off +40.2)
+     - 0
+     - +5.6 (sign-off +3.4)
+     - none
+     - 0
+     - 62,328
+     - 9,263
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.
