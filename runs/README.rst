@@ -118,5 +118,15 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 62,328
      - 9,263
+   * - :doc:`l03_routed`
+     - 56ee95e
+     - final, run 16, ``make signoff`` from the netlist
+     - -44.8 (sign-off -30.1)
+     - -44.8
+     - +6.2
+     - none
+     - 0
+     - 62,771
+     - 9,342
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -266,3 +266,23 @@ cell area, just under the 10% of the specification), and SLVT cells are 1.5%. Fo
 register end has under 5 ps of hold in the flow's timing, 33 register ends have under 10 ps, and 17 data nets lie
 between 80 and 100 ps of slew. Port hold reads 5 to 15 ps worse in sign-off than in the flow, so the ECO should
 time the ports in sign-off's own runs.
+
+Run 16, ``make signoff`` from the netlist up
+--------------------------------------------
+
+``make signoff`` rebuilt synthesis, the floorplan of the frozen outline (commit 7151d49), placement (47,934
+cells) and every layout stage, then ran the full check. Global route had no overflow and +13.7 ps of setup, the
+detailed route +39.4 ps, but the slew rounds after routing (13 nets, then 3, given double width) left one path
+of the drain at -44.8 ps in the flow's timing: ``u_drain.head[5]`` to ``u_drain.ifft_tdata[157]``, whose nets the
+rounds had lengthened. Sign-off agreed:
+
+.. code-block:: none
+
+   FAIL  slack        41 of 42 items passed, 339 s
+     fail setup/func/SS: -0.030051 ns (at least 0), u_drain.head[5]$_SDFFE_PP0P_/QN to
+          u_drain.ifft_tdata[157]$_DFFE_PP_/D; 1 of 25415 endpoints miss, by 0.03005 ns in all
+   PASS  electrical   13 of 13 items passed, 333 s
+
+The next step is to repair setup once more after the slew rounds and route that change. A trial of it was still
+routing when the work stopped, so it is not part of the flow yet, and the miss stands in signoff/pending. Run 14,
+on the outline before the freeze, remains the layout that passed.
