@@ -193,7 +193,8 @@ $(RESULTS_DIR)/6_final_small.png: $(RESULTS_DIR)/6_final.png
 # Every stage from the netlist up, then the full sign-off run
 signoff: $(FINAL_GDS) final-image
 	signoff run signoff/$(DESIGN).toml --out build/signoff_full > $(LOGS_DIR)/signoff.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(LOGS_DIR)/signoff.log; exit $$status
+	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(LOGS_DIR)/signoff.log; \
+	  $(MAKE) checks || status=1; exit $$status
 
 floorplan-check: $(PLACED_DEF) checks/floorplan_check.py $(FLOORPLAN_PLAN)
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --scan-report $(REPORTS_DIR)/scan_chains.rpt

@@ -286,3 +286,18 @@ rounds had lengthened. Sign-off agreed:
 The next step is to repair setup once more after the slew rounds and route that change. A trial of it was still
 routing when the work stopped, so it is not part of the flow yet, and the miss stands in signoff/pending. Run 14,
 on the outline before the freeze, remains the layout that passed.
+
+The project's own checks (``make checks``) on the run 16 layout:
+
+.. code-block:: none
+
+   PASS utilization 53.32% (cells, taps and macros over the core) against 53% +/- 1, 62771 placed standard cells, routed
+   PASS SLVT 700 of 62771 placed standard cells = 1.12% against 25% at most (area 0.8%), routed
+   FAIL hold buffers 12744, 1066.8 of 9341.7 um2 standard-cell area = 11.42% against 10% at most, routed
+   PASS clock tree at SS/TT/FF: clk insertion 306.3 ps, skew 52.1 ps (SS), ring_clk insertion 122.3 ps, skew 3.5 ps (FF)
+   PASS expected ECO changes 3 (SRAM-input hold 0, register hold 0, slew 3; at least one each) against 2512
+   PASS scan shift 9 of 9 chains (1417/1418/1418/1418/1418/1418/1418/1418/179 flops) shifted 200 bits unchanged
+
+Run 16 took 1,458 more hold buffers than run 14 from the same scripts, which puts the share over the 10% of the
+specification; the miss stands in signoff/pending beside the setup miss. ``make signoff`` now runs these checks
+after the sign-off command.
