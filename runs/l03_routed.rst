@@ -283,8 +283,10 @@ rounds had lengthened. Sign-off agreed:
           u_drain.ifft_tdata[157]$_DFFE_PP_/D; 1 of 25415 endpoints miss, by 0.03005 ns in all
    PASS  electrical   13 of 13 items passed, 333 s
 
-The next step is to repair setup once more after the slew rounds and route that change. A trial of it was still
-routing when the work stopped, so it is not part of the flow yet, and the miss stands in signoff/pending. Run 14,
+The run ended ``SIGNOFF FAIL: 27 passed; failed: slack, record``, the record failing on the same setup figure
+against run 14's. The next step is to repair setup once more after the slew rounds and route that change. A trial of it on this
+layout reached +7.5 ps of setup and +6.2 ps of hold in the flow's timing, with one slew pin over the limit; it
+was not signed off, so it is not part of the flow yet, and the miss stands in signoff/pending. Run 14,
 on the outline before the freeze, remains the layout that passed.
 
 The project's own checks (``make checks``) on the run 16 layout:
