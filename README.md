@@ -9,9 +9,10 @@ flat in ASAP7 at 1.0625 GHz (941 ps), with about 50,000 standard cells and 18 SR
 ![Routed layout: banks in back-to-back pairs along the north and south edges, the west region with FIFOs, mappers and descriptor memories](runs/l03_routed.png)
 
 The picture is the routed layout of run 14 ([runs/l03_routed.rst](runs/l03_routed.rst)). The block is **not
-signed off** yet. Run 14 (commit 72b9763) ended `SIGNOFF PASS udine_ulgb: 28 passed`, but the rebuild of every
-stage by `make signoff` from the committed scripts (run 16, commit 03db386) came out with one drain path 30.1 ps
-short of setup at SS and the hold buffers at 11.4% of the cell area, and both misses stand in
+signed off** yet. Run 14 (commit 72b9763), on a placement made before the outline was
+fixed in the flow, ended `SIGNOFF PASS udine_ulgb: 28 passed`. The rebuild of every stage by `make signoff` from
+the committed scripts (run 16, commit 03db386) came out with one drain path 30.1 ps short of setup at SS, which the
+`record` check also flags, and the hold buffers at 11.4% of the cell area. These misses stand in
 [signoff/pending](signoff/pending). RTL freeze is declared at commit d55ba47, the last change to `rtl/`, with the
 outline below. The hold and transition ECO revision is not started.
 
