@@ -31,7 +31,7 @@ SYNTH_DONT_USE = DFFHQx4* DFFLQx4* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_NETLIST = $(RESULTS_DIR)/1_synth.v
 SYNTH_SDC     = $(RESULTS_DIR)/1_synth.sdc
 
-.PHONY: all synth eqcheck early ci-flow ci FORCE
+.PHONY: all synth equivalence early ci-flow ci FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -41,14 +41,14 @@ include checks/checks.mk
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
-eqcheck: $(RESULTS_DIR)/eqcheck/pass
+equivalence: $(EQUIV_DIR)/pass
 
 # Constraints and taps of the placed layout against the locked limits
 early: $(PLACED_DEF) | $(LOGS_DIR)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(RESULTS_DIR)/early > $(LOGS_DIR)/early.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|N/A) |^ +(fail|note)|^SIGNOFF" $(LOGS_DIR)/early.log; exit $$status
 
-ci-flow: synth place eqcheck early
+ci-flow: synth place equivalence early
 
 # Every check of a landing: model, vectors, sign-off of the function, the flow to placement and its checks
 ci:

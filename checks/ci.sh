@@ -30,7 +30,7 @@ step fourstate_control_outputs bash tools/fourstate_check.sh
 step signoff_function signoff run signoff/udine_ulgb.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_function"
 step flow_to_placement make place
 step floorplan_check make floorplan-check
-step equivalence make eqcheck
+step equivalence make equivalence
 step early_signoff make early
 
 grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" "$OUT/signoff_function.log" || true

@@ -79,7 +79,7 @@ passed and failed steps.
 |---|---|
 | `make synth` | synthesis into `build/udine_ulgb/1_synth.v` |
 | `make place` | floorplan, power grid, scan swap and stitching, placement, and the floorplan check |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make early` | `signoff run --early` on the placed layout |
 | `make signoff` | every stage to the GDS, the full sign-off run and the project's own checks |
 | `make checks` | the project's own checks of the final layout |
