@@ -102,3 +102,9 @@ max = 849
 [[goal]]
 figure = "macro_area_um2"
 min = 23190
+
+# outline fixed at RTL freeze: die 317.52 x 200.88 um around a 313.2 x 196.56 um core, long side east-west
+[[goal]]
+figure = "die_area_um2"
+min = 63783
+max = 63784
