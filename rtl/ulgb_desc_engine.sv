@@ -103,6 +103,8 @@ module ulgb_desc_engine
   logic        ptrs_phase_match;
 
   // range and overlap
+  logic [1:0]  channel_index;
+  logic        symbol_dmrs;
   logic [9:0]  hopped_start;
   logic [9:0]  hop_sum;
   logic        start_wraps;
@@ -319,11 +321,15 @@ module ulgb_desc_engine
     end
   end
 
+  // Channel 3 never occurs, yet it reads as SRS so that no read leaves the three-entry arrays. An index past the
+  // end would read as unknown, which the equivalence proof may then match with any value.
+  assign channel_index = channel == 2'd3 ? 2'd2 : channel;
+
   // hop and range check
-  assign hop_sum = {1'b0, range_start[channel]} + (second_hop[channel] ? {1'b0, range_bound[channel]} : 10'd0);
-  assign start_wraps = second_hop[channel] && hopped_start >= GRID_PRBS;
-  assign range_end = hopped_start + {1'b0, range_length[channel]};
-  assign range_fits = range_length[channel] != 9'd0 && range_end <= GRID_PRBS;
+  assign hop_sum = {1'b0, range_start[channel_index]} + (second_hop[channel_index] ? {1'b0, range_bound[channel_index]} : 10'd0);
+  assign start_wraps = second_hop[channel_index] && hopped_start >= GRID_PRBS;
+  assign range_end = hopped_start + {1'b0, range_length[channel_index]};
+  assign range_fits = range_length[channel_index] != 9'd0 && range_end <= GRID_PRBS;
 
   always_ff @(posedge clk) begin
     if (state == STATE_ADD) begin
@@ -337,7 +343,7 @@ module ulgb_desc_engine
     if (!rst_n) begin
       range_valid <= 3'b000;
     end else if (state == STATE_CHECK) begin
-      range_valid[channel] <= alloc[channel] && range_fits;
+      range_valid[channel] <= alloc[channel_index] && range_fits;
     end
   end
 
@@ -357,10 +363,13 @@ module ulgb_desc_engine
     endcase
   end
 
+  // symbols 14 and 15 lie outside the slot and carry no DMRS
+  assign symbol_dmrs = symbol <= LAST_SYMBOL && pusch_dmrs_window[symbol];
+
   always_ff @(posedge clk) begin
     if (state == STATE_OVERLAP) begin
-      pusch_dmrs <= pusch_dmrs_window[symbol];
-      pusch_ptrs <= pusch_ptrs_enable && !pusch_dmrs_window[symbol] && ptrs_phase_match;
+      pusch_dmrs <= symbol_dmrs;
+      pusch_ptrs <= pusch_ptrs_enable && !symbol_dmrs && ptrs_phase_match;
     end
   end
 
@@ -424,8 +433,8 @@ module ulgb_desc_engine
       slot_start <= 1'b0;
       waiting <= 1'b0;
     end else begin
-      evt_reject <= entry_repeat || (state == STATE_CHECK && alloc[channel] && !range_fits);
-      evt_drop <= state == STATE_DROP && range_valid[channel] && !keep[channel];
+      evt_reject <= entry_repeat || (state == STATE_CHECK && alloc[channel_index] && !range_fits);
+      evt_drop <= state == STATE_DROP && range_valid[channel_index] && !keep[channel_index];
       evt_late <= slot_done && !begin_slot;
       slot_start <= begin_slot;
       if (begin_slot) begin

@@ -87,8 +87,8 @@ module ulgb_prb_map
     end
   end
 
-  // drain read
-  assign map_bits[0] = flags[0][map_rd_buffer][map_rd_prb];
-  assign map_bits[1] = flags[1][map_rd_buffer][map_rd_prb];
+  // drain read, with PRBs past the grid read as unwritten rather than unknown
+  assign map_bits[0] = map_rd_prb < NUM_PRB && flags[0][map_rd_buffer][map_rd_prb];
+  assign map_bits[1] = map_rd_prb < NUM_PRB && flags[1][map_rd_buffer][map_rd_prb];
 
 endmodule
