@@ -10,54 +10,52 @@ proc sram_clock_pins {} {
   return $pins
 }
 
-# Clock pins of the registers that take an input port, through buffers. Port
-# delays count from the register nearest the mean clock arrival, and sign-off
-# picks that register from its own extraction, so the hold of a port path
-# moves by some 10 to 15 ps between the flow and sign-off.
-proc port_register_clock_pins {} {
-  set block [ord::get_db_block]
-  set pins {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-    if {[$bterm getName] in {clk ring_clk scan_en test_mode rst_n ring_rst_n}} continue
-    set frontier [list [$bterm getNet]]
-    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
-      set next {}
-      foreach net $frontier {
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} continue
-          set inst [$iterm getInst]
-          set clock [$inst findITerm CLK]
-          if {$clock ne "NULL"} {
-            dict set pins [$inst getName]/CLK 1
-          } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-            lappend next [[$inst findITerm Y] getNet]
-          }
-        }
-      }
-      set frontier $next
+# Port paths get PORT_HOLD_MARGIN on top of the 5 ps that every other end
+# keeps. Port delays count from the register nearest the mean clock arrival,
+# and sign-off picks that register from its own extraction, so the hold of a
+# port path moves by some 10 to 15 ps between the flow and sign-off. The
+# margin goes on the ports' minimum input delay rather than on the registers'
+# clock pins, so that the registers' other inputs, their scan inputs among
+# them, are not padded with it.
+proc input_ports_by_clock {} {
+  set ports {}
+  foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    if {$name in {clk ring_clk scan_en test_mode rst_n ring_rst_n}} continue
+    # as in the constraints, the ring and the ninth chain run on ring_clk
+    set clock [expr {[string match ring_in_* $name] || $name eq "scan_in\[8\]" ? "ring_clk" : "clk"}]
+    dict lappend ports $clock $port
+  }
+  return $ports
+}
+
+proc set_port_hold_margin {margin} {
+  global port_references
+  if {![info exists port_references]} {
+    foreach clock {clk ring_clk} {
+      dict set port_references $clock [at_mean_arrival $clock]
     }
   }
-  return [lmap pin [dict keys $pins] {get_pins $pin}]
+  dict for {clock ports} [input_ports_by_clock] {
+    set_input_delay {*}[dict get $port_references $clock] -min [expr {-$margin}] $ports
+  }
 }
 
 # Hold at both corners. The SRAM inputs are repaired against the 10 ps of
-# hold uncertainty of the next stepping, so that its ECO finds them met;
-# the registers behind input ports get PORT_HOLD_MARGIN on top of the 5 ps
-# that every other end keeps. scan_en is left free so
-# that the chains' shift paths are repaired too. Hold buffers are RVT, which
-# the other steps do not use.
+# hold uncertainty of the next stepping, so that its ECO finds them met.
+# scan_en is left free so that the chains' shift paths are repaired too.
+# Hold buffers are RVT, which the other steps do not use.
 proc repair_hold {margin} {
   set sram_pins [sram_clock_pins]
-  set port_pins [port_register_clock_pins]
   set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_pins
-  set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(PORT_HOLD_MARGIN)}] $port_pins
+  set_port_hold_margin $::env(PORT_HOLD_MARGIN)
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
   repair_timing -hold -hold_margin $margin
   set_dont_use $::env(HOLD_BUFFER_CELLS)
   set_case_analysis 0 [get_ports scan_en]
-  set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) [concat $sram_pins $port_pins]
+  set_port_hold_margin 0
+  set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) $sram_pins
 }
 
 # Data slew with a margin, so that the tighter limit of the next stepping

@@ -10,8 +10,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 read_extraction 5_3_shift_hold
 
 global_route -start_incremental
-set port_pins [port_register_clock_pins]
-set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(PORT_HOLD_MARGIN)}] $port_pins
+set_port_hold_margin $::env(PORT_HOLD_MARGIN)
 # Only the ends that miss are mended here: padding every shift path that
 # meets narrowly took 516 buffers and the hold buffers over 10% of the area.
 unset_dont_use $::env(HOLD_BUFFER_CELLS)

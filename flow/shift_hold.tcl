@@ -9,8 +9,7 @@ read_constraints
 set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
-set port_pins [port_register_clock_pins]
-set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(PORT_HOLD_MARGIN)}] $port_pins
+set_port_hold_margin $::env(PORT_HOLD_MARGIN)
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_BUFFER_CELLS)
