@@ -2,8 +2,10 @@
 """Utilization against the outline's 53% and the placed cell count; fails on a DEF with its core rows cut short."""
 
 import argparse
+import re
+from collections import Counter
 
-from layout_views import MACROS, read_layout
+from layout_views import MACROS, flavour, read_layout
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
@@ -40,6 +42,29 @@ print(f"core {x1 - x0:.3f} x {y1 - y0:.3f} um = {layout.core_area:.1f} um2")
 print(f"standard cells {cell_area:.1f} um2, taps {tap_area:.1f} um2, macros {macro_area:.1f} um2")
 print(f"placed standard cells {cells} (taps, fill and decap not counted), planned about {arguments.planned_cells}, "
       f"{100 * cells / arguments.planned_cells:.0f}% of it, no bar here")
+
+# Placed cells by origin, from the names that each step gives its cells
+CLASSES = (
+    ("clock tree", r"clkbuf_.*|clkload.*|clock_(trunk|tap)_.*|.*_clock_buffer"),
+    ("port buffers", r"(input|output)\d+|test_mode_port"),
+    ("scan-enable tree and chain ends", r"scan_enable_.*|scan_chain_end_buffer_.*"),
+    ("hold buffers", r"hold\d+"),
+    ("slew and setup buffers", r"(load_slew|rebuffer|remap|split|wire|max_length|clone|gain)\d+"),
+)
+classes = Counter()
+class_area = Counter()
+for name, master in layout.standard_cells():
+    found = next((label for label, pattern in CLASSES if re.fullmatch(pattern, name)), None)
+    # hold repair also resizes buffers that it finds on a path to RVT, which no other step uses
+    if found in (None, "slew and setup buffers", "port buffers") and flavour(master) == "R" \
+            and master.startswith(("BUF", "HB")):
+        found = "hold buffers"
+    found = found or "synthesized logic with scan flops"
+    classes[found] += 1
+    class_area[found] += layout.area(master)
+print(f"{'placed standard cells by origin':40} {'cells':>7} {'area um2':>10}")
+for label in ["synthesized logic with scan flops"] + [label for label, _ in CLASSES]:
+    print(f"  {label:38} {classes[label]:7d} {class_area[label]:10.1f}")
 
 low = arguments.target - arguments.tolerance
 high = arguments.target + arguments.tolerance

@@ -32,7 +32,9 @@ FLOW_LIB_FILES = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p
 FLOW_FAST_LIB_FILES = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
                  $(ASAP7_LIB_DIR)/fakeram_256x128.lib \
                  $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
-# RVT stays for hold buffers; layout sizes no fractional cell and adds no flop without a scan twin.
+# RVT stays for hold buffers; layout sizes no fractional cell and adds no flop without a scan twin. Hold
+# repair alone frees HOLD_BUFFER_CELLS, the kit's HB hold cells among them: although fractional, they give up
+# to twice the delay per area of BUFx2, and they stand beside the end that they delay.
 FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* ICG* DHL* DLL*
 
 # Floorplan
@@ -120,6 +122,7 @@ CTS_MAX_SKEW     = 50
 # limit, setup and hold margins and uncertainties in ps
 SLEW_MARGIN           = 20
 SETUP_MARGIN          = 10
+ROUTE_SETUP_MARGIN    = 20
 HOLD_MARGIN           = 2
 HOLD_UNCERTAINTY      = 5
 SRAM_HOLD_UNCERTAINTY = 10
@@ -136,7 +139,7 @@ GDS_FILES          = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt
 LAYER_MAP_TECH     = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
-export CTS_MAX_SLEW CTS_MAX_SKEW SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_UNCERTAINTY
+export CTS_MAX_SLEW CTS_MAX_SKEW SLEW_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN HOLD_UNCERTAINTY
 export SRAM_HOLD_UNCERTAINTY PORT_HOLD_MARGIN HOLD_BUFFER_CELLS ECO_MAX_SLEW ROUTING_ADJUSTMENT FILL_CELLS
 
 REPAIR_SCRIPTS = flow/repair.tcl flow/timing_report.tcl
