@@ -38,6 +38,7 @@ include tools/tools.mk
 FLOW_MK ?= flow/flow.mk
 -include $(FLOW_MK)
 include checks/checks.mk
+include views/views.mk
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
