@@ -5,7 +5,8 @@ import os
 import re
 import sys
 
-LOCAL_SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$")
+LOCAL_SOURCE = re.compile(
+    r"^\s*source\s+(?:\[file join \[file dirname \[info script\]\]\s+(\S+)\]|\[file dirname \[info script\]\]/(\S+))\s*$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("sdc")
@@ -22,7 +23,7 @@ def flatten(path, seen):
         for line in stream:
             match = LOCAL_SOURCE.match(line)
             if match:
-                lines += flatten(os.path.join(os.path.dirname(path), match.group(1)), seen + [path])
+                lines += flatten(os.path.join(os.path.dirname(path), match.group(1) or match.group(2)), seen + [path])
             elif "[info script]" in line:
                 sys.exit(f"{path}: a file name that this script cannot follow: {line.strip()}")
             else:

@@ -15,13 +15,15 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 set loose 0
 foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> name]} continue
-  set pins [get_pins -quiet $name]
-  if {![llength $pins]} {
-    set pins [get_ports -quiet $name]
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  set loads 0
+  if {[llength $net]} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
-  set net [get_nets -quiet -of_objects $pins]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend faults "net of $name has loads and no parasitics"
+  if {$loads} {
+    lappend faults "net of $name has $loads loads and no parasitics"
   } else {
     incr loose
   }
