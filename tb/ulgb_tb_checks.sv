@@ -15,13 +15,11 @@ package ulgb_tb_checks_pkg;
   longint srs_range_checks = 0;
   longint last_symbol_pusch = 0;
   longint last_symbol_dmrs = 0;
-  longint last_prb_reads [2][2];
   longint last_prb_written [2][2];
 
   // distinguishing states of the surviving mutants
   longint srs_frame_errors = 0;
   longint pucch_frame_errors = 0;
-  longint second_abort_cycles = 0;
   longint idle_layer1_aborts = 0;
 
   // PUSCH mapper of each layer, by LAYER
@@ -96,7 +94,6 @@ module ulgb_tb_drain_check (
       end
       if (map_rd_prb == 9'd272) begin
         for (int layer = 0; layer < 2; layer++) begin
-          last_prb_reads[layer][map_rd_buffer]++;
           if (map_bits[layer]) begin
             last_prb_written[layer][map_rd_buffer]++;
           end
@@ -209,7 +206,6 @@ module ulgb_tb_pusch_check #(
   // Only a second abort while aborting tells answered's abort term apart.
   always @(posedge clk) begin
     if (rst_n === 1'b1 && pusch_abort && aborting) begin
-      second_abort_cycles++;
       $error("PUSCH abort while layer %0d is aborting", LAYER);
     end
   end

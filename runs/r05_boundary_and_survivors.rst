@@ -1,0 +1,144 @@
+r05 Boundary indexes and the mutant survivors
+=============================================
+
+Commit 98f090b bounded three reads so that the equivalence check no longer meets an index past an array. The
+descriptor engine reads its three-entry channel arrays through ``channel_index`` (3 reads as SRS), it reads
+``pusch_dmrs_window[symbol]`` only for symbol 13 or below, and the drain's ``map_bits`` read gives 0 at PRB 273
+and above. None of these indexes should ever be reached, and we wanted the bench to show that. We also wanted
+better answers for the five mutants that r03 left as survivors.
+
+Checks inside the RTL
+---------------------
+
+The first attempt put checkers into the sign-off bench, attached by ``bind`` to the RTL modules. Bench, coverage
+and mutants passed, but the design check refused the bench (``signoff run ... --out build/verif/so_all``):
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 28 s
+     fail bench/inside: 5 places where the bench reaches inside the design: tb/ulgb_tb_checks.sv:236 bind
+          ulgb_desc_engine, tb/ulgb_tb_checks.sv:248 bind ulgb_drain, ...
+
+The checkers therefore stay in ``tb/ulgb_tb_checks.sv`` outside ``design.json``, and ``tests/internal_checks.sh``
+builds the bench with them in Verilator and runs all twelve runs of ``design.json``. A run passes when it ends
+with ``BENCH PASS``, then ``CHECKS PASS``, and prints no error. CI runs it. The sign-off bench itself is
+unchanged. The checkers also run in the four-state simulator, where ``short_source`` and ``workload`` passed with
+``CHECKS PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fires when
+     - Reached in
+   * - channel read
+     - ``channel`` is 3 in ADD, WRAP, CHECK or DROP, the states whose results use the channel-indexed reads
+     - channel 2 with SRS allocated in CHECK: ``hopping`` must reach it (1 time), ``short_source`` 14 times
+   * - DMRS window read
+     - ``symbol`` is above 13 in OVERLAP, or at any time after reset
+     - symbol 13 with PUSCH allocated: ``workload`` must reach it (1 time)
+   * - PRB map read
+     - a drain request reads ``map_rd_prb`` above 272
+     - a written PRB 272 on both layers and both buffers: ``workload`` must reach all four (21 times each)
+
+Note that ``channel`` does hold 3 in most cycles, unlike what the comment in commit 98f090b says. It counts on
+to 3 after the last CHECK and the last DROP, and it keeps that value in OVERLAP, KEEP, READY and WAIT, and in the
+first SCAN cycle (a scratch count in ``hopping`` gave 21,036 cycles in READY). The channel-indexed reads are
+used only in ADD, WRAP, CHECK and DROP, where it never exceeds 2, so the change is still right. In no run is
+symbol 13 a DMRS symbol, so the window's last bit is only ever read as 0.
+
+Each check was seen to fail once. A scratch module, never committed, forced the internal signal for one cycle
+through ``EXTRA_SOURCES``, and the run stopped on the check's error:
+
+.. code-block:: text
+
+   FAIL  test=hopping,selftest=1   ... descriptor engine reads its channel arrays at channel 3
+   FAIL  test=hopping,selftest=2   ... descriptor engine reads the DMRS window at symbol 14
+   FAIL  test=hopping,selftest=3   ... drain reads the PRB map at PRB 273
+
+The reach checks failed when a run got another case: ``+test=hopping +case=workload`` gave "the range check
+never reached SRS, channel 2", ``+test=workload +case=dmrs_ptrs_one`` gave "PUSCH never reached symbol 13", and
+``+test=workload +case=dmrs_ptrs_two`` gave "drain never read a written PRB 272" for each layer and buffer.
+
+Survivors
+---------
+
+The mutant draw after the RTL change left the same five survivors under the same numbers.
+
+Mutant 4 (PUCCH framing ``align`` loses its reset) is now proved to change no output. ``tests/formal/pucch_align.sby``
+has two proofs (abc pdr, each under 2 seconds). The descriptor engine's first command after any reset is symbol
+0. Given that at the word mapper's inputs, no framing owes a word before a start of slot has set ``align``.
+Because ``align`` is read only while words are owed, its reset value is never used. The two proofs meet at the
+PUCCH mapper, which passes the command through unchanged, and both sides share the core reset (read from
+``udine_ulgb.sv``). The internal checks also
+assert this in all five framings over all runs. Both proofs failed on planted faults in a copy of the RTL: a
+descriptor engine that starts each slot at symbol 1 (bounded check, counterexample at step 19) and a word mapper
+that takes symbol 1 as its start of slot (step 2).
+
+Mutant 96 (SRS unwind started outside the run state) is proved too. ``tests/formal/word_mapper_unwind.sby``
+proves that the word mapper raises a framing error only in the run state, from any start, with the first cycle
+in reset and the inputs free. The mutant only drops the run-state term of that unwind condition, so it changes
+nothing. The proof failed (step 6) on a copy whose framing could start outside the idle state. A scratch miter
+of the original and the mutant word mapper, started from zeros, also passed, and failed with the unwind gated by
+the abort state instead.
+
+Mutant 97 (pusch1 clears its answered flag in every idle cycle) changes the design's internal state. In
+``short_source`` an abort meets an idle layer 1 twice. Its reason is still our judgement, and the bench now checks
+the premises of that judgement. In the mutant, layer 1 then answers done a second time, once neither layer
+unwinds and its own write port is drained. The internal checks assert that at such an abort layer 0 is running
+its symbol and layer 1's port is drained, and that it stays drained while aborting. Layer 0 then answers done only
+when neither layer unwinds, its port is drained and the reference stream is through. That is never earlier than
+the mutant's layer 1, so the second done lands in the same symbol's done set, which already holds layer 1, and the
+mutant's longer abort ends before the next command. Both premise checks were seen to fail under a force.
+
+Mutant 98 (pusch0's answered flag ignores an abort while aborting) differs only when an abort arrives while the
+mapper aborts. The internal checks assert that this never happens, on both layers, and it did not in any of the
+twelve runs. It was seen to fail with ``pusch_abort`` held for three more cycles. We also tried a scratch formal
+harness of both PUSCH mappers, the reference share and the symbol control, with the descriptor engine's command
+rules assumed. Bounded checking found no counterexample in steps 0 to 20 (5 minutes), and abc pdr had not
+finished after 10 minutes, so this is still a judgement backed by the bench.
+
+Mutant 18 keeps its reason. Bits 63:54 of a descriptor entry are ignored by the specification, so no output
+depends on them.
+
+Sign-off run
+------------
+
+``signoff run signoff/udine_ulgb.toml --only lock,design,bench,coverage,mutants --out build/verif/so_all`` at
+commit 2c71ac0, whose RTL is that of 98f090b, took 5 minutes 24 seconds and passed all five groups:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  bench        16 of 16 items passed, 63 s
+   PASS  coverage     3 of 3 items passed, 64 s
+   PASS  mutants      2 of 2 items passed, 321 s
+   figures: bench_fill_cycles=828
+
+The twelve runs took 8.2 seconds of simulation together, and ``FIGURE fill_cycles`` is 828 in the workload run.
+Coverage is 99.2% of lines (899 of 906) and 99.3% of branches (411 of 414). The same five mutants survive,
+because the sign-off bench did not change. ``tests/internal_checks.sh`` passed all twelve runs on the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant draw
+     - r03 (before 98f090b)
+     - 98f090b, checkers in the bench
+     - This run
+     - Needed
+   * - over all modules
+     - 28 of 30 (93%)
+     - 28 of 30 (93%)
+     - 28 of 30 (93%)
+     - 26 of 30
+   * - control logic
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+     - 14 of 20
+
+The sign-off tool still counts 4 and 96 as survivors, because its own proof runs on the whole design and times
+out. The module-level proofs above answer them, and the scores do not count that. Still
+judged by reading are mutant 97 (premises checked in all runs), mutant 98 (never reached in any run, formal proof
+unfinished) and mutant 18 (ignored bits). The bench was not run on netlists here.
