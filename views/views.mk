@@ -42,8 +42,9 @@ TIMER_RUN ?= sta -no_init -exit -threads $(FLOW_THREADS)
 VIEWS_LOG = $(VIEWS_WORK)/$(1).log
 VIEWS_STEP = mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) && $(2) > $(call VIEWS_LOG,$(1)) 2>&1 \
   || { tail -n 20 $(call VIEWS_LOG,$(1)); exit 1; }
-VIEWS_TIMER_WARNINGS = ! grep -E "^(Warning|Error)" $(call VIEWS_LOG,$(1)) \
+VIEWS_UNEXPECTED = grep -E "^(Warning|Error)" $(1) \
   | grep -v -E "^Warning 1212: |^Warning 198: .* module (FILLER|DECAP|TAPCELL)[A-Za-z0-9_]* not found"
+VIEWS_TIMER_WARNINGS = ! $(call VIEWS_UNEXPECTED,$(call VIEWS_LOG,$(1)))
 
 .PHONY: views views-revision
 
@@ -125,3 +126,34 @@ $(VIEWS_WORK)/timing_%.pass: $(VIEW).v $(foreach mode,$(VIEWS_MODES),$(VIEW)_$(m
 	  VIEWS_LIB_FILES="$(call VIEWS_LIBS,$(TIMING_CORNER))" $(TIMER_RUN) views/read_timing.tcl)
 	@$(call VIEWS_TIMER_WARNINGS,read_timing_$*)
 	grep -E "^timing " $(call VIEWS_LOG,read_timing_$*) > $@
+
+# Each read-back must fail on a copy of its view with one planted fault
+VIEWS_FAULTS = $(VIEWS_WORK)/faults
+VIEWS_LEF_FAULTS = pin_edge pin_missing obstruction_missing supply_layer
+VIEWS_CAUGHT = if $(2) > $(VIEWS_FAULTS)/$(1).log 2>&1; then echo "not caught: $(1)"; status=1; \
+  else echo "caught: $(1): $$(grep -m1 -E '^fault:' $(VIEWS_FAULTS)/$(1).log || grep -m1 -E '^Error' $(VIEWS_FAULTS)/$(1).log)"; fi
+
+.PHONY: views-faults
+views-faults: views-revision views/plant_faults.py
+	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
+	@$(PYTHON) views/plant_faults.py --views $(VIEWS_DIR) --design $(DESIGN) --out $(VIEWS_FAULTS)
+	@status=0; \
+	for fault in $(VIEWS_LEF_FAULTS); do \
+	  $(call VIEWS_CAUGHT,$$fault,VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_FAULTS)/$$fault.lef \
+	    VIEWS_NETLIST=$(VIEW).v VIEWS_PIN_LAYERS="$(VIEWS_PIN_LAYERS)" VIEWS_SIGNAL_LAYERS="$(VIEWS_SIGNAL_LAYERS)" \
+	    VIEWS_SUPPLY_LAYER=$(VIEWS_SUPPLY_LAYER) $(PNR_RUN) views/read_lef.tcl); \
+	done; \
+	$(call VIEWS_CAUGHT,gds_top,$(GDS_PYTHON) views/read_gds.py --gds $(VIEW).gds --def $(VIEWS_FINAL).def \
+	  --top $(DESIGN)_other); \
+	$(call VIEWS_CAUGHT,model_corner,VIEWS_MODEL=$(VIEW)_SS.lib VIEWS_NETLIST=$(VIEW).v \
+	  VIEWS_WRAPPER=$(VIEWS_FAULTS)/model_top.v VIEWS_FIGURES=$(VIEWS_FAULTS)/model.figures \
+	  VIEWS_SLOWER=$(VIEWS_WORK)/model_SS.figures $(TIMER_RUN) views/read_model.tcl); \
+	$(call VIEWS_CAUGHT,net_missing,VIEWS_NETLIST=$(VIEW).v VIEWS_SPEF=$(VIEWS_FAULTS)/net_missing.spef \
+	  VIEWS_SDC=$(VIEW)_func.sdc VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_LIB_FILES="$(call VIEWS_LIBS,SS)" \
+	  $(TIMER_RUN) views/read_timing.tcl); \
+	VIEWS_NETLIST=$(VIEW).v VIEWS_SPEF=$(VIEW)_SS.spef VIEWS_SDC=$(VIEWS_FAULTS)/unknown_port.sdc VIEWS_MODE=func \
+	  VIEWS_CORNER=SS VIEWS_LIB_FILES="$(call VIEWS_LIBS,SS)" $(TIMER_RUN) views/read_timing.tcl \
+	  > $(VIEWS_FAULTS)/unknown_port.log 2>&1 && ! $(call VIEWS_UNEXPECTED,$(VIEWS_FAULTS)/unknown_port.log) > /dev/null; \
+	if [ $$? -eq 0 ]; then echo "not caught: unknown_port"; status=1; \
+	else echo "caught: unknown_port: $$($(call VIEWS_UNEXPECTED,$(VIEWS_FAULTS)/unknown_port.log) | head -n 1)"; fi; \
+	exit $$status
