@@ -1,0 +1,111 @@
+h01 Hand-off views on the run 16 layout
+=======================================
+
+``make views`` writes the views that chip integration takes from each revision into ``views/`` beside the
+revision's final layout, and reads each one back with the program that would use it. We tried it on a copy of the
+run 16 layout (commit 03db386) and of the SPEF files that its full sign-off run extracted, with the view scripts
+at commit 2c71ac0:
+
+.. code-block:: sh
+
+   make views RESULTS_DIR=build/views_dev/base VIEWS_SIGNOFF_base=build/views_dev/base/signoff \
+     VIEWS_RESULTS_eco=build/views_dev/eco VIEWS_SIGNOFF_eco=build/views_dev/eco/signoff THREADS=3
+
+No ECO layout existed yet, so the ECO pass ran on the same run 16 files with the ECO's constraints. It shows that
+the same rules serve the second revision and flatten its constraint files, which source the base's. Its figures
+say nothing about the ECO itself. The run took 10 min 12 s for both passes, about five minutes each, most of it in
+the four timing read-backs.
+
+Read-back
+---------
+
+Each read-back ended with a pass on both passes. The LEF holds 1,130 signal pins (408 west, 439 north, 260 east,
+23 south, with ``clk`` at the southwest corner), 15 VDD and 15 VSS shapes on the M9 straps, and obstructions over
+the die on M1 to M7 and over the 18 M8 straps. The GDS has the one top cell ``udine_ulgb`` with the die's outline,
+317.52 x 200.88 um. The models have a pin for every port bit of the netlist. Their figures below come from the
+model placed in a small top with an ideal clock and no outside delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Clock to output
+     - Input setup
+     - Input hold
+   * - SS
+     - 115.4 to 445.6 ps
+     - 378.1 ps
+     - -90.8 ps
+   * - FF
+     - 60.1 to 253.4 ps
+     - 226.1 ps
+     - -55.4 ps
+
+The timer read the netlist with each corner's SPEF and the flattened constraints. Worst slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, base
+     - Hold, base
+     - Hold, ECO constraints
+   * - func SS
+     - -30.1 ps (one endpoint)
+     - +22.2 ps
+     - +17.2 ps
+   * - func TT
+     - +166.1 ps
+     - +10.9 ps
+     - +5.9 ps
+   * - func FF
+     - +242.3 ps
+     - +5.2 ps
+     - +0.2 ps
+   * - shift FF
+     - +721.3 ps
+     - +5.2 ps
+     - +0.2 ps
+
+The setup miss at SS and the hold figure at FF are those of the run 16 sign-off report (-30.05 ps and +5.2 ps).
+The SRAM views are typical only, so the models' arcs and every slack of a path through an SRAM are estimates.
+Twenty-two drivers have no parasitics because they drive nothing (descriptor RAM data bits 63:54, which the design
+ignores, and two adder carries). A driver with a load and no parasitics fails the read-back.
+
+Planted faults
+--------------
+
+``make views-faults`` (commit 30909fe) copies each view with one fault and runs its read-back, which must fail.
+Every one failed, with these lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Read-back line
+   * - ``ifft_tvalid`` moved to the west edge
+     - pin ifft_tvalid is on edge W, the floorplan has E
+   * - pin ``srs_tvalid`` deleted
+     - port srs_tvalid has no pin
+   * - M3 obstruction deleted
+     - no obstruction on M3
+   * - a VDD shape moved to M8
+     - supply pin VDD has a shape on M8
+   * - GDS read for another top cell
+     - top cells ['udine_ulgb'], expected only udine_ulgb_other
+   * - the SS model read as the FF one
+     - output_latest 445.6 ps is not below 445.6 ps of model_SS.figures
+   * - one output port's net cut from the SPEF
+     - net of output112637/Y has 1 loads and no parasitics
+   * - a constraint on a port the block lacks
+     - Warning 366: port 'no_such_port' not found
+
+Before the SPEF fault was planted, the read-back counted a net without parasitics as unconnected when its only
+load was an output port, so such a net passed. It now counts ports as loads (commit a21be36).
+
+Unchecked
+---------
+
+The read-backs show that the views can be read and agree with the netlist and the floorplan. They do not time the
+block inside a chip, and the ECO pass has not run on an ECO layout. The models are written in the functional mode
+with ``scan_en`` held low, so they have no scan arcs.
