@@ -321,8 +321,9 @@ module ulgb_desc_engine
     end
   end
 
-  // Channel 3 never occurs, yet it reads as SRS so that no read leaves the three-entry arrays. An index past the
-  // end would read as unknown, which the equivalence proof may then match with any value.
+  // The channel counter rests at 3 outside the states that use these reads. It reads as SRS there, so that no
+  // read leaves the three-entry arrays: an index past the end would read as unknown, which the equivalence proof
+  // may then match with any value.
   assign channel_index = channel == 2'd3 ? 2'd2 : channel;
 
   // hop and range check
