@@ -1,69 +1,405 @@
 Integration notes
 =================
 
-The modem has two Udine-ULGB blocks, one per uplink carrier, and both are this same hard block. This page is
-for the engineer who places them in the chip.
+Udine-ULGB builds the uplink resource grid of one carrier, so the modem holds two instances of it, one per uplink
+carrier. Both are the same hard block with the same GDS, abstract and timing models. Each instance takes its carrier's
+PUSCH, reference, PUCCH, SRS and descriptor streams and sends finished OFDM symbols to that carrier's IFFT. Besides
+clocks, resets and supply, the two instances share only the modem's configuration ring. The die is 317.52 x 200.88 um,
+signals use M1 to M7, and the supply pins are straps on M9.
 
-Clocks and resets
------------------
+Figures on this page come from |run|, from its full sign-off run and from our own checks on its layout
+(``runs/l03_routed.rst``), unless a table says otherwise. That layout is not signed off. One drain path is 30.1 ps
+short of setup at SS and the hold buffers take 11.42% of the cell area, and both misses are listed in
+``signoff/pending``.
 
-``clk`` enters at the southwest corner, where the modem's clock spine lands, and the block's tree starts at that
-pin. ``ring_clk`` is asynchronous to ``clk``. Both resets are asynchronous active-low inputs on the south edge and
-are synchronized inside, so they need no timing at the chip level beyond their recovery in the block. Either
-reset may be asserted alone, with the outcome given in :doc:`interface`.
+.. |run| replace:: run 16 (commit 03db386)
 
-Ring
-----
+Pins and port budgets
+---------------------
 
-The two blocks sit on the modem's configuration ring in series, and software addresses each by its hop count
-from the ring master. A block passes every beat in one ``ring_clk`` cycle, so the second block's hop count is one
-more than the first's. The ring ports have 4 ns each way on ``ring_clk``.
-
-Port budgets
-------------
-
-Every budget is counted from the mean arrival of ``clk`` at the block's registers. Inputs are taken as driven by
-BUFx2_ASAP7_75t_L, the clocks by BUFx8_ASAP7_75t_L, and every output as loaded by 4 fF.
+Pins sit on their interface's edge in bit order, on M4 and M6 at the west and east edges and on M5 and M7 at the
+north and south edges. Positions below are pin centres from the die's southwest corner in |run|.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Budget each way
-   * - ``pusch0_*``, ``pusch1_*``
+     - Position (um)
+     - Budget each way, functional
+   * - ``pusch0_*``
      - west
+     - y 134.4 to 197.5
      - 330 ps
    * - ``ref_*``
      - west
+     - y 68.9 to 132.0
      - 400 ps
-   * - ``pucch_*``, ``srs_*``
+   * - ``pusch1_*``
+     - west
+     - y 3.4 to 66.4
+     - 330 ps
+   * - ``ring_clk``
      - north
-     - 470 ps
+     - x 4.3
+     - clock
+   * - ``ring_in_*``
+     - north
+     - x 4.5 to 15.4
+     - 4 ns on ``ring_clk``
+   * - ``ring_out_*``
+     - north
+     - x 15.7 to 26.6
+     - 4 ns on ``ring_clk``
    * - ``desc_*``
      - north
+     - x 26.9 to 43.7
      - 500 ps
-   * - ``ring_in_*``, ``ring_out_*``
+   * - ``pucch_*``
      - north
-     - 4 ns on ``ring_clk``
+     - x 44.0 to 76.1
+     - 470 ps
+   * - ``srs_*``
+     - north
+     - x 76.3 to 108.4
+     - 470 ps
    * - ``ifft_*``
      - east
+     - y 3.5 to 197.3, ``ifft_tdata[127:0]`` at the north end, then the controls, then ``ifft_tdata[255:128]``
      - 380 ps
+   * - ``clk``
+     - south
+     - x 3.2
+     - clock
+   * - ``rst_n``, ``ring_rst_n``
+     - south
+     - x 11.6, 18.5
+     - asynchronous
+   * - ``test_mode``, ``scan_en``
+     - south
+     - x 25.3, 32.1
+     - low, high in shift
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south
+     - x 39.0 to 155.3
+     - shift only
 
-In scan shift every timed port has 3 ns each way at 100 MHz.
+A budget is the part of the cycle that the chip takes outside the pin. It is counted from the mean arrival of the
+block's clock at its registers. An input may reach the pin up to its budget after that edge (``pusch0_tdata`` by
+330 ps). For an output the chip keeps its budget before the next edge, for the wire and its own register's setup
+(380 ps for ``ifft_tdata``). The minimum is 0 ps both ways, so an input must hold its value until that edge, and an output changes no earlier than it. A budget holds
+for every signal of its interface in both directions, so ``pusch0_tready`` has 330 ps as an output and
+``ifft_tready`` 380 ps as an input.
 
-Power
------
+The block is timed with every input driven by BUFx2_ASAP7_75t_L, both clocks by BUFx8_ASAP7_75t_L, and every output
+loaded by 4 fF. Data transition is limited to 100 ps and clock transition to 60 ps. A buffer sits between every port
+and the logic. A weaker driver or a heavier load than these is not covered by the block's sign-off and must be timed
+at the chip level with the block's models. The constraints are ``constraints/udine_ulgb_func.sdc`` and
+``constraints/udine_ulgb_shift.sdc``, which share ``constraints/udine_ulgb_common.sdc``.
 
-The block's supply pins are its M9 straps, where the chip's grid lands. Signals use M1 to M7 only, so the chip
-may route over the block on M8 and M9 only with its own power. The static IR-drop limit of 3% per rail is shared
-with the chip's grid, because the drops add.
+Clocks
+------
+
+``clk`` (941 ps) enters at the southwest corner, where the modem's clock spine lands, and the block's own tree
+starts at that pin. ``ring_clk`` (10 ns) enters on the north edge at the northwest corner and clocks only the ring
+node and its side of the crossing. The two clocks are asynchronous to each other.
+
+The port budgets assume that the chip's registers beside a port see the clock edge at the same time as the
+block's registers do on average. The chip's tree must therefore reach the block's clock pin earlier than the
+neighbouring registers by the mean arrival below, which amounts to taking the clock pin as a sink with that
+insertion delay. Skew left between the two sides comes out of the chip's part of the budget.
+
+.. list-table:: Clock arrival from the pin, |run|
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers (sign-off)
+     - Earliest to latest sink (our check)
+   * - ``clk``
+     - SS
+     - 286.6 ps
+     - 254.2 to 306.3 ps
+   * - ``clk``
+     - TT
+     - 219.8 ps
+     - 193.8 to 234.2 ps
+   * - ``clk``
+     - FF
+     - 182.2 ps
+     - 159.6 to 194.3 ps
+   * - ``ring_clk``
+     - SS
+     - 121.2 ps
+     - 120.5 to 122.3 ps
+   * - ``ring_clk``
+     - TT
+     - 92.1 ps
+     - 89.5 to 92.0 ps
+   * - ``ring_clk``
+     - FF
+     - 75.8 ps
+     - 71.7 to 75.2 ps
+
+The mean arrival is sign-off's own figure, and the port budgets are counted from it. Our own check
+(``build/checks/6_final_clock_tree.log``) covers all 11,345 registers and 18 SRAM clock pins on ``clk`` and the
+181 registers on ``ring_clk``. It leaves the OCV derates out, so its figures can differ from sign-off's by a few
+picoseconds. The registers behind the ports lie within 21.0 ps of the
+mean at SS, against 47 ps (5% of the period).
+
+Resets
+------
+
+``rst_n`` resets the core domain on ``clk`` and ``ring_rst_n`` the ring domain on ``ring_clk``. Both are active
+low and may be asserted at any time. Each is released inside by its own synchronizer after two edges of its
+domain's clock, so that clock must run for the release to take effect. The chip times neither reset against a
+clock. The block's constraints bound only the wire from each pin to its synchronizer.
+
+No port accepts a transfer while the logic behind it is in reset. During a core reset every input ``tready`` and
+``ifft_tvalid`` are low, and a symbol being sent is cut short without ``ifft_tlast``. The IFFT must then restart at
+the next ``ifft_tuser``. During a ring reset ``ring_out_valid`` is low and input beats are ignored. The sources,
+the reference generator and the L1 controller are not reset with the core, and their streams realign at the next
+slot. In the first cycle after a core reset ends, an input ``tready`` may already be high.
+
+Either reset may be asserted and released alone, and the two may be released in either order. A core reset keeps
+the ring's registers, and a ring reset keeps the core's working configuration and its traffic. After its own reset
+the core asks the ring for the configuration of the last commit and holds its first slot until the copy arrives.
+At power-up the chip should therefore release ``ring_rst_n`` first, write ``PRIORITY``, ``PUSCH_CFG`` and then
+``COMMIT`` over the ring, and release ``rst_n`` after that, so that the first slot runs on that configuration.
+Released the other way round, the core takes the ring's reset values as soon as the ring leaves reset, and a
+later commit applies from the next slot boundary. The testbench's ``ring_reset`` run releases the ring 2,000 core
+cycles after the core and checks the first slot against the reset values. The registers are in :doc:`interface`.
+
+Configuration ring
+------------------
+
+The two instances sit on the modem's configuration ring in series, with ``ring_out_*`` of one driving ``ring_in_*`` of
+the next node. A beat is 47 bits (``ring_*_valid`` and 46 data bits). Each node registers its output, so a beat takes
+one ``ring_clk`` cycle per node, and the ring has no flow control. A read or write beat carries the number of nodes it
+must still pass. A node passes a beat with a count above zero on, one lower, and executes a beat with a count of zero.
+Software therefore addresses the first instance by its hop count from the ring master, and the second, when it follows
+the first directly, by one more. Both instances return the same ``ID`` (0x554C4742), and the block has no strap pins.
+
+The ring ports have 4 ns each way on ``ring_clk``, counted from its mean arrival. The two instances may be wired
+directly. In the timing models of |run|, an output leaves at most 513.3 ps after ``ring_clk`` at the pin at SS, and
+an input needs at most 391.8 ps of setup, so more than 9 ns are left for the wire between them. At FF an output
+changes at the earliest 118.6 ps after ``ring_clk`` at its pin, and an input must hold for at most 62.8 ps.
+``ring_clk`` must therefore reach the second instance's pin no more than about 55 ps after the first's, less the
+chip's hold uncertainty. These figures are the extremes of the models' tables over transition and load.
 
 Test
 ----
 
-Scan has eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``ring_clk`` (bit 8). The
-scan flops have only an inverted output, so a chain may invert; the chain's length and polarity are in the
-hand-off. ``test_mode`` holds both internal resets inactive, and ``scan_en`` enables the clock gates during
-shift. In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and the constraints of that mode
-take them as constants.
+Scan shift runs at 100 MHz on both clocks, with ``scan_en`` and ``test_mode`` high. ``scan_en`` selects every scan
+flop's scan input and enables the clock gates. ``test_mode`` holds both reset synchronizers' outputs inactive, so
+the resets have no effect during shift. Every flop except the four synchronizer flops is on a chain. The scan
+flops have only an inverted output, so a chain with an odd number of flops inverts.
+
+.. list-table:: Scan chains, |run|
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - ``scan_out`` is
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 1,417
+     - inverted
+   * - 1 to 7
+     - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - ``clk``
+     - 1,418 each
+     - not inverted
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 179
+     - inverted
+
+The lengths and polarity come from our shift check (``build/checks/6_final_scan_shift.log``), which read the
+chains from ``reports/scan_chains.rpt`` and shifted 200 random bits through each of the nine chains of the final
+netlist unchanged. In shift every timed port, the scan ports included, has 3 ns each way on its chain's clock.
+Only shift is a mode of the constraints and of sign-off. Capture with ``scan_en`` low and ``test_mode`` high is not
+timed.
+
+In functional operation the chip must hold ``scan_en``, ``test_mode`` and ``scan_in`` low. The functional
+constraints take them as constants, and ``scan_out`` carries nothing then.
+
+Power
+-----
+
+The block's supply pins are 15 VDD and 15 VSS straps on M9, running north to south over the core height (y 2.15
+to 198.73 um). Each strap is 1.6 um wide, and each net repeats every 21.6 um, with VSS centred at x = 6.16 + 21.6k
+um and VDD at x = 9.36 + 21.6k um for k = 0 to 14. Below them an M8 mesh of the same width and pitch runs east to
+west, with VSS at y = 6.16 + 21.6k um and VDD at y = 9.36 + 21.6k um for k = 0 to 8. The abstract obstructs M1
+to M7 over the whole die and M8 over its straps. The grid below is built by ``flow/power_grid.tcl``.
+
+The chip's grid lands on every M9 strap at four heights, y = 25, 75, 125 and 175 um, which gives 60 landing points
+per net. Sign-off holds these points at the ideal supply (``[power]`` in ``signoff/udine_ulgb.toml``), so the
+chip's grid must land at least at these points.
+
+Static drops of the block and of the chip's grid add, so the 3% limit per rail is shared between them. With the
+workload's power at TT and the 0.7 V supply, the block takes the share below, and the rest is left to the chip's
+grid up to the landing points.
+
+.. list-table:: Static IR drop, |run|
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Left to the chip's grid
+     - Worst point
+   * - VDD
+     - 2.30% (16.1 mV)
+     - 0.70% (4.9 mV)
+     - (226.4, 198.5) um, near the north edge
+   * - VSS
+     - 2.03% (14.2 mV)
+     - 0.97% (6.8 mV)
+     - descriptor memory ``u_desc_engine.u_table0``, (20.9, 187.5) um
+
+The workload's power is 132.2 mW at TT, of which the SRAMs take 104.4 mW. The SRAM power comes from their
+typical-only views and the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both
+drops are estimates.
+
+Sign-off figures
+----------------
+
+Timing is on sign-off's extracted parasitics, in both modes at SS, TT and FF, with 5% OCV and 10% on the SRAMs.
+
+.. list-table:: Sign-off figures, |run|
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - setup, functional, SS, TT, FF
+     - 0 ps or more
+     - **-30.1 ps** (one end, pending), +166.1 ps, +242.3 ps
+   * - hold, functional, SS, TT, FF
+     - 0 ps or more
+     - +22.2 ps, +10.9 ps, +5.2 ps
+   * - setup and hold, shift
+     - 0 ps or more
+     - +530.8 ps (SS), +5.2 ps (FF)
+   * - ``clk`` insertion (mean arrival) at SS, skew
+     - 350 ps, 80 ps
+     - 286.6 ps, 42.3 ps
+   * - registers behind ports from the mean, SS
+     - 47 ps
+     - 21.0 ps
+   * - clock pin transition at TT
+     - 60 ps
+     - 33.1 ps
+   * - worst data transition, SS
+     - 100 ps
+     - 99.2 ps
+   * - static IR drop, VDD and VSS
+     - 3%, shared with the chip
+     - 2.30%, 2.03% (estimates)
+   * - power, workload at TT
+     - none
+     - 132.2 mW, SRAMs 104.4 mW (estimate)
+   * - placed standard cells, utilization
+     - about 50,000 planned, 53%
+     - 62,771, 53.3%
+
+The worst functional hold at FF (+5.2 ps) is a port path, ``ring_in_data[8]`` to the ring node's output
+register. The worst setup at SS is inside the drain and does not cross a port.
+
+Estimates
+---------
+
+The SRAM views (``fakeram_256x128`` and ``fakeram7_128x64``) are typical only. At SS and FF their typical delays
+are used with a 10% derate. The following rest on them and are estimates:
+
+- every slack of a path through an SRAM
+- every arc of the timing models where its path crosses an SRAM
+- the SRAM power, and so the total power and the static IR drop
+
+The worst slacks named above start and end at registers or ports outside the SRAMs.
+
+Base and ECO revisions
+----------------------
+
+Both revisions are delivered. The ECO revision (``udine_ulgb_eco``) is made for the next stepping by a script on
+the routed base database, which adds and resizes buffers to meet a hold uncertainty of 10 ps and a data transition
+limit of 80 ps. Its sign-off keeps logic, clock tree, pins, ports and outline frozen to the base (the ``[frozen]``
+table of ``signoff/udine_ulgb_eco.toml``), proves its netlist equal to the base's, allows at most 4% of the base's
+cells to be added, resized or moved, and requires setup slack of 0 or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO revision
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - data transition limit
+     - 100 ps
+     - 80 ps
+   * - clock transition limit, setup uncertainty, port budgets, drive and load
+     - 60 ps, 28 ps, as above
+     - the same
+   * - constraints
+     - ``constraints/udine_ulgb_func.sdc``, ``_shift.sdc``
+     - ``constraints/udine_ulgb_eco_func.sdc``, ``_shift.sdc``, which source the base's
+   * - sign-off configuration
+     - ``signoff/udine_ulgb.toml``
+     - ``signoff/udine_ulgb_eco.toml``
+   * - views
+     - ``build/udine_ulgb/views/``
+     - ``build/udine_ulgb_eco/views/``
+
+For the chip, the abstract, the pins and the outline are therefore the same in both revisions, and the GDS, the
+netlist, the parasitics and the timing models differ. The ECO layout has not been built yet. On the base layout of
+|run|, our own check counts three changes due at the ECO's limits against 2,512 allowed. These are three data nets
+with a transition between 80 and 100 ps, and no SRAM input or register has under 5 ps of hold. The timer gives the
+base +0.2 ps of hold at FF under the ECO's constraints (``runs/h01_handoff_views.rst``).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both revisions, the base into ``build/udine_ulgb/views/`` and the ECO revision
+into ``build/udine_ulgb_eco/views/``. Each view is read back by the program that uses it, and a view that cannot be
+read fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Read back by
+   * - layout
+     - ``udine_ulgb.gds``, the final GDS
+     - KLayout, which finds one top cell with the die's outline
+   * - netlist
+     - ``udine_ulgb.v``
+     - the timer, together with the SPEF and SDC views
+   * - constraints
+     - ``udine_ulgb_func.sdc`` and ``udine_ulgb_shift.sdc``, each mode in one file
+     - the timer, with no unmatched object and setup and hold reported
+   * - abstract
+     - ``udine_ulgb.lef``
+     - the layout tool, which finds every port as a pin on its stated edge (M4 to M7), VDD and VSS on the M9
+       straps, and obstructions over the die on M1 to M7 and on the M8 straps
+   * - timing models
+     - ``udine_ulgb_SS.lib``, ``udine_ulgb_FF.lib``
+     - the timer, with a pin for every port bit, timed in a small top, and the FF model faster than the SS one
+   * - parasitics
+     - ``udine_ulgb_SS.spef``, ``_TT.spef``, ``_FF.spef``, sign-off's extraction
+     - the timer, with parasitics on every driver that has a load
+
+Each model is written in the functional mode, in a session that holds only its corner's libraries, and from
+constraints without ``set_driving_cell``, so that the chip's own drivers are counted once. The models carry the
+block's 5% OCV derate and the SRAMs' 10%, so the chip should not derate the block's arcs again. They have no scan
+arcs. The constraint files source the sign-off command's SDC helper, which counts port budgets from the mean clock
+arrival. The SRAM views are typical only, and the SS and FF models take the SRAM delays from them, so every model
+arc and every slack of a path through an SRAM is an estimate. On the layout of |run| the SS model gives 115.4 to
+445.6 ps from clock to output and the FF model 60.1 to 253.4 ps, both estimates (``runs/h01_handoff_views.rst``).
+The three SPEF files are the same, because the kit has one set of extraction rules.
