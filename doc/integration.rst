@@ -87,9 +87,9 @@ north and south edges. Positions below are pin centres from the die's southwest 
 A budget is the part of the cycle that the chip takes outside the pin. It is counted from the mean arrival of the
 block's clock at its registers. An input may reach the pin up to its budget after that edge (``pusch0_tdata`` by
 330 ps). For an output the chip keeps its budget before the next edge, for the wire and its own register's setup
-(380 ps for ``ifft_tdata``). The minimum is 0 ps both ways, so an input must hold its value until that edge, and an output changes no earlier than it. A budget holds
-for every signal of its interface in both directions, so ``pusch0_tready`` has 330 ps as an output and
-``ifft_tready`` 380 ps as an input.
+(380 ps for ``ifft_tdata``). The minimum is 0 ps both ways, so an input must hold its value until that edge, and
+an output changes no earlier than it. A budget holds for every signal of its interface in both directions, so
+``pusch0_tready`` has 330 ps as an output and ``ifft_tready`` 380 ps as an input.
 
 The block is timed with every input driven by BUFx2_ASAP7_75t_L, both clocks by BUFx8_ASAP7_75t_L, and every output
 loaded by 4 fF. Data transition is limited to 100 ps and clock transition to 60 ps. A buffer sits between every port
