@@ -10,6 +10,7 @@ IMAGE_RUN ?= openroad -no_init -exit -threads $(FLOW_THREADS)
 
 SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>&1 | head -n 1)
 EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>&1 | head -n 1)
+PNR_VERSION   := $(shell $(PNR_EXE) -version 2>&1 | head -n 1)
 
 # Slow-corner libraries: LVT and SLVT for synthesis, every flavour for the equivalence check
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
