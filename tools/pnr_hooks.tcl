@@ -9,3 +9,12 @@ proc clock_tree_options {} {
 proc keep_net_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
 }
+
+# ECO repairs: no cell moves, which would also shift cells of the clock tree,
+# and hold mended only at the ends that miss
+proc eco_setup_options {} {
+  return {-skip_cell_moves}
+}
+proc eco_hold_options {} {
+  return {-hold_missed_only -skip_cell_moves}
+}
