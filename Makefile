@@ -35,6 +35,8 @@ SYNTH_SDC     = $(RESULTS_DIR)/1_synth.sdc
 all: ci-flow
 
 include tools/tools.mk
+# The ECO level comes ahead of the flow, whose stage inputs it narrows
+include eco/eco.mk
 FLOW_MK ?= flow/flow.mk
 -include $(FLOW_MK)
 include checks/checks.mk
