@@ -6,6 +6,6 @@ read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
 read_constraints
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -verbose 1
+set_routing_resources
+detailed_route_closed $::env(REPORTS_DIR)/5_2_route_drc.rpt
 write_stage 5_2_route

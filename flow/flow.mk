@@ -81,6 +81,24 @@ export SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK SCAN_EXCLUDE PLACE_DENSITY
 export FLOW_DIR := $(CURDIR)/flow
 export PYTHONDONTWRITEBYTECODE = 1
 
+# A stage is redone when the content of its inputs changes, not their dates: each stage's input files, the
+# settings and the layout program's version are hashed into a stamp, which is rewritten only when that changes.
+STAMP_DIR    ?= $(RESULTS_DIR)/stamps
+STAMP        ?= $(PYTHON) flow/hash/stamp.py
+FLOW_SETTING_NAMES = FLOW_LEF_FILES FLOW_LIB_FILES FLOW_FAST_LIB_FILES FLOW_DONT_USE CORE_UTILIZATION CORE_ASPECT \
+  CORE_MARGIN CORE_WIDTH CORE_HEIGHT SCAN_AREA_PER_FLOP SRAM_HOLD_BUFFERS HOLD_BUFFER_CELL TREE_REPAIR_GROWTH \
+  BANK_CHANNEL PAIR_GAP EAST_STRIP DESC_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH \
+  PIN_LAYERS_VERTICAL_EDGES PIN_LAYERS_HORIZONTAL_EDGES SIGNAL_LAYERS SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK \
+  SCAN_EXCLUDE PLACE_DENSITY CTS_MAX_SLEW CTS_MAX_SKEW SLEW_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN \
+  HOLD_UNCERTAINTY SRAM_HOLD_UNCERTAINTY PORT_HOLD_MARGIN HOLD_BUFFER_CELLS ECO_MAX_SLEW ROUTING_ADJUSTMENT \
+  CHANNEL_MOUTH_ADJUSTMENT CHANNEL_MOUTH_HEIGHT CHANNEL_MOUTH_OVERLAP CHANNEL_MOUTH_DENSITY FILL_CELLS \
+  FLOW_THREADS FLOW_SDC SHIFT_SDC PNR_VERSION
+define stage_inputs
+$(STAMP_DIR)/$(1).in: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@$(STAMP) $$@ $(2) --text "$$(foreach name,$(FLOW_SETTING_NAMES),$$(name)=$$($$(name)))"
+endef
+
 FLOORPLAN_PLAN = flow/floorplan_plan.py flow/def_reader.py flow/macro_place.py flow/pin_place.py
 FLOW_SCRIPTS = flow/flow.mk flow/load.tcl $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
 STAGE = mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) && \
@@ -91,25 +109,32 @@ STAGE = mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) && \
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb floorplan-check
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOORPLAN_PLAN) $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,2_1_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOORPLAN_PLAN) $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/2_1_floorplan.in
 	$(call STAGE,flow/floorplan.tcl,$@)
 
-$(RESULTS_DIR)/2_2_power_grid.odb: $(RESULTS_DIR)/2_1_floorplan.odb flow/power_grid.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,2_2_power_grid,$(RESULTS_DIR)/2_1_floorplan.odb flow/power_grid.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/2_2_power_grid.odb: $(STAMP_DIR)/2_2_power_grid.in
 	$(call STAGE,flow/power_grid.tcl,$@)
 
-$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_2_power_grid.odb flow/scan_swap.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,2_floorplan,$(RESULTS_DIR)/2_2_power_grid.odb flow/scan_swap.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.in
 	$(call STAGE,flow/scan_swap.tcl,$@)
 
-$(RESULTS_DIR)/3_1_place_initial.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place_initial.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,3_1_place_initial,$(RESULTS_DIR)/2_floorplan.odb flow/place_initial.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/3_1_place_initial.odb: $(STAMP_DIR)/3_1_place_initial.in
 	$(call STAGE,flow/place_initial.tcl,$@)
 
-$(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_place_initial.odb flow/scan_stitch.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,3_2_scan_stitch,$(RESULTS_DIR)/3_1_place_initial.odb flow/scan_stitch.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/3_2_scan_stitch.odb: $(STAMP_DIR)/3_2_scan_stitch.in
 	$(call STAGE,flow/scan_stitch.tcl,$@)
 
-$(RESULTS_DIR)/3_3_place_global.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb flow/place_global.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,3_3_place_global,$(RESULTS_DIR)/3_2_scan_stitch.odb flow/place_global.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/3_3_place_global.odb: $(STAMP_DIR)/3_3_place_global.in
 	$(call STAGE,flow/place_global.tcl,$@)
 
-$(RESULTS_DIR)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS_DIR)/3_3_place_global.odb flow/place_detail.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,3_place,$(RESULTS_DIR)/3_3_place_global.odb flow/place_detail.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMP_DIR)/3_place.in
 	$(call STAGE,flow/place_detail.tcl,$(RESULTS_DIR)/3_place.odb)
 
 # Clock tree
@@ -132,6 +157,12 @@ ECO_MAX_SLEW          = 80
 
 # Routing
 ROUTING_ADJUSTMENT = 0.25
+# Mouths of the southern pair channels: M6 share held back from the global router, height and reach over the
+# banks in um, and the placement density in percent
+CHANNEL_MOUTH_ADJUSTMENT = 0.6
+CHANNEL_MOUTH_HEIGHT     = 20
+CHANNEL_MOUTH_OVERLAP    = 6
+CHANNEL_MOUTH_DENSITY    = 40
 # Filler of each flavour, since a gap next to an SLVT or RVT cell takes its implant
 FILL_CELLS         = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                        DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
@@ -141,6 +172,7 @@ GDS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
 export CTS_MAX_SLEW CTS_MAX_SKEW SLEW_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN HOLD_UNCERTAINTY
 export SRAM_HOLD_UNCERTAINTY PORT_HOLD_MARGIN HOLD_BUFFER_CELLS ECO_MAX_SLEW ROUTING_ADJUSTMENT FILL_CELLS
+export CHANNEL_MOUTH_ADJUSTMENT CHANNEL_MOUTH_HEIGHT CHANNEL_MOUTH_OVERLAP CHANNEL_MOUTH_DENSITY
 
 REPAIR_SCRIPTS = flow/repair.tcl flow/timing_report.tcl
 FINAL_DEF      = $(RESULTS_DIR)/6_final.def
@@ -152,34 +184,43 @@ route: $(RESULTS_DIR)/5_4_fill.odb
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS) final-image
 
-$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,4_1_cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/4_1_cts.odb: $(STAMP_DIR)/4_1_cts.in
 	$(call STAGE,flow/cts.tcl,$@)
 
-$(RESULTS_DIR)/4_2_repair.odb: $(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,4_2_repair,$(RESULTS_DIR)/4_1_cts.odb flow/cts_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/4_2_repair.odb: $(STAMP_DIR)/4_2_repair.in
 	$(call STAGE,flow/cts_repair.tcl,$@)
 
 # Hold of the shift paths, timed with the shift constraints
 SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_2_repair.odb flow/shift_hold.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,4_cts,$(RESULTS_DIR)/4_2_repair.odb flow/shift_hold.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.in
 	export FLOW_SDC=$(SHIFT_SDC) && $(call STAGE,flow/shift_hold.tcl,$@)
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,5_1_grt,$(RESULTS_DIR)/4_cts.odb flow/global_route.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/5_1_grt.in
 	$(call STAGE,flow/global_route.tcl,$@)
 
-$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,5_2_route,$(RESULTS_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/5_2_route.odb: $(STAMP_DIR)/5_2_route.in
 	$(call STAGE,flow/detail_route.tcl,$@)
 
-$(RESULTS_DIR)/5_3_route_repair.odb: $(RESULTS_DIR)/5_2_route.odb flow/route_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,5_3_route_repair,$(RESULTS_DIR)/5_2_route.odb flow/route_repair.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/5_3_route_repair.odb: $(STAMP_DIR)/5_3_route_repair.in
 	$(call STAGE,flow/route_repair.tcl,$@)
 
 # Shift hold again on the routed wires, with the shift constraints
-$(RESULTS_DIR)/5_3_shift_hold.odb: $(RESULTS_DIR)/5_3_route_repair.odb flow/route_shift_hold.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,5_3_shift_hold,$(RESULTS_DIR)/5_3_route_repair.odb flow/route_shift_hold.tcl $(REPAIR_SCRIPTS) $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/5_3_shift_hold.odb: $(STAMP_DIR)/5_3_shift_hold.in
 	export FLOW_SDC=$(SHIFT_SDC) && $(call STAGE,flow/route_shift_hold.tcl,$@)
 
-$(RESULTS_DIR)/5_4_fill.odb: $(RESULTS_DIR)/5_3_shift_hold.odb flow/fill.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,5_4_fill,$(RESULTS_DIR)/5_3_shift_hold.odb flow/fill.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/5_4_fill.odb: $(STAMP_DIR)/5_4_fill.in
 	$(call STAGE,flow/fill.tcl,$@)
 
-$(RESULTS_DIR)/6_final.odb $(FINAL_DEF) $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/5_4_fill.odb flow/final.tcl flow/timing_report.tcl $(FLOW_SCRIPTS)
+$(eval $(call stage_inputs,6_final,$(RESULTS_DIR)/5_4_fill.odb flow/final.tcl flow/timing_report.tcl $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/6_final.odb $(FINAL_DEF) $(RESULTS_DIR)/6_final.v &: $(STAMP_DIR)/6_final.in
 	$(call STAGE,flow/final.tcl,$(RESULTS_DIR)/6_final.odb)
 
 # Cells from the kit's GDS as instances; the SRAMs have none and stay black boxes

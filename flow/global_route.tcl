@@ -8,8 +8,7 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+set_routing_resources
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -96,3 +96,62 @@ proc check_supplies {report} {
     error "[llength $faults] supply pins are unconnected, first [lindex $faults 0]"
   }
 }
+
+# The router's own advice, where a call ends with violations, is that a
+# further call goes on from its wires and may close the route. Up to two
+# more calls are made before the stage gives up.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc detailed_route_closed {report} {
+  file delete -force $report
+  detailed_route -output_drc $report -verbose 1
+  for {set call 2} {$call <= 3 && [route_violations $report] > 0} {incr call} {
+    puts "detailed route: [route_violations $report] violations left, call $call"
+    file delete -force $report
+    detailed_route -output_drc $report -verbose 1
+  }
+  if {[route_violations $report] > 0} {
+    error "detailed route: [route_violations $report] violations left after three calls, see $report"
+  }
+}
+
+# Routing layers and the global router's resources
+# Over the banks only M5 to M7 are free, and M6 is the one horizontal layer
+# among them. Where the southern pair channels meet the south edge, the
+# drain's mux stages hand the southern banks' read words from channel to
+# channel along that edge. The mouth of one such channel was the only place
+# that the detailed router could not close (39 violations on M6), so the
+# global router gets less M6 there and takes that traffic north over the
+# banks.
+proc set_routing_resources {} {
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set south {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $middle} {
+      lappend south [list [$box xMin] [$box xMax]]
+    }
+  }
+  set overlap [expr {round($::env(CHANNEL_MOUTH_OVERLAP) * $dbu)}]
+  set height [expr {round($::env(CHANNEL_MOUTH_HEIGHT) * $dbu)}]
+  foreach {west east} [lsort -integer -index 0 $south] {
+    set box [list [expr {([lindex $west 1] - $overlap) / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+      [expr {([lindex $east 0] + $overlap) / double($dbu)}] [expr {([$core yMin] + $height) / double($dbu)}]]
+    set_global_routing_region_adjustment $box -layer M6 -adjustment $::env(CHANNEL_MOUTH_ADJUSTMENT)
+    puts "channel mouth $box: M6 adjustment $::env(CHANNEL_MOUTH_ADJUSTMENT)"
+  }
+}

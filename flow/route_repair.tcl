@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/timing_report.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_routing_resources
 
 # Global-route estimates missed some long nets' slew, which extraction
 # shows. The buffers of each round get wires of their own, which the next
@@ -25,7 +25,7 @@ foreach round {1 2 3} {
   detailed_placement
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1
+  detailed_route_closed $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt
   read_extraction 5_3_route_repair
 }
 
@@ -38,7 +38,7 @@ repair_hold 0
 detailed_placement
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1
+detailed_route_closed $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt
 read_extraction 5_3_route_repair
 
 # What breaks the slew limit after the rounds are single loads between the
@@ -59,7 +59,7 @@ foreach round {1 2 3} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1
+  detailed_route_closed $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt
   read_extraction 5_3_route_repair
 }
 report_stage 5_3_route_repair

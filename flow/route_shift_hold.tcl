@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/repair.tcl
 read_db $::env(RESULTS_DIR)/5_3_route_repair.odb
 set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_routing_resources
 read_extraction 5_3_shift_hold
 
 global_route -start_incremental
@@ -19,5 +19,5 @@ set_dont_use $::env(HOLD_BUFFER_CELLS)
 detailed_placement
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_shift_hold_drc.rpt -verbose 1
+detailed_route_closed $::env(REPORTS_DIR)/5_3_shift_hold_drc.rpt
 write_stage 5_3_shift_hold
