@@ -14,7 +14,7 @@ CHECKS_PYTHON      ?= $(or $(PYTHON),python3)
 # Bars from the specification
 UTILIZATION_TARGET    = 53
 UTILIZATION_TOLERANCE = 1
-PLANNED_CELLS         = 50000
+PLANNED_CELLS         = 48000
 SLVT_MAX_PERCENT      = 25
 HOLD_BUFFER_MAX_PERCENT = 10
 CLOCK_MAX_INSERTION   = 350
@@ -34,13 +34,20 @@ RUN_CHECK = mkdir -p $(CHECKS_DIR) && export STA_RUN="$(CHECKS_STA_RUN)"; \
   $(CHECKS_PYTHON) checks/$(1).py $(2) > $(call CHECK_LOG,$(1)) 2>&1; status=$$?; \
   tail -n 1 $(call CHECK_LOG,$(1)); exit $$status
 
-.PHONY: checks $(addprefix check-,$(CHECKS)) checks-faults
+.PHONY: checks $(addprefix check-,$(CHECKS)) checks-faults hold-classes
 
-# Every check runs, and the target fails if any of them did
+# Every check runs, and the target fails if any of them did. The hold buffers by class are a report.
 checks:
 	@status=0; for check in $(CHECKS); do \
 	  $(MAKE) --no-print-directory check-$$check CHECKS_STAGE=$(CHECKS_STAGE) || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory hold-classes CHECKS_STAGE=$(CHECKS_STAGE) || status=1; exit $$status
+
+hold-classes:
+	@mkdir -p $(CHECKS_DIR) && LAYOUT_DEF=$(CHECKS_DEF) HOLD_CLASS_REPORT=$(CHECKS_DIR)/$(CHECKS_STAGE)_hold_classes.rpt \
+	  $(CHECKS_STA_RUN) checks/hold_classes.tcl > $(CHECKS_DIR)/$(CHECKS_STAGE)_hold_classes.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_DIR)/$(CHECKS_STAGE)_hold_classes.log; echo "FAIL hold buffers by class: no report"; exit 1; }
+	@grep -E "^total" $(CHECKS_DIR)/$(CHECKS_STAGE)_hold_classes.rpt | sed 's/^/hold buffers by class, /'
 
 check-utilization:
 	@$(call RUN_CHECK,utilization,--def $(CHECKS_DEF) --target $(UTILIZATION_TARGET) \

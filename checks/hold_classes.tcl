@@ -129,7 +129,7 @@ foreach bterm [$block getBTerms] {
 
 # Classes in order of precedence, for a buffer that serves several ends
 set classes {
-  "SRAM data" "SRAM write mask" "SRAM address" "SRAM control"
+  "SRAM data" "SRAM address" "SRAM control"
   "registers behind input ports" "scan shift" "other register pairs" "other ends"
 }
 proc end_class {iterm} {
@@ -139,7 +139,6 @@ proc end_class {iterm} {
   if {[[$inst getMaster] isBlock]} {
     switch -glob -- $pin {
       wd_in* {return "SRAM data"}
-      w_mask_in* {return "SRAM write mask"}
       addr_in* {return "SRAM address"}
       default {return "SRAM control"}
     }

@@ -11,7 +11,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--target", type=float, default=53.0, help="utilization of the fixed outline, percent")
 parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the target")
-parser.add_argument("--planned-cells", type=int, default=50000)
+parser.add_argument("--planned-cells", type=int, default=48000,
+                    help="placed cells planned before the clock tree and hold repair")
 arguments = parser.parse_args()
 
 layout = read_layout(arguments.def_file)
@@ -40,8 +41,8 @@ x0, y0, x1, y1 = layout.core
 print(f"layout {arguments.def_file} ({layout.stage()})")
 print(f"core {x1 - x0:.3f} x {y1 - y0:.3f} um = {layout.core_area:.1f} um2")
 print(f"standard cells {cell_area:.1f} um2, taps {tap_area:.1f} um2, macros {macro_area:.1f} um2")
-print(f"placed standard cells {cells} (taps, fill and decap not counted), planned about {arguments.planned_cells}, "
-      f"{100 * cells / arguments.planned_cells:.0f}% of it, no bar here")
+print(f"placed standard cells {cells} (taps, fill and decap not counted), against about {arguments.planned_cells} "
+      f"planned before the clock tree and hold repair, {100 * cells / arguments.planned_cells:.0f}% of it, no bar here")
 
 # Placed cells by origin, from the names that each step gives its cells
 CLASSES = (

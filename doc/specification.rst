@@ -258,3 +258,54 @@ Sizes and margins
    * - pair width
      - 45.4 um
      - two 16.72 um banks and a 12 um channel
+
+Cell budget
+-----------
+
+The plan's figure of about 50,000 standard cells was an estimate made before synthesis. It is corrected here to
+the measured functional design, about 48,000 placed cells before the clock tree and hold repair, with
+``FIFO_DEPTH`` at 4, the low end of its range. The routed block then holds about 58,700, and the table gives
+each class by the name that its step gives its cells (``checks/utilization.py``). Figures are from run 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placed, before the tree
+     - Routed
+     - Routed area (um2)
+   * - synthesized logic with scan flops
+     - 37,960
+     - 37,947
+     - 6,963
+   * - slew and setup buffers
+     - 10,151
+     - 10,182
+     - 1,094
+   * - hold buffers
+     - 2
+     - 8,635
+     - 579
+   * - port buffers
+     - 0
+     - 739
+     - 66
+   * - clock tree
+     - 0
+     - 581
+     - 133
+   * - scan-enable tree and chain ends
+     - 9
+     - 606
+     - 72
+   * - total
+     - 48,122
+     - 58,690
+     - 8,906
+
+Most slew and setup buffers come from placement's electrical repair of the synthesized netlist, where long nets
+in the channels and across the banks break the 100 ps transition limit. The hold buffers serve the SRAM inputs,
+which need 50 ps of hold, the scan shift paths, and the registers behind the input ports, whose repair keeps a
+15 ps margin. Their classes are counted by ``checks/hold_classes.tcl`` (runs/l04_hold_buffers.rst). Neither the
+function nor the count was cut or padded to meet the figure.
+
