@@ -330,6 +330,32 @@ if {[llength $tap_roots]} {
 }
 puts "tree roots beside the taps removed: [llength $tap_roots]"
 
+# The east strip's tap drives leaf buffers spread over the strip's whole
+# height, some 95 um each way from the middle channel. Their inputs had 86 to
+# 90 ps of slew, within the 100 ps on data nets but over the next stepping's
+# 80 ps, which the ECO may not mend in the tree, and double width on that net
+# took off only 3 ps. The tap now drives a buffer for each half of the strip,
+# and the delay buffers below count the added stage.
+foreach tap $taps {
+  lassign $tap kind tap_x tap_y net
+  if {$kind ne "column" || $tap_x != [lindex $columns end]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat [iterm_place $iterm] [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  set index 0
+  foreach group [split_groups $loads [expr {([llength $loads] + 1) / 2}]] {
+    set pins [lmap point $group {get_pins [lindex $point 2]}]
+    insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [group_centre $group] \
+      -buffer_name clock_strip_$index -net_name clock_strip_$index
+    lappend trunk_cells clock_strip_$index
+    incr index
+  }
+  puts "east strip tap [$net getName]: $index half-strip buffers"
+}
+
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

@@ -24,9 +24,9 @@ report_stage 6_final
 # Data nets between the next stepping's 80 ps and today's 100 ps
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 set slew_report $::env(REPORTS_DIR)/6_final_slew_eco.rpt
-unset_case_analysis [get_ports scan_en]
+free_test_pins
 report_check_types -max_slew -violators -digits 1 > $slew_report
-set_case_analysis 0 [get_ports scan_en]
+hold_test_pins
 set nets {}
 set stream [open $slew_report]
 foreach line [split [read $stream] \n] {

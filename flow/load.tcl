@@ -155,3 +155,28 @@ proc set_routing_resources {} {
     puts "channel mouth $box: M6 adjustment $::env(CHANNEL_MOUTH_ADJUSTMENT)"
   }
 }
+
+# Test pins under case analysis
+# Functional timing holds scan_en, test_mode and the scan inputs at 0, so
+# their nets carry no timing there and the repairs left their wires alone:
+# test_mode's 125 um net to the ring node's reset gate read over 180 ps of
+# slew at sign-off. The electrical repairs and checks lift the case analysis while
+# they run, and then set the mode's values again.
+proc test_pin_cases {} {
+  if {[string match *shift* [file tail $::env(FLOW_SDC)]]} {
+    return {scan_en 1 test_mode 1}
+  }
+  return {scan_en 0 test_mode 0 scan_in* 0}
+}
+
+proc free_test_pins {} {
+  foreach {pins value} [test_pin_cases] {
+    unset_case_analysis [get_ports $pins]
+  }
+}
+
+proc hold_test_pins {} {
+  foreach {pins value} [test_pin_cases] {
+    set_case_analysis $value [get_ports $pins]
+  }
+}

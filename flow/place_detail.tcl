@@ -4,12 +4,13 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_global.odb
 read_constraints
 
-# Functional timing holds the scan enable at 0, but its net still needs a
-# buffer tree for shift, so the case analysis is lifted while repairing.
+# Functional timing holds the test pins at 0, but their nets still need
+# buffers for shift and for their own slew, so the case analysis is lifted
+# while repairing.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+free_test_pins
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+hold_test_pins
 detailed_placement
 
 # Late paths left after the placer's own sizing, mostly logic depth

@@ -62,9 +62,9 @@ proc repair_hold {margin} {
 # finds few nets to mend. Functional timing holds scan_en at 0, and the
 # repair would then leave its tree alone, so the case analysis is lifted.
 proc repair_limits {} {
-  unset_case_analysis [get_ports scan_en]
+  free_test_pins
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
-  set_case_analysis 0 [get_ports scan_en]
+  hold_test_pins
 }
 
 proc repair_stage {} {
@@ -94,9 +94,9 @@ proc db_net {name} {
 # Nets other than clocks whose slew breaks the limit, scan_en's tree included
 proc slew_violating_nets {} {
   set report $::env(REPORTS_DIR)/slew_violators.rpt
-  unset_case_analysis [get_ports scan_en]
+  free_test_pins
   report_check_types -max_slew -violators -digits 1 > $report
-  set_case_analysis 0 [get_ports scan_en]
+  hold_test_pins
   set nets {}
   set stream [open $report]
   foreach line [split [read $stream] \n] {

@@ -16,10 +16,10 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $report
   report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $report
   report_checks -path_delay min -digits 1 -fields {slew cap fanout} >> $report
-  # scan_en is constant in functional timing, but its tree's slew counts
-  unset_case_analysis [get_ports scan_en]
+  # The test pins are constant in functional timing, but their nets' slew counts
+  free_test_pins
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
-  set_case_analysis 0 [get_ports scan_en]
+  hold_test_pins
 
   # Standard cells, taps and fill left out, and the core's use
   set cells 0
