@@ -116,11 +116,13 @@ proc eco_route {drc_report} {
   global_connect
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 1
+  eco_route_violations $drc_report
+}
 
-  # The router can leave shorts with wires of nets that the ECO did not
-  # touch, where new or larger cells crowd a bank's pins. The nets in the
-  # violations and those of every cell near them are routed again, a few
-  # times at most.
+# The router can leave shorts with wires of nets that the ECO did not touch,
+# where new or larger cells crowd a bank's pins. The nets in the violations
+# and those of every cell near them are routed again, a few times at most.
+proc eco_route_violations {drc_report} {
   for {set round 1} {$round <= 3} {incr round} {
     set nets [eco_drc_nets $drc_report 2.0]
     if {![llength $nets]} break

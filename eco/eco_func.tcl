@@ -21,11 +21,13 @@ report_stage 6_1_eco_base
 global_route -start_incremental
 
 # Transition, with scan_en's tree included
-set before [eco_snapshot]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
-set_case_analysis 0 [get_ports scan_en]
-eco_record slew $before
+proc eco_repair_slew {} {
+  set before [eco_snapshot]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
+  set_case_analysis 0 [get_ports scan_en]
+  eco_record slew $before
+}
 
 # Cell moves and the last steps of setup repair may shift other cells or
 # change the clock tree, which the ECO must leave as they are.
@@ -51,25 +53,30 @@ proc eco_repair_hold {} {
   eco_record hold $before
 }
 
+eco_repair_slew
 eco_repair_setup
 eco_repair_hold
 eco_record legalize [eco_legalize]
 eco_route $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt
 
-# The repair timed the new nets on estimates, and the router's detours can
+# The repairs timed the new nets on estimates, and the router's detours can
 # cost more: on run 16 the drain path to ifft_tdata[157] went from +6.9 ps to
-# -30.1 ps once routed. Setup and hold are repaired again on the extracted
+# -30.1 ps once routed, and a BUFx2 that setup repair put on a long wire
+# reached 144 ps of slew. All three are repaired again on the extracted
 # wires, a round or two.
 foreach round {1 2} {
   read_extraction 6_1_eco_func
-  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
-  puts "repair round $round on extracted wires"
+  set slew_nets [slew_violating_nets]
+  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && ![llength $slew_nets]} break
+  puts "repair round $round on extracted wires: [llength $slew_nets] nets over the slew limit"
   global_route -start_incremental
+  eco_repair_slew
   eco_repair_setup
   eco_repair_hold
   eco_record legalize [eco_legalize]
   eco_route $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt
 }
+
 read_extraction 6_1_eco_func
 eco_write_changes $::env(REPORTS_DIR)/eco_changes_func.tsv
 report_stage 6_1_eco_func
