@@ -1,0 +1,154 @@
+Hold and transition ECO, tried on run 16
+========================================
+
+The next stepping raises the hold uncertainty from 5 to 10 ps and caps data transition at 80 ps instead of 100 ps.
+The revision ``udine_ulgb_eco`` meets both by a script on the routed base (``make eco``), which reads
+``6_final.odb`` of the base, the database that the base's sign-off judged as ``6_final.def``, and writes
+``build/udine_ulgb_eco/6_final.{odb,def,v,gds}`` with its picture. It was tried on the routed base of run 16
+(commit 03db386), the layout that the ``make signoff`` rebuild left, since the final base is not built yet.
+
+What the script does
+--------------------
+
+``eco/eco_func.tcl`` takes the fill out, extracts the wires and times the base with the ECO's constraints
+(``constraints/udine_ulgb_eco_func.sdc``). It then repairs slew against 80 ps less 5%, setup with a 5 ps margin
+and hold at SS and FF with a 2 ps margin, 5 ps more on the input ports' minimum delay, and ``scan_en`` left free
+so that shift paths count too. Repair may not move cells or touch the clock tree, and hold is mended only at the
+ends that miss. For legalization every cell but the new and resized ones is locked. The nets of changed cells lose
+their wires and are routed again inside an incremental global route. After routing, slew, setup and hold are
+repaired again on the extracted wires (two rounds at most). ``eco/eco_shift.tcl`` repairs hold with the shift constraints, ``eco/eco_final.tcl`` fills and writes the
+views, and ``eco/eco_report.py`` counts the changes by class and compares slack with the base at SS, TT and FF.
+
+What was found on the way
+-------------------------
+
+The base's hold repair puts 15 ps more on the registers behind input ports, because sign-off took port delays from
+a different register than the flow did. At 10 ps that margin asked for 1,140 hold buffers and 280 resized cells
+for 150 ends, most of them ring and stream inputs that sign-off passes. On run 16 the worst port path
+(``ring_in_data[8]`` to ``u_ring_node.ring_out_data[8]``) read 5.8 ps of hold slack in the flow and 5.2 ps in
+sign-off, so the ECO keeps 5 ps on ports. Even then, the plain hold repair padded every narrow end and took 525
+buffers and 512 resized cells for 31 ends. Mending only the ends that miss, without sizing other cells down, took
+8 buffers and 17 resized cells.
+
+The first routes left 43 to 60 shorts and spacing faults that three more rounds on the faulty nets did not clear,
+all at the pins of ``u_xbar1.g_bank[5]`` (x 223 to 237 um, y 0 to 17 um), where slew repair had upsized base
+buffers. Two changes cleared them: a change of flavour alone, which keeps pins and outline, is not routed again,
+and a later round takes the nets of every cell within 2 um of a fault as well.
+
+Setup repair met the drain path to ``u_drain.ifft_tdata[157]`` (-44.7 ps in the flow, -30.1 ps in run 16's
+sign-off) at +6.9 ps on estimated wires, but it was at -30.1 ps again once routed; a second round on the extracted
+wires mended it. The first sign-off run on that result then failed ``electrical`` with 20 pins over 80 ps, the
+worst at ``u_xbar0._07723_/B2`` (140 ps), behind a BUFx2 that setup repair had put on a long wire. The rounds
+after routing now repair slew too. Giving the nets still over the limit double width, as the base does, made the
+router's faults at bank 5 spread to 532 nets in three rounds without clearing, so that step was dropped.
+
+What was run
+------------
+
+The base was a folder of links to run 16's files, and the ECO ran at commit 505de84 with four threads:
+
+.. code-block:: none
+
+   make eco THREADS=4 RESULTS_DIR=build/eco_dev/base ECO_DIR=build/eco_dev/eco -o build/eco_dev/base/6_final.odb
+   signoff run signoff/udine_ulgb_eco.toml -D base=build/eco_dev/base -D eco=build/eco_dev/eco \
+     --only frozen,equiv,slack,electrical,placement,goals --out build/eco_dev/so_core2
+
+``-o`` keeps make from rebuilding the base, whose earlier stages are not in that folder. ``make eco`` took 10 min
+22 s, of which the functional stage took about 9 min (three detailed routes of 2 to 4 min each), and the sign-off
+run 4 min. It ended:
+
+.. code-block:: none
+
+   PASS  placement    4 of 4 items passed, 58 s
+   PASS  equiv        6 of 6 items passed, 102 s
+   PASS  frozen       5 of 5 items passed, 157 s
+   FAIL  electrical   7 of 13 items passed, 235 s
+           fail slew/func/SS: 6 pins over; worst load_slew128178/A 0.09543 ns (at most 0.08), load_slew128556/A 0.09064 ns (at most 0.08)
+   PASS  slack        42 of 42 items passed, 237 s
+   ERROR goals        5 of 6 items passed, 0 s
+           error bench_fill_cycles: this run measured no figure bench_fill_cycles; ...
+   figures: ... setup_slack_ns=0.024177 hold_slack_ns=0.003357 eco_changed_percent=0.68025
+
+The goals error comes from the specification's fill goal, which needs the bench and so a whole run. ``equiv``
+proved the ECO netlist against run 16's final netlist, which the configuration names as the synthesized one: 11,526
+registers, 321 outputs and 2,372 macro inputs. ``frozen`` found logic, clock tree, pins, ports and outline
+unchanged.
+
+Changes
+-------
+
+The ECO's own count (``reports/eco_summary.rpt``), against the base's 62,789 standard cells and macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Added
+     - Resized
+     - Moved
+   * - slew
+     - 88
+     - 124
+     - 124
+   * - setup
+     - 12
+     - 13
+     - 22
+   * - hold
+     - 8
+     - 17
+     - 0
+   * - total
+     - 108
+     - 154
+     - 146
+
+Three resized cells also moved, so 408 instances changed (0.65%, against 2,511 allowed). Sign-off's ``frozen``
+counted 108 added, 153 resized and 166 moved (0.68% of its placed cells). The moves are the repair commands' own:
+slew repair shifts neighbours to make room for larger cells, and cells locked for legalization did not move.
+The shift stage changed nothing.
+
+Slack
+-----
+
+Worst slack in ps from sign-off, run 16 at its own 5 ps of hold uncertainty and the ECO at 10 ps. Every path
+through an SRAM rests on the typical-only views, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, base
+     - Setup, ECO
+     - Hold, base (5 ps)
+     - Hold, ECO (10 ps)
+   * - SS
+     - -30.1
+     - +24.2
+     - +22.2
+     - +17.2
+   * - TT
+     - +166.1
+     - +167.8
+     - +10.9
+     - +8.5
+   * - FF
+     - +242.3
+     - +243.8
+     - +5.2
+     - +3.4
+
+Shift mode has the same hold figures and setup of +530.9, +652.6 and +721.3 ps. The flow's own timing, both
+layouts under the ECO's constraints (``eco_timing_*.rpt``), gave setup -44.8 ps before and +8.0 ps after at SS, and
+hold +1.2 ps before and +3.7 ps after at FF.
+
+Open and unchecked
+------------------
+
+* Slew: six pins stay over 80 ps at SS, the worst ``load_slew128178/A`` at 95.4 ps. They are the inputs of base
+  buffers at the far end of single-load nets that run round the southern banks, which the base could only widen.
+  A cure that leaves bank 5's pins routable is still to be found.
+* Hold buffers: ``make check-hold_buffers`` on the ECO gives 11.42% of the cell area, as on run 16's base, since
+  the ECO adds 8 hold cells and takes none out. Utilization (53.33%) and SLVT share (1.28%) pass.
+* Not run on the ECO: a whole sign-off (routing, DRC, LVS, antennas, clocks, IR drop and the rest), the project's
+  clock tree, population and scan shift checks, and ``make signoff-eco`` itself, which starts a whole run.
