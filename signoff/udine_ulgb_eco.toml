@@ -25,10 +25,10 @@ sdc = ["constraints/udine_ulgb_eco_func.sdc"]
 name = "shift"
 sdc = ["constraints/udine_ulgb_eco_shift.sdc"]
 
-# Base cells added, resized or moved, at most 4% of the base's placed cells
+# Cells added, removed, resized or moved, at most 4% of the base's placed cells
 [[goal]]
 figure = "eco_changed_percent"
-value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 4
 
 [[goal]]
