@@ -20,7 +20,9 @@ override FLOW_SCRIPTS = flow/flow.mk flow/load.tcl $(FLOW_SDC) \
 
 # Repair margins: slew in percent of the 80 ps limit, setup and hold in ps
 ECO_HOLD_UNCERTAINTY    = 10
-ECO_REPAIR_SLEW_MARGIN  = 5
+# The base aimed its slew repair 20% under 100 ps and still came out with 44 data nets over 80 ps once routed,
+# so the router's wires can add a quarter to the estimate. The ECO aims as far under its 80 ps.
+ECO_REPAIR_SLEW_MARGIN  = 20
 ECO_REPAIR_SETUP_MARGIN = 5
 ECO_REPAIR_HOLD_MARGIN  = 2
 # Input-port paths get more, on their minimum input delay. The base's 15 ps asked for 1,140 hold buffers at 150
@@ -96,7 +98,7 @@ ECO_CHECKS_DIR  = build/checks_eco
 
 .PHONY: signoff-eco eco-signoff-step
 signoff-eco: $(ECO_DIR)/6_final.gds eco-image eco-report
-	signoff run signoff/$(ECO_DESIGN).toml -D base=$(RESULTS_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_DIR) \
+	signoff run signoff/$(ECO_DESIGN).toml $(SIGNOFF_FLAGS) -D base=$(RESULTS_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_DIR) \
 	  > $(ECO_LOGS)/signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(ECO_LOGS)/signoff.log; \
 	  $(MAKE) --no-print-directory checks RESULTS_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	    CHECKS_FUNC_SDC=$(ECO_FUNC_SDC) CHECKS_SHIFT_SDC=$(ECO_SHIFT_SDC) \
@@ -104,7 +106,8 @@ signoff-eco: $(ECO_DIR)/6_final.gds eco-image eco-report
 	  echo "$(ECO_DESIGN): sign-off and checks exit $$status"; exit $$status
 
 # make signoff runs the ECO level once the base is built, ahead of the base's own sign-off. A miss of the ECO
-# is printed but does not stop the base's run.
+# does not stop the base's run, and its status fails make signoff at the end.
+SIGNOFF_LEVEL_STATUS += $(ECO_LOGS)/signoff.status
 signoff: eco-signoff-step
 eco-signoff-step: $(RESULTS_DIR)/6_final.gds
-	-@$(MAKE) --no-print-directory signoff-eco
+	@mkdir -p $(ECO_LOGS); $(MAKE) --no-print-directory signoff-eco; echo $$? > $(ECO_LOGS)/signoff.status

@@ -234,11 +234,16 @@ $(RESULTS_DIR)/6_final.png: $(FINAL_DEF) flow/layout_image.tcl
 $(RESULTS_DIR)/6_final_small.png: $(RESULTS_DIR)/6_final.png
 	convert $< -filter Box -resize 800x -colors 64 $@
 
-# Every stage from the netlist up, then the full sign-off run
+# Every stage from the netlist up, then the full sign-off run. Other levels built ahead of it leave their
+# status in SIGNOFF_LEVEL_STATUS, and their misses fail the target too.
+# SIGNOFF_FLAGS=--record makes a run write its figures into runs/signoff.csv, for the commit that follows.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) final-image
-	signoff run signoff/$(DESIGN).toml --out build/signoff_full > $(LOGS_DIR)/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff_full > $(LOGS_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(LOGS_DIR)/signoff.log; \
-	  $(MAKE) checks || status=1; exit $$status
+	  $(MAKE) checks || status=1; \
+	  for file in $(SIGNOFF_LEVEL_STATUS); do [ "$$(cat $$file 2>/dev/null)" = 0 ] || status=1; done; \
+	  grep -h "^SIGNOFF" $(SIGNOFF_LEVEL_STATUS:.status=.log) $(LOGS_DIR)/signoff.log 2>/dev/null; exit $$status
 
 floorplan-check: $(PLACED_DEF) checks/floorplan_check.py $(FLOORPLAN_PLAN)
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --scan-report $(REPORTS_DIR)/scan_chains.rpt

@@ -128,5 +128,45 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 62,771
      - 9,342
+   * - :doc:`r05_boundary_and_survivors`
+     - 2c71ac0 (RTL of 98f090b)
+     - RTL sign-off of lock, design, bench, coverage and mutants, pass
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - not synthesized
+   * - :doc:`l04_hold_buffers`
+     - trials before 4b78565
+     - clock tree, seven trials on one placement
+     - +75.7 (estimate, hold cells and base feed)
+     - 0
+     - +5.6
+     - not routed
+     - not routed
+     - not counted
+     - 8,517
+   * - :doc:`l05_channel_mouths`
+     - 9cd530b
+     - detailed route, 39 violations left
+     - +60.8 (global route)
+     - 0
+     - +5.2
+     - none
+     - 39
+     - not counted
+     - not counted
+   * - :doc:`h01_handoff_views`
+     - 2c71ac0, layout of run 16
+     - hand-off views of both revisions read back
+     - -30.1 (sign-off, run 16)
+     - not read
+     - +5.2 (sign-off, run 16)
+     - none
+     - 0
+     - 62,771
+     - 9,342
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.
