@@ -8,11 +8,11 @@ clocks, resets and supply, the two instances share only the modem's configuratio
 signals use M1 to M7, and the supply pins are straps on M9.
 
 Figures on this page come from |run|, from its full sign-off run and from our own checks on its layout
-(``runs/l03_routed.rst``), unless a table says otherwise. That layout is not signed off. One drain path is 30.1 ps
-short of setup at SS and the hold buffers take 11.42% of the cell area, and both misses are listed in
-``signoff/pending``.
+(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. The base layout of that run passed every sign-off
+check except the record of figures and two rows of ``signoff/pending`` that no longer failed, and every one of our
+own checks passed. Run 19 repeats that sign-off on the same base layout.
 
-.. |run| replace:: run 16 (commit 03db386)
+.. |run| replace:: run 18 (commit 940f640)
 
 Pins and port budgets
 ---------------------
@@ -73,7 +73,7 @@ north and south edges. Positions below are pin centres from the die's southwest 
      - clock
    * - ``rst_n``, ``ring_rst_n``
      - south
-     - x 11.6, 18.5
+     - x 11.6, 18.4
      - asynchronous
    * - ``test_mode``, ``scan_en``
      - south
@@ -118,34 +118,33 @@ insertion delay. Skew left between the two sides comes out of the chip's part of
      - Earliest to latest sink (our check)
    * - ``clk``
      - SS
-     - 286.6 ps
-     - 254.2 to 306.3 ps
+     - 291.6 ps
+     - 258.2 to 309.5 ps
    * - ``clk``
      - TT
-     - 219.8 ps
-     - 193.8 to 234.2 ps
+     - 223.4 ps
+     - 196.6 to 239.2 ps
    * - ``clk``
      - FF
-     - 182.2 ps
-     - 159.6 to 194.3 ps
+     - 184.9 ps
+     - 161.8 to 199.0 ps
    * - ``ring_clk``
      - SS
-     - 121.2 ps
-     - 120.5 to 122.3 ps
+     - 94.3 ps
+     - 92.7 to 95.0 ps
    * - ``ring_clk``
      - TT
-     - 92.1 ps
-     - 89.5 to 92.0 ps
+     - 71.1 ps
+     - 68.8 to 71.0 ps
    * - ``ring_clk``
      - FF
-     - 75.8 ps
-     - 71.7 to 75.2 ps
+     - 57.9 ps
+     - 55.3 to 57.4 ps
 
 The mean arrival is sign-off's own figure, and the port budgets are counted from it. Our own check
 (``build/checks/6_final_clock_tree.log``) covers all 11,345 registers and 18 SRAM clock pins on ``clk`` and the
 181 registers on ``ring_clk``. It leaves the OCV derates out, so its figures can differ from sign-off's by a few
-picoseconds. The registers behind the ports lie within 21.0 ps of the
-mean at SS, against 47 ps (5% of the period).
+picoseconds. The registers behind the ports lie within 19.9 ps of the mean at SS, against 47 ps (5% of the period).
 
 Resets
 ------
@@ -181,10 +180,10 @@ Software therefore addresses the first instance by its hop count from the ring m
 the first directly, by one more. Both instances return the same ``ID`` (0x554C4742), and the block has no strap pins.
 
 The ring ports have 4 ns each way on ``ring_clk``, counted from its mean arrival. The two instances may be wired
-directly. In the timing models of |run|, an output leaves at most 513.3 ps after ``ring_clk`` at the pin at SS, and
-an input needs at most 391.8 ps of setup, so more than 9 ns are left for the wire between them. At FF an output
-changes at the earliest 118.6 ps after ``ring_clk`` at its pin, and an input must hold for at most 62.8 ps.
-``ring_clk`` must therefore reach the second instance's pin no more than about 55 ps after the first's, less the
+directly. In the timing models of |run|, an output leaves at most 486.4 ps after ``ring_clk`` at the pin at SS, and
+an input needs at most 464.7 ps of setup, so more than 9 ns are left for the wire between them. At FF an output
+changes at the earliest 100.0 ps after ``ring_clk`` at its pin, and an input must hold for at most 32.4 ps.
+``ring_clk`` must therefore reach the second instance's pin no more than about 67 ps after the first's, less the
 chip's hold uncertainty. These figures are the extremes of the models' tables over transition and load.
 
 Test
@@ -253,15 +252,15 @@ grid up to the landing points.
      - Left to the chip's grid
      - Worst point
    * - VDD
-     - 2.30% (16.1 mV)
-     - 0.70% (4.9 mV)
-     - (226.4, 198.5) um, near the north edge
+     - 2.29% (16.0 mV)
+     - 0.71% (5.0 mV)
+     - descriptor memory ``u_desc_engine.u_table0``, (20.9, 187.9) um
    * - VSS
-     - 2.03% (14.2 mV)
-     - 0.97% (6.8 mV)
-     - descriptor memory ``u_desc_engine.u_table0``, (20.9, 187.5) um
+     - 2.04% (14.3 mV)
+     - 0.96% (6.7 mV)
+     - layer 1 bank input register ``u_xbar1.g_bank[4].data[12]``, (226.2, 71.3) um
 
-The workload's power is 132.2 mW at TT, of which the SRAMs take 104.4 mW. The SRAM power comes from their
+The workload's power is 132.0 mW at TT, of which the SRAMs take 104.5 mW. The SRAM power comes from their
 typical-only views and the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both
 drops are estimates.
 
@@ -278,37 +277,41 @@ Timing is on sign-off's extracted parasitics, in both modes at SS, TT and FF, wi
      - Measured
    * - setup, functional, SS, TT, FF
      - 0 ps or more
-     - **-30.1 ps** (one end, pending), +166.1 ps, +242.3 ps
+     - +28.7 ps, +154.4 ps, +216.3 ps
    * - hold, functional, SS, TT, FF
      - 0 ps or more
-     - +22.2 ps, +10.9 ps, +5.2 ps
+     - +23.4 ps, +12.8 ps, +8.0 ps
    * - setup and hold, shift
      - 0 ps or more
-     - +530.8 ps (SS), +5.2 ps (FF)
+     - +663.4 ps (SS), +8.0 ps (FF)
    * - ``clk`` insertion (mean arrival) at SS, skew
      - 350 ps, 80 ps
-     - 286.6 ps, 42.3 ps
+     - 291.6 ps, 40.8 ps
    * - registers behind ports from the mean, SS
      - 47 ps
-     - 21.0 ps
+     - 19.9 ps
    * - clock pin transition at TT
      - 60 ps
-     - 33.1 ps
+     - 33.6 ps
    * - worst data transition, SS
      - 100 ps
-     - 99.2 ps
+     - 99.4 ps
    * - static IR drop, VDD and VSS
      - 3%, shared with the chip
-     - 2.30%, 2.03% (estimates)
+     - 2.29%, 2.04% (estimates)
    * - power, workload at TT
      - none
-     - 132.2 mW, SRAMs 104.4 mW (estimate)
+     - 132.0 mW, SRAMs 104.5 mW (estimate)
    * - placed standard cells, utilization
      - about 50,000 planned, 53%
-     - 62,771, 53.3%
+     - 60,102, 52.8%
+   * - hold buffers, share of standard-cell area (our check)
+     - under 10%
+     - 7.34%
 
-The worst functional hold at FF (+5.2 ps) is a port path, ``ring_in_data[8]`` to the ring node's output
-register. The worst setup at SS is inside the drain and does not cross a port.
+The worst functional setup at SS (+28.7 ps) is a port path, from ``ifft_tready`` to the drain's output register
+``u_drain.ifft_tdata[178]``. The worst hold at FF (+8.0 ps) lies on the scan connection between two flops of the
+PUCCH input FIFO and does not cross a port.
 
 Estimates
 ---------
@@ -357,10 +360,13 @@ cells to be added, resized or moved, and requires setup slack of 0 or more.
      - ``build/udine_ulgb_eco/views/``
 
 For the chip, the abstract, the pins and the outline are therefore the same in both revisions, and the GDS, the
-netlist, the parasitics and the timing models differ. The ECO layout has not been built yet. On the base layout of
-|run|, our own check counts three changes due at the ECO's limits against 2,512 allowed. These are three data nets
-with a transition between 80 and 100 ps, and no SRAM input or register has under 5 ps of hold. The timer gives the
-base +0.2 ps of hold at FF under the ECO's constraints (``runs/h01_handoff_views.rst``).
+netlist, the parasitics and the timing models differ. The ECO revision of the |run| base is still being judged, so
+this page gives no figure of it. On that base our own check (``build/checks/6_final_eco_population.log``) counts five
+changes due at the ECO's limits against 2,405 allowed (4% of 60,120 instances). These are five data nets with a
+transition between 80 and 100 ps, and no SRAM input or register has under 5 ps of hold. The one other ECO figure
+here comes from the earlier trial on the layout of run 16 (commit 03db386), where the timer gave the base +0.2 ps of
+hold at FF under the ECO's constraints (``runs/h01_handoff_views.rst``). The trial of the ECO script on that layout
+is recorded in ``runs/e01_eco_revision.rst``.
 
 Hand-off views
 --------------
@@ -400,6 +406,11 @@ constraints without ``set_driving_cell``, so that the chip's own drivers are cou
 block's 5% OCV derate and the SRAMs' 10%, so the chip should not derate the block's arcs again. They have no scan
 arcs. The constraint files source the sign-off command's SDC helper, which counts port budgets from the mean clock
 arrival. The SRAM views are typical only, and the SS and FF models take the SRAM delays from them, so every model
-arc and every slack of a path through an SRAM is an estimate. On the layout of |run| the SS model gives 115.4 to
-445.6 ps from clock to output and the FF model 60.1 to 253.4 ps, both estimates (``runs/h01_handoff_views.rst``).
+arc and every slack of a path through an SRAM is an estimate. On the layout of |run| the SS model gives 125.6 to
+332.7 ps from clock to output and the FF model 70.4 to 187.5 ps. An input needs at most 429.1 ps of setup in the SS
+model and 263.7 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
+-98.6 ps at SS and -64.1 ps at FF). The SS model's minimum period on ``clk`` is 883.8 ps, inside the 941 ps cycle,
+and the FF model's is 566.8 ps. All of these are estimates. The delays and the setup and hold figures are those
+that ``make views`` read back (``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the
+minimum periods are the models' own ``minimum_period`` values.
 The three SPEF files are the same, because the kit has one set of extraction rules.
