@@ -8,11 +8,11 @@ clocks, resets and supply, the two instances share only the modem's configuratio
 signals use M1 to M7, and the supply pins are straps on M9.
 
 Figures on this page come from |run|, from its full sign-off run and from our own checks on its layout
-(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. The base layout of that run passed every sign-off
-check except the record of figures and two rows of ``signoff/pending`` that no longer failed, and every one of our
-own checks passed. Run 19 repeats that sign-off on the same base layout.
+(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Run 18 built the same base layout, byte for byte,
+and gave the same figures. Run 19 signed the base off (``SIGNOFF PASS udine_ulgb``), and every one of our own checks
+passed on it. The hand-off views quoted here were built on run 18's layout.
 
-.. |run| replace:: run 18 (commit 940f640)
+.. |run| replace:: run 19 (commit 4c00c0f)
 
 Pins and port budgets
 ---------------------
@@ -360,8 +360,10 @@ cells to be added, resized or moved, and requires setup slack of 0 or more.
      - ``build/udine_ulgb_eco/views/``
 
 For the chip, the abstract, the pins and the outline are therefore the same in both revisions, and the GDS, the
-netlist, the parasitics and the timing models differ. The ECO revision of the |run| base is still being judged, so
-this page gives no figure of it. On that base our own check (``build/checks/6_final_eco_population.log``) counts five
+netlist, the parasitics and the timing models differ. The ECO revision of the |run| base is not signed off: 30 pins
+stay over 80 ps at SS, the worst 156.6 ps, and its legalization moved two clock leaf buffers, which the frozen
+table refuses (``runs/e01_eco_revision.rst``). Its setup and hold passed sign-off at every corner and mode. Its
+views should not be used until it passes. On that base our own check (``build/checks/6_final_eco_population.log``) counts five
 changes due at the ECO's limits against 2,405 allowed (4% of 60,120 instances). These are five data nets with a
 transition between 80 and 100 ps, and no SRAM input or register has under 5 ps of hold. The one other ECO figure
 here comes from the earlier trial on the layout of run 16 (commit 03db386), where the timer gave the base +0.2 ps of

@@ -169,4 +169,45 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 62,771
      - 9,342
 
+   * - :doc:`l06_clean_rebuilds`
+     - caca1a0
+     - final, run 17, ``make signoff``, stopped after the ECO level's sign-off
+     - +63.0 (flow)
+     - 0
+     - +8.3 (flow)
+     - none
+     - 0
+     - 58,690
+     - 8,906
+   * - :doc:`l06_clean_rebuilds`
+     - 940f640
+     - final, run 18, ``make signoff``: base fails only stale pending rows and the record
+     - +29.3 (sign-off +28.7)
+     - 0
+     - +8.4 (sign-off +8.0)
+     - none
+     - 0
+     - 60,102
+     - 8,993
+   * - :doc:`l06_clean_rebuilds`
+     - 4c00c0f
+     - final, run 19, ``make signoff`` with ``--record``: SIGNOFF PASS udine_ulgb; ECO level fails
+     - +29.3 (sign-off +28.7)
+     - 0
+     - +8.4 (sign-off +8.0)
+     - none
+     - 0
+     - 60,102
+     - 8,993
+   * - :doc:`e01_eco_revision`
+     - 4c00c0f
+     - ECO of run 19, slew aimed 20% low; 30 pins over 80 ps
+     - +10.1 (flow, ECO constraints)
+     - 0
+     - +3.3 (flow, 10 ps)
+     - none
+     - not judged
+     - 60,724
+     - not counted
+
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

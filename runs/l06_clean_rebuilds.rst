@@ -1,0 +1,115 @@
+l06 Clean rebuilds of both levels
+=================================
+
+Each run here is one ``make signoff`` in a fresh clone with ``build/`` linked to an empty cache folder, at eight
+threads. It rebuilds synthesis, every layout stage of the base, the ECO revision on the routed base, and runs the
+sign-off of each level and the project's checks on each.
+
+Run 17 (caca1a0)
+----------------
+
+The flow, with the hold and channel-mouth changes of :doc:`l04_hold_buffers` and :doc:`l05_channel_mouths`, took
+four minutes from the netlist to the GDS. Detailed routing closed in 32 s, and no net needed double width after
+routing. The flow read +63.0 ps of setup at SS and +8.3 ps of hold, and the hold buffers fell to 8,635 (6.50% of
+the cell area). The ECO level's sign-off, which ran first, failed ``electrical`` on pins that the base had left
+over 80 ps:
+
+.. code-block:: text
+
+   fail slew/func/SS: 18 pins over; worst u_ring_node._0656_/A 0.1841 ns (at most 0.08), load_slew121662/A 0.184 ns
+   u_drain.ifft_tdata[210]$_DFFE_PP_/SI    0.080000    0.128545   -0.048545 (VIOLATED)
+   clkbuf_leaf_0_clock_tap_8_out/A         0.080000    0.086494   -0.006494 (VIOLATED)
+
+The first two are over 100 ps as well, so the base would have failed too, and its sign-off was stopped. The net
+to ``u_ring_node._0656_`` is ``test_mode``'s, 125 um from an INVx1 at the south edge to the ring node's reset gate,
+and the scan input of ``ifft_tdata[210]`` is a chain's first flop in the east strip, fed from its ``scan_in`` port.
+Functional timing holds both pins constant, so the flow's repairs and slew checks, which lifted the case analysis
+on ``scan_en`` alone, never timed them. They now lift it on ``scan_en``, ``test_mode`` and the scan inputs, and set
+the mode's values again. The leaf buffers of the east strip's tap had 86 to 90 ps, over the ECO's 80 ps and in the
+clock tree, which the ECO may not change. Double width on that net took off 3 ps, so the tap now drives one
+buffer for each half of the strip. On the same netlist OpenSTA then found no pin over 100 ps and no clock pin over
+80 ps on the flow's extraction, and the flow's setup fell to +29.3 ps.
+
+Run 18 (940f640)
+----------------
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed, 322 s
+           fail pending/setup/func/SS: nothing fails under the pending row udine_ulgb:slack:setup/func/SS: remove the row
+   FAIL  record       14 of 17 items passed, 0 s
+           fail cell_area_um2: 8993.3, recorded as 9263.2 (within 185)
+           fail wire_length_um: 7.2045e+05, recorded as 6.7924e+05 (within 1.36e+04)
+   SIGNOFF FAIL udine_ulgb (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the base passed but the pending rows of run 16, which no longer failed, and the record, whose
+figures had moved with the fixes. The project's checks all passed. The ECO level, still with the first version of
+its script, failed ``electrical``: 45 pins over 80 ps, the worst 152 ps at ``u_drain._3470_/B``, nets that its own
+repair had made worse (:doc:`e01_eco_revision`).
+
+.. list-table:: Base, run 16 against run 18
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 18
+   * - setup at SS, sign-off
+     - -30.1 ps
+     - +28.7 ps
+   * - hold at FF, sign-off
+     - +5.2 ps
+     - +8.0 ps
+   * - hold buffers (own check)
+     - 12,744, 11.42%
+     - 9,869, 7.34%
+   * - placed standard cells
+     - 62,771
+     - 60,102
+   * - standard-cell area
+     - 9,342 um2
+     - 8,993 um2
+   * - clock insertion and skew at SS
+     - 286.6 ps, 42.3 ps
+     - 291.6 ps, 40.8 ps
+   * - static IR drop
+     - 2.30%
+     - 2.29%
+
+Run 19 (4c00c0f)
+----------------
+
+The pending rows of run 16 were taken out, and the run was started as ``make signoff SIGNOFF_FLAGS=--record`` so
+that it writes its figures into ``runs/signoff.csv``. It took 80 minutes. The base's sign-off ended:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS udine_ulgb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the project's checks:
+
+.. code-block:: text
+
+   PASS utilization 52.75% (cells, taps and macros over the core) against 53% +/- 1, 60102 placed standard cells, routed
+   PASS SLVT 1201 of 60102 placed standard cells = 2.00% against 25% at most (area 1.5%), routed
+   PASS hold buffers 9869, 659.9 of 8993.3 um2 standard-cell area = 7.34% against 10% at most, routed
+   PASS clock tree at SS/TT/FF: clk insertion 309.5 ps, skew 51.3 ps (SS), ring_clk insertion 95.0 ps, skew 2.4 ps (SS)
+   PASS expected ECO changes 5 (SRAM-input hold 0, register hold 0, slew 5; at least one each) against 2405
+   PASS scan shift 9 of 9 chains (1417/1418/1418/1418/1418/1418/1418/1418/179 flops) shifted 200 bits unchanged
+
+Runs 18 and 19 share the flow's inputs, and their final DEFs are the same byte for byte (compared without the
+header). All 91 figures of the two base sign-off runs are equal but the bench's simulation time, so the base's
+figures repeat at eight threads.
+
+The ECO level of run 19, with its slew repair aimed 20% under 80 ps, changed 2,401 instances (3.99%) and left 30
+pins over 80 ps at SS, the worst 156.6 ps, and its legalization moved two leaf buffers of tap 4 by 0.054 um, which
+``frozen`` refused. Its sign-off was cut short at 419 s, after those two checks had failed and slack, equivalence,
+placement, bench, coverage and crossings had passed, so it printed no verdict, and ``make signoff`` failed on that
+level's status. The ECO is recorded in :doc:`e01_eco_revision`.
+
+Not checked here: the base's sign-off with ``--release``, which is recorded in the release notes.
+
