@@ -20,9 +20,9 @@ override FLOW_SCRIPTS = flow/flow.mk flow/load.tcl $(FLOW_SDC) \
 
 # Repair margins: slew in percent of the 80 ps limit, setup and hold in ps
 ECO_HOLD_UNCERTAINTY    = 10
-# The base aimed its slew repair 20% under 100 ps and still came out with 44 data nets over 80 ps once routed,
-# so the router's wires can add a quarter to the estimate. The ECO aims as far under its 80 ps.
-ECO_REPAIR_SLEW_MARGIN  = 20
+# Aimed 20% under 80 ps, as the base aims under 100 ps, slew repair changed 2,401 instances of run 19's base
+# (3.99%) and still left 30 pins over the limit at sign-off, so it aims 5% under, and double width takes the rest.
+ECO_REPAIR_SLEW_MARGIN  = 5
 ECO_REPAIR_SETUP_MARGIN = 5
 ECO_REPAIR_HOLD_MARGIN  = 2
 # Input-port paths get more, on their minimum input delay. The base's 15 ps asked for 1,140 hold buffers at 150

@@ -77,6 +77,32 @@ foreach round {1 2} {
   eco_route $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt
 }
 
+# Nets still over the limit after the rounds are single loads that the
+# router takes round the banks, where no buffer can stand, as in the base,
+# and a new or larger driver only moves the miss along: on the base of run 18
+# the rounds left 31 to 36 such nets, the worst at 150 ps. Double width halves
+# their resistance and changes no cell. On run 16 this step spread the
+# router's faults at the mouth of the fourth southern pair channel, which the
+# base has cleared since.
+set block [ord::get_db_block]
+if {[$block findNonDefaultRule wide_signal] eq "NULL"} {
+  create_ndr -name wide_signal -width *2 -spacing *2
+}
+foreach round {1 2 3} {
+  read_extraction 6_1_eco_func
+  set slew_nets [slew_violating_nets]
+  puts "slew round $round: [llength $slew_nets] nets get double width"
+  if {![llength $slew_nets]} break
+  global_route -start_incremental
+  foreach net_name $slew_nets {
+    assign_ndr -ndr wide_signal -net $net_name
+    eco_destroy_wires [list [db_net $net_name]]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt -verbose 1
+  eco_route_violations $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt
+}
+
 read_extraction 6_1_eco_func
 eco_write_changes $::env(REPORTS_DIR)/eco_changes_func.tsv
 report_stage 6_1_eco_func

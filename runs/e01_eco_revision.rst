@@ -1,5 +1,5 @@
-Hold and transition ECO, tried on run 16
-========================================
+e01 Hold and transition ECO
+===========================
 
 The next stepping raises the hold uncertainty from 5 to 10 ps and caps data transition at 80 ps instead of 100 ps.
 The revision ``udine_ulgb_eco`` meets both by a script on the routed base (``make eco``), which reads
@@ -152,3 +152,83 @@ Open and unchecked
   the ECO adds 8 hold cells and takes none out. Utilization (53.33%) and SLVT share (1.28%) pass.
 * Not run on the ECO: a whole sign-off (routing, DRC, LVS, antennas, clocks, IR drop and the rest), the project's
   clock tree, population and scan shift checks, and ``make signoff-eco`` itself, which starts a whole run.
+
+On the bases of runs 18 and 19
+------------------------------
+
+The base changed after this trial (runs/l04, l05 and l06), and ``make signoff`` now builds the ECO on it. Four
+attempts at the 80 ps limit are recorded here. The ECO's own count is ``reports/eco_summary.rpt``, against the
+base's 60,120 instances (60,102 standard cells and 18 macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Base, script
+     - Slew repair aimed under 80 ps by
+     - Instances changed
+     - Pins over 80 ps at SS
+   * - 1
+     - run 16, 505de84
+     - 5%
+     - 408 (0.65%)
+     - 6, worst 95.4 ps (sign-off)
+   * - 2
+     - run 18, 85ad586 (first script)
+     - 5%
+     - 209 (0.35%)
+     - 45, worst 152.0 ps (sign-off)
+   * - 3
+     - run 19, 505de84
+     - 20%
+     - 2,401 (3.99%)
+     - 30, worst 156.6 ps (sign-off)
+   * - 4
+     - run 18's layout, 505de84 with double width
+     - 5%
+     - 269 (0.45%)
+     - 21, worst 147.0 ps (sign-off, ``--only``)
+
+In attempt 2 the base had no pin over 100 ps and OpenSTA found 47 pins between 80 and 100 ps. The ECO's slew
+repair then resized and moved drivers of those nets, and the reroute took some of them round the southern banks:
+``u_drain._3470_/B`` went to 152 ps. The repair rounds on the extracted wires did not converge (31, then 33 to 36
+nets over the limit after each round, in attempts 2 and 3). Aiming 20% under the limit, as the base aims under its
+100 ps, made repair change ten times the instances, close to the 4% budget, and still left 30 pins over. It also
+moved two leaf buffers of tap 4 by 0.054 um while legalizing the cells around them, which the frozen check refuses:
+
+.. code-block:: text
+
+   FAIL  frozen       4 of 5 items passed, 419 s
+           fail clock_tree: 2 changes: clkbuf_2_0__f_clock_tap_4_out (was BUFx12f_ASAP7_75t_L on
+           clkbuf_1_0_0_clock_tap_4_out.Y at 131.49 177.39 MX, is ... at 131.436 177.39 MX), clkbuf_leaf_10_clock_tap_4_out
+
+In run 19 the ECO level's sign-off was cut short at 419 s, after ``electrical`` and ``frozen`` had failed and
+slack (42 of 42 items, both modes, three corners), equivalence with the base netlist, placement, bench, coverage
+and crossings had passed, so it printed no verdict and wrote no row into ``runs/signoff.csv``. Run 19's own timing
+of both layouts under the ECO's constraints gave setup +29.3 ps before and +10.1 ps after at SS, and hold +3.4 ps
+before and +3.3 ps after at FF.
+
+Attempt 4 keeps the 5% aim and adds rounds that give the nets still over the limit double width, as the base does
+after routing. On run 16 that step had spread the router's faults at the mouth of the fourth southern channel,
+which the base has cleared since (:doc:`l05_channel_mouths`). Three rounds gave 32, 18 and 15 nets double width, and the ECO took 55 minutes at eight
+threads, most of it in incremental detailed routing. Setup rose from +29.3 to +47.9 ps at SS in the ECO's own
+timing, and hold stayed at +3.3 ps at FF:
+
+.. code-block:: text
+
+   signoff run signoff/udine_ulgb_eco.toml -D base=build/base18 -D eco=build/udine_ulgb_eco \
+     --only electrical,frozen,placement --out build/so_eco18c
+   PASS  placement    4 of 4 items passed, 33 s
+           fail slew/func/SS: 21 pins over; worst u_drain._3344_/A2 0.147 ns (at most 0.08)
+           fail slew/func/TT: 11 pins over; worst u_drain._3344_/A2 0.1265 ns (at most 0.08)
+           fail slew/func/FF: 11 pins over; worst u_drain._3344_/A2 0.1173 ns (at most 0.08)
+
+The frozen check passed on everything it keeps, the clock tree included; it failed only on the pending row of
+attempt 3, which no longer applied and was taken out. This is the committed script and the best of the four, but
+it does not meet 80 ps, so the slew misses stand. The remaining nets need a change that the frozen base cannot
+take here, such as a driver placed beside the far load, for which no row is free over the banks. This run was on
+a copy of run 18's final files in the main checkout, not a ``make signoff``.
+
+The misses stand in ``signoff/pending`` under ``udine_ulgb_eco``. Not run on any ECO of the new base: the project's
+own checks, and a whole sign-off to its end.
+

@@ -13,9 +13,10 @@ delivered: the base, and an ECO revision for the next stepping, which raises the
 The **base revision is signed off**: run 19, one `make signoff` from a clean checkout at commit 4c00c0f, ended
 `SIGNOFF PASS udine_ulgb: 28 passed`, and every project check passed. Run 18 (commit 940f640) built the same base
 layout byte for byte and its sign-off gave the same figures. The **ECO revision is not signed off**: its layout is
-built by the same `make signoff`, but 30 pins stay over the new 80 ps transition limit at SS and the ECO's
-legalization moved two clock leaf buffers, so `make signoff` ends in a failure of that level. Those misses stand
-in [signoff/pending](signoff/pending) and below.
+built by the same `make signoff`, but in run 19 30 pins stayed over the new 80 ps transition limit at SS and the
+ECO's legalization moved two clock leaf buffers, so `make signoff` ended in a failure of that level. The committed
+ECO script, tried on the same base layout after run 19, moves no clock buffer and leaves 21 pins over 80 ps (worst
+147.0 ps at SS). That miss stands in [signoff/pending](signoff/pending) with its cause.
 
 ## Targets and results
 
@@ -31,11 +32,11 @@ views, so every timing figure that crosses an SRAM is an estimate resting on tho
 | setup, scan shift at 100 MHz | >= 0 | +663.4 ps (SS) | +656.9 ps (SS), own timing | [l06](runs/l06_clean_rebuilds.rst) |
 | clock insertion and skew (`clk`) | <= 350 ps, <= 80 ps | 291.6 ps, 40.8 ps at SS (sign-off); 309.5 ps, 51.3 ps (own check, SS) | unchanged tree | [l06](runs/l06_clean_rebuilds.rst) |
 | port registers around the mean arrival | within 47 ps | 19.9 ps | passed (sign-off slack) | [l06](runs/l06_clean_rebuilds.rst) |
-| max transition, data and clock | 100 ps (ECO 80 ps), 60 ps | met at every corner; clock pins 33.6 ps at TT | **30 pins over 80 ps at SS, worst 156.6 ps** (open) | [l06](runs/l06_clean_rebuilds.rst) |
+| max transition, data and clock | 100 ps (ECO 80 ps), 60 ps | met at every corner; clock pins 33.6 ps at TT | **30 pins over 80 ps at SS, worst 156.6 ps**; the committed script: **21 pins, 147.0 ps** (open) | [l06](runs/l06_clean_rebuilds.rst) |
 | static IR drop per rail | <= 3% | 2.29% (16.0 mV), 3 mW a bank, 1 mW a table | not judged (sign-off cut short) | [l06](runs/l06_clean_rebuilds.rst) |
 | SLVT share of cells | <= 25% | 2.00% (own check) | not run on the ECO layout | [l06](runs/l06_clean_rebuilds.rst) |
 | hold buffers, share of cell area | < 10% | 7.34% (9,869 buffers, own check) | not run on the ECO layout | [l04](runs/l04_hold_buffers.rst) |
-| ECO changes | <= 4% of instances | | 2,401 of 60,120 instances (3.99%): 622 added, 1,201 resized, 578 moved; **2 clock buffers moved** (open) | [e01](runs/e01_eco_revision.rst) |
+| ECO changes | <= 4% of instances | | 2,401 of 60,120 instances (3.99%): 622 added, 1,201 resized, 578 moved, 2 of them clock buffers; the committed script: 269 (0.45%), no clock buffer | [e01](runs/e01_eco_revision.rst) |
 | fill of a two-layer 273-PRB symbol | < 850 cycles | 828 (`+test=workload`) | same RTL | [r05](runs/r05_boundary_and_survivors.rst) |
 | placed standard cells | about 48,000 before tree and hold repair | 48,124 placed, 60,102 routed | 60,724 routed | [specification](doc/specification.rst) |
 | utilization (cells, taps, macros over the core) | 53% | 52.75% | | [l06](runs/l06_clean_rebuilds.rst) |
@@ -64,11 +65,13 @@ the hold buffers by class, down from 11.42% to 7.34% of the cell area ([runs/l04
 the routing at the channel mouths ([runs/l05_channel_mouths.rst](runs/l05_channel_mouths.rst)); the cell budget by
 class ([doc/specification.rst](doc/specification.rst)); the ECO level's configuration, constraints and script;
 the hand-off views and their read-back ([runs/h01_handoff_views.rst](runs/h01_handoff_views.rst)); the
-integration notes ([doc/integration.rst](doc/integration.rst)).
+integration notes ([doc/integration.rst](doc/integration.rst)); release 1.0 of the base, whose `signoff run
+--release` on run 19's layout ended `SIGNOFF PASS udine_ulgb: 29 passed` with the record compared
+([doc/release_notes.rst](doc/release_notes.rst)).
 
-Open: the ECO revision's transition and frozen clock tree misses above, with four attempts recorded in
+Open: the ECO revision's transition miss above, with four attempts recorded in
 [runs/e01_eco_revision.rst](runs/e01_eco_revision.rst); no row of the ECO level in `runs/signoff.csv`, since no run
-of that level has passed; the release runs with `signoff run --release` ([doc/release_notes.rst](doc/release_notes.rst));
+of that level has passed; the ECO level's release run, which cannot pass while its misses are open;
 mutants 97 and 98, judged equivalent by reading with their premises checked in every bench run
 ([runs/r05_boundary_and_survivors.rst](runs/r05_boundary_and_survivors.rst)).
 
