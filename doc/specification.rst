@@ -264,8 +264,8 @@ Cell budget
 
 The plan's figure of about 50,000 standard cells was an estimate made before synthesis. It is corrected here to
 the measured functional design, about 48,000 placed cells before the clock tree and hold repair, with
-``FIFO_DEPTH`` at 4, the low end of its range. The routed block then holds about 58,700, and the table gives
-each class by the name that its step gives its cells (``checks/utilization.py``). Figures are from run 17.
+``FIFO_DEPTH`` at 4, the low end of its range. The routed block then holds about 60,100, and the table gives
+each class by the name that its step gives its cells (``checks/utilization.py``). Figures are from run 19.
 
 .. list-table::
    :header-rows: 1
@@ -276,36 +276,35 @@ each class by the name that its step gives its cells (``checks/utilization.py``)
      - Routed area (um2)
    * - synthesized logic with scan flops
      - 37,960
-     - 37,947
-     - 6,963
+     - 37,963
+     - 6,962
    * - slew and setup buffers
-     - 10,151
-     - 10,182
-     - 1,094
+     - 10,153
+     - 10,282
+     - 1,095
    * - hold buffers
      - 2
-     - 8,635
-     - 579
+     - 9,869
+     - 660
    * - port buffers
      - 0
-     - 739
-     - 66
+     - 811
+     - 73
    * - clock tree
      - 0
-     - 581
-     - 133
+     - 571
+     - 132
    * - scan-enable tree and chain ends
      - 9
      - 606
      - 72
    * - total
-     - 48,122
-     - 58,690
-     - 8,906
+     - 48,124
+     - 60,102
+     - 8,993
 
 Most slew and setup buffers come from placement's electrical repair of the synthesized netlist, where long nets
 in the channels and across the banks break the 100 ps transition limit. The hold buffers serve the SRAM inputs,
 which need 50 ps of hold, the scan shift paths, and the registers behind the input ports, whose repair keeps a
 15 ps margin. Their classes are counted by ``checks/hold_classes.tcl`` (runs/l04_hold_buffers.rst). Neither the
 function nor the count was cut or padded to meet the figure.
-
