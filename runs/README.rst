@@ -209,5 +209,15 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not judged
      - 60,724
      - not counted
+   * - :doc:`e01_eco_revision`
+     - eb98f93, layout of run 18
+     - ECO with double-width rounds, sign-off ``--only``; 21 pins over 80 ps
+     - +47.9 (flow, ECO constraints)
+     - 0
+     - +3.3 (flow, 10 ps)
+     - none
+     - not judged
+     - 60,163
+     - not counted
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.
