@@ -5,6 +5,25 @@ Each run here is one ``make signoff`` in a fresh clone with ``build/`` linked to
 threads. It rebuilds synthesis, every layout stage of the base, the ECO revision on the routed base, and runs the
 sign-off of each level and the project's checks on each.
 
+Setup after the slew rounds
+---------------------------
+
+Run 16 missed setup at SS by 30.1 ps on one drain path:
+
+.. code-block:: text
+
+   u_drain.head[5]$_SDFFE_PP0P_/CLK at 0.3291 (clock_tap_5) ... u_drain.ifft_tdata[157]$_DFFE_PP_/D at 1.2140
+   clock arrival at the capture 1.2175 - 0.941 (clock_tap_6 through one delay buffer)   slack -0.0301 (VIOLATED)
+
+The launch was clocked 54 ps after the capture, and the path ran through fourteen slew buffers along the south edge
+that the post-route slew rounds had hung on nets routed round the southern banks, with no setup repair after the
+last of them. Three changes followed. Route repair now repairs setup against a 20 ps margin in every round and once
+more after the rounds (9cd530b), the drain's first mux stages no longer pack the channel mouths
+(:doc:`l05_channel_mouths`), so no net needed double width after routing in runs 17 to 19, and the east strip's
+tap was split, which moved the strip's clock arrival. The flow then read +29.3 ps at SS on extracted wires, above
+the +15 ps aimed at, and sign-off +28.7 ps on the path ``ifft_tready`` to ``u_drain.ifft_tdata[178]``. Not checked:
+which of the three changes gained how much, since they were judged together at route.
+
 Run 17 (caca1a0)
 ----------------
 
