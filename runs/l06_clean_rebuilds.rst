@@ -15,7 +15,7 @@ Run 16 missed setup at SS by 30.1 ps on one drain path:
    u_drain.head[5]$_SDFFE_PP0P_/CLK at 0.3291 (clock_tap_5) ... u_drain.ifft_tdata[157]$_DFFE_PP_/D at 1.2140
    clock arrival at the capture 1.2175 - 0.941 (clock_tap_6 through one delay buffer)   slack -0.0301 (VIOLATED)
 
-The launch was clocked 54 ps after the capture, and the path ran through fourteen slew buffers along the south edge
+The launch was clocked about 53 ps after the capture, and the path ran through sixteen slew buffers along the south edge
 that the post-route slew rounds had hung on nets routed round the southern banks, with no setup repair after the
 last of them. Three changes followed. Route repair now repairs setup against a 20 ps margin in every round and once
 more after the rounds (9cd530b), the drain's first mux stages no longer pack the channel mouths
