@@ -10,6 +10,12 @@ proc keep_net_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
 }
 
+# Greatest routed length in um of the timer's nets given: the routers serve
+# them first and they give way last
+proc keep_net_length {nets length} {
+  set_net_routing -max_length $length $nets
+}
+
 # ECO repairs: no cell moves, which would also shift cells of the clock tree,
 # and hold mended only at the ends that miss
 proc eco_setup_options {} {
