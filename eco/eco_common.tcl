@@ -10,6 +10,11 @@ if {![llength [info commands eco_setup_options]]} {
     return {}
   }
 }
+# A greatest routed length for single nets, which plain OpenROAD cannot ask
+if {![llength [info commands keep_net_length]]} {
+  proc keep_net_length {nets length} {
+  }
+}
 
 # Fill, decap and taps carry no logic and stay out of the counts
 proc eco_counted {inst} {
@@ -221,3 +226,62 @@ proc eco_port_hold_margin {margin} {
   }
 }
 set ::eco_port_references {}
+
+# Half perimeter of a net's pins, in um
+proc eco_net_span {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    error "eco_net_span: [$net getName] has fewer than two placed pins"
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# The timer's net of a database net, whose brackets the database keeps escaped
+proc eco_sta_net {name} {
+  set net [get_nets -quiet $name]
+  if {![llength $net]} {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $net] != 1} {
+    error "eco_sta_net: no single net named $name"
+  }
+  return $net
+}
+
+# A buffer that drives a net over the slew limit becomes the buffer of the
+# given drive in its own flavour, RVT ones in LVT, which the flow uses.
+# Other drivers are left to the rest of the round.
+proc eco_strengthen_driver {net drive} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> size flavour]} {
+      return
+    }
+    if {$size >= $drive || [$inst isDoNotTouch]} {
+      return
+    }
+    if {$flavour eq "R"} {
+      set flavour L
+    }
+    set master [[ord::get_db] findMaster BUFx${drive}f_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+      error "eco_strengthen_driver: no BUFx${drive}f_ASAP7_75t_$flavour"
+    }
+    $inst swapMaster $master
+  }
+}

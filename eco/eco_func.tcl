@@ -77,30 +77,49 @@ foreach round {1 2} {
   eco_route $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt
 }
 
-# Nets still over the limit after the rounds are single loads that the
-# router takes round the banks, where no buffer can stand, as in the base,
-# and a new or larger driver only moves the miss along: on the base of run 18
-# the rounds left 31 to 36 such nets, the worst at 150 ps. Double width halves
-# their resistance and changes no cell. On run 16 this step spread the
-# router's faults at the mouth of the fourth southern pair channel, which the
-# base has cleared since.
+# Nets still over the limit after the rounds run between the southern pair
+# channels over two banks: about 45 um apart, routed 100 to 170 um. Over the
+# banks M6 is the only horizontal layer, the crossbar fills it near the south
+# edge, and the router climbs M5 to a free M6 track 20 to 50 um further north
+# and back. A buffer cannot stand over the banks, or in the 3 um gap between
+# the banks of a pair, which has no rows. Each such net gets a greatest length
+# of 1.3 times its pins' half perimeter plus 10 um, which the router serves
+# first, and is routed again: in a trial on run 20's base, caps alone took 44
+# nets over 80 ps to 14 in one route, with setup and hold unchanged. The nets that the capped ones push north
+# then break the limit in their turn, and most of those are driven by buffers
+# of x3 to x10 that the base's repair sized for its 100 ps on a shorter route:
+# their drivers become BUFx16f. A capped net over the limit again also gets
+# double width, which halves its resistance and changes no cell.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule wide_signal] eq "NULL"} {
   create_ndr -name wide_signal -width *2 -spacing *2
 }
-foreach round {1 2 3} {
+set capped {}
+foreach round {1 2 3 4 5} {
   read_extraction 6_1_eco_func
   set slew_nets [slew_violating_nets]
-  puts "slew round $round: [llength $slew_nets] nets get double width"
   if {![llength $slew_nets]} break
+  set widened 0
   global_route -start_incremental
+  set before [eco_snapshot]
   foreach net_name $slew_nets {
-    assign_ndr -ndr wide_signal -net $net_name
-    eco_destroy_wires [list [db_net $net_name]]
+    eco_strengthen_driver [db_net $net_name] 16
   }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt -verbose 1
-  eco_route_violations $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt
+  eco_record slew $before
+  foreach net_name $slew_nets {
+    set net [db_net $net_name]
+    if {![dict exists $capped $net_name]} {
+      keep_net_length [eco_sta_net $net_name] [expr {round(1.3 * [eco_net_span $net] + 10)}]
+      dict set capped $net_name 1
+    } elseif {[$net getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr wide_signal -net $net_name
+      incr widened
+    }
+    eco_destroy_wires [list $net]
+  }
+  puts "length round $round: [llength $slew_nets] nets over the slew limit, $widened of them get double width"
+  eco_record legalize [eco_legalize]
+  eco_route $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt
 }
 
 read_extraction 6_1_eco_func
