@@ -132,3 +132,36 @@ level's status. The ECO is recorded in :doc:`e01_eco_revision`.
 
 Not checked here: the base's sign-off with ``--release``, which is recorded in the release notes.
 
+
+Run 20 (796b8bc)
+----------------
+
+Run 20 was the same command in a new clean clone, at the commit that carried the fourth ECO attempt
+(``make signoff SIGNOFF_FLAGS=--record``, eight threads, 99 minutes). The base's sign-off and checks gave the same
+lines as run 19, and the base rows that ``--record`` rewrote in ``runs/signoff.csv`` came out unchanged, so the
+base repeats a third time:
+
+.. code-block:: text
+
+   SIGNOFF PASS udine_ulgb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS hold buffers 9869, 659.9 of 8993.3 um2 standard-cell area = 7.34% against 10% at most, routed
+
+It was the first run in which the ECO level's sign-off ran to its end:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 286 s
+   PASS  slack        42 of 42 items passed, 270 s
+   PASS  drc          3 of 3 items passed, 1043 s
+   PASS  lvs          7 of 7 items passed, 399 s
+   PASS  ir           2 of 2 items passed, 1085 s
+           fail slew/func/SS: 21 pins over; worst u_drain._3344_/A2 0.147 ns (at most 0.08) [open: ...]
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/run: nothing fails under the pending row udine_ulgb_eco:record:run: remove the row
+   SIGNOFF FAIL udine_ulgb_eco (not signed off): 28 passed; failed: record; open: electrical; not applicable: antenna, rebuilt, levels, faults
+
+Everything but the transition limit passed at the ECO level, its setup at SS at +56.8 ps and its hold at FF at
++3.0 ps with 10 ps of uncertainty, and the project's checks passed on the ECO layout (hold buffers 7.33%, SLVT
+2.11%, utilization 52.76%, scan shift 9 of 9). The record failed only because the pending row that said no ECO
+row could be written was stale once ``--record`` wrote one; that row is taken out. The transition miss and the
+attempts after this run are in :doc:`e01_eco_revision`.
