@@ -219,5 +219,55 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not judged
      - 60,163
      - not counted
+   * - :doc:`l06_clean_rebuilds`
+     - 796b8bc
+     - final, run 20, ``make signoff`` with ``--record``: SIGNOFF PASS udine_ulgb, base figures as in run 19; ECO level fails only the transition limit and a stale pending row
+     - +29.3 (sign-off +28.7)
+     - 0
+     - +8.4 (sign-off +8.0)
+     - none
+     - 0
+     - 60,102
+     - 8,993
+   * - :doc:`e01_eco_revision`
+     - 796b8bc, run 20's base, length caps (attempts 5 and 5b)
+     - ECO, sign-off ``--only``; 16 and 15 pins over 80 ps
+     - +47.9 (flow, ECO constraints)
+     - 0
+     - +3.4 (flow, 10 ps)
+     - none
+     - not judged
+     - 60,163
+     - not counted
+   * - :doc:`e01_eco_revision`
+     - bd639d9, run 20's base, length caps and stronger drivers (attempt 6)
+     - ECO, sign-off ``--only``; 9 pins over 80 ps, worst 123.2 ps
+     - +47.9 (flow, ECO constraints)
+     - 0
+     - +3.4 (flow, 10 ps)
+     - none
+     - not judged
+     - 60,163
+     - not counted
+   * - :doc:`l06_clean_rebuilds`, :doc:`e01_eco_revision`
+     - e85e4e1
+     - final, run 21, ``make signoff`` with ``--record``: SIGNOFF PASS udine_ulgb; SIGNOFF OPEN udine_ulgb_eco, 9 pins over 80 ps
+     - +29.3 (sign-off +28.7; ECO +52.9)
+     - 0
+     - +8.4 (sign-off +8.0; ECO +3.0 at 10 ps)
+     - none
+     - 0
+     - 60,102 (ECO 60,163)
+     - 8,993 (ECO 9,011)
+   * - :doc:`e01_eco_revision`
+     - e85e4e1 with seven rounds, run 20's base (attempt 7)
+     - ECO, sign-off ``--only``; 5 pins of one net over 80 ps at SS, worst 82.7 ps
+     - +47.9 (flow, ECO constraints)
+     - 0
+     - +3.4 (flow, 10 ps)
+     - none
+     - not judged
+     - 60,163
+     - not counted
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -229,6 +229,167 @@ it does not meet 80 ps, so the slew misses stand. The remaining nets need a chan
 take here, such as a driver placed beside the far load, for which no row is free over the banks. This run was on
 a copy of run 18's final files in the main checkout, not a ``make signoff``.
 
-The misses stand in ``signoff/pending`` under ``udine_ulgb_eco``. Not run on any ECO of the new base: the project's
-own checks, and a whole sign-off to its end.
+Run 20 (796b8bc) ran ``make signoff`` with attempt 4 from a clean checkout, the first whole sign-off of the ECO
+level. Every check passed but the transition limit, which gave the same 21 pins as above, and a stale pending row
+of the record (:doc:`l06_clean_rebuilds`).
 
+Length caps and stronger drivers
+--------------------------------
+
+On run 20's base the nets over 80 ps are the drain's hand-offs between the southern pair channels, from x of 180
+to 186 um to x of 225 to 234 um at y under 26 um. Their pins lie 40 to 50 um apart and their wires run 100 to
+170 um. Over banks 3 and 4 only M5 to M7 are free and M6 is the one horizontal layer, the crossbar fills it near
+the south edge, and the router climbs M5 to a free M6 track 20 to 50 um further north and back. The 3 um gap
+between the banks of a pair has no rows, so no buffer can split such a net. The limits keep signals at M7 and
+below. Among the 44 nets that OpenSTA put over 80 ps on the base, all but four (port and hold cells in the west)
+are of this kind:
+
+.. code-block:: text
+
+   load_slew108700/A   99.4 ps  net123421  pins 42.2 um apart, wire 139.8 um  BUFx10 at (184.9, 6.1) to BUFx2 at (226.6, 5.5)
+   u_drain._3236_/B1   92.5 ps  net122928  pins 46.0 um apart, wire 144.8 um  BUFx12f at (229.6, 10.9) to AO32x1 at (184.4, 11.8)
+
+The place-and-route program can give a net a greatest length, which its routers serve first. A trial on run 20's
+base gave the 44 nets a cap of 1.3 times their pins' half perimeter plus 10 um and routed them again: 14 nets
+stayed over the limit, most of them nets that the capped ones had pushed north, and setup (+41.7 ps at SS) and hold
+(+3.4 ps at FF) in the flow's timing did not change. Capping 175 nets at once, all those over 76 ps, left 23 over
+after the first round, so the caps go only on the nets that break the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Script, on run 20's base
+     - Nets over 80 ps in the flow after each round
+     - Instances changed
+     - Pins over 80 ps at SS (sign-off ``--only``)
+   * - 5
+     - after the two repair rounds, up to three rounds of length caps, double width for a capped net over again
+     - 32, 10, 7
+     - 269 (0.45%)
+     - 16, worst 145.1 ps
+   * - 5b
+     - as 5, five rounds
+     - 32, 10, 7, 6, 7
+     - 269 (0.45%)
+     - 15, worst 127.7 ps
+   * - 6
+     - as 5b, and each buffer under x16 that drives a net over the limit becomes BUFx16f
+     - 32, 20, 13, 4, 4
+     - 323 (0.54%)
+     - 9, worst 123.2 ps
+   * - 7
+     - as 6, seven rounds
+     - 32, 20, 13, 4, 4, 3, 0
+     - 324 (0.54%)
+     - 5 (one net), worst 82.7 ps; none at TT and FF
+
+Caps alone stall at six or seven nets, since each round pushes as many others over as it mends, and most of the
+pushed nets are driven by BUFx3 to BUFx5 that the base sized for 100 ps on a shorter route. Attempt 6 makes those
+drivers BUFx16f. Their input nets are then routed again and some of them break the limit in the next round, so
+the count falls more slowly at first and further in the end. Attempt 6 is the committed script. In sign-off at SS
+it leaves:
+
+.. code-block:: text
+
+   u_drain._3176_/B1     0.080000    0.123220   -0.043220 (VIOLATED)
+   u_drain._3637_/B1     0.080000    0.113749   -0.033749 (VIOLATED)
+   load_slew123593/A     0.080000    0.093312   -0.013312 (VIOLATED)
+   load_slew102725/Y     0.080000    0.087198   -0.007198 (VIOLATED)
+   u_xbar0._08927_/A3    0.080000    0.082659   -0.002659 (VIOLATED)
+
+The first two are driven by a BUFx5 and a BUFx4 that the fifth round's reroute pushed over, with no round left to
+strengthen them. The last is a crossbar net in the north whose BUFx2 reads 79.2 ps in the flow and 82.7 ps in
+sign-off, whose extraction reads 3 to 4% higher on these wires. Setup rose from +29.3 to +47.9 ps at SS in the
+ECO's own timing, hold stayed at +3.4 ps at FF, and frozen and slack passed.
+
+Attempt 7 is attempt 6 with seven rounds in place of five, on the same base at eight threads. The sixth round
+strengthened and capped the three nets left over, and the seventh found none over 80 ps in the flow, so the loop
+ended. It changed 324 instances (0.54%), and setup and hold in the flow did not move. Sign-off (``--only
+electrical,frozen,slack``) passed frozen and slack, met 80 ps at TT and FF, and left one net at SS:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst u_xbar0._08927_/A3 0.08266 ns (at most 0.08), u_xbar0._08927_/A2 0.08266 ns (at most 0.08)
+
+That is the crossbar net above, driven by a BUFx2 (``load_slew122493``), which the flow's extraction puts at
+79.2 ps and sign-off's at 82.7 ps. The length rounds select their nets at the limit itself, so a net this close
+escapes them. Selecting at 5% under the limit, as the first repair rounds do, is the next change; it was not run.
+
+The misses stand in ``signoff/pending`` under ``udine_ulgb_eco`` with the figures of run 21, the ``make signoff``
+that built this script from a clean checkout.
+
+
+Run 21
+------
+
+Run 21 built the committed script from a clean checkout at e85e4e1 (``make signoff SIGNOFF_FLAGS=--record``, eight
+threads). Its base DEF equals run 20's and its ECO DEF equals that of attempt 6, so the figures of attempt 6 are
+those of run 21. The ECO's own count (``reports/eco_summary.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Added
+     - Resized
+     - Moved
+   * - slew
+     - 57
+     - 215
+     - 46
+   * - setup
+     - 0
+     - 0
+     - 0
+   * - hold
+     - 4
+     - 0
+     - 1
+   * - total
+     - 61
+     - 215
+     - 47
+
+.. image:: e01_eco_routed.png
+   :alt: Routed ECO revision of run 21, the same floorplan as the base
+
+Of the resized cells 51 also moved, so 323 of the base's 60,120 instances changed (0.54%, against 2,404 allowed).
+Sign-off's ``frozen`` counted 61 added, 215 resized and 131 moved, and the ECO level's ``eco_changed_percent``
+goal passed at 0.68%. No clock buffer changed.
+
+Worst slack in ps from run 21's sign-off of both levels, the base at its own 5 ps of hold uncertainty and the ECO at
+10 ps. Every path through an SRAM rests on the typical-only views, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, base
+     - Setup, ECO
+     - Hold, base (5 ps)
+     - Hold, ECO (10 ps)
+   * - func SS
+     - +28.7
+     - +52.9
+     - +23.4
+     - +18.4
+   * - func TT
+     - +154.4
+     - +163.7
+     - +12.8
+     - +7.9
+   * - func FF
+     - +216.3
+     - +215.9
+     - +8.0
+     - +3.0
+   * - shift SS
+     - +663.4
+     - +663.4
+     - +23.4
+     - +18.4
+
+Under the ECO's constraints the flow's own timing gave the base +29.3 ps of setup at SS and +3.4 ps of hold at FF,
+and the ECO +47.9 ps and +3.4 ps. The hold figures come from the same pair of FIFO entries in both levels, which
+the ECO does not touch: 5 ps more uncertainty takes 5 ps off them.

@@ -109,3 +109,54 @@ Unchecked
 The read-backs show that the views can be read and agree with the netlist and the floorplan. They do not time the
 block inside a chip, and the ECO pass has not run on an ECO layout. The models are written in the functional mode
 with ``scan_en`` held low, so they have no scan arcs.
+
+On run 21's layouts
+-------------------
+
+``make views THREADS=8`` ran in run 21's checkout after its ``make signoff`` (commit 9b18fcf, which adds only the
+run's recorded figures to e85e4e1), on the base and the ECO revision that run 21 built, with the SPEF files of each
+level's sign-off. All 16 read-backs passed, 8 for each revision, in 12 minutes. The LEF and GDS lines are the same
+for both revisions:
+
+.. code-block:: text
+
+   LEF udine_ulgb: 317.52 x 200.88 um, signal pins by edge W 408 N 439 E 260 S 23, supply pins VDD 15 VSS 15, obstructions by layer M1 1 M2 1 M3 1 M4 1 M5 1 M6 1 M7 1 M8 18
+   GDS udine_ulgb: top cells ['udine_ulgb'], outline 317.52 x 200.88 um, 190 cells, 47 layers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision and model
+     - Clock to output
+     - Input setup
+     - Input hold
+   * - base, SS
+     - 125.6 to 332.7 ps
+     - 429.1 ps
+     - -98.6 ps
+   * - base, FF
+     - 70.4 to 187.5 ps
+     - 263.7 ps
+     - -64.1 ps
+   * - ECO, SS
+     - 125.6 to 338.6 ps
+     - 405.2 ps
+     - -87.1 ps
+   * - ECO, FF
+     - 70.4 to 192.9 ps
+     - 258.6 ps
+     - -54.8 ps
+
+The timer's read-back of the netlist with each corner's SPEF and the flattened constraints gave:
+
+.. code-block:: text
+
+   base  timing func SS: setup 29.4 ps (0 endpoints below 0), hold 23.4 ps (0 below 0), 22 unconnected drivers without parasitics
+   base  timing func FF: setup 216.3 ps (0 endpoints below 0), hold 8.0 ps (0 below 0)
+   ECO   timing func SS: setup 52.9 ps (0 endpoints below 0), hold 18.4 ps (0 below 0), 22 unconnected drivers without parasitics
+   ECO   timing func FF: setup 216.0 ps (0 endpoints below 0), hold 3.0 ps (0 below 0)
+   ECO   timing shift FF: setup 785.8 ps (0 endpoints below 0), hold 5.0 ps (0 below 0)
+
+The base's model figures equal those that the earlier pass built on run 18's layout, which is the same
+layout. The ECO's models and SPEF are those of run 21's ECO revision, which is not signed off
+(:doc:`e01_eco_revision`). Every figure through an SRAM rests on the typical-only views and is an estimate.

@@ -165,3 +165,31 @@ Everything but the transition limit passed at the ECO level, its setup at SS at 
 2.11%, utilization 52.76%, scan shift 9 of 9). The record failed only because the pending row that said no ECO
 row could be written was stale once ``--record`` wrote one; that row is taken out. The transition miss and the
 attempts after this run are in :doc:`e01_eco_revision`.
+
+Run 21 (e85e4e1)
+----------------
+
+Run 21 was the same command in a new clean clone, at the commit that carries the ECO's length caps and stronger
+drivers (:doc:`e01_eco_revision`). The base's final DEF equals run 20's apart from its header, and the base's
+sign-off and checks repeated run 19's figures. The ECO level ended:
+
+.. code-block:: text
+
+           fail slew/func/SS: 9 pins over; worst u_drain._3176_/B1 0.1232 ns (at most 0.08), u_drain._3637_/B1 0.1137 ns (at most 0.08) [open: ...]
+   SIGNOFF OPEN udine_ulgb_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+   PASS utilization 52.78% (cells, taps and macros over the core) against 53% +/- 1, 60163 placed standard cells, routed
+   PASS hold buffers 9865, 659.6 of 9010.6 um2 standard-cell area = 7.32% against 10% at most, routed
+   PASS scan shift 9 of 9 chains (1417/1418/1418/1418/1418/1418/1418/1418/179 flops) shifted 200 bits unchanged
+   udine_ulgb_eco: sign-off and checks exit 0
+
+and the base's:
+
+.. code-block:: text
+
+   SIGNOFF PASS udine_ulgb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS utilization 52.75% (cells, taps and macros over the core) against 53% +/- 1, 60102 placed standard cells, routed
+   PASS hold buffers 9869, 659.9 of 8993.3 um2 standard-cell area = 7.34% against 10% at most, routed
+   PASS scan shift 9 of 9 chains (1417/1418/1418/1418/1418/1418/1418/1418/179 flops) shifted 200 bits unchanged
+
+``make signoff`` took 93 minutes and exited 0, since the ECO level's only miss is pending. Run 21 is the run that
+the README's table and the release notes quote.
