@@ -8,11 +8,11 @@ clocks, resets and supply, the two instances share only the modem's configuratio
 signals use M1 to M7, and the supply pins are straps on M9.
 
 Figures on this page come from |run|, from its full sign-off run and from our own checks on its layout
-(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Run 18 built the same base layout, byte for byte,
-and gave the same figures. Run 19 signed the base off (``SIGNOFF PASS udine_ulgb``), and every one of our own checks
-passed on it. The hand-off views quoted here were built on run 18's layout.
+(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Runs 18 to 20 built the same base layout and gave
+the same figures. Run 21 signed the base off (``SIGNOFF PASS udine_ulgb``), and every one of our own checks passed
+on it. The hand-off views quoted here were built by ``make views`` on run 21's layouts.
 
-.. |run| replace:: run 19 (commit 4c00c0f)
+.. |run| replace:: run 21 (commit e85e4e1)
 
 Pins and port budgets
 ---------------------
@@ -360,15 +360,13 @@ cells to be added, resized or moved, and requires setup slack of 0 or more.
      - ``build/udine_ulgb_eco/views/``
 
 For the chip, the abstract, the pins and the outline are therefore the same in both revisions, and the GDS, the
-netlist, the parasitics and the timing models differ. The ECO revision of the |run| base is not signed off: 30 pins
-stay over 80 ps at SS, the worst 156.6 ps, and its legalization moved two clock leaf buffers, which the frozen
-table refuses (``runs/e01_eco_revision.rst``). Its setup and hold passed sign-off at every corner and mode. Its
-views should not be used until it passes. On that base our own check (``build/checks/6_final_eco_population.log``) counts five
-changes due at the ECO's limits against 2,405 allowed (4% of 60,120 instances). These are five data nets with a
-transition between 80 and 100 ps, and no SRAM input or register has under 5 ps of hold. The one other ECO figure
-here comes from the earlier trial on the layout of run 16 (commit 03db386), where the timer gave the base +0.2 ps of
-hold at FF under the ECO's constraints (``runs/h01_handoff_views.rst``). The trial of the ECO script on that layout
-is recorded in ``runs/e01_eco_revision.rst``.
+netlist, the parasitics and the timing models differ. In |run| the ECO script changed 323 of the base's 60,120
+instances (0.54%): 61 buffers added, 215 cells resized and 47 moved, none of them in the clock tree. Its sign-off
+passed every check but the new transition limit, setup and hold at every corner and mode included (setup +52.9 ps
+at SS, hold +3.0 ps at FF with 10 ps of uncertainty), and ended ``SIGNOFF OPEN udine_ulgb_eco``. The ECO revision is
+not signed off: 9 pins stay over 80 ps at SS, the worst 123.2 ps, on drain nets between the southern pair channels
+(``runs/e01_eco_revision.rst``). An integration that takes the ECO revision should know that these nets are slow
+edges inside the block. They do not reach a port, and their delay is within the setup figures above.
 
 Hand-off views
 --------------
@@ -414,5 +412,7 @@ model and 263.7 ps in the FF one, and no input needs hold after the clock edge (
 -98.6 ps at SS and -64.1 ps at FF). The SS model's minimum period on ``clk`` is 883.8 ps, inside the 941 ps cycle,
 and the FF model's is 566.8 ps. All of these are estimates. The delays and the setup and hold figures are those
 that ``make views`` read back (``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the
-minimum periods are the models' own ``minimum_period`` values.
+minimum periods are the models' own ``minimum_period`` values. The ECO revision's models of |run| give 125.6 to 338.6 ps from
+clock to output and 405.2 ps of input setup at SS, and 70.4 to 192.9 ps and 258.6 ps at FF
+(``runs/h01_handoff_views.rst``).
 The three SPEF files are the same, because the kit has one set of extraction rules.

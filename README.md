@@ -10,69 +10,65 @@ delivered: the base, and an ECO revision for the next stepping, which raises the
 
 ![Routed base layout: banks in back-to-back pairs along the north and south edges, the west region with FIFOs, mappers and descriptor memories](runs/l06_routed.png)
 
-The **base revision is signed off**: run 19, one `make signoff` from a clean checkout at commit 4c00c0f, ended
-`SIGNOFF PASS udine_ulgb: 28 passed`, and every project check passed. Run 18 (commit 940f640) built the same base
-layout byte for byte and its sign-off gave the same figures. The **ECO revision is not signed off**: its layout is
-built by the same `make signoff`, but in run 19 30 pins stayed over the new 80 ps transition limit at SS and the
-ECO's legalization moved two clock leaf buffers, so `make signoff` ended in a failure of that level. The committed
-ECO script, tried on the same base layout after run 19, moves no clock buffer and leaves 21 pins over 80 ps (worst
-147.0 ps at SS). That miss stands in [signoff/pending](signoff/pending) with its cause.
+The **base revision is signed off**: run 21, one `make signoff` from a clean checkout at commit e85e4e1, ended
+`SIGNOFF PASS udine_ulgb: 28 passed`, and every project check passed. Runs 18, 19 and 20 built the same base
+layout and gave the same figures. The **ECO revision is not signed off**: in the same run its sign-off passed every
+check but the new 80 ps data transition limit, which 9 pins miss at SS (worst 123.2 ps), so that level ended
+`SIGNOFF OPEN udine_ulgb_eco`. The nets that miss are drain hand-offs between the southern pair channels, which the
+router takes 20 to 50 um north over the banks because M6, the only horizontal layer there, is full near the south
+edge. Six attempts are recorded, and the miss stands in [signoff/pending](signoff/pending) with its cause.
 
 ## Targets and results
 
-Every figure below comes from run 19, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at commit
-4c00c0f with `build/` empty and eight threads, unless the row says otherwise ([runs/l06_clean_rebuilds.rst](runs/l06_clean_rebuilds.rst)).
-Timing is on sign-off's extraction, in every mode at SS, TT and FF, with 5% OCV and 10% on the typical-only SRAM
-views, so every timing figure that crosses an SRAM is an estimate resting on those views.
+Every figure below comes from run 21, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at commit
+e85e4e1 with `build/` empty and eight threads, unless the row says otherwise ([runs/l06_clean_rebuilds.rst](runs/l06_clean_rebuilds.rst),
+[runs/e01_eco_revision.rst](runs/e01_eco_revision.rst)). Timing is on sign-off's extraction, in every mode at SS,
+TT and FF, with 5% OCV and 10% on the typical-only SRAM views, so every timing figure that crosses an SRAM is an
+estimate resting on those views. The ECO revision is timed with 10 ps of hold uncertainty.
 
-| Target | Limit | Base (run 19) | ECO revision (run 19) | Record |
+| Target | Limit | Base (run 21) | ECO revision (run 21) | Record |
 |---|---|---|---|---|
-| setup, func, 941 ps, 28 ps uncertainty | >= 0 | +28.7 ps (SS), +154.4 ps (TT), +216.3 ps (FF) | +10.1 ps (SS), +147.0 ps (TT), +214.7 ps (FF), own timing; sign-off slack passed | [l06](runs/l06_clean_rebuilds.rst) |
-| hold, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +23.4 ps (SS), +12.8 ps (TT), +8.0 ps (FF) | +19.0 ps (SS), +8.4 ps (TT), +3.3 ps (FF) at 10 ps, own timing; sign-off slack passed | [l06](runs/l06_clean_rebuilds.rst) |
-| setup, scan shift at 100 MHz | >= 0 | +663.4 ps (SS) | +656.9 ps (SS), own timing | [l06](runs/l06_clean_rebuilds.rst) |
-| clock insertion and skew (`clk`) | <= 350 ps, <= 80 ps | 291.6 ps, 40.8 ps at SS (sign-off); 309.5 ps, 51.3 ps (own check, SS) | unchanged tree | [l06](runs/l06_clean_rebuilds.rst) |
-| port registers around the mean arrival | within 47 ps | 19.9 ps | passed (sign-off slack) | [l06](runs/l06_clean_rebuilds.rst) |
-| max transition, data and clock | 100 ps (ECO 80 ps), 60 ps | met at every corner; clock pins 33.6 ps at TT | **30 pins over 80 ps at SS, worst 156.6 ps**; the committed script: **21 pins, 147.0 ps** (open) | [l06](runs/l06_clean_rebuilds.rst) |
-| static IR drop per rail | <= 3% | 2.29% (16.0 mV), 3 mW a bank, 1 mW a table | not judged (sign-off cut short) | [l06](runs/l06_clean_rebuilds.rst) |
-| SLVT share of cells | <= 25% | 2.00% (own check) | not run on the ECO layout | [l06](runs/l06_clean_rebuilds.rst) |
-| hold buffers, share of cell area | < 10% | 7.34% (9,869 buffers, own check) | not run on the ECO layout | [l04](runs/l04_hold_buffers.rst) |
-| ECO changes | <= 4% of instances | | 2,401 of 60,120 instances (3.99%): 622 added, 1,201 resized, 578 moved, 2 of them clock buffers; the committed script: 269 (0.45%), no clock buffer | [e01](runs/e01_eco_revision.rst) |
+| setup, func, 941 ps, 28 ps uncertainty | >= 0 | +28.7 ps (SS), +154.4 ps (TT), +216.3 ps (FF) | +52.9 ps (SS), +163.7 ps (TT), +215.9 ps (FF) | [l06](runs/l06_clean_rebuilds.rst), [e01](runs/e01_eco_revision.rst) |
+| hold, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +23.4 ps (SS), +12.8 ps (TT), +8.0 ps (FF) | +18.4 ps (SS), +7.9 ps (TT), +3.0 ps (FF) | [l06](runs/l06_clean_rebuilds.rst), [e01](runs/e01_eco_revision.rst) |
+| setup, scan shift at 100 MHz | >= 0 | +663.4 ps (SS) | +663.4 ps (SS) | [l06](runs/l06_clean_rebuilds.rst) |
+| clock insertion and skew (`clk`) | <= 350 ps, <= 80 ps | 291.6 ps, 40.8 ps at SS (sign-off); 309.5 ps, 51.3 ps (own check, SS) | unchanged tree (frozen check) | [l06](runs/l06_clean_rebuilds.rst) |
+| port registers around the mean arrival | within 47 ps | 19.9 ps | 19.9 ps | [l06](runs/l06_clean_rebuilds.rst) |
+| max transition, data and clock | 100 ps (ECO 80 ps), 60 ps | met at every corner; clock pins 33.6 ps at TT | **9 pins over 80 ps at SS, worst 123.2 ps; 3 at TT and FF** (open); clock pins 33.6 ps | [e01](runs/e01_eco_revision.rst) |
+| static IR drop per rail | <= 3% | 2.29% (16.0 mV), 3 mW a bank, 1 mW a table | 2.29% | [l06](runs/l06_clean_rebuilds.rst) |
+| SLVT share of cells | <= 25% | 2.00% (own check) | 2.11% (own check) | [l06](runs/l06_clean_rebuilds.rst) |
+| hold buffers, share of cell area | < 10% | 7.34% (9,869 buffers, own check) | 7.32% (9,865 buffers, own check) | [l04](runs/l04_hold_buffers.rst) |
+| ECO changes | <= 4% of instances | | 323 of 60,120 instances (0.54%): 61 added, 215 resized (51 also moved), 47 moved (own count); no clock buffer | [e01](runs/e01_eco_revision.rst) |
 | fill of a two-layer 273-PRB symbol | < 850 cycles | 828 (`+test=workload`) | same RTL | [r05](runs/r05_boundary_and_survivors.rst) |
-| placed standard cells | about 48,000 before tree and hold repair | 48,124 placed, 60,102 routed | 60,724 routed | [specification](doc/specification.rst) |
-| utilization (cells, taps, macros over the core) | 53% | 52.75% | | [l06](runs/l06_clean_rebuilds.rst) |
+| placed standard cells | about 48,000 before tree and hold repair | 48,124 placed, 60,102 routed | 60,163 routed | [specification](doc/specification.rst) |
+| utilization (cells, taps and macros over the core) | 53% | 52.75% | 52.78% | [l06](runs/l06_clean_rebuilds.rst) |
 | outline, 1.6:1 | die 63,783 to 63,784 um2 | core 313.2 x 196.56 um, die 317.52 x 200.88 um (63,783.4 um2) | unchanged | [l03](runs/l03_routed.rst) |
 | macro area | >= 23,190 um2 | 23,194 um2 | unchanged | [l03](runs/l03_routed.rst) |
-| DRC, router violations, LVS | none beyond a stock block | 0, 0, clean | not judged (sign-off cut short) | [l06](runs/l06_clean_rebuilds.rst) |
-| power, workload run | (no limit) | 132.0 mW, of which SRAMs 104.5 mW (estimate) | | [l06](runs/l06_clean_rebuilds.rst) |
+| DRC, router violations, LVS | none beyond a stock block | 0, 0, clean | 0, 0, clean | [l06](runs/l06_clean_rebuilds.rst) |
+| power, workload run | (no limit) | 132.0 mW, of which SRAMs 104.5 mW (estimate) | 132.0 mW | [l06](runs/l06_clean_rebuilds.rst) |
 | bench, twelve runs on RTL and in gate simulation | all pass | all pass | all pass | [r05](runs/r05_boundary_and_survivors.rst) |
 | mutants over all modules, control logic | >= 85%, >= 70% | 93% (28 of 30), 85% (17 of 20) | same RTL | [r05](runs/r05_boundary_and_survivors.rst) |
 | RTL coverage, lines and branches | >= 90% | 99.2%, 99.3% | same RTL | [r05](runs/r05_boundary_and_survivors.rst) |
 | equivalence | proved | RTL to netlist | ECO to base netlist | [e01](runs/e01_eco_revision.rst) |
-| scan shift through all nine chains | flushes | 9 of 9 chains, 200 bits each (own check) | not run on the ECO layout | [l06](runs/l06_clean_rebuilds.rst) |
-
-Run 19's ECO figures are its own timing report (`eco_summary.rpt`, both layouts under the ECO's constraints) and
-the sign-off checks that had ended when that level's run was cut short at 419 s: electrical and frozen failed, and
-placement, equivalence with the base netlist, slack at every corner and mode, bench, coverage and crossings passed
-([runs/e01_eco_revision.rst](runs/e01_eco_revision.rst)).
+| scan shift through all nine chains | flushes | 9 of 9 chains, 200 bits each (own check) | 9 of 9 chains (own check) | [l06](runs/l06_clean_rebuilds.rst) |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference model, RTL and self-checking bench with
 internal checks and formal proofs for two mutant survivors; constraints of both modes for both revisions;
 synthesis, scan, floorplan, power grid, placement, clock tree, routing and GDS of the base, rebuilt by `make
-signoff` from a clean checkout and signed off (run 19, [runs/l06_clean_rebuilds.rst](runs/l06_clean_rebuilds.rst));
+signoff` from a clean checkout and signed off (run 21, [runs/l06_clean_rebuilds.rst](runs/l06_clean_rebuilds.rst));
 the hold buffers by class, down from 11.42% to 7.34% of the cell area ([runs/l04_hold_buffers.rst](runs/l04_hold_buffers.rst));
 the routing at the channel mouths ([runs/l05_channel_mouths.rst](runs/l05_channel_mouths.rst)); the cell budget by
 class ([doc/specification.rst](doc/specification.rst)); the ECO level's configuration, constraints and script;
 the hand-off views and their read-back ([runs/h01_handoff_views.rst](runs/h01_handoff_views.rst)); the
 integration notes ([doc/integration.rst](doc/integration.rst)); release 1.0 of the base, whose `signoff run
---release` on run 19's layout ended `SIGNOFF PASS udine_ulgb: 29 passed` with the record compared
-([doc/release_notes.rst](doc/release_notes.rst)).
+--release` on run 20's layout, the same as run 21's, ended `SIGNOFF PASS udine_ulgb: 29 passed` with the record
+compared ([doc/release_notes.rst](doc/release_notes.rst)); the ECO revision's layout, equivalence, frozen tree,
+setup and hold at the new limits, DRC, LVS and IR drop, and its row in `runs/signoff.csv` (run 21).
 
-Open: the ECO revision's transition miss above, with four attempts recorded in
-[runs/e01_eco_revision.rst](runs/e01_eco_revision.rst); no row of the ECO level in `runs/signoff.csv`, since no run
-of that level has passed; the ECO level's release run, which cannot pass while its misses are open;
-mutants 97 and 98, judged equivalent by reading with their premises checked in every bench run
+Open: the ECO revision's transition miss above, with six attempts recorded in
+[runs/e01_eco_revision.rst](runs/e01_eco_revision.rst), which keeps that level from SIGNOFF PASS and its release
+run from passing; mutants 97 and 98, judged equivalent by reading with their premises checked in every bench run
 ([runs/r05_boundary_and_survivors.rst](runs/r05_boundary_and_survivors.rst)).
 
 ## Using the repository
