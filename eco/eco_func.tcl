@@ -90,12 +90,14 @@ foreach round {1 2} {
 # of x3 to x10 that the base's repair sized for its 100 ps on a shorter route:
 # their drivers become BUFx16f. A capped net over the limit again also gets
 # double width, which halves its resistance and changes no cell.
+# Five rounds left three nets that the last reroute had pushed over, with
+# weak drivers; the sixth mended them and the seventh found none.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule wide_signal] eq "NULL"} {
   create_ndr -name wide_signal -width *2 -spacing *2
 }
 set capped {}
-foreach round {1 2 3 4 5} {
+foreach round {1 2 3 4 5 6 7} {
   read_extraction 6_1_eco_func
   set slew_nets [slew_violating_nets]
   if {![llength $slew_nets]} break

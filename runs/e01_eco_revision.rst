@@ -316,8 +316,9 @@ That is the crossbar net above, driven by a BUFx2 (``load_slew122493``), which t
 79.2 ps and sign-off's at 82.7 ps. The length rounds select their nets at the limit itself, so a net this close
 escapes them. Selecting at 5% under the limit, as the first repair rounds do, is the next change; it was not run.
 
-The misses stand in ``signoff/pending`` under ``udine_ulgb_eco`` with the figures of run 21, the ``make signoff``
-that built this script from a clean checkout.
+After run 21 the committed script takes seven rounds (attempt 7). The misses stand in ``signoff/pending`` under
+``udine_ulgb_eco`` with the figures of attempt 7, one net at SS. A ``make signoff`` of that commit from a clean
+checkout has not been run. Runs of this script repeat at a fixed thread count: run 21's ECO DEF equals attempt 6's.
 
 
 Run 21

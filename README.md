@@ -16,7 +16,11 @@ layout and gave the same figures. The **ECO revision is not signed off**: in the
 check but the new 80 ps data transition limit, which 9 pins miss at SS (worst 123.2 ps), so that level ended
 `SIGNOFF OPEN udine_ulgb_eco`. The nets that miss are drain hand-offs between the southern pair channels, which the
 router takes 20 to 50 um north over the banks because M6, the only horizontal layer there, is full near the south
-edge. Six attempts are recorded, and the miss stands in [signoff/pending](signoff/pending) with its cause.
+edge. After run 21 the ECO script got two more rounds of length caps and stronger drivers. On the same base
+layout they leave one crossbar net over 80 ps at SS (5 pins, worst 82.7 ps) and none at TT and FF, in sign-off's
+`--only electrical,frozen,slack`, but no clean `make signoff` of that commit has been run, so the table below keeps
+run 21's figures. Seven attempts are recorded, and the miss stands in [signoff/pending](signoff/pending) with its
+cause.
 
 ## Targets and results
 
@@ -33,7 +37,7 @@ estimate resting on those views. The ECO revision is timed with 10 ps of hold un
 | setup, scan shift at 100 MHz | >= 0 | +663.4 ps (SS) | +663.4 ps (SS) | [l06](runs/l06_clean_rebuilds.rst) |
 | clock insertion and skew (`clk`) | <= 350 ps, <= 80 ps | 291.6 ps, 40.8 ps at SS (sign-off); 309.5 ps, 51.3 ps (own check, SS) | unchanged tree (frozen check) | [l06](runs/l06_clean_rebuilds.rst) |
 | port registers around the mean arrival | within 47 ps | 19.9 ps | 19.9 ps | [l06](runs/l06_clean_rebuilds.rst) |
-| max transition, data and clock | 100 ps (ECO 80 ps), 60 ps | met at every corner; clock pins 33.6 ps at TT | **9 pins over 80 ps at SS, worst 123.2 ps; 3 at TT and FF** (open); clock pins 33.6 ps | [e01](runs/e01_eco_revision.rst) |
+| max transition, data and clock | 100 ps (ECO 80 ps), 60 ps | met at every corner; clock pins 33.6 ps at TT | **9 pins over 80 ps at SS, worst 123.2 ps; 3 at TT and FF** (open); the seven-round script on the same base: 5 pins, 82.7 ps at SS, none at TT and FF (sign-off `--only`); clock pins 33.6 ps | [e01](runs/e01_eco_revision.rst) |
 | static IR drop per rail | <= 3% | 2.29% (16.0 mV), 3 mW a bank, 1 mW a table | 2.29% | [l06](runs/l06_clean_rebuilds.rst) |
 | SLVT share of cells | <= 25% | 2.00% (own check) | 2.11% (own check) | [l06](runs/l06_clean_rebuilds.rst) |
 | hold buffers, share of cell area | < 10% | 7.34% (9,869 buffers, own check) | 7.32% (9,865 buffers, own check) | [l04](runs/l04_hold_buffers.rst) |
@@ -66,9 +70,9 @@ integration notes ([doc/integration.rst](doc/integration.rst)); release 1.0 of t
 compared ([doc/release_notes.rst](doc/release_notes.rst)); the ECO revision's layout, equivalence, frozen tree,
 setup and hold at the new limits, DRC, LVS and IR drop, and its row in `runs/signoff.csv` (run 21).
 
-Open: the ECO revision's transition miss above, with six attempts recorded in
+Open: the ECO revision's transition miss above, with seven attempts recorded in
 [runs/e01_eco_revision.rst](runs/e01_eco_revision.rst), which keeps that level from SIGNOFF PASS and its release
-run from passing; mutants 97 and 98, judged equivalent by reading with their premises checked in every bench run
+run from passing; a clean `make signoff` of the seven-round ECO script; mutants 97 and 98, judged equivalent by reading with their premises checked in every bench run
 ([runs/r05_boundary_and_survivors.rst](runs/r05_boundary_and_survivors.rst)).
 
 ## Using the repository
