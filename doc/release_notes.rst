@@ -4,33 +4,38 @@ Release notes
 Udine-ULGB 1.0
 --------------
 
-Release 1.0 is the design of commit 4c00c0f, built and judged by run 19, one ``make signoff SIGNOFF_FLAGS=--record``
-from a clean checkout at eight threads (``runs/l06_clean_rebuilds.rst``). The commits after it change documents,
-records and the ECO script only, and the base's stages and settings are those of 4c00c0f. It delivers the base as a
-routed database, a GDS and the hand-off views that ``make views`` writes (:doc:`integration`), and the ECO revision
-as a built layout that is not yet signed off.
+Release 1.0 is the design of commit e85e4e1, built and judged by run 21, one ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout at eight threads (``runs/l06_clean_rebuilds.rst``, ``runs/e01_eco_revision.rst``). Commit
+9b18fcf adds the run's recorded figures. It delivers both revisions as routed databases, GDS and the
+hand-off views that ``make views`` writes (:doc:`integration`).
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Level
-     - Verdict of run 19
+     - Verdict of run 21
      - Release run
    * - base
      - ``udine_ulgb``
      - ``SIGNOFF PASS udine_ulgb: 28 passed``
-     - ``signoff run --release`` on run 19's layout at c2ed45f: ``SIGNOFF PASS udine_ulgb: 29 passed``, the record compared with run 19's
+     - ``signoff run --release`` on run 20's layout at 796b8bc, the same base layout as run 21's: ``SIGNOFF PASS
+       udine_ulgb: 29 passed``, the record compared with the committed figures
    * - ECO
      - ``udine_ulgb_eco``
-     - failed ``electrical`` and ``frozen``, run cut short before its verdict
-     - not run, since its misses are open
+     - ``SIGNOFF OPEN udine_ulgb_eco``, open on the transition limit alone
+     - ``signoff run --release`` on run 21's layout at 9b18fcf: ``SIGNOFF FAIL udine_ulgb_eco (not signed off): 29
+       passed; failed: electrical``, the record compared (17 of 17); a release run counts the pending transition
+       miss as a failure
 
 The base is signed off at the specification's limits. The ECO revision is the base with the next stepping's
 hold uncertainty of 10 ps and data transition limit of 80 ps, made by a script on the routed base (``eco/``).
-In run 19 it changed 3.99% of the base's instances, met setup and hold at every corner and mode, and was proved
-equal to the base netlist, but 30 pins stayed over 80 ps and two clock leaf buffers moved
-(``runs/e01_eco_revision.rst``). Those misses stand in ``signoff/pending``.
+In run 21 it changed 0.54% of the base's instances, kept the clock tree, met setup and hold at every corner and
+mode, and was proved equal to the base netlist, but 9 pins stay over 80 ps at SS (worst 123.2 ps). That miss
+stands in ``signoff/pending``, so the ECO revision is delivered from its best routed database that a clean
+``make signoff`` has built, and is not signed off. A later commit (a01d6b7) gives the ECO script two more rounds,
+which on the same base leave one net over 80 ps at SS (``runs/e01_eco_revision.rst``); it is not part of this
+release.
 
 What to know
 ------------
@@ -43,5 +48,4 @@ What to know
 - The placed cell count is about 60,000 with ``FIFO_DEPTH`` at 4, against a plan of about 48,000 before the tree
   and hold repair (:doc:`specification`, cell budget).
 - The three SPEF views are equal, because the kit has one set of extraction rules.
-- The ECO revision's transition and frozen clock tree misses, and the ECO level's row in ``runs/signoff.csv``, are
-  open. Its views are built by the same rules as the base's, but should not be used until it passes.
+- The ECO revision's transition miss is open. Its views are built and read back by the same rules as the base's.

@@ -71,8 +71,9 @@ compared ([doc/release_notes.rst](doc/release_notes.rst)); the ECO revision's la
 setup and hold at the new limits, DRC, LVS and IR drop, and its row in `runs/signoff.csv` (run 21).
 
 Open: the ECO revision's transition miss above, with seven attempts recorded in
-[runs/e01_eco_revision.rst](runs/e01_eco_revision.rst), which keeps that level from SIGNOFF PASS and its release
-run from passing; a clean `make signoff` of the seven-round ECO script; mutants 97 and 98, judged equivalent by reading with their premises checked in every bench run
+[runs/e01_eco_revision.rst](runs/e01_eco_revision.rst), which keeps that level from SIGNOFF PASS; its release
+run on run 21's layout ended `SIGNOFF FAIL udine_ulgb_eco (not signed off): 29 passed; failed: electrical`
+([doc/release_notes.rst](doc/release_notes.rst)); a clean `make signoff` of the seven-round ECO script; mutants 97 and 98, judged equivalent by reading with their premises checked in every bench run
 ([runs/r05_boundary_and_survivors.rst](runs/r05_boundary_and_survivors.rst)).
 
 ## Using the repository
