@@ -269,5 +269,15 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not judged
      - 60,163
      - not counted
+   * - :doc:`e01_eco_revision`
+     - a01d6b7 with an eighth round at 76 ps, run 20's base (attempt 8)
+     - ECO, sign-off ``--only``; 10 pins over 80 ps at SS, worst 143.4 ps; not committed
+     - +47.8 (flow, ECO constraints)
+     - 0
+     - +3.4 (flow, 10 ps)
+     - none
+     - not judged
+     - 60,163
+     - not counted
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -283,6 +283,11 @@ after the first round, so the caps go only on the nets that break the limit.
      - 32, 20, 13, 4, 4, 3, 0
      - 324 (0.54%)
      - 5 (one net), worst 82.7 ps; none at TT and FF
+   * - 8
+     - as 7, and an eighth round that selects nets over 76 ps
+     - 32, 20, 13, 4, 4, 3, 0, then 14 over 76 ps
+     - 330 (0.55%)
+     - 10, worst 143.4 ps; 2 at TT and FF
 
 Caps alone stall at six or seven nets, since each round pushes as many others over as it mends, and most of the
 pushed nets are driven by BUFx3 to BUFx5 that the base sized for 100 ps on a shorter route. Attempt 6 makes those
@@ -314,7 +319,13 @@ electrical,frozen,slack``) passed frozen and slack, met 80 ps at TT and FF, and 
 
 That is the crossbar net above, driven by a BUFx2 (``load_slew122493``), which the flow's extraction puts at
 79.2 ps and sign-off's at 82.7 ps. The length rounds select their nets at the limit itself, so a net this close
-escapes them. Selecting at 5% under the limit, as the first repair rounds do, is the next change; it was not run.
+escapes them.
+
+Attempt 8 added an eighth round that selected its nets at 5% under the limit, as the first repair rounds do. It
+took 14 nets between 76 and 80 ps, changed 330 instances (0.55%), and made the result worse: sign-off gave 10 pins
+over at SS, worst 143.4 ps at ``u_drain._3324_/C1``, and 2 at TT and FF, because the reroute of that round pushed
+other drain nets over with no round left to mend them. A margin round needs rounds at the limit after it, each
+about five minutes of detailed routing. Attempt 8 was not committed.
 
 After run 21 the committed script takes seven rounds (attempt 7). The misses stand in ``signoff/pending`` under
 ``udine_ulgb_eco`` with the figures of attempt 7, one net at SS. A ``make signoff`` of that commit from a clean

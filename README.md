@@ -19,7 +19,7 @@ router takes 20 to 50 um north over the banks because M6, the only horizontal la
 edge. After run 21 the ECO script got two more rounds of length caps and stronger drivers. On the same base
 layout they leave one crossbar net over 80 ps at SS (5 pins, worst 82.7 ps) and none at TT and FF, in sign-off's
 `--only electrical,frozen,slack`, but no clean `make signoff` of that commit has been run, so the table below keeps
-run 21's figures. Seven attempts are recorded, and the miss stands in [signoff/pending](signoff/pending) with its
+run 21's figures. Eight attempts are recorded, and the miss stands in [signoff/pending](signoff/pending) with its
 cause.
 
 ## Targets and results
@@ -70,7 +70,7 @@ integration notes ([doc/integration.rst](doc/integration.rst)); release 1.0 of t
 compared ([doc/release_notes.rst](doc/release_notes.rst)); the ECO revision's layout, equivalence, frozen tree,
 setup and hold at the new limits, DRC, LVS and IR drop, and its row in `runs/signoff.csv` (run 21).
 
-Open: the ECO revision's transition miss above, with seven attempts recorded in
+Open: the ECO revision's transition miss above, with eight attempts recorded in
 [runs/e01_eco_revision.rst](runs/e01_eco_revision.rst), which keeps that level from SIGNOFF PASS; its release
 run on run 21's layout ended `SIGNOFF FAIL udine_ulgb_eco (not signed off): 29 passed; failed: electrical`
 ([doc/release_notes.rst](doc/release_notes.rst)); a clean `make signoff` of the seven-round ECO script; mutants 97 and 98, judged equivalent by reading with their premises checked in every bench run
