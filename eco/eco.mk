@@ -30,15 +30,20 @@ ECO_REPAIR_HOLD_MARGIN  = 2
 # sign-off.
 ECO_PORT_HOLD_MARGIN    = 5
 
-ECO_SCRIPTS = eco/eco.mk eco/eco_common.tcl flow/load.tcl flow/repair.tcl flow/timing_report.tcl tools/pnr_hooks.tcl
+# Each round's parasitics come from OpenROAD's extractor, as sign-off's do (eco/eco_extract.tcl)
+ECO_EXTRACT_RUN ?= openroad -no_init -exit -threads $(FLOW_THREADS)
+ECO_EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
+
+ECO_SCRIPTS = eco/eco.mk eco/eco_common.tcl eco/eco_extract.tcl flow/load.tcl flow/repair.tcl flow/timing_report.tcl tools/pnr_hooks.tcl
 ECO_SETTINGS = $(ECO_HOLD_UNCERTAINTY) | $(ECO_REPAIR_SLEW_MARGIN) | $(ECO_REPAIR_SETUP_MARGIN) | $(ECO_REPAIR_HOLD_MARGIN) | \
-  $(ECO_PORT_HOLD_MARGIN) | $(HOLD_BUFFER_CELLS) | $(FLOW_DONT_USE) | $(FILL_CELLS) | $(SIGNAL_LAYERS) | $(PNR_EXE)
+  $(ECO_PORT_HOLD_MARGIN) | $(HOLD_BUFFER_CELLS) | $(FLOW_DONT_USE) | $(FILL_CELLS) | $(SIGNAL_LAYERS) | $(PNR_EXE) | \
+  OpenROAD $(ECO_EXTRACT_VERSION)
 
 ECO_STAGE = mkdir -p $(ECO_REPORTS) $(ECO_LOGS) && \
   RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) LOGS_DIR=$(ECO_LOGS) ECO_SCRIPTS=$(CURDIR)/eco \
   ECO_BASE_DB=$(ECO_BASE_DB) ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) \
-  ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) FLOW_SDC=$(2) ECO_STAGE_DB=$(3) \
+  ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_EXTRACT_RUN="$(ECO_EXTRACT_RUN)" FLOW_SDC=$(2) ECO_STAGE_DB=$(3) \
   $(PNR_RUN) eco/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1 || { tail -n 30 $(ECO_LOGS)/$(1).log; exit 1; }
 
 .PHONY: eco eco-report eco-image

@@ -16,6 +16,30 @@ if {![llength [info commands keep_net_length]]} {
   }
 }
 
+# The round's layout extracted by eco_extract.tcl in OpenROAD, as sign-off
+# extracts it, and read at both corners
+proc eco_read_extraction {name} {
+  set def $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set log $::env(LOGS_DIR)/${name}_extract.log
+  file delete -force $spef
+  write_def $def
+  set ::env(ECO_EXTRACT_DEF) $def
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  set ::env(ECO_EXTRACT_LEFS) $::env(FLOW_LEF_FILES)
+  if {[catch {exec {*}$::env(ECO_EXTRACT_RUN) $::env(ECO_SCRIPTS)/eco_extract.tcl >& $log} failure]} {
+    error "eco_read_extraction: extraction of $name failed ($failure), see $log"
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  if {![file exists $spef] || ![regexp {eco_extract: \d+ cut resistances} $text]} {
+    error "eco_read_extraction: extraction of $name wrote no SPEF, see $log"
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 # Fill, decap and taps carry no logic and stay out of the counts
 proc eco_counted {inst} {
   return [expr {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]}]

@@ -16,7 +16,7 @@ close $stream
 
 # Base timing under the new constraints
 remove_fillers
-read_extraction 6_1_eco_base
+eco_read_extraction 6_1_eco_base
 report_stage 6_1_eco_base
 global_route -start_incremental
 
@@ -65,7 +65,7 @@ eco_route $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt
 # reached 144 ps of slew. All three are repaired again on the extracted
 # wires, a round or two.
 foreach round {1 2} {
-  read_extraction 6_1_eco_func
+  eco_read_extraction 6_1_eco_func
   set slew_nets [slew_violating_nets]
   if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && ![llength $slew_nets]} break
   puts "repair round $round on extracted wires: [llength $slew_nets] nets over the slew limit"
@@ -97,8 +97,8 @@ if {[$block findNonDefaultRule wide_signal] eq "NULL"} {
   create_ndr -name wide_signal -width *2 -spacing *2
 }
 set capped {}
-foreach round {1 2 3 4 5 6 7} {
-  read_extraction 6_1_eco_func
+foreach round {1 2 3 4 5 6 7 8 9} {
+  eco_read_extraction 6_1_eco_func
   set slew_nets [slew_violating_nets]
   if {![llength $slew_nets]} break
   set widened 0
@@ -124,7 +124,7 @@ foreach round {1 2 3 4 5 6 7} {
   eco_route $::env(REPORTS_DIR)/6_1_eco_func_drc.rpt
 }
 
-read_extraction 6_1_eco_func
+eco_read_extraction 6_1_eco_func
 eco_write_changes $::env(REPORTS_DIR)/eco_changes_func.tsv
 report_stage 6_1_eco_func
 write_stage 6_1_eco_func

@@ -9,7 +9,7 @@ read_db $::env(ECO_STAGE_DB)
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
-read_extraction 6_2_eco_shift
+eco_read_extraction 6_2_eco_shift
 report_stage 6_2_eco_shift_before
 global_route -start_incremental
 
@@ -25,7 +25,7 @@ eco_record hold $before
 if {[dict size $::eco_changes]} {
   eco_record legalize [eco_legalize]
   eco_route $::env(REPORTS_DIR)/6_2_eco_shift_drc.rpt
-  read_extraction 6_2_eco_shift
+  eco_read_extraction 6_2_eco_shift
 } else {
   global_route -end_incremental
 }
