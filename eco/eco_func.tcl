@@ -90,8 +90,10 @@ foreach round {1 2} {
 # of x3 to x10 that the base's repair sized for its 100 ps on a shorter route:
 # their drivers become BUFx16f. A capped net over the limit again also gets
 # double width, which halves its resistance and changes no cell.
-# Five rounds left three nets that the last reroute had pushed over, with
-# weak drivers; the sixth mended them and the seventh found none.
+# Each round reads the layout as sign-off extracts it (eco_read_extraction):
+# with the place-and-route program's own extraction, seven rounds left a net
+# at 79.2 ps that sign-off put at 82.7. On run 20's base the rounds took 27,
+# 9, 2, 2, 1, 1, 1 and 2 nets, and the ninth found none.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule wide_signal] eq "NULL"} {
   create_ndr -name wide_signal -width *2 -spacing *2
