@@ -279,5 +279,25 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not judged
      - 60,163
      - not counted
+   * - :doc:`e01_eco_revision`
+     - b674532, run 20's base (attempt 9, rounds on sign-off's extraction)
+     - ECO, sign-off ``--only``; 80 ps met at every corner
+     - +5.2 (flow, ECO constraints; sign-off +5.4)
+     - 0
+     - +3.4 (flow, 10 ps; sign-off +3.0)
+     - none
+     - not judged
+     - 60,139
+     - not counted
+   * - :doc:`l06_clean_rebuilds`, :doc:`e01_eco_revision`
+     - db36deb
+     - final, run 22, ``make signoff`` with ``--record``: SIGNOFF PASS udine_ulgb; SIGNOFF PASS udine_ulgb_eco
+     - +29.3 (sign-off +28.7; ECO +5.4)
+     - 0
+     - +8.4 (sign-off +8.0; ECO +3.0 at 10 ps)
+     - none
+     - 0
+     - 60,102 (ECO 60,139)
+     - 8,993 (ECO 9,003)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

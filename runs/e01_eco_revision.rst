@@ -16,8 +16,12 @@ and hold at SS and FF with a 2 ps margin, 5 ps more on the input ports' minimum 
 so that shift paths count too. Repair may not move cells or touch the clock tree, and hold is mended only at the
 ends that miss. For legalization every cell but the new and resized ones is locked. The nets of changed cells lose
 their wires and are routed again inside an incremental global route. After routing, slew, setup and hold are
-repaired again on the extracted wires (two rounds at most). ``eco/eco_shift.tcl`` repairs hold with the shift constraints, ``eco/eco_final.tcl`` fills and writes the
-views, and ``eco/eco_report.py`` counts the changes by class and compares slack with the base at SS, TT and FF.
+repaired again on the extracted wires (two rounds at most). ``eco/eco_shift.tcl`` repairs hold with the shift
+constraints, ``eco/eco_final.tcl`` fills and writes the views, and ``eco/eco_report.py`` counts the changes by
+class and compares slack with the base at SS, TT and FF. That was the first script; the sections below add, in
+order, length caps and stronger drivers for the nets still over 80 ps, in up to nine rounds (attempts 5 to 7),
+and parasitics from OpenROAD's extractor with the platform's cut resistances in every round, as sign-off extracts
+them (attempt 9, the committed script).
 
 What was found on the way
 -------------------------
@@ -327,9 +331,77 @@ over at SS, worst 143.4 ps at ``u_drain._3324_/C1``, and 2 at TT and FF, because
 other drain nets over with no round left to mend them. A margin round needs rounds at the limit after it, each
 about five minutes of detailed routing. Attempt 8 was not committed.
 
-After run 21 the committed script takes seven rounds (attempt 7). The misses stand in ``signoff/pending`` under
-``udine_ulgb_eco`` with the figures of attempt 7, one net at SS. A ``make signoff`` of that commit from a clean
-checkout has not been run. Runs of this script repeat at a fixed thread count: run 21's ECO DEF equals attempt 6's.
+After run 21 the committed script took seven rounds (attempt 7), and the misses stood in ``signoff/pending`` with
+the figures of attempt 7, one net at SS. Runs of this script repeat at a fixed thread count: run 21's ECO DEF
+equals attempt 6's.
+
+Attempt 9: the rounds on sign-off's extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gap between the flow's 79.2 ps and sign-off's 82.7 ps on attempt 7's layout has one cause. Sign-off extracts
+with OpenROAD's extractor, the platform's ``rcx_patterns.rules``, and the cut resistances of the platform's
+``setRC.tcl`` (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7), which the technology LEF lacks. The
+place-and-route program's own extraction of the same layout gives no resistance to a via: setting the cut
+resistances in its database left its SPEF byte for byte the same. OpenROAD's extractor, run on attempt 7's DEF
+with those resistances (``eco/eco_extract.tcl``, 45 s), and read back into the flow's timer, gave the same five
+pins as sign-off:
+
+.. code-block:: text
+
+   u_xbar0._08927_/A3                     80.00   82.74   -2.74 (VIOLATED)
+   u_xbar0._08927_/A2                     80.00   82.73   -2.73 (VIOLATED)
+   u_xbar0._08960_/A1                     80.00   82.70   -2.70 (VIOLATED)
+   u_xbar0._08967_/A1                     80.00   82.59   -2.59 (VIOLATED)
+   load_slew122493/Y                      80.00   80.13   -0.13 (VIOLATED)
+
+against sign-off's 82.66 ps at ``u_xbar0._08927_/A3``. Nets that climb to M5 and M6 over the banks cross many
+cuts, so the difference falls on the very nets that the rounds select. Attempt 9 (commit b674532) reads every
+round's parasitics that way: ``eco_read_extraction`` writes the round's DEF, extracts it in OpenROAD and reads the
+SPEF at both corners. The rounds and their selection at the limit are those of attempt 7, with up to nine length
+rounds. On run 20's base at eight threads (43 minutes), the first repair rounds found 32 and 26 nets over 80 ps,
+and the length rounds 27, 9, 2, 2, 1, 1, 1 and 2; the ninth found none. The ECO's own count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Added
+     - Resized
+     - Moved
+   * - slew
+     - 35
+     - 127
+     - 30
+   * - setup
+     - 0
+     - 1
+     - 0
+   * - hold
+     - 2
+     - 0
+     - 0
+   * - total
+     - 37
+     - 128
+     - 30
+
+Of the resized cells 29 also moved, so 195 of 60,120 instances changed (0.32%). Sign-off ``--only
+electrical,frozen,slack`` on that layout passed frozen and slack, and every slew item at SS, TT and FF; its only
+failures were the two pending rows of attempt 7, which nothing failed under any more:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed, 265 s
+           fail pending/slew/func/SS: nothing fails under the pending row udine_ulgb_eco:electrical:slew/func/SS: remove the row
+           fail pending/slew/shift/SS: nothing fails under the pending row udine_ulgb_eco:electrical:slew/shift/SS: remove the row
+   PASS  slack        42 of 42 items passed, 267 s
+   figures: period_ns=0.941 setup_slack_ns=0.005367 hold_slack_ns=0.00297
+
+The rows went (db36deb). Setup at SS fell from attempt 7's +53.3 ps to +5.4 ps, still met. The worst path runs
+from ``ifft_tready`` to ``u_drain.ifft_tdata[166]`` through buffers that this ECO's slew repair added
+(``load_slew128228``, a BUFx16f, drives a long wire to the BUFx2 ``load_slew128234``, 57.5 ps), and the setup
+repair, which aims 5 ps over zero, resized one cell on it. The flow read the same path at +5.2 ps, so the rounds
+now see the margin that sign-off sees.
 
 
 Run 21
@@ -405,3 +477,97 @@ Worst slack in ps from run 21's sign-off of both levels, the base at its own 5 p
 Under the ECO's constraints the flow's own timing gave the base +29.3 ps of setup at SS and +3.4 ps of hold at FF,
 and the ECO +47.9 ps and +3.4 ps. The hold figures come from the same pair of FIFO entries in both levels, which
 the ECO does not touch: 5 ps more uncertainty takes 5 ps off them.
+
+
+Run 22
+------
+
+Run 22 built attempt 9's script from a clean checkout at db36deb (``make signoff SIGNOFF_FLAGS=--record``, eight
+threads, 100 minutes). Its base DEF equals runs 20 and 21's, and its ECO DEF equals that of attempt 9's trial on
+that base, byte for byte, so the trial's counts and slack are those of run 22. The ECO level ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 279 s
+   PASS  slack        42 of 42 items passed, 287 s
+   PASS  frozen       5 of 5 items passed, 306 s
+   PASS  equiv        6 of 6 items passed, 166 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS udine_ulgb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS utilization 52.77% (cells, taps and macros over the core) against 53% +/- 1, 60139 placed standard cells, routed
+   PASS SLVT 1242 of 60139 placed standard cells = 2.07% against 25% at most (area 1.6%), routed
+   PASS hold buffers 9864, 659.6 of 9003.0 um2 standard-cell area = 7.33% against 10% at most, routed
+   PASS scan shift 9 of 9 chains (1417/1418/1418/1418/1418/1418/1418/1418/179 flops) shifted 200 bits unchanged
+   udine_ulgb_eco: sign-off and checks exit 0
+
+The ECO's own count (``reports/eco_summary.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Added
+     - Resized
+     - Moved
+   * - slew
+     - 35
+     - 127
+     - 30
+   * - setup
+     - 0
+     - 1
+     - 0
+   * - hold
+     - 2
+     - 0
+     - 0
+   * - total
+     - 37
+     - 128
+     - 30
+
+.. image:: e01_eco_routed.png
+   :alt: Routed ECO revision of run 22, the same floorplan as the base
+
+Of the resized cells 29 also moved, so 195 of the base's 60,120 instances changed (0.32%, against 2,404 allowed).
+Sign-off's ``eco_changed_percent`` goal passed at 0.40%. No clock buffer changed, and ``frozen`` found logic, clock
+tree, pins, ports and outline unchanged. The worst data transition is 79.5 ps at SS, 75.9 ps at TT and 74.4 ps at
+FF, all at ``load_slew128224/A``; clock pins reach 33.6 ps at TT.
+
+Worst slack in ps from run 22's sign-off of both levels, the base at its own 5 ps of hold uncertainty and the ECO at
+10 ps. Every path through an SRAM rests on the typical-only views, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, base
+     - Setup, ECO
+     - Hold, base (5 ps)
+     - Hold, ECO (10 ps)
+   * - func SS
+     - +28.7
+     - +5.4
+     - +23.4
+     - +18.4
+   * - func TT
+     - +154.4
+     - +132.4
+     - +12.8
+     - +7.8
+   * - func FF
+     - +216.3
+     - +201.4
+     - +8.0
+     - +3.0
+   * - shift SS
+     - +663.4
+     - +663.4
+     - +23.4
+     - +18.4
+
+The ECO's setup at SS is its thinnest margin: the path from ``ifft_tready`` to ``u_drain.ifft_tdata[166]`` through
+the buffers that its slew repair added (attempt 9 above). Under the ECO's constraints the flow's own timing, on the
+place-and-route program's extraction, gave the base +29.3 ps of setup at SS and +3.4 ps of hold at FF, and the ECO
++5.2 ps and +3.4 ps. The hold figures come from the same pair of FIFO entries in both levels, which the ECO does
+not touch.
