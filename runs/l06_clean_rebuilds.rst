@@ -191,5 +191,30 @@ and the base's:
    PASS hold buffers 9869, 659.9 of 8993.3 um2 standard-cell area = 7.34% against 10% at most, routed
    PASS scan shift 9 of 9 chains (1417/1418/1418/1418/1418/1418/1418/1418/179 flops) shifted 200 bits unchanged
 
-``make signoff`` took 93 minutes and exited 0, since the ECO level's only miss is pending. Run 21 is the run that
-the README's table and the release notes quote.
+``make signoff`` took 93 minutes and exited 0, since the ECO level's only miss was pending. Release 1.0 quotes run 21.
+
+Run 22 (db36deb)
+----------------
+
+Run 22 was the same command in a new clean clone, at the commit whose ECO rounds read the layout as sign-off
+extracts it (:doc:`e01_eco_revision`, attempt 9). The base's final DEF equals run 21's byte for byte, and the
+base's sign-off and checks repeated its figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS udine_ulgb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS utilization 52.75% (cells, taps and macros over the core) against 53% +/- 1, 60102 placed standard cells, routed
+   PASS SLVT 1201 of 60102 placed standard cells = 2.00% against 25% at most (area 1.5%), routed
+   PASS hold buffers 9869, 659.9 of 8993.3 um2 standard-cell area = 7.34% against 10% at most, routed
+   PASS clock tree at SS/TT/FF: clk insertion 309.5 ps, skew 51.3 ps (SS), ring_clk insertion 95.0 ps, skew 2.4 ps (SS); limits 350 and 80 ps; routed, parasitics extracted from the routed wires
+   PASS scan shift 9 of 9 chains (1417/1418/1418/1418/1418/1418/1418/1418/179 flops) shifted 200 bits unchanged
+
+The ECO level ended ``SIGNOFF PASS udine_ulgb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record``, and its checks passed. ``make signoff`` took 100 minutes and exited 0, with both verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS udine_ulgb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS udine_ulgb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 22 is the run that the README's table and the release notes quote.
