@@ -160,3 +160,26 @@ The timer's read-back of the netlist with each corner's SPEF and the flattened c
 The base's model figures equal those that the earlier pass built on run 18's layout, which is the same
 layout. The ECO's models and SPEF are those of run 21's ECO revision, which is not signed off
 (:doc:`e01_eco_revision`). Every figure through an SRAM rests on the typical-only views and is an estimate.
+
+On run 22's layouts
+-------------------
+
+``make views THREADS=8`` ran in run 22's checkout after its ``make signoff``, at commit 70efcf9, which adds only the
+run's recorded figures to db36deb, on the base and the ECO revision that run 22 built and signed off, with the SPEF
+files of each level's sign-off. All 16 read-backs passed, 8 for each revision, in 6 minutes. The LEF and GDS lines
+are those of run 21 for both revisions, and the base's figures equal run 21's, since the base layout is the same.
+The ECO revision's:
+
+.. code-block:: text
+
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 125.6 to 334.8 ps, input setup 456.1 ps, input hold -96.5 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 70.4 to 188.9 ps, input setup 288.1 ps, input hold -60.6 ps
+   timing func SS: setup 5.1 ps (0 endpoints below 0), hold 18.4 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing func TT: setup 132.0 ps (0 endpoints below 0), hold 7.8 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing func FF: setup 201.6 ps (0 endpoints below 0), hold 3.0 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing shift FF: setup 785.8 ps (0 endpoints below 0), hold 5.1 ps (0 below 0), 22 unconnected drivers without parasitics
+
+The ECO model's input setup at SS, 456.1 ps against the base's 429.1 ps, is ``ifft_tready``'s path through the
+buffers that the ECO's slew repair added (:doc:`e01_eco_revision`, attempt 9). Each model was written in a session
+that held only its corner's libraries; the FF model's clock to output is 55 to 146 ps below the SS model's. Every
+figure through an SRAM rests on the typical-only views and is an estimate.
