@@ -8,11 +8,12 @@ clocks, resets and supply, the two instances share only the modem's configuratio
 signals use M1 to M7, and the supply pins are straps on M9.
 
 Figures on this page come from |run|, from its full sign-off run and from our own checks on its layout
-(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Runs 18 to 20 built the same base layout and gave
-the same figures. Run 21 signed the base off (``SIGNOFF PASS udine_ulgb``), and every one of our own checks passed
-on it. The hand-off views quoted here were built by ``make views`` on run 21's layouts.
+(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Runs 18 to 21 built the same base layout and gave
+the same figures. Run 22 signed off both revisions (``SIGNOFF PASS udine_ulgb`` and ``SIGNOFF PASS
+udine_ulgb_eco``), and every one of our own checks passed on both layouts. The hand-off views quoted here were
+built by ``make views`` on run 22's layouts.
 
-.. |run| replace:: run 21 (commit e85e4e1)
+.. |run| replace:: run 22 (commit db36deb)
 
 Pins and port budgets
 ---------------------
@@ -360,13 +361,17 @@ cells to be added, resized or moved, and requires setup slack of 0 or more.
      - ``build/udine_ulgb_eco/views/``
 
 For the chip, the abstract, the pins and the outline are therefore the same in both revisions, and the GDS, the
-netlist, the parasitics and the timing models differ. In |run| the ECO script changed 323 of the base's 60,120
-instances (0.54%): 61 buffers added, 215 cells resized and 47 moved, none of them in the clock tree. Its sign-off
-passed every check but the new transition limit, setup and hold at every corner and mode included (setup +52.9 ps
-at SS, hold +3.0 ps at FF with 10 ps of uncertainty), and ended ``SIGNOFF OPEN udine_ulgb_eco``. The ECO revision is
-not signed off: 9 pins stay over 80 ps at SS, the worst 123.2 ps, on drain nets between the southern pair channels
-(``runs/e01_eco_revision.rst``). An integration that takes the ECO revision should know that these nets are slow
-edges inside the block. They do not reach a port, and their delay is within the setup figures above.
+netlist, the parasitics and the timing models differ. In |run| the ECO script changed 195 of the base's 60,120
+instances (0.32%): 37 buffers added, 128 cells resized and 30 moved, none of them in the clock tree. Its sign-off
+ended ``SIGNOFF PASS udine_ulgb_eco: 29 passed``: data transition at most 79.5 ps (SS), setup +5.4 ps at SS and
+hold +3.0 ps at FF with 10 ps of uncertainty (``runs/e01_eco_revision.rst``). Its thinnest margin is setup at SS,
+on the path from ``ifft_tready`` to the drain's output register ``u_drain.ifft_tdata[166]``, through buffers that
+the ECO added; ``ifft_tready``'s input budget is the same in both revisions.
+
+Both revisions keep little hold margin at FF beyond their uncertainty (+8.0 ps in the base, +3.0 ps in the ECO
+revision), on scan connections inside the PUCCH input FIFO. A chip's flat timing that reads hold inside the block
+a few picoseconds worse than the block's own sign-off, as flat timing with other parasitics and derates can, would
+show that first; it was not run here.
 
 Hand-off views
 --------------
@@ -412,7 +417,7 @@ model and 263.7 ps in the FF one, and no input needs hold after the clock edge (
 -98.6 ps at SS and -64.1 ps at FF). The SS model's minimum period on ``clk`` is 883.8 ps, inside the 941 ps cycle,
 and the FF model's is 566.8 ps. All of these are estimates. The delays and the setup and hold figures are those
 that ``make views`` read back (``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the
-minimum periods are the models' own ``minimum_period`` values. The ECO revision's models of |run| give 125.6 to 338.6 ps from
-clock to output and 405.2 ps of input setup at SS, and 70.4 to 192.9 ps and 258.6 ps at FF
-(``runs/h01_handoff_views.rst``).
+minimum periods are the models' own ``minimum_period`` values. The ECO revision's models of |run| give 125.6 to 334.8 ps from
+clock to output and 456.1 ps of input setup at SS, and 70.4 to 188.9 ps and 288.1 ps at FF; the larger setup is
+``ifft_tready``'s, through the buffers that the ECO added (``runs/h01_handoff_views.rst``).
 The three SPEF files are the same, because the kit has one set of extraction rules.
