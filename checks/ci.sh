@@ -30,6 +30,7 @@ step fourstate_control_outputs bash tools/fourstate_check.sh
 step internal_checks env OUT="$OUT/internal_checks" bash tests/internal_checks.sh
 step formal_word_mapper_unwind sby -f tests/formal/word_mapper_unwind.sby -d "$OUT/word_mapper_unwind"
 step formal_pucch_align sby -f tests/formal/pucch_align.sby --prefix "$OUT/pucch_align"
+step formal_pusch_abort sby -j 4 -f tests/formal/pusch_abort.sby --prefix "$OUT/pusch_abort"
 step signoff_function signoff run signoff/udine_ulgb.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_function"
 step flow_to_placement make place
 step floorplan_check make floorplan-check
