@@ -96,7 +96,32 @@ mapper aborts. The internal checks assert that this never happens, on both layer
 twelve runs. It was seen to fail with ``pusch_abort`` held for three more cycles. We also tried a scratch formal
 harness of both PUSCH mappers, the reference share and the symbol control, with the descriptor engine's command
 rules assumed. Bounded checking found no counterexample in steps 0 to 20 (5 minutes), and abc pdr had not
-finished after 10 minutes, so this is still a judgement backed by the bench.
+finished after 10 minutes, so this was still a judgement backed by the bench.
+
+Mutant 98 is now proved to change no output. ``tests/formal/pusch_abort.sby`` shows by k-induction that no PUSCH
+abort arrives while either mapper is aborting. ``pusch_abort`` is the registered framing error of either layer or
+of the reference share, and a framing can raise one only while it is active and no abort is under way, so the
+proof comes down to keeping commands and active framings away from an aborting mapper. The ``group`` task holds
+both mappers, the reference share and the symbol control, with the other mappers, the drain, the input streams
+and the crossbar grants left free and the data outputs open. Two side tasks feed it, and the group assumes only
+what they prove. ``command_rule`` proves with abc pdr on the descriptor engine, SRAM contents free, that a command
+follows a cycle out of reset in which the symbol control offered the buffer that it names. ``layer0`` and
+``layer1`` prove eleven lemmas on one mapper with every input free, chiefly that an active stream framing means a
+running mapper. For a kept symbol that rests on the stream bringing at most three REs more than the grid words
+take, and this is the step that the earlier harness lacked. The group adds seven invariants of its own and four
+of the reference share. The first cycle is in reset and ``rst_n`` is free afterwards, as in the other two proofs.
+
+The four tasks pass in 28 seconds with ``sby -j 4``. Plain k-induction on the group without the added
+invariants was still undecided at depth 20, and abc pdr on the group did not finish in 6 minutes. The proof
+failed on planted faults in a copy of the RTL: a reference framing that ignores the group abort (group task,
+step 5, with the abort check itself failing at the same step), a symbol control that offers a buffer while one
+is filling (step 4; step 8 for the abort check alone, with the invariants turned off), and a mapper word count
+one too high (both mapper tasks, step 2). The first was run again on the committed files (``sby`` exit code 2,
+group task failed at step 5). A cover run under the group's assumptions reached a reference error, an abort,
+both layers done after it, and a second command and abort, so the assumptions leave the abort reachable.
+
+One weakness stays. The group harness repeats the wiring of ``udine_ulgb.sv`` around these four blocks instead of
+reading it, so a later change of that wiring would not reach the proof.
 
 Mutant 18 keeps its reason. Bits 63:54 of a descriptor entry are ignored by the specification, so no output
 depends on them.
@@ -138,7 +163,7 @@ because the sign-off bench did not change. ``tests/internal_checks.sh`` passed a
      - 17 of 20 (85%)
      - 14 of 20
 
-The sign-off tool still counts 4 and 96 as survivors, because its own proof runs on the whole design and times
-out. The module-level proofs above answer them, and the scores do not count that. Still
-judged by reading are mutant 97 (premises checked in all runs), mutant 98 (never reached in any run, formal proof
-unfinished) and mutant 18 (ignored bits). The bench was not run on netlists here.
+The sign-off tool still counts 4, 96 and 98 as survivors, because its own proof runs on the whole design and
+times out. The module-level proofs above answer them, and the scores do not count that. Still
+judged by reading are mutant 97 (premises checked in all runs) and mutant 18 (ignored bits). Mutant 98 is
+answered by the proof above, added after this sign-off run. The bench was not run on netlists here.
