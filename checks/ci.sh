@@ -31,6 +31,8 @@ step internal_checks env OUT="$OUT/internal_checks" bash tests/internal_checks.s
 step formal_word_mapper_unwind sby -f tests/formal/word_mapper_unwind.sby -d "$OUT/word_mapper_unwind"
 step formal_pucch_align sby -f tests/formal/pucch_align.sby --prefix "$OUT/pucch_align"
 step formal_pusch_abort sby -j 4 -f tests/formal/pusch_abort.sby --prefix "$OUT/pusch_abort"
+step formal_pusch_answered_copy yosys -q -l "$OUT/pusch_answered_copy.yosys.log" tests/formal/pusch_answered_copy.ys
+step formal_pusch_answered sby -j 4 -f tests/formal/pusch_answered.sby --prefix "$OUT/pusch_answered"
 step signoff_function signoff run signoff/udine_ulgb.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_function"
 step flow_to_placement make place
 step floorplan_check make floorplan-check
