@@ -123,6 +123,26 @@ both layers done after it, and a second command and abort, so the assumptions le
 One weakness stays. The group harness repeats the wiring of ``udine_ulgb.sv`` around these four blocks instead of
 reading it, so a later change of that wiring would not reach the proof.
 
+Mutant 97 is proved too. The sign-off draw names it as ``rtl/ulgb_pusch_mapper.sv:383``, the condition of ``if
+(sym_cmd_valid)`` stuck at 1 in the logic of ``u_pusch1_mapper.answered``, so layer 1 clears its answered flag in
+every idle cycle. ``tests/formal/pusch_answered.sby`` builds the PUSCH group twice, the second time with layer 1
+taken from ``tests/formal/pusch_answered_mapper.sv``, a copy of the mapper with that line in. Both copies share
+every input and start from equal registers, and k-induction shows that every output that leaves the group in
+``udine_ulgb.sv`` is equal in every cycle: the symbol control's issue and drain signals, the three streams'
+``in_ready``, both mappers' write and map ports, and the framing events. The key invariant is that the changed
+layer 1 differs only in its answer. It stays in its abort no longer than layer 0 and answers done only while the
+symbol's done set already holds it. The proof assumes only the command rule and the mapper lemmas that
+``pusch_abort.sby`` proves, the latter on the three unchanged mappers, and repeats the group invariants of that
+proof as assertions. It passes in 45 seconds with ``sby -j 4``.
+
+Because the mutant is a copy, ``tests/formal/pusch_answered_copy.ys`` proves by equivalence induction that the
+copy with its mutant line turned off (``UNCHANGED`` defined) equals the RTL mapper, in 3 seconds, so a later change
+of the mapper fails that step until the copy follows it. Without ``UNCHANGED`` it fails on the one register that
+differs (``answered``). The group proof failed at step 2, on the register-equality invariant, with layer 0's
+answered flag cleared in idle as well. A bounded search on the output assertion alone, with the invariants off,
+had found no difference by step 5 when it was stopped, so no planted fault has been shown to fail the output
+assertion itself. The harness repeats the top level's wiring, as in the abort proof.
+
 Mutant 18 keeps its reason. Bits 63:54 of a descriptor entry are ignored by the specification, so no output
 depends on them.
 
@@ -163,7 +183,7 @@ because the sign-off bench did not change. ``tests/internal_checks.sh`` passed a
      - 17 of 20 (85%)
      - 14 of 20
 
-The sign-off tool still counts 4, 96 and 98 as survivors, because its own proof runs on the whole design and
+The sign-off tool still counts 4, 96, 97 and 98 as survivors, because its own proof runs on the whole design and
 times out. The module-level proofs above answer them, and the scores do not count that. Still
-judged by reading are mutant 97 (premises checked in all runs) and mutant 18 (ignored bits). Mutant 98 is
-answered by the proof above, added after this sign-off run. The bench was not run on netlists here.
+judged by reading is mutant 18 (ignored bits). Mutants 97 and 98 are answered by the proofs above, added after
+this sign-off run. The bench was not run on netlists here.
