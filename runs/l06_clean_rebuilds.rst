@@ -218,3 +218,32 @@ record``, and its checks passed. ``make signoff`` took 100 minutes and exited 0,
    SIGNOFF PASS udine_ulgb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Run 22 is the run that the README's table and the release notes quote.
+
+Run 23 (70efcf9)
+----------------
+
+Run 23 repeated the command in a new clean clone on a new machine, at 70efcf9, which adds only run 22's recorded
+figures to db36deb, so that the release runs of release 1.1 judge layouts built on this machine. It took 162
+minutes, against run 22's 100, because the formal proofs of mutants 97 and 98 and one CI run shared the machine
+with it. Both levels passed with run 22's figures, and ``--record`` left ``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS udine_ulgb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS udine_ulgb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   udine_ulgb_eco figures: setup_slack_ns=0.005367 hold_slack_ns=0.00297 eco_changed_percent=0.40431 cell_area_um2=9003
+   udine_ulgb figures: setup_slack_ns=0.028719 hold_slack_ns=0.007969 cell_area_um2=8993.3 power_mw=132.03
+
+The project's checks repeated run 22's lines on both layouts (utilization 52.75% and 52.77%, SLVT 2.00% and
+2.07%, hold buffers 7.34% and 7.33%, clock insertion 309.5 ps and 309.6 ps, 9 of 9 scan chains), and the ECO's
+own count is again 37 added, 128 resized (29 also moved) and 30 moved. Run 22's files are gone with its machine,
+so run 23's layouts could be compared with it only by these figures. For later runs, their MD5 sums are:
+
+.. code-block:: text
+
+   6f64977945095f5646f6f15ba64f1f3d  udine_ulgb/6_final.def
+   ec86fcc4dc512bce54d2a832a6fafe70  udine_ulgb/6_final.gds
+   09ba29db1255c8b4fdbb64fb72ba6040  udine_ulgb/6_final.v
+   e6826bffc445146386915ad179353fe2  udine_ulgb_eco/6_final.def
+   77f0ea0750179fa2293dc206bc87ab8b  udine_ulgb_eco/6_final.gds
+   de1d2c42865b0c38fe30cd5d92d9a8c1  udine_ulgb_eco/6_final.v
