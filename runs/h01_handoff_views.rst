@@ -183,3 +183,20 @@ The ECO model's input setup at SS, 456.1 ps against the base's 429.1 ps, is ``if
 buffers that the ECO's slew repair added (:doc:`e01_eco_revision`, attempt 9). Each model was written in a session
 that held only its corner's libraries; the FF model's clock to output is 55 to 146 ps below the SS model's. Every
 figure through an SRAM rests on the typical-only views and is an estimate.
+
+On run 23's layouts
+-------------------
+
+``make views THREADS=8`` ran again in run 23's checkout at 6aa29e1, on the layouts that release 1.1's release runs
+judged (``l06_clean_rebuilds.rst``, run 23), beside the ECO level's release run. All 16 read-backs passed in 15
+minutes. The ECO revision's lines equal those of run 22's layouts above, and the base's LEF, GDS, model and func
+SS and FF lines equal the earlier ones. The base's lines:
+
+.. code-block:: text
+
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 125.6 to 332.7 ps, input setup 429.1 ps, input hold -98.6 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 70.4 to 187.5 ps, input setup 263.7 ps, input hold -64.1 ps
+   timing func SS: setup 29.4 ps (0 endpoints below 0), hold 23.4 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing func TT: setup 154.4 ps (0 endpoints below 0), hold 12.8 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing func FF: setup 216.3 ps (0 endpoints below 0), hold 8.0 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing shift FF: setup 785.8 ps (0 endpoints below 0), hold 10.2 ps (0 below 0), 22 unconnected drivers without parasitics
