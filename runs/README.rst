@@ -299,5 +299,15 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 60,102 (ECO 60,139)
      - 8,993 (ECO 9,003)
+   * - :doc:`l06_clean_rebuilds`
+     - 70efcf9
+     - final, run 23 on a new machine, ``make signoff`` with ``--record``: SIGNOFF PASS udine_ulgb; SIGNOFF PASS udine_ulgb_eco; release runs of both levels at 6aa29e1
+     - +29.3 (sign-off +28.7; ECO +5.4)
+     - 0
+     - +8.4 (sign-off +8.0; ECO +3.0 at 10 ps)
+     - none
+     - 0
+     - 60,102 (ECO 60,139)
+     - 8,993 (ECO 9,003)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -247,3 +247,15 @@ so run 23's layouts could be compared with it only by these figures. For later r
    e6826bffc445146386915ad179353fe2  udine_ulgb_eco/6_final.def
    77f0ea0750179fa2293dc206bc87ab8b  udine_ulgb_eco/6_final.gds
    de1d2c42865b0c38fe30cd5d92d9a8c1  udine_ulgb_eco/6_final.v
+
+The release runs of release 1.1 judged these layouts in run 23's checkout at 6aa29e1, one after the other (32 and
+31 minutes):
+
+.. code-block:: text
+
+   signoff run signoff/udine_ulgb_eco.toml --release -D base=build/udine_ulgb -D eco=build/udine_ulgb_eco --out build/release_eco
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS udine_ulgb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/udine_ulgb.toml --release --out build/release_base
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS udine_ulgb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
