@@ -109,3 +109,14 @@ min = 23190
 figure = "die_area_um2"
 min = 63783
 max = 63784
+
+# release 1.2: workload power at TT, of which the SRAM part rests on the kit's abstract views
+[[goal]]
+figure = "power_mw"
+max = 100.0
+
+# release 1.2: the standard cells' share of the workload power
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 22.0
