@@ -131,3 +131,61 @@ Second review
      - medium
      - Channels are taken from the highest priority, and one is dropped only against channels already kept
      - ``mixed``, the three-channel case
+
+Release 1.2 review of the clock gating
+--------------------------------------
+
+The clock gating of release 1.2 changes the architecture, so its plan was reviewed in the same way before the
+RTL change, against the read path, the resets and the clock-tree budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A bank's input and capture registers share one gate enabled by the input register's access. The drain's
+       read loads the input register at edge 2 and the capture register needs edge 4, which passes only when a
+       writer loads that bank two cycles later, so with no fill beat w carries word w - 8
+     - high
+     - The capture register has its own gates, enabled by ``read_out``, the read that its SRAM did at the
+       previous edge
+     - the locked bench on RTL and netlists, which compares every beat with the model, and the bound assertion
+       that a capture register loads exactly at the edges after its SRAM's reads (``tests/power``)
+   * - P2
+     - Enabled by the grant, the SRAM's gate passes edge 2 instead of 3 and the SRAM repeats the previous
+       access. Enabled by a gated ``ce``, the gate never closes. Hung on a gated leaf net, it passes an edge
+       only on two accesses in a row
+     - high
+     - ``ce`` and ``we`` stay on ungated flops, the SRAM's gate is enabled by the registered ``ce`` and takes its
+       clock from the row feed above every other gate, and the SRAM hold budget is taken at its arrival
+     - the locked bench, the bound assertion that every SRAM clock edge comes with ``ce`` high, and the power
+       record's count of SRAM clock edges against accesses
+   * - P3
+     - PRBs 0 to 39 are marked on both layers in buffer 1 when ``rst_n`` falls. No enable is high in reset, so
+       the map's gates stay shut, the 80 flags survive, and a later symbol in buffer 1 with SRS on PRBs 200 to
+       210 only sends stale PUSCH words where zeros are required. At power-up the same flops stay X
+     - high
+     - The clock-gate wrapper ORs the domain's synchronized reset into every enable
+     - the bound assertion that every gated register holds its reset value in the first cycle after each reset,
+       and the directed run that marks PRBs before a core reset and checks zeros for them after it
+   * - P4
+     - One gate for a bank's 268 input and capture flops (about 220 fF) breaks the 60 ps clock transition, or
+       needs a buffer level under it that reaches the 350 ps insertion cap in the northeast channels. The
+       input register's enable is the same-cycle grant, so the arbitration path ends at the gate's latch
+     - high
+     - One gate for each cluster of 32 flops, where a leaf buffer sits, and the grant's path to the gates timed
+       at placement against 5% of the period before the gating is kept
+     - the clock-tree stage's insertion and skew by the project's script, the clock transition report, and
+       the placed timing of the grant to the gates
+   * - P5
+     - A gate opened by any access loads the data bits on the drain's reads too, so during a fill the 128 data
+       bits and their hold buffers switch two cycles in eight, not one
+     - low
+     - The data bits are gated by a write grant, the address bits by any access
+     - the power record's switching of the hold buffers at the SRAM data pins, before and after
+

@@ -201,10 +201,78 @@ Clocks
 ``clk`` enters at the southwest corner, and most of its sinks lie 250 to 500 um of wire away, in the bank
 channels and the east strip. The tree is built from a trunk of large buffers on M6 and M7 at double width and
 spacing, from the pin to taps in the west region and along the middle channel, with leaf trees below the taps.
-Each SRAM clock pin hangs on the register tree through its own buffer, because a 25 fF macro pin on a leaf net
-breaks the 60 ps clock transition. Clock gates are used only in the input FIFOs, in the west region, and none
-sits ahead of the bank channels or the east strip, where the trunk is longest. Insertion delay is at most 350 ps
-and skew at most 80 ps, and the port registers lie within 47 ps of the mean arrival.
+Each SRAM clock pin hangs on the register tree through its own clock gate, placed at the pin where release 1.1
+had a buffer, because a 25 fF macro pin on a leaf net breaks the 60 ps clock transition. Insertion delay is at
+most 350 ps and skew at most 80 ps, and the port registers lie within 47 ps of the mean arrival.
+
+Clock gating
+~~~~~~~~~~~~
+
+In sustained traffic a bank is written one cycle in eight and read one cycle in eight, and the workload has gaps
+between symbols, so every bank and its registers idle at least three cycles in four. From release 1.2 the clock
+is stopped where nothing is stored. A read runs over five edges: the drain's request register loads at edge 1,
+the bank input register at edge 2, the SRAM reads at edge 3, the capture register loads at edge 4 and the drain's
+output register at edge 5. Each gate is enabled for its own edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 34 16
+
+   * - Gate (per bank unless noted)
+     - Drives
+     - Enable
+     - Edge
+   * - ``g_bank[b].u_ram.u_clock_gate``
+     - the SRAM's clock pin
+     - registered ``ce`` of the bank input register
+     - 3
+   * - ``g_bank[b].u_address_gate``
+     - ``addr``, 8 flops
+     - a read or a write granted in this cycle
+     - 2
+   * - ``g_bank[b].g_data[g].u_data_gate``, 4
+     - ``data`` bits 32g to 32g+31
+     - a write granted in this cycle
+     - 2
+   * - ``g_bank[b].g_capture[g].u_capture_gate``, 4
+     - capture register bits 32g to 32g+31
+     - ``read_out``, the registered ``ce`` and not ``we`` of the SRAM's read at edge 3
+     - 4
+   * - ``u_table0.u_clock_gate``, ``u_table1.u_clock_gate``
+     - a descriptor memory's clock pin
+     - that memory's ``ce``, decided in the same cycle, since the memory has no input register
+     - the access
+   * - ``u_prb_map.g_layer[l].g_buffer[u].g_group[g].u_group_gate``, 36
+     - PRB flags 32g to 32g+31 of one layer and buffer (17 in the last group)
+     - a writer of that layer marks or unmarks one of those PRBs in that buffer, or the drain clears the buffer
+     - the change
+   * - ``g_entry[i].u_clock_gate`` of each input FIFO
+     - one FIFO entry
+     - a push into that entry
+     - the push
+
+The ``ce`` and ``we`` bits of each bank input register, ``read_out`` and the round-robin pointer stay on
+ungated flops that load every cycle, so ``ce`` falls back to 0 after an access and closes the SRAM's gate. An
+SRAM gate enabled by the grant would pass edge 2 instead of 3, and one enabled by a gated ``ce`` would never
+close. The capture register cannot share the input register's gate either: with no write two cycles after a
+read it would never load. The data bits load only on a write grant and the address bits on any access, so
+during a fill the write data and the hold buffers at the SRAM's data pins switch one cycle in eight, not two.
+
+Registers reset synchronously, so a flop behind a closed gate would keep its value through a reset. The
+clock-gate wrapper (``ulgb_clock_gate``) therefore ORs the domain's synchronized reset into every enable, and
+every gate passes every edge while ``core_rst_n`` is low. Each gate takes ``scan_en`` as its test enable, so
+every clock runs in shift. The other register groups west of the banks (mapper pipelines, descriptor engine
+and drain state) are not gated in this release: each is narrow or loads on most cycles of a symbol.
+
+The gates take the place of leaf buffers. Each bank gate drives its own cluster of 32 flops placed around it
+with no buffer under it, and it is a sink of the column tap's leaf tree, so no level is added in the bank
+channels, where insertion is longest. A gate that drove a whole bank's 268 flops (about 220 fF) would need a
+buffer level under it, which reaches the 350 ps insertion cap in the northeast channels. The SRAM gate takes
+its clock from the row feed above the register tree, as the buffer it replaces did, and the SRAM hold budget
+and the 60 ps clock transition are taken at its output. The enables of the address and data gates are decided
+in the cycle of the grant, so the arbitration path ends at the gates' latches. It is timed at placement
+against a margin of 5% of the period (47 ps), and the gating of the input register would be dropped if it did
+not close.
 
 ``ring_clk`` clocks only the ring node, the ring side of the crossing and the ring's reset synchronizer, all in
 the northwest corner under its pin.
@@ -216,9 +284,14 @@ The grid has M1 and M2 rails, M5 and M6 straps, a macro grid onto the banks' M4 
 and M9 mesh. The block's supply pins are its M9 straps. Static drop is taken with 3 mW for each bank and 1 mW for
 each descriptor memory.
 
+Workload power at TT is at most 100 mW, of which the standard cells draw at most 22 mW. The SRAM part of every
+power figure is an estimate on the kit's abstract views, which charge the clock pin's full energy on every
+edge. A compiled memory with its enable low draws less, so on silicon the saving of the SRAM gates would be
+smaller than the figures show.
+
 After the floorplan every flop except the four reset-synchronizer flops becomes an SDFH scan flop, which has
 only QN, so chains invert. Chains are stitched by location after the first global placement, eight on ``clk``
-and one on ``ring_clk``, and none ends on a synchronizer's first stage. ``scan_en`` drives the clock gates' test
+and one on ``ring_clk``, and none ends on a synchronizer's first stage. ``scan_en`` drives every clock gate's test
 enable, and ``test_mode`` holds both reset synchronizers' outputs inactive.
 
 Sizes and margins
