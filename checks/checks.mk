@@ -34,7 +34,7 @@ RUN_CHECK = mkdir -p $(CHECKS_DIR) && export STA_RUN="$(CHECKS_STA_RUN)"; \
   $(CHECKS_PYTHON) checks/$(1).py $(2) > $(call CHECK_LOG,$(1)) 2>&1; status=$$?; \
   tail -n 1 $(call CHECK_LOG,$(1)); exit $$status
 
-.PHONY: checks $(addprefix check-,$(CHECKS)) checks-faults hold-classes
+.PHONY: checks $(addprefix check-,$(CHECKS)) checks-faults hold-classes power-groups
 
 # Every check runs, and the target fails if any of them did. The hold buffers by class are a report.
 checks:
@@ -86,3 +86,9 @@ checks-faults:
 	$(CHECKS_PYTHON) tests/check_faults.py --def $(CHECKS_DEF) --netlist $(CHECKS_NETLIST) \
 	  --chains $(CHECKS_SCAN_REPORT) --func-sdc $(CHECKS_FUNC_SDC) --shift-sdc $(CHECKS_SHIFT_SDC) \
 	  --out $(CHECKS_DIR)/faults
+
+# Workload power by group from a sign-off run's folder, build/signoff_eco for the ECO level
+POWER_REPORT ?= build/signoff_full
+
+power-groups:
+	@$(CHECKS_PYTHON) checks/power_groups.py --tsv $(POWER_REPORT)/power/instances.tsv --report $(POWER_REPORT)/report.json
