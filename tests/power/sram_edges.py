@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""SRAM clock edges against accesses on the workload run, from the counter bound into each SRAM model."""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--root", default=str(Path(__file__).resolve().parents[2]), help="checkout whose RTL and bench run")
+parser.add_argument("--out", required=True, help="build folder")
+parser.add_argument("--run", default="+test=workload", help="plusargs of the bench run")
+parser.add_argument("--srams", type=int, default=18, help="SRAM instances that must report")
+parser.add_argument("--gated", action="store_true", help="fail unless every SRAM sees exactly its accesses as edges")
+parser.add_argument("--jobs", type=int, default=4)
+arguments = parser.parse_args()
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    raise SystemExit(1)
+
+
+root = Path(arguments.root).resolve()
+out = Path(arguments.out).resolve()
+out.mkdir(parents=True, exist_ok=True)
+counter = Path(__file__).resolve().parent / "sram_edges.sv"
+
+# sources and period as the bench runs them
+try:
+    design = json.loads((root / "design.json").read_text())
+except (OSError, ValueError) as error:
+    fail(f"cannot read design.json under {root}: {error}")
+files = design["files"] + sorted(str(path.relative_to(root)) for path in (root / "tb/models").glob("*.sv"))
+files += design["bench"]["files"]
+period = design["clocks"][0]["period_ns"]
+
+# build
+build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "-Wno-UNOPTFLAT", "-j", str(arguments.jobs), "--Mdir", str(out / "obj"), "--top-module",
+         design["bench"]["top"], "-o", "bench", *files, str(counter)]
+with open(out / "build.log", "w") as log:
+    if subprocess.run(build, cwd=root, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+        fail(f"the bench did not build, see {out / 'build.log'}")
+
+# workload run
+run = [str(out / "obj/bench"), *arguments.run.split(), f"+period_ns={period}"]
+result = subprocess.run(run, cwd=root, capture_output=True, text=True)
+(out / "run.log").write_text(result.stdout + result.stderr)
+lines = result.stdout.splitlines()
+if result.returncode != 0 or "BENCH PASS" not in lines:
+    fail(f"the run {arguments.run} did not pass (exit {result.returncode}), see {out / 'run.log'}")
+
+# one line a SRAM
+pattern = re.compile(r"SRAM_EDGES (\S+)\.u_edges edges (\d+) accesses (\d+) reads (\d+) writes (\d+) "
+                     r"unknown (\d+) at ([\d.]+) ns")
+rows = []
+for line in lines:
+    if line.startswith("SRAM_EDGES"):
+        match = pattern.fullmatch(line.strip())
+        if not match:
+            fail(f"cannot parse the counter line: {line}")
+        rows.append((match.group(1).split(".", 2)[-1], *map(int, match.groups()[1:6]), float(match.group(7))))
+if len(rows) != arguments.srams:
+    fail(f"{len(rows)} SRAMs reported, {arguments.srams} expected")
+
+end_ns = rows[0][6]
+print(f"run {arguments.run}, {end_ns:.1f} ns, clk period {period} ns ({end_ns / period:.0f} periods)")
+print(f"{'SRAM':44} {'edges':>7} {'accesses':>9} {'reads':>7} {'writes':>7} {'idle edges':>11}")
+total = [0, 0, 0, 0]
+for name, edges, accesses, reads, writes, unknown, _ in sorted(rows):
+    print(f"{name:44} {edges:7d} {accesses:9d} {reads:7d} {writes:7d} {edges - accesses:11d}")
+    total = [total[0] + edges, total[1] + accesses, total[2] + reads, total[3] + writes]
+print(f"{'all':44} {total[0]:7d} {total[1]:9d} {total[2]:7d} {total[3]:7d} {total[0] - total[1]:11d}")
+
+unknown = [name for name, *counts in rows if counts[4]]
+if unknown:
+    fail(f"{len(unknown)} SRAMs saw an edge with ce_in or we_in unknown, first {unknown[0]}")
+if arguments.gated:
+    extra = [name for name, edges, accesses, *_ in rows if edges != accesses]
+    if extra:
+        fail(f"{len(extra)} of {len(rows)} SRAMs see clock edges without an access, first {extra[0]}")
+    print(f"PASS every SRAM clock edge is an access ({len(rows)} SRAMs)")
