@@ -219,6 +219,9 @@ $(eval $(call stage_inputs,5_4_fill,$(RESULTS_DIR)/5_3_shift_hold.odb flow/fill.
 $(RESULTS_DIR)/5_4_fill.odb: $(STAMP_DIR)/5_4_fill.in
 	$(call STAGE,flow/fill.tcl,$@)
 
+# The ECO revision's folder takes its final layout, GDS and pictures from eco/eco.mk alone, also where make runs
+# with RESULTS_DIR set to that folder, as the checks of make signoff-eco do
+ifneq ($(abspath $(RESULTS_DIR)),$(abspath $(ECO_DIR)))
 $(eval $(call stage_inputs,6_final,$(RESULTS_DIR)/5_4_fill.odb flow/final.tcl flow/timing_report.tcl $(FLOW_SCRIPTS)))
 $(RESULTS_DIR)/6_final.odb $(FINAL_DEF) $(RESULTS_DIR)/6_final.v &: $(STAMP_DIR)/6_final.in
 	$(call STAGE,flow/final.tcl,$(RESULTS_DIR)/6_final.odb)
@@ -228,11 +231,13 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
 	$(GDS_PYTHON) flow/gds_merge.py --def $(FINAL_DEF) --tech $(LAYER_MAP_TECH) --lef $(FLOW_LEF_FILES) \
 	  --gds $(GDS_FILES) --black-box 'fakeram.*' --out $@ > $(LOGS_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOGS_DIR)/6_gds.log; exit 1; }
 
-final-image: $(RESULTS_DIR)/6_final_small.png
 $(RESULTS_DIR)/6_final.png: $(FINAL_DEF) flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS_DIR)/6_final_image.log 2>&1
 $(RESULTS_DIR)/6_final_small.png: $(RESULTS_DIR)/6_final.png
 	convert $< -filter Box -resize 800x -colors 64 $@
+endif
+
+final-image: $(RESULTS_DIR)/6_final_small.png
 
 # Every stage from the netlist up, then the full sign-off run. Other levels built ahead of it leave their
 # status in SIGNOFF_LEVEL_STATUS, and their misses fail the target too.
