@@ -135,8 +135,9 @@ Second review
 Release 1.2 review of the clock gating
 --------------------------------------
 
-The clock gating of release 1.2 changes the architecture, so its plan was reviewed in the same way before the
-RTL change, against the read path, the resets and the clock-tree budgets.
+The clock gating of release 1.2 changes the architecture, so its plan was reviewed in the same way, P1 to P5
+before the detailed design and P6 on the detailed design before the RTL change, against the read path, the
+resets and the clock-tree budgets.
 
 .. list-table::
    :header-rows: 1
@@ -188,4 +189,13 @@ RTL change, against the read path, the resets and the clock-tree budgets.
      - low
      - The data bits are gated by a write grant, the address bits by any access
      - the power record's switching of the hold buffers at the SRAM data pins, before and after
+   * - P6
+     - The wrapper's ``ICGx1_ASAP7_75t_L`` gives about 291 ps of clock transition at SS into a 25 fF SRAM
+       clock pin and about 176 ps into 32 flops (15 fF before any wire), and the flow's don't-use list keeps
+       repair from resizing it
+     - high
+     - The clock-tree stage sizes every SRAM gate and bank-channel gate to ``ICGx8DC_ASAP7_75t_L`` (about 41 ps
+       at 25 fF), and the 32 flops of a gate are held in their pair channel
+     - the clock-gate report of the clock-tree stage (``reports/4_2_repair_clock_gates.rpt``: enable slack and
+       transition of every gate and SRAM clock pin) and sign-off's transition check
 

@@ -268,6 +268,7 @@ module udine_ulgb
   ulgb_desc_engine u_desc_engine (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_data        (desc_word[63:0]),
@@ -475,6 +476,7 @@ module udine_ulgb
   ulgb_bank_xbar #(.NUM_WRITERS(3)) u_xbar0 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_req   (layer0_req),
     .wr_bank  (layer0_bank),
     .wr_row   (layer0_row),
@@ -489,6 +491,7 @@ module udine_ulgb
   ulgb_bank_xbar #(.NUM_WRITERS(1)) u_xbar1 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_req   (layer1_req),
     .wr_bank  (layer1_bank),
     .wr_row   (layer1_row),
@@ -509,6 +512,7 @@ module udine_ulgb
   ulgb_prb_map u_prb_map (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .map_valid        (map_valid),
     .map_value        (map_value),
     .map_buffer       (map_buffer),

@@ -1,7 +1,8 @@
 // Bank crossbar of one layer. Every bank grants in the cycle of the request: the drain's read always wins, and
 // the writers share what is left round robin, so the writer granted last in a bank goes last there. The winner
 // is loaded into the bank input register beside the SRAM, and a read's word is taken into the bank's capture
-// register at the edge after the SRAM has put it out.
+// register at the edge after the SRAM has put it out. The SRAM, the input register's address and data and the
+// capture register are clocked only for an access, each group of about 32 flops behind a gate of its own.
 module ulgb_bank_xbar
   import ulgb_pkg::*;
 #(
@@ -9,6 +10,7 @@ module ulgb_bank_xbar
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // writers
   input  logic [NUM_WRITERS-1:0]         wr_req,
@@ -23,6 +25,8 @@ module ulgb_bank_xbar
   input  logic [7:0]                     rd_row,
   output logic [NUM_BANKS-1:0][127:0]    cap_data
 );
+
+  localparam int GATE_BITS = 32;
 
   logic [NUM_BANKS-1:0][NUM_WRITERS-1:0] bank_grant;
 
@@ -95,6 +99,7 @@ module ulgb_bank_xbar
     end
 
     // bank input register
+    // ce and we load every cycle, so that they fall back to 0 after an access and close the SRAM's gate.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ce <= 1'b0;
@@ -105,13 +110,43 @@ module ulgb_bank_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic address_clk;
+
+    ulgb_clock_gate u_address_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (read_hit || |grant),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       addr <= read_hit ? rd_row : write_row;
-      data <= write_data;
+    end
+
+    for (genvar g = 0; g < 128 / GATE_BITS; g++) begin : g_data
+      logic                 data_clk;
+      logic [GATE_BITS-1:0] data_bits;
+
+      ulgb_clock_gate u_data_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (|grant),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        data_bits <= write_data[g*GATE_BITS +: GATE_BITS];
+      end
+
+      assign data[g*GATE_BITS +: GATE_BITS] = data_bits;
     end
 
     ulgb_bank_ram u_ram (
       .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .ce         (ce),
       .we         (we),
       .addr       (addr),
@@ -128,10 +163,23 @@ module ulgb_bank_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (read_out) begin
-        cap_data[b] <= read_data;
+    for (genvar g = 0; g < 128 / GATE_BITS; g++) begin : g_capture
+      logic                 capture_clk;
+      logic [GATE_BITS-1:0] capture_bits;
+
+      ulgb_clock_gate u_capture_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (read_out),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
+        capture_bits <= read_data[g*GATE_BITS +: GATE_BITS];
       end
+
+      assign cap_data[b][g*GATE_BITS +: GATE_BITS] = capture_bits;
     end
   end
 

@@ -7,6 +7,7 @@ module ulgb_desc_engine
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // descriptor FIFO output
   input  logic        desc_valid,
@@ -149,6 +150,8 @@ module ulgb_desc_engine
   // The current table is read by the scan, and the other one is written by the loader.
   ulgb_desc_ram u_table0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .ce         (current ? table_write : scan_read),
     .we         (current && table_write),
     .addr       (current ? table_index : scan_index),
@@ -158,6 +161,8 @@ module ulgb_desc_engine
 
   ulgb_desc_ram u_table1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .ce         (current ? scan_read : table_write),
     .we         (!current && table_write),
     .addr       (current ? scan_index : table_index),

@@ -43,6 +43,7 @@ module ulgb_in_fifo #(
 
     ulgb_clock_gate u_clock_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (push && write_pointer == POINTER_BITS'(i)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)

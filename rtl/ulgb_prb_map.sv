@@ -1,10 +1,13 @@
 // Written-PRB flags, one per PRB, layer and buffer. Writers 0 to 2 mark layer 0 and writer 3 marks layer 1, and
-// the drain reads both layers of one PRB and clears a whole buffer after its last read request.
+// the drain reads both layers of one PRB and clears a whole buffer after its last read request. The flags of one
+// layer and buffer are clocked in groups of 32 PRBs, each group only when a writer marks or unmarks one of its
+// PRBs or the drain clears its buffer.
 module ulgb_prb_map
   import ulgb_pkg::*;
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // writers
   input  logic [3:0]      map_valid,
@@ -22,6 +25,8 @@ module ulgb_prb_map
 
   localparam int NUM_HIGH = (NUM_PRB + 15) / 16;
   localparam logic [3:0] WRITER_LAYER = 4'b1000;
+  localparam int GROUP_PRBS = 32;
+  localparam int NUM_GROUPS = (NUM_PRB + GROUP_PRBS - 1) / GROUP_PRBS;
 
   logic [1:0][1:0][NUM_PRB-1:0] flags;
   logic [1:0][1:0][NUM_PRB-1:0] set;
@@ -30,6 +35,7 @@ module ulgb_prb_map
   logic [3:0][1:0][NUM_HIGH-1:0] unmark_high;
   logic [3:0][15:0]              prb_low;
   logic [1:0]                    keep;
+  logic [1:0][1:0][NUM_GROUPS-1:0] group_enable;
 
   // writer decode, split at PRB bit 4 so that each flag takes one gate per writer
   always_comb begin
@@ -74,15 +80,51 @@ module ulgb_prb_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flags <= '0;
-    end else begin
-      for (int layer = 0; layer < 2; layer++) begin
-        for (int buffer = 0; buffer < 2; buffer++) begin
-          flags[layer][buffer] <= {NUM_PRB{keep[buffer]}}
-                                  & (set[layer][buffer] | (flags[layer][buffer] & ~unset[layer][buffer]));
+  // groups that change
+  always_comb begin
+    for (int layer = 0; layer < 2; layer++) begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int group = 0; group < NUM_GROUPS; group++) begin
+          group_enable[layer][buffer][group] = !keep[buffer];
+          for (int i = 0; i < 4; i++) begin
+            if (int'(WRITER_LAYER[i]) == layer && map_valid[i] && int'(map_buffer[i]) == buffer
+                && int'(map_prb[i][8:5]) == group) begin
+              group_enable[layer][buffer][group] = 1'b1;
+            end
+          end
         end
+      end
+    end
+  end
+
+  // flags
+  for (genvar layer = 0; layer < 2; layer++) begin : g_layer
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+      for (genvar group = 0; group < NUM_GROUPS; group++) begin : g_group
+        localparam int FIRST = group * GROUP_PRBS;
+        localparam int COUNT = NUM_PRB - FIRST < GROUP_PRBS ? NUM_PRB - FIRST : GROUP_PRBS;
+
+        logic             group_clk;
+        logic [COUNT-1:0] group_flags;
+
+        ulgb_clock_gate u_group_gate (
+          .clk         (clk),
+          .rst_n       (rst_n),
+          .enable      (group_enable[layer][buffer][group]),
+          .test_enable (scan_en),
+          .gated_clk   (group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+          if (!rst_n) begin
+            group_flags <= '0;
+          end else begin
+            group_flags <= {COUNT{keep[buffer]}} & (set[layer][buffer][FIRST +: COUNT]
+                           | (group_flags & ~unset[layer][buffer][FIRST +: COUNT]));
+          end
+        end
+
+        assign flags[layer][buffer][FIRST +: COUNT] = group_flags;
       end
     end
   end
