@@ -432,7 +432,25 @@ dropped in symbols 5 and 6, and PTRS has two ports with K 4 and L 4 and layer 1 
     write_case("config_split", about, tables, configs, seed=8)
 
 
-CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split)
+def reset_flags():
+    marked = [
+        pusch(two_layers=1, rb_start=0, rb_len=40, sym_count=14),
+        srs(rb_start=200, rb_len=11, sym_start=12, sym_count=2),
+    ]
+    tables = [Table(slot, marked) for slot in (4, 5, 6)]
+    tables.append(Table(7, [srs(rb_start=200, rb_len=11, sym_start=0, sym_count=2)]))
+    about = """
+Four slots for the core reset run (+test=core_reset +case=reset_flags), which resets the core in symbol 5 of
+slot 1 and restarts at slot 3. Slots 0 to 2 have a two-layer PUSCH on PRBs 0 to 39 in every symbol, so both
+buffers have those PRBs marked on both layers when the reset comes, and SRS on PRBs 200 to 210 in symbols 12 and
+13. Slot 3 has SRS on PRBs 200 to 210 in symbols 0 and 1 only, and the first symbol after the reset fills buffer
+0 and the second buffer 1. Both must send zeros for PRBs 0 to 39, which only holds if the reset cleared the
+flags that were marked before it.
+"""
+    write_case("reset_flags", about, tables, [DEFAULT] * 4, seed=9)
+
+
+CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split, reset_flags)
 
 
 def main():
