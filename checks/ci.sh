@@ -28,6 +28,7 @@ step model_selftest python3 tests/test_model.py
 step vectors_current bash -c "python3 tests/cases/generate.py && git diff --quiet -- tests/cases"
 step fourstate_control_outputs bash tools/fourstate_check.sh
 step internal_checks env OUT="$OUT/internal_checks" bash tests/internal_checks.sh
+step gating_checks env OUT="$OUT/gating" JOBS=4 bash tests/gating/run.sh
 step formal_word_mapper_unwind sby -f tests/formal/word_mapper_unwind.sby -d "$OUT/word_mapper_unwind"
 step formal_pucch_align sby -f tests/formal/pucch_align.sby --prefix "$OUT/pucch_align"
 step formal_pusch_abort sby -j 4 -f tests/formal/pusch_abort.sby --prefix "$OUT/pusch_abort"

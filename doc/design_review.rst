@@ -156,7 +156,7 @@ resets and the clock-tree budgets.
      - The capture register has its own gates, enabled by ``read_out``, the read that its SRAM did at the
        previous edge
      - the locked bench on RTL and netlists, which compares every beat with the model, and the bound assertion
-       that a capture register loads exactly at the edges after its SRAM's reads (``tests/power``)
+       that a capture register loads exactly at the edges after its SRAM's reads (``tests/gating``)
    * - P2
      - Enabled by the grant, the SRAM's gate passes edge 2 instead of 3 and the SRAM repeats the previous
        access. Enabled by a gated ``ce``, the gate never closes. Hung on a gated leaf net, it passes an edge
