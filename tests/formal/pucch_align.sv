@@ -78,6 +78,15 @@ module fakeram7_128x64 (
 );
 endmodule
 
+// clock gate cell of the tables, empty like them
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule
+
 bind ulgb_desc_engine ulgb_first_command_check u_first_command_check (
   .clk           (clk),
   .rst_n         (rst_n),
