@@ -450,7 +450,33 @@ flags that were marked before it.
     write_case("reset_flags", about, tables, [DEFAULT] * 4, seed=9)
 
 
-CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split, reset_flags)
+def map_groups():
+    tables = [
+        Table(10, [
+            pucch(rb_start=4, rb_len=1, sym_count=14),
+            pusch(two_layers=0, rb_start=176, rb_len=15, sym_count=14),
+        ]),
+        Table(11, [
+            pusch(two_layers=0, rb_start=4, rb_len=1, sym_count=14),
+            pucch(rb_start=178, rb_len=6, sym_count=14),
+        ]),
+        Table(12, [
+            srs(rb_start=4, rb_len=1, sym_count=14),
+            pusch(two_layers=0, rb_start=176, rb_len=15, sym_count=14),
+        ]),
+    ]
+    about = """
+Three slots for +test=mixed +case=map_groups, in each of which one layer-0 writer marks only PRB 4 in every symbol while another marks PRBs 176 to 190 or
+178 to 183. The writer on PRB 4 holds that PRB number between its marks, so its low four bits match PRB 180's
+while the other writer's later marks clock PRB 180's group of 32 flags in both buffers. PUCCH holds PRB 4 in
+slot 0, a one-layer PUSCH in slot 1 and SRS in slot 2. The flag of PRB 180 must stay set until its symbol is
+drained.
+"""
+    write_case("map_groups", about, tables, [DEFAULT] * 3, seed=10)
+
+
+CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split, reset_flags,
+         map_groups)
 
 
 def main():
