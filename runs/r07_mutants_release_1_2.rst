@@ -121,8 +121,8 @@ Survivor 19, ignored descriptor bit
 Release 1.1 judged this mutant by reading: bits 63:54 of a descriptor entry are ignored by the interface
 specification, so no output depends on them. The engine reads ``entry`` bits 53:0 only. It is now proved.
 ``tests/formal/desc_ignored_bits.ys`` takes the descriptor engine twice with both SRAMs turned into ports
-(``expose -evert``), ties read bits 63:54 of both tables to 0 in the second copy, and proves the two equal with ``equiv_simple`` and
-``equiv_induct`` (760 equivalence points, the SRAM pins among them, 1 second):
+(``expose -evert``), ties read bits 63:54 of both tables to 0 in the second copy, and proves the two equal
+with ``equiv_simple`` and ``equiv_induct`` (760 equivalence points, the SRAM pins among them, 1 second):
 
 .. code-block:: text
 
