@@ -29,11 +29,13 @@ step vectors_current bash -c "python3 tests/cases/generate.py && git diff --quie
 step fourstate_control_outputs bash tools/fourstate_check.sh
 step internal_checks env OUT="$OUT/internal_checks" bash tests/internal_checks.sh
 step gating_checks env OUT="$OUT/gating" JOBS=4 bash tests/gating/run.sh
+step map_groups_case env OUT="$OUT/map_groups" bash tests/internal_checks.sh "+test=mixed +case=map_groups"
 step formal_word_mapper_unwind sby -f tests/formal/word_mapper_unwind.sby -d "$OUT/word_mapper_unwind"
 step formal_pucch_align sby -f tests/formal/pucch_align.sby --prefix "$OUT/pucch_align"
 step formal_pusch_abort sby -j 4 -f tests/formal/pusch_abort.sby --prefix "$OUT/pusch_abort"
 step formal_pusch_answered_copy yosys -q -l "$OUT/pusch_answered_copy.yosys.log" tests/formal/pusch_answered_copy.ys
 step formal_pusch_answered sby -j 4 -f tests/formal/pusch_answered.sby --prefix "$OUT/pusch_answered"
+step formal_desc_ignored_bits yosys -q -l "$OUT/desc_ignored_bits.yosys.log" tests/formal/desc_ignored_bits.ys
 step signoff_function signoff run signoff/udine_ulgb.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_function"
 step flow_to_placement make place
 step floorplan_check make floorplan-check
