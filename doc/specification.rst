@@ -264,9 +264,18 @@ every gate passes every edge while ``core_rst_n`` is low. Each gate takes ``scan
 every clock runs in shift. The other register groups west of the banks (mapper pipelines, descriptor engine
 and drain state) are not gated in this release: each is narrow or loads on most cycles of a symbol.
 
-The gates take the place of leaf buffers. Each bank gate drives its own cluster of 32 flops placed around it
-with no buffer under it, and it is a sink of the column tap's leaf tree, so no level is added in the bank
-channels, where insertion is longest. A gate that drove a whole bank's 268 flops (about 220 fF) would need a
+The gates take the place of leaf buffers. Each bank gate and each PRB map gate drives its own cluster of 32
+flops or fewer with no buffer under it, and it is a sink of the nearest tap's leaf tree, so no level is added,
+least of all in the bank channels, where insertion is longest. Only the FIFO gates, each of which drives a whole
+entry of over a hundred flops, have a tree behind them. The wrapper's ``ICGx1_ASAP7_75t_L`` would give about
+290 ps of transition into 25 fF at SS, so the clock-tree stage sizes every SRAM gate and every gate that drives a
+cluster to ``ICGx8DC_ASAP7_75t_L`` (about 40 ps into 25 fF) and moves it to the centre of its flops. A capture
+register's only pull towards its bank is the SRAM's read pin, while the drain's mux takes the same bit of all
+eight banks, and the data bits are drawn towards the writers' buses. Through both global placements, placement
+regions therefore hold each bank's capture register and its gates in the part of the pair channel beside the
+read pins (the lower 37 um of the bank), and the address and data bits with their gates beside the write and
+address pins above them. The regions are removed before detailed placement, so that repair buffers, the
+drain's first mux stages and the clock tree's cells can still use the channels. A gate that drove a whole bank's 268 flops (about 220 fF) would need a
 buffer level under it, which reaches the 350 ps insertion cap in the northeast channels. The SRAM gate takes
 its clock from the row feed above the register tree, as the buffer it replaces did, and the SRAM hold budget
 and the 60 ps clock transition are taken at its output. The enables of the address and data gates are decided

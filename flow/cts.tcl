@@ -117,21 +117,24 @@ insert_buffer -net scan_en -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name scan_en
   -location [list [expr {[[$scan_enable_port getBBox] xCenter] / double($dbu)}] [expr {$core_y0 + 2.0}]]
 detailed_placement
 
-# SRAM clock pins
-# A macro clock pin on a leaf net would break the clock transition limit, so
-# the SRAMs leave the clock net here and get their own buffers once the tree
-# stands.
+# SRAM clock gates
+# Each SRAM's clock pin hangs on its own gate. A macro clock pin on a leaf net
+# would break the clock transition limit, so the gates leave the clock net
+# here and are fed from above the register tree once it stands.
 set clock_net [$block findNet clk]
 set sram_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend sram_clock_pins $iterm
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_clock_pins $iterm
+      lappend sram_gates $inst
+      [$inst findITerm CLK] disconnect
+    }
   }
 }
-foreach iterm $sram_clock_pins {
-  $iterm disconnect
-}
-puts "SRAM clock pins taken off the clock net: [llength $sram_clock_pins]"
+puts "SRAM clock gates taken off the clock net: [llength $sram_gates]"
 
 # Regions of the floorplan from the banks
 set banks {}
@@ -208,15 +211,40 @@ set west_branch [trunk_buffer clock_trunk_west $west_x $middle_y $hub]
 set east_branch [trunk_buffer clock_trunk_east $east_x $middle_y $hub]
 
 # The FIFOs' clock gates hang on a tap of their own at their centre, fed
-# ahead of the hub. The gate and the tree behind it add about two stages, and the
-# registers behind the gates take every input port, whose hold counts from
-# the mean clock arrival, so they must not come late.
+# ahead of the hub. Each drives a whole entry, over a hundred flops, so a
+# tree stands behind it, and the registers behind the gates take every input
+# port, whose hold counts from the mean clock arrival, so they must not come
+# late. Every other gate drives a cluster of 32 flops or fewer, stands where
+# a leaf buffer would, and is a sink of the tap nearest to it like a register.
 set gates {}
+set tree_gates {}
+set leaf_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $sram_gates $inst] >= 0} continue
+  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$sinks > 40} {
     lappend gates [concat [iterm_place [$inst findITerm CLK]] $inst]
+    lappend tree_gates $inst
+  } else {
+    lappend leaf_gates $inst
   }
 }
+puts "clock gates: [llength $tree_gates] with a tree behind, [llength $leaf_gates] driving their flops"
+
+# Placement pulls a leaf gate towards its enable's driver, away from its
+# registers, so each is moved to their centre.
+foreach inst $leaf_gates {
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [iterm_place $iterm]
+    }
+  }
+  lassign [group_centre $sinks] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+detailed_placement
+set west_limit [expr {$bank_west - 3.0}]
 lassign [group_centre $gates] gate_x gate_y
 set gate_branch [trunk_buffer clock_trunk_gates [expr {($root_x + $gate_x) / 2}] [expr {($root_y + $gate_y) / 2}] $feed]
 set gate_tap [trunk_buffer clock_tap_gates $gate_x $gate_y $gate_branch]
@@ -238,11 +266,10 @@ foreach x $columns {
 }
 
 # Sinks to the taps: west of the banks by quadrant, elsewhere by the nearest column
-set west_limit [expr {$bank_west - 3.0}]
 set tap_loads {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal] || [lsearch -exact $trunk_cells [[$iterm getInst] getName]] >= 0} continue
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  if {[lsearch -exact $tree_gates [$iterm getInst]] >= 0} {
     $iterm disconnect
     $iterm connect $gate_tap
     dict incr tap_loads [$gate_tap getName]
@@ -295,14 +322,19 @@ foreach net $trunk_nets {
   keep_net_layers [$net getName] M6-M7
 }
 
-# Leaf trees below the taps, behind the FIFOs' clock gates, and on ring_clk
+# Leaf trees below the taps, behind the FIFOs' gates, and on ring_clk
 set leaf_nets [dict keys $tap_loads]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+foreach inst $tree_gates {
+  lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend leaf_nets ring_clk
+
+# A leaf gate drives its flops in place of a leaf buffer, at the largest size
+set leaf_gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
+foreach inst $leaf_gates {
+  $inst swapMaster $leaf_gate_master
+  [[$inst findITerm GCLK] getNet] setSigType CLOCK
+}
 
 # The platform prices clock wires at 51 ohm/um, and the leaves run on M5 and
 # below at about 19, so the estimate takes M5's values.
@@ -418,17 +450,17 @@ foreach name $trunk_cells {
   set_dont_touch [get_cells $name]
 }
 
-# SRAM clock buffers
-# Each SRAM clock pin gets a buffer beside it. The buffers of one row of banks
-# below a tap share a feed buffer on the tap's net, two stages against the
-# three levels of the registers' tree, so that each SRAM is clocked a little
-# ahead of its own registers. That eases the 50 ps hold at its inputs and gives the
+# SRAM clock gates
+# Each SRAM's gate is placed beside its clock pin. The gates of one row of
+# banks below a tap share a feed buffer on the tap's net, two stages against
+# the three levels of the registers' tree, so that each SRAM is clocked a
+# little ahead of its own registers. That eases the 50 ps hold at its inputs and gives the
 # read path to the capture registers the same time again.
 proc register_clock_nets {sram} {
   # Registers that drive the SRAM's inputs, through buffers
   set nets {}
   foreach iterm [$sram getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
     set net [$iterm getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
       set driver [driver_of $net]
@@ -436,7 +468,9 @@ proc register_clock_nets {sram} {
       set inst [$driver getInst]
       set clock_iterm [$inst findITerm CLK]
       if {$clock_iterm ne "NULL"} {
-        dict incr nets [[$clock_iterm getNet] getName]
+        if {[$clock_iterm getNet] ne "NULL"} {
+          dict incr nets [[$clock_iterm getNet] getName]
+        }
         break
       }
       set input [$inst findITerm A]
@@ -458,7 +492,14 @@ proc tap_above {net} {
     if {[lsearch -exact $trunk_cells [[$driver getInst] getName]] >= 0} {
       return $net
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
   }
   return NULL
 }
@@ -469,14 +510,15 @@ foreach iterm $sram_clock_pins {
   set sram [$iterm getInst]
   set nets [register_clock_nets $sram]
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $nets] 0]
-  set tap [tap_above [$block findNet $leaf]]
+  set tap [expr {$leaf eq "" ? "NULL" : [tap_above [$block findNet $leaf]]}]
   if {$tap eq "NULL"} {
+    puts "SRAM [$sram getName]: no register tree found above its inputs, fed from the first tap"
     set tap [lindex $taps 0 3]
   }
-  dict lappend sram_taps [$tap getName] [list $iterm $leaf [dict get $nets $leaf]]
+  dict lappend sram_taps [$tap getName] [list $iterm $leaf [expr {$leaf eq "" ? 0 : [dict get $nets $leaf]}]]
 }
 
-set sram_buffer BUFx8_ASAP7_75t_L
+set sram_gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 set sram_report [open $::env(REPORTS_DIR)/4_1_sram_clocks.rpt w]
 puts $sram_report [format "%-40s %-28s %9s %8s" SRAM "tap" registers "ahead"]
 set sram_buffers {}
@@ -505,16 +547,13 @@ dict for {tap_name srams} $sram_taps {
       set sram [$iterm getInst]
       lassign [iterm_place $iterm] x y
       set side [expr {$pin_x < $x ? -1.5 : 1.5}]
-      set name [string map {. _ \\ {} [ {} ] {}} [$sram getName]]_clock
-      set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] ${name}_buffer]
-      $buffer setLocation [expr {round(($pin_x + $side) * $dbu)}] [expr {round($pin_y * $dbu)}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $feed
-      set clock_net [odb::dbNet_create $block $name]
-      $clock_net setSigType CLOCK
-      [$buffer findITerm Y] connect $clock_net
-      $iterm connect $clock_net
-      lappend sram_buffers $buffer
+      set gate [lindex $sram_gates [lsearch -exact $sram_clock_pins $iterm]]
+      $gate swapMaster $sram_gate_master
+      $gate setLocation [expr {round(($pin_x + $side) * $dbu)}] [expr {round($pin_y * $dbu)}]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect $feed
+      [[$gate findITerm GCLK] getNet] setSigType CLOCK
+      lappend sram_buffers $gate
     }
   }
 }
@@ -531,7 +570,7 @@ dict for {tap_name srams} $sram_taps {
   foreach sram_entry $srams {
     lassign $sram_entry iterm leaf count
     set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set register_arrival [tap_mean_arrival $leaf]
+    set register_arrival [tap_mean_arrival [expr {$leaf eq "" ? $tap_name : $leaf}]]
     puts $sram_report [format "%-40s %-28s %9d %8.1f" [[$iterm getInst] getName] $tap_name $count \
       [expr {$register_arrival - [clock_arrival $sram_pin]}]]
   }

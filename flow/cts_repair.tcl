@@ -17,4 +17,5 @@ global_connect
 
 estimate_parasitics -placement
 report_stage 4_2_repair
+report_clock_gates 4_2_repair
 write_stage 4_2_repair

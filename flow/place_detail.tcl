@@ -4,6 +4,13 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_global.odb
 read_constraints
 
+# The capture registers' regions have done their work in global placement.
+# Kept, they would shut the repair buffers, the drain's first mux stages and
+# the clock tree's cells out of the channels.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Functional timing holds the test pins at 0, but their nets still need
 # buffers for shift and for their own slew, so the case analysis is lifted
 # while repairing.

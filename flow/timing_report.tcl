@@ -43,3 +43,26 @@ proc report_stage {stage} {
     [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]]
   close $stream
 }
+
+# Clock gates: the enable's setup slack, and the worst clock transition at
+# each gate's output and each SRAM clock pin over the corners
+proc report_clock_gates {stage} {
+  set stream [open $::env(REPORTS_DIR)/${stage}_clock_gates.rpt w]
+  puts $stream [format "%-62s %-22s %10s %10s" pin cell "ENA slack" "slew"]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pins {}
+    foreach pin [get_pins -of_objects $cell] {
+      dict set pins [get_property $pin lib_pin_name] $pin
+    }
+    puts $stream [format "%-62s %-22s %10s %10s" [get_full_name [dict get $pins GCLK]] [get_property $cell ref_name] \
+      [get_property [dict get $pins ENA] slack_max] [get_property [dict get $pins GCLK] slew_max]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set name [$inst getName]
+      puts $stream [format "%-62s %-22s %10s %10s" $name/clk [[$inst getMaster] getName] - \
+        [get_property [get_pins $name/clk] slew_max]]
+    }
+  }
+  close $stream
+}
