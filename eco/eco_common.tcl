@@ -19,6 +19,7 @@ if {![llength [info commands keep_net_length]]} {
 # The round's layout extracted by eco_extract.tcl in OpenROAD, as sign-off
 # extracts it, and read at both corners
 proc eco_read_extraction {name} {
+  set start [clock milliseconds]
   set def $::env(RESULTS_DIR)/$name.def
   set spef $::env(RESULTS_DIR)/$name.spef
   set log $::env(LOGS_DIR)/${name}_extract.log
@@ -38,6 +39,7 @@ proc eco_read_extraction {name} {
   }
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  puts [format "extraction of %s: %.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
 # Fill, decap and taps carry no logic and stay out of the counts
@@ -144,8 +146,15 @@ proc eco_route {drc_report} {
   eco_destroy_wires [dict values $nets]
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc $drc_report -verbose 1
+  eco_timed_route "first route" $drc_report
   eco_route_violations $drc_report
+}
+
+# Detailed routing with its wall time in the log, which runs/e01 quotes
+proc eco_timed_route {label drc_report} {
+  set start [clock milliseconds]
+  detailed_route -output_drc $drc_report -verbose 1
+  puts [format "detailed route, %s: %.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
 # The router can leave shorts with wires of nets that the ECO did not touch,
@@ -159,7 +168,7 @@ proc eco_route_violations {drc_report} {
     global_route -start_incremental
     eco_destroy_wires $nets
     global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
+    eco_timed_route "router round $round" $drc_report
   }
 }
 
