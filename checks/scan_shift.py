@@ -106,7 +106,7 @@ for master in sorted(masters):
                           f"endmodule")
     elif master in ("ICGx1_ASAP7_75t_L", "fakeram_256x128", "fakeram7_128x64"):
         continue
-    elif re.fullmatch(r"ICGx\d+_ASAP7_75t_L", master):
+    elif re.fullmatch(r"ICGx\w+_ASAP7_75t_L", master):
         # the flow's larger sizes of the clock gate share its model
         models.append(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
                       f"  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule")
