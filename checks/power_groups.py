@@ -47,8 +47,8 @@ BUFFER_ORIGINS = [
 
 # Crossbar registers by name
 XBAR_REGISTERS = [
-    ("bank input register", re.compile(r"g_bank\[\d+\]\.(ce|we|addr|data)\b")),
-    ("capture register", re.compile(r"cap_data\b|g_bank\[\d+\]\.read_out\b")),
+    ("bank input register", re.compile(r"g_bank\[\d+\]\.(ce|we|addr|data|g_data\[\d+\]\.data_bits)\b")),
+    ("capture register", re.compile(r"cap_data\b|g_bank\[\d+\]\.(read_out|g_capture\[\d+\]\.capture_bits)\b")),
     ("arbiter", re.compile(r"g_bank\[\d+\]\.g_round_robin\.last_grant\b")),
 ]
 
