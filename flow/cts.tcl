@@ -429,9 +429,12 @@ proc tap_mean_arrival {net_name} {
   return [expr {$sum / max([llength $sinks], 1)}]
 }
 
+# The FIFOs' tap is balanced too: behind the bank channels' gates the
+# latest taps come later than before, and unbalanced the FIFO registers set
+# the earliest arrival, 80 ps ahead of the latest bank register.
 set tap_arrivals {}
-foreach tap $taps {
-  set net_name [[lindex $tap 3] getName]
+foreach net [concat [lmap tap $taps {lindex $tap 3}] [list $gate_tap]] {
+  set net_name [$net getName]
   dict set tap_arrivals $net_name [tap_mean_arrival $net_name]
 }
 set latest [tcl::mathfunc::max {*}[dict values $tap_arrivals]]
