@@ -13,7 +13,7 @@ parser.add_argument("--root", default=str(Path(__file__).resolve().parents[2]), 
 parser.add_argument("--out", required=True, help="build folder")
 parser.add_argument("--run", default="+test=workload", help="plusargs of the bench run")
 parser.add_argument("--srams", type=int, default=18, help="SRAM instances that must report")
-parser.add_argument("--gated", action="store_true", help="fail unless every SRAM sees exactly its accesses as edges")
+parser.add_argument("--gated", action="store_true", help="fail unless every SRAM edge out of the core's reset is an access")
 parser.add_argument("--jobs", type=int, default=4)
 arguments = parser.parse_args()
 
@@ -55,31 +55,34 @@ if result.returncode != 0 or "BENCH PASS" not in lines:
 
 # one line a SRAM
 pattern = re.compile(r"SRAM_EDGES (\S+)\.u_edges edges (\d+) accesses (\d+) reads (\d+) writes (\d+) "
-                     r"unknown (\d+) at ([\d.]+) ns")
+                     r"unknown (\d+) in_reset (\d+) at ([\d.]+) ns")
 rows = []
 for line in lines:
     if line.startswith("SRAM_EDGES"):
         match = pattern.fullmatch(line.strip())
         if not match:
             fail(f"cannot parse the counter line: {line}")
-        rows.append((match.group(1).split(".", 2)[-1], *map(int, match.groups()[1:6]), float(match.group(7))))
+        rows.append((match.group(1).split(".", 2)[-1], *map(int, match.groups()[1:7]), float(match.group(8))))
 if len(rows) != arguments.srams:
     fail(f"{len(rows)} SRAMs reported, {arguments.srams} expected")
 
-end_ns = rows[0][6]
+end_ns = rows[0][7]
 print(f"run {arguments.run}, {end_ns:.1f} ns, clk period {period} ns ({end_ns / period:.0f} periods)")
-print(f"{'SRAM':44} {'edges':>7} {'accesses':>9} {'reads':>7} {'writes':>7} {'idle edges':>11}")
-total = [0, 0, 0, 0]
-for name, edges, accesses, reads, writes, unknown, _ in sorted(rows):
-    print(f"{name:44} {edges:7d} {accesses:9d} {reads:7d} {writes:7d} {edges - accesses:11d}")
-    total = [total[0] + edges, total[1] + accesses, total[2] + reads, total[3] + writes]
-print(f"{'all':44} {total[0]:7d} {total[1]:9d} {total[2]:7d} {total[3]:7d} {total[0] - total[1]:11d}")
+print(f"{'SRAM':44} {'edges':>7} {'accesses':>9} {'reads':>7} {'writes':>7} {'idle edges':>11} {'in reset':>9}")
+total = [0, 0, 0, 0, 0]
+for name, edges, accesses, reads, writes, unknown, in_reset, _ in sorted(rows):
+    print(f"{name:44} {edges:7d} {accesses:9d} {reads:7d} {writes:7d} {edges - accesses:11d} {in_reset:9d}")
+    total = [total[0] + edges, total[1] + accesses, total[2] + reads, total[3] + writes, total[4] + in_reset]
+print(f"{'all':44} {total[0]:7d} {total[1]:9d} {total[2]:7d} {total[3]:7d} {total[0] - total[1]:11d} {total[4]:9d}")
 
 unknown = [name for name, *counts in rows if counts[4]]
 if unknown:
     fail(f"{len(unknown)} SRAMs saw an edge with ce_in or we_in unknown, first {unknown[0]}")
 if arguments.gated:
-    extra = [name for name, edges, accesses, *_ in rows if edges != accesses]
+    # Every gate passes every edge while the core is in reset, so those edges are left out; an access in reset
+    # would make the count come out short and fails too.
+    extra = [name for name, edges, accesses, reads, writes, unknown, in_reset, _ in rows
+             if edges - in_reset != accesses]
     if extra:
-        fail(f"{len(extra)} of {len(rows)} SRAMs see clock edges without an access, first {extra[0]}")
-    print(f"PASS every SRAM clock edge is an access ({len(rows)} SRAMs)")
+        fail(f"{len(extra)} of {len(rows)} SRAMs see clock edges out of reset that are not accesses, first {extra[0]}")
+    print(f"PASS every SRAM clock edge out of the core's reset is an access ({len(rows)} SRAMs)")

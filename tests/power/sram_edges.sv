@@ -10,10 +10,15 @@ module ulgb_sram_edges (
   longint reads = 0;
   longint writes = 0;
   longint unknown = 0;
+  longint in_reset = 0;
 
   // Sampled at the SRAM's own clock pin, so a gated clock is counted after its gate
   always @(posedge clk) begin
     edges++;
+    // the core's synchronized reset, under which every gate passes every edge (specification, clock gating)
+    if (udine_ulgb_tb.dut.core_rst_n !== 1'b1) begin
+      in_reset++;
+    end
     if (ce === 1'b1 && we === 1'b0) begin
       reads++;
     end else if (ce === 1'b1 && we === 1'b1) begin
@@ -24,8 +29,8 @@ module ulgb_sram_edges (
   end
 
   final begin
-    $display("SRAM_EDGES %m edges %0d accesses %0d reads %0d writes %0d unknown %0d at %0.3f ns", edges,
-             reads + writes, reads, writes, unknown, $realtime);
+    $display("SRAM_EDGES %m edges %0d accesses %0d reads %0d writes %0d unknown %0d in_reset %0d at %0.3f ns",
+             edges, reads + writes, reads, writes, unknown, in_reset, $realtime);
   end
 
 endmodule
