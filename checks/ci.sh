@@ -29,6 +29,7 @@ step vectors_current bash -c "python3 tests/cases/generate.py && git diff --quie
 step fourstate_control_outputs bash tools/fourstate_check.sh
 step internal_checks env OUT="$OUT/internal_checks" bash tests/internal_checks.sh
 step gating_checks env OUT="$OUT/gating" JOBS=4 bash tests/gating/run.sh
+step sram_edges_gated python3 tests/power/sram_edges.py --out "$OUT/sram_edges" --gated
 step map_groups_case env OUT="$OUT/map_groups" bash tests/internal_checks.sh "+test=mixed +case=map_groups"
 step formal_word_mapper_unwind sby -f tests/formal/word_mapper_unwind.sby -d "$OUT/word_mapper_unwind"
 step formal_pucch_align sby -f tests/formal/pucch_align.sby --prefix "$OUT/pucch_align"
