@@ -24,7 +24,10 @@ ECO_HOLD_UNCERTAINTY    = 10
 # (3.99%) and still left 30 pins over the limit at sign-off, so it aims 5% under, and double width takes the rest.
 ECO_REPAIR_SLEW_MARGIN  = 5
 ECO_REPAIR_SETUP_MARGIN = 5
-ECO_REPAIR_HOLD_MARGIN  = 2
+# Hold is aimed 6 ps over zero. At 2 ps the ECO on release 1.2's base (run g15) left +2.5 ps at FF in the flow; at
+# 6 ps it added 114 hold buffers, 179 of 60,065 instances changed in all (0.30%), and left +6.0 ps
+# (runs/e01_eco_revision.rst, release 1.2).
+ECO_REPAIR_HOLD_MARGIN  = 6
 # Input-port paths get more, on their minimum input delay. The base's 15 ps asked for 1,140 hold buffers at 150
 # ends of run 16, while its worst port path (ring_in_data[8]) read 5.8 ps of hold slack in the flow and 5.2 ps in
 # sign-off.

@@ -18,7 +18,15 @@ if {![llength [info commands keep_net_length]]} {
 
 # The round's layout extracted by eco_extract.tcl in OpenROAD, as sign-off
 # extracts it, and read at both corners
+# A round that finds nothing to mend leaves the layout as the last extraction
+# read it, and the next round or the stage's end takes that extraction again
+# instead of extracting the same wires once more (about 27 s each on this base).
+set ::eco_extracted {}
 proc eco_read_extraction {name} {
+  if {$::eco_extracted eq $name} {
+    puts "extraction of $name: the layout is unchanged since its last extraction"
+    return
+  }
   set start [clock milliseconds]
   set def $::env(RESULTS_DIR)/$name.def
   set spef $::env(RESULTS_DIR)/$name.spef
@@ -39,6 +47,7 @@ proc eco_read_extraction {name} {
   }
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  set ::eco_extracted $name
   puts [format "extraction of %s: %.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
@@ -142,6 +151,7 @@ proc eco_route {drc_report} {
     }
   }
   set ::eco_unrouted {}
+  set ::eco_extracted {}
   puts "rerouting [dict size $nets] nets"
   eco_destroy_wires [dict values $nets]
   global_connect
@@ -173,6 +183,7 @@ proc eco_route_violations {drc_report} {
 }
 
 proc eco_destroy_wires {nets} {
+  set ::eco_extracted {}
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
