@@ -309,5 +309,25 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 60,102 (ECO 60,139)
      - 8,993 (ECO 9,003)
+   * - :doc:`l07_clock_gating`
+     - 0045b7d (release 1.2 RTL of 407345f)
+     - final, run g15 (attempt 7 of the gated layout), sign-off ``--only slack,clocks,electrical,power,ir``: all pass, power 81.2 mW
+     - +49.6 (sign-off +50.4)
+     - 0
+     - +7.9 (sign-off +7.9)
+     - none (3,044 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 60,047
+     - 9,021
+   * - :doc:`e01_eco_revision`
+     - 0045b7d with the hold aim at 6 ps (committed as 01f6906), run g15's base
+     - ECO, sign-off ``--only slack,electrical,frozen``: all pass; 179 instances changed (0.30%)
+     - +49.2 (flow, ECO constraints; sign-off +50.5)
+     - 0
+     - +6.0 (flow, 10 ps; sign-off +6.0)
+     - none
+     - not judged
+     - not counted
+     - not counted
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.
