@@ -45,6 +45,7 @@ checks:
 
 hold-classes:
 	@mkdir -p $(CHECKS_DIR) && LAYOUT_DEF=$(CHECKS_DEF) HOLD_CLASS_REPORT=$(CHECKS_DIR)/$(CHECKS_STAGE)_hold_classes.rpt \
+	  HOLD_CLASS_INSTANCES=$(CHECKS_DIR)/$(CHECKS_STAGE)_hold_classes.tsv \
 	  $(CHECKS_STA_RUN) checks/hold_classes.tcl > $(CHECKS_DIR)/$(CHECKS_STAGE)_hold_classes.log 2>&1 \
 	  || { tail -n 5 $(CHECKS_DIR)/$(CHECKS_STAGE)_hold_classes.log; echo "FAIL hold buffers by class: no report"; exit 1; }
 	@grep -E "^total" $(CHECKS_DIR)/$(CHECKS_STAGE)_hold_classes.rpt | sed 's/^/hold buffers by class, /'
@@ -90,5 +91,9 @@ checks-faults:
 # Workload power by group from a sign-off run's folder, build/signoff_eco for the ECO level
 POWER_REPORT ?= build/signoff_full
 
+# HOLD_CLASSES, the hold buffers' classes that make checks wrote for the same layout, splits their power by class
+HOLD_CLASSES ?=
+
 power-groups:
-	@$(CHECKS_PYTHON) checks/power_groups.py --tsv $(POWER_REPORT)/power/instances.tsv --report $(POWER_REPORT)/report.json
+	@$(CHECKS_PYTHON) checks/power_groups.py --tsv $(POWER_REPORT)/power/instances.tsv --report $(POWER_REPORT)/report.json \
+	  $(if $(HOLD_CLASSES),--hold-classes $(HOLD_CLASSES))

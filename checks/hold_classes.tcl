@@ -164,6 +164,7 @@ set total_area 0.0
 set sources {}
 set hold_count 0
 set hold_area 0.0
+set buffer_classes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -179,6 +180,7 @@ foreach inst [$block getInsts] {
     dict set ends [end_class $iterm] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
   }
   set class [lindex $classes [expr {min($best, [llength $classes] - 1)}]]
+  lappend buffer_classes [$inst getName] $class
   dict incr count $class
   dict set area $class [expr {[dict get $area $class] + $cell_area}]
   dict incr sources [list $class [expr {[chain_source $inst] eq "port" ? "port" : "register"}]]
@@ -200,3 +202,12 @@ dict for {key value} $sources {
 puts $report [format "standard-cell area %.1f um2, registers behind input ports %d" $total_area \
   [dict size $port_registers]]
 close $report
+
+# Each hold buffer's class, one 'instance<TAB>class' a line, where HOLD_CLASS_INSTANCES names a file
+if {[info exists ::env(HOLD_CLASS_INSTANCES)]} {
+  set stream [open $::env(HOLD_CLASS_INSTANCES) w]
+  foreach {name class} $buffer_classes {
+    puts $stream "$name\t$class"
+  }
+  close $stream
+}

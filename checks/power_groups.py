@@ -14,6 +14,8 @@ ROOT = Path(__file__).resolve().parents[1]
 parser = argparse.ArgumentParser()
 parser.add_argument("--tsv", required=True, help="power/instances.tsv of a sign-off run")
 parser.add_argument("--report", help="report.json of the same run, for the SRAM additions and the total")
+parser.add_argument("--hold-classes", help="hold buffers by the class of their ends, one 'instance<TAB>class' a line, "
+                    "as checks/hold_classes.tcl writes it with HOLD_CLASS_INSTANCES for the same layout")
 parser.add_argument("--limits", help="limits with power.macro_mw, by default signoff/NAME.limits.toml of the report")
 arguments = parser.parse_args()
 
@@ -102,6 +104,22 @@ if not lines or lines[0].split("\t") != HEADER:
 if len(lines) < 2:
     fail(f"{tsv} has no instance")
 
+# hold buffers' classes, which must name exactly the buffers that this script calls hold buffers
+hold_classes = None
+if arguments.hold_classes:
+    hold_classes = {}
+    try:
+        hold_lines = Path(arguments.hold_classes).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {arguments.hold_classes}: {error}")
+    for number, line in enumerate(hold_lines, start=1):
+        fields = line.split("\t")
+        if len(fields) != 2 or not all(fields) or fields[0] in hold_classes:
+            fail(f"{arguments.hold_classes} line {number}: not 'instance<TAB>class' of a new instance: {line[:80]}")
+        hold_classes[fields[0]] = fields[1]
+    if not hold_classes:
+        fail(f"{arguments.hold_classes} names no hold buffer")
+
 groups = defaultdict(lambda: [0, 0.0])
 classes = defaultdict(lambda: [0, 0.0])
 macro_counts = defaultdict(int)
@@ -126,12 +144,23 @@ for number, line in enumerate(lines[1:], start=2):
     kind = classify(name, cell)
     if kind is None:
         fail(f"{tsv} line {number}: no class for instance {name} of cell {cell}")
+    if hold_classes is not None and kind[0] == "hold buffers":
+        if name not in hold_classes:
+            fail(f"{tsv} line {number}: hold buffer {name} has no class in {arguments.hold_classes}")
+        kind = (kind[0], f"ends: {hold_classes[name]}")
     for table, key in ((groups, kind), (classes, kind[0])):
         table[key][0] += 1
         table[key][1] += total * 1e3
     if cell in MACROS:
         macro_counts[cell] += 1
     file_total += total * 1e3
+
+if hold_classes is not None:
+    missing = [name for name in hold_classes if name not in seen]
+    if missing:
+        fail(f"{len(missing)} hold buffers of {arguments.hold_classes} are not in {tsv}, first {missing[0]}")
+    if classes["hold buffers"][0] != len(hold_classes):
+        fail(f"{classes['hold buffers'][0]} hold buffers in {tsv}, {len(hold_classes)} in {arguments.hold_classes}")
 
 # sums back to the file
 class_total = sum(power for _, power in classes.values())
