@@ -329,5 +329,15 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not judged
      - not counted
      - not counted
+   * - :doc:`l06_clean_rebuilds`, :doc:`e01_eco_revision`
+     - 97a60bd (release 1.2)
+     - final, run 24, ``make signoff`` with ``--record``: SIGNOFF PASS udine_ulgb; SIGNOFF PASS udine_ulgb_eco; power 81.2 mW, cells 20.1 mW
+     - +49.6 (sign-off +50.4; ECO +50.5)
+     - 0
+     - +7.9 (sign-off +7.9; ECO +6.0 at 10 ps)
+     - none
+     - 0
+     - 60,047 (ECO 60,170)
+     - 9,021 (ECO 9,027)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -571,3 +571,111 @@ the buffers that its slew repair added (attempt 9 above). Under the ECO's constr
 place-and-route program's extraction, gave the base +29.3 ps of setup at SS and +3.4 ps of hold at FF, and the ECO
 +5.2 ps and +3.4 ps. The hold figures come from the same pair of FIFO entries in both levels, which the ECO does
 not touch.
+
+Release 1.2
+-----------
+
+Release 1.2's base (:doc:`l07_clock_gating`, run g15 at 0045b7d) takes the same script. On it the first route
+leaves one net over 80 ps, the first repair round on the extracted wires mends it, and no length round is needed.
+The ECO's flow timing (``reports/eco_summary.rpt``) at the two hold aims, both at eight threads on run g15's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold aim
+     - Added
+     - Resized
+     - Changed instances
+     - Setup SS (flow)
+     - Hold FF, 10 ps (flow)
+     - Sign-off ``--only``
+   * - 2 ps (0045b7d)
+     - 12
+     - 56
+     - 68 (0.11%)
+     - +49.2
+     - +2.5
+     - electrical, slack and frozen pass
+   * - 6 ps (01f6906)
+     - 123
+     - 56
+     - 179 (0.30%)
+     - +49.2
+     - +6.0
+     - electrical, slack and frozen pass; setup +50.5 ps, hold +6.0 ps
+
+Release 1.1's margins were setup +5.4 ps at SS, on ``ifft_tready`` through the ECO's slew buffers, and hold
++3.0 ps at FF. On the new base the slew repair adds 9 buffers and resizes 49 cells, against 35 and 127, and
+setup stays at the base's +49.2 ps, where release 1.1's base had +28.7 ps at sign-off and its ECO lost 23 ps
+of it. Hold was the thin one: at the 2 ps aim it stood 0.5 ps over its aim. Aimed at
+6 ps, the ECO adds 111 hold buffers more and reaches +6.0 ps, still far inside the 4% budget (2,402 instances),
+so the committed aim is 6 ps.
+
+Time per round
+~~~~~~~~~~~~~~
+
+Each detailed route of the ECO already routes only the nets whose wires a round took away: the place-and-route
+program keeps every sound wire, moving a neighbour's only to make way. Each round's wall time, printed in the
+ECO's log since 501b02b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 1.1's base (run 20, attempt 9)
+     - Run g15's base, 0045b7d
+     - Run g15's base, 01f6906
+   * - first route, detailed routing
+     - not logged
+     - 1.8 s
+     - 2.2 s
+   * - repair round 1, detailed routing
+     - not logged
+     - 1.9 s
+     - 1.5 s
+   * - length rounds
+     - eight, about five minutes of detailed routing each (attempt 8 above)
+     - none needed
+     - none needed
+   * - extractions of the functional stage
+     - one a round
+     - 5, 24.5 to 32.6 s each
+     - 3, 31.0 to 36.1 s each; two of an unchanged layout are skipped
+   * - ``make eco`` in all
+     - 43 minutes at eight threads
+     - 3 min 47 s
+     - 3 min 12 s
+
+On release 1.1's base the time went into the length rounds' routes, which the new base does not need. The
+remaining time is extraction. Both runs on run g15's base shared the machine with a partial sign-off. The ECO DEF of
+01f6906 equals that of its trial without the skipped extractions byte for byte
+(``ee637eb57f9da9f8f9a592deaab49a31``). Limiting the routes further, by stopping each route early and leaving
+its last violations to the next round, is not in the flow: with routes of about 2 s there is nothing to gain on
+this base.
+
+Run 24
+~~~~~~
+
+Run 24, the clean rebuild of release 1.2 at 97a60bd (:doc:`l06_clean_rebuilds`), built this script on the same
+base; its ECO DEF equals that of the trial at 01f6906 byte for byte. The ECO level ended:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 119 s
+   PASS  electrical   13 of 13 items passed, 192 s
+   PASS  slack        42 of 42 items passed, 196 s
+   PASS  frozen       5 of 5 items passed, 220 s
+   PASS  power        4 of 4 items passed, 504 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS udine_ulgb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   goals: power_mw 81.167 (at most 100), cell_power_mw 20.068 (at most 22), eco_changed_percent 0.2981 (at most 4)
+   frozen: logic, clock_tree, pins, ports, outline 0 changes
+
+The ECO's own count is 123 added (9 slew, 114 hold) and 56 resized (49 slew, 7 hold), none moved: 179 of the
+base's 60,065 instances (0.30%). Setup at SS is +50.5 ps, on the input path ``srs_tdata[81]`` into the SRS FIFO,
+the base's own worst path; hold at FF is +6.0 ps with 10 ps of uncertainty, on a pair of capture registers of
+``u_xbar0.g_bank[1]``; the worst data transition is 76.1 ps at SS, 71.3 ps at TT and 71.1 ps at FF. Release 1.1's
+two thin margins, +5.4 ps of setup and +3.0 ps of hold, are now +50.5 ps and +6.0 ps.
+
+.. image:: e01_eco_routed_1_2.png
+   :alt: Routed ECO revision of run 24, release 1.2

@@ -200,3 +200,41 @@ SS and FF lines equal the earlier ones. The base's lines:
    timing func TT: setup 154.4 ps (0 endpoints below 0), hold 12.8 ps (0 below 0), 22 unconnected drivers without parasitics
    timing func FF: setup 216.3 ps (0 endpoints below 0), hold 8.0 ps (0 below 0), 22 unconnected drivers without parasitics
    timing shift FF: setup 785.8 ps (0 endpoints below 0), hold 10.2 ps (0 below 0), 22 unconnected drivers without parasitics
+
+On run 24's layouts (release 1.2)
+---------------------------------
+
+``make views THREADS=4`` ran in run 24's checkout at 97a60bd, on run 24's layouts and sign-off extraction, while
+run 25 ran beside it. All 16 read-backs passed in 463 s. Both revisions' LEF and GDS lines equal release 1.1's
+(1,130 signal pins, 408 west, 439 north, 260 east, 23 south; 15 VDD and 15 VSS straps; outline 317.52 x 200.88
+um). The base's lines:
+
+.. code-block:: text
+
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 123.7 to 318.6 ps, input setup 371.7 ps, input hold -122.2 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 65.5 to 157.1 ps, input setup 205.2 ps, input hold -77.5 ps
+   timing func SS: setup 50.5 ps (0 endpoints below 0), hold 21.8 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing func TT: setup 153.0 ps (0 endpoints below 0), hold 13.1 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing func FF: setup 211.1 ps (0 endpoints below 0), hold 7.9 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing shift FF: setup 757.0 ps (0 endpoints below 0), hold 9.6 ps (0 below 0), 22 unconnected drivers without parasitics
+
+The ECO revision's lines:
+
+.. code-block:: text
+
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 123.7 to 318.6 ps, input setup 371.7 ps, input hold -96.2 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 65.5 to 157.1 ps, input setup 205.2 ps, input hold -64.4 ps
+   timing func SS: setup 50.5 ps (0 endpoints below 0), hold 18.9 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing func TT: setup 153.0 ps (0 endpoints below 0), hold 10.6 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing func FF: setup 211.1 ps (0 endpoints below 0), hold 6.0 ps (0 below 0), 22 unconnected drivers without parasitics
+   timing shift FF: setup 757.0 ps (0 endpoints below 0), hold 6.3 ps (0 below 0), 22 unconnected drivers without parasitics
+
+Each model was written in a session that held only its corner's libraries. Against release 1.1 the base model's
+input setup at SS fell from 429.1 to 371.7 ps and its latest clock to output from 332.7 to 318.6 ps, and the ECO
+model asks the same input setup as the base's, where release 1.1's asked 27 ps more. The minimum periods of the models (their own
+``minimum_period`` values) are 882.5 ps on ``clk`` at SS and 573.4 ps at FF. The timing read-back's setup at FF
+(211.1 ps) differs from sign-off's 208.0 ps, as in earlier runs; the read-back is a check that the views load and
+time, and sign-off's figures are the block's. For the ring ports, the extremes of the models' tables over
+transition and load are 500.1 ps of clock to output and 508.6 ps of input setup at SS, and 87.0 ps of earliest
+clock to output and 26.2 ps of input hold at FF (base; ECO 498.2, 504.8, 87.0 and 25.4 ps). Every figure through an
+SRAM rests on the typical-only views and is an estimate.

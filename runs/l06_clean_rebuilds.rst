@@ -259,3 +259,94 @@ The release runs of release 1.1 judged these layouts in run 23's checkout at 6aa
    signoff run signoff/udine_ulgb.toml --release --out build/release_base
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS udine_ulgb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 24 (97a60bd), release 1.2
+-----------------------------
+
+Run 24 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a new clean clone at 97a60bd, the first clean
+rebuild with the clock gates of release 1.2 (RTL of 407345f, flow of :doc:`l07_clock_gating`, ECO hold aim of
+6 ps from :doc:`e01_eco_revision`). It took 47 minutes (2,845 s) and exited 0; a CI run of the same commit shared
+the machine for its first 7 minutes. The base's final DEF and the ECO's final DEF equal those of the development
+runs g15 and its ECO byte for byte. Both levels passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS udine_ulgb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   udine_ulgb_eco figures: setup_slack_ns=0.050492 hold_slack_ns=0.006 eco_changed_percent=0.2981 cell_area_um2=9027.2 power_mw=81.167 cell_power_mw=20.068
+   SIGNOFF PASS udine_ulgb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   udine_ulgb figures: setup_slack_ns=0.050437 hold_slack_ns=0.007885 cell_area_um2=9021.2 power_mw=81.167 cell_power_mw=20.067 wire_length_um=8.2771e+05
+
+Both power goals passed at both levels (``goals``: ``power_mw`` 81.2 against 100, ``cell_power_mw`` 20.1 against
+22). Worst slack in ps from the sign-off of both levels, the base at its own 5 ps of hold uncertainty and the ECO at
+10 ps; every path through an SRAM rests on the typical-only views, so those figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, base
+     - Setup, ECO
+     - Hold, base (5 ps)
+     - Hold, ECO (10 ps)
+   * - func SS
+     - +50.4
+     - +50.5
+     - +21.8
+     - +18.9
+   * - func TT
+     - +153.0
+     - +153.0
+     - +13.1
+     - +10.6
+   * - func FF
+     - +208.0
+     - +208.0
+     - +7.9
+     - +6.0
+   * - shift SS
+     - +596.2
+     - +596.2
+     - +21.8
+     - +18.9
+
+The worst setup at SS is the input path ``srs_tdata[81]`` to ``u_fifo_srs.g_entry[0].entry[81]`` at both levels.
+The worst hold at FF is a scan connection in the bank channels: ``u_xbar0.g_bank[1].addr[5]`` to
+``u_xbar0.g_bank[0].g_data[3].data_bits[25]`` in the base, and a capture register pair of ``u_xbar0.g_bank[1]`` in
+the ECO revision. The worst data transition is 82.5 ps at SS in the base (limit 100) and 76.1 ps in the ECO
+revision (limit 80). Sign-off's clock figures at SS: mean arrival 315.6 ps, skew 67.3 ps, port registers within
+26.2 ps of the mean in functional mode (47 allowed), clock pin transition 51.3 ps at TT (60 allowed). Static drop
+1.27% on VDD and 1.19% on VSS. The project's checks:
+
+.. code-block:: text
+
+   base
+   PASS utilization 52.80% (cells, taps and macros over the core) against 53% +/- 1, 60047 placed standard cells, routed
+   PASS SLVT 2164 of 60047 placed standard cells = 3.60% against 25% at most (area 2.6%), routed
+   PASS hold buffers 8481, 541.9 of 9021.2 um2 standard-cell area = 6.01% against 10% at most, routed
+   PASS clock tree at SS/TT/FF: clk insertion 344.5 ps, skew 70.5 ps (SS), ring_clk insertion 78.7 ps, skew 6.9 ps (SS); limits 350 and 80 ps; routed, parasitics extracted from the routed wires
+   PASS expected ECO changes 3 (SRAM-input hold 0, register hold 0, slew 3; at least one each) against 2403, 4% of 60065 instances; routed, parasitics extracted from the routed wires, clocks propagated
+   PASS scan shift 9 of 9 chains (1417/1418/1418/1418/1418/1418/1418/1418/179 flops) shifted 200 bits unchanged
+   ECO revision
+   PASS utilization 52.81% (cells, taps and macros over the core) against 53% +/- 1, 60170 placed standard cells, routed
+   PASS SLVT 2190 of 60170 placed standard cells = 3.64% against 25% at most (area 2.7%), routed
+   PASS hold buffers 8591, 548.1 of 9027.2 um2 standard-cell area = 6.07% against 10% at most, routed
+   PASS clock tree at SS/TT/FF: clk insertion 344.5 ps, skew 70.4 ps (SS), ring_clk insertion 78.7 ps, skew 6.9 ps (SS); limits 350 and 80 ps; routed, parasitics extracted from the routed wires
+   PASS expected ECO changes 0 (SRAM-input hold 0, register hold 0, slew 0; at least one each) against 2408, 4% of 60188 instances; routed, parasitics extracted from the routed wires, clocks propagated
+   PASS scan shift 9 of 9 chains (1417/1418/1418/1418/1418/1418/1418/1418/179 flops) shifted 200 bits unchanged
+
+Against run 22 (release 1.1), the wire length grew from 720,450 to 827,711 um (15%), and insertion from 309.5 to
+344.5 ps; which of the gating's changes (regions, gate clusters, 5,762 more repair buffers) takes how much
+of the wire length was not measured. ``--record`` rewrote both levels' rows of
+``runs/signoff.csv`` and added ``cell_power_mw``; commit 570e0e9 carries them. MD5 sums of the final files:
+
+.. code-block:: text
+
+   0d2ff0f9bbc678a7d9453cbfa2d328fe  udine_ulgb/6_final.def
+   6f44a7b5a8c0a0eeec6052491df9ff66  udine_ulgb/6_final.gds
+   59abecdb18e35cf8359b1d35c85d9b4b  udine_ulgb/6_final.v
+   ee637eb57f9da9f8f9a592deaab49a31  udine_ulgb_eco/6_final.def
+   741881f0fe3f93277f0616db2145efe3  udine_ulgb_eco/6_final.gds
+   b3d891d7fe1b55a1272cb8123efb88d7  udine_ulgb_eco/6_final.v
+
+.. image:: l07_routed.png
+   :alt: Routed base of run 24, release 1.2: the floorplan of release 1.1 with the clock gates in the bank channels

@@ -107,11 +107,34 @@ the enable's slack at each gate's latch and the slew at its output:
      - 301.3
      - 43.8
 
-The address gates' grant path closes 1 ps over the 47 ps margin (5% of the period) that the specification sets
-for keeping the input register's gating, at ``u_xbar0.g_bank[6].u_address_gate``; it is the release's thinnest
-gating margin. Eleven data gates read 55 to 62.9 ps of output slew on estimated wires at this stage, over the
-60 ps that the specification takes at gate outputs; the routed layout meets the clock transition limit at every
-corner (sign-off's ``electrical`` below). The macro clock pins read 32.8 to 33.6 ps.
+At placement, with ideal clocks and the placement's wire estimates, the same report on ``3_place.odb`` of run g15
+gives the least enable slack of each kind as: address gates +116.5 ps, data gates +201.8 ps, capture gates +283.4
+ps, SRAM gates +329.9 ps, PRB map gates +169.9 ps, FIFO gates +225.6 ps and descriptor memory gates +407.8 ps. It
+came from a script outside the flow, run with the flow's settings (``make -f Makefile -f gates.mk``):
+
+.. code-block:: tcl
+
+   source $::env(FLOW_DIR)/load.tcl
+   source $::env(FLOW_DIR)/timing_report.tcl
+   read_db $::env(RESULTS_DIR)/3_place.odb
+   read_constraints
+   estimate_parasitics -placement
+   report_clock_gates 3_place
+
+The grant's path to the gates therefore closes at placement with over twice the 47 ps margin (5% of the period)
+that the specification sets for keeping the input register's gating. With the tree built, the gate's own clock
+pin is clocked earlier than the registers around it, and the address gates' grant path closes 1 ps over the 47
+ps margin at ``u_xbar0.g_bank[6].u_address_gate`` on the tree stage's estimated wires. Two data gates
+read 60.7 and 62.9 ps of output slew on estimated wires at this stage, over the 60 ps that the specification
+takes at gate outputs, and nine more 55 to 59.3 ps. The macro clock pins read 32.8 to 33.6 ps.
+
+On the routed layout (``6_final.odb`` with the flow's extraction ``6_final.spef`` at both corners, the same
+report from a script like the one above), every kind of gate has more room: least enable slack at SS of +96.6 ps
+at the address gates, +130.3 ps at the data gates, +273.8 ps at the capture gates, +192.2 ps at the SRAM gates,
++141.9 ps in the PRB map, +79.2 ps at the FIFO gates and +292.2 ps at the descriptor memories' gates, and the
+largest gate output slew over both corners is 56.3 ps (``u_xbar0.g_bank[6].g_data[1].u_data_gate``), with the
+macro clock pins at 32.8 ps at most. Sign-off's clock transition check, at TT, reads 51.3 ps at worst over all
+clock pins.
 
 The project's checks on the routed layout (``make checks``):
 
@@ -126,7 +149,8 @@ The project's checks on the routed layout (``make checks``):
 
 Release 1.1's base had 9,869 hold buffers (7.34%) and 309.5 ps of insertion with 51.3 ps of skew (run 22,
 :doc:`l06_clean_rebuilds`). This base has 1,388 hold buffers fewer, and 35 ps more insertion, 5.5 ps under the
-limit; the latest sinks are the bank channels' data bits behind their gates. The hold buffers by class
+limit; the latest sink is ``u_xbar0.g_bank[0].addr[6]``, behind its bank's address gate (earliest 274.1 ps).
+The hold buffers by class
 (``checks/hold_classes.tcl``, routed):
 
 .. code-block:: text
