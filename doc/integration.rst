@@ -7,13 +7,15 @@ PUSCH, reference, PUCCH, SRS and descriptor streams and sends finished OFDM symb
 clocks, resets and supply, the two instances share only the modem's configuration ring. The die is 317.52 x 200.88 um,
 signals use M1 to M7, and the supply pins are straps on M9.
 
-Figures on this page come from |run|, from its full sign-off run and from our own checks on its layout
-(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Runs 18 to 21 built the same base layout and gave
-the same figures. Run 22 signed off both revisions (``SIGNOFF PASS udine_ulgb`` and ``SIGNOFF PASS
-udine_ulgb_eco``), and every one of our own checks passed on both layouts. The hand-off views quoted here were
-built by ``make views`` on run 22's layouts.
+Figures on this page come from |run|, release 1.2, from its full sign-off run and from our own checks on its layout
+(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Run 24 signed off both revisions (``SIGNOFF PASS
+udine_ulgb`` and ``SIGNOFF PASS udine_ulgb_eco``), and every one of our own checks passed on both layouts. The
+hand-off views quoted here were built by ``make views`` on run 24's layouts. Release 1.2 adds clock gates inside
+the block (the specification's clock gating section); its pins, ports, budgets, outline and grid are those of
+release 1.1, whose floorplan, pin and grid scripts it keeps unchanged, and its clock arrival, timing models, drop
+and power changed.
 
-.. |run| replace:: run 22 (commit db36deb)
+.. |run| replace:: run 24 (commit 97a60bd)
 
 Pins and port budgets
 ---------------------
@@ -119,33 +121,35 @@ insertion delay. Skew left between the two sides comes out of the chip's part of
      - Earliest to latest sink (our check)
    * - ``clk``
      - SS
-     - 291.6 ps
-     - 258.2 to 309.5 ps
+     - 315.6 ps
+     - 274.1 to 344.5 ps
    * - ``clk``
      - TT
-     - 223.4 ps
-     - 196.6 to 239.2 ps
+     - 241.9 ps
+     - 206.4 to 265.9 ps
    * - ``clk``
      - FF
-     - 184.9 ps
-     - 161.8 to 199.0 ps
+     - 200.3 ps
+     - 168.8 to 221.2 ps
    * - ``ring_clk``
      - SS
-     - 94.3 ps
-     - 92.7 to 95.0 ps
+     - 76.6 ps
+     - 71.9 to 78.7 ps
    * - ``ring_clk``
      - TT
-     - 71.1 ps
-     - 68.8 to 71.0 ps
+     - 56.4 ps
+     - 53.3 to 57.5 ps
    * - ``ring_clk``
      - FF
-     - 57.9 ps
-     - 55.3 to 57.4 ps
+     - 44.9 ps
+     - 42.4 to 45.5 ps
 
 The mean arrival is sign-off's own figure, and the port budgets are counted from it. Our own check
 (``build/checks/6_final_clock_tree.log``) covers all 11,345 registers and 18 SRAM clock pins on ``clk`` and the
 181 registers on ``ring_clk``. It leaves the OCV derates out, so its figures can differ from sign-off's by a few
-picoseconds. The registers behind the ports lie within 19.9 ps of the mean at SS, against 47 ps (5% of the period).
+picoseconds. The registers behind the ports lie within 26.2 ps of the mean at SS, against 47 ps (5% of the period).
+Against release 1.1 the mean arrival of ``clk`` is 24.0 ps later at SS (315.6 against 291.6 ps), with the clock
+gates in the tree; a chip tree balanced to release 1.1's figures must move by that much.
 
 Resets
 ------
@@ -181,11 +185,12 @@ Software therefore addresses the first instance by its hop count from the ring m
 the first directly, by one more. Both instances return the same ``ID`` (0x554C4742), and the block has no strap pins.
 
 The ring ports have 4 ns each way on ``ring_clk``, counted from its mean arrival. The two instances may be wired
-directly. In the timing models of |run|, an output leaves at most 486.4 ps after ``ring_clk`` at the pin at SS, and
-an input needs at most 464.7 ps of setup, so more than 9 ns are left for the wire between them. At FF an output
-changes at the earliest 100.0 ps after ``ring_clk`` at its pin, and an input must hold for at most 32.4 ps.
-``ring_clk`` must therefore reach the second instance's pin no more than about 67 ps after the first's, less the
-chip's hold uncertainty. These figures are the extremes of the models' tables over transition and load.
+directly. In the timing models of |run|, an output leaves at most 500.1 ps after ``ring_clk`` at the pin at SS, and
+an input needs at most 508.6 ps of setup, so about 9 ns are left for the wire between them. At FF an output
+changes at the earliest 87.0 ps after ``ring_clk`` at its pin, and an input must hold for at most 26.2 ps.
+``ring_clk`` must therefore reach the second instance's pin no more than about 60 ps after the first's, less the
+chip's hold uncertainty (release 1.1's models allowed about 67 ps). These figures are the extremes of the models'
+tables over transition and load.
 
 Test
 ----
@@ -253,17 +258,19 @@ grid up to the landing points.
      - Left to the chip's grid
      - Worst point
    * - VDD
-     - 2.29% (16.0 mV)
-     - 0.71% (5.0 mV)
-     - descriptor memory ``u_desc_engine.u_table0``, (20.9, 187.9) um
+     - 1.27% (8.9 mV)
+     - 1.73% (12.1 mV)
+     - clock tree leaf buffer ``clkbuf_leaf_8_clock_tap_5_out``, (183.6, 133.1) um
    * - VSS
-     - 2.04% (14.3 mV)
-     - 0.96% (6.7 mV)
-     - layer 1 bank input register ``u_xbar1.g_bank[4].data[12]``, (226.2, 71.3) um
+     - 1.19% (8.4 mV)
+     - 1.81% (12.6 mV)
+     - slew buffer ``load_slew150342`` at the south edge, (225.6, 4.3) um
 
-The workload's power is 132.0 mW at TT, of which the SRAMs take 104.5 mW. The SRAM power comes from their
-typical-only views and the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both
-drops are estimates.
+The workload's power is 81.2 mW at TT (release 1.1: 132.0 mW), of which the SRAMs take 61.1 mW and the standard
+cells 20.1 mW (``runs/p02_power_release_1_2.rst``). The SRAM power comes from their typical-only views, which
+charge the clock pin on every edge, and the 3 mW per bank and 1 mW per descriptor memory of the limits, so the
+power and both drops are estimates; a compiled memory with its enable low draws less, so the saving of the SRAM
+clock gates on silicon would be smaller than these figures show.
 
 Sign-off figures
 ----------------
@@ -278,41 +285,42 @@ Timing is on sign-off's extracted parasitics, in both modes at SS, TT and FF, wi
      - Measured
    * - setup, functional, SS, TT, FF
      - 0 ps or more
-     - +28.7 ps, +154.4 ps, +216.3 ps
+     - +50.4 ps, +153.0 ps, +208.0 ps
    * - hold, functional, SS, TT, FF
      - 0 ps or more
-     - +23.4 ps, +12.8 ps, +8.0 ps
+     - +21.8 ps, +13.1 ps, +7.9 ps
    * - setup and hold, shift
      - 0 ps or more
-     - +663.4 ps (SS), +8.0 ps (FF)
+     - +596.2 ps (SS), +7.9 ps (FF)
    * - ``clk`` insertion (mean arrival) at SS, skew
      - 350 ps, 80 ps
-     - 291.6 ps, 40.8 ps
+     - 315.6 ps, 67.3 ps
    * - registers behind ports from the mean, SS
      - 47 ps
-     - 19.9 ps
+     - 26.2 ps
    * - clock pin transition at TT
      - 60 ps
-     - 33.6 ps
+     - 51.3 ps
    * - worst data transition, SS
      - 100 ps
-     - 99.4 ps
+     - 82.5 ps
    * - static IR drop, VDD and VSS
      - 3%, shared with the chip
-     - 2.29%, 2.04% (estimates)
+     - 1.27%, 1.19% (estimates)
    * - power, workload at TT
-     - none
-     - 132.0 mW, SRAMs 104.5 mW (estimate)
+     - 100 mW, of which standard cells 22 mW
+     - 81.2 mW, standard cells 20.1 mW, SRAMs 61.1 mW (estimate)
    * - placed standard cells, utilization
      - about 50,000 planned, 53%
-     - 60,102, 52.8%
+     - 60,047, 52.8%
    * - hold buffers, share of standard-cell area (our check)
      - under 10%
-     - 7.34%
+     - 6.01%
 
-The worst functional setup at SS (+28.7 ps) is a port path, from ``ifft_tready`` to the drain's output register
-``u_drain.ifft_tdata[178]``. The worst hold at FF (+8.0 ps) lies on the scan connection between two flops of the
-PUCCH input FIFO and does not cross a port.
+The worst functional setup at SS (+50.4 ps) is a port path, from ``srs_tdata[81]`` to the SRS input FIFO's entry
+register ``u_fifo_srs.g_entry[0].entry[81]``. The worst hold at FF (+7.9 ps) lies on the scan connection from
+``u_xbar0.g_bank[1].addr[5]`` to ``u_xbar0.g_bank[0].g_data[3].data_bits[25]`` in the bank channel and does not
+cross a port.
 
 Estimates
 ---------
@@ -361,15 +369,14 @@ cells to be added, resized or moved, and requires setup slack of 0 or more.
      - ``build/udine_ulgb_eco/views/``
 
 For the chip, the abstract, the pins and the outline are therefore the same in both revisions, and the GDS, the
-netlist, the parasitics and the timing models differ. In |run| the ECO script changed 195 of the base's 60,120
-instances (0.32%): 37 buffers added, 128 cells resized and 30 moved, none of them in the clock tree. Its sign-off
-ended ``SIGNOFF PASS udine_ulgb_eco: 29 passed``: data transition at most 79.5 ps (SS), setup +5.4 ps at SS and
-hold +3.0 ps at FF with 10 ps of uncertainty (``runs/e01_eco_revision.rst``). Its thinnest margin is setup at SS,
-on the path from ``ifft_tready`` to the drain's output register ``u_drain.ifft_tdata[166]``, through buffers that
-the ECO added; ``ifft_tready``'s input budget is the same in both revisions.
+netlist, the parasitics and the timing models differ. In |run| the ECO script changed 179 of the base's 60,065
+instances (0.30%): 123 buffers added (114 of them for hold) and 56 cells resized, none moved and none in the clock
+tree. Its sign-off ended ``SIGNOFF PASS udine_ulgb_eco: 29 passed``: data transition at most 76.1 ps (SS), setup
++50.5 ps at SS and hold +6.0 ps at FF with 10 ps of uncertainty (``runs/e01_eco_revision.rst``). Its worst setup
+path is the base's, from ``srs_tdata[81]`` into the SRS input FIFO.
 
-Both revisions keep little hold margin at FF beyond their uncertainty (+8.0 ps in the base, +3.0 ps in the ECO
-revision), on scan connections inside the PUCCH input FIFO. A chip's flat timing that reads hold inside the block
+Both revisions keep little hold margin at FF beyond their uncertainty (+7.9 ps in the base, +6.0 ps in the ECO
+revision), on scan connections between the bank channels' registers. A chip's flat timing that reads hold inside the block
 a few picoseconds worse than the block's own sign-off, as flat timing with other parasitics and derates can, would
 show that first; it was not run here.
 
@@ -411,13 +418,14 @@ constraints without ``set_driving_cell``, so that the chip's own drivers are cou
 block's 5% OCV derate and the SRAMs' 10%, so the chip should not derate the block's arcs again. They have no scan
 arcs. The constraint files source the sign-off command's SDC helper, which counts port budgets from the mean clock
 arrival. The SRAM views are typical only, and the SS and FF models take the SRAM delays from them, so every model
-arc and every slack of a path through an SRAM is an estimate. On the layout of |run| the SS model gives 125.6 to
-332.7 ps from clock to output and the FF model 70.4 to 187.5 ps. An input needs at most 429.1 ps of setup in the SS
-model and 263.7 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
--98.6 ps at SS and -64.1 ps at FF). The SS model's minimum period on ``clk`` is 883.8 ps, inside the 941 ps cycle,
-and the FF model's is 566.8 ps. All of these are estimates. The delays and the setup and hold figures are those
+arc and every slack of a path through an SRAM is an estimate. On the layout of |run| the SS model gives 123.7 to
+318.6 ps from clock to output and the FF model 65.5 to 157.1 ps. An input needs at most 371.7 ps of setup in the SS
+model and 205.2 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
+-122.2 ps at SS and -77.5 ps at FF). The SS model's minimum period on ``clk`` is 882.5 ps, inside the 941 ps cycle,
+and the FF model's is 573.4 ps. All of these are estimates. The delays and the setup and hold figures are those
 that ``make views`` read back (``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the
-minimum periods are the models' own ``minimum_period`` values. The ECO revision's models of |run| give 125.6 to 334.8 ps from
-clock to output and 456.1 ps of input setup at SS, and 70.4 to 188.9 ps and 288.1 ps at FF; the larger setup is
-``ifft_tready``'s, through the buffers that the ECO added (``runs/h01_handoff_views.rst``).
+minimum periods are the models' own ``minimum_period`` values. The ECO revision's models of |run| give the same
+clock-to-output, setup and minimum periods to 0.1 ps, and a largest input hold figure of -96.2 ps at SS and
+-64.4 ps at FF, where the ECO's added hold buffers lengthen the shortest input paths
+(``runs/h01_handoff_views.rst``).
 The three SPEF files are the same, because the kit has one set of extraction rules.

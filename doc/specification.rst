@@ -341,6 +341,13 @@ Sizes and margins
      - 45.4 um
      - two 16.72 um banks and a 12 um channel
 
+RTL freeze
+----------
+
+Releases 1.0 and 1.1 have the RTL of commit ae6c3af. Release 1.2 changes it once, for the clock gating above, and its RTL is frozen at commit 407345f: the files under ``rtl/`` and the
+source list of ``design.json`` are unchanged after it, and every later commit of the release changes checks, flow,
+ECO script, run records or documents only. The bench under ``tb/`` is that of release 1.1.
+
 Cell budget
 -----------
 
@@ -390,3 +397,45 @@ in the channels and across the banks break the 100 ps transition limit. The hold
 which need 50 ps of hold, the scan shift paths, and the registers behind the input ports, whose repair keeps a
 15 ps margin. Their classes are counted by ``checks/hold_classes.tcl`` (runs/l04_hold_buffers.rst). Neither the
 function nor the count was cut or padded to meet the figure.
+
+Release 1.2's gates change the mix (run 24, the clean rebuild at 97a60bd, ``make checks``). The gated registers
+load at every edge of their gated clock, with no multiplexer that holds their value, and synthesis gives 4,384
+cells fewer; the flow's electrical repair adds more slew and setup buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Routed, release 1.1 (run 19)
+     - Routed, release 1.2 (run 24)
+     - Area, release 1.2 (um2)
+   * - synthesized logic with scan flops
+     - 37,963
+     - 33,579
+     - 6,735.0
+   * - slew and setup buffers
+     - 10,282
+     - 16,288
+     - 1,501.6
+   * - hold buffers
+     - 9,869
+     - 8,481
+     - 541.9
+   * - port buffers
+     - 811
+     - 566
+     - 47.0
+   * - clock tree
+     - 571
+     - 527
+     - 119.3
+   * - scan-enable tree and chain ends
+     - 606
+     - 606
+     - 76.4
+   * - total
+     - 60,102
+     - 60,047
+     - 9,021.2
+
+Placed before the tree, release 1.2 has 49,763 cells (8,205.0 um2).
