@@ -182,13 +182,14 @@ resets and the clock-tree budgets.
      - One gate for each cluster of 32 flops, where a leaf buffer sits, and the grant's path to the gates timed
        at placement against 5% of the period before the gating is kept
      - the clock-tree stage's insertion and skew by the project's script, the clock transition report, and
-       the placed timing of the grant to the gates
+       the placed timing of the grant to the gates (``runs/l07_clock_gating.rst``)
    * - P5
      - A gate opened by any access loads the data bits on the drain's reads too, so during a fill the 128 data
        bits and their hold buffers switch two cycles in eight, not one
      - low
      - The data bits are gated by a write grant, the address bits by any access
-     - the power record's switching of the hold buffers at the SRAM data pins, before and after
+     - the power record's power of the hold buffers at the SRAM data pins, before and after
+       (``runs/p02_power_release_1_2.rst``)
    * - P6
      - The wrapper's ``ICGx1_ASAP7_75t_L`` gives about 291 ps of clock transition at SS into a 25 fF SRAM
        clock pin and about 176 ps into 32 flops (15 fF before any wire), and the flow's don't-use list keeps

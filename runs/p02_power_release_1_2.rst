@@ -90,6 +90,64 @@ release and are now the largest register groups. The clock tree draws 1.6 mW les
 since the gates take the place of leaf buffers. The slew and setup repair buffers are the one group that grew: the flow put 5,762 more
 of them into this layout, and they draw 0.34 mW more.
 
+Hold buffers by the ends they serve
+-----------------------------------
+
+Finding P5 of the review asks whether the hold buffers at the SRAM data pins switch less once the data bits load
+only on a write grant. ``checks/hold_classes.tcl`` now writes each hold buffer's class, and ``make power-groups
+HOLD_CLASSES=FILE`` splits the hold buffers' power by it. For release 1.1 the base of b5856a4 was rebuilt on this
+machine (``make gds THREADS=8``; its final DEF equals run 23's byte for byte, ``6f64977945095f5646f6f15ba64f1f3d``)
+and judged by ``signoff run signoff/udine_ulgb.toml --only power`` (``power_mw=132.03``, as run 23):
+
+.. list-table:: Hold buffers by class of end, workload at TT
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1, buffers
+     - Release 1.1, mW
+     - Release 1.2 (run 24), buffers
+     - Release 1.2, mW
+   * - SRAM data
+     - 3,967
+     - 0.214
+     - 2,479
+     - 0.072
+   * - SRAM address
+     - 231
+     - 0.023
+     - 193
+     - 0.004
+   * - SRAM control
+     - 57
+     - 0.009
+     - 30
+     - 0.004
+   * - registers behind input ports
+     - 2,273
+     - 0.203
+     - 1,525
+     - 0.221
+   * - scan shift
+     - 2,098
+     - 0.033
+     - 3,446
+     - 0.050
+   * - other register pairs
+     - 1,243
+     - 0.094
+     - 808
+     - 0.040
+   * - all
+     - 9,869
+     - 0.576
+     - 8,481
+     - 0.390
+
+The hold buffers at the SRAM data pins draw a third of what they drew, 2.9 uW per hundred buffers against 5.4,
+and there are 1,488 fewer of them. The data bits now load only on a write grant, so the buffers behind them switch
+only then. The buffers behind the input
+ports are not gated and draw about the same.
+
 The grouping script held its classes to the report's own figures:
 
 .. code-block:: text
