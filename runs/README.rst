@@ -339,5 +339,15 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 60,047 (ECO 60,170)
      - 9,021 (ECO 9,027)
+   * - :doc:`l06_clean_rebuilds`
+     - 570e0e9 (release 1.2)
+     - final, run 25, ``make signoff`` with the record compared: SIGNOFF PASS udine_ulgb (29); SIGNOFF PASS udine_ulgb_eco (30)
+     - +49.6 (sign-off +50.4; ECO +50.5)
+     - 0
+     - +7.9 (sign-off +7.9; ECO +6.0 at 10 ps)
+     - none
+     - 0
+     - 60,047 (ECO 60,170)
+     - 9,021 (ECO 9,027)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -350,3 +350,31 @@ of the wire length was not measured. ``--record`` rewrote both levels' rows of
 
 .. image:: l07_routed.png
    :alt: Routed base of run 24, release 1.2: the floorplan of release 1.1 with the clock gates in the bank channels
+
+Run 25 (570e0e9), release 1.2 repeated
+--------------------------------------
+
+Run 25 repeated the build in a new clean clone at 570e0e9, which adds only run 24's recorded figures to 97a60bd,
+with ``make signoff THREADS=8`` and no ``--record``, so that each level's ``record`` check compares the run with
+run 24's figures. It took 54 minutes (3,236 s) and exited 0; ``make views`` on run 24's layouts, a rebuild of
+release 1.1's base and its power check shared the machine with it. Both levels passed with the record compared:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS udine_ulgb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS udine_ulgb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of both levels equals run 24's, and the project's checks repeated run 24's lines on both layouts. The
+final DEF and netlist of both levels equal run 24's byte for byte. The GDS files have the same length and differ
+only in the date fields of their library and structure headers (213 records):
+
+.. code-block:: text
+
+   0d2ff0f9bbc678a7d9453cbfa2d328fe  udine_ulgb/6_final.def
+   327b853b854ca09ebaad607a5574f322  udine_ulgb/6_final.gds
+   59abecdb18e35cf8359b1d35c85d9b4b  udine_ulgb/6_final.v
+   ee637eb57f9da9f8f9a592deaab49a31  udine_ulgb_eco/6_final.def
+   a1c77cf3fc68d5784eb3ae5030d73d57  udine_ulgb_eco/6_final.gds
+   b3d891d7fe1b55a1272cb8123efb88d7  udine_ulgb_eco/6_final.v
