@@ -378,3 +378,15 @@ only in the date fields of their library and structure headers (213 records):
    ee637eb57f9da9f8f9a592deaab49a31  udine_ulgb_eco/6_final.def
    a1c77cf3fc68d5784eb3ae5030d73d57  udine_ulgb_eco/6_final.gds
    b3d891d7fe1b55a1272cb8123efb88d7  udine_ulgb_eco/6_final.v
+
+The release runs of release 1.2 judged run 25's layouts in run 25's checkout at 7ab9428, one after the other (17
+and 13 minutes), while a CI run of ddf1c91 shared the machine:
+
+.. code-block:: text
+
+   signoff run signoff/udine_ulgb_eco.toml --release -D base=build/udine_ulgb -D eco=build/udine_ulgb_eco --out build/release_eco
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS udine_ulgb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/udine_ulgb.toml --release --out build/release_base
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS udine_ulgb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

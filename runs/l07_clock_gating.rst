@@ -136,6 +136,13 @@ largest gate output slew over both corners is 56.3 ps (``u_xbar0.g_bank[6].g_dat
 macro clock pins at 32.8 ps at most. Sign-off's clock transition check, at TT, reads 51.3 ps at worst over all
 clock pins.
 
+The SRAM hold budget is taken at the SRAM gates' outputs. At the tree stage (``reports/4_1_sram_clocks.rpt``)
+each bank's SRAM clock arrives 15.7 to 56.9 ps ahead of the mean arrival on the clock net that drives most of
+its input registers (32 flops behind one gate), on estimated wires, so a bank's
+inputs need that much less delay for their 50 ps of hold than with the clocks equal; the descriptor memories'
+clocks arrive 14.1 and 14.2 ps after their one register. Sign-off's hold passes at every corner on the routed
+layout, SRAM inputs included.
+
 The project's checks on the routed layout (``make checks``):
 
 .. code-block:: text
