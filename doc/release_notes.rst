@@ -1,6 +1,78 @@
 Release notes
 =============
 
+Udine-ULGB 1.2
+--------------
+
+Release 1.2 is the design of commit 97a60bd, built and judged by run 24, one ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout at eight threads. Commit 570e0e9 adds the run's recorded figures, and run 25 rebuilt that
+commit from a clean checkout with ``make signoff`` at eight threads, with the same DEF and netlist files and every
+figure equal to run 24's, the record compared. The release runs judged run 25's layouts at commit 7ab9428, whose
+changes after 570e0e9 are run records, documents and the project's power and hold-class reports, with no change
+to the RTL, constraints, flow or ECO script (``runs/l06_clean_rebuilds.rst``). Its RTL is
+frozen at 407345f, which adds the clock gates of the specification's clock gating section to the RTL of release
+1.1; the bench is release 1.1's. Both revisions are signed off. The release delivers them as routed databases, GDS
+and the hand-off views that ``make views`` writes and reads back (``runs/h01_handoff_views.rst``,
+:doc:`integration`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Verdicts of runs 24 and 25
+     - Release run on run 25's layout at 7ab9428
+   * - base
+     - ``udine_ulgb``
+     - ``SIGNOFF PASS udine_ulgb: 28 passed`` (run 24, ``--record``), ``29 passed`` (run 25, record compared)
+     - ``signoff run --release``: ``SIGNOFF PASS udine_ulgb: 29 passed``, the record compared (17 of 17)
+   * - ECO
+     - ``udine_ulgb_eco``
+     - ``SIGNOFF PASS udine_ulgb_eco: 29 passed`` (run 24), ``30 passed`` (run 25)
+     - ``signoff run --release``: ``SIGNOFF PASS udine_ulgb_eco: 30 passed``, the record compared (18 of 18)
+
+The release lowers the workload power at TT from 132.0 mW to 81.2 mW, and the standard cells' share of it from
+27.5 mW to 20.1 mW, against the goals of 100 mW and 22 mW that the limits of this release add
+(``runs/p02_power_release_1_2.rst``). Every SRAM figure in them is an estimate on the kit's abstract views, which
+charge the clock pin's full energy on every edge. A compiled memory with its enable low draws less, so on silicon
+the saving of the SRAM gates would be smaller than these figures show. The SRAM clock pins now see 46,131 edges
+on the workload instead of 277,902: every access, and the 14 edges of the core's reset, in which every gate is
+open.
+
+What changed against 1.1:
+
+- 222 clock gates (release 1.1 had the 24 of the input FIFOs): one for each SRAM, an address gate, four data
+  gates and four capture gates for each bank's registers, and 36 gates in the PRB map. Each takes ``scan_en`` as
+  its test enable and is open while its domain is in reset, so function, latencies, ports and scan are as in 1.1.
+- The clock tree places the gates where leaf buffers stood. Insertion at SS is 344.5 ps (1.1: 309.5 ps) and skew
+  70.5 ps (1.1: 51.3 ps), by the project's check, against limits of 350 and 80 ps (``runs/l07_clock_gating.rst``).
+- The base's setup at SS is +50.4 ps (1.1: +28.7 ps) and hold at FF +7.9 ps (1.1: +8.0 ps). The ECO revision's
+  setup at SS is +50.5 ps (1.1: +5.4 ps) and its hold at FF +6.0 ps with 10 ps of uncertainty (1.1: +3.0 ps): the
+  ECO now aims hold 6 ps over zero, and changed 0.30% of the instances (``runs/e01_eco_revision.rst``).
+- Hold buffers are 6.01% of the base's cell area (1.1: 7.34%) and 6.07% of the ECO revision's.
+- ``make eco`` takes about 3 minutes on the new base at eight threads: no length round is needed, each detailed
+  route of a round takes about 2 s, and a layout that a round left unchanged is not extracted again.
+- make no longer warns of overriding recipes: the ECO revision's final layout, GDS and pictures keep one recipe
+  each.
+
+What to know in 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- Every timing figure through an SRAM rests on the typical-only SRAM views with a 10% derate, and every power
+  figure on the SRAMs' views and the specification's 3 mW a bank and 1 mW a table, so both are estimates.
+- Clock insertion at SS is 5.5 ps under its 350 ps limit by the project's check; the latest sink is an address
+  register of ``u_xbar0``'s bank 0, behind its address gate. A chip that balances its tree to the block's mean arrival takes the figures of
+  :doc:`integration`, which changed with this release.
+- The grant path to the address gates closed with +116.5 ps at placement, 1 ps over the 47 ps margin that the
+  specification sets for keeping the input register's gating at the clock tree stage's estimate, and with
+  +96.6 ps on the routed layout (``runs/l07_clock_gating.rst``).
+- The PUSCH mappers, the drain, the PUCCH and SRS mappers and the PUSCH FIFOs are not gated, and are now the
+  largest register groups (4.6 of 6.8 mW of registers).
+- The sign-off command draws its mutants from the RTL, so the gated RTL gave a new draw. It still counts six
+  survivors, and passes its scores (90% over all modules, 85% of control logic); each survivor is answered by a
+  directed case or a formal proof outside its twelve-run bench (``runs/r07_mutants_release_1_2.rst``).
+- The three SPEF views are equal, because the kit has one set of extraction rules.
+
 Udine-ULGB 1.1
 --------------
 
