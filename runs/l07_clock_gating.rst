@@ -6,8 +6,8 @@ four data gates and four capture gates for each bank's input and capture registe
 and the FIFO gates that release 1.1 had (the specification's clock gating section). This record is how the flow
 places and clocks them, judged at placement and at the clock tree as the specification asks: the grant's slack to
 the new gates at SS, the tree's insertion and skew by ``checks/clock_tree.py``, the slew at each gate output and
-macro clock pin, and the hold buffers by class. All runs here are ``make gds THREADS=8`` of the base on one
-machine; figures at SS in functional mode unless named otherwise.
+macro clock pin, and the hold buffers by class. All runs here are ``make gds THREADS=8`` of the base; figures
+at SS in functional mode unless named otherwise.
 
 Cause
 -----
