@@ -119,3 +119,6 @@ SIGNOFF_LEVEL_STATUS += $(ECO_LOGS)/signoff.status
 signoff: eco-signoff-step
 eco-signoff-step: $(RESULTS_DIR)/6_final.gds
 	@mkdir -p $(ECO_LOGS); $(MAKE) --no-print-directory signoff-eco; echo $$? > $(ECO_LOGS)/signoff.status
+
+# The fix revision, on the ECO level's routed database
+include eco/fix/fix.mk
