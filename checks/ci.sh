@@ -42,6 +42,8 @@ step flow_to_placement make place
 step floorplan_check make floorplan-check
 step equivalence make equivalence
 step early_signoff make early
+step fix_function make fix-function
+step fix_early_signoff make fix-early
 
 grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" "$OUT/signoff_function.log" || true
 echo "ci: failed steps: ${failures[*]:-none}"
