@@ -24,3 +24,8 @@ proc eco_setup_options {} {
 proc eco_hold_options {} {
   return {-hold_missed_only -skip_cell_moves}
 }
+
+# Routing violations of the whole routed design, counted without routing
+proc route_check {report} {
+  detailed_route -check_only -output_drc $report
+}
