@@ -122,3 +122,4 @@ eco-signoff-step: $(RESULTS_DIR)/6_final.gds
 
 # The fix revision, on the ECO level's routed database
 include eco/fix/fix.mk
+include eco/fix/layout.mk

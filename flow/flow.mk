@@ -219,9 +219,9 @@ $(eval $(call stage_inputs,5_4_fill,$(RESULTS_DIR)/5_3_shift_hold.odb flow/fill.
 $(RESULTS_DIR)/5_4_fill.odb: $(STAMP_DIR)/5_4_fill.in
 	$(call STAGE,flow/fill.tcl,$@)
 
-# The ECO revision's folder takes its final layout, GDS and pictures from eco/eco.mk alone, also where make runs
-# with RESULTS_DIR set to that folder, as the checks of make signoff-eco do
-ifneq ($(abspath $(RESULTS_DIR)),$(abspath $(ECO_DIR)))
+# The ECO and fix revisions' folders take their final layouts, GDS and pictures from eco/ alone, also where make runs
+# with RESULTS_DIR set to one of them, as the checks of make signoff-eco and signoff-fix do
+ifeq ($(filter $(abspath $(RESULTS_DIR)),$(abspath $(ECO_DIR) $(FIX_DIR))),)
 $(eval $(call stage_inputs,6_final,$(RESULTS_DIR)/5_4_fill.odb flow/final.tcl flow/timing_report.tcl $(FLOW_SCRIPTS)))
 $(RESULTS_DIR)/6_final.odb $(FINAL_DEF) $(RESULTS_DIR)/6_final.v &: $(STAMP_DIR)/6_final.in
 	$(call STAGE,flow/final.tcl,$(RESULTS_DIR)/6_final.odb)

@@ -3,6 +3,7 @@ design = "$fix/design.json"
 
 # The fix level's own build: patched sources, their synthesis and design description, and the layout
 [vars]
+eco = "build/udine_ulgb_eco"
 fix = "build/udine_ulgb_fix"
 
 # The synthesis of the patched RTL stands as the synthesized netlist, so equiv proves the fix netlist equal to it
@@ -10,6 +11,14 @@ fix = "build/udine_ulgb_fix"
 synth = "$fix/1_synth.v"
 def = "$fix/6_final.def"
 gds = "$fix/6_final.gds"
+
+# A metal-only change on the stepping's routed database. The clock trunk runs on M6 and M7 and the supply alone
+# on M8 and M9, so their wires and vias stay as they are; the fix's own nets route on M2 to M5.
+[frozen]
+start = "$eco/6_final.def"
+keep = ["base_layers", "clock_tree", "pins", "ports", "outline"]
+layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the fix revision changes only metal and via layers: every cell, fill and tap of the stepping stays where it is, spares included, and only the nets that the change touches are routed again"
 
 [[mode]]
 name = "func"
@@ -110,3 +119,14 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode holds both synchronizers' outputs inactive, so the resets reach no register that shifts"
+
+# Only the nets that the change touches are routed again: the 52 nets that its gates drive, the 46 nets of the
+# layout that they read or whose register pin they take over, and the tie-low nets of the 14 clusters whose spares
+# it uses (eco/fix/change.txt, mapped by eco/fix/fix.tcl)
+[[goal]]
+figure = "nets_rerouted"
+max = 112
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0

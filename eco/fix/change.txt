@@ -1,8 +1,8 @@
 # Gate-level change of the fix revision, mapped onto spare cells by eco/fix/fix.tcl
 #
 # Each gate line reads: gate NAME FUNCTION AREA OUTPUT INPUT...
-#   FUNCTION  INV BUF NAND2 NOR2 AND2 AND3 OR2 OR3 AOI22 OAI22 XOR2 (AND2 and OR2 take a spare AND3 or OR3 with
-#             its third input tied off)
+#   FUNCTION  INV BUF NAND2 NOR2 AND2 AND3 OR2 OR3 AOI22 OAI22 XOR2 (AND2 and OR2 take a spare AND3 or OR3
+#             whose third input joins the second)
 #   AREA      ring or overlap: the changed logic whose spares it draws on
 #   OUTPUT    n:NAME, a new net, or d:REGISTER, whose D pin leaves its net and takes this gate's output
 #   INPUT     n:NAME, a new net; d:REGISTER, the net on the register's D pin before the change; qn:REGISTER, the
@@ -60,14 +60,15 @@ gate rank_v1           INV  overlap n:rank_v1 qn:u_desc_engine.range_valid[1]
 gate rank_v2           INV  overlap n:rank_v2 qn:u_desc_engine.range_valid[2]
 gate rank_sel_a        AND3 overlap n:rank_sel_a n:rank_equal n:rank_o0 n:rank_v0
 gate rank_sel_b        AND3 overlap n:rank_sel_b n:rank_v1 pin:u_desc_engine._2225_/Y pin:_09556_/Y
-gate rank_sel          AND2 overlap n:rank_sel n:rank_sel_a n:rank_sel_b
-gate rank_sel_n        INV  overlap n:rank_sel_n n:rank_sel
+gate rank_sel_raw      AND2 overlap n:rank_sel_raw n:rank_sel_a n:rank_sel_b
+gate rank_sel_n        INV  overlap n:rank_sel_n n:rank_sel_raw
+gate rank_sel          INV  overlap n:rank_sel n:rank_sel_n
 gate rank_s1           INV  overlap n:rank_s1 qn:u_cfg_link.cfg[6]
 gate rank_s0           INV  overlap n:rank_s0 qn:u_cfg_link.cfg[5]
 gate rank_ge_high      NOR2 overlap n:rank_ge_high qn:u_cfg_link.cfg[8] n:rank_s1
 gate rank_ge_or_high   NAND2 overlap n:rank_ge_or_high qn:u_cfg_link.cfg[8] n:rank_s1
 gate rank_ge_or_low    NAND2 overlap n:rank_ge_or_low qn:u_cfg_link.cfg[7] n:rank_s0
-gate rank_g_n          AOI22 overlap n:rank_g_n n:rank_ge_or_high n:rank_ge_or_low n:rank_ge_high 1
+gate rank_g_n          AOI22 overlap n:rank_g_n n:rank_ge_or_high n:rank_ge_or_low n:rank_ge_high n:rank_ge_high
 gate rank_g            INV  overlap n:rank_g n:rank_g_n
 gate rank_keep0        OR3  overlap n:rank_keep0 n:rank_g qn:u_desc_engine.overlap[1] qn:u_desc_engine.range_valid[2]
 gate rank_keep1_a      AND3 overlap n:rank_keep1_a n:rank_g_n n:rank_o1 n:rank_v2

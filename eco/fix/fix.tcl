@@ -1,0 +1,584 @@
+# Metal-only fix on the stepping's routed database: the gates of eco/fix/change.txt on free spare cells
+
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(FIX_START_DB)
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The router's own check of the routed design, where the place-and-route
+# program's hooks give none
+if {![llength [info commands route_check]]} {
+  proc route_check {report} {
+    drt::check_drc -output_file $report
+  }
+}
+
+# Spare kinds by master, and the input pins in the order that change.txt gives them
+set spare_kinds {
+  INVx2 inv BUFx2 buf NAND2x1 nand2 NOR2x1 nor2 AND3x1 and3 OR3x1 or3 AOI22x1 aoi22 OAI22x1 oai22 XOR2x1 xor2
+  SDFHx1 flop TIEHIx1 tiehi TIELOx1 tielo
+}
+set function_kinds {
+  INV inv BUF buf NAND2 nand2 NOR2 nor2 AND2 and3 AND3 and3 OR2 or3 OR3 or3 AOI22 aoi22 OAI22 oai22 XOR2 xor2
+}
+set kind_inputs {
+  inv {A} buf {A} nand2 {A B} nor2 {A B} and3 {A B C} or3 {A B C} aoi22 {A1 A2 B1 B2} oai22 {A1 A2 B1 B2}
+  xor2 {A B}
+}
+# A three-input spare doing a two-input function takes its second input
+# twice, which needs no route to a tie cell
+set doubled {AND2 OR2}
+
+proc fail {message} {
+  error "fix: $message"
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Spares by cluster, found by name and master
+set spares {}
+set clusters {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_x\d+_y\d+)_} [$inst getName] -> cluster]} continue
+  set master [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
+  if {![dict exists $spare_kinds $master]} {
+    fail "spare [$inst getName] is a $master, which no cluster holds"
+  }
+  set kind [dict get $spare_kinds $master]
+  dict lappend clusters $cluster $inst
+  if {$kind in {tiehi tielo}} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set ties $cluster $kind [$iterm getNet]
+      }
+    }
+    continue
+  }
+  dict set spares [$inst getName] [dict create kind $kind cluster $cluster inst $inst used 0]
+}
+puts "fix: [dict size $clusters] spare clusters, [dict size $spares] spare gates"
+if {![dict size $spares]} {
+  fail "no spare cells in [file tail $::env(FIX_START_DB)]"
+}
+
+# A spare is free while every input sits on its cluster's tie-low net and its output drives nothing
+proc spare_free {name} {
+  global spares ties
+  set inst [dict get $spares $name inst]
+  set low [dict get $ties [dict get $spares $name cluster] tielo]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        return 0
+      }
+    } elseif {$net ne $low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Registers by their RTL name, which the netlist extends with the flop's kind after a '$'
+set registers {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^([^$]+)\$_} $name -> register]} {
+    dict set registers $register $inst
+  }
+}
+
+proc register_pin {register pin} {
+  global registers
+  if {![dict exists $registers $register]} {
+    fail "no register $register in the stepping's netlist"
+  }
+  set iterm [[dict get $registers $register] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    fail "register $register has no net on $pin"
+  }
+  return $iterm
+}
+
+proc find_instance {name} {
+  global block
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  fail "no instance $name in the stepping's netlist"
+}
+
+# A port's signal is read behind its input buffer and hold buffers, from the
+# deepest net of that buffer tree whose wires keep off the frozen layers, so
+# that no new branch joins the pin's own wire on M6 or M7 and a new path
+# keeps most of the old paths' hold delay
+proc port_net {net} {
+  global frozen_layers
+  set best {}
+  set best_depth -1
+  set level [list $net]
+  for {set depth 0} {[llength $level]} {incr depth} {
+    set next {}
+    foreach candidate $level {
+      set frozen 0
+      foreach layer [wire_layers $candidate] {
+        if {$layer in $frozen_layers} {
+          set frozen 1
+        }
+      }
+      if {$depth > 0 && !$frozen && $depth > $best_depth} {
+        set best $candidate
+        set best_depth $depth
+      }
+      foreach iterm [$candidate getITerms] {
+        set buffer [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+        foreach output [$buffer getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  if {$best eq ""} {
+    fail "no buffered net of port [$net getName] keeps off the frozen layers"
+  }
+  set cells {}
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  return [list $best $cells]
+}
+
+# The net and the cells that anchor a signal of change.txt, before any edit
+proc resolve {signal} {
+  global block
+  switch -regexp -matchvar parts -- $signal {
+    {^d:(.+)$} {
+      set iterm [register_pin [lindex $parts 1] D]
+      return [list [$iterm getNet] [list [$iterm getInst]]]
+    }
+    {^qn:(.+)$} {
+      set iterm [register_pin [lindex $parts 1] QN]
+      return [list [$iterm getNet] [list [$iterm getInst]]]
+    }
+    {^pin:(.+)/(\w+)$} {
+      set inst [find_instance [lindex $parts 1]]
+      set iterm [$inst findITerm [lindex $parts 2]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "$signal has no net"
+      }
+      return [list [$iterm getNet] [list $inst]]
+    }
+    {^port:(.+)$} {
+      set bterm [$block findBTerm [lindex $parts 1]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "no input port [lindex $parts 1]"
+      }
+      return [port_net [$bterm getNet]]
+    }
+  }
+  fail "cannot resolve $signal"
+}
+
+# Wires on the frozen layers stay as they are: no touched net may have any
+set frozen_layers $::env(FIX_FROZEN_LAYERS)
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      dict set layers [[$shape getTechLayer] getName] 1
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    dict set layers [[$via getBottomLayer] getName] 1
+    dict set layers [[$via getTopLayer] getName] 1
+  }
+  return [dict keys $layers]
+}
+
+# Change
+set gates {}
+set stream [open $::env(FIX_CHANGE)]
+foreach line [split [read $stream] \n] {
+  set words [regsub {#.*} $line {}]
+  if {![llength $words]} continue
+  lassign $words keyword name function area output
+  if {$keyword ne "gate" || ![dict exists $function_kinds $function]} {
+    fail "cannot read change line: $line"
+  }
+  dict set gates $name [dict create function $function area $area output $output inputs [lrange $words 5 end]]
+}
+close $stream
+puts "fix: [dict size $gates] gates in [file tail $::env(FIX_CHANGE)]"
+
+# Every anchor is resolved on the unchanged database, so d:REGISTER reads the register's old D net
+set signals {}
+dict for {name gate} $gates {
+  foreach signal [concat [list [dict get $gate output]] [dict get $gate inputs]] {
+    if {[regexp {^(n:|[01]$)} $signal] || [dict exists $signals $signal]} continue
+    dict set signals $signal [resolve $signal]
+  }
+}
+
+# Each gate's place is the mean of the cells it connects to; gates that only
+# connect to other new gates take the mean of those, found in a few passes
+set places {}
+dict for {name gate} $gates {
+  set points {}
+  foreach signal [concat [list [dict get $gate output]] [dict get $gate inputs]] {
+    if {![dict exists $signals $signal]} continue
+    foreach inst [lindex [dict get $signals $signal] 1] {
+      lappend points [location $inst]
+    }
+  }
+  if {[llength $points]} {
+    dict set places $name $points
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  dict for {name gate} $gates {
+    if {[dict exists $places $name]} continue
+    set points {}
+    dict for {other other_gate} $gates {
+      if {![dict exists $places $other]} continue
+      set linked [expr {[dict get $other_gate output] in [dict get $gate inputs] ||
+                        [dict get $gate output] in [dict get $other_gate inputs]}]
+      if {$linked} {
+        lappend points {*}[dict get $places $other]
+      }
+    }
+    if {[llength $points]} {
+      dict set places $name $points
+    }
+  }
+}
+proc mean {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Nearest free spare of each gate's kind, gates with the most anchors first.
+# Two more passes move each gate to the free spare nearest the mean of its
+# anchors and of the spares that its linked gates took.
+proc nearest_spare {kind x y} {
+  global spares
+  set best {}
+  set best_distance {}
+  dict for {spare entry} $spares {
+    if {[dict get $entry kind] ne $kind || [dict get $entry used] || ![spare_free $spare]} continue
+    lassign [location [dict get $entry inst]] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $spare
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+proc linked_spares {name} {
+  global gates mapping spares
+  set gate [dict get $gates $name]
+  set points {}
+  dict for {other other_gate} $gates {
+    if {$other eq $name || ![dict exists $mapping $other]} continue
+    if {[dict get $other_gate output] in [dict get $gate inputs] ||
+        [dict get $gate output] in [dict get $other_gate inputs]} {
+      lappend points [location [dict get $spares [dict get $mapping $other spare] inst]]
+    }
+  }
+  return $points
+}
+set order [lsort -decreasing -command {apply {{a b} {
+  expr {[llength [dict get $::places $a]] - [llength [dict get $::places $b]]}
+}}} [dict keys $places]]
+set mapping {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach name $order {
+    set kind [dict get $function_kinds [dict get $gates $name function]]
+    if {$pass > 0} {
+      dict set spares [dict get $mapping $name spare] used 0
+    }
+    lassign [mean [concat [dict get $places $name] [linked_spares $name]]] x y
+    lassign [nearest_spare $kind $x $y] best best_distance
+    if {$best eq ""} {
+      fail "no free $kind spare for $name"
+    }
+    dict set spares $best used 1
+    dict set mapping $name [dict create spare $best distance [expr {double($best_distance) / $dbu}]]
+  }
+}
+
+# Edits: new nets first, then each spare's inputs and output
+proc new_net {name} {
+  global block
+  set net [odb::dbNet_create $block fix_$name]
+  if {$net eq "NULL"} {
+    fail "net fix_$name exists already"
+  }
+  $net setSigType SIGNAL
+  return $net
+}
+set touched {}
+set nets {}
+dict for {name gate} $gates {
+  set output [dict get $gate output]
+  if {[string match n:* $output]} {
+    dict set nets $output [new_net [string range $output 2 end]]
+  } else {
+    dict set nets $output [new_net $name]
+  }
+}
+dict for {name gate} $gates {
+  set spare [dict get $mapping $name spare]
+  set inst [dict get $spares $spare inst]
+  set cluster [dict get $spares $spare cluster]
+  set kind [dict get $spares $spare kind]
+  $inst setDoNotTouch 0
+  set inputs [dict get $gate inputs]
+  if {[dict get $gate function] in $doubled} {
+    lappend inputs [lindex $inputs end]
+  }
+  foreach pin [dict get $kind_inputs $kind] signal $inputs {
+    set iterm [$inst findITerm $pin]
+    dict set touched [[$iterm getNet] getName] 1
+    switch -regexp -- $signal {
+      {^0$} { set net [dict get $ties $cluster tielo] }
+      {^1$} { set net [dict get $ties $cluster tiehi] }
+      {^n:} { set net [dict get $nets $signal] }
+      default { set net [lindex [dict get $signals $signal] 0] }
+    }
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] 1
+  }
+  set output [dict get $gate output]
+  set net [dict get $nets $output]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+  }
+  dict set touched [$net getName] 1
+  # a register's D pin leaves its old net for the gate's output
+  if {[regexp {^d:(.+)$} $output -> register]} {
+    set d [register_pin $register D]
+    dict set touched [[$d getNet] getName] 1
+    $d disconnect
+    $d connect $net
+  }
+  $inst setDoNotTouch 1
+}
+
+# A net left with loads and no driver gets its cluster's tie-low
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  incr drivers [llength [$net getBTerms]]
+  if {!$drivers && [llength [$net getITerms]]} {
+    fail "net $name has no driver after the edits"
+  }
+}
+
+# Spares used, with the distance from the gate's place to the spare and the
+# longest reach of the spare's output to a load
+proc output_reach {inst} {
+  global dbu
+  lassign [location $inst] x y
+  set reach 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [location [$load getInst]] lx ly
+      set reach [expr {max($reach, abs($lx - $x) + abs($ly - $y))}]
+    }
+  }
+  return [expr {double($reach) / $dbu}]
+}
+set stream [open $::env(REPORTS_DIR)/fix_spares.tsv w]
+puts $stream "gate\tfunction\tarea\tspare\tcell\tcluster\tdistance_um\treach_um"
+dict for {name entry} $mapping {
+  set spare [dict get $entry spare]
+  set inst [dict get $spares $spare inst]
+  puts $stream [join [list $name [dict get $gates $name function] [dict get $gates $name area] $spare \
+    [[$inst getMaster] getName] [dict get $spares $spare cluster] [format %.1f [dict get $entry distance]] \
+    [format %.1f [output_reach $inst]]] \t]
+}
+close $stream
+
+# Only the touched nets are routed again, on the layers below the frozen ones
+set stream [open $::env(REPORTS_DIR)/fix_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+set new_nets 0
+set tie_nets 0
+dict for {name -} $touched {
+  if {[string match fix_* $name]} {
+    incr new_nets
+  } elseif {[regexp {^spare_x\d+_y\d+_(lo|hi)$} $name]} {
+    incr tie_nets
+  }
+}
+puts "fix: [dict size $touched] nets touched: $new_nets new, $tie_nets spare ties,\
+  [expr {[dict size $touched] - $new_nets - $tie_nets}] of the layout read or taken over"
+global_route -start_incremental
+set kept {}
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  keep_net_layers $name $::env(FIX_ROUTING_LAYERS)
+  foreach layer [wire_layers $net] {
+    if {$layer in $frozen_layers} {
+      lappend kept $name
+      break
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[llength $kept]} {
+  fail "touched nets with wires on frozen layers: $kept"
+}
+global_route -end_incremental
+
+# The router moves other nets' wires to make way, the clock's too. Every
+# other net near the touched ones is held: its wires are copied as special
+# wires, which the router takes as fixed, and the copies go after the route.
+proc hold_wires {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    set box [$shape getBox]
+    if {![$shape isVia]} {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set origin [$via getBBox]
+    odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}] NONE
+  }
+  $net setSpecial
+}
+proc release_wires {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+set reach [expr {round($::env(FIX_HOLD_REACH) * $dbu)}]
+set xs {}
+set ys {}
+dict for {name -} $touched {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+}
+set x0 [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+set x1 [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+set y0 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+set y1 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+set near {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+  set box [[$net getWire] getBBox]
+  if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+  lappend near $net
+}
+puts "fix: [llength $near] nets near the touched ones are held while the router runs"
+
+# Violations left by a route, and the touched nets in them
+proc route_violations {report} {
+  global touched
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach name [regexp -all -inline {net:\S+} $text] {
+    set name [string range $name 4 end]
+    if {[dict exists $touched $name]} {
+      dict set nets $name 1
+    }
+  }
+  return [list [regexp -all {violation type:} $text] [dict keys $nets]]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  foreach net $near {
+    hold_wires $net
+  }
+  set start [clock milliseconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/fix_route_drc.rpt -verbose 1
+  puts [format "fix: detailed route, round %d: %.1f s" $round [expr {([clock milliseconds] - $start) / 1000.0}]]
+  foreach net $near {
+    release_wires $net
+  }
+  route_check $::env(REPORTS_DIR)/fix_route_check.rpt
+  lassign [route_violations $::env(REPORTS_DIR)/fix_route_check.rpt] count nets
+  puts "fix: round $round leaves $count violations, on touched nets [join $nets { }]"
+  if {!$count} break
+  # the touched nets in the violations are routed again from scratch
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+if {$count} {
+  fail "$count routing violations left after $round rounds, see fix_route_check.rpt"
+}
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
