@@ -1,5 +1,2 @@
-+test=priority_core_reset
-+test=priority_ring_reset
-+test=overlap_reset_value
-+test=overlap_equal_levels
-+test=revision
+# Runs of the patched bench beyond the locked bench's twelve, plusargs of one run a line. The fix's checks are
+# carried by the locked runs, because sign-off takes twelve runs at most, so this list is empty.

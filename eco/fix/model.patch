@@ -68,7 +68,7 @@ index 7b1e9d3..245319d 100644
  
  ENTRY_FIELDS = (
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index 6518e71..9f9a04b 100755
+index 6518e71..4910000 100755
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
 @@ -130,6 +130,25 @@ def desc_line(word):
@@ -107,26 +107,8 @@ index 6518e71..9f9a04b 100755
  
      generated = (
          "Every file here is written by tests/cases/generate.py with a fixed seed, from compliant sources "
-@@ -339,14 +361,14 @@ def mixed():
-     ]
-     configs = [DEFAULT, Config(priority=0x36), Config(priority=0x3F)]
-     about = """
--Three slots of PUCCH and SRS with PUSCH. Slot 0 runs the default priority (PUCCH above PUSCH above SRS): in
-+Three slots of PUCCH and SRS with PUSCH. Slot 0 runs the default priority (PUSCH above PUCCH above SRS): in
- symbols 0 and 1 all three are disjoint and kept, in symbol 5 PUSCH on PRBs 0 to 99, PUCCH on PRB 0 and SRS on
--PRBs 96 to 99 give PUCCH and SRS kept and PUSCH dropped. A second PUSCH entry on symbols 3 and 4 is rejected and
-+PRBs 96 to 99 give PUSCH kept and PUCCH and SRS dropped. A second PUSCH entry on symbols 3 and 4 is rejected and
- sends nothing. PUCCH at 250 with length 30 in symbols 8 and 9 is rejected, so SRS on PRBs 240 to 272 is kept in
- symbol 8, and in symbol 9 a one-layer PUSCH on PRBs 230 to 249 drops it. PUCCH with length 0 in symbol 12 is
- rejected beside a full-band SRS. An entry with channel code 3 is ignored, and ignored bits of the descriptor
- words are random. Slot 1 runs PRIORITY 0x36 (SRS above PUSCH above PUCCH), and slot 2 runs PRIORITY 0x3F (equal
--levels, ranked PUCCH above PUSCH above SRS).
-+levels, ranked PUSCH above PUCCH above SRS).
- """
-     write_case("mixed", about, tables, configs, seed=6, ignored_bits=True)
- 
-@@ -475,8 +497,93 @@ drained.
-     write_case("map_groups", about, tables, [DEFAULT] * 3, seed=10)
+@@ -282,9 +304,46 @@ in symbols 7 to 13, where the PTRS ports are limited to one.
+     write_case("dmrs_ptrs_two", about, tables, [config] * 2, seed=4)
  
  
 +def overlap_entries():
@@ -153,73 +135,95 @@ index 6518e71..9f9a04b 100755
 +
 +
 +OVERLAP_ABOUT = """
-+Every slot has the same overlaps. In symbols 0 and 1 a two-layer PUSCH on PRBs 0 to 99, with DMRS in symbol 1,
-+meets PUCCH on PRB 10 and SRS on PRBs 10 and 11. In symbols 2 and 3 the same PUSCH meets PUCCH on PRB 0 and SRS on
-+PRBs 96 to 99. In symbols 4 and 5 a two-layer PUSCH on PRBs 20 to 59 meets PUCCH on PRBs 55 to 64, and SRS on PRBs
-+60 to 63 overlaps the PUCCH alone. In symbol 6 a two-layer PUSCH on PRBs 100 to 199 and PUCCH on PRBs 250 and 251
-+are disjoint, and in symbol 7 the same PUSCH meets PUCCH on PRB 150 while SRS on PRBs 250 to 265 stands apart.
-+Symbol 8 has PUCCH on PRBs 150 and 151 and SRS on PRBs 148 to 163, symbol 9 a two-layer PUSCH on PRBs 100 to 199
-+and SRS on PRBs 199 to 214, and symbol 10 a one-layer PUSCH on PRBs 30 to 39 and PUCCH on PRB 35. Symbols 11 to 13
-+are empty. Where PUSCH and PUCCH share a level or PUSCH is above, PUSCH is kept wherever it meets PUCCH, on both
-+layers where it has two, and the dropped PUCCH drops nothing, so SRS is kept in symbols 4 and 5.
++The overlap table: in symbols 0 and 1 a two-layer PUSCH on PRBs 0 to 99, with DMRS in symbol 1, meets PUCCH on
++PRB 10 and SRS on PRBs 10 and 11. In symbols 2 and 3 the same PUSCH meets PUCCH on PRB 0 and SRS on PRBs 96 to 99.
++In symbols 4 and 5 a two-layer PUSCH on PRBs 20 to 59 meets PUCCH on PRBs 55 to 64, and SRS on PRBs 60 to 63
++overlaps the PUCCH alone. In symbol 6 a two-layer PUSCH on PRBs 100 to 199 and PUCCH on PRBs 250 and 251 are
++disjoint, and in symbol 7 the same PUSCH meets PUCCH on PRB 150 while SRS on PRBs 250 to 265 stands apart. Symbol 8
++has PUCCH on PRBs 150 and 151 and SRS on PRBs 148 to 163, symbol 9 a two-layer PUSCH on PRBs 100 to 199 and SRS on
++PRBs 199 to 214, and symbol 10 a one-layer PUSCH on PRBs 30 to 39 and PUCCH on PRB 35. Symbols 11 to 13 are empty.
++Where PUSCH and PUCCH share a level or PUSCH is above, PUSCH is kept wherever it meets PUCCH, on both layers where
++it has two, and the dropped PUCCH drops nothing, so SRS is kept in symbols 4 and 5.
 +"""
 +
 +
-+def overlap_reset_value():
-+    about = """
-+One slot for +test=overlap_reset_value, which commits nothing, so the slot runs on the reset value of PRIORITY
-+(0x6, PUSCH above PUCCH above SRS) that the core copies after its reset. SRS is dropped in symbols 0 to 3, 8 and 9.
+ def hopping():
+     config = Config(priority=0x39)
+     tables = [
++        Table(8, overlap_entries()),
+         Table(9, [
+             pusch(two_layers=1, rb_start=20, rb_len=50, sym_count=14, hop=1, rb_offset=180, dmrs_mask=mask(0, 7)),
+             srs(rb_start=192, rb_len=64, sym_start=13, sym_count=1),
+@@ -297,14 +356,17 @@ def hopping():
+         ]),
+     ]
+     about = """
+-Two slots with PRIORITY 0x39 (SRS above PUCCH above PUSCH). In slot 0 a two-layer PUSCH on PRBs 20 to 69 hops by
+-180 to PRBs 200 to 249 from symbol 7, with DMRS in symbols 0 and 7. SRS on PRBs 192 to 255 in symbol 13 meets
+-only the second hop and drops PUSCH there. PUCCH on PRBs 30 to 40 in symbol 12 meets only the unhopped range, so
+-PUSCH is kept. In slot 1 a one-layer PUSCH at 250 with length 20 and offset 30 wraps to PRBs 7 to 26 in symbols
+-3 to 5. A two-layer PUSCH at 200 with length 50 and offset 60 reaches PRBs 260 to 309 in symbols 10 to 13 and is
+-rejected there, its words still sent. A hopping PUCCH moves from PRBs 268 and 269 to PRBs 5 and 6 in symbol 12.
+-"""
+-    write_case("hopping", about, tables, [config] * 2, seed=5)
++Three slots. Slot 0 runs the overlap table below on the reset value of PRIORITY (0x6, PUSCH above PUCCH above
++SRS), which the core copies after the start-up reset, because +test=hopping writes nothing before it. SRS is
++dropped there in symbols 0 to 3, 8 and 9. Slots 1 and 2 run PRIORITY 0x39 (SRS above PUCCH above PUSCH), committed
++during slot 0. In slot 1 a two-layer PUSCH on PRBs 20 to 69 hops by 180 to PRBs 200 to 249 from symbol 7, with
++DMRS in symbols 0 and 7. SRS on PRBs 192 to 255 in symbol 13 meets only the second hop and drops PUSCH there.
++PUCCH on PRBs 30 to 40 in symbol 12 meets only the unhopped range, so PUSCH is kept. In slot 2 a one-layer PUSCH
++at 250 with length 20 and offset 30 wraps to PRBs 7 to 26 in symbols 3 to 5. A two-layer PUSCH at 200 with length
++50 and offset 60 reaches PRBs 260 to 309 in symbols 10 to 13 and is rejected there, its words still sent. A
++hopping PUCCH moves from PRBs 268 and 269 to PRBs 5 and 6 in symbol 12.
 +""" + OVERLAP_ABOUT
-+    write_case("overlap_reset_value", about, [Table(3, overlap_entries())], [DEFAULT], seed=11)
-+
-+
-+def overlap_equal_levels():
-+    tables = [Table(slot, overlap_entries()) for slot in (4, 5, 6, 7)]
-+    configs = [Config(priority=0x3F), Config(priority=0x05), Config(priority=0x35), Config(priority=0x00)]
-+    about = """
-+Four slots for +test=overlap_equal_levels with the same table and PRIORITY 0x3F (every level 3), 0x05 (PUSCH and
-+PUCCH at level 1 above SRS), 0x35 (SRS at level 3 above PUSCH and PUCCH at level 1) and 0x00 (every level 0),
-+each written and committed. Equal levels rank PUSCH above PUCCH above SRS, so with 0x35 SRS is kept in every
-+symbol it has, and PUSCH still wins over PUCCH in symbols 7 and 10.
-+""" + OVERLAP_ABOUT
-+    write_case("overlap_equal_levels", about, tables, configs, seed=12)
-+
-+
-+def disjoint_entries():
-+    return [
-+        pusch(two_layers=1, rb_start=0, rb_len=100, sym_count=14, dmrs_mask=mask(2)),
-+        pucch(rb_start=150, rb_len=2, sym_count=14),
-+        srs(rb_start=200, rb_len=16, sym_start=10, sym_count=4),
-+    ]
-+
-+
-+def priority_core_reset():
-+    tables = [Table(7, disjoint_entries()), Table(8, disjoint_entries()), Table(9, overlap_entries())]
-+    about = """
-+Three slots for +test=priority_core_reset, which commits nothing, resets the core alone in symbol 5 of slot 0
-+and restarts at slot 2. Slots 0 and 1 have a two-layer PUSCH on PRBs 0 to 99 with DMRS in symbol 2, PUCCH on PRBs
-+150 and 151 and SRS on PRBs 200 to 215 in symbols 10 to 13, all disjoint, so their output does not depend on
-+PRIORITY. Slot 2 runs the overlaps below on the reset value that the core copies after its reset.
-+""" + OVERLAP_ABOUT
-+    write_case("priority_core_reset", about, tables, [DEFAULT] * 3, seed=13)
-+
-+
-+def priority_ring_reset():
-+    tables = [Table(10, overlap_entries()), Table(11, overlap_entries())]
-+    about = """
-+Two slots for +test=priority_ring_reset. Slot 0 runs PRIORITY 0x9 (PUCCH above PUSCH above SRS), written and
-+committed, and the ring alone is reset during it. Slot 1 runs the reset value, committed after the ring reset
-+without a write. In slot 0 PUCCH is kept wherever it meets PUSCH, and PUSCH is dropped there on every layer it has.
-+""" + OVERLAP_ABOUT
-+    write_case("priority_ring_reset", about, tables, [Config(priority=0x9), DEFAULT], seed=14)
-+
-+
- CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split, reset_flags,
--         map_groups)
-+         map_groups, overlap_reset_value, overlap_equal_levels, priority_core_reset, priority_ring_reset)
++    write_case("hopping", about, tables, [DEFAULT, config, config], seed=5)
  
  
- def main():
+ def mixed():
+@@ -339,14 +401,14 @@ def mixed():
+     ]
+     configs = [DEFAULT, Config(priority=0x36), Config(priority=0x3F)]
+     about = """
+-Three slots of PUCCH and SRS with PUSCH. Slot 0 runs the default priority (PUCCH above PUSCH above SRS): in
++Three slots of PUCCH and SRS with PUSCH. Slot 0 runs the default priority (PUSCH above PUCCH above SRS): in
+ symbols 0 and 1 all three are disjoint and kept, in symbol 5 PUSCH on PRBs 0 to 99, PUCCH on PRB 0 and SRS on
+-PRBs 96 to 99 give PUCCH and SRS kept and PUSCH dropped. A second PUSCH entry on symbols 3 and 4 is rejected and
++PRBs 96 to 99 give PUSCH kept and PUCCH and SRS dropped. A second PUSCH entry on symbols 3 and 4 is rejected and
+ sends nothing. PUCCH at 250 with length 30 in symbols 8 and 9 is rejected, so SRS on PRBs 240 to 272 is kept in
+ symbol 8, and in symbol 9 a one-layer PUSCH on PRBs 230 to 249 drops it. PUCCH with length 0 in symbol 12 is
+ rejected beside a full-band SRS. An entry with channel code 3 is ignored, and ignored bits of the descriptor
+ words are random. Slot 1 runs PRIORITY 0x36 (SRS above PUSCH above PUCCH), and slot 2 runs PRIORITY 0x3F (equal
+-levels, ranked PUCCH above PUSCH above SRS).
++levels, ranked PUSCH above PUCCH above SRS).
+ """
+     write_case("mixed", about, tables, configs, seed=6, ignored_bits=True)
+ 
+@@ -422,13 +484,20 @@ def config_split():
+         pucch(rb_start=200, rb_len=3, sym_count=14),
+     ]
+     tables = [Table(slot, entries) for slot in (4, 5, 6)]
++    tables += [Table(slot, overlap_entries()) for slot in (7, 8, 9, 10)]
+     configs = [DEFAULT, DEFAULT, Config(priority=0x39, pusch_cfg=0x1B)]
++    configs += [Config(priority=priority, pusch_cfg=0x1B) for priority in (0x3F, 0x05, 0x35, 0x00)]
+     about = """
+-Three slots with the same table: a two-layer PUSCH with PTRS on PRBs 40 to 69 and DMRS in symbols 2 and 9, SRS on
+-PRBs 60 to 75 in symbols 5 and 6, and PUCCH on PRBs 200 to 202. Slots 0 and 1 run the default configuration, so
+-SRS is dropped, and PTRS has one port with K 2 and L 1. Slot 2 runs PRIORITY 0x39 and PUSCH_CFG 0x1B, so PUSCH is
+-dropped in symbols 5 and 6, and PTRS has two ports with K 4 and L 4 and layer 1 on DMRS port 2.
+-"""
++Seven slots. Slots 0 to 2 have the same table: a two-layer PUSCH with PTRS on PRBs 40 to 69 and DMRS in symbols 2
++and 9, SRS on PRBs 60 to 75 in symbols 5 and 6, and PUCCH on PRBs 200 to 202. Slots 0 and 1 run the default
++configuration, so SRS is dropped, and PTRS has one port with K 2 and L 1. Slot 2 runs PRIORITY 0x39 and PUSCH_CFG
++0x1B, so PUSCH is dropped in symbols 5 and 6, and PTRS has two ports with K 4 and L 4 and layer 1 on DMRS port 2.
++Slots 3 to 6 run the overlap table below at equal levels, with PRIORITY 0x3F (every level 3), 0x05 (PUSCH and
++PUCCH at level 1 above SRS), 0x35 (SRS at level 3 above PUSCH and PUCCH at level 1) and 0x00 (every level 0), and
++PUSCH_CFG 0x1B. As for slot 2, each PRIORITY is written two slots ahead and committed one slot ahead. Equal levels
++rank PUSCH above PUCCH above SRS, so with 0x35 SRS is kept in every symbol it has, and PUSCH still wins over PUCCH
++in symbols 7 and 10.
++""" + OVERLAP_ABOUT
+     write_case("config_split", about, tables, configs, seed=8)
+ 
+ 
 diff --git a/tests/test_model.py b/tests/test_model.py
 index b336881..b22849e 100644
 --- a/tests/test_model.py

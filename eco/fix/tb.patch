@@ -1,5 +1,5 @@
 diff --git a/tb/udine_ulgb_tb.sv b/tb/udine_ulgb_tb.sv
-index 53e9380..4c68ca9 100644
+index 53e9380..caad88f 100644
 --- a/tb/udine_ulgb_tb.sv
 +++ b/tb/udine_ulgb_tb.sv
 @@ -23,8 +23,10 @@ module udine_ulgb_tb;
@@ -14,16 +14,13 @@ index 53e9380..4c68ca9 100644
    localparam logic [31:0] PRIORITY_MASK = 32'h0000_003F;
    localparam logic [31:0] PUSCH_CFG_MASK = 32'h0000_001F;
  
-@@ -301,12 +303,17 @@ module udine_ulgb_tb;
+@@ -301,12 +303,14 @@ module udine_ulgb_tb;
  
    string test_name = "workload";
    string case_name = "";
 +  string case_folder = "build/udine_ulgb_fix/src/tests/cases";
    int ready_mode = 0;
  
-+  // runs of the fix revision's own cases, which read PRIORITY and REVISION in their own steps
-+  bit directed = 1'b0;
-+
    logic [31:0] counts [0:7];
    logic [63:0] slot_config [0:MAX_TABLES-1];
    logic [31:0] expected_status [0:6];
@@ -32,7 +29,7 @@ index 53e9380..4c68ca9 100644
  
    int n_desc = 0;
    int n_words [0:4];
-@@ -479,6 +486,45 @@ module udine_ulgb_tb;
+@@ -479,6 +483,45 @@ module udine_ulgb_tb;
      return $sformatf("beat %0d (slot %0d symbol %0d word %0d, PRB %0d)", index, slot, symbol, word, word / 3);
    endfunction
  
@@ -78,7 +75,7 @@ index 53e9380..4c68ca9 100644
    task automatic check_beat(input int index);
      logic [259:0] expected;
      logic [257:0] got;
-@@ -499,8 +545,8 @@ module udine_ulgb_tb;
+@@ -499,8 +542,8 @@ module udine_ulgb_tb;
          end
        end
        layer = first_bit / 128;
@@ -89,7 +86,46 @@ index 53e9380..4c68ca9 100644
      end
    endtask
  
-@@ -733,7 +779,7 @@ module udine_ulgb_tb;
+@@ -661,6 +704,38 @@ module udine_ulgb_tb;
+     end
+   endtask
+ 
++  // The runs that carry a check of the fix revision hold back the verdict on their earlier reads of PRIORITY's
++  // reset value and of REVISION until that check has run, so that on a block without the fix each run fails
++  // first on its own check.
++  bit hold_reset_reads = 1'b0;
++  string held_failure = "";
++
++  task automatic expect_reset_value(input logic [7:0] address, input logic [31:0] expected, input string what);
++    logic [31:0] value;
++    string message;
++
++    ring_read(address, value);
++    if (value !== expected) begin
++      message = $sformatf("%s: register %02h reads %h, expected %h", what, address, value, expected);
++      if (!hold_reset_reads) begin
++        fail(message);
++      end else if (held_failure == "") begin
++        held_failure = message;
++      end
++    end
++  endtask
++
++  task automatic judge_reset_reads();
++    string message;
++
++    hold_reset_reads = 1'b0;
++    message = held_failure;
++    held_failure = "";
++    if (message != "") begin
++      fail(message);
++    end
++  endtask
++
+   task automatic ring_write(input logic [7:0] address, input logic [31:0] data, input logic [31:0] expected,
+                             input string what);
+     logic [31:0] value;
+@@ -733,7 +808,7 @@ module udine_ulgb_tb;
    endtask
  
    function automatic string case_file(input string name);
@@ -98,7 +134,7 @@ index 53e9380..4c68ca9 100644
    endfunction
  
    task automatic require_file(input string path);
-@@ -790,6 +836,14 @@ module udine_ulgb_tb;
+@@ -790,6 +865,14 @@ module udine_ulgb_tb;
      $readmemh(case_file("status.hex"), expected_status);
      require_file(case_file("ifft.hex"));
      $readmemh(case_file("ifft.hex"), expected_beats);
@@ -113,38 +149,75 @@ index 53e9380..4c68ca9 100644
      for (int i = 0; i < n_slots; i++) begin
        if ($isunknown(slot_config[i]) || slot_config[i] == '1) begin
          fail($sformatf("config.hex has no line for slot %0d", i));
-@@ -940,10 +994,19 @@ module udine_ulgb_tb;
- 
+@@ -941,9 +1024,10 @@ module udine_ulgb_tb;
    // registers, pass-through and reserved beats, from ring reset values
    task automatic check_ring_node();
-+    logic [31:0] priority_value;
-+
      ring_expect(ADDR_ID, ID_VALUE, "ID");
 -    ring_expect(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after reset");
-+    ring_read(ADDR_PRIORITY, priority_value);
-+    if (!directed) begin
-+      if (priority_value !== PRIORITY_RESET) begin
-+        fail($sformatf("PRIORITY after reset: register %02h reads %h, expected %h", ADDR_PRIORITY, priority_value,
-+                       PRIORITY_RESET));
-+      end
-+      ring_expect(ADDR_REVISION, REVISION_VALUE, "REVISION");
-+    end
++    expect_reset_value(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after reset");
++    expect_reset_value(ADDR_REVISION, REVISION_VALUE, "REVISION");
      ring_expect(ADDR_PUSCH_CFG, 32'd0, "PUSCH_CFG after reset");
 -    ring_expect(8'h09, 32'd0, "unused address");
 +    ring_expect(8'h0A, 32'd0, "unused address");
      ring_expect(8'hFF, 32'd0, "unused address");
      ring_write(ADDR_ID, 32'h1234_5678, ID_VALUE, "write to ID");
      ring_write(8'h40, 32'hFFFF_FFFF, 32'd0, "write to an unused address");
-@@ -958,7 +1021,7 @@ module udine_ulgb_tb;
+@@ -958,7 +1042,7 @@ module udine_ulgb_tb;
                         ring_beat(OP_RESPONSE, 4'd5, ADDR_PRIORITY, 32'h0000_0030), "response beat");
      ring_expect_passed(ring_beat(OP_RESERVED, 4'd0, ADDR_PRIORITY, 32'h0000_0030),
                         ring_beat(OP_RESERVED, 4'd0, ADDR_PRIORITY, 32'h0000_0030), "reserved beat");
 -    ring_expect(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after beats for other nodes");
-+    ring_expect(ADDR_PRIORITY, priority_value, "PRIORITY after beats for other nodes");
++    expect_reset_value(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after beats for other nodes");
    endtask
  
    task automatic check_status_zero();
-@@ -1169,6 +1232,133 @@ module udine_ulgb_tb;
+@@ -1113,9 +1197,14 @@ module udine_ulgb_tb;
+ 
+   // ring_rst_n alone during slot k - 2, after the commit for slot k - 1 has reached the core. Nothing is committed
+   // again before slot k - 1 begins, so that slot shows whether the core kept that commit. The change for slot k,
+-  // made after the reset, shows that a new commit works.
++  // made after the reset, shows that a new commit works. PRIORITY, written for slot k - 1, must read its reset
++  // value in the first ring cycle out of reset, so the read of ID that the other releases make there comes one
++  // cycle later.
+   task automatic ring_reset(input int k);
++    logic [45:0] beats [0:7];
++    logic [45:0] replies [0:7];
+     logic [31:0] value;
++    bit ok;
+ 
+     wait_beats((k - 2) * BEATS_PER_SLOT + 2 * WORDS_PER_SYMBOL + 300);
+     @(negedge ring_clk);
+@@ -1125,7 +1214,22 @@ module udine_ulgb_tb;
+     @(negedge ring_clk);
+     u_ring.drive(ring_beat(OP_WRITE, 4'd0, ADDR_PRIORITY, 32'h3F), 1'b0);
+     repeat (3) @(posedge ring_clk);
+-    release_ring_reset("ring reset");
++
++    beats[0] = ring_beat(OP_WRITE, 4'd0, ADDR_PRIORITY, 32'h3F);
++    beats[1] = ring_beat(OP_READ, 4'd0, ADDR_PRIORITY, 32'd0);
++    beats[2] = ring_beat(OP_READ, 4'd0, ADDR_ID, 32'd0);
++    @(negedge ring_clk);
++    ring_rst_n = 1'b1;
++    u_ring.burst(beats, 3, 1, replies, ok);
++    if (!ok || replies[1] !== ring_beat(OP_RESPONSE, 4'd0, ADDR_PRIORITY, PRIORITY_RESET)) begin
++      fail($sformatf("PRIORITY in the first ring cycle after a ring reset alone answered %h, expected %h (answered %0d)",
++                     replies[1], ring_beat(OP_RESPONSE, 4'd0, ADDR_PRIORITY, PRIORITY_RESET), ok));
++    end
++    if (replies[2] !== ring_beat(OP_RESPONSE, 4'd0, ADDR_ID, ID_VALUE)) begin
++      fail($sformatf("ring reset: read of ID in the second cycle after ring reset answered %h", replies[2]));
++    end
++    note($sformatf("PRIORITY %h in the first ring cycle after the ring reset", replies[1][31:0]));
++    judge_reset_reads();
+     ring_expect(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after ring reset");
+     ring_expect(ADDR_PUSCH_CFG, 32'd0, "PUSCH_CFG after ring reset");
+     ring_expect(ADDR_COMMIT, 32'd0, "COMMIT after ring reset");
+@@ -1164,11 +1268,98 @@ module udine_ulgb_tb;
+     end
+ 
+     release_ring_reset("ring released after the core");
+-    ring_expect(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after a ring reset longer than the core's");
++    expect_reset_value(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after a ring reset longer than the core's");
+     ring_expect(ADDR_PUSCH_CFG, 32'd0, "PUSCH_CFG after a ring reset longer than the core's");
      commit_idle("the core's request after a ring reset longer than the core's");
    endtask
  
@@ -157,20 +230,18 @@ index 53e9380..4c68ca9 100644
 +    note("slot 0 runs on the reset values, nothing committed");
 +  endtask
 +
-+  // rst_n alone in symbol 5 of slot k - 2, table k held back as in core_reset, with nothing written to the ring
-+  // since its reset. rst_n rises just ahead of a falling edge of ring_clk, so the read driven from that edge is
-+  // sampled at the first rising edge after the core reset ends, while the core's request for the shadow crosses.
-+  task automatic priority_after_core_reset(input int k);
++  // rst_n alone before the first commit, with nothing written to the ring since its reset and the sources held
++  // back, so that no word is lost. rst_n rises just ahead of a falling edge of ring_clk, so the read driven from
++  // that edge is sampled at the first rising edge after the core reset ends, while the core's request for the
++  // shadow crosses.
++  task automatic priority_after_core_reset();
 +    logic [31:0] value;
-+    int reads;
 +
-+    wait_beats((k - 2) * BEATS_PER_SLOT + 5 * WORDS_PER_SYMBOL + 400);
 +    @(negedge clk);
 +    rst_n = 1'b0;
 +    reset_seen = 1'b1;
-+    note($sformatf("core reset at %s", beat_place(next_beat)));
++    note("core reset before the first commit");
 +    wait_cycles(3);
-+    release_table(k);
 +    @(posedge ring_clk);
 +    #4.0;
 +    @(negedge clk);
@@ -184,76 +255,38 @@ index 53e9380..4c68ca9 100644
 +                     value, PRIORITY_RESET));
 +    end
 +    note($sformatf("PRIORITY %h in the first ring cycle after the core reset", value));
-+    commit_idle("core reset");
-+
-+    reads = 0;
-+    do begin
-+      ring_read(ADDR_STAT_SYMBOLS, value);
-+      reads = reads + 1;
-+    end while (value != 32'd0 && reads < 20);
-+    if (value != 32'd0) begin
-+      fail($sformatf("core reset: STAT_SYMBOLS still reads %0d", value));
-+    end
++    commit_idle("core reset before the first commit");
++    judge_reset_reads();
++    stream_limit = MAX_WORDS;
 +  endtask
 +
-+  // ring_rst_n alone during slot k - 1, whose PRIORITY was written and committed. A write to PRIORITY sampled at
-+  // the last edge in reset is ignored, and a read in the first cycle out of reset answers the reset value. Slot k
-+  // runs on the reset values, committed without a write, so they reach the core through the shadow.
-+  task automatic priority_after_ring_reset(input int k);
-+    logic [45:0] beats [0:7];
-+    logic [45:0] replies [0:7];
-+    bit ok;
-+
-+    if (slot_config[k] != {PRIORITY_RESET, 32'd0} || slot_config[k - 1][63:32] == PRIORITY_RESET) begin
-+      fail("bench: the priority_ring_reset case must run a written PRIORITY and then the reset configuration");
-+    end
-+    wait_beats((k - 1) * BEATS_PER_SLOT + 2 * WORDS_PER_SYMBOL + 300);
-+    @(negedge ring_clk);
-+    ring_rst_n = 1'b0;
-+    note($sformatf("ring reset at %s", beat_place(next_beat)));
-+    repeat (3) @(posedge ring_clk);
-+
-+    beats[0] = ring_beat(OP_WRITE, 4'd0, ADDR_PRIORITY, 32'h3F);
-+    beats[1] = ring_beat(OP_READ, 4'd0, ADDR_PRIORITY, 32'd0);
-+    @(negedge ring_clk);
-+    ring_rst_n = 1'b1;
-+    u_ring.burst(beats, 2, 1, replies, ok);
-+    if (!ok || replies[1] !== ring_beat(OP_RESPONSE, 4'd0, ADDR_PRIORITY, PRIORITY_RESET)) begin
-+      fail($sformatf("PRIORITY in the first ring cycle after a ring reset alone answered %h, expected %h (answered %0d)",
-+                     replies[1], ring_beat(OP_RESPONSE, 4'd0, ADDR_PRIORITY, PRIORITY_RESET), ok));
-+    end
-+    note($sformatf("PRIORITY %h in the first ring cycle after the ring reset", replies[1][31:0]));
-+    ring_expect(ADDR_PUSCH_CFG, 32'd0, "PUSCH_CFG after a ring reset alone");
-+
-+    commit($sformatf("commit of the reset values for slot %0d", k));
-+    if (next_beat >= (k - 1) * BEATS_PER_SLOT + 11 * WORDS_PER_SYMBOL) begin
-+      fail($sformatf("bench: the commit for slot %0d ended too late to keep table %0d on time", k, k));
-+    end
-+  endtask
-+
-+  // REVISION answers 1 to reads and to writes, which it ignores, also with a read in the ring cycle after a write.
++  // REVISION answers 1 to reads and to writes, which it ignores, also to a read in the ring cycle after a write.
 +  // Addresses one bit away from it stay unused.
 +  task automatic check_revision();
 +    logic [45:0] beats [0:7];
 +    logic [45:0] replies [0:7];
++    string steps [0:3];
 +    logic [31:0] priority_value;
 +    logic [7:0] neighbours [0:5];
 +    bit ok;
 +
-+    ring_expect(ADDR_REVISION, REVISION_VALUE, "REVISION");
 +    ring_read(ADDR_PRIORITY, priority_value);
 +
 +    beats[0] = ring_beat(OP_WRITE, 4'd0, ADDR_REVISION, 32'hFFFF_FFFE);
 +    beats[1] = ring_beat(OP_READ, 4'd0, ADDR_REVISION, 32'd0);
 +    beats[2] = ring_beat(OP_WRITE, 4'd0, ADDR_REVISION, 32'd0);
 +    beats[3] = ring_beat(OP_READ, 4'd0, ADDR_REVISION, 32'd0);
++    steps[0] = "write of fffffffe";
++    steps[1] = "read in the ring cycle after it";
++    steps[2] = "write of 00000000";
++    steps[3] = "read in the ring cycle after it";
 +    u_ring.burst(beats, 4, 0, replies, ok);
 +    if (!ok) begin
 +      fail("REVISION: a burst of writes and reads got no reply");
 +    end
 +    for (int i = 0; i < 4; i++) begin
 +      if (replies[i] !== ring_beat(OP_RESPONSE, 4'd0, ADDR_REVISION, REVISION_VALUE)) begin
-+        fail($sformatf("REVISION: beat %0d %h answered %h, expected %h", i, beats[i], replies[i],
++        fail($sformatf("REVISION: the %s answered %h, expected %h", steps[i], replies[i],
 +                       ring_beat(OP_RESPONSE, 4'd0, ADDR_REVISION, REVISION_VALUE)));
 +      end
 +    end
@@ -278,7 +311,7 @@ index 53e9380..4c68ca9 100644
    task automatic check_final_status();
      logic [31:0] value;
      logic [63:0] last_config;
-@@ -1176,6 +1366,7 @@ module udine_ulgb_tb;
+@@ -1176,6 +1367,7 @@ module udine_ulgb_tb;
  
      last_config = slot_config[n_slots - 1];
      ring_expect(ADDR_ID, ID_VALUE, "ID at the end");
@@ -286,21 +319,7 @@ index 53e9380..4c68ca9 100644
      ring_expect(ADDR_PRIORITY, last_config[63:32] & PRIORITY_MASK, "PRIORITY at the end");
      ring_expect(ADDR_PUSCH_CFG, last_config[31:0] & PUSCH_CFG_MASK, "PUSCH_CFG at the end");
      ring_expect(ADDR_COMMIT, 32'd0, "COMMIT at the end");
-@@ -1247,12 +1438,21 @@ module udine_ulgb_tb;
-         case_name = (seed == 1) ? "multi" : "mixed";
-       "ring_reset":
-         case_name = "mixed";
-+      "overlap_reset_value", "overlap_equal_levels", "priority_core_reset", "priority_ring_reset": begin
-+        case_name = test_name;
-+        directed = 1'b1;
-+      end
-+      "revision": begin
-+        case_name = "workload";
-+        directed = 1'b1;
-+      end
-       default: begin
-         case_name = "workload";
-         fail($sformatf("unknown test %s", test_name));
+@@ -1253,6 +1445,7 @@ module udine_ulgb_tb;
        end
      endcase
      void'($value$plusargs("case=%s", case_name));
@@ -308,39 +327,65 @@ index 53e9380..4c68ca9 100644
      if (test_name == "backpressure") begin
        ready_mode = 1;
        gap_percent = 25;
-@@ -1293,9 +1493,14 @@ module udine_ulgb_tb;
+@@ -1264,6 +1457,10 @@ module udine_ulgb_tb;
+     if (test_name == "hopping" || test_name == "mixed" || test_name == "backpressure") begin
+       scramble_user = 1'b1;
+     end
++    // runs with a check of the fix revision: REVISION, the overlap table at the reset value and at equal levels,
++    // PRIORITY after a core reset alone and after a ring reset alone
++    hold_reset_reads = (test_name == "workload" || test_name == "hopping" || test_name == "config_split"
++                        || test_name == "core_reset" || test_name == "ring_reset");
+     $display("test %s, case %s, seed %0d, clk period %0.3f ns, source gaps %0d%%, random tuser[4:1] %0d", test_name,
+              case_name, seed, period_ns, gap_percent, scramble_user);
+ 
+@@ -1278,12 +1475,13 @@ module udine_ulgb_tb;
+     end
+ 
+     // Both resets fall just after time 0, so that flops with an asynchronous clear see an edge. The sources offer
+-    // words from the fourth cycle on, in reset too, and in the ring reset run from its second core reset on.
++    // words from the fourth cycle on, in reset too, and in the ring reset and core reset runs from their second
++    // core reset on.
+     #0.1;
+     rst_n = 1'b0;
+     ring_rst_n = 1'b0;
+     wait_cycles(4);
+-    if (test_name != "ring_reset") begin
++    if (test_name != "ring_reset" && test_name != "core_reset") begin
+       stream_limit = MAX_WORDS;
+     end
+     wait_cycles(8);
+@@ -1293,15 +1491,26 @@ module udine_ulgb_tb;
      release_ring_reset("start");
      check_ring_node();
      check_status_zero();
-+    if (test_name == "revision") begin
-+      check_revision();
++    if (test_name == "core_reset") begin
++      priority_after_core_reset();
 +    end
  
      if (test_name == "ring_reset") begin
        core_before_ring();
-+    end else if (test_name == "overlap_reset_value" || test_name == "priority_core_reset") begin
++    end else if (test_name == "hopping") begin
 +      run_on_reset_values();
      end else begin
        write_config(slot_config[0], 1'b1, 1'b1);
        commit("first commit");
-@@ -1306,7 +1511,9 @@ module udine_ulgb_tb;
+     end
+     release_table(0);
+ 
++    // while the workload's slot streams, so that the run keeps its length and activity
++    if (test_name == "workload") begin
++      check_revision();
++      judge_reset_reads();
++    end
++
+     for (int k = 1; k < n_tables; k++) begin
        if (test_name == "ring_reset" && k == 2) begin
          ring_reset(k);
-       end
--      if (slot_config[k] != slot_config[k - 1] || (test_name == "ring_reset" && k == 2)) begin
-+      if (test_name == "priority_ring_reset" && k == 1) begin
-+        priority_after_ring_reset(k);
-+      end else if (slot_config[k] != slot_config[k - 1] || (test_name == "ring_reset" && k == 2)) begin
-         change_config(k);
-       end
-       if (test_name == "late_table" && k == 2) begin
-@@ -1316,6 +1523,9 @@ module udine_ulgb_tb;
-       if (test_name == "core_reset" && k == 3) begin
-         core_reset(k);
-       end
-+      if (test_name == "priority_core_reset" && k == 2) begin
-+        priority_after_core_reset(k);
-+      end
-       release_table(k);
-     end
+@@ -1321,6 +1530,7 @@ module udine_ulgb_tb;
  
+     wait_beats(n_beats);
+     wait_cycles(TAIL_CYCLES);
++    judge_reset_reads();
+     if (measure_fill) begin
+       report_fill_cycles();
+     end
