@@ -1,19 +1,21 @@
-f01 Fix revision: model, bench and directed runs
-================================================
+f01 Fix revision: model, bench and directed checks
+==================================================
 
 The fix revision changes three things that software sees. ``PRIORITY`` resets to 00000006 (PUSCH 2, PUCCH 1,
 SRS 0), equal levels rank PUSCH above PUCCH above SRS, and ``REVISION`` at 0x09 reads 00000001 and ignores writes
 (the change table of the release 1.3 plan, Udine-ULGB architecture, section "The change"). The model patch
 (``eco/fix/model.patch``) makes these the model's reset configuration, rank and register table, adds self-tests
-of them to ``tests/test_model.py`` and adds four cases to the generator. The bench patch (``eco/fix/tb.patch``)
-adds five directed runs, one a line in ``eco/fix/bench_runs.txt``. ``make fix-sources`` applies both to the copy
-in ``build/udine_ulgb_fix/src``, with the RTL patch, and writes every case again with the patched generator.
+of them to ``tests/test_model.py`` and puts one table of overlaps into two cases of the generator. The bench patch
+(``eco/fix/tb.patch``) checks each changed behaviour through the ports in one of the locked bench's twelve runs.
+Sign-off's design check takes twelve runs at most, so the fix level's bench has exactly the locked runs, with the
+``+case_dir`` that its ``design.json`` adds. ``make fix-sources`` applies both patches to the copy in
+``build/udine_ulgb_fix/src``, with the RTL patch, and writes every case again with the patched generator.
 
-Directed runs
+Overlap table
 -------------
 
-The four overlap cases share one table. Its outcome at the reset value and at equal levels of PUSCH and PUCCH is
-in the fourth column, and at the base's 0x9 in the last.
+Both overlap checks run this table of entries. Its outcome at the reset value and at equal levels of PUSCH and
+PUCCH is in the fourth column, and at the base's 0x9 in the last.
 
 .. list-table::
    :header-rows: 1
@@ -66,76 +68,125 @@ in the fourth column, and at the base's 0x9 in the last.
 
 Symbols 4 and 5 show that a dropped PUCCH drops no SRS, and symbols 8 and 9 hold the ranks that the fix keeps.
 
+Where each check runs
+---------------------
+
+The first version of this bench ran the checks as five runs of their own, 17 runs in all, more than the design
+check allows. Each check now sits in the locked run that already exercises its part of the block.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Case
-     - What it checks through the ports
-   * - ``+test=priority_core_reset``
-     - 3 slots, nothing committed
-     - ``rst_n`` alone in symbol 5 of slot 0, with table 2 held back. ``rst_n`` rises just ahead of a falling
-       edge of ``ring_clk``, so a read of ``PRIORITY`` is sampled at the first rising edge after it and must
-       answer 00000006. Slot 2 runs the overlaps on the value that the core copies from the shadow after its
-       reset. Slots 0 and 1 have no overlap, so the read is the first check that a wrong reset value fails.
-   * - ``+test=priority_ring_reset``
-     - 2 slots, 0x9 then the reset value
-     - ``ring_rst_n`` alone in symbol 2 of slot 0, whose 0x9 was committed. A write of 3F at the last edge in
-       reset is ignored, and a read of ``PRIORITY`` in the first cycle out of reset answers 00000006. Slot 0 keeps
-       0x9. A commit without a write then brings the reset value through the shadow into slot 1.
-   * - ``+test=overlap_reset_value``
-     - 1 slot, nothing written or committed
-     - the overlaps on the reset value that the core copies after the start-up reset
-   * - ``+test=overlap_equal_levels``
-     - 4 slots at 0x3F, 0x05, 0x35 and 0x00
-     - the overlaps at equal levels, each written and committed; with 0x35 SRS is above both and still PUSCH wins
-       over PUCCH in symbols 7 and 10
-   * - ``+test=revision``
-     - ``workload``
-     - ``REVISION`` reads 00000001, answers 00000001 to writes of FFFFFFFE, 0 and 55555555 with a read in the
-       next ring cycle, and reads it back. ``PRIORITY`` and ``ID`` do not change, and the addresses one bit away
-       (0B, 0D, 19, 29, 49, 89) read zero and ignore writes.
+     - Check of the fix
+     - Why this run
+   * - ``+test=workload``
+     - ``REVISION`` answers 00000001 to a burst of a write of FFFFFFFE, a read in the next ring cycle, a write
+       of 0 and a read, then to a write of 55555555 and a read. ``PRIORITY`` and ``ID`` keep their values, and
+       the addresses one bit away (0B, 0D, 19, 29, 49, 89) read zero and ignore writes.
+     - The default run, on whose case the check ran before. It runs while the slot streams, so the run keeps its
+       length (15,503 core cycles) and its fill figure (828).
+   * - ``+test=hopping``
+     - Slot 0 runs the overlap table on the reset value that the core copies after the start-up reset, with
+       nothing written or committed.
+     - The slot must come before the first write. The ``mixed`` case would read more naturally, but three runs
+       share it, and a slot put ahead of it would move the resets of ``ring_reset``. ``hopping`` is played by its
+       own run alone and is about where channels meet. Its commit of 0x39 moves into slot 0, with the same write
+       and commit checks.
+   * - ``+test=config_split``
+     - Slots 3 to 6 run the overlap table at 0x3F, 0x05, 0x35 and 0x00, with PUSCH_CFG 0x1B.
+     - A later phase of configuration changes, each ``PRIORITY`` written two slots ahead and committed one slot
+       ahead, as the run already does for slot 2. The case is played by this run alone.
+   * - ``+test=core_reset``
+     - ``rst_n`` alone before the first commit, with nothing written to the ring since its reset. ``rst_n``
+       rises just ahead of a falling edge of ``ring_clk``, so a read of ``PRIORITY`` is sampled at the first
+       rising edge after it and must answer 00000006. The sources are held back until then, so that no word is
+       lost.
+     - The only run with a core reset alone. Its reset in slot 1 comes after the first commit, when ``PRIORITY``
+       holds a written 0x6. Running ``multi`` on the unwritten value instead would fail on the base's RTL in
+       slot 0 symbol 5, where PUSCH meets PUCCH, before that reset is reached.
+   * - ``+test=ring_reset``
+     - ``ring_rst_n`` alone in slot 0 symbol 2, after 0x36 was written and committed for slot 1. A write of 3F at
+       the last edge in reset is ignored, and the read of ``PRIORITY`` in the first cycle out of reset answers
+       00000006.
+     - The only run with a ring reset alone. The read of ``ID`` that the other releases make in the first cycle
+       comes in the second cycle here. ``ID`` in the first cycle is still read after the start-up release of
+       every run and after this run's long ring reset.
 
-Every run of the patched bench also reads ``REVISION`` at its end. The runs that are not directed read
-``PRIORITY`` (00000006) and ``REVISION`` at their start, and the unused address that they read there moves from
-0x09 to 0x0A. The directed runs leave those two start-up reads to their own steps, so that each fails first on its
-own check. A new case file, ``plan.hex``, gives each symbol's kept and dropped channels, and a wrong beat's
-message names them. The case folder comes from ``+case_dir``, which the fix's ``design.json`` adds to every run.
+Every run reads ``PRIORITY`` (00000006) and ``REVISION`` at its start and ``REVISION`` at its end, and the unused
+address of the start-up reads moves from 0x09 to 0x0A. On a block without the fix the start-up reads would fail
+first in every run. The five runs above therefore hold back the verdict on their reads of the reset value and of
+``REVISION`` until their own check has run, and then judge them with the usual message. A run that never reaches
+its check judges them before its end checks. A new case file, ``plan.hex``, gives each symbol's kept and dropped
+channels, and a wrong beat's message names them.
 
-The patched generator writes the base's cases again with the fix's default configuration (0x6). In the patched
-copy 123 beats of ``multi`` and 333 of ``mixed`` change, with ``mixed``'s ``STAT_DROPS`` at 8 where the locked
-case has 6. The other cases keep their beats. No generated file is committed. CI's ``vectors_current`` step holds
-``tests/cases`` to the base's generator, and the fix's cases are written from the committed generator and patch
-with fixed seeds by every ``make fix-sources`` (3.8 MB for the four new cases, 12 MB for the whole copy).
+The patched generator writes the base's cases again with the fix's default configuration (0x6). ``hopping`` now
+has three slots and ``config_split`` seven, whose first three keep their beats. In the patched copy 126 beats of
+``multi`` (slot 0 symbol 5) and 333 of ``mixed`` change, with ``mixed``'s ``STAT_DROPS`` at 8 where the locked
+case has 6. The other cases keep their beats. No generated file is committed. CI's ``vectors_current`` step
+holds ``tests/cases`` to the base's generator, and the fix's cases are written from the committed generator and
+patch with fixed seeds by every ``make fix-sources`` (9.4 MB of cases in the copy).
+
+``eco/fix/bench_runs.txt`` stays, with a comment and no run. ``eco/fix/design_json.py`` is unchanged and still
+fails when the bench patch exists and the list does not, so that a list left empty on purpose differs from a lost
+one. It now writes the twelve locked runs (``12 runs (0 directed)``).
 
 Results
 -------
 
-We ran the bench in the simulator from ``build/fix_bench`` on the copy of ``make fix-sources``, on top of commit
-b73de52 with this commit's patches, and then the sign-off check below. The patched model's self-test passed
-19 of 19. With the base's rank, reset value and ``REVISION`` put back into the patched model, five of them fail.
+We ran the twelve runs in the simulator from ``build/fix_fold`` on the copy of ``make fix-sources`` at commit
+7860e40, and then the sign-off check below. The patched model's self-test passed
+19 of 19. The model and its self-test are as before.
 
-a. The patched bench and cases on ``rtl/`` as it is. Each directed run fails on its own check:
+a. The patched bench and cases on ``rtl/`` as it is. The five runs fail first on their own checks:
 
 .. code-block:: text
 
-   priority_core_reset   PRIORITY in the first ring cycle after a core reset alone reads 00000009, expected the reset value 00000006
-   priority_ring_reset   PRIORITY in the first ring cycle after a ring reset alone answered 200100000009, expected 200100000006 (answered 1)
-   overlap_reset_value   beat 0 (slot 0 symbol 0 word 0, PRB 0): layer 0 RE 0 differs, got 000...0 expected db5b5fab...;
-                         in this symbol the case keeps PUSCH on both layers and drops PUCCH and SRS
-   overlap_equal_levels  beat 0 (slot 0 symbol 0 word 0, PRB 0): layer 0 RE 0 differs, got 000...0 expected 87751d4c...;
-                         in this symbol the case keeps PUSCH on both layers and drops PUCCH and SRS
-   revision              REVISION: register 09 reads 00000000, expected 00000001
+   workload      REVISION: the write of fffffffe answered 200900000000, expected 200900000001
+   hopping       beat 0 (slot 0 symbol 0 word 0, PRB 0): layer 0 RE 0 differs, got 000...0 expected 5bc8fbbc...;
+                 in this symbol the case keeps PUSCH on both layers and drops PUCCH and SRS
+   config_split  beat 34398 (slot 3 symbol 0 word 0, PRB 0): layer 0 RE 0 differs, got 000...0 expected d2e56fe1...;
+                 in this symbol the case keeps PUSCH on both layers and drops PUCCH and SRS
+   core_reset    PRIORITY in the first ring cycle after a core reset alone reads 00000009, expected the reset value 00000006
+   ring_reset    PRIORITY in the first ring cycle after a ring reset alone answered 200100000009, expected 200100000006 (answered 1)
 
-b. The patched bench on the patched RTL passed all 17 runs, the twelve locked ones and the five directed ones.
+The other seven fail first on ``PRIORITY after reset: register 01 reads 00000009, expected 00000006``. A scratch
+copy of the patched bench that goes on after a failed check listed the rest. The held reads fail after each check
+(``PRIORITY after reset``), so the hold was seen to judge them.
 
-c. The locked bench and cases on the patched RTL failed all 12 runs, each at its first ring check:
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failed checks on ``rtl/``
+   * - ``workload``
+     - all six steps on ``REVISION``, with ``PRIORITY``, ``ID`` and the neighbours passing, then ``PRIORITY after
+       reset`` and ``REVISION at the end``
+   * - ``hopping``
+     - slot 0 symbols 0 to 5, 7 and 10, where the last two columns of the table differ (1,800 beats), then the
+       held read and ``REVISION at the end``. Slots 1 and 2 at 0x39 pass
+   * - ``config_split``
+     - the same symbols in slots 3, 4 and 6, and symbols 7 and 10 alone in slot 5 (0x35, SRS above both), then
+       the held read and ``REVISION at the end``. Slots 0 to 2 pass
+   * - ``core_reset``
+     - the read after the core reset, then the held read and ``REVISION at the end``
+   * - ``ring_reset``
+     - the read after the ring reset, the held read, ``PRIORITY after ring reset``, 300 beats of slot 0 symbol 5
+       (the reset value after the long ring reset), 33 beats of slot 2 symbol 1 (0x3F), ``REVISION at the end``
+       and ``STAT_DROPS``
+
+b. The patched bench on the patched RTL passed 12 of 12 in the simulator, and so did ``+test=core_reset
++case=reset_flags`` and ``+test=mixed +case=map_groups``, which the case notes name. ``make fix-function`` ran
+them in Verilator (see Sign-off).
+
+c. The locked bench and cases on the patched RTL failed all 12 runs as before, each at its first ring check:
 
 .. code-block:: text
 
    ERROR at 128.300 ns, core cycle 136: PRIORITY after reset: register 01 reads 00000006, expected 00000009
 
-A scratch copy of the locked bench that goes on after a failed check listed every check that fails:
+A scratch copy of the locked bench that goes on after a failed check listed the same failed checks as the first
+version of this record:
 
 .. list-table::
    :header-rows: 1
@@ -166,28 +217,38 @@ passed 12 of 12.
 Sign-off
 --------
 
-``signoff run signoff/udine_ulgb_fix.toml --only lock,design,bench --out build/signoff_fix_bench`` ran the bench
-in Verilator:
+``make fix-function`` (``signoff run signoff/udine_ulgb_fix.toml --only lock,design,bench --out
+build/signoff_fix_function``) ran the bench in Verilator. Its first run, with the ``bench/runs`` row still in
+``signoff/pending``, failed the design check on the stale row (``nothing fails under the pending row
+udine_ulgb_fix:design:bench/runs: remove the row``). With the row removed:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   OPEN  design       13 of 14 items passed, 12 s
-           fail bench/runs: 17 runs (at most 12) [open: ...]
-   PASS  bench        21 of 21 items passed, 26 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 24 s
+   SIGNOFF PARTIAL udine_ulgb_fix (not signed off): 3 passed; not run: coverage, mutants, gatesim, ...
    figures: bench_fill_cycles=828
 
-The 17 runs took 11.8 seconds of simulation, of 40 allowed, and the five directed ones 3.7 seconds.
+The design check's ``bench/runs`` item reads ``12 runs (at most 12)``. The twelve runs took 9.1 seconds of
+simulation (``rtl_simulation_s``), of 40 allowed, against 11.8 for the 17 runs before. The longest is
+``config_split``, 79 us of simulated time in 1.8 s.
 
 Open
 ----
 
-- The sign-off command allows twelve runs, and the locked bench has twelve, so any directed run breaks the rule.
-  The row in ``signoff/pending`` keeps it open. Meeting it needs locked runs merged or dropped at the fix level,
-  or the directed steps folded into locked runs by plusargs.
+- Two parts of the former directed runs are not kept. After a core reset alone, the core copies whatever the
+  shadow holds, which in ``core_reset`` is the first commit's 0x6, so no slot runs on the reset value copied after
+  a core reset alone. After the ring reset alone, ``ring_reset`` commits 0x3F with a write, so no commit without a
+  write brings the shadow's reset value to the core. The shadow's reset value reaches traffic after resets of
+  both domains, in ``hopping``'s slot 0 and in ``ring_reset``'s slot 0.
+- The reset value is read after a core reset alone only before traffic. The core reset in mid-traffic (slot 1)
+  reads a written value, as in the locked bench.
+- In ``core_reset`` the sources no longer offer words during the start-up reset. They do during its reset in
+  slot 1, and every other run but ``ring_reset`` offers them during the start-up reset.
+- A run that holds its reads names only the first held read that failed.
 - Coverage, mutants and the gate-level runs of the fix were not run. No partial fix (the reset value in the
-  working register but not in the shadow, say) was planted as a fault. The core reset and reset-value runs see the
-  shadow's value through traffic, so they should catch one, but that is argued, not seen.
+  working register but not in the shadow, say) was planted as a fault.
 - The read after the core reset lands on the first ``ring_clk`` edge only while the clock period is under 1 ns,
   as in every run. A longer ``+period_ns`` moves it to the second edge.
 - The bench keeps its own constants for the reset value and ``REVISION`` beside the model's register table.
