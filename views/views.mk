@@ -1,6 +1,6 @@
 # Hand-off views of each revision, and their read-back by the programs that use them
 
-VIEWS_REVISIONS ?= base eco
+VIEWS_REVISIONS ?= base eco fix
 REVISION        ?= base
 
 # Where each revision's final layout, sign-off extraction and constraints are
@@ -10,6 +10,10 @@ VIEWS_SIGNOFF_base     ?= build/signoff_full
 VIEWS_SIGNOFF_eco      ?= build/signoff_eco
 VIEWS_CONSTRAINTS_base ?= constraints/$(DESIGN)
 VIEWS_CONSTRAINTS_eco  ?= constraints/$(DESIGN)_eco
+# The fix revision keeps the stepping's constraints
+VIEWS_RESULTS_fix      ?= build/$(DESIGN)_fix
+VIEWS_SIGNOFF_fix      ?= build/signoff_fix
+VIEWS_CONSTRAINTS_fix  ?= constraints/$(DESIGN)_eco
 
 VIEWS_SOURCE  = $(VIEWS_RESULTS_$(REVISION))
 VIEWS_DIR     = $(VIEWS_SOURCE)/views
