@@ -200,3 +200,86 @@ resets and the clock-tree budgets.
      - the clock-gate report of the clock-tree stage (``reports/4_2_repair_clock_gates.rpt``: enable slack and
        transition of every gate and SRAM clock pin) and sign-off's transition check
 
+Release 1.3 review of the spare cells and the fix revision
+----------------------------------------------------------
+
+Release 1.3 adds spare cells to the base and a third revision made in metal alone, which changes the
+architecture, so its plan was reviewed in the same way. The first draft changed the function by saturating error
+counters and a ``REVISION`` register, and made the fix on the base at the base's limits. The bench runs below are
+those of the patched bench (``eco/fix/tb.patch`` applied to a copy of ``tb/``), which keeps the locked bench's
+twelve runs and adds the fix's checks to five of them (``runs/f01_fix_bench.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A late-table count that has reached 255 over a connection's life reads 255 before and after a frame with
+       20 late tables, so software sees none of them, and only a core reset clears it. The wrapping counts give
+       the exact difference of two reads a frame apart wherever a frame's count fits the field
+     - high
+     - The counters keep wrapping. The fix revision's change is the ``PRIORITY`` reset value and the rank at
+       equal levels (PUSCH above PUCCH, after the UCI multiplexing rules of TS 38.213, section 9), with the
+       ``REVISION`` register
+     - the specification's change table of the fix revision, and the directed checks of the patched bench:
+       ``REVISION`` in ``workload``, the overlap table at the reset value in slot 0 of ``hopping``, at equal
+       levels in slots 3 to 6 of ``config_split``, ``PRIORITY`` after a core reset alone in ``core_reset`` and
+       after a ring reset alone in ``ring_reset`` (``runs/f01_fix_bench.rst``)
+   * - M2
+     - A change of about 60 gates draws on 10 to 15 clusters at a 30 um pitch, 50 to 100 um from the logic it
+       changes, and the middle of an 84 um bank channel with clusters only at its ends is 42 um from any spare.
+       At SS a ``NAND2x1`` reaches 80 ps of transition at about 30 um of wire
+     - high
+     - The fix's gate-level change is counted by spare kind before the base is placed
+       (``eco/fix/change_count.tsv``), and the clusters within reach of the changed logic hold three times that
+       count. Four clusters stand along each pair channel, and a denser patch covers the ring node and the
+       overlap resolution. The spares' drive strengths are stated, and the reach is derived from them at 80 ps
+     - the spare map check (``checks/spare_map.py``, ``make check-spare_map``): the distance from every standard
+       cell to its nearest cluster against the reach, and the spares within reach of the changed logic against
+       three times the count; the fix report's spare distances and transitions (``make fix-report``)
+   * - M3
+     - The draft's 16-bit clamps take millions of events through the ports, so no bench run reaches them, and
+       equivalence against the synthesis of the patched RTL carries any fault of the patch into the metal
+     - high
+     - With M1 every changed behaviour is reached through the ports, and each has a directed check in the
+       patched bench: ``PRIORITY`` after each reset alone, PUSCH and PUCCH overlapping at the reset value and at
+       equal levels, ``REVISION`` read and written
+     - the patched bench on the patched RTL (``make fix-function``), each directed check seen to fail on
+       ``rtl/`` (``runs/f01_fix_bench.rst``), and the patched bench in gate simulation on the fix netlist in the
+       fix level's sign-off (``make signoff-fix``)
+   * - M4
+     - A fix net at 90 ps of transition passes the base's 100 ps and fails the 80 ps aging rule, and a new port
+       path is repaired for hold against 5 ps instead of 10 ps. A fix on the base cannot add the buffers that
+       10 ps needs
+     - high
+     - The fix starts from the stepping's routed database and includes the stepping's limits. The stepping's
+       ECO leaves every spare free
+     - the fix level's sign-off at 10 ps hold uncertainty and 80 ps data transition (``make signoff-fix``,
+       ``signoff/udine_ulgb_fix.toml`` includes ``signoff/udine_ulgb_eco.limits.toml``); the stepping's ECO
+       report, which counts the spares that the ECO changed and fails on any (``eco/eco_report.py``,
+       ``make eco-report``)
+   * - M5
+     - Incremental detailed routing reroutes neighbouring nets, the clock trunk among them on M6 and M7 across
+       the west region, while the kept clock-tree check compares cells, places and sinks but not wires. The
+       latest ``clk`` sink stood 5.5 ps under the 350 ps insertion cap in release 1.2 (run 24)
+     - high
+     - Only the touched nets are routed, on M2 to M5, with every other net near them held. The fix level's
+       ``[frozen]`` table lists M6 to M9 with their vias as frozen wiring, a goal holds ``nets_rerouted`` to the
+       nets that the change touches, and the insertion and skew check runs on the fix layout
+     - the fix level's frozen check and ``nets_rerouted`` goal (``make signoff-fix``);
+       ``eco/fix/fix_nets.py``, which fails on any changed net that the fix did not touch and on any wire
+       changed on a frozen layer (``make fix``); the clock-tree check (``checks/clock_tree.py``) on the fix
+       layout, run by ``make signoff-fix``
+   * - M6
+     - A later fix that clocks a spare flop adds a sink, which the kept clock-tree check fails, and the nearest
+       leaf net in a bank channel is often a gated clock. A dont-touch spare flop can stop the tree builder
+     - low
+     - Spare flops stay out of the tree by their clock pin, tied low. Each cluster names an ungated leaf net of
+       its domain, and a fix that uses a spare flop lists it under the ``[frozen]`` exceptions with its reason
+     - the spare map's cluster table, which names each cluster's ungated leaf net (``make check-spare_map``);
+       this fix uses no spare flop

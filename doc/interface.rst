@@ -190,7 +190,8 @@ symbol, and is dropped otherwise. A dropped channel's words for that symbol, ref
 and discarded. A channel that was dropped or rejected never causes another to be dropped. PUSCH counts as one
 channel on both layers, so PUCCH on PRB 10 drops a two-layer PUSCH on PRBs 0 to 99 in both layers when PUCCH
 ranks higher. For example, with PUCCH above PUSCH above SRS, PUSCH on PRBs 0 to 99, PUCCH on PRB 0 and SRS on
-PRBs 96 to 99, PUCCH is kept, PUSCH is dropped and SRS is kept.
+PRBs 96 to 99, PUCCH is kept, PUSCH is dropped and SRS is kept. With PUSCH above both, as at the fix revision's
+reset value, PUSCH is kept and PUCCH and SRS are dropped.
 
 What each source sends
 ----------------------
@@ -388,7 +389,7 @@ told apart only by their position, so the block has no strap pins.
    * - 0x01
      - ``PRIORITY``
      - RW
-     - 00000009
+     - 00000009, fix revision 00000006
      - 1:0 PUSCH level, 3:2 PUCCH level, 5:4 SRS level
    * - 0x02
      - ``PUSCH_CFG``
@@ -426,9 +427,18 @@ told apart only by their position, so the block has no strap pins.
      - RO
      - 00000000
      - 4:0 framing error seen on pusch0, pusch1, ref, pucch, srs; 5 waiting for a table
+   * - 0x09
+     - ``REVISION``
+     - RO
+     - 00000001
+     - fix revision only, 31:0 revision (1). The base and the stepping have no register here and read 00000000
 
-Other addresses read as zero and ignore writes. Unused bits read as zero. A higher priority level wins. Equal
-levels rank PUCCH above PUSCH above SRS, so the reset value ranks PUCCH, PUSCH, SRS.
+Other addresses read as zero and ignore writes. Unused bits read as zero. A higher priority level wins. At equal
+levels the base and the stepping rank PUCCH above PUSCH above SRS, and the fix revision ranks PUSCH above PUCCH
+above SRS. The reset value gives three different levels, which rank PUCCH, PUSCH, SRS in the base and the
+stepping and PUSCH, PUCCH, SRS in the fix revision. Where a PUCCH overlaps a PUSCH, the UCI multiplexing rules of
+TS 38.213 (section 9) have the UE carry the UCI on the PUSCH, so the fix revision keeps the PUSCH unless software
+ranks the PUCCH higher. A write to ``REVISION`` is ignored, and its response carries 00000001.
 
 The status registers show a snapshot of counters kept in the core. The counters start at zero at a core reset and
 wrap. Snapshots are taken and sent continuously, so a status register trails the core by a few ring cycles.
@@ -506,3 +516,17 @@ Where requests meet
      - no effect on traffic
    * - Writes of different channels to one buffer
      - order free, their ranges are disjoint
+
+Revisions
+---------
+
+The block is delivered as three revisions: the base (``udine_ulgb``), the stepping (``udine_ulgb_eco``) and the fix
+revision (``udine_ulgb_fix``). All three have the same ports, pins and outline, and the base and the stepping have
+the same function. The fix revision differs from them only in the ``PRIORITY`` reset value, the rank at equal
+levels and ``REVISION``, as the register table gives them. Software that writes and commits three different
+levels gets the same overlap outcome on every revision.
+
+Software tells the revisions apart by reading ``REVISION`` (0x09). It reads 00000001 on the fix revision and
+00000000 on the base and the stepping, where 0x09 is an unused address, so the read is harmless on every revision.
+``ID`` is the same on all three. The base and the stepping differ only in buffers and cell sizes and cannot be told
+apart over the ring. ``PRIORITY`` also shows the revision after a ring reset, but only until software writes it.

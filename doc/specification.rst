@@ -169,7 +169,8 @@ input and capture registers. The rows end about 14 um from the east edge, where 
 beside the IFFT pins, and the channel between the rows carries the drain's mux and the layer-0 writer buses.
 
 The west region holds the FIFOs and mappers beside their ports, the descriptor engine with its two memories under
-the ``desc_`` pins, and the ring node. Pins sit on their interface's edge in bit order.
+the ``desc_`` pins, and the ring node. Pins sit on their interface's edge in bit order. From release 1.3 spare
+clusters are fixed on the rows over the whole standard-cell area before placement (`Spare cells`_).
 
 .. list-table::
    :header-rows: 1
@@ -298,10 +299,11 @@ power figure is an estimate on the kit's abstract views, which charge the clock 
 edge. A compiled memory with its enable low draws less, so on silicon the saving of the SRAM gates would be
 smaller than the figures show.
 
-After the floorplan every flop except the four reset-synchronizer flops becomes an SDFH scan flop, which has
-only QN, so chains invert. Chains are stitched by location after the first global placement, eight on ``clk``
-and one on ``ring_clk``, and none ends on a synchronizer's first stage. ``scan_en`` drives every clock gate's test
-enable, and ``test_mode`` holds both reset synchronizers' outputs inactive.
+After the floorplan every flop except the four reset-synchronizer flops becomes an SDFH scan flop, which has only
+QN, so chains invert. Chains are stitched by location after the first global placement, eight on ``clk`` and one on
+``ring_clk``, and none ends on a synchronizer's first stage. The spare flops of release 1.3 are on no chain.
+``scan_en`` drives every clock gate's test enable, and ``test_mode`` holds both reset synchronizers' outputs
+inactive.
 
 Sizes and margins
 -----------------
@@ -347,6 +349,10 @@ RTL freeze
 Releases 1.0 and 1.1 have the RTL of commit ae6c3af. Release 1.2 changes it once, for the clock gating above, and its RTL is frozen at commit 407345f: the files under ``rtl/`` and the
 source list of ``design.json`` are unchanged after it, and every later commit of the release changes checks, flow,
 ECO script, run records or documents only. The bench under ``tb/`` is that of release 1.1.
+
+Release 1.3 keeps that freeze. The base and the stepping are built from the RTL of 407345f and checked by the
+locked bench. The fix revision's change of function lives only in patches under ``eco/fix/``, which make applies
+to copies under ``build/udine_ulgb_fix/src/`` (`Revisions`_).
 
 Cell budget
 -----------
@@ -439,3 +445,291 @@ cells fewer; the flow's electrical repair adds more slew and setup buffers:
      - 9,021.2
 
 Placed before the tree, release 1.2 has 49,763 cells (8,205.0 um2).
+
+Revisions
+---------
+
+Release 1.3 delivers three revisions of the block. The base is built from the RTL, the stepping is the late
+change made on the base's routed database, and the fix revision changes the function in the metal and via layers
+alone, on the stepping's routed database. Each revision has its own level, build folder and sign-off
+configuration (``signoff/LEVEL.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 30 28
+
+   * - Revision
+     - Level
+     - Starts from
+     - Limits
+     - Carries
+   * - base
+     - ``udine_ulgb``
+     - the RTL of 407345f
+     - this specification's, 5 ps hold uncertainty and 100 ps data transition
+     - release 1.2's function, and the spare clusters
+   * - stepping
+     - ``udine_ulgb_eco``
+     - the base's routed database
+     - 10 ps hold uncertainty and 80 ps data transition, at most 4% of the base's instances added, resized or
+       moved
+     - the base's function, with buffers added and cells resized for hold and transition, every spare left free
+   * - fix
+     - ``udine_ulgb_fix``
+     - the stepping's routed database
+     - the stepping's (``signoff/udine_ulgb_fix.toml`` includes ``signoff/udine_ulgb_eco.limits.toml``), with no
+       cell added, removed, moved or resized
+     - the change of function below, built from spare cells and new wiring
+
+The fix sits on the stepping because a metal respin tapes out after the stepping, so the late change's limits
+hold for it. Built on the base, it would also need the hold buffers that 10 ps asks for, and a metal-only change
+cannot add them.
+
+Change of function
+~~~~~~~~~~~~~~~~~~
+
+The base and the stepping have the same function. The fix revision changes what software sees in three places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base and stepping
+     - Fix revision
+   * - ``PRIORITY`` reset value
+     - 00000009 (PUCCH 2, PUSCH 1, SRS 0)
+     - 00000006 (PUSCH 2, PUCCH 1, SRS 0)
+   * - rank at equal levels
+     - PUCCH, PUSCH, SRS
+     - PUSCH, PUCCH, SRS
+   * - ``REVISION``, address 0x09, read-only
+     - reads 00000000, as any unused address
+     - reads 00000001
+
+Where a PUCCH overlaps a PUSCH, the UCI multiplexing rules of TS 38.213 (section 9) have the UE carry the UCI on
+the PUSCH, so the grid should keep the PUSCH unless software ranks the PUCCH higher. The base does the opposite
+at its reset value and at equal levels. ``REVISION`` lets software tell the fix revision from the other two. The
+status counters keep wrapping, and no register or crossing is added.
+
+The reset value sits in the ring node's working, committed and shadow registers on ``ring_clk``, and the rank at
+equal levels in the descriptor engine's overlap resolution on ``clk``. The core's own reset copy of the
+configuration in ``ulgb_cfg_link`` keeps 0x09. No slot begins before the first copy from the ring has replaced it
+(``cfg_ready``), so it is never used, and the fix leaves its gates alone.
+
+The change is written as three patches against the base: ``eco/fix/rtl.patch``, ``eco/fix/model.patch`` and
+``eco/fix/tb.patch``. ``make fix-sources`` applies them to copies of ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases/`` under ``build/udine_ulgb_fix/src/`` and writes the cases again with the patched generator.
+``make fix-synth`` runs the base's synthesis step on the patched RTL, and its netlist
+(``build/udine_ulgb_fix/1_synth.v``) is the reference that the fix revision is proved equal to. It is not a layout
+input. The patched bench checks every changed behaviour through the ports, inside the locked bench's twelve runs
+(``runs/f01_fix_bench.rst``).
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The layout takes the change from ``eco/fix/change.txt``, 52 gates written by hand on the registers of the RTL and
+on named pins of the synthesized netlist. Each line gives the gate's function, the logic whose spares it draws on
+(``ring`` or ``overlap``), its output net and its inputs.
+
+- ``PRIORITY`` reset, 12 gates. Bits 10 and 7 of the working, committed and shadow registers (PUSCH level bit 1,
+  PUCCH level bit 0) now reset to 1 and bits 9 and 8 to 0. Each register keeps its next state outside reset, so
+  an OR2 with the ring domain's reset, or an AND2 with its complement, in front of the D pin is enough.
+- ``REVISION``, 9 gates. They decode an executed beat (valid, ``hop`` 0, ``op`` 0 or 1) at address 0x09 from
+  ``ring_in_data[45:32]`` behind the input buffers, and OR it into bit 0 of the ring node's outgoing beat
+  register. Without the fix that response carries zero data, so setting bit 0 is enough.
+- Rank at equal levels, 31 gates. Only an overlap of a valid PUSCH and a valid PUCCH at equal levels changes the
+  outcome. In that case, in ``STATE_KEEP`` and out of reset, the engine's ``keep`` registers take the new outcome
+  through AOI22 muxes, and otherwise their old next state.
+
+``eco/fix/change_count.tsv`` (generated by ``eco/fix/change_count.py`` from ``change.txt``) counts the gates by the
+spare kind that each one takes. An AND2 or OR2 takes an AND3 or OR3 spare. The change was counted before the base
+was placed, so that the spare grid could be sized to it. Clusters within reach of each part of the changed logic
+must hold at least three times its count of each kind, which is the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare kind
+     - Ring node
+     - Overlap resolution
+     - Total
+     - Wanted within reach (ring, overlap)
+   * - ``inv`` (INV)
+     - 0
+     - 13
+     - 13
+     - 0, 39
+   * - ``nand2``
+     - 0
+     - 3
+     - 3
+     - 0, 9
+   * - ``nor2``
+     - 2
+     - 2
+     - 4
+     - 6, 6
+   * - ``and3`` (AND3, AND2)
+     - 8
+     - 6
+     - 14
+     - 24, 18
+   * - ``or3`` (OR3, OR2)
+     - 11
+     - 1
+     - 12
+     - 33, 3
+   * - ``aoi22``
+     - 0
+     - 4
+     - 4
+     - 0, 12
+   * - ``xor2``
+     - 0
+     - 2
+     - 2
+     - 0, 6
+   * - all
+     - 21
+     - 31
+     - 52
+     -
+
+The inverters and the OR3 cells set the density. A cluster holds two of each, so the overlap resolution needs
+at least 20 clusters within reach and the ring node's registers at least 17. A plain 30 um grid puts fewer than
+that within reach of a block of logic a few tens of micrometres across, which is why the grid is denser there.
+
+Spare cells
+~~~~~~~~~~~
+
+The base holds spare clusters over its whole standard-cell area. Every cluster has the same 18 cells, all LVT,
+chosen for the logic that late changes most often need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversion, longer wires
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - longer wires and hold delay
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - two-input logic
+   * - ``and3``, ``or3``
+     - ``AND3x1_ASAP7_75t_L``, ``OR3x1_ASAP7_75t_L``
+     - 2 each
+     - three-input logic, or AND2 and OR2 with one input taken twice
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - a 2:1 mux, since the kit has no mux cell
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - comparison
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a register for a later change
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - the cluster's constants
+
+A cell is named ``spare_xXXX_yYYY_KIND_INDEX``, where ``XXX`` and ``YYY`` are the cluster's lower-left corner in
+whole micrometres and ``INDEX`` counts from 0 within the kind (``spare_x045_y120_nand2_1``). The cluster's tie
+nets are ``spare_xXXX_yYYY_lo`` and ``spare_xXXX_yYYY_hi``. Scripts find spares by these names.
+
+Every input of a spare is tied to its cluster's tie-low cell, the flop's clock, data, scan-in and scan-enable pins
+included, and every output is left open. The tie-high cell is kept for a later change. Because the flop's clock
+pin sits on a tie net, it is not a sink of any clock, the tree builder never meets it, and no dont-touch lies on
+the tree builder's path. The spare flops are on no scan chain.
+
+The flow stage ``2_4_spares`` (``flow/spares.tcl``, with the places from ``flow/spare_plan.py``) puts the clusters
+on the rows after the floorplan and before global placement. A cluster takes two rows, the flop, XOR, tie-low,
+AOI22, OAI22 and tie-high cells in the lower row and the other twelve above them. Each cluster goes to the
+nearest free place within 15 um of its grid point, and the stage fails where there is none. The cells are fixed
+and, with their tie nets, dont-touch, so no repair, resizing, buffering or tree step of the base, and no step of
+the stepping's ECO, changes them.
+
+The reach of a spare is the length of wire at which its output, switching from an input at 40 ps (half the
+limit), gives the stepping's 80 ps data transition at SS at one ``NAND2x1`` input pin. It comes from the kit's
+SS Liberty views and signal wire resistance and capacitance, and the weakest of the logic spares sets it. The
+inverters and buffers are x2 for longer wires, and the buffers also serve as hold delay. The spare map
+check (``checks/spare_map.py``) derives each cell's reach, and the run records give the figures.
+
+The grid is laid out by part of the floorplan, with the settings ``SPARE_*`` in ``flow/flow.mk``:
+
+- a grid of about 30 um pitch over the west region and along the middle channel,
+- four clusters along each pair channel between the banks,
+- a column along the east strip, at a somewhat closer pitch,
+- a denser patch over the ground where the ring node and the descriptor engine's overlap logic are placed.
+
+Every standard cell must lie within the reach of a cluster. The clusters within reach of the ring node's changed
+registers, and those within reach of the overlap resolution, must hold at least three times the change's count
+of each kind (the table above). The counts of clusters and cells are not fixed here and go to the run records
+with the stage's report (``reports/2_4_spares.rpt``) and the spare map check.
+
+For a later change that needs a register, the spare map names for each cluster an ungated leaf clock net of the
+cluster's domain, the one whose sinks lie nearest the cluster, and writes it to its cluster table
+(``clusters.tsv``). A fix that uses a spare flop connects its clock pin to that net, which adds a sink to the kept
+tree, so the flop must be listed under the ``[frozen]`` exceptions of the fix level with its reason. The present
+fix uses no spare flop.
+
+Making the fix
+~~~~~~~~~~~~~~
+
+``make fix`` runs ``eco/fix/fix.tcl`` on the stepping's routed database
+(``build/udine_ulgb_eco/6_final.odb``) under the stepping's constraints, and writes the fix revision's database,
+DEF, netlist and GDS into ``build/udine_ulgb_fix/``.
+
+1. Every signal that ``change.txt`` names is found on the unchanged database: a register's D or QN net, a pin's
+   net, or an input port's signal. A port is read behind its input buffer and hold buffers, on the deepest net of
+   that buffer tree that has no wire on a frozen layer, so that no branch joins the pin's wire on M6 or M7 and a
+   new path keeps most of the old paths' hold delay.
+2. Each gate is given a place at the mean of the cells it connects to, and is mapped onto the nearest free spare
+   of its kind, found by a query on the spares' names. A spare is free while all of its inputs are on its
+   cluster's tie-low net and its output drives nothing. Gates with the most connections go first, and two more
+   passes pull each gate towards the spares that its neighbours in the change took.
+3. An AND2 or OR2 takes an AND3 or OR3 spare with its second input on two pins, so no route to a tie cell is
+   needed.
+4. Pins are reconnected by database edits. Each gate drives a new net (``fix_NAME``). A gate that feeds a register
+   takes over the register's D pin, and the register's old D net, which keeps its driver, becomes the gate's
+   input. The script fails if a touched net is left without a driver.
+5. Only the touched nets are routed: their wires are removed and routed again on M2 to M5. While the router runs,
+   every other net whose wiring comes within 20 um of the box around the touched nets' cells is held as fixed
+   wiring. Up to three rounds reroute the touched nets that still have violations, and the script fails if any
+   remain, or if a touched net had wiring on a frozen layer. M6 and M7 carry the clock trunk and M8 and M9 only the
+   supply, so these layers and their vias are frozen.
+
+No cell is added, removed, moved or resized, and the filler cells stay, so the base layers are the stepping's. Hold
+on a new path may be repaired only with spare buffers, taken as further gates of the change, never with a new cell.
+Antenna rules must be met by the routing alone. ``eco/fix/fix_nets.py`` compares the fix's DEF with the stepping's
+and fails on any net whose wiring or pins changed and that the fix did not touch, on a removed net, and on any wire
+or via changed on a frozen layer. ``make fix-report`` gives each gate's spare, its distance from the gate's place
+and its output's reach, the nets rerouted, and the setup, hold and transition at the fix's ends and on its nets at
+SS, TT and FF, on the stepping and on the fix.
+
+The fix level's sign-off (``make signoff-fix``) proves the fix netlist equal to the synthesis of the patched RTL,
+with scan held off because the scan flops and chains come from the base's layout flow. It runs the patched bench
+on the patched RTL and in gate simulation on the fix netlist, and checks the stepping's limits. Its ``[frozen]``
+table starts from the stepping's DEF, keeps the base layers, clock tree, pins, ports and outline, and lists M6 to
+M9 with their vias as frozen wiring. A goal holds ``nets_rerouted`` to the nets that the change touches: the nets
+that its gates drive, the nets of the layout that they read or whose register pin they take over, and the tie-low
+nets of the clusters whose spares it uses. The project's checks, the clock tree's insertion and skew among them,
+run on the fix layout in the same target.
+
+The rank at equal levels adds a few gates and up to a spare's reach of wire to the overlap resolution's paths on
+``clk``, and the fix report gives their setup and hold against the stepping's. The reset value and the
+``REVISION`` read sit in front of ring node registers on the 10 ns ``ring_clk``. The fixed clusters change where
+the placer puts the leaf flops, so the new base's clock insertion and skew are judged again at its tree stage,
+where release 1.2 had little margin under the 350 ps cap.
