@@ -406,20 +406,42 @@ dict for {name gate} $gates {
   $inst setDoNotTouch 1
 }
 
-# A net left with loads and no driver gets its cluster's tie-low
-dict for {name -} $touched {
+# Inputs left on a net without a driver go to the tie-low of the nearest
+# cluster. The change as written leaves none, and the log gives the count.
+proc nearest_tie_low {inst} {
+  global ties spares
+  lassign [location $inst] x y
+  set best {}
+  set best_distance {}
+  dict for {spare entry} $spares {
+    lassign [location [dict get $entry inst]] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [dict get $ties [dict get $entry cluster] tielo]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set tied 0
+dict for {name -} [dict create {*}$touched] {
   set net [$block findNet $name]
-  set drivers 0
+  set drivers [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       incr drivers
     }
   }
-  incr drivers [llength [$net getBTerms]]
-  if {!$drivers && [llength [$net getITerms]]} {
-    fail "net $name has no driver after the edits"
+  if {$drivers} continue
+  foreach iterm [$net getITerms] {
+    set low [nearest_tie_low [$iterm getInst]]
+    $iterm disconnect
+    $iterm connect $low
+    dict set touched [$low getName] 1
+    incr tied
   }
 }
+puts "fix: $tied inputs left without a driver tied low"
 
 # Spares used, with the distance from the gate's place to the spare and the
 # longest reach of the spare's output to a load
