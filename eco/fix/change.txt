@@ -7,30 +7,30 @@
 #   OUTPUT    n:NAME, a new net, or d:REGISTER, whose D pin leaves its net and takes this gate's output
 #   INPUT     n:NAME, a new net; d:REGISTER, the net on the register's D pin before the change; qn:REGISTER, the
 #             register's QN net (registers hold their true value, QN its complement); pin:INSTANCE/PIN, the net
-#             on a pin of the synthesized netlist; port:NAME, the input port's net after its input buffer;
-#             0 or 1, the cluster's tie cells
+#             on a pin of the synthesized netlist, or a copy of it behind buffers; not:INSTANCE/PIN, its
+#             complement, found behind an odd number of inverters; port:NAME, the input port's signal behind
+#             its input buffer; 0 or 1, the cluster's tie cells
 # Registers are named as in the RTL (module instance, register, bit).
 #
 # Functions of the nets taken from the synthesized netlist:
 #   u_ring_node._0654_/Y   ring_clk reset asserted (synchronized ring_rst_n low and test_mode low)
-#   u_ring_node._0791_/Y   its complement
-#   _09556_/Y              clk reset deasserted (complement of the core's synchronized reset, test_mode low)
+#   _09553_/Y              clk reset asserted (synchronized rst_n low and test_mode low)
 #   u_desc_engine._2225_/Y descriptor engine in STATE_KEEP, or clk reset asserted
 
 # PRIORITY reset value 0x09 -> 0x06 in the working, committed and shadow registers of the ring node. Bits 10
 # and 7 (PUSCH level bit 1, PUCCH level bit 0) now reset to 1, bits 9 and 8 to 0. Each register keeps its next
 # state outside reset, so an OR with the reset or an AND with its complement in front of D is enough.
 gate prio_working_10   OR2  ring d:u_ring_node.working[10]    d:u_ring_node.working[10]    pin:u_ring_node._0654_/Y
-gate prio_working_9    AND2 ring d:u_ring_node.working[9]     d:u_ring_node.working[9]     pin:u_ring_node._0791_/Y
-gate prio_working_8    AND2 ring d:u_ring_node.working[8]     d:u_ring_node.working[8]     pin:u_ring_node._0791_/Y
+gate prio_working_9    AND2 ring d:u_ring_node.working[9]     d:u_ring_node.working[9]     not:u_ring_node._0654_/Y
+gate prio_working_8    AND2 ring d:u_ring_node.working[8]     d:u_ring_node.working[8]     not:u_ring_node._0654_/Y
 gate prio_working_7    OR2  ring d:u_ring_node.working[7]     d:u_ring_node.working[7]     pin:u_ring_node._0654_/Y
 gate prio_committed_10 OR2  ring d:u_ring_node.committed[10]  d:u_ring_node.committed[10]  pin:u_ring_node._0654_/Y
-gate prio_committed_9  AND2 ring d:u_ring_node.committed[9]   d:u_ring_node.committed[9]   pin:u_ring_node._0791_/Y
-gate prio_committed_8  AND2 ring d:u_ring_node.committed[8]   d:u_ring_node.committed[8]   pin:u_ring_node._0791_/Y
+gate prio_committed_9  AND2 ring d:u_ring_node.committed[9]   d:u_ring_node.committed[9]   not:u_ring_node._0654_/Y
+gate prio_committed_8  AND2 ring d:u_ring_node.committed[8]   d:u_ring_node.committed[8]   not:u_ring_node._0654_/Y
 gate prio_committed_7  OR2  ring d:u_ring_node.committed[7]   d:u_ring_node.committed[7]   pin:u_ring_node._0654_/Y
 gate prio_shadow_10    OR2  ring d:u_ring_node.cfg_shadow[10] d:u_ring_node.cfg_shadow[10] pin:u_ring_node._0654_/Y
-gate prio_shadow_9     AND2 ring d:u_ring_node.cfg_shadow[9]  d:u_ring_node.cfg_shadow[9]  pin:u_ring_node._0791_/Y
-gate prio_shadow_8     AND2 ring d:u_ring_node.cfg_shadow[8]  d:u_ring_node.cfg_shadow[8]  pin:u_ring_node._0791_/Y
+gate prio_shadow_9     AND2 ring d:u_ring_node.cfg_shadow[9]  d:u_ring_node.cfg_shadow[9]  not:u_ring_node._0654_/Y
+gate prio_shadow_8     AND2 ring d:u_ring_node.cfg_shadow[8]  d:u_ring_node.cfg_shadow[8]  not:u_ring_node._0654_/Y
 gate prio_shadow_7     OR2  ring d:u_ring_node.cfg_shadow[7]  d:u_ring_node.cfg_shadow[7]  pin:u_ring_node._0654_/Y
 
 # REVISION at 0x09 reads 1: an executed beat (valid, op[1] low, hop 0) at address 0x09 sets bit 0 of the
@@ -59,7 +59,7 @@ gate rank_v0           INV  overlap n:rank_v0 qn:u_desc_engine.range_valid[0]
 gate rank_v1           INV  overlap n:rank_v1 qn:u_desc_engine.range_valid[1]
 gate rank_v2           INV  overlap n:rank_v2 qn:u_desc_engine.range_valid[2]
 gate rank_sel_a        AND3 overlap n:rank_sel_a n:rank_equal n:rank_o0 n:rank_v0
-gate rank_sel_b        AND3 overlap n:rank_sel_b n:rank_v1 pin:u_desc_engine._2225_/Y pin:_09556_/Y
+gate rank_sel_b        AND3 overlap n:rank_sel_b n:rank_v1 pin:u_desc_engine._2225_/Y not:_09553_/Y
 gate rank_sel_raw      AND2 overlap n:rank_sel_raw n:rank_sel_a n:rank_sel_b
 gate rank_sel_n        INV  overlap n:rank_sel_n n:rank_sel_raw
 gate rank_sel          INV  overlap n:rank_sel n:rank_sel_n

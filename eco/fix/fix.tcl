@@ -120,83 +120,6 @@ proc find_instance {name} {
   fail "no instance $name in the stepping's netlist"
 }
 
-# A port's signal is read behind its input buffer and hold buffers, from the
-# deepest net of that buffer tree whose wires keep off the frozen layers, so
-# that no new branch joins the pin's own wire on M6 or M7 and a new path
-# keeps most of the old paths' hold delay
-proc port_net {net} {
-  global frozen_layers
-  set best {}
-  set best_depth -1
-  set level [list $net]
-  for {set depth 0} {[llength $level]} {incr depth} {
-    set next {}
-    foreach candidate $level {
-      set frozen 0
-      foreach layer [wire_layers $candidate] {
-        if {$layer in $frozen_layers} {
-          set frozen 1
-        }
-      }
-      if {$depth > 0 && !$frozen && $depth > $best_depth} {
-        set best $candidate
-        set best_depth $depth
-      }
-      foreach iterm [$candidate getITerms] {
-        set buffer [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
-        foreach output [$buffer getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set level $next
-  }
-  if {$best eq ""} {
-    fail "no buffered net of port [$net getName] keeps off the frozen layers"
-  }
-  set cells {}
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend cells [$iterm getInst]
-    }
-  }
-  return [list $best $cells]
-}
-
-# The net and the cells that anchor a signal of change.txt, before any edit
-proc resolve {signal} {
-  global block
-  switch -regexp -matchvar parts -- $signal {
-    {^d:(.+)$} {
-      set iterm [register_pin [lindex $parts 1] D]
-      return [list [$iterm getNet] [list [$iterm getInst]]]
-    }
-    {^qn:(.+)$} {
-      set iterm [register_pin [lindex $parts 1] QN]
-      return [list [$iterm getNet] [list [$iterm getInst]]]
-    }
-    {^pin:(.+)/(\w+)$} {
-      set inst [find_instance [lindex $parts 1]]
-      set iterm [$inst findITerm [lindex $parts 2]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        fail "$signal has no net"
-      }
-      return [list [$iterm getNet] [list $inst]]
-    }
-    {^port:(.+)$} {
-      set bterm [$block findBTerm [lindex $parts 1]]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        fail "no input port [lindex $parts 1]"
-      }
-      return [port_net [$bterm getNet]]
-    }
-  }
-  fail "cannot resolve $signal"
-}
-
 # Wires on the frozen layers stay as they are: no touched net may have any
 set frozen_layers $::env(FIX_FROZEN_LAYERS)
 proc wire_layers {net} {
@@ -223,6 +146,121 @@ proc wire_layers {net} {
   return [dict keys $layers]
 }
 
+# A net is clean when no wire of it lies on a frozen layer
+proc clean {net} {
+  global frozen_layers
+  foreach layer [wire_layers $net] {
+    if {$layer in $frozen_layers} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Copies of a net's signal through its buffers and inverters, each as
+# {net inverted depth}. A port's are followed through buffers only.
+proc copies {net pattern} {
+  set found [list [list $net 0 0]]
+  set level [list [list $net 0]]
+  for {set depth 1} {[llength $level] && $depth < 12} {incr depth} {
+    set next {}
+    foreach entry $level {
+      lassign $entry candidate inverted
+      foreach iterm [$candidate getITerms] {
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {[$iterm isOutputSignal] || ![regexp $pattern $master]} continue
+        set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] $flip]
+            lappend found [list [$output getNet] $flip $depth]
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return $found
+}
+
+proc driver_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  return $cells
+}
+
+# The root net of a signal of change.txt, whether it is taken inverted, and
+# how a copy is chosen, before any edit
+proc root {signal} {
+  global block
+  switch -regexp -matchvar parts -- $signal {
+    {^d:(.+)$} {
+      set iterm [register_pin [lindex $parts 1] D]
+      return [list [$iterm getNet] 0 own]
+    }
+    {^qn:(.+)$} {
+      set iterm [register_pin [lindex $parts 1] QN]
+      return [list [$iterm getNet] 0 nearest]
+    }
+    {^(pin|not):(.+)/(\w+)$} {
+      set inst [find_instance [lindex $parts 2]]
+      set iterm [$inst findITerm [lindex $parts 3]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "$signal has no net"
+      }
+      return [list [$iterm getNet] [expr {[lindex $parts 1] eq "not"}] nearest]
+    }
+    {^port:(.+)$} {
+      set bterm [$block findBTerm [lindex $parts 1]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "no input port [lindex $parts 1]"
+      }
+      return [list [$bterm getNet] 0 port]
+    }
+  }
+  fail "cannot resolve $signal"
+}
+
+# A signal is read from the clean copy of the right polarity nearest to the
+# registers that the change drives in its area, a port's behind its input
+# buffer. No new branch then joins a wire on a frozen layer, such as a
+# port's or a reset tree's trunk on M6 and M7.
+proc resolve {signal target} {
+  lassign [root $signal] net inverted choice
+  if {$choice eq "own"} {
+    return [list $net [driver_cells $net]]
+  }
+  set pattern [expr {$choice eq "port" ? {^(BUF|HB)} : {^(BUF|HB|INV)}}]
+  set best {}
+  set best_score {}
+  foreach entry [copies $net $pattern] {
+    lassign $entry candidate flip depth
+    if {$flip != $inverted || ![clean $candidate]} continue
+    if {$choice eq "port" && $depth == 0} continue
+    set score 0
+    foreach cell [driver_cells $candidate] {
+      lassign [location $cell] x y
+      set score [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+    }
+    if {$best eq "" || $score < $best_score} {
+      set best $candidate
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    fail "no clean net carries $signal"
+  }
+  if {$best ne $net} {
+    puts "fix: $signal is read from [$best getName]"
+  }
+  return [list $best [driver_cells $best]]
+}
+
 # Change
 set gates {}
 set stream [open $::env(FIX_CHANGE)]
@@ -238,12 +276,31 @@ foreach line [split [read $stream] \n] {
 close $stream
 puts "fix: [dict size $gates] gates in [file tail $::env(FIX_CHANGE)]"
 
-# Every anchor is resolved on the unchanged database, so d:REGISTER reads the register's old D net
+# Every anchor is resolved on the unchanged database, so d:REGISTER reads the
+# register's old D net. The registers that each area's gates drive give the
+# area's place, which picks among copies of the other signals.
 set signals {}
+set area_places {}
 dict for {name gate} $gates {
-  foreach signal [concat [list [dict get $gate output]] [dict get $gate inputs]] {
+  set output [dict get $gate output]
+  if {[regexp {^d:(.+)$} $output -> register]} {
+    dict set signals $output [resolve $output {}]
+    dict lappend area_places [dict get $gate area] [location [[register_pin $register D] getInst]]
+  }
+}
+proc mean {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+dict for {name gate} $gates {
+  foreach signal [dict get $gate inputs] {
     if {[regexp {^(n:|[01]$)} $signal] || [dict exists $signals $signal]} continue
-    dict set signals $signal [resolve $signal]
+    dict set signals $signal [resolve $signal [mean [dict get $area_places [dict get $gate area]]]]
   }
 }
 
@@ -278,15 +335,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
       dict set places $name $points
     }
   }
-}
-proc mean {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
 # Nearest free spare of each gate's kind, gates with the most anchors first.
@@ -340,6 +388,96 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# The nearest spares can leave a gate far from the spare that it drives or
+# reads, once a cluster runs out of a kind. A local search then moves the gate
+# with the longest span (the farthest cell or spare it connects to) to the
+# free spare that most shortens the longest span among it and its linked gates.
+set linked {}
+dict for {name gate} $gates {
+  dict set linked $name {}
+  dict for {other other_gate} $gates {
+    if {$other eq $name} continue
+    if {[dict get $other_gate output] in [dict get $gate inputs] ||
+        [dict get $gate output] in [dict get $other_gate inputs]} {
+      dict lappend linked $name $other
+    }
+  }
+}
+set spare_places {}
+dict for {spare entry} $spares {
+  dict set spare_places $spare [location [dict get $entry inst]]
+}
+proc gate_span {name} {
+  global places mapping linked spare_places
+  lassign [dict get $spare_places [dict get $mapping $name spare]] x y
+  set points [dict get $places $name]
+  foreach other [dict get $linked $name] {
+    lappend points [dict get $spare_places [dict get $mapping $other spare]]
+  }
+  set worst 0
+  foreach point $points {
+    set worst [expr {max($worst, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+  }
+  return $worst
+}
+proc local_span {name} {
+  global linked
+  set worst [gate_span $name]
+  foreach other [dict get $linked $name] {
+    set worst [expr {max($worst, [gate_span $other])}]
+  }
+  return $worst
+}
+set settled {}
+for {set step 0} {$step < 200} {incr step} {
+  set worst_name {}
+  set worst_span -1
+  dict for {name -} $mapping {
+    if {[dict exists $settled $name]} continue
+    set span [gate_span $name]
+    if {$span > $worst_span} {
+      set worst_name $name
+      set worst_span $span
+    }
+  }
+  if {$worst_name eq ""} break
+  set kind [dict get $function_kinds [dict get $gates $worst_name function]]
+  set current [dict get $mapping $worst_name spare]
+  set best $current
+  set best_span [local_span $worst_name]
+  dict set spares $current used 0
+  lassign [mean [concat [dict get $places $worst_name] \
+    [lmap other [dict get $linked $worst_name] {dict get $spare_places [dict get $mapping $other spare]}]]] x y
+  set candidates {}
+  dict for {spare entry} $spares {
+    if {[dict get $entry kind] ne $kind || [dict get $entry used] || ![spare_free $spare]} continue
+    lassign [dict get $spare_places $spare] sx sy
+    lappend candidates [list $spare [expr {abs($sx - $x) + abs($sy - $y)}]]
+  }
+  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 24] {
+    dict set mapping $worst_name spare [lindex $candidate 0]
+    set span [local_span $worst_name]
+    if {$span < $best_span} {
+      set best [lindex $candidate 0]
+      set best_span $span
+    }
+  }
+  dict set mapping $worst_name spare $best
+  dict set spares $best used 1
+  if {$best eq $current} {
+    dict set settled $worst_name 1
+  } else {
+    lassign [dict get $spare_places $best] sx sy
+    lassign [mean [dict get $places $worst_name]] px py
+    dict set mapping $worst_name distance [expr {double(abs($sx - $px) + abs($sy - $py)) / $dbu}]
+  }
+}
+set longest 0
+dict for {name -} $mapping {
+  set longest [expr {max($longest, [gate_span $name])}]
+}
+puts [format "fix: spares chosen in %d steps, longest span %.1f um" $step [expr {double($longest) / $dbu}]]
+
 # Edits: new nets first, then each spare's inputs and output
 proc new_net {name} {
   global block
@@ -351,6 +489,7 @@ proc new_net {name} {
   return $net
 }
 set touched {}
+set untouchable {}
 set nets {}
 dict for {name gate} $gates {
   set output [dict get $gate output]
@@ -372,14 +511,22 @@ dict for {name gate} $gates {
   }
   foreach pin [dict get $kind_inputs $kind] signal $inputs {
     set iterm [$inst findITerm $pin]
-    dict set touched [[$iterm getNet] getName] 1
+    set old [$iterm getNet]
+    dict set touched [$old getName] 1
+    if {[$old isDoNotTouch]} {
+      $old setDoNotTouch 0
+      dict set untouchable [$old getName] 1
+    }
     switch -regexp -- $signal {
       {^0$} { set net [dict get $ties $cluster tielo] }
       {^1$} { set net [dict get $ties $cluster tiehi] }
       {^n:} { set net [dict get $nets $signal] }
       default { set net [lindex [dict get $signals $signal] 0] }
     }
-    $net setDoNotTouch 0
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      dict set untouchable [$net getName] 1
+    }
     $iterm disconnect
     $iterm connect $net
     dict set touched [$net getName] 1
@@ -404,6 +551,10 @@ dict for {name gate} $gates {
     $d connect $net
   }
   $inst setDoNotTouch 1
+}
+
+dict for {name -} $untouchable {
+  [$block findNet $name] setDoNotTouch 1
 }
 
 # Inputs left on a net without a driver go to the tie-low of the nearest
