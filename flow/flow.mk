@@ -69,6 +69,17 @@ SCAN_CHAINS_CLK      = 8
 SCAN_CHAINS_RING_CLK = 1
 SCAN_EXCLUDE         = u_core_reset_sync u_ring_reset_sync
 
+# Spare clusters: grid pitch in um over the west region and the middle channel, clusters along each pair
+# channel, pitch along the east strip, and a denser patch as a box in um with its pitch. The fix revision
+# changes the ring node's configuration registers and the descriptor engine's overlap resolution, which release
+# 1.2 and the trial placements with spares put between x 33 and 84 um and y 153 and 172 um. The patch covers
+# that ground with some reach to spare, since the clusters are fixed before the placer decides.
+SPARE_PITCH            = 27
+SPARE_CHANNEL_CLUSTERS = 4
+SPARE_STRIP_PITCH      = 25
+SPARE_PATCH            = 22 146 96 184
+SPARE_PATCH_PITCH      = 11
+
 # Placement
 PLACE_DENSITY        = 0.62
 
@@ -78,6 +89,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT SCAN_AREA
 export TREE_REPAIR_GROWTH BANK_CHANNEL PAIR_GAP EAST_STRIP DESC_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE
 export ROW_MIN_WIDTH PIN_LAYERS_VERTICAL_EDGES PIN_LAYERS_HORIZONTAL_EDGES SIGNAL_LAYERS
 export SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK SCAN_EXCLUDE PLACE_DENSITY
+export SPARE_PITCH SPARE_CHANNEL_CLUSTERS SPARE_STRIP_PITCH SPARE_PATCH SPARE_PATCH_PITCH
 export FLOW_DIR := $(CURDIR)/flow
 export PYTHONDONTWRITEBYTECODE = 1
 
@@ -89,7 +101,8 @@ FLOW_SETTING_NAMES = FLOW_LEF_FILES FLOW_LIB_FILES FLOW_FAST_LIB_FILES FLOW_DONT
   CORE_MARGIN CORE_WIDTH CORE_HEIGHT SCAN_AREA_PER_FLOP SRAM_HOLD_BUFFERS HOLD_BUFFER_CELL TREE_REPAIR_GROWTH \
   BANK_CHANNEL PAIR_GAP EAST_STRIP DESC_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH \
   PIN_LAYERS_VERTICAL_EDGES PIN_LAYERS_HORIZONTAL_EDGES SIGNAL_LAYERS SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK \
-  SCAN_EXCLUDE PLACE_DENSITY CTS_MAX_SLEW CTS_MAX_SKEW SLEW_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN \
+  SCAN_EXCLUDE SPARE_PITCH SPARE_CHANNEL_CLUSTERS SPARE_STRIP_PITCH SPARE_PATCH SPARE_PATCH_PITCH \
+  PLACE_DENSITY CTS_MAX_SLEW CTS_MAX_SKEW SLEW_MARGIN SETUP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN \
   HOLD_UNCERTAINTY SRAM_HOLD_UNCERTAINTY PORT_HOLD_MARGIN HOLD_BUFFER_CELLS ECO_MAX_SLEW ROUTING_ADJUSTMENT \
   CHANNEL_MOUTH_ADJUSTMENT CHANNEL_MOUTH_HEIGHT CHANNEL_MOUTH_OVERLAP CHANNEL_MOUTH_DENSITY FILL_CELLS \
   FLOW_THREADS FLOW_SDC SHIFT_SDC PNR_VERSION
@@ -121,7 +134,13 @@ $(eval $(call stage_inputs,2_floorplan,$(RESULTS_DIR)/2_2_power_grid.odb flow/sc
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.in
 	$(call STAGE,flow/scan_swap.tcl,$@)
 
-$(eval $(call stage_inputs,3_1_place_initial,$(RESULTS_DIR)/2_floorplan.odb flow/place_initial.tcl $(FLOW_SCRIPTS)))
+# Spare clusters, fixed before the cells are placed
+SPARE_PLAN = flow/spare_plan.py flow/floorplan_plan.py flow/def_reader.py
+$(eval $(call stage_inputs,2_4_spares,$(RESULTS_DIR)/2_floorplan.odb flow/spares.tcl $(SPARE_PLAN) $(FLOW_SCRIPTS)))
+$(RESULTS_DIR)/2_4_spares.odb: $(STAMP_DIR)/2_4_spares.in
+	$(call STAGE,flow/spares.tcl,$@)
+
+$(eval $(call stage_inputs,3_1_place_initial,$(RESULTS_DIR)/2_4_spares.odb flow/place_initial.tcl $(FLOW_SCRIPTS)))
 $(RESULTS_DIR)/3_1_place_initial.odb: $(STAMP_DIR)/3_1_place_initial.in
 	$(call STAGE,flow/place_initial.tcl,$@)
 
@@ -238,6 +257,16 @@ $(RESULTS_DIR)/6_final_small.png: $(RESULTS_DIR)/6_final.png
 endif
 
 final-image: $(RESULTS_DIR)/6_final_small.png
+
+# The final layout's cells, with a frame round each spare cluster
+.PHONY: spare-image
+spare-image: $(RESULTS_DIR)/6_final_spares_small.png
+$(RESULTS_DIR)/6_final_spares.png: $(FINAL_DEF) flow/layout_image.tcl flow/spare_marks.py flow/spare_plan.py
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(RESULTS_DIR)/6_final_cells.png LAYOUT_CELLS=1 \
+	  $(IMAGE_RUN) flow/layout_image.tcl > $(LOGS_DIR)/6_final_spares_image.log 2>&1
+	$(PYTHON) flow/spare_marks.py --def $(FINAL_DEF) --image $(RESULTS_DIR)/6_final_cells.png --out $@
+$(RESULTS_DIR)/6_final_spares_small.png: $(RESULTS_DIR)/6_final_spares.png
+	convert $< -filter Box -resize 1200x -colors 64 $@
 
 # Every stage from the netlist up, then the full sign-off run. Other levels built ahead of it leave their
 # status in SIGNOFF_LEVEL_STATUS, and their misses fail the target too.

@@ -60,12 +60,44 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Every endpoint timed and every register clocked, else the stage fails
+# Every endpoint timed and every register clocked, else the stage fails. The spare flops' clock pins are
+# tied low, so the timer lists them as unclocked; they are taken out of the list here and counted.
 proc check_constraints {report} {
-  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report.all
+  set stream [open $report.all]
+  set lines [split [string trimright [read $stream]] \n]
+  close $stream
+  set spare_pins 0
+  set kept {}
+  set heading ""
+  foreach line $lines {
+    if {[regexp {^\s+spare_x\S+/CLK$} $line]} {
+      incr spare_pins
+    } elseif {![regexp {^\s} $line]} {
+      set heading $line
+    } else {
+      if {$heading ne ""} {
+        lappend kept $heading
+        set heading ""
+      }
+      lappend kept $line
+    }
+  }
+  file delete $report.all
+  set stream [open $report w]
+  if {[llength $kept]} {
+    puts $stream [join $kept \n]
+  }
+  close $stream
+  puts "check_setup: $spare_pins spare flop clock pins tied low, left out"
   if {[file size $report] > 0} {
     error "constraints leave gaps, see $report"
   }
+}
+
+# Spare cells go by their names, spare_xXXX_yYYY_KIND_INDEX
+proc is_spare {inst} {
+  return [string match spare_x* [$inst getName]]
 }
 
 proc write_stage {name} {

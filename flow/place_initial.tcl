@@ -1,7 +1,7 @@
 # First global placement, which the scan chains are stitched by
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/2_floorplan.odb
+read_db $::env(RESULTS_DIR)/2_4_spares.odb
 read_constraints
 
 # Bank registers in their channel

@@ -45,11 +45,11 @@ proc clock_port {net} {
   return ""
 }
 
-# Scan flops by clock port
+# Scan flops by clock port; the spare flops stay off the chains
 set flops {}
 set clock_of {}
 foreach inst [$block getInsts] {
-  if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} continue
+  if {![regexp {^SDF[HL]} [[$inst getMaster] getName]] || [is_spare $inst]} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
   dict lappend flops $port $inst
   dict set clock_of $inst $port
