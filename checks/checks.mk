@@ -27,14 +27,25 @@ ECO_BUDGET_PERCENT    = 4
 HOLD_BUFFER_PATTERN   = hold[0-9]+
 HOLD_BUFFER_REQUIRE   = $(if $(filter 6_final 5_%,$(CHECKS_STAGE)),--require)
 
-CHECKS = utilization slvt_share hold_buffers clock_tree eco_population scan_shift
+# Spare clusters: reach at the stepping's data transition limit from a spare whose input switches at half of it,
+# the fix's gate count by kind and area, and the fix's logic in each area, as registers with their D cones,
+# bounded by the fan-out of the source registers where they are given
+SPARE_MAX_TRANSITION   = 80
+SPARE_INPUT_TRANSITION = 40
+SPARE_CHANGE_COUNT    ?= eco/fix/change_count.tsv
+SPARE_MAP_ARGS = --change-count $(SPARE_CHANGE_COUNT) \
+  --max-transition $(SPARE_MAX_TRANSITION) --input-transition $(SPARE_INPUT_TRANSITION) \
+  --logic ring 'u_ring_node\.(working|committed|cfg_shadow)\[([7-9]|10)\].*' \
+  --logic overlap 'u_desc_engine\.(keep|overlap|range_valid)\[.*' 'u_cfg_link\.cfg\[([5-9]|10)\].*'
+
+CHECKS = utilization slvt_share hold_buffers clock_tree eco_population scan_shift spare_map
 CHECK_LOG = $(CHECKS_DIR)/$(CHECKS_STAGE)_$(1).log
 # Runs one check into its log and prints the summary line, keeping the check's exit status
 RUN_CHECK = mkdir -p $(CHECKS_DIR) && export STA_RUN="$(CHECKS_STA_RUN)"; \
   $(CHECKS_PYTHON) checks/$(1).py $(2) > $(call CHECK_LOG,$(1)) 2>&1; status=$$?; \
   tail -n 1 $(call CHECK_LOG,$(1)); exit $$status
 
-.PHONY: checks $(addprefix check-,$(CHECKS)) checks-faults hold-classes power-groups
+.PHONY: checks $(addprefix check-,$(CHECKS)) checks-faults hold-classes power-groups spare-map
 
 # Every check runs, and the target fails if any of them did. The hold buffers by class are a report.
 checks:
@@ -75,6 +86,11 @@ check-scan_shift:
 	@$(call RUN_CHECK,scan_shift,--netlist $(CHECKS_NETLIST) --chains $(CHECKS_SCAN_REPORT) \
 	  --out $(CHECKS_DIR)/$(CHECKS_STAGE)_scan_shift)
 
+check-spare_map:
+	@$(call RUN_CHECK,spare_map,--def $(CHECKS_DEF) $(SPARE_MAP_ARGS) --out $(CHECKS_DIR)/$(CHECKS_STAGE)_spare_map)
+
+spare-map: check-spare_map
+
 # The netlist of the checked layout itself, written again whenever the layout is newer
 WRITE_NETLIST = { mkdir -p $(CHECKS_DIR) && CHECK_DEF=$(1) CHECK_OUT=$(2) \
   CHECK_LEF_FILES="$$($(CHECKS_PYTHON) -c 'import sys; sys.path.insert(0, "checks"); import layout_views; print(*layout_views.lef_files())')" \
@@ -86,7 +102,7 @@ checks-faults:
 	@[ $(CHECKS_NETLIST) -nt $(CHECKS_DEF) ] || $(call WRITE_NETLIST,$(CHECKS_DEF),$(CHECKS_NETLIST))
 	$(CHECKS_PYTHON) tests/check_faults.py --def $(CHECKS_DEF) --netlist $(CHECKS_NETLIST) \
 	  --chains $(CHECKS_SCAN_REPORT) --func-sdc $(CHECKS_FUNC_SDC) --shift-sdc $(CHECKS_SHIFT_SDC) \
-	  --out $(CHECKS_DIR)/faults
+	  --spare-map "$(SPARE_MAP_ARGS)" --out $(CHECKS_DIR)/faults
 
 # Workload power by group from a sign-off run's folder, build/signoff_eco for the ECO level
 POWER_REPORT ?= build/signoff_full

@@ -34,6 +34,7 @@ print(f"{'corner':6} {'clock':9} {'registers':>9} {'macros':>6} {'min ps':>8} {'
       f"latest sink")
 faults = list(log_faults)
 worst = {}
+spare_pins = set()
 for corner in corners:
     sinks = {clock: {} for clock in clocks}
     macro_pins = set()
@@ -45,6 +46,10 @@ for corner in corners:
                 rise = float(fields[3])
             except ValueError:
                 faults.append(f"{corner}: unreadable line {number} of {outputs[corner]}: {line.strip()[:80]}")
+                continue
+            # A spare flop's clock pin is tied low until a change connects it; the spare map checks its ties
+            if not pin_clocks and pin.startswith("spare_"):
+                spare_pins.add(pin)
                 continue
             if not pin_clocks:
                 faults.append(f"{corner}: no clock reaches {pin}")
@@ -80,6 +85,8 @@ for corner in corners:
         worst[clock] = (max(previous[0], high), max(previous[1], high - low),
                         corner if high - low >= previous[1] else previous[2])
 
+if spare_pins:
+    print(f"{len(spare_pins)} spare flop clock pins are tied low and left out")
 figures = ", ".join(f"{clock} insertion {worst[clock][0]:.1f} ps, skew {worst[clock][1]:.1f} ps ({worst[clock][2]})"
                     for clock in clocks if clock in worst)
 summary = (f"clock tree at {'/'.join(corners)}: {figures or 'no figures'}; limits {arguments.max_insertion:g} and "

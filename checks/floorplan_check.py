@@ -186,7 +186,8 @@ for net, connections in design.nets.items():
                 drivers[net] = ("PIN", pin)
         elif pin in OUTPUT_PINS:
             drivers[net] = (instance, pin)
-scan_flops = {name for name, c in design.components.items() if c.master.startswith("SDF")}
+# Spare flops are tied off and stay on no chain
+scan_flops = {name for name, c in design.components.items() if c.master.startswith("SDF") and not name.startswith("spare_")}
 
 
 def clock_port(net):

@@ -58,13 +58,17 @@ except OSError as error:
 # Taps, fill and decap have no pins and only slow the simulator down
 netlist, physical = re.subn(r"^\s*(?:TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*\n", "", netlist, flags=re.M)
 masters = {}
-for master in re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(", netlist, re.M):
+spare_flops = 0
+for master, name in re.findall(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\(", netlist, re.M):
     masters[master] = masters.get(master, 0) + 1
+    # spare flops are tied off and on no chain
+    if master.startswith("SDFH") and name.startswith("spare_"):
+        spare_flops += 1
 masters.pop("module", None)
 width = re.search(r"^\s*output\s+\[(\d+):0\]\s+scan_out\s*;", netlist, re.M)
 if not width or int(width.group(1)) + 1 != len(chains):
     fail(f"the netlist's scan_out is not {len(chains)} bits wide")
-scan_flops = sum(count for master, count in masters.items() if master.startswith("SDFH"))
+scan_flops = sum(count for master, count in masters.items() if master.startswith("SDFH")) - spare_flops
 if scan_flops != sum(length for _, _, length in chains):
     fail(f"the netlist has {scan_flops} scan flops and the chains hold {sum(length for _, _, length in chains)}")
 

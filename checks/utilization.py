@@ -50,6 +50,7 @@ CLASSES = (
     ("port buffers", r"(input|output)\d+|test_mode_port"),
     ("scan-enable tree and chain ends", r"scan_enable_.*|scan_chain_end_buffer_.*"),
     ("hold buffers", r"hold\d+"),
+    ("spare cells", r"spare_x.*"),
     ("slew and setup buffers", r"(load_slew|rebuffer|remap|split|wire|max_length|clone|gain)\d+"),
 )
 classes = Counter()

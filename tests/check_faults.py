@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -19,6 +20,7 @@ parser.add_argument("--chains", required=True)
 parser.add_argument("--func-sdc", required=True)
 parser.add_argument("--shift-sdc", required=True)
 parser.add_argument("--out", default="build/checks/faults")
+parser.add_argument("--spare-map", default="", help="the spare map's options beside --def, as one string")
 parser.add_argument("--only", nargs="*", help="faults to plant, by name")
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
@@ -235,6 +237,99 @@ def fault_scan_report():
     path = write("scan_chains.rpt", "".join(lines), "two chain lengths swapped")
     return f"lengths of chains {first_words[0]} and {last_words[0]} swapped in the report", arguments.netlist, \
         ["scan_shift.py", "--chains", path, "--out", os.path.join(arguments.out, "scan_shift_report"), "--netlist"]
+
+
+# Spare map: every third cluster taken out, with its tie nets
+def spare_map_command(name, **replaced):
+    options = shlex.split(arguments.spare_map)
+    for option, value in replaced.items():
+        flag = "--" + option.replace("_", "-")
+        if flag in options:
+            options[options.index(flag) + 1] = value
+        else:
+            options += [flag, value]
+    if "--change-count" not in options:
+        raise SystemExit("no spare map options given (--spare-map)")
+    return ["spare_map.py"] + options + ["--out", os.path.join(arguments.out, name), "--def"]
+
+
+def spare_clusters():
+    found = sorted({re.match(r"(spare_x\d{3}_y\d{3})_", name).group(1) for name in components()
+                    if re.match(r"spare_x\d{3}_y\d{3}_", name)})
+    if not found:
+        raise SystemExit("the layout has no spare clusters")
+    return found
+
+
+def without_components(text, names):
+    pieces = []
+    last = 0
+    for start, end, words in statements(text, "COMPONENTS"):
+        if words[1] in names:
+            pieces.append(text[last:start])
+            last = end
+    pieces.append(text[last:])
+    text = "".join(pieces)
+    count = len(statements(text, "COMPONENTS"))
+    return re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count} ;", text, count=1, flags=re.M)
+
+
+def fault_spare_map_clusters():
+    taken = spare_clusters()[::3]
+    names = {raw for name, (raw, _) in components().items() if any(name.startswith(c + "_") for c in taken)}
+    nets = net_connections(layout)
+    changed = {net: None for net in nets if any(net in (c + "_lo", c + "_hi") for c in taken)}
+    text, _, _ = rewrite_nets(layout, changed)
+    text = without_components(text, names)
+    text = re.sub(r"^NETS \d+ ;", f"NETS {len(statements(text, 'NETS'))} ;", text, count=1, flags=re.M)
+    return f"{len(taken)} of {len(spare_clusters())} clusters taken out", \
+        write("spare_map_clusters.def", text, "every third spare cluster removed"), \
+        spare_map_command("spare_map_clusters")
+
+
+# Spare map: a reach of 10 um, shorter than the grid serves
+def fault_spare_map_reach():
+    return "reach given as 10 um", arguments.def_file, spare_map_command("spare_map_reach", reach="10")
+
+
+# Spare map: one spare NAND2's input moved from its tie net onto a data net of the design
+def fault_spare_map_tie():
+    nets = net_connections(layout)
+    spare = f"{spare_clusters()[len(spare_clusters()) // 2]}_nand2_0"
+    tie = next(net for net, pins in nets.items() if (spare, "A") in pins)
+    data = next(net for net, pins in nets.items() if not net.startswith("spare_") and len(pins) > 2
+                and all(instance != "PIN" for instance, _ in pins))
+    changed = {tie: [pin for pin in nets[tie] if pin != (spare, "A")], data: nets[data] + [(spare, "A")]}
+    text, _, _ = rewrite_nets(layout, changed)
+    return f"{spare}/A moved from {tie} to {data}", write("spare_map_tie.def", text, "spare input on a data net"), \
+        spare_map_command("spare_map_tie")
+
+
+# Spare map: the fix's count of NAND2 gates ten times larger than the stock near its logic
+def fault_spare_map_count():
+    options = shlex.split(arguments.spare_map)
+    source = options[options.index("--change-count") + 1]
+    with open(source) as stream:
+        rows = [row for row in stream.read().splitlines() if not row.startswith("#")]
+    header = rows[0].split("\t")
+    kind, count = header.index("kind"), header.index("count")
+    lines = [rows[0]]
+    for row in rows[1:]:
+        fields = row.split("\t")
+        if fields[kind] == "nand2":
+            fields[count] = str(int(fields[count]) * 10 + 10)
+        lines.append("\t".join(fields))
+    path = write("spare_map_count.tsv", "\n".join(lines) + "\n", "NAND2 count raised tenfold")
+    return "NAND2 gates of the fix raised tenfold", arguments.def_file, \
+        spare_map_command("spare_map_count", change_count=path)
+
+
+# Spare map: a layout cut off in its nets, which cannot be read whole
+def fault_spare_map_cut():
+    cut = layout.index("\nNETS ")
+    cut = layout.index("\n", cut + len(layout[cut:]) // 2)
+    return "layout cut off halfway through its nets", write("spare_map_cut.def", layout[:cut + 1], "cut short"), \
+        spare_map_command("spare_map_cut")
 
 
 # Any check: a layout that is not there
