@@ -187,7 +187,8 @@ for net, connections in design.nets.items():
         elif pin in OUTPUT_PINS:
             drivers[net] = (instance, pin)
 # Spare flops are tied off and stay on no chain
-scan_flops = {name for name, c in design.components.items() if c.master.startswith("SDF") and not name.startswith("spare_")}
+scan_flops = {name for name, c in design.components.items()
+              if c.master.startswith("SDF") and not name.startswith("spare_")}
 
 
 def clock_port(net):
