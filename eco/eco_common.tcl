@@ -70,6 +70,25 @@ proc eco_snapshot {} {
 set ::eco_changes {}
 set ::eco_unrouted {}
 proc eco_record {class before} {
+  # A repair that shifted a standing cell to make room for its buffers puts
+  # it back; legalization then places only the new and resized cells. With the
+  # spare clusters fixed in the pair channels, hold repair had moved two
+  # capture registers and two hold buffers of the base.
+  if {$class ne "legalize"} {
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name cell} $before {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $cell 0]} continue
+      if {[$inst getLocation] ne [lrange $cell 1 2]} {
+        $inst setLocation {*}[lrange $cell 1 2]
+        incr restored
+      }
+    }
+    if {$restored} {
+      puts "$class: $restored standing cells put back in their places"
+    }
+  }
   set now [eco_snapshot]
   dict for {name cell} $now {
     if {![dict exists $before $name]} {

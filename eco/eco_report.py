@@ -77,6 +77,9 @@ share = 100.0 * changed / base
 print(f"resized cells that also moved: {resized_moved}")
 print(f"changed instances {changed} of the base's {base} = {share:.2f}% (budget {arguments.budget_percent:g}%, "
       f"{int(arguments.budget_percent / 100 * base)} instances)")
+# The spare cells are kept free for the fix revision
+spares = sorted(name for name in changes if name.startswith("spare_"))
+print(f"spares changed = {len(spares)}")
 print()
 
 print("worst slack in ps, base and ECO, both under the ECO's constraints")
@@ -87,3 +90,5 @@ for mode in ("func", "shift"):
     for corner in CORNERS:
         print(f"{mode:6} {corner:6} {base_slack[(corner, 'setup')]:10.1f} {eco_slack[(corner, 'setup')]:10.1f} "
               f"{base_slack[(corner, 'hold')]:10.1f} {eco_slack[(corner, 'hold')]:10.1f}")
+if spares:
+    fail(f"{len(spares)} spare cells changed, first {spares[0]} ({changes[spares[0]]['change']})")
