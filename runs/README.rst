@@ -349,5 +349,35 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 60,047 (ECO 60,170)
      - 9,021 (ECO 9,027)
+   * - :doc:`l08_spare_cells`
+     - trial before d8ba6f8 (96 clusters, 8 in the patch)
+     - final, run s1, first base with spares; spare map FAIL (9 clusters within reach of the overlap logic)
+     - +27.1
+     - 0
+     - +7.3
+     - not read
+     - 0
+     - 61,596
+     - 9,143
+   * - :doc:`l08_spare_cells`
+     - 16fe0c9 (116 clusters)
+     - final, run s3, sign-off ``--only slack,electrical,clocks,structure,power,ir``: all pass, power 81.3 mW; project checks and spare map pass
+     - +54.8 (sign-off +74.4)
+     - 0
+     - +6.7 (sign-off +6.4)
+     - none (2,507 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 62,941 (2,088 spares)
+     - 9,191 (218 spares)
+   * - :doc:`l08_spare_cells`
+     - 16fe0c9, run s3's base
+     - ECO, sign-off ``--only slack,electrical,clocks,structure,power,ir``: all pass; 309 instances changed (0.49%), spares changed 0
+     - +54.8 (flow, ECO constraints; sign-off +74.3)
+     - 0
+     - +5.9 (flow, 10 ps; sign-off +6.0)
+     - none
+     - 0 (router)
+     - 63,188
+     - 9,205
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.
