@@ -123,7 +123,7 @@ Grid
 
 A grid point that falls on a macro or its halo moves to the nearest free place within 15 um. The 27 um pitch comes
 from the first placement with spares at 30 um, whose farthest cell stood 25.3 um from a cluster, too close to the
-reach. The patch is set by the fix's gate count (``eco/fix/change_count.tsv``, 52 gates): three times 13 inverters
+reach. The patch is set by the fix's gate count (``eco/fix/change_count.tsv``, 52 gates then): three times 13 inverters
 in the overlap resolution need 20 clusters within reach of it, and three times 11 OR3 gates at the ring node's
 registers 17. The first base with spares (run s1 below) had only 8 patch clusters over x 28 to 72 um, while its
 placer put the overlap resolution at x 70 to 84 um and y 153 to 167 um, 22 um east of release 1.2's place, with 9
@@ -150,6 +150,10 @@ overlap and range-valid registers with the logic between them and ``u_cfg_link.c
    fix logic 'overlap': 9 registers, 35 cells in all over (41, 162) to (68, 167) um; 31 clusters within reach
    leaf clock nets: 3 clusters on ring_clk, 113 clusters on clk; farthest sink of the named net 109.8 um (spare_x011_y014, clknet_leaf_38_clock_tap_4_out)
    PASS spare map: 116 clusters, 2088 cells, 218.2 um2; farthest cell 22.6 um, 95th percentile 15.8 um, reach 25.7 um; routed
+
+The fix's count then grew to 54 gates (REVISION's decode in kinds that one cluster near the ring ports holds),
+and the spare map still passes on run s3: the ring wants 27 OR3, 24 AND3 and 3 or 6 of five other kinds, against
+38 or 19 within reach. The table gives the 52-gate count.
 
 .. list-table:: Spares within reach of the fix's logic, run s3
    :header-rows: 1
