@@ -201,16 +201,15 @@ Kept out of the other steps
 ---------------------------
 
 The spares and their tie nets are dont_touch in the database from the spare stage on, and the stepping reads the
-base's database, so the flags hold there too. The repair reports the tie-low nets as left alone (``RSZ-9918``,
-116 constant outputs that hold too many pins, dont_touch), and every spare is still FIXED and dont_touch in the
-final database (2,088 of 2,088, and 232 tie nets). The scan swap runs before the spare stage, and the stitch
-leaves the spare flops out by name: the chains are those of release 1.2 (1,417 and 1,418 flops on clk, 179 on
-ring_clk), and the scan shift check passes through all nine. The tree builder does not see the spare flops, whose
-clock pins are on their tie net, and the tree stage runs as before. The timer lists those pins as unclocked
-register pins. The flow's constraint check counts them apart (``check_setup: 116 spare flop clock pins tied
-low, left out``), the clock tree check leaves them out, and sign-off's ``constrained`` check, in ``--early`` on
-the placed layout, passes with them. Equivalence of the placed netlist with the RTL passes, the spare cells
-dropped as driving nothing.
+base's database, so the flags hold there too. The tree stage's repair reports the 116 tie-low nets as left alone
+because they are dont_touch, and every spare is still FIXED and dont_touch in the final database (2,088 of 2,088,
+and 232 tie nets). The scan swap runs before the spare stage, and the stitch leaves the spare flops out by name:
+the chains are those of release 1.2 (1,417 and 1,418 flops on clk, 179 on ring_clk), and the scan shift check
+passes through all nine. The tree builder does not see the spare flops, whose clock pins are on their tie net, and
+the tree stage runs as before. The timer lists those pins as unclocked register pins. The flow's constraint check
+counts them apart (``check_setup: 116 spare flop clock pins tied low, left out``), the clock tree check leaves them
+out, and sign-off's ``constrained`` check, in ``--early`` on the placed layout, passes with them. Equivalence of
+the placed netlist with the RTL passes, the spare cells dropped as driving nothing.
 
 The stepping's hold repair, with clusters fixed in the pair channels, moved two capture registers of
 ``u_xbar1.g_bank[1]`` and two hold buffers of the base to make room for its buffers. ``eco_record`` now puts a
@@ -228,9 +227,10 @@ Runs
      - Result
    * - s0
      - 83 clusters, 30 um pitch, 8-cluster patch; ``make place``
-     - placed; stage first failed on ``FIXED`` (the database calls it ``FIRM``), on tying pins of a dont_touch
-       cell (ODB-0369, so dont_touch now comes last), on a legality check of the unplaced netlist (left to
-       ``3_place``'s check), and the floorplan check on 83 spare flops on no chain; farthest cell 25.3 um
+     - placed; the stage first failed on ``FIXED`` (the database calls it ``FIRM``), on tying pins of a
+       dont_touch cell, which the database refuses (so dont_touch now comes last), and on a legality check of the
+       unplaced netlist (left to ``3_place``'s check); the floorplan check failed on 83 spare flops on no chain;
+       farthest cell 25.3 um
    * - s1
      - 96 clusters, 27 um pitch, same patch; ``make gds``
      - routed, 0 violations, setup +27.1 ps and hold +7.3 ps (flow), insertion 346.3 ps and skew 65.7 ps;
