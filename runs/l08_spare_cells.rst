@@ -252,7 +252,9 @@ Figures
 -------
 
 Release 1.2 is run 24 (sign-off) and run g15 (the project's checks); its tree-stage figures come from a rebuild of
-commit 2f1d141 through ``make cts``, whose placement matched run g15's. Sign-off is ``signoff run --only
+commit 2f1d141 through ``make cts``, whose placement matched run g15's. The tree-stage figures of both are
+``checks/clock_tree.py`` on a DEF written from ``4_cts.odb`` (``make check-clock_tree CHECKS_STAGE=4_cts``), on
+placement's wire estimates. Sign-off is ``signoff run --only
 slack,electrical,clocks,structure,power,ir`` on each level (``build/signoff_spares``, ``build/signoff_spares_eco``);
 all six pass on both. Cell power is the power check's total less its SRAM part.
 
