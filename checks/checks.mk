@@ -33,9 +33,11 @@ HOLD_BUFFER_REQUIRE   = $(if $(filter 6_final 5_%,$(CHECKS_STAGE)),--require)
 SPARE_MAX_TRANSITION   = 80
 SPARE_INPUT_TRANSITION = 40
 SPARE_CHANGE_COUNT    ?= eco/fix/change_count.tsv
+# On the fix's layout, the spares that its report names may be wired
+SPARE_MAP_USED        ?=
 SPARE_MAP_ARGS = --change-count $(SPARE_CHANGE_COUNT) \
   --max-transition $(SPARE_MAX_TRANSITION) --input-transition $(SPARE_INPUT_TRANSITION) \
-  --logic ring 'u_ring_node\.(working|committed|cfg_shadow)\[([7-9]|10)\].*' \
+  --logic ring 'u_ring_node\.((working|committed|cfg_shadow)\[([7-9]|10)\]|ring_out_data\[0\]).*' \
   --logic overlap 'u_desc_engine\.(keep|overlap|range_valid)\[.*' 'u_cfg_link\.cfg\[([5-9]|10)\].*'
 
 CHECKS = utilization slvt_share hold_buffers clock_tree eco_population scan_shift spare_map
@@ -87,7 +89,8 @@ check-scan_shift:
 	  --out $(CHECKS_DIR)/$(CHECKS_STAGE)_scan_shift)
 
 check-spare_map:
-	@$(call RUN_CHECK,spare_map,--def $(CHECKS_DEF) $(SPARE_MAP_ARGS) --out $(CHECKS_DIR)/$(CHECKS_STAGE)_spare_map)
+	@$(call RUN_CHECK,spare_map,--def $(CHECKS_DEF) $(SPARE_MAP_ARGS) $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED)) \
+	  --out $(CHECKS_DIR)/$(CHECKS_STAGE)_spare_map)
 
 spare-map: check-spare_map
 

@@ -34,10 +34,28 @@ parser.add_argument("--max-transition", type=float, default=80.0, help="ps at th
 parser.add_argument("--input-transition", type=float, default=40.0, help="ps at the spare's input, SS")
 parser.add_argument("--load-pin", default="NAND2x1_ASAP7_75t_L/A", help="the typical input pin that a spare drives")
 parser.add_argument("--reach", type=float, help="um, in place of the reach derived from Liberty")
+parser.add_argument("--used", help="the fix's spares report (fix_spares.tsv): the spares it names may be wired")
 parser.add_argument("--out", default="build/checks/spare_map")
 arguments = parser.parse_args()
 
 faults = []
+
+# Spares that the fix wired, from its report; none on the base and the stepping
+used = set()
+if arguments.used:
+    if not os.path.exists(arguments.used):
+        print(f"FAIL spare map: no report of the fix's spares {arguments.used}")
+        raise SystemExit(1)
+    with open(arguments.used) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if "spare" not in header:
+            print(f"FAIL spare map: {arguments.used} has no spare column")
+            raise SystemExit(1)
+        column = header.index("spare")
+        used = {line.rstrip("\n").split("\t")[column] for line in stream if line.strip()}
+    if not used:
+        print(f"FAIL spare map: {arguments.used} names no spare")
+        raise SystemExit(1)
 
 
 def fault(message):
@@ -270,6 +288,8 @@ for cluster, cells in sorted(clusters.items()):
     high_net = f"{cluster}_hi"
     for (kind, index), component in cells.items():
         name = f"{cluster}_{kind}_{index}"
+        if name in used:
+            continue
         for pin, net in nets_of.get(name, []):
             if kind == "tiehi" or (kind == "tielo" and pin == "L"):
                 expected_net = high_net if kind == "tiehi" else low_net
@@ -280,10 +300,12 @@ for cluster, cells in sorted(clusters.items()):
             elif net != low_net:
                 fault(f"{name}/{pin} is on {net}, not the tie net {low_net}")
     for instance, pin in design.nets.get(low_net, []) + design.nets.get(high_net, []):
-        if not instance.startswith(cluster + "_"):
+        if not instance.startswith(cluster + "_") and instance not in used:
             fault(f"tie net of {cluster} reaches {instance}/{pin}, outside the cluster")
     for (kind, index), component in cells.items():
         name = f"{cluster}_{kind}_{index}"
+        if name in used:
+            continue
         for pin in input_pins[component.master]:
             if (name, pin) not in pins_of:
                 fault(f"{name}/{pin} is on no net, not tied")

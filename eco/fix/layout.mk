@@ -82,7 +82,8 @@ signoff-fix: fix-sources fix-synth $(FIX_DIR)/6_final.gds fix-image fix-report
 	  > $(FIX_LOGS)/signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" $(FIX_LOGS)/signoff.log; \
 	  $(MAKE) --no-print-directory checks RESULTS_DIR=$(FIX_DIR) CHECKS_DIR=$(FIX_CHECKS_DIR) \
 	    CHECKS_FUNC_SDC=$(ECO_FUNC_SDC) CHECKS_SHIFT_SDC=$(ECO_SHIFT_SDC) \
-	    CHECKS_SCAN_REPORT=$(REPORTS_DIR)/scan_chains.rpt ECO_HOLD_MARGIN=0 || status=1; \
+	    CHECKS_SCAN_REPORT=$(REPORTS_DIR)/scan_chains.rpt ECO_HOLD_MARGIN=0 \
+	    SPARE_MAP_USED=$(FIX_REPORTS)/fix_spares.tsv || status=1; \
 	  echo "$(FIX_DESIGN): sign-off and checks exit $$status"; exit $$status
 
 # make signoff runs the fix level after the stepping's, ahead of the base's own sign-off
