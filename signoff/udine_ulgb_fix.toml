@@ -120,12 +120,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode holds both synchronizers' outputs inactive, so the resets reach no register that shifts"
 
-# Only the nets that the change touches are routed again: the 54 nets that its gates drive, the 46 nets of the
-# layout that they read or whose register pin they take over, and the tie-low nets of the 14 clusters whose spares
-# it uses (eco/fix/change.txt, mapped by eco/fix/fix.tcl)
+# Only the nets that the change touches are routed again: the 51 nets that its gates drive and the 17 behind the
+# spare buffers through which it reads the layout, 41 nets of the layout that it reads or whose register pin it
+# takes over, and the tie-low nets of the 14 clusters whose spares it uses (eco/fix/change.txt, mapped by
+# eco/fix/fix.tcl)
 [[goal]]
 figure = "nets_rerouted"
-max = 114
+max = 123
 
 [[goal]]
 figure = "setup_slack_ns"

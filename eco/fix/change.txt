@@ -15,6 +15,7 @@
 # Functions of the nets taken from the synthesized netlist:
 #   u_ring_node._0654_/Y   ring_clk reset asserted (synchronized ring_rst_n low and test_mode low)
 #   _09553_/Y              clk reset asserted (synchronized rst_n low and test_mode low)
+#   u_ring_node._0501_/Y   a beat to execute here: ring_in_valid, op[1] low and hop 0
 #   u_desc_engine._2225_/Y descriptor engine in STATE_KEEP, or clk reset asserted
 
 # PRIORITY reset value 0x09 -> 0x06 in the working, committed and shadow registers of the ring node. Bits 10
@@ -34,20 +35,18 @@ gate prio_shadow_8     AND2 ring d:u_ring_node.cfg_shadow[8]  d:u_ring_node.cfg_
 gate prio_shadow_7     OR2  ring d:u_ring_node.cfg_shadow[7]  d:u_ring_node.cfg_shadow[7]  pin:u_ring_node._0654_/Y
 
 # REVISION at 0x09 reads 1: an executed beat (valid, op[1] low, hop 0) at address 0x09 sets bit 0 of the
-# response, which the outgoing beat register takes. Address, hop and op come from ring_in_data[45:32], whose
-# buffered copies all sit at the west edge beside the ring ports, where one cluster holds the decode: the kinds
-# below fit it (AOI22 and OAI22 with their inputs in pairs are NOR2s), and a BUFx2 takes the hit to the register.
-gate rev_high_a        OR3   ring n:rev_high_a  port:ring_in_data[45] port:ring_in_data[43] port:ring_in_data[42]
-gate rev_high_b        OR3   ring n:rev_high_b  port:ring_in_data[41] port:ring_in_data[40] port:ring_in_data[39]
-gate rev_zero_c        NOR2  ring n:rev_zero_c  port:ring_in_data[38] port:ring_in_data[37]
-gate rev_zero_d        NOR2  ring n:rev_zero_d  port:ring_in_data[36] port:ring_in_data[34]
-gate rev_zero_a        AOI22 ring n:rev_zero_a  port:ring_in_data[33] port:ring_in_data[33] n:rev_high_a n:rev_high_a
-gate rev_ones          AND3  ring n:rev_ones    port:ring_in_valid port:ring_in_data[35] port:ring_in_data[32]
-gate rev_zero          AND3  ring n:rev_zero    n:rev_zero_a n:rev_zero_c n:rev_zero_d
-gate rev_miss          NAND2 ring n:rev_miss    n:rev_ones n:rev_zero
-gate rev_hit           OAI22 ring n:rev_hit     n:rev_miss n:rev_high_b n:rev_miss n:rev_high_b
-gate rev_hit_buffer    BUF   ring n:rev_hit_buffer n:rev_hit
-gate rev_bit0          OR2   ring d:u_ring_node.ring_out_data[0] d:u_ring_node.ring_out_data[0] n:rev_hit_buffer
+# response, which the outgoing beat register takes. The ring node already decodes the executed beat; the address
+# comes from ring_in_data[39:32], whose buffered copies sit at the west edge beside the ring ports, where one
+# cluster holds the decode: the kinds below fit it (an AOI22 with its inputs in pairs is a NOR2), and an INVx2
+# takes the hit to the register.
+gate rev_zero_a        NOR2  ring n:rev_zero_a  port:ring_in_data[39] port:ring_in_data[38]
+gate rev_zero_b        NOR2  ring n:rev_zero_b  port:ring_in_data[37] port:ring_in_data[36]
+gate rev_zero_c        AOI22 ring n:rev_zero_c  port:ring_in_data[34] port:ring_in_data[34] port:ring_in_data[33] port:ring_in_data[33]
+gate rev_zero          AND3  ring n:rev_zero    n:rev_zero_a n:rev_zero_b n:rev_zero_c
+gate rev_ones          AND3  ring n:rev_ones    pin:u_ring_node._0501_/Y port:ring_in_data[35] port:ring_in_data[32]
+gate rev_miss          NAND2 ring n:rev_miss    n:rev_zero n:rev_ones
+gate rev_hit           INV   ring n:rev_hit     n:rev_miss
+gate rev_bit0          OR2   ring d:u_ring_node.ring_out_data[0] d:u_ring_node.ring_out_data[0] n:rev_hit
 
 # Rank at equal levels PUSCH, PUCCH, SRS. Only an overlap of PUSCH and PUCCH at equal levels, with both valid,
 # changes the outcome, so the keep registers take a new value in STATE_KEEP out of reset in that case and their

@@ -5,6 +5,10 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(FIX_START_DB)
 set ::clock_tree_built 1
 read_constraints
+# The stepping's extraction, by which a port's signal is read where its
+# transition leaves room
+read_spef -corner slow $::env(FIX_START_SPEF)
+read_spef -corner fast $::env(FIX_START_SPEF)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 set block [ord::get_db_block]
@@ -158,7 +162,7 @@ proc clean {net} {
 }
 
 # Copies of a net's signal through its buffers and inverters, each as
-# {net inverted depth}. A port's are followed through buffers only.
+# {net inverted depth}.
 proc copies {net pattern} {
   set found [list [list $net 0 0]]
   set level [list [list $net 0]]
@@ -182,6 +186,21 @@ proc copies {net pattern} {
     set level $next
   }
   return $found
+}
+
+# Worst transition at a net's driver in the stepping, in ps
+proc driver_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      fail "the timer has no pin $name"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
 }
 
 proc driver_cells {net} {
@@ -228,24 +247,38 @@ proc root {signal} {
 
 # A signal is read from the clean copy of the right polarity nearest to the
 # registers that the change drives in its area, a port's behind its input
-# buffer. No new branch then joins a wire on a frozen layer, such as a
-# port's or a reset tree's trunk on M6 and M7.
+# buffer. No new branch then joins a wire on a frozen layer, such as a port's
+# or a reset tree's trunk on M6 and M7.
 proc resolve {signal target} {
   lassign [root $signal] net inverted choice
   if {$choice eq "own"} {
     return [list $net [driver_cells $net]]
   }
-  set pattern [expr {$choice eq "port" ? {^(BUF|HB)} : {^(BUF|HB|INV)}}]
+  set pattern {^(BUF|HB|INV)}
+  if {$choice eq "port"} {
+    set port_place $target
+    if {![llength $port_place]} {
+      set port_place [location [[lindex [$net getITerms] 0] getInst]]
+    }
+  }
   set best {}
   set best_score {}
   foreach entry [copies $net $pattern] {
     lassign $entry candidate flip depth
     if {$flip != $inverted || ![clean $candidate]} continue
     if {$choice eq "port" && $depth == 0} continue
+    # A port's signal is read nearest to its input buffer, where the change's
+    # decode sits beside the ports, and once the spares are chosen, nearest to
+    # the spares that read it. A hold buffer counts four times its distance:
+    # its weak drive passed 80 ps with a 12 um branch on the first spare base.
+    set place [expr {$choice eq "port" ? $port_place : $target}]
     set score 0
     foreach cell [driver_cells $candidate] {
       lassign [location $cell] x y
-      set score [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+      set score [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      if {$choice eq "port" && [string match HB* [[$cell getMaster] getName]]} {
+        set score [expr {4 * $score}]
+      }
     }
     if {$best eq "" || $score < $best_score} {
       set best $candidate
@@ -300,7 +333,11 @@ proc mean {points} {
 dict for {name gate} $gates {
   foreach signal [dict get $gate inputs] {
     if {[regexp {^(n:|[01]$)} $signal] || [dict exists $signals $signal]} continue
-    dict set signals $signal [resolve $signal [mean [dict get $area_places [dict get $gate area]]]]
+    set target {}
+    if {![string match port:* $signal]} {
+      set target [mean [dict get $area_places [dict get $gate area]]]
+    }
+    dict set signals $signal [resolve $signal $target]
   }
 }
 
@@ -390,16 +427,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # The nearest spares can leave a gate far from the spare that it drives or
 # reads, once a cluster runs out of a kind. A local search then moves the gate
-# with the longest span (the farthest cell or spare it connects to) to the
-# free spare that most shortens the longest span among it and its linked gates.
+# with the worst load, the longest wire on its output or from an input's
+# driver in units of the driver's reach, to the free spare that most lowers
+# the worst load among it and its linked gates. The reach at 80 ps is about
+# 60 um for the x2 inverter and buffer and 25 um for the x1 gates; the change
+# reads the layout's nets through x2 tap buffers, a port's from an x1 copy.
 set linked {}
+set readers {}
 dict for {name gate} $gates {
   dict set linked $name {}
+  dict set readers $name {}
   dict for {other other_gate} $gates {
     if {$other eq $name} continue
     if {[dict get $other_gate output] in [dict get $gate inputs] ||
         [dict get $gate output] in [dict get $other_gate inputs]} {
       dict lappend linked $name $other
+    }
+    if {[dict get $gate output] in [dict get $other_gate inputs]} {
+      dict lappend readers $name $other
     }
   }
 }
@@ -407,16 +452,56 @@ set spare_places {}
 dict for {spare entry} $spares {
   dict set spare_places $spare [location [dict get $entry inst]]
 }
-proc gate_span {name} {
-  global places mapping linked spare_places
-  lassign [dict get $spare_places [dict get $mapping $name spare]] x y
-  set points [dict get $places $name]
-  foreach other [dict get $linked $name] {
-    lappend points [dict get $spare_places [dict get $mapping $other spare]]
+set reach_um {inv 60.0 buf 60.0}
+proc reach_of {kind} {
+  global reach_um dbu
+  return [expr {([dict exists $reach_um $kind] ? [dict get $reach_um $kind] : 25.0) * $dbu}]
+}
+# Fixed ends of each gate: the register whose D it drives, and the drivers of
+# the layout's nets that it reads with their reach
+set fixed_loads {}
+set fixed_drivers {}
+dict for {name gate} $gates {
+  dict set fixed_loads $name {}
+  dict set fixed_drivers $name {}
+  if {[regexp {^d:(.+)$} [dict get $gate output] -> register]} {
+    dict lappend fixed_loads $name [location [[register_pin $register D] getInst]]
   }
-  set worst 0
-  foreach point $points {
-    set worst [expr {max($worst, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+  foreach signal [dict get $gate inputs] {
+    if {![dict exists $signals $signal]} continue
+    set reach [expr {[string match qn:* $signal] || [string match pin:* $signal] || [string match not:* $signal] ?
+                     [reach_of buf] : [reach_of nand2]}]
+    foreach cell [lindex [dict get $signals $signal] 1] {
+      dict lappend fixed_drivers $name [list [location $cell] $reach]
+    }
+  }
+}
+proc distance_to {point x y} {
+  return [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+}
+proc gate_span {name} {
+  global mapping readers spare_places fixed_loads fixed_drivers gates function_kinds linked
+  lassign [dict get $spare_places [dict get $mapping $name spare]] x y
+  set reach [reach_of [dict get $function_kinds [dict get $gates $name function]]]
+  set worst 0.0
+  set loads [dict get $fixed_loads $name]
+  foreach other [dict get $readers $name] {
+    lappend loads [dict get $spare_places [dict get $mapping $other spare]]
+  }
+  foreach point $loads {
+    set worst [expr {max($worst, [distance_to $point $x $y] / double($reach))}]
+  }
+  foreach entry [dict get $fixed_drivers $name] {
+    lassign $entry point driver_reach
+    set worst [expr {max($worst, [distance_to $point $x $y] / double($driver_reach))}]
+  }
+  # wires from the gates that drive this one, in their reach
+  foreach other [dict get $linked $name] {
+    if {$other ni [dict get $readers $name]} {
+      set other_reach [reach_of [dict get $function_kinds [dict get $gates $other function]]]
+      set point [dict get $spare_places [dict get $mapping $other spare]]
+      set worst [expr {max($worst, [distance_to $point $x $y] / double($other_reach))}]
+    }
   }
   return $worst
 }
@@ -476,7 +561,19 @@ set longest 0
 dict for {name -} $mapping {
   set longest [expr {max($longest, [gate_span $name])}]
 }
-puts [format "fix: spares chosen in %d steps, longest span %.1f um" $step [expr {double($longest) / $dbu}]]
+puts [format "fix: spares chosen in %d steps, worst wire %.2f of its driver's reach" $step $longest]
+
+# Each port's signal is read again from the copy nearest to the spares that read it
+dict for {signal entry} $signals {
+  if {![string match port:* $signal]} continue
+  set points {}
+  dict for {name gate} $gates {
+    if {$signal in [dict get $gate inputs]} {
+      lappend points [dict get $spare_places [dict get $mapping $name spare]]
+    }
+  }
+  dict set signals $signal [resolve $signal [mean $points]]
+}
 
 # Edits: new nets first, then each spare's inputs and output
 proc new_net {name} {
@@ -491,6 +588,53 @@ proc new_net {name} {
 set touched {}
 set untouchable {}
 set nets {}
+
+# Rewire a spare's pin from its current net to another, dont_touch aside
+proc rewire {iterm net} {
+  global touched untouchable
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    if {[$old isDoNotTouch]} {
+      $old setDoNotTouch 0
+      dict set untouchable [$old getName] 1
+    }
+    $iterm disconnect
+  }
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    dict set untouchable [$net getName] 1
+  }
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+
+# Every net of the layout that the change reads, a port's aside, gets a spare
+# BUFx2 at the free spare nearest to its driver, and the change's gates read
+# the buffer.
+# Weak drivers such as a register's QN or a hold buffer, with the wire to
+# spares 10 to 30 um away, otherwise passed 80 ps: on the first spare base
+# the QN of u_desc_engine.range_valid[2] went from 50 to 116 ps at SS.
+set taps {}
+dict for {signal entry} $signals {
+  if {[string match d:* $signal] || [string match port:* $signal]} continue
+  lassign $entry net cells
+  lassign [mean [lmap cell [driver_cells $net] {location $cell}]] x y
+  lassign [nearest_spare buf $x $y] spare distance
+  if {$spare eq ""} {
+    fail "no free buf spare to tap $signal"
+  }
+  dict set spares $spare used 1
+  set inst [dict get $spares $spare inst]
+  $inst setDoNotTouch 0
+  set tap [new_net tap_[dict size $taps]]
+  rewire [$inst findITerm A] $net
+  rewire [$inst findITerm Y] $tap
+  $inst setDoNotTouch 1
+  dict set taps $signal [dict create spare $spare net $tap distance [expr {double($distance) / $dbu}]]
+  dict set signals $signal [list $tap [list $inst]]
+}
+puts "fix: [dict size $taps] nets of the layout read through spare buffers"
 dict for {name gate} $gates {
   set output [dict get $gate output]
   if {[string match n:* $output]} {
@@ -618,6 +762,12 @@ dict for {name entry} $mapping {
   puts $stream [join [list $name [dict get $gates $name function] [dict get $gates $name area] $spare \
     [[$inst getMaster] getName] [dict get $spares $spare cluster] [format %.1f [dict get $entry distance]] \
     [format %.1f [output_reach $inst]]] \t]
+}
+dict for {signal entry} $taps {
+  set spare [dict get $entry spare]
+  set inst [dict get $spares $spare inst]
+  puts $stream [join [list "tap $signal" BUF tap $spare [[$inst getMaster] getName] [dict get $spares $spare cluster] \
+    [format %.1f [dict get $entry distance]] [format %.1f [output_reach $inst]]] \t]
 }
 close $stream
 

@@ -100,11 +100,33 @@ def main():
         print(f"  {corner}: {value:.1f} ps ({name})")
 
     print()
+    print(f"Nets of the layout that the fix touched, worst transition at each corner, stepping -> fix "
+          f"(limit {args.max_transition:.0f} ps)")
+    before = {(row["name"], row["corner"]): number(row["slew_ps"])
+              for row in read_tsv(args.stepping) if row["kind"] == "read"}
+    read_rows = [row for row in fix if row["kind"] == "read"]
+    if not read_rows:
+        failures.append("no transition of the touched nets of the layout")
+    for corner in ("SS", "TT", "FF"):
+        rows = [row for row in read_rows if row["corner"] == corner]
+        if not rows:
+            continue
+        worst = max(rows, key=lambda row: number(row["slew_ps"]) or 0.0)
+        old = before.get((worst["name"], corner))
+        print(f"  {corner}: {worst['slew_ps']} ps on {worst['name']} (stepping {old if old is not None else '-'} ps)")
+    for row in read_rows:
+        value = number(row["slew_ps"])
+        if value is None:
+            failures.append(f"{row['name']} {row['corner']}: no transition")
+        elif value > args.max_transition:
+            failures.append(f"{row['name']} {row['corner']}: transition {value} ps")
+
+    print()
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")
         sys.exit(1)
-    print("fix report: every end meets setup and hold, and every new net the transition limit")
+    print("fix report: every end meets setup and hold, and every new or touched net the transition limit")
 
 
 if __name__ == "__main__":

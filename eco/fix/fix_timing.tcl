@@ -77,16 +77,33 @@ foreach register $ends {
   }
 }
 
-# Nets the fix made, by their driver's worst transition at each corner
+# Nets the fix made, and the nets of the layout that it touched, by the worst
+# transition on each at each corner
+set names {}
 foreach net [$block getNets] {
-  if {![string match fix_* [$net getName]]} continue
+  if {[string match fix_* [$net getName]]} {
+    dict set names [$net getName] net
+  }
+}
+if {[info exists ::env(FIX_NETS)]} {
+  set listing [open $::env(FIX_NETS)]
+  foreach name [split [string trim [read $listing]] \n] {
+    if {![string match fix_* $name] && [$block findNet $name] ne "NULL"} {
+      dict set names $name read
+    }
+  }
+  close $listing
+}
+dict for {name kind} $names {
+  set net [$block findNet $name]
+  if {![llength [$net getITerms]]} continue
   foreach corner {SS TT FF} {
     set worst 0
     foreach iterm [$net getITerms] {
       set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
       set worst [expr {max($worst, [pin_slew $pin $corner])}]
     }
-    puts $stream [join [list net [$net getName] $corner - - [value $worst]] \t]
+    puts $stream [join [list $kind [$net getName] $corner - - [value $worst]] \t]
   }
 }
 close $stream

@@ -17,13 +17,13 @@ FIX_SETTINGS = $(FIX_FROZEN_LAYERS) | $(FIX_ROUTING_LAYERS) | $(FIX_HOLD_REACH) 
 .PHONY: fix fix-report fix-image
 fix: $(FIX_DIR)/6_final.gds $(FIX_REPORTS)/fix_nets.rpt fix-image fix-report
 
-$(FIX_STAMPS)/fix.in: $(FIX_START_DB) FORCE | $(FIX_STAMPS)
-	@$(STAMP) $@ $(FIX_START_DB) $(FIX_CHANGE) $(FIX_SCRIPTS) --text "$(FIX_SETTINGS)"
+$(FIX_STAMPS)/fix.in: $(FIX_START_DB) $(ECO_DIR)/6_final.spef FORCE | $(FIX_STAMPS)
+	@$(STAMP) $@ $(FIX_START_DB) $(ECO_DIR)/6_final.spef $(FIX_CHANGE) $(FIX_SCRIPTS) --text "$(FIX_SETTINGS)"
 
 $(FIX_DIR)/6_final.odb $(FIX_DIR)/6_final.def $(FIX_DIR)/6_final.v &: $(FIX_STAMPS)/fix.in | $(FIX_LOGS)
 	@mkdir -p $(FIX_REPORTS)
 	RESULTS_DIR=$(FIX_DIR) REPORTS_DIR=$(FIX_REPORTS) LOGS_DIR=$(FIX_LOGS) FLOW_SDC=$(ECO_FUNC_SDC) \
-	  FIX_START_DB=$(FIX_START_DB) FIX_CHANGE=$(FIX_CHANGE) FIX_FROZEN_LAYERS="$(FIX_FROZEN_LAYERS)" \
+	  FIX_START_DB=$(FIX_START_DB) FIX_START_SPEF=$(ECO_DIR)/6_final.spef FIX_CHANGE=$(FIX_CHANGE) FIX_FROZEN_LAYERS="$(FIX_FROZEN_LAYERS)" \
 	  FIX_ROUTING_LAYERS=$(FIX_ROUTING_LAYERS) FIX_HOLD_REACH=$(FIX_HOLD_REACH) \
 	  $(PNR_RUN) eco/fix/fix.tcl > $(FIX_LOGS)/fix.log 2>&1 || { tail -n 30 $(FIX_LOGS)/fix.log; exit 1; }
 	@grep "^fix:" $(FIX_LOGS)/fix.log
@@ -52,15 +52,15 @@ $(FIX_DIR)/6_final_small.png: $(FIX_DIR)/6_final.png
 
 # Setup, hold and transition at the fix's ends and on its nets, on the stepping and on the fix, at SS, TT and FF
 FIX_TIMING = $(FIX_REPORTS)/fix_timing_stepping.tsv $(FIX_REPORTS)/fix_timing_fix.tsv
-$(FIX_REPORTS)/fix_timing_stepping.tsv: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(FIX_CHANGE) eco/fix/fix_timing.tcl
+$(FIX_REPORTS)/fix_timing_stepping.tsv: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(FIX_DIR)/6_final.def eco/fix/fix_timing.tcl
 	@mkdir -p $(FIX_REPORTS) $(FIX_LOGS)
 	TIMING_DB=$(ECO_DIR)/6_final.odb TIMING_SPEF=$(ECO_DIR)/6_final.spef FLOW_SDC=$(ECO_FUNC_SDC) FIX_CHANGE=$(FIX_CHANGE) \
-	  TIMING_OUT=$@ $(PNR_RUN) eco/fix/fix_timing.tcl > $(FIX_LOGS)/fix_timing_stepping.log 2>&1 \
+	  FIX_NETS=$(FIX_REPORTS)/fix_nets.txt TIMING_OUT=$@ $(PNR_RUN) eco/fix/fix_timing.tcl > $(FIX_LOGS)/fix_timing_stepping.log 2>&1 \
 	  || { tail -n 20 $(FIX_LOGS)/fix_timing_stepping.log; exit 1; }
 $(FIX_REPORTS)/fix_timing_fix.tsv: $(FIX_DIR)/6_final.odb $(FIX_DIR)/6_final.spef $(FIX_CHANGE) eco/fix/fix_timing.tcl
 	@mkdir -p $(FIX_REPORTS) $(FIX_LOGS)
 	TIMING_DB=$(FIX_DIR)/6_final.odb TIMING_SPEF=$(FIX_DIR)/6_final.spef FLOW_SDC=$(ECO_FUNC_SDC) FIX_CHANGE=$(FIX_CHANGE) \
-	  TIMING_OUT=$@ $(PNR_RUN) eco/fix/fix_timing.tcl > $(FIX_LOGS)/fix_timing_fix.log 2>&1 \
+	  FIX_NETS=$(FIX_REPORTS)/fix_nets.txt TIMING_OUT=$@ $(PNR_RUN) eco/fix/fix_timing.tcl > $(FIX_LOGS)/fix_timing_fix.log 2>&1 \
 	  || { tail -n 20 $(FIX_LOGS)/fix_timing_fix.log; exit 1; }
 
 fix-report: $(FIX_REPORTS)/fix_summary.rpt
