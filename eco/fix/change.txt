@@ -36,7 +36,7 @@ gate prio_shadow_7     OR2  ring d:u_ring_node.cfg_shadow[7]  d:u_ring_node.cfg_
 
 # REVISION at 0x09 reads 1: an executed beat (valid, op[1] low, hop 0) at address 0x09 sets bit 0 of the
 # response, which the outgoing beat register takes. The ring node already decodes the executed beat; the address
-# comes from ring_in_data[39:32], whose buffered copies sit at the west edge beside the ring ports, where one
+# comes from ring_in_data[39:32], whose buffered copies sit in the northwest corner beside the ring ports, where one
 # cluster holds the decode: the kinds below fit it (an AOI22 with its inputs in pairs is a NOR2), and an INVx2
 # takes the hit to the register.
 gate rev_zero_a        NOR2  ring n:rev_zero_a  port:ring_in_data[39] port:ring_in_data[38]

@@ -5,10 +5,6 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(FIX_START_DB)
 set ::clock_tree_built 1
 read_constraints
-# The stepping's extraction, by which a port's signal is read where its
-# transition leaves room
-read_spef -corner slow $::env(FIX_START_SPEF)
-read_spef -corner fast $::env(FIX_START_SPEF)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 set block [ord::get_db_block]
@@ -186,21 +182,6 @@ proc copies {net pattern} {
     set level $next
   }
   return $found
-}
-
-# Worst transition at a net's driver in the stepping, in ps
-proc driver_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {![llength $pin]} {
-      fail "the timer has no pin $name"
-    }
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
 }
 
 proc driver_cells {net} {
@@ -609,9 +590,10 @@ proc rewire {iterm net} {
   dict set touched [$net getName] 1
 }
 
-# Every net of the layout that the change reads, a port's aside, gets a spare
-# BUFx2 at the free spare nearest to its driver, and the change's gates read
-# the buffer.
+# Every register QN and pin net that the change reads gets a spare BUFx2 at
+# the free spare nearest to its driver, and the change's gates read the
+# buffer. A port's copies are read directly, and a register's old D net by the
+# one gate that takes over its D pin.
 # Weak drivers such as a register's QN or a hold buffer, with the wire to
 # spares 10 to 30 um away, otherwise passed 80 ps: on the first spare base
 # the QN of u_desc_engine.range_valid[2] went from 50 to 116 ps at SS.

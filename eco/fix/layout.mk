@@ -17,13 +17,13 @@ FIX_SETTINGS = $(FIX_FROZEN_LAYERS) | $(FIX_ROUTING_LAYERS) | $(FIX_HOLD_REACH) 
 .PHONY: fix fix-report fix-image
 fix: $(FIX_DIR)/6_final.gds $(FIX_REPORTS)/fix_nets.rpt fix-image fix-report
 
-$(FIX_STAMPS)/fix.in: $(FIX_START_DB) $(ECO_DIR)/6_final.spef FORCE | $(FIX_STAMPS)
-	@$(STAMP) $@ $(FIX_START_DB) $(ECO_DIR)/6_final.spef $(FIX_CHANGE) $(FIX_SCRIPTS) --text "$(FIX_SETTINGS)"
+$(FIX_STAMPS)/fix.in: $(FIX_START_DB) FORCE | $(FIX_STAMPS)
+	@$(STAMP) $@ $(FIX_START_DB) $(FIX_CHANGE) $(FIX_SCRIPTS) --text "$(FIX_SETTINGS)"
 
 $(FIX_DIR)/6_final.odb $(FIX_DIR)/6_final.def $(FIX_DIR)/6_final.v &: $(FIX_STAMPS)/fix.in | $(FIX_LOGS)
 	@mkdir -p $(FIX_REPORTS)
 	RESULTS_DIR=$(FIX_DIR) REPORTS_DIR=$(FIX_REPORTS) LOGS_DIR=$(FIX_LOGS) FLOW_SDC=$(ECO_FUNC_SDC) \
-	  FIX_START_DB=$(FIX_START_DB) FIX_START_SPEF=$(ECO_DIR)/6_final.spef FIX_CHANGE=$(FIX_CHANGE) FIX_FROZEN_LAYERS="$(FIX_FROZEN_LAYERS)" \
+	  FIX_START_DB=$(FIX_START_DB) FIX_CHANGE=$(FIX_CHANGE) FIX_FROZEN_LAYERS="$(FIX_FROZEN_LAYERS)" \
 	  FIX_ROUTING_LAYERS=$(FIX_ROUTING_LAYERS) FIX_HOLD_REACH=$(FIX_HOLD_REACH) \
 	  $(PNR_RUN) eco/fix/fix.tcl > $(FIX_LOGS)/fix.log 2>&1 || { tail -n 30 $(FIX_LOGS)/fix.log; exit 1; }
 	@grep "^fix:" $(FIX_LOGS)/fix.log
