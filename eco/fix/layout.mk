@@ -44,11 +44,18 @@ $(FIX_DIR)/6_final.gds: $(FIX_DIR)/6_final.def flow/gds_merge.py
 	$(GDS_PYTHON) flow/gds_merge.py --def $< --tech $(LAYER_MAP_TECH) --lef $(FLOW_LEF_FILES) \
 	  --gds $(GDS_FILES) --black-box 'fakeram.*' --out $@ > $(FIX_LOGS)/6_gds.log 2>&1 || { tail -n 20 $(FIX_LOGS)/6_gds.log; exit 1; }
 
-fix-image: $(FIX_DIR)/6_final_small.png
+fix-image: $(FIX_DIR)/6_final_small.png $(FIX_DIR)/6_final_fix_nets_small.png
 $(FIX_DIR)/6_final.png: $(FIX_DIR)/6_final.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(IMAGE_RUN) flow/layout_image.tcl > $(FIX_LOGS)/6_final_image.log 2>&1
 $(FIX_DIR)/6_final_small.png: $(FIX_DIR)/6_final.png
 	convert $< -filter Box -resize 800x -colors 64 $@
+
+# The fix's corner of the die with only the nets it routed
+$(FIX_DIR)/6_final_fix_nets.png: $(FIX_DIR)/6_final.def eco/fix/fix_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< FIX_NETS=$(FIX_REPORTS)/fix_nets.txt LAYOUT_IMAGE=$@ \
+	  $(IMAGE_RUN) eco/fix/fix_image.tcl > $(FIX_LOGS)/6_final_fix_nets_image.log 2>&1
+$(FIX_DIR)/6_final_fix_nets_small.png: $(FIX_DIR)/6_final_fix_nets.png
+	convert $< -filter Box -resize 1100x -colors 64 $@
 
 # Setup, hold and transition at the fix's ends and on its nets, on the stepping and on the fix, at SS, TT and FF
 FIX_TIMING = $(FIX_REPORTS)/fix_timing_stepping.tsv $(FIX_REPORTS)/fix_timing_fix.tsv
