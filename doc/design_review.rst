@@ -241,7 +241,8 @@ twelve runs and adds the fix's checks to five of them (``runs/f01_fix_bench.rst`
        overlap resolution. The spares' drive strengths are stated, and the reach is derived from them at 80 ps
      - the spare map check (``checks/spare_map.py``, ``make check-spare_map``): the distance from every standard
        cell to its nearest cluster against the reach, and the spares within reach of the changed logic against
-       three times the count; the fix report's spare distances and transitions (``make fix-report``)
+       three times the count; the fix report's spare distances and transitions (``make fix-report``); both
+       pass on run 26's base and run 26b's fix (``runs/l08_spare_cells.rst``, ``runs/f02_fix_layout.rst``)
    * - M3
      - The draft's 16-bit clamps take millions of events through the ports, so no bench run reaches them, and
        equivalence against the synthesis of the patched RTL carries any fault of the patch into the metal
@@ -251,7 +252,7 @@ twelve runs and adds the fix's checks to five of them (``runs/f01_fix_bench.rst`
        equal levels, ``REVISION`` read and written
      - the patched bench on the patched RTL (``make fix-function``), each directed check seen to fail on
        ``rtl/`` (``runs/f01_fix_bench.rst``), and the patched bench in gate simulation on the fix netlist in the
-       fix level's sign-off (``make signoff-fix``)
+       fix level's sign-off (``make signoff-fix``), which passed in run 26b
    * - M4
      - A fix net at 90 ps of transition passes the base's 100 ps and fails the 80 ps aging rule, and a new port
        path is repaired for hold against 5 ps instead of 10 ps. A fix on the base cannot add the buffers that
@@ -262,7 +263,8 @@ twelve runs and adds the fix's checks to five of them (``runs/f01_fix_bench.rst`
      - the fix level's sign-off at 10 ps hold uncertainty and 80 ps data transition (``make signoff-fix``,
        ``signoff/udine_ulgb_fix.toml`` includes ``signoff/udine_ulgb_eco.limits.toml``); the stepping's ECO
        report, which counts the spares that the ECO changed and fails on any (``eco/eco_report.py``,
-       ``make eco-report``)
+       ``make eco-report``); run 26b's fix passed at those limits, and run 26's stepping changed no spare
+       (``runs/f02_fix_layout.rst``, ``runs/l08_spare_cells.rst``)
    * - M5
      - Incremental detailed routing reroutes neighbouring nets, the clock trunk among them on M6 and M7 across
        the west region, while the kept clock-tree check compares cells, places and sinks but not wires. The
@@ -274,7 +276,9 @@ twelve runs and adds the fix's checks to five of them (``runs/f01_fix_bench.rst`
      - the fix level's frozen check and ``nets_rerouted`` goal (``make signoff-fix``);
        ``eco/fix/fix_nets.py``, which fails on any changed net that the fix did not touch and on any wire
        changed on a frozen layer (``make fix``); the clock-tree check (``checks/clock_tree.py``) on the fix
-       layout, run by ``make signoff-fix``
+       layout, run by ``make signoff-fix``. On a trial the router moved a clock leaf net until the other nets
+       were held; on run 26b no untouched net and no frozen wire changed, and 123 nets were rerouted against the
+       goal of 123 (``runs/f02_fix_layout.rst``)
    * - M6
      - A later fix that clocks a spare flop adds a sink, which the kept clock-tree check fails, and the nearest
        leaf net in a bank channel is often a gated clock. A dont-touch spare flop can stop the tree builder

@@ -390,3 +390,85 @@ and 13 minutes), while a CI run of ddf1c91 shared the machine:
    signoff run signoff/udine_ulgb.toml --release --out build/release_base
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS udine_ulgb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Runs 26 and 26b (112624d and 2ff861f), release 1.3
+---------------------------------------------------
+
+Run 26 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a new clean clone at 112624d, the first clean
+rebuild with the spare clusters of :doc:`l08_spare_cells` and with the fix revision of :doc:`f02_fix_layout`. It
+took 79 minutes (4,745 s), a CI run of the same commit sharing the machine for its first 10. The base's final DEF
+equals that of run s3 of :doc:`l08_spare_cells` byte for byte. The clone sat outside the project's folder, so the
+lock check was not applicable there. The base and the stepping passed, and the fix failed on transition:
+
+.. code-block:: text
+
+   SIGNOFF PASS udine_ulgb_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL udine_ulgb_fix (not signed off): 27 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+           fail slew/func/SS: 99 pins over; worst spare_x007_y186_or3_0/B 0.1203 ns (at most 0.08), u_ring_node._0651_/A1 0.1203 ns (at most 0.08)
+   SIGNOFF PASS udine_ulgb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The fix had loaded weak drivers of the layout with its new branches (:doc:`f02_fix_layout`). Commit 2ff861f reads
+them through spare buffer taps and chooses the ports' copies by distance to its spares. Run 26b pulled that commit
+into the same clone and ran ``make signoff-fix SIGNOFF_FLAGS=--record THREADS=8``, which rebuilt the fix level
+alone on run 26's stepping (the base's and the stepping's stages were unchanged) and wrote its figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS udine_ulgb_fix: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   udine_ulgb_fix figures: setup_slack_ns=0.074351 hold_slack_ns=0.005987 nets_rerouted=123 cells_added=0 cells_moved=0 power_mw=81.272 cell_power_mw=20.207
+
+Every project check passed on the three layouts, among them the clock check (``clk`` insertion 331.0 ps and skew
+65.9 ps at SS on each), the spare map (the fix's wired spares taken from its report) and the scan shift through
+all nine chains. ``runs/signoff.csv`` took run 26's figures for the base and the stepping and run 26b's for the
+fix (commit cb5fff0). The files of these layouts:
+
+.. code-block:: text
+
+   2b40caeacc751fd8f379a47c36f87ef9  udine_ulgb/6_final.def
+   84e35113e99501119fc7cefb72b58952  udine_ulgb/6_final.v
+   660cabf8bf54c8a03168dce26ca74ef8  udine_ulgb_eco/6_final.def
+   79afa5d6f176aa8d0a4f414ccddc6e60  udine_ulgb_eco/6_final.v
+   808b48e30af0482417e742a21984a718  udine_ulgb_fix/6_final.def
+   04a270a9e314f27e4cf0e477b61c85a6  udine_ulgb_fix/6_final.v
+
+Worst slack in ps from the sign-off of the three levels, the base at 5 ps of hold uncertainty and the stepping and
+the fix at 10 ps; paths through an SRAM rest on the typical-only views, so those figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, base
+     - Setup, stepping
+     - Setup, fix
+     - Hold, base
+     - Hold, stepping
+     - Hold, fix
+   * - func SS
+     - +74.4
+     - +74.3
+     - +74.4
+     - +21.7
+     - +17.0
+     - +17.0
+   * - func TT
+     - +172.4
+     - +172.4
+     - +172.4
+     - +11.9
+     - +10.5
+     - +10.5
+   * - func FF
+     - +224.8
+     - +224.8
+     - +224.8
+     - +6.4
+     - +6.0
+     - +6.0
+   * - shift SS
+     - +708.3
+     - +708.3
+     - +708.3
+     - +21.7
+     - +17.0
+     - +17.0
