@@ -15,7 +15,8 @@ Overlap table
 -------------
 
 Both overlap checks run this table of entries. Its outcome at the reset value and at equal levels of PUSCH and
-PUCCH is in the fourth column, and at the base's 0x9 in the last.
+PUCCH is in the fourth column, and at the base's 0x9 (and the fix's 0x19)
+in the last.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ PUCCH is in the fourth column, and at the base's 0x9 in the last.
      - PUSCH (PRBs)
      - PUCCH, SRS (PRBs)
      - Kept at 0x6 and 0x3F
-     - Kept at 0x9
+     - Kept at 0x9 and 0x19
    * - 0, 1
      - 0 to 99, two layers, DMRS in 1
      - 10; 10 and 11
@@ -94,7 +95,7 @@ check allows. Each check now sits in the locked run that already exercises its p
        own run alone and is about where channels meet. Its commit of 0x39 moves into slot 0, with the same write
        and commit checks.
    * - ``+test=config_split``
-     - Slots 3 to 6 run the overlap table at 0x3F, 0x05, 0x35 and 0x00, with PUSCH_CFG 0x1B.
+     - Slots 3 to 6 run the overlap table at 0x19, 0x3F, 0x05 and 0x35, with PUSCH_CFG 0x1B.
      - A later phase of configuration changes, each ``PRIORITY`` written two slots ahead and committed one slot
        ahead, as the run already does for slot 2. The case is played by this run alone.
    * - ``+test=core_reset``
@@ -234,6 +235,122 @@ The design check's ``bench/runs`` item reads ``12 runs (at most 12)``. The twelv
 simulation (``rtl_simulation_s``), of 40 allowed, against 11.8 for the 17 runs before. The longest is
 ``config_split``, 79 us of simulated time in 1.8 s.
 
+Mutant survivors of the fix level
+---------------------------------
+
+Sign-off run 26b drew the fix level's mutants from the patched RTL and caught 26 of 30 over all modules (86.7 %)
+and 16 of 20 in control logic (80 %), against 27 of 30 and 17 of 20 for the base in run 26. The draw is the
+base's, mutant for mutant, with the same changes (two lines of the ring node and the configuration link moved
+with the patch). Six of the eight survivors are the base's own, and two (8 and 109) were caught in run 26
+(``ring_reset`` and ``hopping``) and survive the patched bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Base (run 26)
+     - Answer
+   * - 0 (all)
+     - ``ulgb_prb_map.sv:66``, a PRB flag's unset term inverted
+     - survived
+     - open, see below
+   * - 4 (all)
+     - ``ulgb_stream_frame.sv:57``, PUCCH framing ``align`` loses its reset
+     - survived
+     - ``tests/formal/pucch_align.sby``, passes on the patched RTL
+   * - 8 (all)
+     - ``ulgb_desc_engine.sv:420``, SRS is dropped by PUSCH even where PUCCH drops that PUSCH
+     - caught
+     - ``config_split`` slot 3 at 0x19, fails on the mutant
+   * - 19 (all)
+     - ``ulgb_desc_ram.sv:23``, bit 59 of table 1's write data stuck at 1
+     - survived
+     - ``tests/formal/desc_ignored_bits.ys``, equivalent, proven again on the patched RTL
+   * - 95 (control)
+     - ``ulgb_word_mapper.sv:142``, SRS unwind without the run-state term
+     - survived
+     - ``tests/formal/word_mapper_unwind.sby``, files unchanged by the fix
+   * - 96 (control)
+     - ``ulgb_pusch_mapper.sv:383``, pusch1 clears its answered flag in every idle cycle
+     - survived
+     - ``tests/formal/pusch_answered.sby`` and ``pusch_answered_copy.ys``, files unchanged by the fix
+   * - 97 (control)
+     - ``ulgb_pusch_mapper.sv:378``, pusch0's answered flag ignores an abort while aborting
+     - survived
+     - ``tests/formal/pusch_abort.sby``, passes on the patched RTL
+   * - 109 (control)
+     - ``ulgb_desc_engine.sv:429``, ``keep`` loads in every state but ``STATE_KEEP``
+     - caught
+     - ``config_split`` slot order, fails on the mutant
+
+The fix changes the rank in the descriptor engine, the reset value and ``REVISION`` in the ring node, and a
+comment in the configuration link. ``word_mapper_unwind`` and ``pusch_answered`` read none of these files, so
+their results stand. The other three read the descriptor engine and were run again on a copy of the patched RTL:
+
+.. code-block:: text
+
+   desc_ignored_bits   760 are proven and 0 are unproven, Equivalence successfully proven!   1 s
+   pucch_align         DONE (PASS, rc=0), both tasks                                             1 s
+   pusch_abort         DONE (PASS, rc=0), all four tasks                                        16 s
+
+Mutant 8 needs PUCCH ranked above PUSCH and PUSCH above SRS. The base reached that rank with its reset value
+0x9 and with 0x3F at equal levels, and no slot of the patched bench ran it. Mutant 109 only moves ``STAT_DROPS``
+events of PUSCH between symbols, since the command reads ``keep`` later, in ``STATE_READY``. With the mutant the
+first drop step judges PUSCH on the overlaps of the symbol before. In the overlap table these moves cancel within
+each slot (0x35 loses the drop of symbol 0 and gains one in symbol 4), so the final count did not change.
+
+Both are answered in ``config_split``, whose case is played by that run alone. Slots 3 to 6 now run PRIORITY
+0x19, 0x3F, 0x05 and 0x35, where they ran 0x3F, 0x05, 0x35 and 0x00. The value 0x00 set every level equal, as
+0x3F does, so it ranked the channels the same way. At 0x19 (PUCCH at 2, PUSCH and SRS at 1) the overlap table
+keeps what the base kept at 0x9 (last column of the table above), with SRS kept in symbols 2 and 3 beside a
+dropped PUSCH. Slot 3 follows slot 2's table, where PUSCH meets SRS but never PUCCH, so the stale overlap of
+mutant 109 keeps the PUSCH of slot 3 symbol 0 and the count comes out one short. The change is in the case
+generator of ``eco/fix/model.patch``. ``make fix-sources`` rewrote only ``config_split``'s ``config.hex``,
+``plan.hex``, ``ifft.hex`` and ``about.txt``, and ``status.hex`` still expects 60 drops. The run keeps its length
+(79 us of simulated time). The sign-off's own mutant bench from run 26b, run with the new cases:
+
+.. code-block:: text
+
+   no mutant    BENCH PASS
+   mutant 8     ERROR at 35223.983 ns, core cycle 37432: beat 36324 (slot 3 symbol 2 word 288, PRB 96): layer 0
+                RE 0 differs, got 000...0 expected 5c1c0193...; in this symbol the case keeps PUCCH and SRS and
+                drops PUSCH on both layers
+   mutant 109   ERROR at 78858.300 ns, core cycle 83803: STAT_DROPS: register 05 reads 0000003b, expected 0000003c
+
+``make fix-function`` passed with the new case:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 28 s
+
+The mutant check was then run once on the new case, with the fix level's other files from run 26b
+(``signoff run signoff/udine_ulgb_fix.toml --only mutants --out build/signoff_fix_mutants -D
+fix=<run 26b's fix folder>``), which reads the sources and cases of this checkout's copy. It caught 8 and 109 in ``config_split`` and left the base's six survivors, the
+base's score:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 198 s
+   90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Survivor 0 stays open. Record r07 answered it with the case ``map_groups``, which fails on copies of the RTL with the
+unset of PRB 180 inverted for writer 0, 1 or 2, and those copies of the patched RTL fail it in both buffers too
+(first at beat 540, slot 0 symbol 0, for writer 1 and buffer 0). The sign-off's own mutant 0 does not. Its mutant
+benches from run 26 and run 26b both pass ``+test=mixed +case=map_groups`` with ``+signoff_mutant=0``, so the
+drawn term is not the flag that r07 named. In the mutant netlist the term reads the number of one writer at high
+part 11 and low part 4 and feeds bit 28 of a 32-flag group register, which does not match PRB 180 by position.
+It was not traced further. ``map_groups`` is not in the sign-off bench in either case, so the tool counts the
+survivor regardless. A test that answers it must first find the flag from the mutant netlist, then mark and hold
+the writer numbers that reach it.
+
+Not done here: the patched bench with the new case was not run on ``rtl/``. There 0x19 ranks as in the fix, so
+``config_split`` should now fail first in slot 4 rather than slot 3, and the results above for ``rtl/`` are those
+of the earlier order. Coverage was not run.
+
 Open
 ----
 
@@ -247,7 +364,8 @@ Open
 - In ``core_reset`` the sources no longer offer words during the start-up reset. They do during its reset in
   slot 1, and every other run but ``ring_reset`` offers them during the start-up reset.
 - A run that holds its reads names only the first held read that failed.
-- Coverage, mutants and the gate-level runs of the fix were not run. No partial fix (the reset value in the
+- Coverage and the gate-level runs of the fix were not run for this record, and the mutant check only as
+  above. Survivor 0 stays open (see the mutant section). No partial fix (the reset value in the
   working register but not in the shadow, say) was planted as a fault.
 - The read after the core reset lands on the first ``ring_clk`` edge only while the clock period is under 1 ns,
   as in every run. A longer ``+period_ns`` moves it to the second edge.

@@ -198,13 +198,13 @@ index 6518e71..4910000 100755
  """
      write_case("mixed", about, tables, configs, seed=6, ignored_bits=True)
  
-@@ -422,13 +484,20 @@ def config_split():
+@@ -422,13 +484,22 @@ def config_split():
          pucch(rb_start=200, rb_len=3, sym_count=14),
      ]
      tables = [Table(slot, entries) for slot in (4, 5, 6)]
 +    tables += [Table(slot, overlap_entries()) for slot in (7, 8, 9, 10)]
      configs = [DEFAULT, DEFAULT, Config(priority=0x39, pusch_cfg=0x1B)]
-+    configs += [Config(priority=priority, pusch_cfg=0x1B) for priority in (0x3F, 0x05, 0x35, 0x00)]
++    configs += [Config(priority=priority, pusch_cfg=0x1B) for priority in (0x19, 0x3F, 0x05, 0x35)]
      about = """
 -Three slots with the same table: a two-layer PUSCH with PTRS on PRBs 40 to 69 and DMRS in symbols 2 and 9, SRS on
 -PRBs 60 to 75 in symbols 5 and 6, and PUCCH on PRBs 200 to 202. Slots 0 and 1 run the default configuration, so
@@ -215,11 +215,13 @@ index 6518e71..4910000 100755
 +and 9, SRS on PRBs 60 to 75 in symbols 5 and 6, and PUCCH on PRBs 200 to 202. Slots 0 and 1 run the default
 +configuration, so SRS is dropped, and PTRS has one port with K 2 and L 1. Slot 2 runs PRIORITY 0x39 and PUSCH_CFG
 +0x1B, so PUSCH is dropped in symbols 5 and 6, and PTRS has two ports with K 4 and L 4 and layer 1 on DMRS port 2.
-+Slots 3 to 6 run the overlap table below at equal levels, with PRIORITY 0x3F (every level 3), 0x05 (PUSCH and
-+PUCCH at level 1 above SRS), 0x35 (SRS at level 3 above PUSCH and PUCCH at level 1) and 0x00 (every level 0), and
-+PUSCH_CFG 0x1B. As for slot 2, each PRIORITY is written two slots ahead and committed one slot ahead. Equal levels
-+rank PUSCH above PUCCH above SRS, so with 0x35 SRS is kept in every symbol it has, and PUSCH still wins over PUCCH
-+in symbols 7 and 10.
++Slots 3 to 6 run the overlap table below with PUSCH_CFG 0x1B and PRIORITY 0x19 (PUCCH at level 2 above PUSCH and
++SRS at level 1), 0x3F (every level 3), 0x05 (PUSCH and PUCCH at level 1 above SRS) and 0x35 (SRS at level 3 above
++PUSCH and PUCCH at level 1). As for slot 2, each PRIORITY is written two slots ahead and committed one slot ahead.
++Equal levels rank PUSCH above PUCCH above SRS. With 0x19 PUCCH is kept wherever it meets PUSCH, and SRS is kept in
++symbols 2 and 3, where it meets only the dropped PUSCH. With 0x35 SRS is kept in every symbol it has, and PUSCH
++still wins over PUCCH in symbols 7 and 10. Slot 3 follows a table in which PUSCH meets SRS and never PUCCH, and
++its symbol 0 has PUSCH meet PUCCH, so drops judged on the overlaps of the symbol before would change STAT_DROPS.
 +""" + OVERLAP_ABOUT
      write_case("config_split", about, tables, configs, seed=8)
  
