@@ -146,7 +146,7 @@ a. The patched bench and cases on ``rtl/`` as it is. The five runs fail first on
    workload      REVISION: the write of fffffffe answered 200900000000, expected 200900000001
    hopping       beat 0 (slot 0 symbol 0 word 0, PRB 0): layer 0 RE 0 differs, got 000...0 expected 5bc8fbbc...;
                  in this symbol the case keeps PUSCH on both layers and drops PUCCH and SRS
-   config_split  beat 34398 (slot 3 symbol 0 word 0, PRB 0): layer 0 RE 0 differs, got 000...0 expected d2e56fe1...;
+   config_split  beat 45864 (slot 4 symbol 0 word 0, PRB 0): layer 0 RE 0 differs, got 000...0 expected 01f0a53c...;
                  in this symbol the case keeps PUSCH on both layers and drops PUCCH and SRS
    core_reset    PRIORITY in the first ring cycle after a core reset alone reads 00000009, expected the reset value 00000006
    ring_reset    PRIORITY in the first ring cycle after a ring reset alone answered 200100000009, expected 200100000006 (answered 1)
@@ -347,9 +347,9 @@ It was not traced further. ``map_groups`` is not in the sign-off bench in either
 survivor regardless. A test that answers it must first find the flag from the mutant netlist, then mark and hold
 the writer numbers that reach it.
 
-Not done here: the patched bench with the new case was not run on ``rtl/``. There 0x19 ranks as in the fix, so
-``config_split`` should now fail first in slot 4 rather than slot 3, and the results above for ``rtl/`` are those
-of the earlier order. Coverage was not run.
+With the new case the patched bench was run on ``rtl/`` again for ``config_split``: it fails first in slot 4,
+the first slot at equal levels, as the table of result a now shows (slot 3 at 0x19 ranks as in the fix), and it
+passes on the patched RTL. The other four runs of result a are unchanged by the new case.
 
 Open
 ----
@@ -364,12 +364,13 @@ Open
 - In ``core_reset`` the sources no longer offer words during the start-up reset. They do during its reset in
   slot 1, and every other run but ``ring_reset`` offers them during the start-up reset.
 - A run that holds its reads names only the first held read that failed.
-- Coverage and the gate-level runs of the fix were not run for this record, and the mutant check only as
-  above. Survivor 0 stays open (see the mutant section). No partial fix (the reset value in the
-  working register but not in the shadow, say) was planted as a fault.
+- Coverage and the gate-level runs of the fix ran in the fix level's sign-off (run 26b, before the new case:
+  coverage 99.2% of lines and 99.3% of branches of the patched RTL, gatesim 24 of 24). Survivor 0 stays open
+  (see the mutant section). No partial fix (the reset value in the working register but not in the shadow, say)
+  was planted as a fault.
 - The read after the core reset lands on the first ``ring_clk`` edge only while the clock period is under 1 ns,
   as in every run. A longer ``+period_ns`` moves it to the second edge.
 - The bench keeps its own constants for the reset value and ``REVISION`` beside the model's register table.
   They agree through the model's self-test, not through a generated file.
-- ``doc/interface.rst`` still gives the base's reset value and rank and an unused 0x09, so the fix's expectations
-  were taken from the plan's change table.
+- The bench's expectations were written from the fix revision's change table before ``doc/interface.rst`` gave
+  the fix's values; the two agree.
