@@ -7,15 +7,17 @@ PUSCH, reference, PUCCH, SRS and descriptor streams and sends finished OFDM symb
 clocks, resets and supply, the two instances share only the modem's configuration ring. The die is 317.52 x 200.88 um,
 signals use M1 to M7, and the supply pins are straps on M9.
 
-Figures on this page come from |run|, release 1.2, from its full sign-off run and from our own checks on its layout
-(``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Run 24 signed off both revisions (``SIGNOFF PASS
-udine_ulgb`` and ``SIGNOFF PASS udine_ulgb_eco``), and every one of our own checks passed on both layouts. The
-hand-off views quoted here were built by ``make views`` on run 24's layouts. Release 1.2 adds clock gates inside
-the block (the specification's clock gating section); its pins, ports, budgets, outline and grid are those of
-release 1.1, whose floorplan, pin and grid scripts it keeps unchanged, and its clock arrival, timing models, drop
-and power changed.
+Figures on this page come from |run|, release 1.3, from its full sign-off run and from our own checks on its
+layouts (``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Run 26 signed off the base and the
+stepping (``SIGNOFF PASS udine_ulgb: 27 passed`` and ``SIGNOFF PASS udine_ulgb_eco: 28 passed``), and every one of
+our own checks passed on both layouts. Its fix revision failed sign-off on data transition, so the fix was made
+again at commit 2ff861f on run 26's stepping and signed off in the same checkout (run 26b, ``SIGNOFF PASS
+udine_ulgb_fix: 28 passed``, with our own checks passing). The hand-off views quoted here were built by ``make
+views`` on these layouts. Release 1.3 puts
+spare cells into the base and adds the fix revision (the specification's revisions section). Its pins, ports,
+budgets, outline and grid are those of release 1.2, and its clock arrival, timing models, drop and power changed.
 
-.. |run| replace:: run 24 (commit 97a60bd)
+.. |run| replace:: run 26 (commit 112624d)
 
 Pins and port budgets
 ---------------------
@@ -121,35 +123,39 @@ insertion delay. Skew left between the two sides comes out of the chip's part of
      - Earliest to latest sink (our check)
    * - ``clk``
      - SS
-     - 315.6 ps
-     - 274.1 to 344.5 ps
+     - 305.3 ps
+     - 265.1 to 331.0 ps
    * - ``clk``
      - TT
-     - 241.9 ps
-     - 206.4 to 265.9 ps
+     - 234.5 ps
+     - 199.5 to 255.2 ps
    * - ``clk``
      - FF
-     - 200.3 ps
-     - 168.8 to 221.2 ps
+     - 194.7 ps
+     - 163.4 to 212.1 ps
    * - ``ring_clk``
      - SS
-     - 76.6 ps
-     - 71.9 to 78.7 ps
+     - 68.2 ps
+     - 67.8 to 70.2 ps
    * - ``ring_clk``
      - TT
-     - 56.4 ps
-     - 53.3 to 57.5 ps
+     - 50.8 ps
+     - 49.5 to 52.2 ps
    * - ``ring_clk``
      - FF
-     - 44.9 ps
-     - 42.4 to 45.5 ps
+     - 41.2 ps
+     - 39.2 to 42.2 ps
 
 The mean arrival is sign-off's own figure, and the port budgets are counted from it. Our own check
 (``build/checks/6_final_clock_tree.log``) covers all 11,345 registers and 18 SRAM clock pins on ``clk`` and the
-181 registers on ``ring_clk``. It leaves the OCV derates out, so its figures can differ from sign-off's by a few
-picoseconds. The registers behind the ports lie within 26.2 ps of the mean at SS, against 47 ps (5% of the period).
-Against release 1.1 the mean arrival of ``clk`` is 24.0 ps later at SS (315.6 against 291.6 ps), with the clock
-gates in the tree; a chip tree balanced to release 1.1's figures must move by that much.
+181 registers on ``ring_clk``. The clock pins of the 116 spare flops are tied low and are no sinks. The check leaves
+the OCV derates out, so its figures can differ from sign-off's by a few picoseconds. The registers behind the ports
+lie within 32.0 ps of the mean at SS, against 47 ps (5% of the period). Against release 1.2 the mean arrival at SS
+is 10.3 ps earlier on ``clk`` (305.3 against 315.6 ps) and 8.4 ps earlier on ``ring_clk`` (68.2 against 76.6 ps).
+A chip tree balanced to release 1.2's figures must move by that much.
+
+The stepping and the fix revision keep the base's clock tree. Their sign-off gives the same mean arrival as the
+base's to 0.1 ps at every corner, so one chip tree serves all three revisions.
 
 Resets
 ------
@@ -185,20 +191,26 @@ Software therefore addresses the first instance by its hop count from the ring m
 the first directly, by one more. Both instances return the same ``ID`` (0x554C4742), and the block has no strap pins.
 
 The ring ports have 4 ns each way on ``ring_clk``, counted from its mean arrival. The two instances may be wired
-directly. In the timing models of |run|, an output leaves at most 500.1 ps after ``ring_clk`` at the pin at SS, and
-an input needs at most 508.6 ps of setup, so about 9 ns are left for the wire between them. At FF an output
-changes at the earliest 87.0 ps after ``ring_clk`` at its pin, and an input must hold for at most 26.2 ps.
-``ring_clk`` must therefore reach the second instance's pin no more than about 60 ps after the first's, less the
-chip's hold uncertainty (release 1.1's models allowed about 67 ps). These figures are the extremes of the models'
+directly. In the base's timing models of |run|, an output leaves at most 483.0 ps after ``ring_clk`` at the pin at
+SS, and an input needs at most 502.2 ps of setup, so about 9 ns are left for the wire between them. At FF an output
+changes at the earliest 86.9 ps after ``ring_clk`` at its pin, and an input must hold for at most 19.9 ps.
+``ring_clk`` must therefore reach the second instance's pin no more than about 67 ps after the first's, less the
+chip's hold uncertainty (release 1.2's models allowed about 60 ps). These figures are the extremes of the models'
 tables over transition and load.
+
+In the fix revision the ``REVISION`` response adds an OR gate in front of bit 0 of the outgoing beat register, which
+ends the ring inputs' longest path, so its models ask more setup of them. The worst input, ``ring_in_data[42]``,
+needs 547.1 ps at SS against the base's 502.2 ps, which still leaves about 9 ns for the wire. Its other ring
+figures are within 6 ps of the base's (477.7 ps out at SS, 87.0 ps out and 18.8 ps of hold at FF), and the
+stepping's are within 7 ps of the base's.
 
 Test
 ----
 
 Scan shift runs at 100 MHz on both clocks, with ``scan_en`` and ``test_mode`` high. ``scan_en`` selects every scan
 flop's scan input and enables the clock gates. ``test_mode`` holds both reset synchronizers' outputs inactive, so
-the resets have no effect during shift. Every flop except the four synchronizer flops is on a chain. The scan
-flops have only an inverted output, so a chain with an odd number of flops inverts.
+the resets have no effect during shift. Every flop except the four synchronizer flops and the 116 spare flops is on
+a chain. The scan flops have only an inverted output, so a chain with an odd number of flops inverts.
 
 .. list-table:: Scan chains, |run|
    :header-rows: 1
@@ -226,7 +238,8 @@ flops have only an inverted output, so a chain with an odd number of flops inver
 
 The lengths and polarity come from our shift check (``build/checks/6_final_scan_shift.log``), which read the
 chains from ``reports/scan_chains.rpt`` and shifted 200 random bits through each of the nine chains of the final
-netlist unchanged. In shift every timed port, the scan ports included, has 3 ns each way on its chain's clock.
+netlist unchanged. The check gives the same chains on the stepping and the fix revision. In shift every timed port,
+the scan ports included, has 3 ns each way on its chain's clock.
 Only shift is a mode of the constraints and of sign-off. Capture with ``scan_en`` low and ``test_mode`` high is not
 timed.
 
@@ -258,19 +271,20 @@ grid up to the landing points.
      - Left to the chip's grid
      - Worst point
    * - VDD
-     - 1.27% (8.9 mV)
-     - 1.73% (12.1 mV)
-     - clock tree leaf buffer ``clkbuf_leaf_8_clock_tap_5_out``, (183.6, 133.1) um
+     - 1.28% (9.0 mV)
+     - 1.72% (12.0 mV)
+     - slew buffer ``load_slew112280``, (177.0, 155.8) um
    * - VSS
-     - 1.19% (8.4 mV)
-     - 1.81% (12.6 mV)
-     - slew buffer ``load_slew150342`` at the south edge, (225.6, 4.3) um
+     - 1.24% (8.7 mV)
+     - 1.76% (12.3 mV)
+     - clock trunk buffer ``clock_trunk_east``, (220.8, 100.4) um
 
-The workload's power is 81.2 mW at TT (release 1.1: 132.0 mW), of which the SRAMs take 61.1 mW and the standard
-cells 20.1 mW (``runs/p02_power_release_1_2.rst``). The SRAM power comes from their typical-only views, which
-charge the clock pin on every edge, and the 3 mW per bank and 1 mW per descriptor memory of the limits, so the
-power and both drops are estimates; a compiled memory with its enable low draws less, so the saving of the SRAM
-clock gates on silicon would be smaller than these figures show.
+The workload's power is 81.3 mW at TT (release 1.2: 81.2 mW), of which the SRAMs take 61.1 mW and the standard
+cells 20.2 mW. The stepping's sign-off gives 81.4 mW and the fix revision's 81.3 mW, and both give the base's drops
+to 0.01 points. The SRAM power comes from their typical-only views, which charge the clock pin on every edge, and
+the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both drops are estimates. A
+compiled memory with its enable low draws less, so the saving of the SRAM clock gates on silicon would be smaller
+than these figures show.
 
 Sign-off figures
 ----------------
@@ -285,41 +299,41 @@ Timing is on sign-off's extracted parasitics, in both modes at SS, TT and FF, wi
      - Measured
    * - setup, functional, SS, TT, FF
      - 0 ps or more
-     - +50.4 ps, +153.0 ps, +208.0 ps
+     - +74.4 ps, +172.4 ps, +224.8 ps
    * - hold, functional, SS, TT, FF
      - 0 ps or more
-     - +21.8 ps, +13.1 ps, +7.9 ps
+     - +21.7 ps, +11.9 ps, +6.4 ps
    * - setup and hold, shift
      - 0 ps or more
-     - +596.2 ps (SS), +7.9 ps (FF)
+     - +708.3 ps (SS), +6.4 ps (FF)
    * - ``clk`` insertion (mean arrival) at SS, skew
      - 350 ps, 80 ps
-     - 315.6 ps, 67.3 ps
+     - 305.3 ps, 66.3 ps
    * - registers behind ports from the mean, SS
      - 47 ps
-     - 26.2 ps
+     - 32.0 ps
    * - clock pin transition at TT
      - 60 ps
-     - 51.3 ps
+     - 48.0 ps
    * - worst data transition, SS
      - 100 ps
-     - 82.5 ps
+     - 83.8 ps
    * - static IR drop, VDD and VSS
      - 3%, shared with the chip
-     - 1.27%, 1.19% (estimates)
+     - 1.28%, 1.24% (estimates)
    * - power, workload at TT
      - 100 mW, of which standard cells 22 mW
-     - 81.2 mW, standard cells 20.1 mW, SRAMs 61.1 mW (estimate)
+     - 81.3 mW, standard cells 20.2 mW, SRAMs 61.1 mW (estimate)
    * - placed standard cells, utilization
      - about 50,000 planned, 53%
-     - 60,047, 52.8%
+     - 62,941 (2,088 of them spares), 53.1%
    * - hold buffers, share of standard-cell area (our check)
      - under 10%
-     - 6.01%
+     - 5.85%
 
-The worst functional setup at SS (+50.4 ps) is a port path, from ``srs_tdata[81]`` to the SRS input FIFO's entry
-register ``u_fifo_srs.g_entry[0].entry[81]``. The worst hold at FF (+7.9 ps) lies on the scan connection from
-``u_xbar0.g_bank[1].addr[5]`` to ``u_xbar0.g_bank[0].g_data[3].data_bits[25]`` in the bank channel and does not
+The worst functional setup at SS (+74.4 ps) is a port path, from ``srs_tvalid`` to the SRS input FIFO's ready
+register ``u_fifo_srs.in_ready``. The worst hold at FF (+6.4 ps) lies on the scan connection from
+``u_xbar1.g_bank[0].g_data[3].data_bits[4]`` to ``u_xbar1.g_bank[0].addr[4]`` in the bank channel and does not
 cross a port.
 
 Estimates
@@ -334,58 +348,134 @@ are used with a 10% derate. The following rest on them and are estimates:
 
 The worst slacks named above start and end at registers or ports outside the SRAMs.
 
-Base and ECO revisions
-----------------------
+Revisions
+---------
 
-Both revisions are delivered. The ECO revision (``udine_ulgb_eco``) is made for the next stepping by a script on
-the routed base database, which adds and resizes buffers to meet a hold uncertainty of 10 ps and a data transition
-limit of 80 ps. Its sign-off keeps logic, clock tree, pins, ports and outline frozen to the base (the ``[frozen]``
-table of ``signoff/udine_ulgb_eco.toml``), proves its netlist equal to the base's, allows at most 4% of the base's
-cells to be added, resized or moved, and requires setup slack of 0 or more.
+Release 1.3 delivers three revisions of the block, all with the same ports, pins, outline and abstract.
+
+- The base (``udine_ulgb``) is built from the RTL. It holds 116 spare clusters of 18 cells each (2,088 cells,
+  218.2 um2), placed over the whole standard-cell area with every input tied low and every output open, so that a
+  later change can be made in the metal layers.
+- The stepping (``udine_ulgb_eco``) is made for the next stepping by a script on the routed base database, which
+  adds and resizes buffers to meet a hold uncertainty of 10 ps and a data transition limit of 80 ps. It has the
+  base's function and leaves every spare free.
+- The fix revision (``udine_ulgb_fix``) is a metal-only change on the stepping's routed database, under the
+  stepping's limits and constraints. It wires spare cells into a change of function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base and stepping
+     - Fix revision
+   * - ``PRIORITY`` reset value
+     - 00000009 (PUCCH 2, PUSCH 1, SRS 0)
+     - 00000006 (PUSCH 2, PUCCH 1, SRS 0)
+   * - rank at equal levels
+     - PUCCH, PUSCH, SRS
+     - PUSCH, PUCCH, SRS
+   * - ``REVISION`` (0x09, read-only)
+     - reads 00000000, as any unused address
+     - reads 00000001
+
+Software tells the fix revision from the others by reading ``REVISION``. The read is harmless on every revision,
+because 0x09 is an unused address on the base and the stepping. ``ID`` is the same on all three. The base and the
+stepping have the same function and differ only in buffers and cell sizes, so they cannot be told apart over the
+ring, and the chip must record which of the two it carries by other means. ``PRIORITY`` also shows the fix revision
+after a ring reset, but only until software writes it. Software that writes three different levels into
+``PRIORITY`` before its first commit, as the power-up order under `Resets`_ allows, sees the same overlap outcome on
+every revision. The registers are in :doc:`interface`.
+
+The stepping's sign-off keeps logic, clock tree, pins, ports and outline frozen to the base (the ``[frozen]`` table
+of ``signoff/udine_ulgb_eco.toml``), proves its netlist equal to the base's, allows at most 4% of the base's cells
+to be added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO script changed 309 of the
+base's 62,959 instances (0.49%). It added 248 buffers, 242 of them for hold, and resized 61 cells. It moved none,
+changed no spare and left the clock tree alone.
+
+The fix revision changes only metal and via layers. Every cell, filler and tap stays where the stepping has it, so
+the fix has the stepping's cells, fill, pins, outline and clock tree, and the wires and vias of M6 to M9 are
+untouched (the ``[frozen]`` table of ``signoff/udine_ulgb_fix.toml``). The change takes 51 spare gates and 17 spare
+buffers from 14 clusters near the ring node and the descriptor engine, and routes the 123 nets that it touches on
+M2 to M5. In run 26b, sign-off's frozen check found no change to the stepping's cells, clock tree, pins, ports and
+outline, nor on M6 to M9 and their vias, and the fix's own comparison of the two layouts found no other net changed.
+Sign-off proved the fix netlist equal to the synthesis of the patched RTL, and the patched bench passed on the
+patched RTL and, in gate simulation, on the fix netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Base
-     - ECO revision
+     - Stepping
+     - Fix revision
    * - hold uncertainty
      - 5 ps
+     - 10 ps
      - 10 ps
    * - data transition limit
      - 100 ps
      - 80 ps
+     - 80 ps
    * - clock transition limit, setup uncertainty, port budgets, drive and load
      - 60 ps, 28 ps, as above
+     - the same
      - the same
    * - constraints
      - ``constraints/udine_ulgb_func.sdc``, ``_shift.sdc``
      - ``constraints/udine_ulgb_eco_func.sdc``, ``_shift.sdc``, which source the base's
+     - the stepping's
    * - sign-off configuration
      - ``signoff/udine_ulgb.toml``
      - ``signoff/udine_ulgb_eco.toml``
+     - ``signoff/udine_ulgb_fix.toml``
    * - views
      - ``build/udine_ulgb/views/``
      - ``build/udine_ulgb_eco/views/``
+     - ``build/udine_ulgb_fix/views/``
 
-For the chip, the abstract, the pins and the outline are therefore the same in both revisions, and the GDS, the
-netlist, the parasitics and the timing models differ. In |run| the ECO script changed 179 of the base's 60,065
-instances (0.30%): 123 buffers added (114 of them for hold) and 56 cells resized, none moved and none in the clock
-tree. Its sign-off ended ``SIGNOFF PASS udine_ulgb_eco: 29 passed``: data transition at most 76.1 ps (SS), setup
-+50.5 ps at SS and hold +6.0 ps at FF with 10 ps of uncertainty (``runs/e01_eco_revision.rst``). Its worst setup
-path is the base's, from ``srs_tdata[81]`` into the SRS input FIFO.
+The stepping's and the fix revision's own sign-off figures, where they differ from the base's above:
 
-Both revisions keep little hold margin at FF beyond their uncertainty (+7.9 ps in the base, +6.0 ps in the ECO
-revision), on scan connections between the bank channels' registers. A chip's flat timing that reads hold inside the block
-a few picoseconds worse than the block's own sign-off, as flat timing with other parasitics and derates can, would
-show that first; it was not run here.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping, |run|
+     - Fix revision, run 26b
+   * - setup, functional, SS
+     - +74.3 ps
+     - +74.4 ps
+   * - hold, functional, FF, with 10 ps of uncertainty
+     - +6.0 ps
+     - +6.0 ps
+   * - worst data transition, SS (80 ps)
+     - 78.3 ps
+     - 78.3 ps
+   * - clock pin transition at TT
+     - 50.4 ps
+     - 50.4 ps
+   * - power, workload at TT (estimate)
+     - 81.4 mW
+     - 81.3 mW
+
+Both worst setup paths are the base's, from ``srs_tvalid`` into the SRS input FIFO. The fix revision's worst data
+transition is the stepping's, on a pin of the drain (``u_drain._2567_/C1``). On the nets that the fix added, the
+worst transition at SS is 61.4 ps (``make fix-report``).
+
+For the chip, the abstract, the pins and the outline are therefore the same in all three revisions, and the GDS, the
+netlist, the parasitics and the timing models differ. The LEF views that ``make views`` wrote for the three are the
+same file byte for byte. The fix revision's constraint views are the stepping's.
+
+All three revisions keep little hold margin at FF beyond their uncertainty (+6.4 ps in the base, +6.0 ps in the
+stepping and the fix revision), on scan connections between the bank channels' registers. A chip's flat timing that
+reads hold inside the block a few picoseconds worse than the block's own sign-off, as flat timing with other
+parasitics and derates can, would show that first. It was not run here.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions, the base into ``build/udine_ulgb/views/`` and the ECO revision
-into ``build/udine_ulgb_eco/views/``. Each view is read back by the program that uses it, and a view that cannot be
-read fails the target.
+``make views`` writes the views of the three revisions, the base into ``build/udine_ulgb/views/``, the stepping
+into ``build/udine_ulgb_eco/views/`` and the fix revision into ``build/udine_ulgb_fix/views/``. Each view is read
+back by the program that uses it, and a view that cannot be read fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -413,19 +503,24 @@ read fails the target.
      - ``udine_ulgb_SS.spef``, ``_TT.spef``, ``_FF.spef``, sign-off's extraction
      - the timer, with parasitics on every driver that has a load
 
+On release 1.3's layouts the target does not yet pass. The timing read-back of each revision times the views and
+finds every loaded driver annotated, but its log holds one warning for each output pin that is on no net, and the
+target fails on warnings it does not know. Nearly all of these pins are the outputs of the open spares (1,856 in
+the base and the stepping, 1,788 in the fix revision). The LEF, GDS and model read-backs pass on all three
+(``runs/h01_handoff_views.rst``).
+
 Each model is written in the functional mode, in a session that holds only its corner's libraries, and from
 constraints without ``set_driving_cell``, so that the chip's own drivers are counted once. The models carry the
 block's 5% OCV derate and the SRAMs' 10%, so the chip should not derate the block's arcs again. They have no scan
 arcs. The constraint files source the sign-off command's SDC helper, which counts port budgets from the mean clock
 arrival. The SRAM views are typical only, and the SS and FF models take the SRAM delays from them, so every model
-arc and every slack of a path through an SRAM is an estimate. On the layout of |run| the SS model gives 123.7 to
-318.6 ps from clock to output and the FF model 65.5 to 157.1 ps. An input needs at most 371.7 ps of setup in the SS
-model and 205.2 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
--122.2 ps at SS and -77.5 ps at FF). The SS model's minimum period on ``clk`` is 882.5 ps, inside the 941 ps cycle,
-and the FF model's is 573.4 ps. All of these are estimates. The delays and the setup and hold figures are those
+arc and every slack of a path through an SRAM is an estimate. On the base layout of |run| the SS model gives 133.0
+to 328.6 ps from clock to output and the FF model 79.7 to 166.3 ps. An input needs at most 360.2 ps of setup in the
+SS model and 191.1 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
+-100.0 ps at SS and -69.6 ps at FF). The SS model's minimum period on ``clk`` is 850.3 ps, inside the 941 ps cycle,
+and the FF model's is 572.4 ps. All of these are estimates. The delays and the setup and hold figures are those
 that ``make views`` read back (``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the
-minimum periods are the models' own ``minimum_period`` values. The ECO revision's models of |run| give the same
-clock-to-output, setup and minimum periods to 0.1 ps, and a largest input hold figure of -96.2 ps at SS and
--64.4 ps at FF, where the ECO's added hold buffers lengthen the shortest input paths
-(``runs/h01_handoff_views.rst``).
-The three SPEF files are the same, because the kit has one set of extraction rules.
+minimum periods are the models' own ``minimum_period`` values. The stepping's and the fix revision's models give
+these figures to within 0.5 ps (``runs/h01_handoff_views.rst``), and only the fix revision's ring inputs differ
+more, as given under `Configuration ring`_. The three SPEF files are the same, because the kit has one set of
+extraction rules.
