@@ -238,3 +238,108 @@ time, and sign-off's figures are the block's. For the ring ports, the extremes o
 transition and load are 500.1 ps of clock to output and 508.6 ps of input setup at SS, and 87.0 ps of earliest
 clock to output and 26.2 ps of input hold at FF (base; ECO 498.2, 504.8, 87.0 and 25.4 ps). Every figure through an
 SRAM rests on the typical-only views and is an estimate.
+
+On run 26's layouts (release 1.3)
+---------------------------------
+
+``make views THREADS=8`` ran in run 26's checkout after run 26b, at 2ff861f, whose view scripts are those of
+112624d. The base and the stepping are run 26's layouts and the fix revision is run 26b's, each with its own level's
+sign-off extraction. The target failed after 69 s, at the base's first timing read-back. We then ran ``make -k
+views-revision REVISION=...`` for the base, the stepping and the fix revision in turn (10 min 33 s), so that every
+view was written and every read-back ran. Of the 24 read-backs, the 12 of the LEF, GDS and models passed. The 12
+timing read-backs printed their figures and ``timing read-back: pass``, but each then failed the target's check
+for warnings it does not know.
+
+Each of those logs holds two warnings of the timer for every output pin that is on no net (``Warning 101: ...
+object 'NULL' not found`` and ``Warning 361: ... net 'NULL' not found``), 1,858 pairs in the base and the stepping
+and 1,790 in the fix revision. The read-back looks for the loads of every driver without parasitics, and for a pin
+on no net it asks the timer for the pins of a null net. Release 1.3's spares leave 16 outputs open in each of the
+116 clusters, 1,856 pins in all, and two adder carries of the descriptor engine are on no net either. The fix
+revision wires 68 spares, hence 68 fewer. The counts of unconnected drivers, 1,996 against 22 in release 1.2 and
+1,928 in the fix revision, are these pins with the 116 single-pin tie-high nets and the 22 loose drivers of before.
+The read-back counts every one of them as unconnected and finds no driver with a load that lacks parasitics.
+Skipping the load count for a pin on no net removed the warnings on the base's func SS read-back, with the same
+figures, in a run outside the target. ``views/read_timing.tcl`` is unchanged here, so ``make views`` does not pass on
+release 1.3 until it is.
+
+All three LEF views are the same file, and the fix revision's constraint views are the stepping's. The LEF and GDS
+lines are the same for the three revisions. Against release 1.2 the GDS holds 210 cells instead of 190, with the
+spares' cells among them.
+
+.. code-block:: text
+
+   LEF udine_ulgb: 317.52 x 200.88 um, signal pins by edge W 408 N 439 E 260 S 23, supply pins VDD 15 VSS 15, obstructions by layer M1 1 M2 1 M3 1 M4 1 M5 1 M6 1 M7 1 M8 18
+   GDS udine_ulgb: top cells ['udine_ulgb'], outline 317.52 x 200.88 um, 210 cells, 47 layers
+
+The base's lines:
+
+.. code-block:: text
+
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 133.0 to 328.6 ps, input setup 360.2 ps, input hold -100.0 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 79.7 to 166.3 ps, input setup 191.1 ps, input hold -69.6 ps
+   timing func SS: setup 74.3 ps (0 endpoints below 0), hold 21.7 ps (0 below 0), 1996 unconnected drivers without parasitics
+   timing func TT: setup 172.5 ps (0 endpoints below 0), hold 11.9 ps (0 below 0), 1996 unconnected drivers without parasitics
+   timing func FF: setup 221.5 ps (0 endpoints below 0), hold 6.4 ps (0 below 0), 1996 unconnected drivers without parasitics
+   timing shift FF: setup 816.4 ps (0 endpoints below 0), hold 8.4 ps (0 below 0), 1996 unconnected drivers without parasitics
+
+The stepping's lines:
+
+.. code-block:: text
+
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 133.0 to 329.1 ps, input setup 360.3 ps, input hold -99.9 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 79.7 to 166.5 ps, input setup 191.2 ps, input hold -69.6 ps
+   timing func SS: setup 74.3 ps (0 endpoints below 0), hold 17.0 ps (0 below 0), 1996 unconnected drivers without parasitics
+   timing func TT: setup 172.5 ps (0 endpoints below 0), hold 10.5 ps (0 below 0), 1996 unconnected drivers without parasitics
+   timing func FF: setup 221.5 ps (0 endpoints below 0), hold 6.0 ps (0 below 0), 1996 unconnected drivers without parasitics
+   timing shift FF: setup 816.4 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1996 unconnected drivers without parasitics
+
+The fix revision's lines:
+
+.. code-block:: text
+
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 133.0 to 329.1 ps, input setup 360.7 ps, input hold -99.9 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 79.7 to 166.5 ps, input setup 191.4 ps, input hold -69.6 ps
+   timing func SS: setup 74.4 ps (0 endpoints below 0), hold 17.0 ps (0 below 0), 1928 unconnected drivers without parasitics
+   timing func TT: setup 172.4 ps (0 endpoints below 0), hold 10.5 ps (0 below 0), 1928 unconnected drivers without parasitics
+   timing func FF: setup 221.5 ps (0 endpoints below 0), hold 6.0 ps (0 below 0), 1928 unconnected drivers without parasitics
+   timing shift FF: setup 816.4 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1928 unconnected drivers without parasitics
+
+The models of the three revisions agree to 0.5 ps in these figures and in their minimum periods on ``clk``
+(850.2 to 850.3 ps at SS, 572.4 to 572.8 ps at FF). The ring ports' tables differ more, and the fix revision asks
+the most setup of ``ring_in_data``. Its worst input, ``ring_in_data[42]``, ends on bit 0 of the ring node's
+outgoing beat register, in front of which the fix puts the OR gate of the ``REVISION`` response (a spare OR3). The
+extremes of the models' tables over transition and load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring ports
+     - Release 1.2, base
+     - Base
+     - Stepping
+     - Fix revision
+   * - latest clock to output, SS
+     - 500.1 ps
+     - 483.0 ps
+     - 481.1 ps
+     - 477.7 ps
+   * - largest input setup, SS
+     - 508.6 ps
+     - 502.2 ps
+     - 496.1 ps
+     - 547.1 ps
+   * - earliest clock to output, FF
+     - 87.0 ps
+     - 86.9 ps
+     - 86.9 ps
+     - 87.0 ps
+   * - largest input hold, FF
+     - 26.2 ps
+     - 19.9 ps
+     - 19.1 ps
+     - 18.8 ps
+
+Against release 1.2 the base model's input setup at SS fell from 371.7 to 360.2 ps and its earliest clock to output
+at FF rose from 65.5 to 79.7 ps. The timing read-back's setup at FF (221.5 ps) differs from sign-off's 224.8 ps,
+as in earlier runs, and sign-off's figures are the block's. Every figure through an SRAM rests on the typical-only
+views and is an estimate. ``make views-faults`` was not run on release 1.3's views.
