@@ -18,7 +18,8 @@ foreach line [split $annotation \n] {
   set pin [get_pins -quiet $name]
   set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
   set loads 0
-  if {[llength $net]} {
+  # a spare's open output is on no net, which the timer gives as NULL
+  if {[llength $net] && $net ne "NULL"} {
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
