@@ -258,9 +258,10 @@ on no net it asks the timer for the pins of a null net. Release 1.3's spares lea
 revision wires 68 spares, hence 68 fewer. The counts of unconnected drivers, 1,996 against 22 in release 1.2 and
 1,928 in the fix revision, are these pins with the 116 single-pin tie-high nets and the 22 loose drivers of before.
 The read-back counts every one of them as unconnected and finds no driver with a load that lacks parasitics.
-Skipping the load count for a pin on no net removed the warnings on the base's func SS read-back, with the same
-figures, in a run outside the target. ``views/read_timing.tcl`` is unchanged here, so ``make views`` does not pass on
-release 1.3 until it is.
+Commit 1fdd8ee skips the load count for a pin on no net in ``views/read_timing.tcl``. ``make views THREADS=4``
+then ran again in the same checkout, pulled to 1fdd8ee, and passed: 24 of 24 read-backs, no timer warning beyond
+the known ones, exit 0 in 10 min 42 s. The lines below are those of that run; the timing figures equal the failed
+run's, so only the warnings had changed.
 
 All three LEF views are the same file, and the fix revision's constraint views are the stepping's. The LEF and GDS
 lines are the same for the three revisions. Against release 1.2 the GDS holds 210 cells instead of 190, with the
