@@ -503,11 +503,9 @@ back by the program that uses it, and a view that cannot be read fails the targe
      - ``udine_ulgb_SS.spef``, ``_TT.spef``, ``_FF.spef``, sign-off's extraction
      - the timer, with parasitics on every driver that has a load
 
-On release 1.3's layouts the target does not yet pass. The timing read-back of each revision times the views and
-finds every loaded driver annotated, but its log holds one warning for each output pin that is on no net, and the
-target fails on warnings it does not know. Nearly all of these pins are the outputs of the open spares (1,856 in
-the base and the stepping, 1,788 in the fix revision). The LEF, GDS and model read-backs pass on all three
-(``runs/h01_handoff_views.rst``).
+On release 1.3's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
+The open outputs of the spares are on no net, so the timing read-back counts them as unconnected drivers without
+parasitics, 1,996 in the base and the stepping and 1,928 in the fix revision, none of them with a load.
 
 Each model is written in the functional mode, in a session that holds only its corner's libraries, and from
 constraints without ``set_driving_cell``, so that the chip's own drivers are counted once. The models carry the

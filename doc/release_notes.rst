@@ -1,6 +1,74 @@
 Release notes
 =============
 
+Udine-ULGB 1.3
+--------------
+
+Release 1.3 is the design of commit cb5fff0, whose recorded figures come from run 26, one ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout at 112624d (base and stepping), and run 26b, which rebuilt and signed
+off the fix level in the same clone at 2ff861f with the record. Run 27, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout at cb5fff0 and eight threads, judged all three levels with the release bars and the record compared, with the same DEF and netlist files as runs 26 and 26b but for the routes of a few of the fix's own nets (``runs/l06_clean_rebuilds.rst``). Commit d47f9fb, after it, reorders a case of the fix's patched bench; its bench, coverage, mutant and gate runs passed on the fix layout. The base's RTL is frozen at 407345f,
+and the locked bench is release 1.2's. The fix revision's RTL, model and bench changes are the patches of
+``eco/fix/``, which make applies to copies. All three revisions are signed off. The release delivers them as
+routed databases, GDS and the hand-off views that ``make views`` writes and reads back
+(``runs/h01_handoff_views.rst``, :doc:`integration`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Starts from
+     - Runs 26 and 26b
+     - Run 27, ``make signoff SIGNOFF_FLAGS=--release``
+   * - base
+     - ``udine_ulgb``
+     - RTL of 407345f
+     - ``SIGNOFF PASS udine_ulgb: 27 passed``
+     - ``SIGNOFF PASS udine_ulgb: 29 passed``, the record compared (17 of 17)
+   * - stepping
+     - ``udine_ulgb_eco``
+     - the base's routed database
+     - ``SIGNOFF PASS udine_ulgb_eco: 28 passed``
+     - ``SIGNOFF PASS udine_ulgb_eco: 30 passed``, the record compared (18 of 18)
+   * - fix
+     - ``udine_ulgb_fix``
+     - the stepping's routed database
+     - ``SIGNOFF PASS udine_ulgb_fix: 28 passed`` (26b)
+     - ``SIGNOFF PASS udine_ulgb_fix: 30 passed``, the record compared (17 of 17)
+
+What changed against 1.2:
+
+- The base carries 116 clusters of 18 spare cells each (2,088 cells, 218.2 um2, +0.35 points of utilization),
+  placed and fixed before global placement on a grid over the west region, the middle channel, the bank channels
+  and the east strip, with a denser patch over the ring node and the descriptor engine's overlap logic. Every
+  standard cell lies within 22.6 um of a cluster against a reach of 25.7 um at 80 ps, and the clusters within
+  reach of the fix's logic hold at least three times its gates of each kind (``runs/l08_spare_cells.rst``).
+- The spares moved the placement a little: the base's setup at SS is +74.4 ps (1.2: +50.4 ps), its hold at FF
+  +6.4 ps (1.2: +7.9 ps), and ``clk`` insertion 331.0 ps with 65.9 ps of skew by the project's check (1.2: 344.5
+  and 70.5 ps). Workload power is 81.3 mW and the standard cells' share 20.2 mW (1.2: 81.2 and 20.1 mW).
+- The stepping leaves every spare untouched (the ECO report counts them), keeps every standing cell in place, and
+  changes 0.49% of the instances.
+- The fix revision (new) resets ``PRIORITY`` to 00000006, ranks PUSCH above PUCCH at equal levels and reads
+  ``REVISION`` (0x09) as 00000001. It maps a hand-written change of 51 gates and 17 tap buffers onto spares of the
+  stepping's routed database, routes only the 123 nets it touches on M2 to M5 with every other net near them held,
+  and changes no cell and no wire on M6 to M9 (``runs/f02_fix_layout.rst``). Software tells it apart by
+  ``REVISION``; the base and the stepping read 00000000 there and cannot be told apart over the ring.
+
+What to know in 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- The fix revision's figures cover its own ends and nets against the stepping: the worst setup among them is
+  +268.3 ps at SS (``u_desc_engine.keep[2]``, stepping +396.8 ps) and the worst hold +25.2 ps at FF; the block's
+  worst paths are the stepping's.
+- The fix's mutant draw, from the patched RTL, scored 86.7% and 80% in run 26b. ``config_split``'s slots at
+  equal levels were reordered after it (d47f9fb), which catches the two new survivors, and the draw then scores
+  90% and 85% as the base's, with the base's six survivors. Survivor 0's answer, the map_groups case, does not
+  kill the sign-off command's own mutant 0 (``runs/f01_fix_bench.rst``).
+- ``signoff/pending`` holds one row, for the fix level's early sign-off alone: the scan outputs' false path matches
+  nothing in the unscanned synthesis of the patched RTL. Whole runs judge it on the stitched layout.
+- Every timing figure through an SRAM rests on the typical-only SRAM views with a 10% derate, and every power
+  figure on the SRAMs' views and the specification's 3 mW a bank and 1 mW a table, so both are estimates.
+
 Udine-ULGB 1.2
 --------------
 

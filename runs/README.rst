@@ -379,5 +379,58 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0 (router)
      - 63,188
      - 9,205
+   * - :doc:`f02_fix_layout`
+     - trial A before 6c0c72d
+     - fix on release 1.2's stepping with 35 trial clusters: the router moved 3 untouched nets, a clock leaf
+       among them; none once the other nets were held; equiv and rtl pass
+     - not a release figure (trial clusters)
+     - not read
+     - not read
+     - none
+     - 0 after the route rounds
+     - not read
+     - not read
+   * - :doc:`f02_fix_layout`
+     - trial B, 6946f4b to 2ff861f
+     - fix on run s3's stepping: M6 nets read through clean copies, REVISION decode in one cluster, taps;
+       electrical and slack pass on run 26's stepping at 2ff861f
+     - +74.4 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - none
+     - 0
+     - 63,189
+     - 9,205
+   * - :doc:`l06_clean_rebuilds`
+     - 112624d
+     - run 26, clean ``make signoff --record``: base and stepping PASS, fix FAIL electrical (99 pins over 80 ps)
+     - +74.4 (base), +74.3 (stepping)
+     - 0
+     - +6.4 (base), +6.0 (stepping, 10 ps)
+     - none
+     - 0
+     - 62,941 (base), 63,189 (stepping)
+     - 9,191 (base), 9,205 (stepping)
+   * - :doc:`l06_clean_rebuilds`
+     - 2ff861f
+     - run 26b, the fix level rebuilt in run 26's clone with ``--record``: SIGNOFF PASS, 123 nets rerouted, no
+       cell changed
+     - +74.4
+     - 0
+     - +6.0 (10 ps)
+     - none
+     - 0
+     - 63,189
+     - 9,205
+   * - :doc:`l06_clean_rebuilds`
+     - cb5fff0
+     - run 27, clean ``make signoff --release``: SIGNOFF PASS at all three levels (29, 30 and 30 passed), the record compared; base and stepping files equal run 26's
+     - +74.4 (base), +74.3 (stepping), +74.4 (fix)
+     - 0
+     - +6.4 (base), +6.0 (stepping and fix, 10 ps)
+     - none
+     - 0
+     - 62,941 (base), 63,189 (stepping and fix)
+     - 9,191 (base), 9,205 (stepping and fix)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -472,3 +472,41 @@ the fix at 10 ps; paths through an SRAM rest on the typical-only views, so those
      - +21.7
      - +17.0
      - +17.0
+
+Run 27 (cb5fff0), the release run of release 1.3
+------------------------------------------------
+
+Run 27 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in a new clean clone at cb5fff0, inside the project's
+folder so that the lock check runs, with ``build/`` empty. Commit cb5fff0 adds runs 26 and 26b's recorded figures
+to 2ff861f and the fix script's clean-up of 91f3f5b (the stepping's extraction, which no choice of the script
+used, is no longer read). Each level ran with the release bars and its record compared:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS udine_ulgb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS udine_ulgb_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS udine_ulgb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The base's and the stepping's DEF and netlist equal run 26's byte for byte. The fix's netlist equals run 26b's,
+and its DEF differs only in the routes of a few of its own nets: without the stepping's extraction loaded, the
+router took other tracks for them (total wire 834,650.5 against 834,651.6 um, 4 vias fewer), and every figure of
+the record agrees (workload power 81.2720 mW in both). The fix's log repeats run 26b's lines (51 gates, 17 taps,
+123 nets touched, no violation after the first route round). Every project check passed on the three layouts, and make signoff exited 0.
+
+.. code-block:: text
+
+   2b40caeacc751fd8f379a47c36f87ef9  udine_ulgb/6_final.def
+   84e35113e99501119fc7cefb72b58952  udine_ulgb/6_final.v
+   660cabf8bf54c8a03168dce26ca74ef8  udine_ulgb_eco/6_final.def
+   79afa5d6f176aa8d0a4f414ccddc6e60  udine_ulgb_eco/6_final.v
+   a03b446bafb4ff56662d3333d25bf229  udine_ulgb_fix/6_final.def
+   04a270a9e314f27e4cf0e477b61c85a6  udine_ulgb_fix/6_final.v
+
+After run 27's start, d47f9fb reordered ``config_split``'s slots at equal levels in the fix's patched generator
+(``runs/f01_fix_bench.rst``). Run 27 judged the fix with the earlier order. On run 26b's fix layout, with the
+patched sources of d47f9fb, ``signoff run signoff/udine_ulgb_fix.toml --only lock,design,bench,coverage,mutants,gatesim``
+passed every item: bench 16 of 16, coverage 3 of 3, mutants 27 of 30 and 17 of 20 (survivors 0, 4, 19, 95, 96
+and 97, as the base's), gatesim 24 of 24.
