@@ -114,8 +114,13 @@ max = 63784
 figure = "power_mw"
 max = 100.0
 
-# release 1.2: the standard cells' share of the workload power
+# release 1.4: the standard cells' share of the workload power, after repair recovery (release 1.2: 22.0)
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 22.0
+max = 18.0
+
+# release 1.4: standard-cell area, after repair recovery
+[[goal]]
+figure = "cell_area_um2"
+max = 8900
