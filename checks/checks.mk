@@ -116,3 +116,29 @@ HOLD_CLASSES ?=
 power-groups:
 	@$(CHECKS_PYTHON) checks/power_groups.py --tsv $(POWER_REPORT)/power/instances.tsv --report $(POWER_REPORT)/report.json \
 	  $(if $(HOLD_CLASSES),--hold-classes $(HOLD_CLASSES))
+
+# Repair cells by the step that added them, with the driver, fanout and wire of the net that each serves.
+# REPAIR_SLEW and REPAIR_SLACK name driver tables of the stages ahead of the repairs, written by
+# repair-stage-timing from a stage's database (STAGE_DB, placement estimate unless STAGE_SPEF is given).
+# REPAIR_PLACED, the same build's placed DEF, dates each repair cell to placement or later.
+REPAIR_DEF    ?= $(or $(DEF),$(RESULTS_DIR)/6_final.def)
+REPAIR_OUT    ?= $(CHECKS_DIR)/repair_classes
+REPAIR_SLEW   ?=
+REPAIR_SLACK  ?=
+REPAIR_PLACED ?=
+STAGE_TIMING ?= $(CHECKS_DIR)/stage_timing
+
+.PHONY: repair-classes repair-stage-timing
+repair-classes:
+	@mkdir -p $(dir $(REPAIR_OUT)) && $(CHECKS_PYTHON) checks/repair_classes.py --def $(REPAIR_DEF) --lef $(FLOW_LEF_FILES) \
+	  $(if $(REPAIR_SLEW),--asking-slew $(REPAIR_SLEW)) $(if $(REPAIR_SLACK),--asking-slack $(REPAIR_SLACK)) \
+	  $(if $(REPAIR_PLACED),--placed-def $(REPAIR_PLACED)) --out $(REPAIR_OUT) > $(REPAIR_OUT).log 2>&1; \
+	  status=$$?; grep -v "^PASS" $(REPAIR_OUT).log | head -n 16; tail -n 1 $(REPAIR_OUT).log; exit $$status
+
+repair-stage-timing:
+	@[ -f "$(STAGE_DB)" ] || { echo "FAIL stage timing: no database STAGE_DB=$(STAGE_DB)"; exit 1; }
+	@mkdir -p $(dir $(STAGE_TIMING)) && STAGE_DB=$(STAGE_DB) STAGE_TIMING=$(STAGE_TIMING) \
+	  $(if $(STAGE_SPEF),STAGE_SPEF=$(STAGE_SPEF) STAGE_CLOCKS_BUILT=1) \
+	  $(PNR_RUN) checks/repair_classes.tcl > $(STAGE_TIMING).log 2>&1 \
+	  || { tail -n 20 $(STAGE_TIMING).log; echo "FAIL stage timing: no tables from $(STAGE_DB)"; exit 1; }
+	@grep -E "^(wns|tns)" $(STAGE_TIMING).log

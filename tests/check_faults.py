@@ -332,6 +332,16 @@ def fault_spare_map_cut():
         spare_map_command("spare_map_cut")
 
 
+# Repair classes: one slew buffer under a name that no repair step gives
+def fault_repair_classes():
+    name = next(name for name in components() if re.fullmatch(r"load_slew\d+", name))
+    text = re.sub(rf"(?<=[ (]){name}(?= )", "split900000", layout)
+    import layout_views
+    return f"{name} renamed split900000", write("repair_classes.def", text, "a buffer of no known class"), \
+        ["repair_classes.py", "--lef", *layout_views.lef_files(), "--out", os.path.join(arguments.out, "repair_classes"),
+         "--def"]
+
+
 # Any check: a layout that is not there
 def fault_missing():
     return "no such layout", os.path.join(arguments.out, "missing.def"), \
