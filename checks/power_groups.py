@@ -36,12 +36,16 @@ FILL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 # Clock tree: the flow's trunk, taps, strips, tap delay stages and SRAM clock buffers, and the tree builder's clkbuf_*
 CLOCK_TREE = re.compile(r"clock_trunk_\w+|clock_tap_\w+|clock_strip_\w+|clkbuf_\S+|\w+_clock_buffer")
 
+# Spare clusters, ties included: spare_xXXX_yYYY_KIND_INDEX, spare_xXXX_yYYY_lo and _hi
+SPARE = re.compile(r"spare_x\d+_y\d+_\w+")
+
 # Hold repair names its buffers holdN, and the flow keeps RVT for hold buffers alone
 HOLD = re.compile(r"hold\d+")
 
 # Other buffers by the step that placed them
 BUFFER_ORIGINS = [
-    ("slew and setup repair", re.compile(r"(load_slew|rebuffer|remap|split|wire|max_length|clone|gain)\d+")),
+    ("slew and capacitance repair", re.compile(r"(load_slew|wire|max_length)\d+")),
+    ("setup repair", re.compile(r"(rebuffer|remap|split|clone|gain)\d+")),
     ("port buffers", re.compile(r"(input|output)\d+")),
     ("scan enable tree and test pins", re.compile(r"scan_enable_\w+|scan_chain_end_buffer_\w+|test_mode_port\w*")),
     ("synthesis", re.compile(r"_\d+_|u_\w+\..+")),
@@ -68,6 +72,8 @@ def classify(name, cell):
     base, flavour = match.groups()
     if FILL.match(base):
         return "fill, tap and decap", ""
+    if SPARE.fullmatch(name):
+        return "spare cells", "registers" if REGISTER.match(base) else "logic, buffers and ties"
     if base.startswith("ICG"):
         return "clock gates", unit_of(name)
     if REGISTER.match(base):
@@ -192,7 +198,7 @@ if arguments.report:
 # table
 CLASS_ORDER = ["grid banks, kit view", "descriptor memories, kit view", "registers", "clock gates",
                "clock tree buffers", "hold buffers", "other buffers and inverters", "other logic",
-               "fill, tap and decap"]
+               "spare cells", "fill, tap and decap"]
 unknown_classes = set(classes) - set(CLASS_ORDER)
 if unknown_classes:
     fail(f"classes without a place in the table: {sorted(unknown_classes)}")
@@ -238,9 +244,12 @@ own_groups = [
     ("combinational_power_mw", "hold, other buffers and logic", ["hold buffers", "other buffers and inverters",
                                                                 "other logic"]),
 ]
+spare_parts = {"sequential_power_mw": "registers", "combinational_power_mw": "logic, buffers and ties"}
 mismatches = []
 for figure, label, names in own_groups:
     ours = sum(classes[name][1] for name in names if name in classes)
+    if figure in spare_parts:
+        ours += groups.get(("spare cells", spare_parts[figure]), (0, 0.0))[1]
     try:
         theirs = float(figures[figure])
     except (KeyError, TypeError, ValueError) as error:
