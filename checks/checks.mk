@@ -142,3 +142,6 @@ repair-stage-timing:
 	  $(PNR_RUN) checks/repair_classes.tcl > $(STAGE_TIMING).log 2>&1 \
 	  || { tail -n 20 $(STAGE_TIMING).log; echo "FAIL stage timing: no tables from $(STAGE_DB)"; exit 1; }
 	@grep -E "^(wns|tns)" $(STAGE_TIMING).log
+
+# The diagnostic build behind the repair attribution
+include flow/diagnostic.mk

@@ -15,8 +15,12 @@ proc slack_of {object} {
   return [format %.1f $value]
 }
 
+# The flow lifts the test pins' case analysis for slew, as its repairs do; other sessions have no such procs
 proc write_stage_timing {prefix} {
-  free_test_pins
+  set test_pins [expr {[info procs free_test_pins] ne ""}]
+  if {$test_pins} {
+    free_test_pins
+  }
   set stream [open ${prefix}_drivers.tsv w]
   puts $stream "driver\tnet\tloads\tslew_ps\tslack_ps"
   foreach net [get_nets *] {
@@ -35,6 +39,8 @@ proc write_stage_timing {prefix} {
       }
     }
     foreach port [get_ports -quiet -of_objects $net] {
+      # OpenROAD gives the supply nets a NULL port
+      if {$port eq "NULL"} continue
       if {[get_property $port direction] eq "input"} {
         set driver $port
         set slew [slew_of $port]
@@ -49,18 +55,32 @@ proc write_stage_timing {prefix} {
     puts $stream "[get_full_name $driver]\t[get_full_name $net]\t$loads\t$worst\t[slack_of $driver]"
   }
   close $stream
-  hold_test_pins
+  if {$test_pins} {
+    hold_test_pins
+  }
 
+  # The repair buffers' share of each path: the delay from a buffer's input to its output
   set stream [open ${prefix}_endpoints.tsv w]
-  puts $stream "endpoint\tslack_ps\tstartpoint\tpath"
+  puts $stream "endpoint\tslack_ps\tstartpoint\trepair_buffers\trepair_buffer_ps\tpath"
   foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set slack [get_property $path slack]
     if {$slack eq "" || abs($slack) > 1e20} continue
     set pins {}
+    set buffers 0
+    set buffer_delay 0.0
+    set last_arrival ""
     foreach point [get_property $path points] {
-      lappend pins [get_full_name [get_property $point pin]]
+      set name [get_full_name [get_property $point pin]]
+      set arrival [get_property $point arrival]
+      if {[regexp {^(load_slew|rebuffer|wire)\d+/Y$} $name] && $last_arrival ne ""} {
+        incr buffers
+        set buffer_delay [expr {$buffer_delay + $arrival - $last_arrival}]
+      }
+      set last_arrival $arrival
+      lappend pins $name
     }
-    puts $stream "[get_full_name [get_property $path endpoint]]\t[format %.1f $slack]\t[get_full_name [get_property $path startpoint]]\t[join $pins " "]"
+    puts $stream [join [list [get_full_name [get_property $path endpoint]] [format %.1f $slack] \
+      [get_full_name [get_property $path startpoint]] $buffers [format %.1f $buffer_delay] [join $pins " "]] \t]
   }
   close $stream
 }
