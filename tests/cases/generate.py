@@ -253,14 +253,23 @@ def dmrs_ptrs_one():
                         dmrs_mask=mask(2), ptrs=1)]),
         Table(3, [pusch(two_layers=1, rb_start=17, rb_len=45, sym_start=3, sym_count=9,
                         dmrs_mask=mask(3, 8), ptrs=1)]),
+
+        # PUCCH's held PRB 12 has the low bits of PRB 188, which PUSCH marks ahead of PRBs 189 to 191 of its group
+        Table(4, [
+            pusch(two_layers=1, rb_start=176, rb_len=16, sym_count=14, dmrs_mask=mask(2, 9), ptrs=1),
+            pucch(rb_start=12, rb_len=1, sym_count=14),
+        ]),
     ]
     about = """
-Two slots of two-layer PUSCH with DMRS symbols and PTRS, one PTRS port, K 2, L 1, and layer 1 on DMRS port 1
+Three slots of two-layer PUSCH with DMRS symbols and PTRS, one PTRS port, K 2, L 1, and layer 1 on DMRS port 1
 (PUSCH_CFG 0). Slot 0 has PRBs 0 to 272 in symbols 0 to 6 with DMRS in symbol 2. Slot 1 has the odd range of
 PRBs 17 to 61 in symbols 3 to 11 with DMRS in symbols 3 and 8. Reference REs often hold -32768, so layer 1's
-negation saturates.
+negation saturates. Slot 2 has PRBs 176 to 191 in all 14 symbols with DMRS in symbols 2 and 9, beside PUCCH on
+PRB 12. The PUCCH writer holds PRB number 12 between its marks, and its low four bits (1100) match PRB 188's,
+while PUSCH marks PRB 188 and then PRBs 189 to 191, which clock the group of 32 flags that holds PRB 188. The
+flag of PRB 188 must stay set in both buffers until its symbol is drained.
 """
-    write_case("dmrs_ptrs_one", about, tables, [config] * 2, seed=3)
+    write_case("dmrs_ptrs_one", about, tables, [config] * 3, seed=3)
 
 
 def dmrs_ptrs_two():
