@@ -432,5 +432,16 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 62,941 (base), 63,189 (stepping and fix)
      - 9,191 (base), 9,205 (stepping and fix)
+   * - :doc:`r08_survivor_0`
+     - dcafa43
+     - RTL sign-off of lock, design, bench, coverage and mutants, pass: mutants 28 of 30 and 17 of 20, survivor 0
+       caught by ``dmrs_ptrs_one`` (fix level: design, bench and mutants, the same scores)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - not synthesized
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.
