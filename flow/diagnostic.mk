@@ -58,6 +58,7 @@ diagnostic-signoff: $(DIAG_DIR)/6_final.def $(DIAG_CONFIG)
 
 # Tables at sign-off's slow corner in the functional mode, and the correlation with the placement's
 DIAG_CORRELATION = $(DIAG_DIR)/reports/correlation.txt
+# The folder of a build with DIAG_REPAIR=0, for the routed slew of the nets that placement buffered
 DIAG_UNBUFFERED ?=
 
 .PHONY: diagnostic-correlation
@@ -74,4 +75,5 @@ diagnostic-correlation: $(DIAG_DIR)/reports/signoff_SS_drivers.tsv
 	$(PYTHON) flow/diagnostic/correlate.py --placed-def $(DIAG_DIR)/3_place.def --final-def $(DIAG_DIR)/6_final.def \
 	  --placed-timing $(DIAG_DIR)/reports/3_place --final-timing $(DIAG_DIR)/reports/signoff_SS \
 	  --classes $(DIAG_DIR)/reports/3_place_classes.tsv \
-	  $(if $(DIAG_UNBUFFERED),--unbuffered-timing $(DIAG_UNBUFFERED)) --out $(DIAG_CORRELATION)
+	  $(if $(DIAG_UNBUFFERED),--unbuffered-timing $(DIAG_UNBUFFERED)/reports/signoff_SS \
+	    --unbuffered-def $(DIAG_UNBUFFERED)/6_final.def) --out $(DIAG_CORRELATION)

@@ -15,6 +15,7 @@ parser.add_argument("--final-timing", required=True, help="prefix of the routed 
 parser.add_argument("--violators", type=int, default=393, help="worst placement endpoints that setup repair took on")
 parser.add_argument("--classes", help="repair classes of the placed DEF, for the nets that its slew repair buffered")
 parser.add_argument("--unbuffered-timing", help="prefix of the tables of a build without the electrical repair")
+parser.add_argument("--unbuffered-def", help="that build's routed DEF, for the port buffers that the tree stage adds")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -196,6 +197,15 @@ if arguments.classes and arguments.unbuffered_timing:
     drivers.discard("")
     unbuffered = {row["driver"].replace("\\", ""): number(row["slew_ps"])
                   for row in read_table(arguments.unbuffered_timing + "_drivers.tsv", "net").values()}
+    # An input port's loads hang on the buffer that the tree stage puts at every port, so its net is the buffer's
+    port_buffers = {}
+    if arguments.unbuffered_def:
+        for net, pins in read_nets(arguments.unbuffered_def)[0].items():
+            ports = [pin.split()[1] for pin in pins if pin.startswith("PIN ")]
+            others = [pin.split()[0] for pin in pins if not pin.startswith("PIN ")]
+            if len(ports) == 1 and len(others) == 1 and re.fullmatch(r"input\d+", others[0]):
+                port_buffers[ports[0]] = f"{others[0]}/Y"
+    drivers = {port_buffers.get(driver, driver) for driver in drivers}
     found = [unbuffered[driver] for driver in drivers if unbuffered.get(driver) is not None]
     lines += ["", f"nets buffered for slew at placement: {len(drivers):,} drivers, {len(found):,} timed unbuffered and routed",
               f"  over 100 ps {sum(value > 100 for value in found):,}, over 80 ps {sum(value > 80 for value in found):,}, "
