@@ -443,5 +443,16 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not routed
      - not synthesized
      - not synthesized
+   * - :doc:`a01_repair_attribution`
+     - 2c3a33a on a2bbf49
+     - diagnostic build of the release 1.3 placement, electrical repair at the limits only, no setup or hold
+       repair, sign-off's slack and electrical (393 endpoints miss, as expected)
+     - -236.7
+     - -40,700
+     - -63.2 (no hold repair)
+     - none
+     - 0
+     - 54,101
+     - 8,541
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -157,23 +157,264 @@ QN pins at the top level under bare numbers, so those take the unit of the flop 
 the half perimeter of the box round the driver and the end loads, which is the net that the repair found before
 it buffered it.
 
-Where the cells come from
--------------------------
+Where the base's cells come from
+--------------------------------
 
-The setup repair's own figures are the plainest. At its input 7,973 of the 8,842 ``rebuffer`` cells (90%) lie
-on nets whose driver had 100 ps or more of setup slack, and only 213 on nets whose driver failed. They are the
-inverter trees with which its buffering pass rebuilt nets that the electrical repair had already buffered: the
-pass took out 4,828 buffers and put in 7,851 cells, nearly all inverters, and their nets have the same spans as
-the slew buffers' nets (median 98 um against 93 um). Most of the setup repair's cells therefore do the electrical
-repair's job over again, on some 3,000 nets with slack to spare, at about 1.6 cells for each buffer they replace.
+At its input 7,973 of the 8,842 ``rebuffer`` cells (90%) lie on nets whose driver had 100 ps or more of setup
+slack, and only 213 on nets whose driver failed. They are the inverter trees with which the setup repair's
+buffering pass rebuilt nets that the electrical repair had already buffered. That pass took out 4,828 buffers
+and put in 7,851 cells, nearly all inverters, and their nets have the same spans as the slew buffers' nets
+(median 98 um against 93 um). Most of the setup repair's cells therefore do the electrical repair's job over
+again on nets with slack to spare. Since an inverter is about half a buffer's area, the area is much the same
+(528 um2 of ``rebuffer`` cells for about 530 um2 of slew buffers taken out), but the cell count and the power
+are not.
 
-The slew buffers sit where the design description expects them: the crossbars' and the drain's long nets from
-flops (SDFHx1 and SDFHx2 drive 31% of them, often through their QN inverter) and the input ports' nets into the
-FIFOs. At placement the electrical repair found 6,665 slew and 122 capacitance violations, and the nets that kept
-a buffer through to the routed base asked for a median 182.5 ps, nearly twice the limit, with a span of about
-100 um. Those nets need a repeater at some point. What the figures cannot say is how many of them would have
-met the limit with a stronger driver, or with a repair aimed at the limit alone, since every net of the base has
-been repaired. That is the diagnostic build's job.
+The slew buffers sit on the crossbars' and the drain's long nets from flops (SDFHx1 and SDFHx2 drive 31% of them,
+often through their QN inverter) and on the input ports' nets into the FIFOs. At placement the electrical repair
+found 6,665 slew and 122 capacitance violations, and the nets that kept a buffer through to the routed base asked
+for a median 182.5 ps, nearly twice the limit, with a span of about 100 um. Every net of the base has been
+repaired, so it cannot tell which of these buffers the routed block needs. The diagnostic build below does.
 
 Hold buffers come after the tree and serve short nets (median span 4.8 um) from flops into the banks and from
-the ports into the FIFOs, as run l04 found. They are not part of this attribution.
+the ports into the FIFOs, as run l04 found. Their asking figure, the hold slack at the tree stage, was not
+tabled, and they are not part of the diagnostic build.
+
+The diagnostic build
+--------------------
+
+The diagnostic build takes the base's own global placement (``3_3_place_global.odb`` of a2bbf49) through the
+electrical repair at the limits alone (``repair_design`` with no slew or capacitance margin, as the release's
+placement stage runs it) and no setup repair, then the release's clock tree stage (``flow/cts.tcl`` unchanged),
+then the tree, global route and routed stages with the electrical repair at the limits and neither setup nor hold
+repair, detailed routing, extraction and sign-off's timing. There is no fill. The stage scripts are
+``flow/diagnostic/*.tcl`` (make include ``flow/diagnostic.mk``). They ran on the release 1.3 scripts (a
+checkout of a2bbf49 with the diagnostic files of 2c3a33a added) with 4 threads, in ``build/diag``, from a copy of
+the release 1.3 build's global placement in ``build/attr_base``. The sign-off configuration is
+``signoff/udine_ulgb.toml`` with its layout paths moved to ``build/diag``. ::
+
+  make diagnostic diagnostic-signoff DIAG_PLACEMENT=build/attr_base/3_3_place_global.odb
+  make diagnostic diagnostic-signoff DIAG_DIR=build/diag_unbuffered DIAG_SIGNOFF=build/diag_unbuffered_signoff \
+    DIAG_REPAIR=0 DIAG_PLACEMENT=build/attr_base/3_3_place_global.odb
+  make diagnostic-correlation DIAG_UNBUFFERED=build/diag_unbuffered
+
+The electrical repair at placement gave exactly the release's table (12,931 buffers on 6,756 nets, 2,898 cells
+resized), so the placed netlist is the one from which the release's setup repair started. Its setup figures
+(WNS -307.6 ps) match the release's first row too.
+
+.. list-table:: The diagnostic build by stage (setup at SS, the flow's own timing up to sign-off)
+   :header-rows: 1
+
+   * - Stage
+     - Electrical repair
+     - Cells
+     - Area (um2)
+     - WNS (ps)
+     - TNS (ps)
+   * - placement (estimate, ideal clocks)
+     - 12,931 buffers on 6,756 nets
+     - 49,323
+     - 7,917.2
+     - -307.6
+     - -43,045
+   * - tree (estimate)
+     - 64 buffers on 52 nets
+     - 49,955
+     - 8,178.8
+     - -367.4
+     - -60,383
+   * - global route (before and after its repair)
+     - 4,050 buffers on 3,769 nets, 3,561 cells resized
+     - 54,005
+     - 8,534.8
+     - -330.6, -332.3
+     - -70,242
+   * - detailed route and its repair (extracted)
+     - 96 buffers in three rounds, one net at double width
+     - 54,101
+     - 8,540.6
+     - -243.9
+     - -42,512
+   * - sign-off, SS func
+     -
+     - 54,101
+     - 8,540.6
+     - -236.7
+     - -40,700
+
+Sign-off's lines (``build/diag_signoff``)::
+
+  FAIL  electrical   12 of 13 items passed, 160 s
+          fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[1], scan_in[5]
+  FAIL  slack        35 of 42 items passed, 161 s
+          fail setup/func/SS: -0.23674 ns (at least 0), u_pusch0_mapper.u_write_port.wr_bank[1]$_DFFE_PP_/QN to
+          u_srs_mapper.u_word_mapper.u_write_port.wr_data[31]$_DFFE_PP_/D; 393 of 25613 endpoints miss, by 40.7 ns in all
+
+Slew and capacitance pass at every corner, so the electrical repair at the limits is enough for the routed block.
+Setup misses as it was expected to, at SS only (TT +98.2 ps, FF +220.8 ps). Hold misses (-63.2 ps in shift at
+SS) because hold repair was off, and the two scan inputs lack the hold buffers that the release puts at them,
+which the port check counts as their buffer. The layout ends at 54,101 cells and 8,540.6 um2, against the base's
+62,941 and 9,191.3, of which 8,071 cells and 512.0 um2 are hold buffers. Its slew buffers are 15,935 cells
+(1,377.7 um2), 11,728 of them from placement and 4,207 from the later stages, against the base's 8,008 slew
+buffers, 8,842 ``rebuffer`` cells and 680 ``remap`` cells (1,484.6 um2 in all). Without the setup repair's
+upsizing (22,978 cells up in the release) the global route stage found 1,244 slew violations and added 4,050
+buffers, where the base's later stages added 1,042.
+
+Placement against sign-off
+--------------------------
+
+The comparison takes only what is the same in both databases: nets whose connections and driver cell did not
+change from the placed to the routed diagnostic layout, and endpoints whose worst data path runs through the same
+pins in both. The placed side is the flow's estimate after the electrical repair, with ideal clocks. The routed
+side is timed in OpenROAD with sign-off's libraries, SPEF and constraints at SS in the functional mode
+(``flow/diagnostic/signoff_timing.tcl``), which gives sign-off's WNS (-236.7 ps) and TNS (-40,700 ps) exactly.
+
+.. list-table:: Correlation (``build/diag/reports/correlation.txt``)
+   :header-rows: 1
+
+   * - Figure
+     - Pairs
+     - Fit (sign-off against placement)
+     - Spread (1 sigma)
+     - Sign-off less placement, 5/25/50/75/95%
+   * - worst slew of a net
+     - 43,787 of 50,519 nets
+     - 0.941 x + 1.5 ps
+     - 6.2 ps
+     - -11.9 / -1.7 / -0.3 / +0.3 / +8.7 ps
+   * - setup slack, every endpoint
+     - 21,320 of 25,929 endpoints
+     - 1.001 x - 13.7 ps
+     - 23.5 ps
+     - -57.5 / -22.8 / -8.2 / -0.4 / +21.4 ps
+   * - setup slack, endpoints under 200 ps at placement
+     - 1,216
+     - 0.920 x + 12.2 ps
+     - 21.1 ps
+     - -31.3 / -0.8 / +8.5 / +16.7 / +38.3 ps
+
+The placement estimate of slew holds on the unchanged nets. Of the 532 nets that read 80 to 100 ps at placement,
+161 read over 80 ps routed and none over 100, and of the 5,516 that read 60 to 80 ps, 100 go over 80. The
+unchanged nets leave out those that the later repairs changed, though. At global route the estimate put 4,348
+load pins over the limit, on 1,457 nets of the placed netlist that had read a median 61.1 ps at placement (all
+but 51 under 80 ps) and now read a median 112.4 ps. Of these, 553 can be found in the unbuffered build below, where they read a median 118.2 ps
+routed, so most of them do need the repair that global route gave them. Their median fanout is one, which fits
+the single loads between pair channels that are routed round the banks.
+
+Near the limit the setup estimate is good to about 20 ps. The unchanged paths under 200 ps at placement come out
+a median 8.5 ps better at sign-off, with a spread of 21 ps, and 5% of them lose more than 31 ps.
+
+The setup repair's violators
+----------------------------
+
+The setup repair at placement reported 393 failing endpoints from -307.6 ps. Its wires are taken a little worse
+than the plain estimate, which finds 388 endpoints under zero, so the 393 worst endpoints at placement (slack up to
++0.7 ps) stand in for its list.
+
+.. list-table:: The 393 worst placement endpoints at sign-off
+   :header-rows: 1
+
+   * - Routed
+     - Endpoints
+     - Same path
+     - Placement slack, median and worst (ps)
+     - Sign-off slack, median and worst (ps)
+   * - fail
+     - 342
+     - 156
+     - -132.2, -307.6
+     - -115.8, -236.7
+   * - pass
+     - 51
+     - 33
+     - -4.1, -33.6
+     - +19.0, +0.6
+
+The 342 that fail with routed wires and the built tree are the arbitration paths of the layer-0 sources. Most
+start at ``u_pusch0_mapper``'s write port (its bank select and row), run through ``u_xbar0``'s grant and the ready
+logic of the other two layer-0 writers, and end at the PUCCH and SRS write ports' data registers (145 endpoints
+each) and at the bank input registers. 32 start in ``u_drain`` and end at ``u_pusch0_mapper``'s write port or
+the bank data registers. Only 51 came from the estimate, all within 34 ps of zero, in the bank data registers
+of ``u_xbar0`` and the data registers of ``u_pusch0_mapper``. Sign-off's failing set is again 393 endpoints, 51
+of them outside the placement's list.
+
+These paths are made of the electrical repair's buffers. The worst path (-236.7 ps) has 17 slew buffers, 607 ps
+of its 1,092 ps of data path, with up to six of them in a row. Over the 393 endpoints that fail at sign-off the
+worst path holds a median 16 slew buffers (most 20) of 28 stages, with a median 478.1 ps of buffer delay, and every
+miss is under half of that delay.
+
+Nets buffered for slew at placement, left unbuffered
+----------------------------------------------------
+
+A second build with ``DIAG_REPAIR=0`` leaves out the electrical repair at every stage, and keeps the tree stage's
+port buffers, tree and scan enable tree (``build/diag_unbuffered``, sign-off in ``build/diag_unbuffered_signoff``:
+47,286 pins over the slew limit at SS, setup -966.3 ps). The nets that placement buffered are found there by their
+driver, an input port's by the port buffer that the tree stage puts behind every input.
+
+.. list-table:: The 6,738 drivers whose nets placement buffered, routed without the buffers (SS)
+   :header-rows: 1
+
+   * - Driver
+     - Nets
+     - Over 100 ps
+     - Over 80 ps
+     - At most 80 ps
+     - Median (ps)
+   * - cells
+     - 6,236
+     - 5,240
+     - 6,029
+     - 207
+     - 159.4
+   * - input ports, behind their port buffer
+     - 502
+     - 1
+     - 5
+     - 497
+     - 49.8
+   * - all
+     - 6,738
+     - 5,241
+     - 6,034
+     - 704
+     - 150.4
+
+The repair reported 6,756 nets, and its buffers trace back to 6,738 drivers. A driver's own input has no buffers
+in this build either, so its output slew reads a little high. The nets that the diagnostic build left unchanged
+and that read 40 to 100 ps at placement read a median 4% higher in the unbuffered build.
+
+Causes and where the cells can go
+---------------------------------
+
+The figures point at four causes, in order of cells.
+
+1. The setup repair before the tree sizes and buffers the whole design. 90% of its ``rebuffer`` cells and most
+   of its 22,978 upsized cells sit on paths with 100 ps or more of slack, and only 342 endpoints need it. A setup
+   repair before the tree that works on failing paths alone should keep the electrical repair's buffers and add
+   cells only on the arbitration paths. The correlation gives its margin. Near the limit the placement estimate
+   is a median 8.5 ps pessimistic with a spread of 21 ps, and 5% of the paths lose more than 31 ps, so a margin
+   of about 30 ps keeps 95% of the unchanged paths met at sign-off.
+2. The electrical repair builds chains of small buffers along the long nets from weak drivers, and those chains
+   make the failing paths (16 buffers and 478 ps on the median failing path). The crossbar and drain nets from
+   SDFHx1 flops and their QN inverters are the ones to give a stronger driver near the loads, as the plan
+   proposes. That removes buffers and the setup repair's need at once. In the diagnostic build the global route
+   stage had to add 4,050 more buffers, because nothing had been upsized, so the driver choice matters to the
+   later stages too.
+3. Input ports are buffered twice. The placement's electrical repair sees the port's own driving cell and buffers
+   502 port nets (1,818 buffers at placement). The tree stage then puts a BUFx4 at every input port, and behind it
+   497 of the 502 nets meet 80 ps with no other buffer. In the base, 821 slew buffers and 568 ``rebuffer`` cells
+   (107.1 um2) still hang on port nets. Buffering the ports before the placement's repair would take them out.
+4. The nets themselves. 5,240 of the 6,236 cell-driven nets that placement buffered read over 100 ps routed
+   without their buffers, and 6,029 over 80 ps. These buffers are needed at the synthesized drive strengths, and
+   only a stronger driver (cause 2) can make some of them go.
+
+Hold buffers (8,071 cells, 512.0 um2) were not attributed here.
+
+What was not checked
+--------------------
+
+The diagnostic build was timed at SS in the functional mode only for the correlation. Sign-off ran slack and
+electrical only, and nothing else (no DRC, LVS, power or IR). Paths through the SRAMs rest on their typical-only
+views and are estimates. The setup repair's own list of 393 endpoints is not printed by the layout program, so the
+393 worst endpoints of the plain estimate stand in for it. The asking figure of the hold buffers and of the clock
+tree was not tabled. The unbuffered build's slews carry the unbuffered inputs of their drivers, which reads about
+4% high.
