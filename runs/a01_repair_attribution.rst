@@ -387,8 +387,9 @@ Causes and where the cells can go
 
 The figures point at four causes, in order of cells.
 
-1. The setup repair before the tree sizes and buffers the whole design. 90% of its ``rebuffer`` cells and most
-   of its 22,978 upsized cells sit on paths with 100 ps or more of slack, and only 342 endpoints need it. A setup
+1. The setup repair before the tree sizes and buffers the whole design. 90% of its ``rebuffer`` cells sit on
+   nets with 100 ps or more of slack at its input, and so do 6,068 of the 6,547 synthesized cells that are larger
+   in the routed base than in the placement it started from (93%), while only 342 endpoints need it. A setup
    repair before the tree that works on failing paths alone should keep the electrical repair's buffers and add
    cells only on the arbitration paths. The correlation gives its margin. Near the limit the placement estimate
    is a median 8.5 ps pessimistic with a spread of 21 ps, and 5% of the paths lose more than 31 ps, so a margin
