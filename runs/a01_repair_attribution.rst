@@ -165,9 +165,9 @@ slack, and only 213 on nets whose driver failed. They are the inverter trees wit
 buffering pass rebuilt nets that the electrical repair had already buffered. That pass took out 4,828 buffers
 and put in 7,851 cells, nearly all inverters, and their nets have the same spans as the slew buffers' nets
 (median 98 um against 93 um). Most of the setup repair's cells therefore do the electrical repair's job over
-again on nets with slack to spare. Since an inverter is about half a buffer's area, the area is much the same
-(528 um2 of ``rebuffer`` cells for about 530 um2 of slew buffers taken out), but the cell count and the power
-are not.
+again on nets with slack to spare. Since an inverter is about half a buffer's area, the area of the swap is
+much the same (528.0 um2 of ``rebuffer`` cells where 5,965 of the placement's slew buffers, 506.3 um2, are gone),
+but the cell count and the power are not. The 6,966 slew buffers that stay were upsized from 604.0 to 786.5 um2.
 
 The slew buffers sit on the crossbars' and the drain's long nets from flops (SDFHx1 and SDFHx2 drive 31% of them,
 often through their QN inverter) and on the input ports' nets into the FIFOs. At placement the electrical repair
