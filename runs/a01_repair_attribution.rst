@@ -11,14 +11,15 @@ then downstream again to the net's end loads, and records the driving unit and c
 driver and loads, the routed wire of the net with its buffers, and, from driver tables written at the stage ahead
 of each repair, the slew or setup slack that the repair saw at that driver.
 
-The base is a clean rebuild of release 1.3 (a2bbf49, ``make gds THREADS=8``), read from its ``6_final.def``. Its
-placed DEF (``3_place.def``) dates each repair cell to placement or later. The asking slew is the driver's worst
+The base is a clean rebuild of release 1.3 (a2bbf49, ``make gds THREADS=8``), read from a copy of its
+``6_final.def`` in ``build/attr_base``. Its placed DEF (``3_place.def``) dates each repair cell to placement or
+later. The asking slew is the driver's worst
 load slew on ``3_3_place_global.odb`` with the placement estimate, ahead of the electrical repair. The asking slack
-is the driver's worst setup slack after the electrical repair, which is where the setup repair started; both tables
+is the driver's worst setup slack after the electrical repair, which is where the setup repair started. Both tables
 were written by the diagnostic build's placement stage (``flow/diagnostic/place.tcl``), whose electrical repair
 gave the same 12,931 buffers on 6,756 nets as the release's. ::
 
-  make repair-classes DEF=build/udine_ulgb/6_final.def REPAIR_PLACED=build/udine_ulgb/3_place.def \
+  make repair-classes DEF=build/attr_base/6_final.def REPAIR_PLACED=build/attr_base/3_place.def \
     REPAIR_SLEW=build/diag/reports/3_3_place_global_drivers.tsv \
     REPAIR_SLACK=build/diag/reports/3_place_drivers.tsv REPAIR_OUT=build/checks/release_1_3_classes
 
