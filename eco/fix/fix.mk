@@ -22,7 +22,7 @@ FIX_RTL_FILES   = $(addprefix $(FIX_SRC)/,$(filter rtl/%,$(RTL_FILES)))
 FIX_DESIGN_JSON = $(FIX_DIR)/design.json
 FIX_SIGNOFF     = signoff/$(FIX_DESIGN).toml
 
-.PHONY: fix-sources fix-synth fix-function fix-early
+.PHONY: fix-sources fix-synth fix-function fix-early fix-gating
 fix-sources: $(FIX_STAMPS)/sources.done $(FIX_DESIGN_JSON)
 
 # The Makefile has these folders already where make runs in the fix level's folder, as for its synthesis
@@ -85,3 +85,19 @@ fix-function: fix-sources | $(FIX_LOGS)
 fix-early: fix-sources fix-synth | $(FIX_LOGS)
 	signoff run $(FIX_SIGNOFF) --early $(FIX_DIR)/1_synth.v --out $(FIX_EARLY_DIR) > $(FIX_LOGS)/early.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF" $(FIX_LOGS)/early.log; exit $$status
+
+# Clock gating checks and SRAM clock edges on the patched RTL with the patched bench. FIX_GATING_RTL can point at
+# another copy of the patched RTL, to see a planted fault fail. Both steps run, and either one fails the target.
+FIX_GATING_DIR  = $(FIX_DIR)/gating
+FIX_GATING_RTL  =
+FIX_GATING_JOBS = 4
+
+fix-gating: fix-sources
+	@status=0; \
+	echo "gating checks on $(or $(FIX_GATING_RTL),$(FIX_SRC)/rtl)"; \
+	OUT=$(FIX_GATING_DIR)/checks DESIGN=$(FIX_DESIGN_JSON) RTL=$(FIX_GATING_RTL) JOBS=$(FIX_GATING_JOBS) \
+	  bash tests/gating/run.sh || status=1; \
+	echo "SRAM clock edges on $(or $(FIX_GATING_RTL),$(FIX_SRC)/rtl)"; \
+	$(PYTHON) tests/power/sram_edges.py --design $(FIX_DESIGN_JSON) $(if $(FIX_GATING_RTL),--rtl $(FIX_GATING_RTL)) \
+	  --jobs $(FIX_GATING_JOBS) --out $(FIX_GATING_DIR)/sram_edges --gated || status=1; \
+	exit $$status

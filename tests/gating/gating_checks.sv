@@ -424,7 +424,9 @@ module ulgb_gating_directed_check #(
   localparam int CHECKED_SYMBOLS = 2;
 
   string case_name = "";
-  int resets = 0;
+  bit released = 1'b0;
+  bit traffic = 1'b0;
+  bit reset_in_traffic = 1'b0;
   bit after_reset = 1'b0;
   logic rst_n_before = 1'b1;
   int symbol = 0;
@@ -440,21 +442,24 @@ module ulgb_gating_directed_check #(
 
   always @(posedge clk) begin
     if (directed) begin
-      // the reset in mid-traffic is the second fall of rst_n
-      if (rst_n !== 1'b1 && rst_n_before === 1'b1) begin
-        resets++;
-        if (resets == 2) begin
-          for (int layer = 0; layer < 2; layer++) begin
-            expect_true(DIRECTED_MARKED, flags[layer][1][MARKED_PRBS-1:0] === '1,
-                        $sformatf("layer %0d buffer 1 flags %h at the reset", layer,
-                                  flags[layer][1][MARKED_PRBS-1:0]));
-          end
+      // The reset in mid-traffic is the first fall of rst_n after a beat went out. The fix revision's bench resets
+      // the core once more before any traffic, so counting falls would pick the wrong one.
+      if (rst_n !== 1'b1 && rst_n_before === 1'b1 && traffic && !reset_in_traffic) begin
+        reset_in_traffic = 1'b1;
+        for (int layer = 0; layer < 2; layer++) begin
+          expect_true(DIRECTED_MARKED, flags[layer][1][MARKED_PRBS-1:0] === '1,
+                      $sformatf("layer %0d buffer 1 flags %h at the reset", layer,
+                                flags[layer][1][MARKED_PRBS-1:0]));
         end
       end
-      if (rst_n === 1'b1 && rst_n_before === 1'b0 && resets == 2) begin
-        after_reset = 1'b1;
+      if (rst_n === 1'b1 && rst_n_before === 1'b0) begin
+        released = 1'b1;
+        after_reset = reset_in_traffic;
       end
       rst_n_before = rst_n;
+      if (released && rst_n === 1'b1 && ifft_tvalid === 1'b1 && ifft_tready === 1'b1) begin
+        traffic = 1'b1;
+      end
 
       if (after_reset && rst_n === 1'b1) begin
         if (drain_start && starts < CHECKED_SYMBOLS) begin

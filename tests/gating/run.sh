@@ -1,30 +1,44 @@
 #!/bin/bash
 # Clock gating checks of tests/gating/gating_checks.sv over every bench run of design.json and the directed reset run
-# Arguments replace the runs. RTL points at another copy of rtl/, OUT at the build folder, JOBS at parallel runs.
+# Arguments replace the runs. RTL points at another copy of the RTL, DESIGN at another design description (the
+# fix level's, say), OUT at the build folder, JOBS at parallel runs.
 
 set -u
 cd "$(dirname "$0")/../.."
 
 OUT=${OUT:-build/gating}
 JOBS=${JOBS:-4}
-RTL=${RTL:-rtl}
+DESIGN=${DESIGN:-design.json}
+RTL=${RTL:-}
 RAND_RESET=${RAND_RESET:-2}
 SEED=${SEED:-1}
 DIRECTED_RUN="+test=core_reset +case=reset_flags"
 CHECKERS=tests/gating/gating_checks.sv
 mkdir -p "$OUT"
 
-# sources and runs from design.json, with the RTL taken from $RTL
+# Sources and runs from $DESIGN, with the RTL taken from $RTL. The bench's models and checks sit beside its files.
+# The runs read their cases from the bench's data folder, given as +case_dir where it is not tests/cases.
 read_design() {
-  python3 - "$1" "$RTL" <<'PYTHON'
-import glob, json, sys
-design = json.load(open("design.json"))
-key, rtl = sys.argv[1], sys.argv[2]
+  python3 - "$1" "$DESIGN" "$RTL" <<'PYTHON'
+import glob, json, os, sys
+key, path, rtl = sys.argv[1:4]
+design = json.load(open(path))
+rtl_folder = os.path.dirname(design["files"][0])
+bench_folder = os.path.dirname(design["bench"]["files"][0])
 if key == "files":
-    files = [rtl + f[3:] if f.startswith("rtl/") else f for f in design["files"]]
-    print("\n".join(files + sorted(glob.glob("tb/models/*.sv")) + design["bench"]["files"]))
+    files = design["files"]
+    if rtl:
+        files = [os.path.join(rtl, os.path.relpath(f, rtl_folder)) if os.path.dirname(f) == rtl_folder else f
+                 for f in files]
+    print("\n".join(files + sorted(glob.glob(os.path.join(bench_folder, "models", "*.sv")))
+                    + design["bench"]["files"]))
+elif key == "bench":
+    print(bench_folder)
+elif key == "cases":
+    print(design["bench"]["data"][0])
 elif key == "runs":
-    print("\n".join(design["bench"]["plusargs"]))
+    print("\n".join(" ".join(arg for arg in run.split() if not arg.startswith("+case_dir="))
+                    for run in design["bench"]["plusargs"]))
 elif key == "top":
     print(design["bench"]["top"])
 elif key == "period":
@@ -38,6 +52,12 @@ if ! mapfile -t FILES < <(read_design files) || [ ${#FILES[@]} -eq 0 ]; then
 fi
 TOP=$(read_design top)
 PERIOD=$(read_design period)
+BENCH=$(read_design bench)
+CASES=$(read_design cases)
+CASE_FOLDER=()
+if [ "$CASES" != tests/cases ]; then
+  CASE_FOLDER=("+case_dir=$CASES")
+fi
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 else
@@ -46,7 +66,7 @@ else
 fi
 
 missing=0
-for file in "${FILES[@]}" tb/ulgb_tb_checks.sv "$CHECKERS" tests/cases/reset_flags/counts.hex; do
+for file in "${FILES[@]}" "$BENCH/ulgb_tb_checks.sv" "$CHECKERS" "$CASES/reset_flags/counts.hex"; do
   if [ ! -f "$file" ]; then
     echo "FAIL gating checks: missing $file"
     missing=1
@@ -58,7 +78,7 @@ done
 start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --x-initial unique --x-assign unique -j "$JOBS" --Mdir "$OUT/obj" --top-module "$TOP" -o bench \
-    "${FILES[@]}" tb/ulgb_tb_checks.sv "$CHECKERS" > "$OUT/build.log" 2>&1; then
+    "${FILES[@]}" "$BENCH/ulgb_tb_checks.sv" "$CHECKERS" > "$OUT/build.log" 2>&1; then
   tail -n 20 "$OUT/build.log"
   echo "FAIL gating checks: the bench did not build"
   exit 1
@@ -76,8 +96,8 @@ for run in "${RUNS[@]}"; do
   done
   log="$OUT/$(run_name "$run").log"
   # shellcheck disable=SC2086
-  ( "$OUT/obj/bench" $run "+period_ns=$PERIOD" "+verilator+rand+reset+$RAND_RESET" "+verilator+seed+$SEED" \
-      > "$log" 2>&1; echo "exit $?" >> "$log" ) &
+  ( "$OUT/obj/bench" $run "${CASE_FOLDER[@]}" "+period_ns=$PERIOD" "+verilator+rand+reset+$RAND_RESET" \
+      "+verilator+seed+$SEED" > "$log" 2>&1; echo "exit $?" >> "$log" ) &
 done
 wait
 

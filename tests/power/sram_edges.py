@@ -10,6 +10,8 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--root", default=str(Path(__file__).resolve().parents[2]), help="checkout whose RTL and bench run")
+parser.add_argument("--design", help="design description, default design.json under --root (the fix level's, say)")
+parser.add_argument("--rtl", help="folder that replaces the design's RTL folder")
 parser.add_argument("--out", required=True, help="build folder")
 parser.add_argument("--run", default="+test=workload", help="plusargs of the bench run")
 parser.add_argument("--srams", type=int, default=18, help="SRAM instances that must report")
@@ -28,14 +30,25 @@ out = Path(arguments.out).resolve()
 out.mkdir(parents=True, exist_ok=True)
 counter = Path(__file__).resolve().parent / "sram_edges.sv"
 
-# sources and period as the bench runs them
+# Sources and period as the bench runs them. The models sit beside the bench, and the cases in its data folder.
+design_path = Path(arguments.design) if arguments.design else root / "design.json"
 try:
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads(design_path.read_text())
 except (OSError, ValueError) as error:
-    fail(f"cannot read design.json under {root}: {error}")
-files = design["files"] + sorted(str(path.relative_to(root)) for path in (root / "tb/models").glob("*.sv"))
+    fail(f"cannot read {design_path}: {error}")
+rtl_folder = Path(design["files"][0]).parent
+bench_folder = Path(design["bench"]["files"][0]).parent
+files = design["files"]
+if arguments.rtl:
+    files = [str(Path(arguments.rtl) / Path(name).relative_to(rtl_folder)) if Path(name).parent == rtl_folder else name
+             for name in files]
+files = files + sorted(str(path.relative_to(root)) for path in (root / bench_folder / "models").glob("*.sv"))
 files += design["bench"]["files"]
 period = design["clocks"][0]["period_ns"]
+cases = design["bench"]["data"][0]
+missing = [name for name in files if not (root / name).is_file()]
+if missing:
+    fail(f"missing {missing[0]}")
 
 # build
 build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -47,6 +60,8 @@ with open(out / "build.log", "w") as log:
 
 # workload run
 run = [str(out / "obj/bench"), *arguments.run.split(), f"+period_ns={period}"]
+if cases != "tests/cases":
+    run.insert(-1, f"+case_dir={cases}")
 result = subprocess.run(run, cwd=root, capture_output=True, text=True)
 (out / "run.log").write_text(result.stdout + result.stderr)
 lines = result.stdout.splitlines()
