@@ -351,23 +351,240 @@ With the new case the patched bench was run on ``rtl/`` again for ``config_split
 the first slot at equal levels, as the table of result a now shows (slot 3 at 0x19 ranks as in the fix), and it
 passes on the patched RTL. The other four runs of result a are unchanged by the new case.
 
+Reset values in traffic after a reset of one domain
+---------------------------------------------------
+
+The ring node keeps the configuration three times: the working registers that a ring read shows, the committed
+set that a ``COMMIT`` write loads from them, and the shadow that each transfer to the core loads from the
+committed set. All three reset to 0x6 in the fix. A read of ``PRIORITY`` after a reset judges only the working
+registers, so two paths from a reset value into traffic had no slot of their own:
+
+- After a core reset alone, the core's request copies the committed set. In ``core_reset`` the first commit
+  had already loaded it with a written 0x6, so the committed set's own reset value never reached a slot.
+- After a ring reset alone, a ``COMMIT`` with nothing written sends the working registers' reset values.
+  ``ring_reset`` wrote 0x3F before its commit.
+
+Both are back in the twelve runs. The rows of ``core_reset`` and ``ring_reset`` in the table of where each check
+runs change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - What the slots show
+   * - ``+test=core_reset``
+     - The first write and commit are gone, as in ``hopping``. The core reset before any commit stays, so slot 0
+       runs on what the core's request copied after it. ``multi`` runs the default configuration in all four
+       slots, so nothing is committed in the whole run.
+     - Slot 0 symbol 5, where PUSCH meets PUCCH, runs on the committed set's reset value. The core reset in
+       slot 1 copies the same unwritten value for slots 3 on, whose tables have no overlap that 0x6 and 0x9
+       rank differently.
+   * - ``+test=ring_reset``
+     - The run plays its own case, ``ring_reset``, in place of ``mixed``. After the ring reset alone in slot 0
+       symbol 2, slot 2 is committed during slot 1 with nothing written. Slot 3's PRIORITY 0x39 and PUSCH_CFG
+       0x1B are written and committed during slot 2.
+     - Slot 1 keeps the 0x36 committed before the ring reset. Slot 2 runs the working registers' reset values
+       (PUSCH kept in symbol 5, PUCCH and SRS dropped), and slot 3 shows that writes land again.
+
+The case ``tests/cases/ring_reset`` is written by ``tests/cases/generate.py`` like the others. Its four slots
+share one table, in which a two-layer PUSCH with PTRS on PRBs 0 to 99 meets PUCCH on PRB 0 and SRS on PRBs 96
+to 99 in symbol 5, so that symbol tells 0x6, 0x9, 0x36 and 0x39 apart, and the PTRS pattern tells PUSCH_CFG 0
+from 0x1B. The base's generator writes the case with the base's default (0x9) and the patched one with 0x6.
+Only the fix's bench plays it, and the other cases are unchanged.
+
+The ring reset run no longer writes 0x3F after its reset. Equal levels are still run by ``mixed`` and
+``backpressure +seed=2`` (slot 2) and by ``config_split`` (slot 4). The rejected and ignored entries of ``mixed``
+are still played by those two runs, but no longer under a ring reset. ``ring_reset`` grows from 34,398 to 45,864
+beats (49 us of simulated time).
+
+Failures on rtl/
+~~~~~~~~~~~~~~~~
+
+We ran the twelve runs on ``rtl/`` with the patched bench and cases. Both runs still fail first on their reads,
+as before:
+
+.. code-block:: text
+
+   core_reset   PRIORITY in the first ring cycle after a core reset alone reads 00000009, expected the reset value 00000006
+   ring_reset   PRIORITY in the first ring cycle after a ring reset alone answered 200100000009, expected 200100000006 (answered 1)
+
+A scratch copy of the patched bench whose ``fail`` goes on after a failed check shows the new checks failing.
+In ``core_reset`` 126 beats of slot 0 symbol 5 fail, and in ``ring_reset`` 300 beats of slot 2 symbol 5 (PRBs 0
+to 99), where the base's 0x9 keeps PUCCH and drops PUSCH. The first of each:
+
+.. code-block:: text
+
+   core_reset   ERROR at 5235.254 ns, core cycle 5563: beat 4608 (slot 0 symbol 5 word 513, PRB 171): layer 0 RE 0
+                differs, got 80b4b5ab278a55a20348736e2ba5322c expected 00000000000000000000000000000000; in this
+                symbol the case keeps PUSCH on both layers and drops PUCCH
+   ring_reset   ERROR at 28558.880 ns, core cycle 30349: beat 27027 (slot 2 symbol 5 word 0, PRB 0): layer 0 RE 0
+                differs, got fc53ec7920a12012a1393f8c506d3724 expected 6b6415f6408f8c71a707f33280003309; in this
+                symbol the case keeps PUSCH on both layers and drops PUCCH and SRS
+
+The scratch copy also listed, for ``core_reset``, the held read, ``PRIORITY during core reset`` and ``after core
+reset``, ``REVISION at the end`` and ``PRIORITY at the end``. For ``ring_reset`` it listed the held read,
+``PRIORITY after ring reset``, 300 beats of slot 0 symbol 5, ``REVISION at the end`` and ``STAT_DROPS`` (4
+against 6). Slot 3 at 0x39 passes on ``rtl/``, since no levels are equal there.
+
+We also planted a partial fix in a scratch copy: the patched RTL with ``committed`` and ``cfg_shadow`` of the
+ring node still resetting to 0x9 while the working registers reset to 0x6. Every read of ``PRIORITY`` passes
+on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench before (b855ec1's patch)
+     - Bench now
+   * - ``core_reset``
+     - passes
+     - fails at beat 4608 (slot 0 symbol 5), the line above
+   * - ``hopping``
+     - fails at beat 0 (slot 0 symbol 0)
+     - the same
+   * - ``ring_reset``
+     - fails at beat 4095 (slot 0 symbol 5)
+     - the same, on its own case
+   * - the other nine
+     - not run
+     - pass
+
+The commit without a write passes on that plant, because a commit copies the working registers. No planted
+fault of its own was tried for it.
+
+Passes on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources were copied by ``make fix-sources`` from a clean export of 46dd7f3 with the bench changes, into
+``build/fixbench_fixclean2``, and sign-off ran in the checkout with ``-D fix`` on that copy. The runs on ``rtl/``
+and on the planted fault above used the same copy. The fix level's own folder (``build/udine_ulgb_fix``) did not
+exist, and without ``-D fix`` the run stops at ``there is no file build/udine_ulgb_fix/design.json``. These
+checks read only the sources, so the layout is not needed.
+
+.. code-block:: text
+
+   signoff run signoff/udine_ulgb_fix.toml --only lock,design,bench,coverage -j 4 --out build/fixbench_so \
+     -D fix=build/fixbench_fixclean2
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 27 s
+   PASS  coverage     3 of 3 items passed, 28 s
+   figures: bench_fill_cycles=828
+   SIGNOFF PARTIAL udine_ulgb_fix (not signed off): 4 passed; not run: mutants, gatesim, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (earlier in this record)
+     - Now
+   * - ``bench/runs``
+     - 12 runs (at most 12)
+     - 12 runs (at most 12)
+   * - ``bench_fill_cycles`` (min and max)
+     - 828
+     - 828
+   * - ``rtl_simulation_s``
+     - 9.1
+     - 8.1
+   * - coverage, lines
+     - 99.2 %
+     - 99.23 % (905 of 912)
+   * - coverage, branches
+     - 99.3 %
+     - 99.28 % (412 of 415)
+   * - mutants, all
+     - 27 of 30
+     - 28 of 30 (93.3 %)
+   * - mutants, control
+     - 17 of 20
+     - 17 of 20 (85 %, 1 set aside)
+
+The simulation time moves with the machine's load (9.9 and 11.4 s in earlier runs of nearly the same sources).
+The mutant check ran once on the same copy (``--only mutants -j 4 --out build/fixbench_mutants``, 196 s). Its
+survivors are 4, 19, 95, 96 and 97 of the list above. Survivor 0 is now caught in ``dmrs_ptrs_one``, whose third
+slot (record r08) came in between. On the sources before that slot, with these bench changes, the same check
+gave 27 of 30 and 17 of 20 with all six survivors. The mutant list names ``ring_reset`` as the catching run of
+one mutant and ``core_reset`` of nine.
+
+Clock gating and SRAM edges on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fix-gating`` runs the clock gating checks (``tests/gating/run.sh``, the twelve runs and the directed
+reset run) and the SRAM edge count (``tests/power/sram_edges.py --gated`` on the workload run) on the patched
+copy, with the patched bench and cases. It fails when either one fails. Both scripts take the fix level's
+design description now: ``run.sh`` through ``DESIGN``, with ``RTL`` as before, and ``sram_edges.py`` through
+``--design`` and ``--rtl``. The runs get ``+case_dir`` when the cases are not in ``tests/cases``.
+
+The directed gating check took the mid-traffic core reset to be the second fall of ``rst_n``. The fix's
+``core_reset`` resets the core once more before any traffic, so the check judged that reset and failed on the
+patched RTL (``directed_marked ... layer 0 buffer 1 flags 0000000000 at the reset``). It now takes the first
+fall of ``rst_n`` after a beat has gone out. On the base it judges the same reset with the same counts (2, 240,
+2 and 1 checks), the base's 13 gating runs pass, and ``tests/gating/faults.sh`` still catches all five planted
+faults.
+
+.. code-block:: text
+
+   pass  test=workload                        P1 91728 P2 45879 (SRAMs 17 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=dmrs_ptrs_one                   P1 275184 P2 84138 (SRAMs 18 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=dmrs_ptrs_two                   P1 183456 P2 49992 (SRAMs 18 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=hopping                         P1 275184 P2 79659 (SRAMs 18 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=mixed                           P1 275184 P2 74556 (SRAMs 18 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=short_source                    P1 825552 P2 223061 (SRAMs 18 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=config_split                    P1 642096 P2 182289 (SRAMs 18 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=late_table                      P1 366912 P2 104328 (SRAMs 18 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=backpressure,seed=1             P1 366912 P2 104328 (SRAMs 18 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=core_reset                      P1 219440 P2 61459 (SRAMs 18 of 18) P3 108 resets 3 (groups to clear 36 0 5)
+   pass  test=ring_reset                      P1 366912 P2 111558 (SRAMs 18 of 18) P3 72 resets 2 (groups to clear 36 0)
+   pass  test=backpressure,seed=2             P1 275184 P2 74556 (SRAMs 18 of 18) P3 36 resets 1 (groups to clear 36)
+   pass  test=core_reset,case=reset_flags     P1 219440 P2 60099 (SRAMs 18 of 18) P3 108 resets 3 (groups to clear 36 0 8)
+   13 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload run, 18 SRAMs
+     - Base (``rtl/``)
+     - Fix (patched copy)
+   * - clock edges
+     - 46,131
+     - 46,131
+   * - accesses (reads and writes)
+     - 45,879 (22,946 and 22,933)
+     - 45,879 (22,946 and 22,933)
+   * - edges without an access, all in the core's reset
+     - 252
+     - 252
+   * - verdict
+     - PASS
+     - PASS
+
+The counts are the same because the fix changes neither the gates nor the traffic of the workload run. To see
+the target fail, we applied ``tests/gating/faults/p2_sram_ungated.patch`` to a copy of the patched RTL and ran
+``make fix-gating FIX_GATING_RTL=<the copy>``. All 13 gating runs failed, first with ``GATING FAIL p2_sram_edge at
+14.115 ns: udine_ulgb_tb.dut.u_xbar0.g_bank[0].u_ram.u_gating_sram_check: 1 clock pulses with ce 0``, the SRAM
+count failed with ``FAIL 16 of 18 SRAMs see clock edges out of reset that are not accesses`` (248,091 edges for
+45,879 accesses), and make stopped with an error.
+
+Not run here: gate-level simulation of the patched bench, which needs the fix level's synthesis and layout, and
+the rest of the fix level's sign-off. CI does not run ``make fix-gating`` yet.
+
 Open
 ----
 
-- Two parts of the former directed runs are not kept. After a core reset alone, the core copies whatever the
-  shadow holds, which in ``core_reset`` is the first commit's 0x6, so no slot runs on the reset value copied after
-  a core reset alone. After the ring reset alone, ``ring_reset`` commits 0x3F with a write, so no commit without a
-  write brings the shadow's reset value to the core. The shadow's reset value reaches traffic after resets of
-  both domains, in ``hopping``'s slot 0 and in ``ring_reset``'s slot 0.
-- The reset value is read after a core reset alone only before traffic. The core reset in mid-traffic (slot 1)
-  reads a written value, as in the locked bench.
+- The commit without a write after a ring reset alone has been seen to fail only on ``rtl/``, where the read
+  before it fails too. No fault that it alone catches was planted.
+- ``core_reset`` now writes nothing, so its core reset in mid-traffic (slot 1) reads and copies the unwritten
+  reset value as well. No run keeps a written value that differs from the reset value across a core reset
+  alone. The locked bench did not either, since ``multi`` runs the base's reset value.
 - In ``core_reset`` the sources no longer offer words during the start-up reset. They do during its reset in
   slot 1, and every other run but ``ring_reset`` offers them during the start-up reset.
 - A run that holds its reads names only the first held read that failed.
 - Coverage and the gate-level runs of the fix ran in the fix level's sign-off (run 26b, before the new case:
-  coverage 99.2% of lines and 99.3% of branches of the patched RTL, gatesim 24 of 24). Survivor 0 stays open
-  (see the mutant section). No partial fix (the reset value in the working register but not in the shadow, say)
-  was planted as a fault.
+  coverage 99.2% of lines and 99.3% of branches of the patched RTL, gatesim 24 of 24). Survivor 0, open in the mutant
+  section, is caught since ``dmrs_ptrs_one`` gained its third slot (see the section on reset values in
+  traffic). Gate-level simulation has not run on the bench with the new ``ring_reset`` case.
 - The read after the core reset lands on the first ``ring_clk`` edge only while the clock period is under 1 ns,
   as in every run. A longer ``+period_ns`` moves it to the second edge.
 - The bench keeps its own constants for the reset value and ``REVISION`` beside the model's register table.

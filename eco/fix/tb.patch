@@ -1,5 +1,5 @@
 diff --git a/tb/udine_ulgb_tb.sv b/tb/udine_ulgb_tb.sv
-index 53e9380..caad88f 100644
+index 53e9380..59ac937 100644
 --- a/tb/udine_ulgb_tb.sv
 +++ b/tb/udine_ulgb_tb.sv
 @@ -23,8 +23,10 @@ module udine_ulgb_tb;
@@ -171,14 +171,37 @@ index 53e9380..caad88f 100644
    endtask
  
    task automatic check_status_zero();
-@@ -1113,9 +1197,14 @@ module udine_ulgb_tb;
+@@ -973,8 +1057,9 @@ module udine_ulgb_tb;
+   endtask
+ 
+   // A change for slot k is committed once the core has begun slot k - 1, and table k waits for the
+-  // acknowledgement, so the change lands at the start of slot k and nowhere else.
+-  task automatic change_config(input int k);
++  // acknowledgement, so the change lands at the start of slot k and nowhere else. Without write_registers the
++  // commit sends what the working registers already hold.
++  task automatic change_config(input int k, input bit write_registers = 1'b1);
+     int started;
+ 
+     if (test_name == "config_split") begin
+@@ -989,7 +1074,7 @@ module udine_ulgb_tb;
+       note($sformatf("PUSCH_CFG of slot %0d written in slot %0d", k, k - 1));
+     end else begin
+       wait_beats((k - 1) * BEATS_PER_SLOT + 1);
+-      write_config(slot_config[k], 1'b1, 1'b1);
++      write_config(slot_config[k], write_registers, write_registers);
+     end
+     commit($sformatf("commit for slot %0d", k));
+     started = next_beat;
+@@ -1112,10 +1197,15 @@ module udine_ulgb_tb;
+   endtask
  
    // ring_rst_n alone during slot k - 2, after the commit for slot k - 1 has reached the core. Nothing is committed
-   // again before slot k - 1 begins, so that slot shows whether the core kept that commit. The change for slot k,
+-  // again before slot k - 1 begins, so that slot shows whether the core kept that commit. The change for slot k,
 -  // made after the reset, shows that a new commit works.
-+  // made after the reset, shows that a new commit works. PRIORITY, written for slot k - 1, must read its reset
-+  // value in the first ring cycle out of reset, so the read of ID that the other releases make there comes one
-+  // cycle later.
++  // again before slot k - 1 begins, so that slot shows whether the core kept that commit. PRIORITY, written for
++  // slot k - 1, must read its reset value in the first ring cycle out of reset, so the read of ID that the other
++  // releases make there comes one cycle later. Slot k is committed without a write, so it runs on the working
++  // registers' reset values, and the written change for slot k + 1 shows that writes work again.
    task automatic ring_reset(input int k);
 +    logic [45:0] beats [0:7];
 +    logic [45:0] replies [0:7];
@@ -187,7 +210,7 @@ index 53e9380..caad88f 100644
  
      wait_beats((k - 2) * BEATS_PER_SLOT + 2 * WORDS_PER_SYMBOL + 300);
      @(negedge ring_clk);
-@@ -1125,7 +1214,22 @@ module udine_ulgb_tb;
+@@ -1125,12 +1215,34 @@ module udine_ulgb_tb;
      @(negedge ring_clk);
      u_ring.drive(ring_beat(OP_WRITE, 4'd0, ADDR_PRIORITY, 32'h3F), 1'b0);
      repeat (3) @(posedge ring_clk);
@@ -211,7 +234,19 @@ index 53e9380..caad88f 100644
      ring_expect(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after ring reset");
      ring_expect(ADDR_PUSCH_CFG, 32'd0, "PUSCH_CFG after ring reset");
      ring_expect(ADDR_COMMIT, 32'd0, "COMMIT after ring reset");
-@@ -1164,11 +1268,98 @@ module udine_ulgb_tb;
+     ring_read(ADDR_STAT_SYMBOLS, value);
+     note($sformatf("STAT_SYMBOLS %0d after ring reset", value));
++
++    if (slot_config[k] != {PRIORITY_RESET, 32'd0} || k + 1 >= n_tables || slot_config[k + 1] == slot_config[k]) begin
++      fail($sformatf("bench: the %s case must run slot %0d on the reset configuration and slot %0d on another",
++                     test_name, k, k + 1));
++    end
++    change_config(k, 1'b0);
++    note($sformatf("slot %0d committed after the ring reset with nothing written", k));
+   endtask
+ 
+   // Both resets together after a decoy configuration has reached the core, and the ring released RING_HOLD_CYCLES
+@@ -1164,11 +1276,98 @@ module udine_ulgb_tb;
      end
  
      release_ring_reset("ring released after the core");
@@ -230,17 +265,17 @@ index 53e9380..caad88f 100644
 +    note("slot 0 runs on the reset values, nothing committed");
 +  endtask
 +
-+  // rst_n alone before the first commit, with nothing written to the ring since its reset and the sources held
-+  // back, so that no word is lost. rst_n rises just ahead of a falling edge of ring_clk, so the read driven from
-+  // that edge is sampled at the first rising edge after the core reset ends, while the core's request for the
-+  // shadow crosses.
++  // rst_n alone before any commit, with nothing written to the ring since its reset and the sources held back, so
++  // that no word is lost. rst_n rises just ahead of a falling edge of ring_clk, so the read driven from that edge
++  // is sampled at the first rising edge after the core reset ends, while the core's request for the shadow
++  // crosses. Slot 0 then runs on what that request copied.
 +  task automatic priority_after_core_reset();
 +    logic [31:0] value;
 +
 +    @(negedge clk);
 +    rst_n = 1'b0;
 +    reset_seen = 1'b1;
-+    note("core reset before the first commit");
++    note("core reset before any commit");
 +    wait_cycles(3);
 +    @(posedge ring_clk);
 +    #4.0;
@@ -255,7 +290,7 @@ index 53e9380..caad88f 100644
 +                     value, PRIORITY_RESET));
 +    end
 +    note($sformatf("PRIORITY %h in the first ring cycle after the core reset", value));
-+    commit_idle("core reset before the first commit");
++    commit_idle("core reset before any commit");
 +    judge_reset_reads();
 +    stream_limit = MAX_WORDS;
 +  endtask
@@ -311,7 +346,7 @@ index 53e9380..caad88f 100644
    task automatic check_final_status();
      logic [31:0] value;
      logic [63:0] last_config;
-@@ -1176,6 +1367,7 @@ module udine_ulgb_tb;
+@@ -1176,6 +1375,7 @@ module udine_ulgb_tb;
  
      last_config = slot_config[n_slots - 1];
      ring_expect(ADDR_ID, ID_VALUE, "ID at the end");
@@ -319,7 +354,15 @@ index 53e9380..caad88f 100644
      ring_expect(ADDR_PRIORITY, last_config[63:32] & PRIORITY_MASK, "PRIORITY at the end");
      ring_expect(ADDR_PUSCH_CFG, last_config[31:0] & PUSCH_CFG_MASK, "PUSCH_CFG at the end");
      ring_expect(ADDR_COMMIT, 32'd0, "COMMIT at the end");
-@@ -1253,6 +1445,7 @@ module udine_ulgb_tb;
+@@ -1246,13 +1446,14 @@ module udine_ulgb_tb;
+       "backpressure":
+         case_name = (seed == 1) ? "multi" : "mixed";
+       "ring_reset":
+-        case_name = "mixed";
++        case_name = "ring_reset";
+       default: begin
+         case_name = "workload";
+         fail($sformatf("unknown test %s", test_name));
        end
      endcase
      void'($value$plusargs("case=%s", case_name));
@@ -327,7 +370,7 @@ index 53e9380..caad88f 100644
      if (test_name == "backpressure") begin
        ready_mode = 1;
        gap_percent = 25;
-@@ -1264,6 +1457,10 @@ module udine_ulgb_tb;
+@@ -1264,6 +1465,10 @@ module udine_ulgb_tb;
      if (test_name == "hopping" || test_name == "mixed" || test_name == "backpressure") begin
        scramble_user = 1'b1;
      end
@@ -338,7 +381,7 @@ index 53e9380..caad88f 100644
      $display("test %s, case %s, seed %0d, clk period %0.3f ns, source gaps %0d%%, random tuser[4:1] %0d", test_name,
               case_name, seed, period_ns, gap_percent, scramble_user);
  
-@@ -1278,12 +1475,13 @@ module udine_ulgb_tb;
+@@ -1278,12 +1483,13 @@ module udine_ulgb_tb;
      end
  
      // Both resets fall just after time 0, so that flops with an asynchronous clear see an edge. The sources offer
@@ -354,7 +397,7 @@ index 53e9380..caad88f 100644
        stream_limit = MAX_WORDS;
      end
      wait_cycles(8);
-@@ -1293,15 +1491,26 @@ module udine_ulgb_tb;
+@@ -1293,20 +1499,30 @@ module udine_ulgb_tb;
      release_ring_reset("start");
      check_ring_node();
      check_status_zero();
@@ -364,7 +407,7 @@ index 53e9380..caad88f 100644
  
      if (test_name == "ring_reset") begin
        core_before_ring();
-+    end else if (test_name == "hopping") begin
++    end else if (test_name == "hopping" || test_name == "core_reset") begin
 +      run_on_reset_values();
      end else begin
        write_config(slot_config[0], 1'b1, 1'b1);
@@ -381,7 +424,13 @@ index 53e9380..caad88f 100644
      for (int k = 1; k < n_tables; k++) begin
        if (test_name == "ring_reset" && k == 2) begin
          ring_reset(k);
-@@ -1321,6 +1530,7 @@ module udine_ulgb_tb;
+-      end
+-      if (slot_config[k] != slot_config[k - 1] || (test_name == "ring_reset" && k == 2)) begin
++      end else if (slot_config[k] != slot_config[k - 1]) begin
+         change_config(k);
+       end
+       if (test_name == "late_table" && k == 2) begin
+@@ -1321,6 +1537,7 @@ module udine_ulgb_tb;
  
      wait_beats(n_beats);
      wait_cycles(TAIL_CYCLES);

@@ -484,8 +484,33 @@ drained.
     write_case("map_groups", about, tables, [DEFAULT] * 3, seed=10)
 
 
+def ring_reset():
+    entries = [
+        pusch(two_layers=1, rb_start=0, rb_len=100, sym_start=0, sym_count=8, dmrs_mask=mask(2), ptrs=1),
+        pucch(rb_start=110, rb_len=4, sym_start=0, sym_count=2),
+        srs(rb_start=150, rb_len=32, sym_start=0, sym_count=2),
+        pucch(rb_start=0, rb_len=1, sym_start=5, sym_count=1),
+        srs(rb_start=96, rb_len=4, sym_start=5, sym_count=1),
+        pucch(rb_start=50, rb_len=11, sym_start=9, sym_count=1),
+        srs(rb_start=200, rb_len=16, sym_start=12, sym_count=2),
+    ]
+    tables = [Table(slot, entries) for slot in (11, 12, 13, 14)]
+    configs = [DEFAULT, Config(priority=0x36), DEFAULT, Config(priority=0x39, pusch_cfg=0x1B)]
+    about = """
+Four slots with the same table for the fix revision's ring reset run, which resets the ring alone in slot 0 and
+then commits the configuration of slot 2 without writing a register. A two-layer PUSCH with PTRS on PRBs 0 to 99
+fills symbols 0 to 7 with DMRS in symbol 2. PUCCH on PRBs 110 to 113 and SRS on PRBs 150 to 181 stand apart from
+it in symbols 0 and 1. In symbol 5 PUCCH on PRB 0 and SRS on PRBs 96 to 99 each meet the PUSCH but not each
+other. PUCCH on PRBs 50 to 60 in symbol 9 and SRS on PRBs 200 to 215 in symbols 12 and 13 are alone. Slots 0 and
+2 run the default configuration, slot 1 PRIORITY 0x36 (SRS above PUSCH above PUCCH) and slot 3 PRIORITY 0x39
+(SRS above PUCCH above PUSCH) with PUSCH_CFG 0x1B, so the channels kept in symbol 5 and the PTRS pattern of the
+PUSCH tell the slots' configurations apart.
+"""
+    write_case("ring_reset", about, tables, configs, seed=11, ignored_bits=True)
+
+
 CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split, reset_flags,
-         map_groups)
+         map_groups, ring_reset)
 
 
 def main():
