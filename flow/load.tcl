@@ -58,6 +58,9 @@ proc read_constraints {} {
   }
   set_dont_use $::env(FLOW_DONT_USE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # Estimates on a placement price signal wire by the layers that routed nets of 50 to 100 um take, which
+  # the platform's figure overstates for the long crossbar and drain nets
+  set_wire_rc -signal -resistance $::env(SIGNAL_WIRE_RES) -capacitance $::env(SIGNAL_WIRE_CAP)
 }
 
 # Every endpoint timed and every register clocked, else the stage fails. The spare flops' clock pins are
