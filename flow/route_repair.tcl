@@ -41,6 +41,33 @@ global_route -end_incremental
 detailed_route_closed $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt
 read_extraction 5_3_route_repair
 
+# Power recovery on the routed wires: cells on paths with slack to spare get
+# smaller, down to the setup margin, within the next stepping's 80 ps slew.
+# The clock tree and the hold buffers stay as they are.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_cell [expr {[regexp {^(hold\d|clock_|clkbuf_)|_clock_buffer$} [$inst getName]] ||
+    [string match ICG* [[$inst getMaster] getName]]}]
+  if {$clock_cell && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+global_route -start_incremental
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+repair_timing -recover_power 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_limits
+set_max_transition 100 [current_design]
+repair_hold 0
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route_closed $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt
+read_extraction 5_3_route_repair
+
 # What breaks the slew limit after the rounds are single loads between the
 # southern pair channels, routed round the banks in three times their
 # distance, where no buffer can stand. Double width halves their resistance,
