@@ -15,7 +15,7 @@ ECO_SDC_FILES = $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
 
 # The base stages take every SDC beside their own as an input. The ECO's constraints are none of theirs, so they
 # are left out here, ahead of the flow's settings, or adding them would rebuild every stage of the base.
-override FLOW_SCRIPTS = flow/flow.mk flow/load.tcl $(FLOW_SDC) \
+override FLOW_SCRIPTS = flow/flow.mk flow/load.tcl $(PNR_HOOKS) $(FLOW_SDC) \
   $(filter-out $(ECO_SDC_FILES),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 # Repair margins: slew in percent of the 80 ps limit, setup and hold in ps

@@ -116,7 +116,7 @@ $(STAMP_DIR)/$(1).in: $(2) FORCE
 endef
 
 FLOORPLAN_PLAN = flow/floorplan_plan.py flow/def_reader.py flow/macro_place.py flow/pin_place.py
-FLOW_SCRIPTS = flow/flow.mk flow/load.tcl $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+FLOW_SCRIPTS = flow/flow.mk flow/load.tcl $(PNR_HOOKS) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
 STAGE = mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) && \
         $(PNR_RUN) $(1) > $(LOGS_DIR)/$(basename $(notdir $(2))).log 2>&1 || \
         { tail -n 30 $(LOGS_DIR)/$(basename $(notdir $(2))).log; exit 1; }
