@@ -339,10 +339,7 @@ foreach inst $leaf_gates {
 # The platform prices clock wires at 51 ohm/um, and the leaves run on M5 and
 # below at about 19, so the estimate takes M5's values.
 set_wire_rc -clock -layer M5
-# The tree's own buffers stop at BUFx8. In release 1.3 its 374 BUFx12f drew
-# 1.23 mW of internal power on the workload, a quarter of the clock's power;
-# without them the tree takes more, smaller leaves at the same insertion.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   {*}[clock_tree_options]
 
