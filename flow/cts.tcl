@@ -62,6 +62,22 @@ proc group_centre {group} {
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name test_mode_port -net_name test_mode_port
 
+# The ring's inputs stay below M6 behind their buffers. A metal-only fix reads
+# them there and reroutes what it touches on M2 to M5 alone, and the router
+# took some of these 25 um nets up to the frozen layers.
+foreach port [get_ports ring_in_*] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match input* [[$iterm getInst] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          keep_net_layers [[$output getNet] getName] M2-M5
+        }
+      }
+    }
+  }
+}
+
 # Scan enable tree
 # Placement's repair left scan_en as a chain of about 900 buffers 24 deep. It
 # is taken out and rebuilt level by level: groups of nearby loads, each behind
