@@ -44,6 +44,7 @@ step equivalence make equivalence
 step early_signoff make early
 step fix_function make fix-function
 step fix_early_signoff make fix-early
+step fix_gating make fix-gating
 
 grep -E "^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF" "$OUT/signoff_function.log" || true
 echo "ci: failed steps: ${failures[*]:-none}"

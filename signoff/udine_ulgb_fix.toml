@@ -122,11 +122,11 @@ reason = "in scan shift test_mode holds both synchronizers' outputs inactive, so
 
 # Only the nets that the change touches are routed again: the 51 nets that its gates drive and the 17 behind the
 # spare buffers through which it reads the layout, 41 nets of the layout that it reads or whose register pin it
-# takes over, and the tie-low nets of the 14 clusters whose spares it uses (eco/fix/change.txt, mapped by
-# eco/fix/fix.tcl)
+# takes over, and the tie-low nets of the 15 clusters whose spares it uses on release 1.4's stepping
+# (eco/fix/change.txt, mapped by eco/fix/fix.tcl)
 [[goal]]
 figure = "nets_rerouted"
-max = 123
+max = 124
 
 [[goal]]
 figure = "setup_slack_ns"
