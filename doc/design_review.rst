@@ -287,3 +287,77 @@ twelve runs and adds the fix's checks to five of them (``runs/f01_fix_bench.rst`
        its domain, and a fix that uses a spare flop lists it under the ``[frozen]`` exceptions with its reason
      - the spare map's cluster table, which names each cluster's ungated leaf net (``make check-spare_map``);
        this fix uses no spare flop
+
+Release 1.4 review of the repair recovery
+-----------------------------------------
+
+Release 1.4 takes out repair cells that no limit needs, with no change of function, and was reviewed in the same
+way. The first draft had no diagnostic build, did not bound the recovery by the stepping's limits, and carried the
+fix revision's change over unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slew buffer on a crossbar data bit with setup slack to spare is removed and the merged net reads 92 ps.
+       The base passes at 100 ps and the stepping must put the buffer back. A third of the 6,665 nets that
+       broke the limit at placement ending between 80 and 100 ps would take the stepping over its 4% cap, and so
+       would a removed buffer that leaves a path between 5 and 10 ps of hold slack
+     - high
+     - Every repair stage after the tree keeps aiming data nets at 80 ps, and the routed power recovery runs
+       under the stepping's 80 ps transition with slew and hold mended after it. A candidate that moves cells
+       into the stepping is dropped: hold repair without its padding left 3.74% of the stepping's instances
+       changed and was not taken
+     - the stepping's change report on each candidate base (``make eco-report``) and the stepping's sign-off;
+       on the release 1.4 base the stepping changed 134 of 59,442 instances (0.23%) and no spare
+       (``runs/a02_repair_recovery.rst``)
+   * - R2
+     - Every placement-stage violator passes at sign-off, since its path already carries the repair's sizing
+       and inverters, so a correlation taken on the released database sets margins on nothing
+     - high
+     - A diagnostic build takes the release 1.3 placement through electrical repair at the limits alone, with no
+       setup or hold repair, through the tree, routing and sign-off's timing, and the correlation is taken on
+       nets and paths that are the same in both databases
+     - ``make diagnostic``, ``diagnostic-signoff`` and ``diagnostic-correlation`` and the attribution record
+       (``runs/a01_repair_attribution.rst``): placement slew holds on 43,787 unchanged nets (0.941x + 1.5 ps),
+       and 342 of the 393 placement violators fail with routed wires and the tree
+   * - R3
+     - A clone of a gated mapper output register placed near the eastern bank channels is a sink of its west
+       region gate 110 to 160 um away, and needs buffers off the trunk, where a gated leaf already sat at the
+       insertion cap
+     - high
+     - No register is cloned in this release. Every candidate that changed the tree or its sinks was judged by
+       the project's insertion and skew check, and two were dropped for it: the tree without ``BUFx12f``
+       (354.2 ps) and synthesis clock gates on the enable registers (381.9 ps)
+     - the project's clock-tree check (``make check-clock_tree``) on each candidate base; the release 1.4 base
+       gives 341.7 ps and 68.8 ps (``runs/a02_repair_recovery.rst``)
+   * - R4
+     - New synthesis settings can map a reset term as an AND with the inverted reset, an OR, or an AOI merged
+       with the write select, so the fix's change names nets that are gone or wrong
+     - high
+     - Release 1.4 changes no synthesis setting, so the synthesized netlist, and with it the change and its count
+       by spare kind, are those of release 1.3. The fix is rebuilt on the new stepping with its
+       ``nets_rerouted`` goal at what it touches there, and the ring's input nets are kept below M6 so that the
+       fix reads them from their port buffers
+     - the spare map's count check (``make check-spare_map``) and the fix level's sign-off (equiv against the
+       patched synthesis, ``nets_rerouted`` at 124)
+   * - R5
+     - The stepping adds about 300 cells, some 30 um2 and 0.1 mW, so a base at 8,890 um2 or 17.95 mW fails the
+       stepping's identical goals
+     - low
+     - The stepping's figures bind, and the stepping's limits carry both goals
+     - the stepping's and the fix level's sign-off goals (``signoff/udine_ulgb_eco.limits.toml``); both goals
+       are missed in every revision and stand in ``signoff/pending``
+   * - R6
+     - The trial netlist's placement rule reads as a 47 ps positive margin at placement, which a small margin from
+       the correlation would not keep
+     - low
+     - None. That rule asked for placed slack no worse than 5% of the period below zero at the trial netlist.
+       Sign-off judges the result
+     - not applicable

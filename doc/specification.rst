@@ -294,7 +294,9 @@ The grid has M1 and M2 rails, M5 and M6 straps, a macro grid onto the banks' M4 
 and M9 mesh. The block's supply pins are its M9 straps. Static drop is taken with 3 mW for each bank and 1 mW for
 each descriptor memory.
 
-Workload power at TT is at most 100 mW, of which the standard cells draw at most 22 mW. The SRAM part of every
+Workload power at TT is at most 100 mW. Release 1.4 holds the standard cells to at most 18.0 mW (22 mW before)
+and their area to at most 8,900 um2 in every revision. Both goals are missed in release 1.4 and stand open
+(`Cell budget`_). The SRAM part of every
 power figure is an estimate on the kit's abstract views, which charge the clock pin's full energy on every
 edge. A compiled memory with its enable low draws less, so on silicon the saving of the SRAM gates would be
 smaller than the figures show.
@@ -349,6 +351,8 @@ RTL freeze
 Releases 1.0 and 1.1 have the RTL of commit ae6c3af. Release 1.2 changes it once, for the clock gating above, and its RTL is frozen at commit 407345f: the files under ``rtl/`` and the
 source list of ``design.json`` are unchanged after it, and every later commit of the release changes checks, flow,
 ECO script, run records or documents only. The bench under ``tb/`` is that of release 1.1.
+
+Release 1.4 keeps it too, with the synthesis settings of release 1.3, so the synthesized netlist is unchanged.
 
 Release 1.3 keeps that freeze. The base and the stepping are built from the RTL of 407345f and checked by the
 locked bench. The fix revision's change of function lives only in patches under ``eco/fix/``, which make applies
@@ -445,6 +449,70 @@ cells fewer; the flow's electrical repair adds more slew and setup buffers:
      - 9,021.2
 
 Placed before the tree, release 1.2 has 49,763 cells (8,205.0 um2).
+
+Release 1.4 takes out repair cells that no limit asks for (``runs/a02_repair_recovery.rst``). The placement's
+estimate prices long signal wires at the layers they route on, so the setup repair before the tree resizes and
+rebuffers far less, and a power recovery on the routed database downsizes cells on paths with slack to spare.
+Classes by ``make repair-classes`` and power on the workload at TT by ``make power-groups``, release 1.3 from a
+clean rebuild of a2bbf49 (run 26's figures) and release 1.4 from run 28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3 cells
+     - Release 1.4 cells
+     - Release 1.4 area (um2)
+     - Release 1.3 power (mW)
+     - Release 1.4 power (mW)
+   * - synthesized logic, flops and clock gates
+     - 33,392
+     - 33,776
+     - 6,782.3
+     - 9.943
+     - 9.946
+   * - slew and capacitance buffers
+     - 8,009
+     - 9,933
+     - 1,030.6
+     - 3.551
+     - 4.278
+   * - setup repair buffers and rebuilt logic
+     - 9,522
+     - 2,984
+     - 207.5
+     - 1.728
+     - 0.614
+   * - hold buffers
+     - 8,071
+     - 8,784
+     - 568.5
+     - 0.411
+     - 0.395
+   * - clock tree, scan enable tree, port and chain end buffers
+     - 1,859
+     - 1,859
+     - 247.6
+     - 4.614
+     - 4.428
+   * - spare cells
+     - 2,088
+     - 2,088
+     - 218.2
+     - 0.002
+     - 0.002
+   * - standard cells
+     - 62,941
+     - 59,424
+     - 9,054.7
+     - 20.248
+     - 19.664
+
+The stepping adds 125 hold buffers and resizes 9 cells (9,062.1 um2), and the fix revision keeps the stepping's
+cells. Both goals are missed in all three revisions: the base stands at 19.66 mW against 18.0 and 9,054.7 um2
+against 8,900. Three attempts (repair recovery, power-priced placement and repair, and clock gates from synthesis
+on the enable registers) are recorded in ``runs/a02_repair_recovery.rst``. What is left is the switching of the
+crossbar, mapper and drain wires and the free-running clocks of about 2,700 enable registers.
 
 Revisions
 ---------
