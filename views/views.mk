@@ -69,6 +69,12 @@ views-revision: $(VIEWS_FILES) $(foreach read,$(VIEWS_READ),$(VIEWS_WORK)/$(read
 	@cat $(foreach read,$(VIEWS_READ),$(VIEWS_WORK)/$(read).pass)
 	@ls -l $(VIEWS_FILES)
 
+# The ring ports' extremes over transition and load, which the integration notes quote for the wire between the
+# two instances
+.PHONY: ring-extremes
+ring-extremes: $(VIEW)_SS.lib $(VIEW)_FF.lib views/ring_extremes.py
+	@$(PYTHON) views/ring_extremes.py $(VIEW)_SS.lib $(VIEW)_FF.lib
+
 # Layout, netlist and constraints as they stand
 $(VIEW).gds: $(VIEWS_FINAL).gds
 	mkdir -p $(VIEWS_DIR) && cp $< $@
