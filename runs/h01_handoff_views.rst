@@ -344,3 +344,51 @@ Against release 1.2 the base model's input setup at SS fell from 371.7 to 360.2 
 at FF rose from 65.5 to 79.7 ps. The timing read-back's setup at FF (221.5 ps) differs from sign-off's 224.8 ps,
 as in earlier runs, and sign-off's figures are the block's. Every figure through an SRAM rests on the typical-only
 views and is an estimate. ``make views-faults`` was not run on release 1.3's views.
+
+On run 28's layouts (release 1.4)
+---------------------------------
+
+``make views THREADS=4`` ran in run 28's checkout at 96d40fe after its ``make signoff``, on the three levels'
+layouts and sign-off extractions. All 24 read-backs passed in 12 min 54 s, with no timer warning beyond the known
+ones. The LEF is release 1.3's, line for line; the GDS holds 181 cells in the base, 182 in the stepping. The
+base's lines (the stepping's models are the same to 0.1 ps, and its timing read-back gives hold 17.8, 11.2 and
+6.0 ps at 10 ps of uncertainty):
+
+.. code-block:: text
+
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 126.1 to 325.3 ps, input setup 383.5 ps, input hold -108.9 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 79.5 to 160.0 ps, input setup 205.2 ps, input hold -76.3 ps
+   timing func SS: setup 8.5 ps (0 endpoints below 0), hold 22.8 ps (0 below 0), 1994 unconnected drivers without parasitics
+   timing func TT: setup 146.9 ps (0 endpoints below 0), hold 14.1 ps (0 below 0), 1994 unconnected drivers without parasitics
+   timing func FF: setup 201.5 ps (0 endpoints below 0), hold 7.6 ps (0 below 0), 1994 unconnected drivers without parasitics
+   timing shift FF: setup 805.2 ps (0 endpoints below 0), hold 9.0 ps (0 below 0), 1994 unconnected drivers without parasitics
+
+The fix revision's models differ from the base's by at most 0.2 ps in these figures. Against release 1.3 the base
+model asks 23.3 ps more input setup at SS (383.5 against 360.2 ps), since the power recovery slowed paths with
+slack to spare, the input paths among them, and the setup read-back follows sign-off's +8.5 ps. For the ring ports,
+the extremes of the models' tables over transition and load, which ``make ring-extremes REVISION=...``
+reads from the written Liberty files (``views/ring_extremes.py``, which fails on a model without ring tables):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring ports
+     - Base
+     - Stepping
+     - Fix revision
+   * - latest clock to output, SS
+     - 467.0 ps
+     - 465.1 ps
+     - 465.3 ps
+   * - largest input setup, SS (``ring_in_data[42]``)
+     - 483.5 ps
+     - 477.5 ps
+     - 544.5 ps
+   * - earliest clock to output, FF
+     - 90.2 ps
+     - 90.2 ps
+     - 90.3 ps
+   * - largest input hold, FF (``ring_in_data[1]``)
+     - 22.7 ps
+     - 21.9 ps
+     - 22.1 ps
