@@ -7,17 +7,16 @@ PUSCH, reference, PUCCH, SRS and descriptor streams and sends finished OFDM symb
 clocks, resets and supply, the two instances share only the modem's configuration ring. The die is 317.52 x 200.88 um,
 signals use M1 to M7, and the supply pins are straps on M9.
 
-Figures on this page come from |run|, release 1.3, from its full sign-off run and from our own checks on its
-layouts (``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Run 26 signed off the base and the
-stepping (``SIGNOFF PASS udine_ulgb: 27 passed`` and ``SIGNOFF PASS udine_ulgb_eco: 28 passed``), and every one of
-our own checks passed on both layouts. Its fix revision failed sign-off on data transition, so the fix was made
-again at commit 2ff861f on run 26's stepping and signed off in the same checkout (run 26b, ``SIGNOFF PASS
-udine_ulgb_fix: 28 passed``, with our own checks passing). The hand-off views quoted here were built by ``make
-views`` on these layouts. Release 1.3 puts
-spare cells into the base and adds the fix revision (the specification's revisions section). Its pins, ports,
-budgets, outline and grid are those of release 1.2, and its clock arrival, timing models, drop and power changed.
+Figures on this page come from |run|, release 1.4, from its full sign-off run and from our own checks on its
+layouts (``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Every level of run 28 met every target
+of the specification and ended open only on the two goals of release 1.4, standard-cell power and area
+(``SIGNOFF OPEN udine_ulgb: 27 passed; open: goals``, and 28 passed for the stepping and the fix revision), and
+every one of our own checks passed on the three layouts. The hand-off views quoted here were built by ``make
+views`` on these layouts (``runs/h01_handoff_views.rst``). Release 1.4 changes the layout flow alone, with the
+function, pins, ports, budgets, outline and grid of release 1.3; its clock arrival, timing models, drop and power
+changed.
 
-.. |run| replace:: run 26 (commit 112624d)
+.. |run| replace:: run 28 (commit 96d40fe)
 
 Pins and port budgets
 ---------------------
@@ -123,36 +122,36 @@ insertion delay. Skew left between the two sides comes out of the chip's part of
      - Earliest to latest sink (our check)
    * - ``clk``
      - SS
-     - 305.3 ps
-     - 265.1 to 331.0 ps
+     - 316.1 ps
+     - 272.8 to 341.7 ps
    * - ``clk``
      - TT
-     - 234.5 ps
-     - 199.5 to 255.2 ps
+     - 242.5 ps
+     - 208.9 to 263.9 ps
    * - ``clk``
      - FF
-     - 194.7 ps
-     - 163.4 to 212.1 ps
+     - 201.1 ps
+     - 172.9 to 219.3 ps
    * - ``ring_clk``
      - SS
-     - 68.2 ps
-     - 67.8 to 70.2 ps
+     - 77.0 ps
+     - 76.8 to 78.2 ps
    * - ``ring_clk``
      - TT
-     - 50.8 ps
-     - 49.5 to 52.2 ps
+     - 57.5 ps
+     - 56.4 to 57.8 ps
    * - ``ring_clk``
      - FF
-     - 41.2 ps
-     - 39.2 to 42.2 ps
+     - 46.6 ps
+     - 45.0 to 46.4 ps
 
 The mean arrival is sign-off's own figure, and the port budgets are counted from it. Our own check
 (``build/checks/6_final_clock_tree.log``) covers all 11,345 registers and 18 SRAM clock pins on ``clk`` and the
 181 registers on ``ring_clk``. The clock pins of the 116 spare flops are tied low and are no sinks. The check leaves
 the OCV derates out, so its figures can differ from sign-off's by a few picoseconds. The registers behind the ports
-lie within 32.0 ps of the mean at SS, against 47 ps (5% of the period). Against release 1.2 the mean arrival at SS
-is 10.3 ps earlier on ``clk`` (305.3 against 315.6 ps) and 8.4 ps earlier on ``ring_clk`` (68.2 against 76.6 ps).
-A chip tree balanced to release 1.2's figures must move by that much.
+lie within 28.3 ps of the mean at SS by sign-off, against 47 ps (5% of the period). Against release 1.3 the mean
+arrival at SS is 10.8 ps later on ``clk`` (316.1 against 305.3 ps) and 8.8 ps later on ``ring_clk`` (77.0 against
+68.2 ps). A chip tree balanced to release 1.3's figures must move by that much.
 
 The stepping and the fix revision keep the base's clock tree. Their sign-off gives the same mean arrival as the
 base's to 0.1 ps at every corner, so one chip tree serves all three revisions.
@@ -191,18 +190,18 @@ Software therefore addresses the first instance by its hop count from the ring m
 the first directly, by one more. Both instances return the same ``ID`` (0x554C4742), and the block has no strap pins.
 
 The ring ports have 4 ns each way on ``ring_clk``, counted from its mean arrival. The two instances may be wired
-directly. In the base's timing models of |run|, an output leaves at most 483.0 ps after ``ring_clk`` at the pin at
-SS, and an input needs at most 502.2 ps of setup, so about 9 ns are left for the wire between them. At FF an output
-changes at the earliest 86.9 ps after ``ring_clk`` at its pin, and an input must hold for at most 19.9 ps.
+directly. In the base's timing models of |run|, an output leaves at most 467.0 ps after ``ring_clk`` at the pin at
+SS, and an input needs at most 483.5 ps of setup, so about 9 ns are left for the wire between them. At FF an output
+changes at the earliest 90.2 ps after ``ring_clk`` at its pin, and an input must hold for at most 22.7 ps.
 ``ring_clk`` must therefore reach the second instance's pin no more than about 67 ps after the first's, less the
-chip's hold uncertainty (release 1.2's models allowed about 60 ps). These figures are the extremes of the models'
-tables over transition and load.
+chip's hold uncertainty. These figures are the extremes of the models' tables over transition and load (``make
+ring-extremes``).
 
 In the fix revision the ``REVISION`` response adds an OR gate in front of bit 0 of the outgoing beat register, which
 ends the ring inputs' longest path, so its models ask more setup of them. The worst input, ``ring_in_data[42]``,
-needs 547.1 ps at SS against the base's 502.2 ps, which still leaves about 9 ns for the wire. Its other ring
-figures are within 6 ps of the base's (477.7 ps out at SS, 87.0 ps out and 18.8 ps of hold at FF), and the
-stepping's are within 7 ps of the base's.
+needs 544.5 ps at SS against the base's 483.5 ps, which still leaves about 9 ns for the wire. Its other ring
+figures are within 2 ps of the base's (465.3 ps out at SS, 90.3 ps out and 22.1 ps of hold at FF), and the
+stepping's are within 6 ps of the base's.
 
 Test
 ----
@@ -271,17 +270,17 @@ grid up to the landing points.
      - Left to the chip's grid
      - Worst point
    * - VDD
-     - 1.28% (9.0 mV)
-     - 1.72% (12.0 mV)
-     - slew buffer ``load_slew112280``, (177.0, 155.8) um
+     - 1.25% (8.7 mV)
+     - 1.75% (12.3 mV)
+     - clock leaf buffer ``clkbuf_leaf_0_clock_tap_5_out``, (173.1, 113.1) um
    * - VSS
-     - 1.24% (8.7 mV)
-     - 1.76% (12.3 mV)
-     - clock trunk buffer ``clock_trunk_east``, (220.8, 100.4) um
+     - 1.22% (8.5 mV)
+     - 1.78% (12.5 mV)
+     - slew buffer ``load_slew115897``, (225.6, 5.4) um
 
-The workload's power is 81.3 mW at TT (release 1.2: 81.2 mW), of which the SRAMs take 61.1 mW and the standard
-cells 20.2 mW. The stepping's sign-off gives 81.4 mW and the fix revision's 81.3 mW, and both give the base's drops
-to 0.01 points. The SRAM power comes from their typical-only views, which charge the clock pin on every edge, and
+The workload's power is 80.8 mW at TT (release 1.3: 81.3 mW), of which the SRAMs take 61.1 mW and the standard
+cells 19.7 mW (release 1.3: 20.2 mW). The stepping's sign-off gives 80.8 mW and the fix revision's 80.7 mW, and
+both give the base's drops to 0.01 points. The SRAM power comes from their typical-only views, which charge the clock pin on every edge, and
 the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both drops are estimates. A
 compiled memory with its enable low draws less, so the saving of the SRAM clock gates on silicon would be smaller
 than these figures show.
@@ -299,42 +298,46 @@ Timing is on sign-off's extracted parasitics, in both modes at SS, TT and FF, wi
      - Measured
    * - setup, functional, SS, TT, FF
      - 0 ps or more
-     - +74.4 ps, +172.4 ps, +224.8 ps
+     - +8.5 ps, +146.9 ps, +201.5 ps
    * - hold, functional, SS, TT, FF
      - 0 ps or more
-     - +21.7 ps, +11.9 ps, +6.4 ps
+     - +22.8 ps, +14.1 ps, +7.6 ps
    * - setup and hold, shift
      - 0 ps or more
-     - +708.3 ps (SS), +6.4 ps (FF)
+     - +683.2 ps (SS), +7.6 ps (FF)
    * - ``clk`` insertion (mean arrival) at SS, skew
      - 350 ps, 80 ps
-     - 305.3 ps, 66.3 ps
+     - 316.1 ps, 61.4 ps
    * - registers behind ports from the mean, SS
      - 47 ps
-     - 32.0 ps
+     - 28.3 ps
    * - clock pin transition at TT
      - 60 ps
-     - 48.0 ps
+     - 47.0 ps
    * - worst data transition, SS
      - 100 ps
-     - 83.8 ps
+     - 84.6 ps
    * - static IR drop, VDD and VSS
      - 3%, shared with the chip
-     - 1.28%, 1.24% (estimates)
+     - 1.25%, 1.22% (estimates)
    * - power, workload at TT
-     - 100 mW, of which standard cells 22 mW
-     - 81.3 mW, standard cells 20.2 mW, SRAMs 61.1 mW (estimate)
+     - 100 mW, and the goal of release 1.4 of 18.0 mW for the standard cells
+     - 80.8 mW, standard cells 19.7 mW (the goal is open), SRAMs 61.1 mW (estimate)
+   * - standard-cell area
+     - the goal of release 1.4 of 8,900 um2
+     - 9,054.7 um2 (the goal is open)
    * - placed standard cells, utilization
      - about 50,000 planned, 53%
-     - 62,941 (2,088 of them spares), 53.1%
+     - 59,424 (2,088 of them spares), 52.9%
    * - hold buffers, share of standard-cell area (our check)
      - under 10%
-     - 5.85%
+     - 6.42%
 
-The worst functional setup at SS (+74.4 ps) is a port path, from ``srs_tvalid`` to the SRS input FIFO's ready
-register ``u_fifo_srs.in_ready``. The worst hold at FF (+6.4 ps) lies on the scan connection from
-``u_xbar1.g_bank[0].g_data[3].data_bits[4]`` to ``u_xbar1.g_bank[0].addr[4]`` in the bank channel and does not
-cross a port.
+The worst functional setup at SS (+8.5 ps) runs from the drain's word counter ``u_drain.word[0]`` to the
+address register ``u_xbar0.g_bank[7].addr[7]`` of a bank. Release 1.4's power recovery gives the slack above its
+floor to power and area, so the block's setup margin is this much smaller than release 1.3's +74.4 ps; the worst
+input port path is no longer the worst path. The worst hold at FF (+7.6 ps) lies on the scan connection from
+``u_xbar0.g_bank[4].g_data[1].data_bits[12]`` to a capture register of the same bank and does not cross a port.
 
 Estimates
 ---------
@@ -351,7 +354,7 @@ The worst slacks named above start and end at registers or ports outside the SRA
 Revisions
 ---------
 
-Release 1.3 delivers three revisions of the block, all with the same ports, pins, outline and abstract.
+Release 1.4 delivers three revisions of the block, all with the same ports, pins, outline and abstract.
 
 - The base (``udine_ulgb``) is built from the RTL. It holds 116 spare clusters of 18 cells each (2,088 cells,
   218.2 um2), placed over the whole standard-cell area with every input tied low and every output open, so that a
@@ -388,15 +391,15 @@ every revision. The registers are in :doc:`interface`.
 
 The stepping's sign-off keeps logic, clock tree, pins, ports and outline frozen to the base (the ``[frozen]`` table
 of ``signoff/udine_ulgb_eco.toml``), proves its netlist equal to the base's, allows at most 4% of the base's cells
-to be added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO script changed 309 of the
-base's 62,959 instances (0.49%). It added 248 buffers, 242 of them for hold, and resized 61 cells. It moved none,
-changed no spare and left the clock tree alone.
+to be added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO changed 135 of the base's
+59,424 instances by sign-off's count (0.23%): it added 125 hold buffers, resized 9 cells and moved one. It changed
+no spare and left the clock tree alone.
 
 The fix revision changes only metal and via layers. Every cell, filler and tap stays where the stepping has it, so
 the fix has the stepping's cells, fill, pins, outline and clock tree, and the wires and vias of M6 to M9 are
 untouched (the ``[frozen]`` table of ``signoff/udine_ulgb_fix.toml``). The change takes 51 spare gates and 17 spare
-buffers from 14 clusters near the ring node and the descriptor engine, and routes the 123 nets that it touches on
-M2 to M5. In run 26b, sign-off's frozen check found no change to the stepping's cells, clock tree, pins, ports and
+buffers from 15 clusters near the ring node and the descriptor engine, and routes the 124 nets that it touches on
+M2 to M5. In |run|, sign-off's frozen check found no change to the stepping's cells, clock tree, pins, ports and
 outline, nor on M6 to M9 and their vias, and the fix's own comparison of the two layouts found no other net changed.
 Sign-off proved the fix netlist equal to the synthesis of the patched RTL, and the patched bench passed on the
 patched RTL and, in gate simulation, on the fix netlist.
@@ -440,32 +443,32 @@ The stepping's and the fix revision's own sign-off figures, where they differ fr
 
    * - Figure
      - Stepping, |run|
-     - Fix revision, run 26b
+     - Fix revision, |run|
    * - setup, functional, SS
-     - +74.3 ps
-     - +74.4 ps
+     - +8.5 ps
+     - +8.5 ps
    * - hold, functional, FF, with 10 ps of uncertainty
      - +6.0 ps
      - +6.0 ps
    * - worst data transition, SS (80 ps)
-     - 78.3 ps
-     - 78.3 ps
+     - 75.8 ps
+     - 75.8 ps
    * - clock pin transition at TT
-     - 50.4 ps
-     - 50.4 ps
+     - 47.0 ps
+     - 47.0 ps
    * - power, workload at TT (estimate)
-     - 81.4 mW
-     - 81.3 mW
+     - 80.8 mW
+     - 80.7 mW
 
-Both worst setup paths are the base's, from ``srs_tvalid`` into the SRS input FIFO. The fix revision's worst data
-transition is the stepping's, on a pin of the drain (``u_drain._2567_/C1``). On the nets that the fix added, the
-worst transition at SS is 61.4 ps (``make fix-report``).
+Both worst setup paths are the base's. The fix revision's worst data transition is the stepping's
+(``load_slew114546/Y``). On the nets that the fix added, the worst transition at SS is 68.7 ps, and on the
+stepping's nets that it touched 68.9 ps (``make fix-report``).
 
 For the chip, the abstract, the pins and the outline are therefore the same in all three revisions, and the GDS, the
 netlist, the parasitics and the timing models differ. The LEF views that ``make views`` wrote for the three are the
 same file byte for byte. The fix revision's constraint views are the stepping's.
 
-All three revisions keep little hold margin at FF beyond their uncertainty (+6.4 ps in the base, +6.0 ps in the
+All three revisions keep little hold margin at FF beyond their uncertainty (+7.6 ps in the base, +6.0 ps in the
 stepping and the fix revision), on scan connections between the bank channels' registers. A chip's flat timing that
 reads hold inside the block a few picoseconds worse than the block's own sign-off, as flat timing with other
 parasitics and derates can, would show that first. It was not run here.
@@ -503,22 +506,23 @@ back by the program that uses it, and a view that cannot be read fails the targe
      - ``udine_ulgb_SS.spef``, ``_TT.spef``, ``_FF.spef``, sign-off's extraction
      - the timer, with parasitics on every driver that has a load
 
-On release 1.3's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
+On release 1.4's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
 The open outputs of the spares are on no net, so the timing read-back counts them as unconnected drivers without
-parasitics, 1,996 in the base and the stepping and 1,928 in the fix revision, none of them with a load.
+parasitics, 1,994 in the base and the stepping and 1,926 in the fix revision, none of them with a load.
 
 Each model is written in the functional mode, in a session that holds only its corner's libraries, and from
 constraints without ``set_driving_cell``, so that the chip's own drivers are counted once. The models carry the
 block's 5% OCV derate and the SRAMs' 10%, so the chip should not derate the block's arcs again. They have no scan
 arcs. The constraint files source the sign-off command's SDC helper, which counts port budgets from the mean clock
 arrival. The SRAM views are typical only, and the SS and FF models take the SRAM delays from them, so every model
-arc and every slack of a path through an SRAM is an estimate. On the base layout of |run| the SS model gives 133.0
-to 328.6 ps from clock to output and the FF model 79.7 to 166.3 ps. An input needs at most 360.2 ps of setup in the
-SS model and 191.1 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
--100.0 ps at SS and -69.6 ps at FF). The SS model's minimum period on ``clk`` is 850.3 ps, inside the 941 ps cycle,
-and the FF model's is 572.4 ps. All of these are estimates. The delays and the setup and hold figures are those
+arc and every slack of a path through an SRAM is an estimate. On the base layout of |run| the SS model gives 126.1
+to 325.3 ps from clock to output and the FF model 79.5 to 160.0 ps. An input needs at most 383.5 ps of setup in the
+SS model and 205.2 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
+-108.9 ps at SS and -76.3 ps at FF). The SS model's minimum period on ``clk`` is 937.9 ps, inside the 941 ps cycle
+by 3.1 ps (release 1.3: 850.3 ps), since the power recovery spent the slack above its floor, and the FF model's is
+597.4 ps. All of these are estimates. The delays and the setup and hold figures are those
 that ``make views`` read back (``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the
 minimum periods are the models' own ``minimum_period`` values. The stepping's and the fix revision's models give
-these figures to within 0.5 ps (``runs/h01_handoff_views.rst``), and only the fix revision's ring inputs differ
-more, as given under `Configuration ring`_. The three SPEF files are the same, because the kit has one set of
+these figures to within 0.2 ps (``runs/h01_handoff_views.rst``), but for their minimum periods on ``clk`` at SS,
+933.3 and 933.7 ps, and the fix revision's ring inputs, as given under `Configuration ring`_. The three SPEF files are the same, because the kit has one set of
 extraction rules.

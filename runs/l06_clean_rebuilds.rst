@@ -510,3 +510,84 @@ After run 27's start, d47f9fb reordered ``config_split``'s slots at equal levels
 patched sources of d47f9fb, ``signoff run signoff/udine_ulgb_fix.toml --only lock,design,bench,coverage,mutants,gatesim``
 passed every item: bench 16 of 16, coverage 3 of 3, mutants 27 of 30 and 17 of 20 (survivors 0, 4, 19, 95, 96
 and 97, as the base's), gatesim 24 of 24.
+
+Run 28 (96d40fe), release 1.4
+-----------------------------
+
+Run 28 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a new clean clone at 96d40fe, inside the project's
+folder, with ``build/`` empty. It took 76 minutes (4,536 s). Its base's final DEF equals the one that the same flow
+gave in the project's own build at 89ed799 (``687b026e8a1035fb8bc653d2c52bf75d``), whose trial stepping and fix
+decided the release (:doc:`a02_repair_recovery`). Every level ended open on the two goals of release 1.4 alone,
+which ``signoff/pending`` lists, and every project check passed on the three layouts:
+
+.. code-block:: text
+
+   SIGNOFF OPEN udine_ulgb_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN udine_ulgb_fix (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN udine_ulgb (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+           fail cell_power_mw: 19.664 (at most 18) [open: ...]
+           fail cell_area_um2: 9054.7 (at most 8900) [open: ...]
+   PASS clock tree at SS/TT/FF: clk insertion 341.7 ps, skew 68.8 ps (SS), ring_clk insertion 78.2 ps, skew 1.4 ps (SS)
+   PASS hold buffers 8964, 581.4 of 9054.7 um2 standard-cell area = 6.42% against 10% at most, routed
+   PASS utilization 52.85% (cells, taps and macros over the core) against 53% +/- 1, 59424 placed standard cells
+
+``runs/signoff.csv`` took its figures (d5ae386). The routed power recovery gives the slack above its floor to area
+and power, so the base's worst setup at SS fell from +74.4 to +8.5 ps, on ``u_drain.word[0]`` to
+``u_xbar0.g_bank[7].addr[7]``. The worst hold at FF is a scan connection from ``u_xbar0.g_bank[4].g_data[1].data_bits[12]``
+to a capture register of the same bank, at +7.6 ps. Worst slack in ps, the base at 5 ps of hold uncertainty and
+the stepping and the fix at 10 ps; paths through an SRAM rest on the typical-only views, so those figures are
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, base
+     - Setup, stepping
+     - Setup, fix
+     - Hold, base
+     - Hold, stepping
+     - Hold, fix
+   * - func SS
+     - +8.5
+     - +8.5
+     - +8.5
+     - +22.8
+     - +17.8
+     - +17.8
+   * - func TT
+     - +146.9
+     - +146.9
+     - +146.9
+     - +14.1
+     - +11.2
+     - +11.2
+   * - func FF
+     - +201.5
+     - +201.5
+     - +201.5
+     - +7.6
+     - +6.0
+     - +6.0
+   * - shift SS
+     - +683.2
+     - +683.2
+     - +683.2
+     - +22.8
+     - +17.8
+     - +17.8
+
+The files of these layouts:
+
+.. code-block:: text
+
+   687b026e8a1035fb8bc653d2c52bf75d  udine_ulgb/6_final.def
+   7304f7ac5c5ac5f10eb994b0c6ca62ff  udine_ulgb/6_final.v
+   260da247d0a86cd77fff53d94b4c1407  udine_ulgb_eco/6_final.def
+   9c70bcee3e8368d094e90bc1a2e4d650  udine_ulgb_eco/6_final.v
+   1515168bba3d6bc74667c870c2f335d2  udine_ulgb_fix/6_final.def
+   bf89d04b555bd0c7318fad9ab7f5986f  udine_ulgb_fix/6_final.v
+
+The routed base of run 28:
+
+.. image:: a02_routed.png
