@@ -229,7 +229,9 @@ twelve runs and adds the fix's checks to five of them (``runs/f01_fix_bench.rst`
      - the specification's change table of the fix revision, and the directed checks of the patched bench:
        ``REVISION`` in ``workload``, the overlap table at the reset value in slot 0 of ``hopping``, at equal
        levels in slots 3 to 6 of ``config_split``, ``PRIORITY`` after a core reset alone in ``core_reset`` and
-       after a ring reset alone in ``ring_reset`` (``runs/f01_fix_bench.rst``)
+       after a ring reset alone in ``ring_reset``, traffic on the reset value copied after a core reset alone
+       (``core_reset``) and a commit without a write after a ring reset alone (``ring_reset``), each seen to fail
+       on the base's RTL (``runs/f01_fix_bench.rst``)
    * - M2
      - A change of about 60 gates draws on 10 to 15 clusters at a 30 um pitch, 50 to 100 um from the logic it
        changes, and the middle of an 84 um bank channel with clusters only at its ends is 42 um from any spare.
