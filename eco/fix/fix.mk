@@ -95,7 +95,7 @@ FIX_GATING_JOBS = 4
 fix-gating: fix-sources
 	@status=0; \
 	echo "gating checks on $(or $(FIX_GATING_RTL),$(FIX_SRC)/rtl)"; \
-	OUT=$(FIX_GATING_DIR)/checks DESIGN=$(FIX_DESIGN_JSON) RTL=$(FIX_GATING_RTL) JOBS=$(FIX_GATING_JOBS) \
+	OUT=$(FIX_GATING_DIR)/checks DESIGN_JSON=$(FIX_DESIGN_JSON) RTL=$(FIX_GATING_RTL) JOBS=$(FIX_GATING_JOBS) \
 	  bash tests/gating/run.sh || status=1; \
 	echo "SRAM clock edges on $(or $(FIX_GATING_RTL),$(FIX_SRC)/rtl)"; \
 	$(PYTHON) tests/power/sram_edges.py --design $(FIX_DESIGN_JSON) $(if $(FIX_GATING_RTL),--rtl $(FIX_GATING_RTL)) \

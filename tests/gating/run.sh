@@ -1,6 +1,6 @@
 #!/bin/bash
 # Clock gating checks of tests/gating/gating_checks.sv over every bench run of design.json and the directed reset run
-# Arguments replace the runs. RTL points at another copy of the RTL, DESIGN at another design description (the
+# Arguments replace the runs. RTL points at another copy of the RTL, DESIGN_JSON at another design description (the
 # fix level's, say), OUT at the build folder, JOBS at parallel runs.
 
 set -u
@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 
 OUT=${OUT:-build/gating}
 JOBS=${JOBS:-4}
-DESIGN=${DESIGN:-design.json}
+DESIGN_JSON=${DESIGN_JSON:-design.json}
 RTL=${RTL:-}
 RAND_RESET=${RAND_RESET:-2}
 SEED=${SEED:-1}
@@ -16,10 +16,10 @@ DIRECTED_RUN="+test=core_reset +case=reset_flags"
 CHECKERS=tests/gating/gating_checks.sv
 mkdir -p "$OUT"
 
-# Sources and runs from $DESIGN, with the RTL taken from $RTL. The bench's models and checks sit beside its files.
+# Sources and runs from $DESIGN_JSON, with the RTL taken from $RTL. The bench's models and checks sit beside its files.
 # The runs read their cases from the bench's data folder, given as +case_dir where it is not tests/cases.
 read_design() {
-  python3 - "$1" "$DESIGN" "$RTL" <<'PYTHON'
+  python3 - "$1" "$DESIGN_JSON" "$RTL" <<'PYTHON'
 import glob, json, os, sys
 key, path, rtl = sys.argv[1:4]
 design = json.load(open(path))
