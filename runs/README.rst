@@ -454,5 +454,197 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 54,101
      - 8,541
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - A: placement estimate at 0.0183 kOhm/um; 19.71 mW
+     - +25.2 (flow's extraction)
+     - not read
+     - +8.3 (flow's extraction)
+     - none
+     - not judged
+     - 58,321
+     - 9,016
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - B: tree builder without BUFx12f; 19.61 mW, insertion 342.4 ps
+     - +53.5 (flow's extraction)
+     - not read
+     - +7.9 (flow's extraction)
+     - none
+     - not judged
+     - 63,328
+     - 9,195
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - C: routed power recovery; 20.05 mW
+     - +2.3 (flow's extraction)
+     - not read
+     - +6.7 (flow's extraction)
+     - none
+     - not judged
+     - 63,704
+     - 9,176
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - A + B + C; 19.22 mW, insertion 354.2 ps over the cap
+     - +4.0 (flow's extraction)
+     - not read
+     - +7.4 (flow's extraction)
+     - none
+     - not judged
+     - 59,331
+     - 9,023
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - A + B + C with port buffers before the placement repair; 19.23 mW, insertion 355.7 ps, the fix at 118 ps
+     - +18.7 (flow's extraction)
+     - not read
+     - +8.3 (flow's extraction)
+     - none
+     - not judged
+     - 58,726
+     - 8,980
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - same, setup repair after the tree on failing paths alone; 19.52 mW
+     - +51.8 (flow's extraction)
+     - not read
+     - +8.7 (flow's extraction)
+     - none
+     - not judged
+     - 58,854
+     - 9,073
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - same, tree slew aim 52 ps; 19.41 mW
+     - +21.9 (flow's extraction)
+     - not read
+     - +8.1 (flow's extraction)
+     - none
+     - not judged
+     - 58,665
+     - 8,981
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - same, power recovery at global route too; 19.36 mW
+     - +20.9 (flow's extraction)
+     - not read
+     - +7.1 (flow's extraction)
+     - none
+     - not judged
+     - 59,836
+     - 9,066
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - same, estimate at 0.0145 kOhm/um; 19.46 mW
+     - +17.9 (flow's extraction)
+     - not read
+     - +8.2 (flow's extraction)
+     - none
+     - not judged
+     - 58,596
+     - 9,013
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - same, setup repair spends slack after the tree; 19.28 mW, insertion 356.3 ps
+     - +20.5 (flow's extraction)
+     - not read
+     - +8.3 (flow's extraction)
+     - none
+     - not judged
+     - 58,608
+     - 8,996
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - same, ICGx4DC leaf gates; 19.28 mW, insertion 344.9 ps
+     - +21.2 (flow's extraction)
+     - not read
+     - +7.3 (flow's extraction)
+     - none
+     - not judged
+     - 58,821
+     - 8,993
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - attempt 2: power-priced placement and repair, 1% and 3% of area a 1% of power; 20.14 and 20.15 mW
+     - +4.6 and -10.3 (flow's extraction)
+     - not read
+     - +8.3 and 7.4 (flow's extraction)
+     - none
+     - not judged
+     - 60,638 and 61,281
+     - 9,228 and 9,256
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - attempt 3: synthesis clock gates on the enable registers; 19.38 mW, insertion 381.9 ps, clock transition 143.7 ps at sign-off
+     - +39.1 (flow's extraction)
+     - not read
+     - +7.5 (flow's extraction)
+     - none
+     - not judged
+     - 59,344
+     - 9,002
+   * - :doc:`a02_repair_recovery`
+     - worktree on a2bbf49
+     - A + B + C, hold repair without padding; 19.13 mW, stepping 3.74%
+     - +18.6 (flow's extraction)
+     - not read
+     - +2.9 (flow's extraction)
+     - none
+     - not judged
+     - 55,584
+     - 8,776
+   * - :doc:`a02_repair_recovery`
+     - worktree on 96d40fe flow
+     - release 1.4 base, hold at 10 ps without padding; 19.65 mW, stepping 2.76%
+     - +2.3 (flow's extraction)
+     - not read
+     - +5.0 (flow's extraction)
+     - none
+     - not judged
+     - 55,473
+     - 8,889
+   * - :doc:`a02_repair_recovery`
+     - worktree on fe1e482
+     - A + C; 19.62 mW, insertion 338.6 ps
+     - +18.7 (flow's extraction)
+     - not read
+     - +7.3 (flow's extraction)
+     - none
+     - not judged
+     - 59,024
+     - 9,022
+   * - :doc:`a02_repair_recovery`
+     - worktree on fe1e482
+     - A + B + C, ICGx4DC leaf gates; 19.43 mW, insertion 350.1 ps
+     - +67.8 (flow's extraction)
+     - not read
+     - +8.2 (flow's extraction)
+     - none
+     - not judged
+     - 58,860
+     - 9,046
+   * - :doc:`a02_repair_recovery`
+     - 89ed799
+     - release 1.4 base (A + C, ring inputs below M6); 19.66 mW, insertion 341.7 ps, stepping 0.23%, fix 124 nets
+     - -4.3 (flow's extraction; sign-off +8.5 in run 28)
+     - -4.3 (flow's extraction)
+     - +7.8 (flow's extraction)
+     - none
+     - not judged
+     - 59,424
+     - 9,055
+   * - :doc:`l06_clean_rebuilds`
+     - 96d40fe
+     - run 28, clean ``make signoff --record``: SIGNOFF OPEN at all three levels (27, 28 and 28 passed), open on
+       the two release 1.4 goals alone; every project check passed
+     - +8.5 (base), +8.5 (stepping), +8.5 (fix)
+     - 0
+     - +7.6 (base), +6.0 (stepping and fix, 10 ps)
+     - none
+     - 0
+     - 59,424 (base), 59,549 (stepping and fix)
+     - 9,055 (base), 9,062 (stepping and fix)
+@RUN29ROW@
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -164,7 +164,9 @@ placement:
 
 The routed power recovery (C) downsizes cells on paths with slack to spare after the last setup round, down to
 the 20 ps route setup margin under the stepping's 80 ps, and then mends slew and hold. The clock tree, its gates,
-the SRAM clock buffers and the hold buffers stay. It took 0.19 mW and 15 um2.
+the SRAM clock buffers and the hold buffers stay. It took 0.19 mW and 15 um2. On the release 1.4 base the flow's own final
+report, on its extraction, reads -4.3 ps of setup after the later slew rounds, and sign-off reads +8.5 ps at SS
+(run 28); the floor is the flow's 20 ps, and sign-off's figure is the one that the block is judged on.
 
 The tree without ``BUFx12f`` (B) took 0.6 mW of the tree's internal power, but on the base with A its latest sink,
 xbar1 bank 0's address registers behind three leaf levels and their gate, came at 354.2 ps. With ``BUFx12f`` back
