@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Udine-ULGB 1.4
+--------------
+
+Release 1.4 is the design of commit 96d40fe, built and judged by run 28, one ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout, and repeated by run 29 from a clean checkout of b9b650c
+with the record compared (``runs/l06_clean_rebuilds.rst``). The RTL stays frozen at 407345f, the bench is the
+locked one, ``FIFO_DEPTH`` stays 4 and the synthesis settings are release 1.3's, so the synthesized netlist is
+unchanged. The release changes the layout flow only, to take out repair cells that no limit asks for
+(``runs/a01_repair_attribution.rst``, ``runs/a02_repair_recovery.rst``). Every target of the specification is met
+in all three revisions. The two new goals, standard-cell power at most 18.0 mW and standard-cell area at most
+8,900 um2, are missed in all three and stand in ``signoff/pending``, so each level ends ``SIGNOFF OPEN`` and the
+release bars (``signoff run --release``) are not met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Run 28
+     - Run 29, record compared
+   * - base
+     - ``udine_ulgb``
+     - ``SIGNOFF OPEN udine_ulgb: 27 passed; open: goals``
+     - ``SIGNOFF FAIL udine_ulgb: 28 passed; failed: goals`` under the release bars, the record compared (17 of 17)
+   * - stepping
+     - ``udine_ulgb_eco``
+     - ``SIGNOFF OPEN udine_ulgb_eco: 28 passed; open: goals``
+     - ``SIGNOFF FAIL udine_ulgb_eco: 29 passed; failed: goals`` under the release bars, the record compared (18 of 18)
+   * - fix
+     - ``udine_ulgb_fix``
+     - ``SIGNOFF OPEN udine_ulgb_fix: 28 passed; open: goals``
+     - ``SIGNOFF FAIL udine_ulgb_fix: 29 passed; failed: goals`` under the release bars, the record compared (17 of 17)
+
+What changed against 1.3:
+
+- The placement's estimate prices long signal wires at the layers that they route on (0.0183 kOhm/um against
+  the platform's 0.0323), so the setup repair before the tree starts from -213 ps instead of -308 ps, and its
+  rebuffering cells fall from 8,842 to 2,705.
+- A power recovery on the routed database downsizes cells on paths with slack to spare, down to the 20 ps route
+  setup margin on the flow's extraction and under the stepping's 80 ps, with slew and hold mended after it. It
+  leaves the clock tree, the gates and the hold buffers alone. The base's setup at SS is now +8.5 ps at sign-off
+  (release 1.3: +74.4 ps).
+- The ring's input nets behind their port buffers stay on M2 to M5, where the fix revision reads them.
+- The base has 59,424 standard cells and 9,054.7 um2 (release 1.3: 62,941 and 9,191.3), and draws 19.66 mW on the
+  workload (20.25 mW). The stepping changes 0.23% of the instances and no spare, and the fix revision touches 124
+  nets.
+- Clock insertion is 341.7 ps with 68.8 ps of skew by the project's check (release 1.3: 331.0 and 65.9 ps).
+- The bench's ``dmrs_ptrs_one`` run has a third slot that catches the sign-off draw's mutant 0 (PUCCH's unset of
+  PRB 188, ``runs/r08_survivor_0.rst``), and the fix's patched bench runs traffic on the reset value after a core
+  reset alone and commits without a write after a ring reset alone (``runs/f01_fix_bench.rst``). ``make
+  fix-gating`` runs the clock-gating checks and the SRAM edge count on the patched RTL, in CI.
+
+What to know in 1.4
+~~~~~~~~~~~~~~~~~~~
+
+- ``cell_power_mw`` and ``cell_area_um2`` are missed in every revision after three attempts: repair recovery,
+  placement and repair priced for power, and clock gates from synthesis on the enable registers
+  (``runs/a02_repair_recovery.rst``). The rest is the switching of the crossbar, mapper and drain wires and the
+  free-running clocks of about 2,700 enable registers.
+- The base's setup slack at SS is +8.5 ps where release 1.3 had +74.4 ps, since the recovery gives the slack
+  above its floor to power and area.
+- ``signoff/pending`` also holds the fix level's early-only row of release 1.3.
+- Every timing figure through an SRAM rests on the typical-only SRAM views with a 10% derate, and every power
+  figure on the SRAMs' views and the specification's 3 mW a bank and 1 mW a table, so both are estimates.
+
 Udine-ULGB 1.3
 --------------
 

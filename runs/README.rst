@@ -645,6 +645,17 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 59,424 (base), 59,549 (stepping and fix)
      - 9,055 (base), 9,062 (stepping and fix)
-@RUN29ROW@
+   * - :doc:`l06_clean_rebuilds`
+     - b9b650c
+     - run 29, clean ``make signoff --release``: the record compared and equal at every level; SIGNOFF FAIL at all
+       three levels (28, 29 and 29 passed) on the two open goals alone, which the release bars do not allow; files
+       equal run 28's
+     - +8.5 (base), +8.5 (stepping), +8.5 (fix)
+     - 0
+     - +7.6 (base), +6.0 (stepping and fix, 10 ps)
+     - none
+     - 0
+     - 59,424 (base), 59,549 (stepping and fix)
+     - 9,055 (base), 9,062 (stepping and fix)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -591,3 +591,24 @@ The files of these layouts:
 The routed base of run 28:
 
 .. image:: a02_routed.png
+
+Run 29 (b9b650c), release 1.4 repeated with the release bars
+------------------------------------------------------------
+
+Run 29 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in a new clean clone at b9b650c, inside the project's
+folder with ``build/`` empty. Commit b9b650c adds run 28's recorded figures and the repair-recovery record to
+96d40fe, with no change to the RTL, constraints, flow, ECO or fix scripts. Two CI runs shared the machine for about 25
+of its minutes. Every level's record was compared and equal, and every level failed the release bars on the two goals
+of release 1.4 alone, which ``signoff/pending`` lists and which the release bars do not allow to stand open:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL udine_ulgb_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL udine_ulgb_fix (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL udine_ulgb (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The six DEF and netlist files of the three levels equal run 28's byte for byte, and the project's checks repeated
+run 28's lines on the three layouts. make signoff exited 2, on the release bars alone.
