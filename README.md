@@ -16,7 +16,7 @@ stepping's routed database on spare cells, at the stepping's limits.
 Run 28, one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout at commit 96d40fe, ended
 `SIGNOFF OPEN udine_ulgb_eco: 28 passed; open: goals`, `SIGNOFF OPEN udine_ulgb_fix: 28 passed; open: goals` and
 `SIGNOFF OPEN udine_ulgb: 27 passed; open: goals`, and every project check passed on the three layouts. Run 29
-repeated it from a clean checkout at b9b650c with the release bars and the record compared: each level failed the release bars on the two open goals alone (`SIGNOFF FAIL udine_ulgb_eco: 29 passed; failed: goals`, the same for the fix with 29 passed and the base with 28), the record was equal at every level (18, 17 and 17 of 17 items), and its DEF and netlist files equal run 28's byte for byte
+repeated it from a clean checkout at b9b650c with the release bars and the record compared: each level failed the release bars on the two open goals alone (`SIGNOFF FAIL udine_ulgb_eco: 29 passed; failed: goals`, the same for the fix with 29 passed and the base with 28), the record was equal at every level (18 of 18, 17 of 17 and 17 of 17 items), and its DEF and netlist files equal run 28's byte for byte
 ([runs/l06_clean_rebuilds.rst](runs/l06_clean_rebuilds.rst)). Release 1.4 takes repair cells that no limit needs
 out of the flow, with no change of function: the placement's estimate prices long wires at the layers they route
 on, and a power recovery on the routed database gives the slack above a 20 ps floor to area and power
@@ -31,7 +31,7 @@ part of a power or timing figure is an estimate on the kit's abstract views. Rel
 ## Targets and results
 
 Every figure below comes from run 28 (commit 96d40fe), at eight threads from a clean checkout with `build/`
-empty, unless the row says otherwise; the release 1.3 figure (runs 26 and 26b) stands in brackets where it moved.
+empty, unless the row says otherwise; the release 1.3 figure (runs 26 and 26b) stands in parentheses where it moved.
 Timing is on sign-off's extraction, in every mode at SS, TT and FF, with 5% OCV and 10% on the typical-only SRAM
 views, so every timing figure that crosses an SRAM is an estimate. The stepping and the fix are timed with 10 ps
 of hold uncertainty.
