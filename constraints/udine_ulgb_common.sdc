@@ -30,8 +30,9 @@ set_max_transition -clock_path 60 [all_clocks]
 
 # Crossings between clk and ring_clk
 # Configuration and status words cross under a request and acknowledge handshake, whose levels pass two-flop
-# synchronizers. A word is held from a cycle before its request until the acknowledge returns, so only the skew
-# between word and request matters. One functional core cycle bounds it, inside the synchronizer's two cycles.
+# synchronizers. Each word is held until the acknowledge returns, and the far side captures it no earlier than two
+# of its own clock edges after the request arrives, so only the skew between word and request matters. One
+# functional core cycle bounds it, inside those two edges.
 set_max_delay -ignore_clock_latency $functional_core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # Same bound for status words and handshake levels into the ring domain.
 set_max_delay -ignore_clock_latency $functional_core_period -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -164,11 +164,13 @@ low and may be asserted at any time. Each is released inside by its own synchron
 domain's clock, so that clock must run for the release to take effect. The chip times neither reset against a
 clock. The block's constraints bound only the wire from each pin to its synchronizer.
 
-No port accepts a transfer while the logic behind it is in reset. During a core reset every input ``tready`` and
-``ifft_tvalid`` are low, and a symbol being sent is cut short without ``ifft_tlast``. The IFFT must then restart at
-the next ``ifft_tuser``. During a ring reset ``ring_out_valid`` is low and input beats are ignored. The sources,
-the reference generator and the L1 controller are not reset with the core, and their streams realign at the next
-slot. In the first cycle after a core reset ends, an input ``tready`` may already be high.
+No port accepts a transfer while the logic behind it is in reset. From the moment a core reset is asserted every
+input ``tready`` and ``ifft_tvalid`` are low, and a symbol being sent is cut short without ``ifft_tlast``. The IFFT
+must then restart at the next ``ifft_tuser``. From the moment a ring reset is asserted ``ring_out_valid`` is low,
+and input beats are ignored. The sources, the reference generator and the L1 controller are not reset with the
+core. Their streams realign at the first slot after the reset, provided that each source keeps within the slot
+window that :doc:`interface` gives. In the first cycle after a core reset ends, an input ``tready`` may already be
+high.
 
 Either reset may be asserted and released alone, and the two may be released in either order. A core reset keeps
 the ring's registers, and a ring reset keeps the core's working configuration and its traffic. After its own reset

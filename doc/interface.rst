@@ -86,7 +86,7 @@ All stream ports are on ``clk``. The ring ports are on ``ring_clk``.
 Each input stream has ``tvalid``, ``tready``, ``tdata``, ``tlast`` and a 5-bit ``tuser``. The IFFT stream has
 ``tvalid``, ``tready``, ``tdata[255:0]``, ``tlast`` and a 1-bit ``tuser``. A transfer happens at a rising edge of
 ``clk`` where ``tvalid`` and ``tready`` are both high. Every ``tready`` of an input stream is driven from a
-register, and a source may hold ``tvalid`` low for any number of cycles.
+register ANDed with the core reset (see Resets), and a source may hold ``tvalid`` low for any number of cycles.
 
 Resource elements and words
 ---------------------------
@@ -324,17 +324,27 @@ number on the first word it sends for that slot, ``tuser`` zero on every other w
 last word of each channel-symbol. The three PUSCH streams (``pusch0_``, ``pusch1_``, ``ref_``) form one group, and
 ``pucch_`` and ``srs_`` are groups of their own.
 
-At the first word that a stream owes in a slot, the block first discards words that are not a start of slot, and
-starts of slot with an older slot number. A slot number ``n`` is older than the table's slot ``t`` when
-``(n - t) mod 16`` is 8 or more, and later when it is 1 to 7. A start of slot with the table's number is taken. A
-start of slot with a later number is left at the head of the stream, and counts as a framing error.
+From the start of each slot until a stream takes its first word of that slot, the block discards the words at
+the stream's head that are not a start of slot, and starts of slot with an older slot number. It does so on every
+stream, whether or not the stream owes words in that slot, so the words of a slot that the block has passed never
+wait for the stream's next allocation. A slot number ``n`` is older than the table's slot ``t`` when
+``(n - t) mod 16`` is 8 or more, and later when it is 1 to 7. At the first word that a stream owes in the slot, a
+start of slot with the table's number is taken. A start of slot with a later number is left at the head of the
+stream, and counts as a framing error. A start of slot with the table's number on a stream that owes nothing in
+that slot stays at the head until the next slot begins, and is then discarded as older. Nothing is discarded from
+a core reset until the first slot after it begins.
+
+Slot numbers are four bits wide, so a source must keep within a window of the block's slot. It must not send the
+start of slot of slot ``n`` before the first IFFT beat of slot ``n - 7``, and it must send every word of slot ``n``
+before the first IFFT beat of slot ``n + 8``. A start of slot sent earlier can be judged older and discarded, and one
+sent later can be judged later or current.
 
 A framing error is a ``tlast`` missing on the expected last word, a ``tlast`` on any other word, a start of slot
 where none is expected, or a later slot at alignment. The word with the wrong ``tlast`` is taken. An unexpected
 start of slot is left at the head of its stream. On a framing error the channel group stops for the rest of the
 slot. The PRBs that the group had marked in the symbol being filled are unmarked, so its part of that symbol goes
-out as zeros, and it writes nothing in its later symbols of that slot. Its streams are realigned at the next slot
-in which they owe words, by the rule above. The other groups go on, and the overlap decisions of the slot stay as
+out as zeros, and it writes nothing in its later symbols of that slot. From the next slot on, its streams discard
+and realign by the rule above. The other groups go on, and the overlap decisions of the slot stay as
 the table gives them, so a stopped PUSCH still drops a lower channel that overlaps it. One error is counted for
 each stop. When several streams of the PUSCH group fail in one symbol, which of them is counted is free.
 
@@ -461,8 +471,10 @@ the same time or later only delays the first slot. The copy that answers the req
 Resets
 ------
 
-Each domain is reset synchronously by its own synchronizer. A reset is asserted asynchronously and released
-after two edges of the domain's clock.
+Each domain has its own reset synchronizer, which asserts the reset asynchronously and releases it after two
+edges of the domain's clock. The domain's registers take the reset at the next clock edge. Every input ``tready``,
+``ifft_tvalid`` and ``ring_out_valid`` is a register ANDed with its domain's synchronized reset, so these outputs
+fall as soon as the reset is asserted, and are low from power-up while the reset is held.
 
 .. list-table::
    :header-rows: 1
@@ -476,13 +488,15 @@ after two edges of the domain's clock.
      - registers and shadow kept
    * - ``ring_rst_n`` low
      - working configuration and counters kept
-     - ``ring_out_valid`` low, input beats ignored, registers and shadow to reset values, status snapshot zero
+     - ``ring_out_valid`` low, input beats ignored, registers to reset values, status snapshot zero; the shadow
+       keeps its word, since every transfer loads it before its request
    * - after ``rst_n``
      - waits for the configuration copy and for a table, then aligns each stream as in resynchronization
      - serves the core's request
    * - after ``ring_rst_n``
-     - keeps running on its working copy, which changes only on a commit made after the ring leaves reset, or on
-       one that the core had already copied before the ring reset
+     - keeps running on its working copy, which changes only on a commit made after the ring leaves reset, on one
+       that the core had already copied before the ring reset, or on one whose transfer had begun when the ring
+       reset was asserted, which is then applied whole or not at all
      - resumes with reset values
 
 No port accepts a transfer while the logic behind it is in reset. The IFFT is expected to restart at the next

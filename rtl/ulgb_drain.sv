@@ -43,6 +43,7 @@ module ulgb_drain
   localparam logic [9:0] LAST_WORD = 10'(WORDS_PER_SYMBOL - 1);
 
   logic                       active;
+  logic                       output_valid;
   logic [9:0]                 word;
   logic                       buffer;
   logic [8:0]                 prb;
@@ -185,17 +186,17 @@ module ulgb_drain
   assign head_ready = |(head & captured);
   assign head_first = |(head & word_first);
   assign head_last = |(head & word_last);
-  assign output_enable = ifft_tready || !ifft_tvalid;
+  assign output_enable = ifft_tready || !output_valid;
   assign take = output_enable && head_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ifft_tvalid <= 1'b0;
+      output_valid <= 1'b0;
       ifft_tuser <= 1'b0;
       ifft_tlast <= 1'b0;
       head <= NUM_BANKS'(1);
     end else if (output_enable) begin
-      ifft_tvalid <= head_ready;
+      output_valid <= head_ready;
       ifft_tuser <= head_ready && head_first;
       ifft_tlast <= head_ready && head_last;
       if (head_ready) begin
@@ -203,6 +204,9 @@ module ulgb_drain
       end
     end
   end
+
+  // ifft_tvalid falls when the reset is asserted, not at the next edge
+  assign ifft_tvalid = output_valid && rst_n;
 
   // 8:1 mux with the zero mask
   always_comb begin
@@ -225,7 +229,7 @@ module ulgb_drain
     if (!rst_n) begin
       evt_symbol <= 1'b0;
     end else begin
-      evt_symbol <= ifft_tvalid && ifft_tready && ifft_tlast;
+      evt_symbol <= output_valid && ifft_tready && ifft_tlast;
     end
   end
 

@@ -1,6 +1,7 @@
 // Input FIFO of one stream. Each entry is loaded straight from the port through its own clock gate, so the port
 // side is only the gate enable and the entry flops. The head is read through a mux, and in_ready and out_valid
-// come from registers that are set from the occupancy one cycle ahead.
+// come from registers that are set from the occupancy one cycle ahead. in_ready is ANDed with the reset, so it
+// falls when the reset is asserted rather than at the next edge.
 module ulgb_in_fifo #(
   parameter int WIDTH = 134,
   parameter int DEPTH = 8
@@ -29,11 +30,15 @@ module ulgb_in_fifo #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
+  logic                    accepting;
   logic                    push;
   logic                    pop;
   logic [WIDTH-1:0]        storage [DEPTH];
 
-  assign push = in_valid && in_ready;
+  // The entries and pointers are reset at the next edge anyway, so push may use the register alone and keeps
+  // the reset out of the clock gate enables.
+  assign in_ready = accepting && rst_n;
+  assign push = in_valid && accepting;
   assign pop = out_valid && out_ready;
 
   // entries
@@ -64,7 +69,7 @@ module ulgb_in_fifo #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      in_ready <= 1'b0;
+      accepting <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       if (push) begin
@@ -77,14 +82,14 @@ module ulgb_in_fifo #(
 
       if (push && !pop) begin
         count <= count + 1'b1;
-        in_ready <= count != ALMOST_FULL_COUNT;
+        accepting <= count != ALMOST_FULL_COUNT;
         out_valid <= 1'b1;
       end else if (pop && !push) begin
         count <= count - 1'b1;
-        in_ready <= 1'b1;
+        accepting <= 1'b1;
         out_valid <= count != COUNT_BITS'(1);
       end else begin
-        in_ready <= count != FULL_COUNT;
+        accepting <= count != FULL_COUNT;
         out_valid <= count != '0;
       end
     end

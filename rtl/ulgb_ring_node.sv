@@ -128,17 +128,12 @@ module ulgb_ring_node
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       committed <= CFG_RESET;
-      cfg_shadow <= CFG_RESET;
       commit_queued <= 1'b0;
       cfg_setup <= 1'b0;
       cfg_req <= 1'b0;
     end else begin
       if (commit_write) begin
         committed <= working;
-      end
-
-      if (cfg_start) begin
-        cfg_shadow <= committed;
       end
 
       commit_queued <= commit_write || (commit_queued && !cfg_start);
@@ -149,6 +144,14 @@ module ulgb_ring_node
       end else if (cfg_ack_sync) begin
         cfg_req <= 1'b0;
       end
+    end
+  end
+
+  // The shadow crosses to the core under cfg_req, and a ring reset that falls as cfg_req rises can reach the
+  // shadow's flops and not the request's. So the shadow has no reset, and cfg_start loads it before every request.
+  always_ff @(posedge clk) begin
+    if (cfg_start) begin
+      cfg_shadow <= committed;
     end
   end
 
@@ -221,13 +224,18 @@ module ulgb_ring_node
     end
   end
 
+  logic beat_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_out_valid <= 1'b0;
+      beat_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      beat_valid <= ring_in_valid;
     end
   end
+
+  // ring_out_valid falls when the reset is asserted, not at the next edge
+  assign ring_out_valid = beat_valid && rst_n;
 
   always_ff @(posedge clk) begin
     ring_out_data <= beat;

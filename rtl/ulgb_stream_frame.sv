@@ -1,7 +1,8 @@
-// Framing of one input stream for the symbol being filled. At the first word owed in a slot it discards words
-// until a start of slot with the table's number, then it counts the owed words and checks tuser and tlast on
-// each. A framing error stops the stream until the next slot begins, and a start of slot that is not taken stays
-// at the head of the stream.
+// Framing of one input stream for the symbol being filled. From the start of each slot until the stream takes a
+// word, it discards words that are not a start of slot and starts of slot older than the table's, whether or not
+// the stream owes words yet. Once it owes words it takes a start of slot with the table's number, then counts the
+// owed words and checks tuser and tlast on each. A framing error stops the stream until the next slot begins, and
+// a start of slot that is not taken stays at the head of the stream.
 module ulgb_stream_frame (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +29,7 @@ module ulgb_stream_frame (
 );
 
   logic [10:0] remaining;
+  logic        slot_known;
   logic        align;
   logic [3:0]  slot_difference;
   logic        older;
@@ -45,10 +47,12 @@ module ulgb_stream_frame (
 
   assign active = remaining != 11'd0;
   assign final_word = remaining == 11'd1;
-  assign discard = align && (!in_user[0] || older);
+  assign discard = align && slot_known && (!in_user[0] || older);
   assign bad_start = in_user[0] && (!align || later);
 
-  assign in_ready = active && !group_abort && !bad_start && (discard || space);
+  // A stream that owes nothing yet still discards, so a start of slot that the block has passed cannot wait at
+  // the head until its 4-bit number looks later or current again.
+  assign in_ready = active ? !group_abort && !bad_start && (discard || space) : discard;
   assign take = in_valid && in_ready && !discard;
   assign take_last = take && final_word && in_last;
   assign error_now = (in_valid && active && !group_abort && bad_start) || (take && in_last != final_word);
@@ -56,6 +60,7 @@ module ulgb_stream_frame (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= '0;
+      slot_known <= 1'b0;
       align <= 1'b1;
       stopped <= 1'b0;
       error <= 1'b0;
@@ -63,6 +68,7 @@ module ulgb_stream_frame (
       error <= error_now;
 
       if (new_slot) begin
+        slot_known <= 1'b1;
         align <= 1'b1;
         stopped <= 1'b0;
       end else if (take) begin

@@ -97,7 +97,7 @@ reason = "configuration shadow, held from before cfg_req until cfg_ack returns; 
 scheme = "qualified"
 from = ["u_cfg_link.status"]
 to = ["u_ring_node.captured"]
-reason = "status snapshot, held from before stat_req until stat_ack returns; the ring captures it when the synchronized request arrives"
+reason = "status snapshot, loaded at the edge that raises stat_req and held until stat_ack returns; the ring captures it when the synchronized request arrives, no earlier than two ring_clk edges after the request, far past the 941 ps bound on its skew"
 
 # Asynchronous resets into their synchronizers
 [[crossing]]
