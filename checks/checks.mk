@@ -37,7 +37,7 @@ SPARE_CHANGE_COUNT    ?= eco/fix/change_count.tsv
 SPARE_MAP_USED        ?=
 SPARE_MAP_ARGS = --change-count $(SPARE_CHANGE_COUNT) \
   --max-transition $(SPARE_MAX_TRANSITION) --input-transition $(SPARE_INPUT_TRANSITION) \
-  --logic ring 'u_ring_node\.((working|committed|cfg_shadow)\[([7-9]|10)\]|ring_out_data\[0\]).*' \
+  --logic ring 'u_ring_node\.((working|committed)\[([7-9]|10)\]|ring_out_data\[0\]).*' \
   --logic overlap 'u_desc_engine\.(keep|overlap|range_valid)\[.*' 'u_cfg_link\.cfg\[([5-9]|10)\].*'
 
 CHECKS = utilization slvt_share hold_buffers clock_tree eco_population scan_shift spare_map

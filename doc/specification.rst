@@ -137,7 +137,11 @@ The ring node holds the shadow (``cfg_t``) and a request level ``cfg_req``. The 
 synchronizes ``cfg_req`` with a ``ulgb_sync``, copies the shadow into its pending set on the synchronized rising
 edge and raises ``cfg_ack``, which the ring node synchronizes. The ring node then drops ``cfg_req``, and
 ``u_cfg_link`` drops ``cfg_ack`` once it sees that. The shadow is held from before ``cfg_req`` rises until
-``cfg_ack`` is seen, so the bus is stable for at least two core cycles before it is copied. The core's request
+``cfg_ack`` is seen, so the bus is stable for at least two core cycles before it is copied. The words that cross
+under a request (the shadow and the status snapshot) have no reset, because a reset that reaches their flops and
+not the request's flop at the edge where the request rises would hand over reset values. Each transfer loads its
+word first, the shadow a ring cycle before ``cfg_req`` rises and the snapshot at the edge that raises
+``stat_req``. The core's request
 after a reset is a level ``cfg_want``, synchronized into the ring domain, held until a copy arrives. The ring node
 starts a transfer when it is idle and has a queued commit or sees ``cfg_want``.
 
@@ -154,8 +158,10 @@ Framing
 Each mapper checks its own stream, and ``u_ref_share`` the reference stream, by the rules of :doc:`interface`.
 The PUSCH group shares one ``pusch_abort`` pulse, which any of the three raises on a framing error. Both PUSCH
 mappers then unwind their marks in the current symbol (one PRB per cycle through the map port), answer ``done``,
-and skip the group's later symbols of the slot. ``u_ref_share`` likewise stops. Realignment at the next slot is
-per stream.
+and skip the group's later symbols of the slot. ``u_ref_share`` likewise stops. Realignment is per stream. Each
+``ulgb_stream_frame`` discards stale words from every slot start until its stream takes a word, whether or not the
+stream owes words in that slot, so a passed slot's start of slot never waits at a head for the stream's next
+allocation.
 
 Floorplan
 ---------
@@ -579,7 +585,8 @@ the PUSCH, so the grid should keep the PUSCH unless software ranks the PUCCH hig
 at its reset value and at equal levels. ``REVISION`` lets software tell the fix revision from the other two. The
 status counters keep wrapping, and no register or crossing is added.
 
-The reset value sits in the ring node's working, committed and shadow registers on ``ring_clk``, and the rank at
+The reset value sits in the ring node's working and committed registers on ``ring_clk`` (the shadow has no reset),
+and the rank at
 equal levels in the descriptor engine's overlap resolution on ``clk``. The core's own reset copy of the
 configuration in ``ulgb_cfg_link`` keeps 0x09. No slot begins before the first copy from the ring has replaced it
 (``cfg_ready``), so it is never used, and the fix leaves its gates alone.
@@ -595,15 +602,15 @@ input. The patched bench checks every changed behaviour through the ports, insid
 Gate-level change
 ~~~~~~~~~~~~~~~~~
 
-The layout takes the change from ``eco/fix/change.txt``, 51 gates written by hand on the registers of the RTL and
+The layout takes the change from ``eco/fix/change.txt``, 47 gates written by hand on the registers of the RTL and
 on named pins of the synthesized netlist. Each line gives the gate's function, the logic whose spares it draws on
 (``ring`` or ``overlap``), its output net and its inputs.
 
-- ``PRIORITY`` reset, 12 gates. Bits 10 and 7 of the working, committed and shadow registers (PUSCH level bit 1,
+- ``PRIORITY`` reset, 8 gates. Bits 10 and 7 of the working and committed registers (PUSCH level bit 1,
   PUCCH level bit 0) now reset to 1 and bits 9 and 8 to 0. Each register keeps its next state outside reset, so
   an OR2 with the ring domain's reset, or an AND2 with its complement, in front of the D pin is enough.
 - ``REVISION``, 8 gates. They take the ring node's own decode of a beat to execute here (``ring_in_valid``,
-  ``op[1]`` low and ``hop`` 0, on ``u_ring_node._0501_/Y``) and match the address bits ``ring_in_data[39:32]``
+  ``op[1]`` low and ``hop`` 0, on ``u_ring_node._0499_/Y``) and match the address bits ``ring_in_data[39:32]``
   against 0x09. The six zero bits go through two NOR2 gates and an AOI22 with its inputs in pairs, which works as a
   third NOR2. Two AND3 gates and a NAND2 combine the results, and an INVx2 carries the hit to an OR2 in front of
   bit 0 of the ring node's outgoing beat register. Without the fix that response carries zero data, so setting bit
@@ -641,15 +648,15 @@ each kind (the last column), and the spare map check judges the base against the
      - 4
      - 6, 6
    * - ``and3`` (AND3, AND2)
-     - 8
      - 6
-     - 14
-     - 24, 18
+     - 6
+     - 12
+     - 18, 18
    * - ``or3`` (OR3, OR2)
-     - 7
+     - 5
      - 1
-     - 8
-     - 21, 3
+     - 6
+     - 15, 3
    * - ``aoi22``
      - 1
      - 4
@@ -661,13 +668,13 @@ each kind (the last column), and the spare map check judges the base against the
      - 2
      - 0, 6
    * - all
-     - 20
+     - 16
      - 31
-     - 51
+     - 47
      -
 
 The overlap resolution's inverters and the ring node's AND3 cells set the density. A cluster holds two of each,
-so the overlap resolution needs at least 20 clusters within reach and the ring node's registers at least 12. A
+so the overlap resolution needs at least 20 clusters within reach and the ring node's registers at least 9. A
 plain 30 um grid puts fewer than that within reach of a block of logic a few tens of micrometres across, which is
 why the grid is denser there. The buffers that the fix adds in front of the nets it reads (see below) are not in
 this count.
@@ -786,7 +793,7 @@ DEF, netlist and GDS into ``build/udine_ulgb_fix/``.
 4. Every net of the layout that the change reads through a QN or a named pin goes through a spare BUFx2, the
    free one nearest to the net's driver, and the change's gates read the buffer's output (``fix_tap_N``). Without
    it a weak driver, such as a register's QN or a hold buffer, would see the wire to spares 10 to 30 um away and
-   pass 80 ps. These buffers are spares beyond the 51 gates, one for each such signal (17 for this change), drawn
+   pass 80 ps. These buffers are spares beyond the 47 gates, one for each such signal (17 for this change), drawn
    from the buffers within reach. Ports and the registers' old D nets are read directly.
 5. Pins are reconnected by database edits. Each gate drives a new net (``fix_NAME``). A gate that feeds a register
    takes over the register's D pin, and the register's old D net, which keeps its driver, becomes the gate's
@@ -815,12 +822,12 @@ with scan held off because the scan flops and chains come from the base's layout
 on the patched RTL and in gate simulation on the fix netlist, and checks the stepping's limits. Its ``[frozen]``
 table starts from the stepping's DEF, keeps the base layers, clock tree, pins, ports and outline, and lists M6 to
 M9 with their vias as frozen wiring. A goal holds ``nets_rerouted`` to the nets that the change touches, at most
-123:
+118:
 
-- the 51 nets that its gates drive and the 17 that its buffers drive,
-- 41 nets of the layout that it reads or whose register pin it takes over (the 17 buffered nets, the old D nets of
-  16 registers and the copies of the 8 address bits),
-- the tie-low nets of the 14 clusters whose spares it uses.
+- the 47 nets that its gates drive and the 17 that its buffers drive,
+- 37 nets of the layout that it reads or whose register pin it takes over (the 17 buffered nets, the old D nets of
+  12 registers and the copies of the 8 address bits),
+- the tie-low nets of the 17 clusters whose spares it uses.
 
 The project's checks, the clock tree's insertion and skew among them, run on the fix layout in the same target.
 The spare map check there lets the spares named in the fix's spare list (``reports/fix_spares.tsv``) be wired and

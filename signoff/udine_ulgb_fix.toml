@@ -120,13 +120,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode holds both synchronizers' outputs inactive, so the resets reach no register that shifts"
 
-# Only the nets that the change touches are routed again: the 51 nets that its gates drive and the 17 behind the
-# spare buffers through which it reads the layout, 41 nets of the layout that it reads or whose register pin it
-# takes over, and the tie-low nets of the 15 clusters whose spares it uses on release 1.4's stepping
+# Only the nets that the change touches are routed again: the 47 nets that its gates drive and the 17 behind the
+# spare buffers through which it reads the layout, 37 nets of the layout that it reads or whose register pin it
+# takes over, and the tie-low nets of the 17 clusters whose spares it uses on release 1.5's stepping
 # (eco/fix/change.txt, mapped by eco/fix/fix.tcl)
 [[goal]]
 figure = "nets_rerouted"
-max = 124
+max = 118
 
 [[goal]]
 figure = "setup_slack_ns"
