@@ -141,7 +141,7 @@ words, with ``tuser[0]`` high on the header and ``tlast`` high on the last word 
      - 0 PUSCH, 1 PUCCH, 2 SRS, 3 ignored entry
    * - 2
      - ``two_layers``
-     - PUSCH on two layers (PUSCH only)
+     - PUSCH on two layers (PUSCH only, ignored on other channels)
    * - 11:3
      - ``rb_start``
      - first PRB of the first hop
@@ -156,16 +156,16 @@ words, with ``tuser[0]`` high on the header and ``tlast`` high on the last word 
      - number of symbols
    * - 29
      - ``hop``
-     - intra-slot frequency hopping
+     - intra-slot frequency hopping, on every channel
    * - 38:30
      - ``rb_offset``
      - hop offset in PRBs
    * - 52:39
      - ``dmrs_mask``
-     - bit ``s`` set when symbol ``s`` is a DMRS symbol (PUSCH only)
+     - bit ``s`` set when symbol ``s`` is a DMRS symbol (PUSCH only, ignored on other channels)
    * - 53
      - ``ptrs``
-     - PTRS present, CP-OFDM (PUSCH only)
+     - PTRS present, CP-OFDM (PUSCH only, ignored on other channels)
    * - 63:54
      -
      - ignored
@@ -229,9 +229,10 @@ subcarrier order over the range. ``P`` is ``rb_len``.
 
 A DMRS symbol of PUSCH is one whose bit is set in ``dmrs_mask``. A PTRS symbol is a symbol of an entry with
 ``ptrs`` set that is not a DMRS symbol and for which ``(s - r) mod L`` is 0, where ``r`` is the latest DMRS symbol
-of the entry at or before ``s``, or ``sym_start`` when there is none (TS 38.211 section 6.4.1.2.1.1). ``K`` is 2 or
-4 and ``L`` is 1, 2 or 4 (``PUSCH_CFG``). ``ports`` is the number of PTRS ports, 2 only when ``PUSCH_CFG`` asks
-for two and the entry has ``two_layers``, else 1. Unused REs of a stream's last word in a symbol are ignored.
+of the entry at or before ``s``, or ``sym_start`` when there is none (TS 38.211 section 6.4.1.2.1.1). Bits of
+``dmrs_mask`` outside the entry's symbols are ignored. ``K`` is 2 or 4 and ``L`` is 1, 2 or 4 (``PUSCH_CFG``).
+``ports`` is the number of PTRS ports, 2 only when ``PUSCH_CFG`` asks for two and the entry has ``two_layers``,
+else 1. Unused REs of a stream's last word in a symbol are ignored.
 
 PUSCH in data symbols
 ~~~~~~~~~~~~~~~~~~~~~
@@ -302,11 +303,18 @@ next table if that table has been received whole. Otherwise it waits, counts a l
 more until the table is complete. While waiting, the drain still sends the symbols that are already built.
 
 The fill of a symbol starts once the previous symbol's buffer is full and a buffer is free. A symbol turns full
-at the clock edge at which its last write is stored in the bank input register. When the drain is idle and
-``ifft_tready`` is high, that symbol's first beat (``ifft_tvalid`` and ``ifft_tuser`` high) is presented from the
-sixth rising edge after the edge at which it turned full. The five-edge read path (request to port) fixes that
-figure. Within a symbol, beats follow at one per cycle while ``ifft_tready`` is high. Between two symbols the
-stream pauses for a few cycles, because a new symbol's first reads wait until the previous symbol's last three
+at the latest of these clock edges:
+
+- the edge at which its last write is stored in the bank input register,
+- the edge at which the last word of its dropped and rejected channels is taken on ``pusch0_``, ``pusch1_``,
+  ``pucch_`` or ``srs_``,
+- the edge after the one at which the last ``ref_`` word of its dropped or rejected PUSCH is taken.
+
+When the drain is idle and ``ifft_tready`` is high, that symbol's first beat (``ifft_tvalid`` and ``ifft_tuser``
+high) is presented from the sixth rising edge after the edge at which it turned full. The five-edge read path
+(request to port) fixes that figure. Within a symbol, beats follow at one per cycle while ``ifft_tready`` is high.
+Between two symbols the stream pauses for at most four cycles (``ifft_tvalid`` low) when the next symbol is already
+full and ``ifft_tready`` stays high, because a new symbol's first reads wait until the previous symbol's last three
 words have left their banks' capture registers.
 
 Throughput
@@ -320,7 +328,7 @@ Framing checks and resynchronization
 ------------------------------------
 
 Every stream is checked against the table. A stream is expected to show ``tuser[0]`` with the table's slot
-number on the first word it sends for that slot, ``tuser`` zero on every other word, and ``tlast`` exactly on the
+number on the first word it sends for that slot, ``tuser[0]`` low on every other word, and ``tlast`` exactly on the
 last word of each channel-symbol. The three PUSCH streams (``pusch0_``, ``pusch1_``, ``ref_``) form one group, and
 ``pucch_`` and ``srs_`` are groups of their own.
 
@@ -342,7 +350,10 @@ sent later can be judged later or current.
 A framing error is a ``tlast`` missing on the expected last word, a ``tlast`` on any other word, a start of slot
 where none is expected, or a later slot at alignment. The word with the wrong ``tlast`` is taken. An unexpected
 start of slot is left at the head of its stream. On a framing error the channel group stops for the rest of the
-slot. The PRBs that the group had marked in the symbol being filled are unmarked, so its part of that symbol goes
+slot. Which of that symbol's words the group's other streams have taken when it stops is free, and they take no
+more words of that slot. A stream of the group that has taken no word of the slot yet still discards the words at
+its head that are not a start of slot, and older starts of slot, by the rule above. The PRBs that the group had
+marked in the symbol being filled are unmarked, so its part of that symbol goes
 out as zeros, and it writes nothing in its later symbols of that slot. From the next slot on, its streams discard
 and realign by the rule above. The other groups go on, and the overlap decisions of the slot stay as
 the table gives them, so a stopped PUSCH still drops a lower channel that overlaps it. One error is counted for
@@ -436,7 +447,8 @@ told apart only by their position, so the block has no strap pins.
      - ``STAT_FLAGS``
      - RO
      - 00000000
-     - 4:0 framing error seen on pusch0, pusch1, ref, pucch, srs; 5 waiting for a table
+     - 4:0 framing error seen on pusch0, pusch1, ref, pucch, srs; 5 waiting for a late table (0 until the first
+       slot after a core reset)
    * - 0x09
      - ``REVISION``
      - RO
@@ -451,17 +463,25 @@ TS 38.213 (section 9) have the UE carry the UCI on the PUSCH, so the fix revisio
 ranks the PUCCH higher. A write to ``REVISION`` is ignored, and its response carries 00000001.
 
 The status registers show a snapshot of counters kept in the core. The counters start at zero at a core reset and
-wrap. Snapshots are taken and sent continuously, so a status register trails the core by a few ring cycles.
+wrap. Snapshots are taken and sent continuously, so a status register trails the core by at most ten ring cycles. A
+read that the node executes ten or more ring cycles after a counter or flag changes in the core shows the change.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``PRIORITY`` and ``PUSCH_CFG`` are working registers of the ring domain and do not reach the core by themselves. A
 write to ``COMMIT`` copies both into a shadow set and starts a transfer to the core. The shadow does not change
-until the core has acknowledged the transfer, and a commit made meanwhile starts another transfer when the first
-ends. The core copies the shadow into a pending set within a few core cycles of the transfer's start, and applies
+until the core has acknowledged the transfer. A commit made meanwhile takes the working registers as they are at
+its write, and one transfer of the latest such commit starts when the first ends. The core copies the shadow into a
+pending set within a few core cycles of the transfer's start, and applies
 the pending set in one cycle at the start of the next slot, before it works out that slot's symbol 0. Fields
 written across a slot boundary therefore never take effect apart, as long as one commit follows them.
+
+``K``, ``L`` and the PTRS port count change the numbers of words that ``pusch0_``, ``pusch1_`` and ``ref_`` must
+send, so software lines such a change up with the slot that first uses it. It holds back that slot's table until
+``STAT_FLAGS`` bit 5 reads 1 in a read made at least eleven ring cycles after the previous table was sent whole,
+then commits, and sends the table once ``COMMIT`` reads 0. An earlier read can still show the wait for the
+previous table.
 
 After a core reset the core asks for the shadow and holds its first slot until the copy arrives. It takes a
 table meanwhile. The request is
@@ -483,8 +503,8 @@ fall as soon as the reset is asserted, and are low from power-up while the reset
      - Core domain
      - Ring domain
    * - ``rst_n`` low
-     - every input ``tready`` and ``ifft_tvalid`` low; FIFOs, tables, buffers, PRB map, counters and working
-       configuration cleared; a symbol being sent is cut short without ``ifft_tlast``
+     - every input ``tready`` and ``ifft_tvalid`` low; FIFOs, tables, buffers, PRB map, counters, status flags
+       and working configuration cleared; a symbol being sent is cut short without ``ifft_tlast``
      - registers and shadow kept
    * - ``ring_rst_n`` low
      - working configuration and counters kept
