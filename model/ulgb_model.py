@@ -40,6 +40,10 @@ class Word(NamedTuple):
     last: bool = False
     user: int = 0
 
+    # The source keeps within the window of slots by holding the word until the first IFFT beat of this table
+    # (an index among the processed tables), -1 for no hold. A word is never sent ahead of the words before it.
+    release: int = -1
+
     @property
     def start_of_slot(self):
         return bool(self.user & 1)
@@ -449,37 +453,56 @@ class StreamEnded(Exception):
     """A stream ran out of words that the table owes, so the block would wait for ever."""
 
 
+def window_release(slot_sequence, table_sequences):
+    """Table index at whose first IFFT beat a source may send its start of a slot, from slot numbers not wrapped.
+
+    The start of slot n waits for the first beat of slot n - 7, or of the first later slot that has a table, and
+    needs no wait when slot n - 7 comes before the first table.
+    """
+    earliest = slot_sequence - (SLOT_NUMBERS // 2 - 1)
+    if earliest < table_sequences[0]:
+        return -1
+    for index, sequence in enumerate(table_sequences):
+        if sequence >= earliest:
+            return index
+    return len(table_sequences)
+
+
 class StreamReader:
-    def __init__(self, name, words):
+    def __init__(self, name, words, position=0):
         self.name = name
         self.words = list(words)
-        self.position = 0
+        self.position = position
         self.current_slot = None
+        self.release = []
+        latest = -1
+        for word in self.words:
+            latest = max(latest, word.release)
+            self.release.append(latest)
 
     def peek(self):
         if self.position >= len(self.words):
             raise StreamEnded(f"{self.name} ended at word {self.position}")
         return self.words[self.position]
 
-    def align(self, slot):
-        while True:
-            word = self.peek()
-            if word.start_of_slot:
-                age = (word.slot - slot) % SLOT_NUMBERS
-                if age == 0:
-                    return
-                if age < SLOT_NUMBERS // 2:
-                    raise FramingError(self.name, f"later slot {word.slot} at alignment to {slot}")
+    def begin_slot(self, slot, slot_index):
+        """Discard words that are not a start of slot, and starts of an older slot, up to the first current or later start.
+
+        Words that the source holds past the first IFFT beat of this slot are not there to discard yet.
+        """
+        while self.position < len(self.words) and self.release[self.position] <= slot_index:
+            word = self.words[self.position]
+            if word.start_of_slot and (word.slot - slot) % SLOT_NUMBERS < SLOT_NUMBERS // 2:
+                return
             self.position += 1
 
     def read(self, count, slot_index, slot):
         words = []
         for index in range(count):
             first_of_slot = self.current_slot != slot_index
-            if first_of_slot:
-                self.align(slot)
-
             word = self.peek()
+            if first_of_slot and word.slot != slot:
+                raise FramingError(self.name, f"later slot {word.slot} at alignment to {slot}")
             if word.start_of_slot and not first_of_slot:
                 raise FramingError(self.name, f"unexpected start of slot at word {self.position}")
             self.position += 1
@@ -554,19 +577,30 @@ class Result:
     tables: list = field(default_factory=list)
 
 
-def run(desc_words, configs, streams):
-    """Run tables and streams through the block; configs give the configuration of each processed table."""
+def run(desc_words, configs, streams, restart=None):
+    """Run tables and streams through the block; configs give the configuration of each processed table.
+
+    restart is a core reset ahead of a table: the table's index and the word at which each stream stands then.
+    The result then holds that table's slot and the later ones.
+    """
     tables, table_errors = read_tables(desc_words)
     if len(configs) < len(tables):
         raise ValueError(f"{len(tables)} tables but {len(configs)} configurations")
 
     result = Result(tables=tables)
     result.status.table_errors = table_errors
-    readers = {name: StreamReader(name, streams.get(name, [])) for name in STREAMS}
+    first_table, positions = restart or (0, {})
+    readers = {name: StreamReader(name, streams.get(name, []), positions.get(name, 0)) for name in STREAMS}
 
     for slot_index, table in enumerate(tables):
+        if slot_index < first_table:
+            continue
         config = configs[slot_index]
         stopped = set()
+
+        # every stream, owing words or not, drops what the block has passed
+        for reader in readers.values():
+            reader.begin_slot(table.slot, slot_index)
 
         for symbol in range(SYMBOLS_PER_SLOT):
             plan = plan_symbol(table, symbol, config)

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from ulgb_model import (  # noqa: E402
     Config, Entry, PTRS, PUCCH, PUSCH, SRS, STREAMS, Table, WORDS_PER_SYMBOL, Word,
-    allocate, join_word, plan_symbol, ptrs_prbs, run, split_word, words_owed,
+    allocate, join_word, plan_symbol, ptrs_prbs, run, split_word, window_release, words_owed,
 )
 
 
@@ -232,6 +232,77 @@ def test_table_errors():
     assert result.status.table_errors == 3
     assert len(result.tables) == 1 and result.tables[0].slot == 6
     assert beat(result, 0, 0, 1).layer0 == 0x62
+
+
+# Resynchronization at every slot start
+
+def srs_run(slots, srs_slots, lost=(), restart=None):
+    """Tables of SRS on PRB 0 in symbol 0 for the SRS slots and empty ones otherwise, the lost ones with a bad header."""
+    entry = Entry(channel=SRS, rb_start=0, rb_len=1, sym_count=1)
+    table_slots = [slot for slot in slots if slot not in lost]
+    desc = []
+    srs = []
+    for slot in slots:
+        entries = [entry] if slot in srs_slots else []
+        words = table_words(slot % 16, entries)
+        if slot in lost:
+            words[0] = words[0]._replace(data=words[0].data ^ 1)
+        desc += words
+        if slot in srs_slots:
+            release = window_release(slot, table_slots)
+            words = channel_symbol([0x100 * slot + word for word in range(3)], slot=slot % 16)
+            srs += [word._replace(release=release) for word in words]
+    kept = len(slots) - len(lost)
+    return run(desc, [Config()] * kept, {"srs": srs}, restart=restart)
+
+
+def test_lost_table_start_discarded_before_later_slot():
+    result = srs_run(range(12), {1, 11}, lost={1})
+    assert result.status.table_errors == 1
+    assert result.status.frame_errors == 0
+    assert beat(result, 10, 0, 0).layer0 == 0xB00
+
+
+def test_lost_table_sixteen_slots_apart():
+    result = srs_run(range(18), {1, 17}, lost={1})
+    assert result.status.frame_errors == 0
+    assert beat(result, 16, 0, 2).layer0 == 0x1102
+
+
+def test_idle_stream_realigns_after_core_reset():
+    # core reset in SRS slot 1, so its words are all still in the stream when slot 3 begins
+    result = srs_run(range(12), {1, 11}, restart=(3, {"srs": 0}))
+    assert result.status.frame_errors == 0
+    assert result.status.symbols == 14 * 9
+    assert beat(result, 11 - 3, 0, 1).layer0 == 0xB01
+
+
+def test_current_start_on_idle_stream_discarded_at_next_slot():
+    entry = Entry(channel=PUCCH, rb_start=2, rb_len=1, sym_count=1)
+    desc = table_words(4, []) + table_words(5, [entry])
+    pucch = channel_symbol([0x41, 0x42, 0x43], slot=4) + channel_symbol([0x51, 0x52, 0x53], slot=5)
+    result = run(desc, [Config()] * 2, {"pucch": pucch})
+    assert result.status.frame_errors == 0
+    assert beat(result, 1, 0, 6).layer0 == 0x51
+
+
+def test_unexpected_start_dropped_at_next_slot():
+    # a start numbered 9 ahead inside slot 0 is left at the head, then passed at slot 1 and not judged at slot 2
+    entry = Entry(channel=SRS, rb_start=0, rb_len=1, sym_count=1)
+    desc = table_words(0, [entry]) + table_words(1, []) + table_words(2, [entry])
+    srs = [Word(0x01, user=1), Word(0x02, user=1 | 9 << 1), Word(0x03, last=True)]
+    srs += channel_symbol([0x21, 0x22, 0x23], slot=2)
+    result = run(desc, [Config()] * 3, {"srs": srs})
+    assert result.status.frame_errors == 1
+    assert beat(result, 0, 0, 0).layer0 == 0
+    assert beat(result, 2, 0, 0).layer0 == 0x21
+
+
+def test_window_release():
+    assert window_release(3, [0, 1, 2, 3]) == -1
+    assert window_release(7, [0, 1, 2, 3]) == 0
+    assert window_release(9, [0, 2, 3]) == 1
+    assert window_release(17, [0, 2, 3]) == 3
 
 
 def test_status_registers():
