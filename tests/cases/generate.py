@@ -10,8 +10,8 @@ CASES_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(CASES_DIRECTORY, "..", "..", "model"))
 
 from ulgb_model import (  # noqa: E402
-    GROUPS, IGNORED, PRBS, PUCCH, PUSCH, SRS, STREAMS, SYMBOLS_PER_SLOT,
-    Config, Entry, Table, Word, plan_symbol, run, words_owed,
+    GROUPS, IGNORED, PRBS, PUCCH, PUSCH, SLOT_NUMBERS, SRS, STREAMS, SYMBOLS_PER_SLOT, WORDS_PER_SYMBOL,
+    Config, Entry, Table, Word, plan_symbol, run, window_release, words_owed,
 )
 
 DEFAULT = Config()
@@ -39,12 +39,18 @@ def random_word(rng, stream):
     return data
 
 
-def play_sources(tables, configs, rng):
-    """Return the words that each source sends, and where each channel-symbol sits in its stream."""
+def play_sources(tables, configs, rng, lost=()):
+    """Return the words that each source sends, and where each channel-symbol sits in its stream.
+
+    The tables follow each other slot by slot, and the sources send the words of a lost table too. Each slot's
+    words carry the release of its start of slot, so that the source keeps within the window of slots.
+    """
     streams = {name: [] for name in STREAMS}
     layout = {}
+    table_sequences = [index for index in range(len(tables)) if index not in lost]
 
     for slot_index, (table, config) in enumerate(zip(tables, configs)):
+        release = window_release(slot_index, table_sequences)
         started = set()
         for symbol in range(SYMBOLS_PER_SLOT):
             plan = plan_symbol(table, symbol, config)
@@ -57,16 +63,17 @@ def play_sources(tables, configs, rng):
                         if stream not in started:
                             user = 1 | table.slot << 1
                             started.add(stream)
-                        word = Word(random_word(rng, stream), last=index == count - 1, user=user)
+                        word = Word(random_word(rng, stream), last=index == count - 1, user=user, release=release)
                         streams[stream].append(word)
 
     return streams, layout
 
 
-def descriptor_words(tables, rng, ignored_bits):
+def descriptor_words(tables, rng, ignored_bits, lost=()):
+    """Tables in slot order. A lost table's header has a slot field one above its tuser[4:1]."""
     words = []
-    for table in tables:
-        header = table.slot | len(table.entries) << 4
+    for slot_index, table in enumerate(tables):
+        header = (table.slot + int(slot_index in lost)) % SLOT_NUMBERS | len(table.entries) << 4
         if ignored_bits:
             header |= rng.getrandbits(53) << 11
         words.append(Word(header, last=not table.entries, user=1 | table.slot << 1))
@@ -135,16 +142,44 @@ def ifft_line(beat):
     return f"{value:065x}" if value else "0"
 
 
-def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=False):
+def window_lines(streams, slots):
+    """Words that each source may offer before the first IFFT beat, and once each table's first beat has gone."""
+    lines = []
+    for table_index in range(-1, slots):
+        limits = []
+        for stream in STREAMS:
+            words = streams[stream]
+            held = [index for index, word in enumerate(words) if word.release > table_index]
+            limits.append(held[0] if held else len(words))
+        lines.append("".join(f"{limit:08x}" for limit in limits))
+    return lines
+
+
+def check_restart(name, desc, configs, streams, result, restart):
+    """The bench checks the slots after a core reset against the run without it, so both must agree."""
+    first_table, positions = restart
+    resumed = run(desc, configs, streams, restart=restart)
+    first_beat = first_table * SYMBOLS_PER_SLOT * WORDS_PER_SYMBOL
+    if resumed.beats != result.beats[first_beat:] or resumed.status.frame_errors != result.status.frame_errors:
+        raise ValueError(f"{name}: the slots after the core reset differ from the run without it")
+
+
+def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=False, lost=(), restart=None):
+    for index, table in enumerate(tables[1:], start=1):
+        if table.slot != (tables[0].slot + index) % SLOT_NUMBERS:
+            raise ValueError(f"{name}: table {index} is not the slot after table {index - 1}")
     rng = random.Random(seed)
-    streams, layout = play_sources(tables, configs, rng)
+    streams, layout = play_sources(tables, configs, rng, lost)
     if fault:
         fault(streams, layout)
-    desc = descriptor_words(tables, rng, ignored_bits)
+    desc = descriptor_words(tables, rng, ignored_bits, lost)
 
+    configs = [config for index, config in enumerate(configs) if index not in lost]
     result = run(desc, configs, streams)
     if len(result.tables) != len(configs):
         raise ValueError(f"{name}: {len(result.tables)} tables processed for {len(configs)} configurations")
+    if restart:
+        check_restart(name, desc, configs, streams, result, restart)
 
     folder = os.path.join(CASES_DIRECTORY, name)
     os.makedirs(folder, exist_ok=True)
@@ -158,6 +193,7 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
         write_lines(os.path.join(folder, f"{stream}.hex"), lines)
     write_lines(os.path.join(folder, "ifft.hex"), [ifft_line(beat) for beat in result.beats])
     write_lines(os.path.join(folder, "status.hex"), [f"{value:08x}" for value in result.status.registers()])
+    write_lines(os.path.join(folder, "window.hex"), window_lines(streams, len(configs)))
 
     generated = (
         "Every file here is written by tests/cases/generate.py with a fixed seed, from compliant sources "
@@ -509,8 +545,99 @@ PUSCH tell the slots' configurations apart.
     write_case("ring_reset", about, tables, configs, seed=11, ignored_bits=True)
 
 
+# Resynchronization after a lost table, a core reset and an unexpected start of slot
+
+RESYNC_CONFIG = Config(priority=0x06)
+
+
+def resync_tables(first_slot, slots, srs_slots=(), two_layer_slots=()):
+    tables = []
+    for index in range(slots):
+        entries = [pusch(two_layers=int(index in two_layer_slots), rb_start=0, rb_len=20, sym_count=14)]
+        if index in srs_slots:
+            entries.append(srs(rb_start=100, rb_len=8, sym_start=12, sym_count=2))
+        tables.append(Table((first_slot + index) % 16, entries))
+    return tables
+
+
+def lost_table_10():
+    tables = resync_tables(3, 13, srs_slots=(1, 11))
+    about = """
+Thirteen slots (slot numbers 3 to 15) with PRIORITY 0x06 and PUSCH_CFG 0. Every slot has a one-layer PUSCH on
+PRBs 0 to 19 in all 14 symbols, and slots 1 and 11 add SRS on PRBs 100 to 107 in symbols 12 and 13. The header of
+slot 1's table has a slot field one above its tuser[4:1], so the block discards the table and counts a table
+error, while the SRS source sends that slot's words all the same. The block must drop them at the start of the
+next slot, since its start of slot is older then. Ten slots later it would read as a later slot and stop SRS in
+slot 11.
+"""
+    write_case("lost_table_10", about, tables, [RESYNC_CONFIG] * len(tables), seed=12, lost=(1,))
+
+
+def lost_table_16():
+    tables = resync_tables(5, 19, srs_slots=(1, 17))
+    about = """
+Nineteen slots (slot numbers 5 to 15, then 0 to 7) with the tables of lost_table_10, and SRS in slots 1 and 17,
+sixteen slots apart, so both SRS starts of slot carry slot number 6. Slot 1's table is lost as in lost_table_10
+and its SRS words are sent. SRS in slot 17 must carry that slot's own words, which holds only if the words of the
+lost slot were dropped at a slot start that came before.
+"""
+    write_case("lost_table_16", about, tables, [RESYNC_CONFIG] * len(tables), seed=13, lost=(1,))
+
+
+def lost_table_pusch1():
+    tables = resync_tables(3, 13, two_layer_slots=(1, 11))
+    about = """
+Thirteen slots (slot numbers 3 to 15) with PRIORITY 0x06, each with a PUSCH on PRBs 0 to 19 in all 14 symbols, on
+two layers in slots 1 and 11 and on one layer in the others, so pusch1 owes words in those two slots alone. Slot
+1's table is lost as in lost_table_10 and all three PUSCH sources send its words. pusch1 must drop them at the
+next slot start, although it owes nothing until slot 11, where an older start of slot read as later would stop the
+whole PUSCH group.
+"""
+    write_case("lost_table_pusch1", about, tables, [RESYNC_CONFIG] * len(tables), seed=14, lost=(1,))
+
+
+def unexpected_start():
+    tables = resync_tables(9, 4, srs_slots=(0, 2))
+
+    def fault(streams, layout):
+        first, _ = layout[(0, 12, "srs")]
+        streams["srs"].insert(first + 1, Word(JUNK_DATA, user=1 | (9 + 9) % 16 << 1))
+
+    about = """
+Four slots (slot numbers 9 to 12) with PRIORITY 0x06, a one-layer PUSCH on PRBs 0 to 19 in every slot and SRS on
+PRBs 100 to 107 in symbols 12 and 13 of slots 0 and 2. The SRS source puts a start of slot numbered 2, nine slots
+ahead, as the second word of slot 0's symbol 12. It is a framing error, so SRS of slot 0 goes out as zeros, and
+the start is left at the head of the stream. At the start of slot 1 it reads as older and is dropped with the
+rest of slot 0's SRS words, so SRS of slot 2 is written. Judged at slot 2 it would read as a later slot.
+"""
+    write_case("unexpected_start", about, tables, [RESYNC_CONFIG] * len(tables), seed=15, fault=fault)
+
+
+def reset_stale():
+    tables = resync_tables(3, 13, srs_slots=(1, 11))
+
+    # the core reset may find each stream anywhere in slot 1, and from its start the most words are left over
+    def first_words(streams, layout):
+        positions = {}
+        for stream in STREAMS:
+            places = [first for (slot, _, name), (first, _) in layout.items() if slot == 1 and name == stream]
+            positions[stream] = min(places, default=len(streams[stream]))
+        return positions
+
+    rng = random.Random(16)
+    streams, layout = play_sources(tables, [RESYNC_CONFIG] * len(tables), rng)
+    about = """
+Thirteen slots (slot numbers 3 to 15) with the tables of lost_table_10, none lost, for the core reset run
+(+test=resync_reset), which resets the core for 20 cycles in symbol 5 of slot 1 and restarts at slot 3. The SRS
+source holds slot 1's words until the reset has ended, so they stand at the head of the stream after it. The
+block must drop them at the start of slot 3, the first slot after the reset, or they would stop SRS in slot 11.
+"""
+    write_case("reset_stale", about, tables, [RESYNC_CONFIG] * len(tables), seed=16,
+               restart=(3, first_words(streams, layout)))
+
+
 CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split, reset_flags,
-         map_groups, ring_reset)
+         map_groups, ring_reset, lost_table_10, lost_table_16, lost_table_pusch1, unexpected_start, reset_stale)
 
 
 def main():
