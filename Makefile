@@ -31,7 +31,7 @@ SYNTH_DONT_USE = DFFHQx4* DFFLQx4* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_NETLIST = $(RESULTS_DIR)/1_synth.v
 SYNTH_SDC     = $(RESULTS_DIR)/1_synth.sdc
 
-.PHONY: all synth equivalence early ci-flow ci FORCE
+.PHONY: all synth equivalence early ci-flow ci bench-faults FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -52,6 +52,10 @@ early: $(PLACED_DEF) | $(LOGS_DIR)
 	  status=$$?; grep -E "^(PASS|FAIL|N/A) |^ +(fail|note)|^SIGNOFF" $(LOGS_DIR)/early.log; exit $$status
 
 ci-flow: synth place equivalence early
+
+# Testbench runs on RTL beyond design.json's twelve: resynchronization, reset edges and the shadow's reset
+bench-faults:
+	OUT=build/bench_faults bash tests/bench_faults.sh
 
 # Every check of a landing: model, vectors, sign-off of the function, the flow to placement and its checks
 ci:

@@ -31,6 +31,7 @@ step internal_checks env OUT="$OUT/internal_checks" bash tests/internal_checks.s
 step gating_checks env OUT="$OUT/gating" JOBS=4 bash tests/gating/run.sh
 step sram_edges_gated python3 tests/power/sram_edges.py --out "$OUT/sram_edges" --gated
 step map_groups_case env OUT="$OUT/map_groups" bash tests/internal_checks.sh "+test=mixed +case=map_groups"
+step bench_faults make bench-faults
 step formal_word_mapper_unwind sby -f tests/formal/word_mapper_unwind.sby -d "$OUT/word_mapper_unwind"
 step formal_pucch_align sby -f tests/formal/pucch_align.sby --prefix "$OUT/pucch_align"
 step formal_pusch_abort sby -j 4 -f tests/formal/pusch_abort.sby --prefix "$OUT/pusch_abort"
@@ -43,6 +44,7 @@ step floorplan_check make floorplan-check
 step equivalence make equivalence
 step early_signoff make early
 step fix_function make fix-function
+step fix_bench_faults make fix-bench-faults
 step fix_early_signoff make fix-early
 step fix_gating make fix-gating
 

@@ -8,10 +8,10 @@ module udine_ulgb_tb;
   localparam int WORDS_PER_SYMBOL = 819;
   localparam int SYMBOLS_PER_SLOT = 14;
   localparam int BEATS_PER_SLOT = WORDS_PER_SYMBOL * SYMBOLS_PER_SLOT;
-  localparam int MAX_BEATS = 131072;
+  localparam int MAX_TABLES = 32;
+  localparam int MAX_BEATS = MAX_TABLES * BEATS_PER_SLOT;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_DESC_WORDS = 4096;
-  localparam int MAX_TABLES = 16;
 
   // ring registers
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -196,6 +196,9 @@ module udine_ulgb_tb;
 
   bit ring_checks_on = 1'b0;
   int stream_limit = 0;
+  int window_limit [0:4];
+  int hold_limit [0:4];
+  int source_limit [0:4];
   int desc_limit = 0;
   int gap_percent = 0;
   logic scramble_user = 1'b0;
@@ -210,7 +213,7 @@ module udine_ulgb_tb;
     .tdata         (pusch0_tdata),
     .tlast         (pusch0_tlast),
     .tuser         (pusch0_tuser),
-    .limit         (stream_limit),
+    .limit         (source_limit[PUSCH0]),
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd11),
     .scramble_user (scramble_user),
@@ -224,7 +227,7 @@ module udine_ulgb_tb;
     .tdata         (pusch1_tdata),
     .tlast         (pusch1_tlast),
     .tuser         (pusch1_tuser),
-    .limit         (stream_limit),
+    .limit         (source_limit[PUSCH1]),
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd22),
     .scramble_user (scramble_user),
@@ -238,7 +241,7 @@ module udine_ulgb_tb;
     .tdata         (ref_tdata),
     .tlast         (ref_tlast),
     .tuser         (ref_tuser),
-    .limit         (stream_limit),
+    .limit         (source_limit[REF]),
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd33),
     .scramble_user (scramble_user),
@@ -252,7 +255,7 @@ module udine_ulgb_tb;
     .tdata         (pucch_tdata),
     .tlast         (pucch_tlast),
     .tuser         (pucch_tuser),
-    .limit         (stream_limit),
+    .limit         (source_limit[PUCCH]),
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd44),
     .scramble_user (scramble_user),
@@ -266,7 +269,7 @@ module udine_ulgb_tb;
     .tdata         (srs_tdata),
     .tlast         (srs_tlast),
     .tuser         (srs_tuser),
-    .limit         (stream_limit),
+    .limit         (source_limit[SRS]),
     .gap_percent   (gap_percent),
     .seed          (seed + 32'd55),
     .scramble_user (scramble_user),
@@ -296,16 +299,34 @@ module udine_ulgb_tb;
     .ring_out_data  (ring_out_data)
   );
 
+  // A source offers a word once the run lets it, the window of slots allows it and no test holds it back.
+  always_comb begin
+    for (int s = 0; s < 5; s++) begin
+      source_limit[s] = stream_limit;
+      if (window_limit[s] < source_limit[s]) begin
+        source_limit[s] = window_limit[s];
+      end
+      if (hold_limit[s] < source_limit[s]) begin
+        source_limit[s] = hold_limit[s];
+      end
+    end
+  end
+
   //--------------------------------------------------------------------------------------------------------------
   // run settings and case files
 
   string test_name = "workload";
+  int reset_offset_ps = 350;
   string case_name = "";
   int ready_mode = 0;
 
   logic [31:0] counts [0:7];
   logic [63:0] slot_config [0:MAX_TABLES-1];
   logic [31:0] expected_status [0:6];
+
+  // words that each source may offer before the first IFFT beat (line 0) and once table k's first beat has gone
+  logic [159:0] window_words [0:MAX_TABLES];
+  int begun_table = -1;
   logic [259:0] expected_beats [0:MAX_BEATS-1];
 
   int n_desc = 0;
@@ -524,6 +545,9 @@ module udine_ulgb_tb;
         fail($sformatf("ifft beat beyond the %0d expected ones", n_beats));
       end
       check_beat(index);
+      if (index % BEATS_PER_SLOT == 0 && index / BEATS_PER_SLOT > begun_table) begin
+        begun_table <= index / BEATS_PER_SLOT;
+      end
       beats_checked <= beats_checked + 1;
       next_beat <= index + 1;
       last_beat_cycle <= cycle;
@@ -555,6 +579,12 @@ module udine_ulgb_tb;
       note($sformatf("core reset: output restarts at table %0d (slot number %0d)", k, slot_number));
     end
   endtask
+
+  always_comb begin
+    for (int s = 0; s < 5; s++) begin
+      window_limit[s] = int'(window_words[begun_table + 1][32 * (4 - s) +: 32]);
+    end
+  end
 
   //--------------------------------------------------------------------------------------------------------------
   // fill_cycles figure
@@ -790,6 +820,16 @@ module udine_ulgb_tb;
     $readmemh(case_file("status.hex"), expected_status);
     require_file(case_file("ifft.hex"));
     $readmemh(case_file("ifft.hex"), expected_beats);
+    require_file(case_file("window.hex"));
+    foreach (window_words[i]) begin
+      window_words[i] = '1;
+    end
+    $readmemh(case_file("window.hex"), window_words);
+    for (int i = 0; i <= n_slots; i++) begin
+      if ($isunknown(window_words[i]) || window_words[i] == '1) begin
+        fail($sformatf("window.hex has no line for table %0d", i - 1));
+      end
+    end
     for (int i = 0; i < n_slots; i++) begin
       if ($isunknown(slot_config[i]) || slot_config[i] == '1) begin
         fail($sformatf("config.hex has no line for slot %0d", i));
@@ -812,11 +852,12 @@ module udine_ulgb_tb;
     u_desc.load(case_file("desc.hex"), n_desc, ok);
     if (!ok) fail({"cannot load ", case_file("desc.hex")});
 
-    // tables start at a header, tuser[0] high
+    // Tables start at a header, tuser[0] high. A header whose slot field differs from its tuser[4:1] begins a
+    // table that the block discards, and goes out with the table before it.
     n_tables = 0;
     for (int i = 0; i < n_desc; i++) begin
       desc_word = u_desc.word(i);
-      if (desc_word[64] && n_tables < MAX_TABLES) begin
+      if (desc_word[64] && desc_word[3:0] == desc_word[68:65] && n_tables < MAX_TABLES) begin
         table_start[n_tables] = i;
         table_slot[n_tables] = int'(desc_word[68:65]);
         n_tables = n_tables + 1;
@@ -1169,6 +1210,140 @@ module udine_ulgb_tb;
     commit_idle("the core's request after a ring reset longer than the core's");
   endtask
 
+  // rst_n alone for 20 cycles in symbol 5 of slot k - 2, with table k held back until the reset and the SRS source
+  // holding the words of slot k - 2 until it has ended. Those words then stand at the head of the SRS stream.
+  task automatic short_core_reset(input int k);
+    wait_beats((k - 2) * BEATS_PER_SLOT + 5 * WORDS_PER_SYMBOL + 400);
+    if (sent[SRS] != hold_limit[SRS]) begin
+      fail($sformatf("bench: the SRS source stands at word %0d, not at slot %0d's start", sent[SRS], k - 2));
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_seen = 1'b1;
+    note($sformatf("core reset for 20 cycles at %s", beat_place(next_beat)));
+    wait_cycles(3);
+    release_table(k);
+    wait_cycles(17);
+    @(negedge clk);
+    for (int s = 0; s < 5; s++) begin
+      sent_at_reset[s] = sent[s];
+    end
+    rst_n = 1'b1;
+    wait_cycles(4);
+    hold_limit[SRS] = MAX_WORDS;
+    note($sformatf("SRS source sends slot %0d's words from word %0d after the reset", k - 2, sent[SRS]));
+    commit_idle("short core reset");
+  endtask
+
+  // The three reset edge checks each print their line, and the run fails after the last of them.
+  int edge_errors = 0;
+
+  task automatic edge_check(input bit passed, input string message);
+    if (!passed) begin
+      edge_errors = edge_errors + 1;
+    end
+    note($sformatf("RESET EDGE %s %s", passed ? "pass" : "FAIL", message));
+  endtask
+
+  // rst_n falls offset_ps after a clk edge in a cycle where pusch0 takes words and a beat is presented, and every
+  // input tready and ifft_tvalid must read low a few ps later, well before the next edge. Then the case goes on as
+  // in core_reset.
+  task automatic core_reset_between_edges(input int k, input int offset_ps);
+    logic [6:0] level_before;
+    logic [6:0] level_after;
+    int tries;
+
+    wait_beats((k - 2) * BEATS_PER_SLOT + 5 * WORDS_PER_SYMBOL + 400);
+    tries = 0;
+    do begin
+      @(posedge clk);
+      #(offset_ps / 1000.0);
+      level_before = {ifft_tvalid, pusch0_tready, pusch1_tready, ref_tready, pucch_tready, srs_tready, desc_tready};
+      tries = tries + 1;
+    end while (!(level_before[6] === 1'b1 && level_before[5] === 1'b1) && tries < 10000);
+    if (!(level_before[6] === 1'b1 && level_before[5] === 1'b1)) begin
+      fail("bench: no cycle with pusch0_tready and ifft_tvalid high to reset in");
+    end
+    rst_n = 1'b0;
+    reset_seen = 1'b1;
+    #0.005;
+    level_after = {ifft_tvalid, pusch0_tready, pusch1_tready, ref_tready, pucch_tready, srs_tready, desc_tready};
+    edge_check(level_after === 7'd0, $sformatf(
+        "core: rst_n fell %0d ps after a clk edge, {ifft_tvalid, pusch0, pusch1, ref, pucch, srs, desc tready} %b before and %b 5 ps after",
+        offset_ps, level_before, level_after));
+    note($sformatf("core reset at %s", beat_place(next_beat)));
+    wait_cycles(3);
+    release_table(k);
+    wait_cycles(17);
+    @(negedge clk);
+    for (int s = 0; s < 5; s++) begin
+      sent_at_reset[s] = sent[s];
+    end
+    rst_n = 1'b1;
+    commit_idle("core reset between edges");
+  endtask
+
+  // ring_rst_n falls a third of a ring cycle after a ring_clk edge while beats pass every cycle, and ring_out_valid
+  // must read low a few ps later. The beats are reads of ID, so the node answers each one.
+  task automatic ring_reset_between_edges();
+    logic [45:0] beats [0:7];
+    logic [45:0] replies [0:7];
+    logic level_before;
+    logic level_after;
+    bit ok;
+
+    for (int i = 0; i < 8; i++) begin
+      beats[i] = ring_beat(OP_READ, 4'd0, ADDR_ID, 32'd0);
+    end
+    fork
+      u_ring.burst(beats, 8, 0, replies, ok);
+      begin
+        repeat (5) @(posedge ring_clk);
+        #3.333;
+        level_before = ring_out_valid;
+        ring_rst_n = 1'b0;
+        #0.005;
+        level_after = ring_out_valid;
+      end
+    join
+    if (level_before !== 1'b1) begin
+      fail("bench: ring_out_valid was not high when the ring reset fell, the check proves nothing");
+    end
+    edge_check(level_after === 1'b0, $sformatf(
+        "ring: ring_rst_n fell 3333 ps after a ring_clk edge, ring_out_valid %b before and %b 5 ps after", level_before,
+        level_after));
+    repeat (3) @(posedge ring_clk);
+    release_ring_reset("ring reset between edges");
+    if (edge_errors != 0) begin
+      fail($sformatf("%0d of 3 reset edge checks failed", edge_errors));
+    end
+  endtask
+
+  // The first commit of the case is a bare COMMIT write, and tb/ulgb_tb_shadow_reset.sv, which alone may reach
+  // into the ring node, asserts the ring reset during its transfer. The working registers are written again after the
+  // reset without a commit, so that they read as slot k's configuration at the end.
+  bit shadow_reset_present = 1'b0;
+  bit shadow_reset_armed = 1'b0;
+  bit shadow_reset_done = 1'b0;
+
+  task automatic commit_into_ring_reset(input int k);
+    if (!shadow_reset_present) begin
+      fail("bench: shadow_reset runs only with tb/ulgb_tb_shadow_reset.sv in the build");
+    end
+    wait_beats((k - 1) * BEATS_PER_SLOT + 1);
+    write_config(slot_config[k], 1'b1, 1'b1);
+    shadow_reset_armed = 1'b1;
+    ring_write(ADDR_COMMIT, 32'd1, 32'd1, "commit ahead of the ring reset");
+    wait (shadow_reset_done);
+    release_ring_reset("ring reset during the commit's transfer");
+    ring_expect(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after the ring reset");
+    commit_idle("ring reset during the commit's transfer");
+    write_config(slot_config[k], 1'b1, 1'b1);
+    if (next_beat >= k * BEATS_PER_SLOT) begin
+      fail($sformatf("bench: slot %0d began before the ring reset was over", k));
+    end
+  endtask
+
   task automatic check_final_status();
     logic [31:0] value;
     logic [63:0] last_config;
@@ -1226,6 +1401,7 @@ module udine_ulgb_tb;
 
     for (int s = 0; s < 5; s++) begin
       sent_at_reset[s] = 0;
+      hold_limit[s] = MAX_WORDS;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1247,6 +1423,14 @@ module udine_ulgb_tb;
         case_name = (seed == 1) ? "multi" : "mixed";
       "ring_reset":
         case_name = "mixed";
+      "resync":
+        case_name = "lost_table_10";
+      "resync_reset":
+        case_name = "reset_stale";
+      "reset_edges":
+        case_name = "multi";
+      "shadow_reset":
+        case_name = "config_split";
       default: begin
         case_name = "workload";
         fail($sformatf("unknown test %s", test_name));
@@ -1276,12 +1460,34 @@ module udine_ulgb_tb;
     if (measure_fill) begin
       find_figure_word();
     end
+    if (test_name == "resync_reset") begin
+      if (n_tables < 3 || slot_start_word[SRS][table_slot[1]] < 0) begin
+        fail("bench: resync_reset needs a case with SRS in slot 1");
+      end
+      hold_limit[SRS] = slot_start_word[SRS][table_slot[1]];
+    end
+    if (test_name == "reset_edges") begin
+      void'($value$plusargs("reset_offset_ps=%d", reset_offset_ps));
+      if (reset_offset_ps < 100 || reset_offset_ps > 800) begin
+        fail($sformatf("reset_offset_ps %0d is outside 100 to 800", reset_offset_ps));
+      end
+    end
 
     // Both resets fall just after time 0, so that flops with an asynchronous clear see an edge. The sources offer
     // words from the fourth cycle on, in reset too, and in the ring reset run from its second core reset on.
     #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+
+    // both resets low before the first edge of either clock
+    if (test_name == "reset_edges") begin
+      #0.05;
+      edge_check({ifft_tvalid, pusch0_tready, pusch1_tready, ref_tready, pucch_tready, srs_tready, desc_tready,
+                  ring_out_valid} === 8'd0, $sformatf(
+          "power-up: 50 ps after both resets fell, before any clock edge, {ifft_tvalid, tready x6, ring_out_valid} %b",
+          {ifft_tvalid, pusch0_tready, pusch1_tready, ref_tready, pucch_tready, srs_tready, desc_tready,
+           ring_out_valid}));
+    end
     wait_cycles(4);
     if (test_name != "ring_reset") begin
       stream_limit = MAX_WORDS;
@@ -1306,7 +1512,9 @@ module udine_ulgb_tb;
       if (test_name == "ring_reset" && k == 2) begin
         ring_reset(k);
       end
-      if (slot_config[k] != slot_config[k - 1] || (test_name == "ring_reset" && k == 2)) begin
+      if (test_name == "shadow_reset" && slot_config[k] != slot_config[k - 1] && !shadow_reset_armed) begin
+        commit_into_ring_reset(k);
+      end else if (slot_config[k] != slot_config[k - 1] || (test_name == "ring_reset" && k == 2)) begin
         change_config(k);
       end
       if (test_name == "late_table" && k == 2) begin
@@ -1315,6 +1523,13 @@ module udine_ulgb_tb;
       end
       if (test_name == "core_reset" && k == 3) begin
         core_reset(k);
+      end
+      if (test_name == "resync_reset" && k == 3) begin
+        short_core_reset(k);
+      end
+      if (test_name == "reset_edges" && k == 3) begin
+        core_reset_between_edges(k, reset_offset_ps);
+        ring_reset_between_edges();
       end
       release_table(k);
     end
