@@ -22,7 +22,7 @@ FIX_RTL_FILES   = $(addprefix $(FIX_SRC)/,$(filter rtl/%,$(RTL_FILES)))
 FIX_DESIGN_JSON = $(FIX_DIR)/design.json
 FIX_SIGNOFF     = signoff/$(FIX_DESIGN).toml
 
-.PHONY: fix-sources fix-synth fix-function fix-early fix-gating
+.PHONY: fix-sources fix-synth fix-function fix-early fix-gating fix-bench-faults
 fix-sources: $(FIX_STAMPS)/sources.done $(FIX_DESIGN_JSON)
 
 # The Makefile has these folders already where make runs in the fix level's folder, as for its synthesis
@@ -81,6 +81,10 @@ FIX_EARLY_DIR    = build/signoff_fix_early
 fix-function: fix-sources | $(FIX_LOGS)
 	signoff run $(FIX_SIGNOFF) --only lock,design,bench --out $(FIX_FUNCTION_DIR) > $(FIX_LOGS)/function.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^ +(fail|error|note)|^SIGNOFF" $(FIX_LOGS)/function.log; exit $$status
+
+# The base's RTL-only runs of make bench-faults, with the patched bench on the patched RTL
+fix-bench-faults: fix-sources
+	SRC=$(FIX_SRC) OUT=$(FIX_DIR)/bench_faults bash tests/bench_faults.sh
 
 fix-early: fix-sources fix-synth | $(FIX_LOGS)
 	signoff run $(FIX_SIGNOFF) --early $(FIX_DIR)/1_synth.v --out $(FIX_EARLY_DIR) > $(FIX_LOGS)/early.log 2>&1; \

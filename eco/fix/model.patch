@@ -1,5 +1,5 @@
 diff --git a/model/ulgb_model.py b/model/ulgb_model.py
-index 7b1e9d3..245319d 100644
+index 1ca0a71..b275b52 100644
 --- a/model/ulgb_model.py
 +++ b/model/ulgb_model.py
 @@ -27,8 +27,23 @@ GROUPS = {
@@ -28,7 +28,7 @@ index 7b1e9d3..245319d 100644
  
  
  def ceil_div(numerator, denominator):
-@@ -51,8 +66,8 @@ class Word(NamedTuple):
+@@ -55,8 +70,8 @@ class Word(NamedTuple):
  
  @dataclass(frozen=True)
  class Config:
@@ -39,7 +39,7 @@ index 7b1e9d3..245319d 100644
  
      # PRIORITY holds a two-bit level per channel code
      def level(self, channel):
-@@ -82,6 +97,27 @@ class Config:
+@@ -86,6 +101,27 @@ class Config:
          return 2 if self.layer1_dmrs_port == 1 else 6
  
  
@@ -68,10 +68,10 @@ index 7b1e9d3..245319d 100644
  
  ENTRY_FIELDS = (
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index 6518e71..4910000 100755
+index feac557..e3ee849 100755
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -130,6 +130,25 @@ def desc_line(word):
+@@ -137,6 +137,25 @@ def desc_line(word):
      return f"{int(word.last) << 69 | word.user << 64 | word.data:018x}"
  
  
@@ -97,17 +97,17 @@ index 6518e71..4910000 100755
  def ifft_line(beat):
      value = int(beat.user) << 257 | int(beat.last) << 256 | beat.layer1 << 128 | beat.layer0
      return f"{value:065x}" if value else "0"
-@@ -158,6 +177,9 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
-         write_lines(os.path.join(folder, f"{stream}.hex"), lines)
+@@ -194,6 +213,9 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
      write_lines(os.path.join(folder, "ifft.hex"), [ifft_line(beat) for beat in result.beats])
      write_lines(os.path.join(folder, "status.hex"), [f"{value:08x}" for value in result.status.registers()])
+     write_lines(os.path.join(folder, "window.hex"), window_lines(streams, len(configs)))
 +    plan = [plan_line(table, symbol, config) for table, config in zip(result.tables, configs)
 +            for symbol in range(SYMBOLS_PER_SLOT)]
 +    write_lines(os.path.join(folder, "plan.hex"), plan)
  
      generated = (
          "Every file here is written by tests/cases/generate.py with a fixed seed, from compliant sources "
-@@ -282,9 +304,46 @@ in symbols 7 to 13, where the PTRS ports are limited to one.
+@@ -327,9 +349,46 @@ in symbols 7 to 13, where the PTRS ports are limited to one.
      write_case("dmrs_ptrs_two", about, tables, [config] * 2, seed=4)
  
  
@@ -154,7 +154,7 @@ index 6518e71..4910000 100755
          Table(9, [
              pusch(two_layers=1, rb_start=20, rb_len=50, sym_count=14, hop=1, rb_offset=180, dmrs_mask=mask(0, 7)),
              srs(rb_start=192, rb_len=64, sym_start=13, sym_count=1),
-@@ -297,14 +356,17 @@ def hopping():
+@@ -342,14 +401,17 @@ def hopping():
          ]),
      ]
      about = """
@@ -180,7 +180,7 @@ index 6518e71..4910000 100755
  
  
  def mixed():
-@@ -339,14 +401,14 @@ def mixed():
+@@ -384,14 +446,14 @@ def mixed():
      ]
      configs = [DEFAULT, Config(priority=0x36), Config(priority=0x3F)]
      about = """
@@ -198,7 +198,7 @@ index 6518e71..4910000 100755
  """
      write_case("mixed", about, tables, configs, seed=6, ignored_bits=True)
  
-@@ -422,13 +484,22 @@ def config_split():
+@@ -467,13 +529,22 @@ def config_split():
          pucch(rb_start=200, rb_len=3, sym_count=14),
      ]
      tables = [Table(slot, entries) for slot in (4, 5, 6)]
@@ -227,21 +227,22 @@ index 6518e71..4910000 100755
  
  
 diff --git a/tests/test_model.py b/tests/test_model.py
-index b336881..b22849e 100644
+index 0c3ca72..ed23b1f 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -7,8 +7,8 @@ import traceback
+@@ -7,8 +7,9 @@ import traceback
  sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
  
  from ulgb_model import (  # noqa: E402
 -    Config, Entry, PTRS, PUCCH, PUSCH, SRS, STREAMS, Table, WORDS_PER_SYMBOL, Word,
--    allocate, join_word, plan_symbol, ptrs_prbs, run, split_word, words_owed,
+-    allocate, join_word, plan_symbol, ptrs_prbs, run, split_word, window_release, words_owed,
 +    ADDRESS_ID, ADDRESS_PRIORITY, ADDRESS_REVISION, Config, Entry, PTRS, PUCCH, PUSCH, SRS, STREAMS, RingRegisters,
-+    Table, WORDS_PER_SYMBOL, Word, allocate, join_word, plan_symbol, ptrs_prbs, run, split_word, words_owed,
++    Table, WORDS_PER_SYMBOL, Word, allocate, join_word, plan_symbol, ptrs_prbs, run, split_word, window_release,
++    words_owed,
  )
  
  
-@@ -60,19 +60,67 @@ def test_hop_past_last_prb_is_rejected():
+@@ -60,19 +61,67 @@ def test_hop_past_last_prb_is_rejected():
  
  # Priority
  
@@ -315,7 +316,7 @@ index b336881..b22849e 100644
  def test_second_entry_rejected_and_sends_nothing():
      table = Table(0, [
          Entry(channel=PUCCH, rb_start=10, rb_len=2, sym_start=0, sym_count=4),
-@@ -178,6 +226,24 @@ def test_dmrs_layer1_port2():
+@@ -178,6 +227,24 @@ def test_dmrs_layer1_port2():
      assert split_word(beat(result, 0, 0, 2).layer1) == [0, 5, 0, 6]
  
  

@@ -1,5 +1,5 @@
 diff --git a/tb/udine_ulgb_tb.sv b/tb/udine_ulgb_tb.sv
-index 53e9380..59ac937 100644
+index 05806d4..f60caf3 100644
 --- a/tb/udine_ulgb_tb.sv
 +++ b/tb/udine_ulgb_tb.sv
 @@ -23,8 +23,10 @@ module udine_ulgb_tb;
@@ -14,22 +14,23 @@ index 53e9380..59ac937 100644
    localparam logic [31:0] PRIORITY_MASK = 32'h0000_003F;
    localparam logic [31:0] PUSCH_CFG_MASK = 32'h0000_001F;
  
-@@ -301,12 +303,14 @@ module udine_ulgb_tb;
- 
+@@ -318,6 +320,7 @@ module udine_ulgb_tb;
    string test_name = "workload";
+   int reset_offset_ps = 350;
    string case_name = "";
 +  string case_folder = "build/udine_ulgb_fix/src/tests/cases";
    int ready_mode = 0;
  
    logic [31:0] counts [0:7];
-   logic [63:0] slot_config [0:MAX_TABLES-1];
-   logic [31:0] expected_status [0:6];
+@@ -328,6 +331,7 @@ module udine_ulgb_tb;
+   logic [159:0] window_words [0:MAX_TABLES];
+   int begun_table = -1;
    logic [259:0] expected_beats [0:MAX_BEATS-1];
 +  logic [7:0] symbol_plan [0:MAX_TABLES*SYMBOLS_PER_SLOT-1];
  
    int n_desc = 0;
    int n_words [0:4];
-@@ -479,6 +483,45 @@ module udine_ulgb_tb;
+@@ -500,6 +504,45 @@ module udine_ulgb_tb;
      return $sformatf("beat %0d (slot %0d symbol %0d word %0d, PRB %0d)", index, slot, symbol, word, word / 3);
    endfunction
  
@@ -75,7 +76,7 @@ index 53e9380..59ac937 100644
    task automatic check_beat(input int index);
      logic [259:0] expected;
      logic [257:0] got;
-@@ -499,8 +542,8 @@ module udine_ulgb_tb;
+@@ -520,8 +563,8 @@ module udine_ulgb_tb;
          end
        end
        layer = first_bit / 128;
@@ -86,7 +87,7 @@ index 53e9380..59ac937 100644
      end
    endtask
  
-@@ -661,6 +704,38 @@ module udine_ulgb_tb;
+@@ -691,6 +734,38 @@ module udine_ulgb_tb;
      end
    endtask
  
@@ -125,7 +126,7 @@ index 53e9380..59ac937 100644
    task automatic ring_write(input logic [7:0] address, input logic [31:0] data, input logic [31:0] expected,
                              input string what);
      logic [31:0] value;
-@@ -733,7 +808,7 @@ module udine_ulgb_tb;
+@@ -763,7 +838,7 @@ module udine_ulgb_tb;
    endtask
  
    function automatic string case_file(input string name);
@@ -134,10 +135,10 @@ index 53e9380..59ac937 100644
    endfunction
  
    task automatic require_file(input string path);
-@@ -790,6 +865,14 @@ module udine_ulgb_tb;
-     $readmemh(case_file("status.hex"), expected_status);
-     require_file(case_file("ifft.hex"));
-     $readmemh(case_file("ifft.hex"), expected_beats);
+@@ -830,6 +905,14 @@ module udine_ulgb_tb;
+         fail($sformatf("window.hex has no line for table %0d", i - 1));
+       end
+     end
 +    require_file(case_file("plan.hex"));
 +    foreach (symbol_plan[i]) begin
 +      symbol_plan[i] = '1;
@@ -149,7 +150,7 @@ index 53e9380..59ac937 100644
      for (int i = 0; i < n_slots; i++) begin
        if ($isunknown(slot_config[i]) || slot_config[i] == '1) begin
          fail($sformatf("config.hex has no line for slot %0d", i));
-@@ -941,9 +1024,10 @@ module udine_ulgb_tb;
+@@ -982,9 +1065,10 @@ module udine_ulgb_tb;
    // registers, pass-through and reserved beats, from ring reset values
    task automatic check_ring_node();
      ring_expect(ADDR_ID, ID_VALUE, "ID");
@@ -162,7 +163,7 @@ index 53e9380..59ac937 100644
      ring_expect(8'hFF, 32'd0, "unused address");
      ring_write(ADDR_ID, 32'h1234_5678, ID_VALUE, "write to ID");
      ring_write(8'h40, 32'hFFFF_FFFF, 32'd0, "write to an unused address");
-@@ -958,7 +1042,7 @@ module udine_ulgb_tb;
+@@ -999,7 +1083,7 @@ module udine_ulgb_tb;
                         ring_beat(OP_RESPONSE, 4'd5, ADDR_PRIORITY, 32'h0000_0030), "response beat");
      ring_expect_passed(ring_beat(OP_RESERVED, 4'd0, ADDR_PRIORITY, 32'h0000_0030),
                         ring_beat(OP_RESERVED, 4'd0, ADDR_PRIORITY, 32'h0000_0030), "reserved beat");
@@ -171,7 +172,7 @@ index 53e9380..59ac937 100644
    endtask
  
    task automatic check_status_zero();
-@@ -973,8 +1057,9 @@ module udine_ulgb_tb;
+@@ -1014,8 +1098,9 @@ module udine_ulgb_tb;
    endtask
  
    // A change for slot k is committed once the core has begun slot k - 1, and table k waits for the
@@ -183,7 +184,7 @@ index 53e9380..59ac937 100644
      int started;
  
      if (test_name == "config_split") begin
-@@ -989,7 +1074,7 @@ module udine_ulgb_tb;
+@@ -1030,7 +1115,7 @@ module udine_ulgb_tb;
        note($sformatf("PUSCH_CFG of slot %0d written in slot %0d", k, k - 1));
      end else begin
        wait_beats((k - 1) * BEATS_PER_SLOT + 1);
@@ -192,7 +193,7 @@ index 53e9380..59ac937 100644
      end
      commit($sformatf("commit for slot %0d", k));
      started = next_beat;
-@@ -1112,10 +1197,15 @@ module udine_ulgb_tb;
+@@ -1153,10 +1238,15 @@ module udine_ulgb_tb;
    endtask
  
    // ring_rst_n alone during slot k - 2, after the commit for slot k - 1 has reached the core. Nothing is committed
@@ -210,7 +211,7 @@ index 53e9380..59ac937 100644
  
      wait_beats((k - 2) * BEATS_PER_SLOT + 2 * WORDS_PER_SYMBOL + 300);
      @(negedge ring_clk);
-@@ -1125,12 +1215,34 @@ module udine_ulgb_tb;
+@@ -1166,12 +1256,34 @@ module udine_ulgb_tb;
      @(negedge ring_clk);
      u_ring.drive(ring_beat(OP_WRITE, 4'd0, ADDR_PRIORITY, 32'h3F), 1'b0);
      repeat (3) @(posedge ring_clk);
@@ -246,7 +247,7 @@ index 53e9380..59ac937 100644
    endtask
  
    // Both resets together after a decoy configuration has reached the core, and the ring released RING_HOLD_CYCLES
-@@ -1164,11 +1276,98 @@ module udine_ulgb_tb;
+@@ -1205,7 +1317,7 @@ module udine_ulgb_tb;
      end
  
      release_ring_reset("ring released after the core");
@@ -254,6 +255,9 @@ index 53e9380..59ac937 100644
 +    expect_reset_value(ADDR_PRIORITY, PRIORITY_RESET, "PRIORITY after a ring reset longer than the core's");
      ring_expect(ADDR_PUSCH_CFG, 32'd0, "PUSCH_CFG after a ring reset longer than the core's");
      commit_idle("the core's request after a ring reset longer than the core's");
+   endtask
+@@ -1344,6 +1456,93 @@ module udine_ulgb_tb;
+     end
    endtask
  
 +  // The ring has had no write since its reset, so the core's request after its reset copies the reset values.
@@ -346,7 +350,7 @@ index 53e9380..59ac937 100644
    task automatic check_final_status();
      logic [31:0] value;
      logic [63:0] last_config;
-@@ -1176,6 +1375,7 @@ module udine_ulgb_tb;
+@@ -1351,6 +1550,7 @@ module udine_ulgb_tb;
  
      last_config = slot_config[n_slots - 1];
      ring_expect(ADDR_ID, ID_VALUE, "ID at the end");
@@ -354,15 +358,16 @@ index 53e9380..59ac937 100644
      ring_expect(ADDR_PRIORITY, last_config[63:32] & PRIORITY_MASK, "PRIORITY at the end");
      ring_expect(ADDR_PUSCH_CFG, last_config[31:0] & PUSCH_CFG_MASK, "PUSCH_CFG at the end");
      ring_expect(ADDR_COMMIT, 32'd0, "COMMIT at the end");
-@@ -1246,13 +1446,14 @@ module udine_ulgb_tb;
+@@ -1422,7 +1622,7 @@ module udine_ulgb_tb;
        "backpressure":
          case_name = (seed == 1) ? "multi" : "mixed";
        "ring_reset":
 -        case_name = "mixed";
 +        case_name = "ring_reset";
-       default: begin
-         case_name = "workload";
-         fail($sformatf("unknown test %s", test_name));
+       "resync":
+         case_name = "lost_table_10";
+       "resync_reset":
+@@ -1437,6 +1637,7 @@ module udine_ulgb_tb;
        end
      endcase
      void'($value$plusargs("case=%s", case_name));
@@ -370,7 +375,7 @@ index 53e9380..59ac937 100644
      if (test_name == "backpressure") begin
        ready_mode = 1;
        gap_percent = 25;
-@@ -1264,6 +1465,10 @@ module udine_ulgb_tb;
+@@ -1448,6 +1649,10 @@ module udine_ulgb_tb;
      if (test_name == "hopping" || test_name == "mixed" || test_name == "backpressure") begin
        scramble_user = 1'b1;
      end
@@ -381,7 +386,7 @@ index 53e9380..59ac937 100644
      $display("test %s, case %s, seed %0d, clk period %0.3f ns, source gaps %0d%%, random tuser[4:1] %0d", test_name,
               case_name, seed, period_ns, gap_percent, scramble_user);
  
-@@ -1278,12 +1483,13 @@ module udine_ulgb_tb;
+@@ -1474,7 +1679,8 @@ module udine_ulgb_tb;
      end
  
      // Both resets fall just after time 0, so that flops with an asynchronous clear see an edge. The sources offer
@@ -391,13 +396,16 @@ index 53e9380..59ac937 100644
      #0.1;
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
+@@ -1489,7 +1695,7 @@ module udine_ulgb_tb;
+            ring_out_valid}));
+     end
      wait_cycles(4);
 -    if (test_name != "ring_reset") begin
 +    if (test_name != "ring_reset" && test_name != "core_reset") begin
        stream_limit = MAX_WORDS;
      end
      wait_cycles(8);
-@@ -1293,20 +1499,30 @@ module udine_ulgb_tb;
+@@ -1499,22 +1705,32 @@ module udine_ulgb_tb;
      release_ring_reset("start");
      check_ring_node();
      check_status_zero();
@@ -425,12 +433,15 @@ index 53e9380..59ac937 100644
        if (test_name == "ring_reset" && k == 2) begin
          ring_reset(k);
 -      end
--      if (slot_config[k] != slot_config[k - 1] || (test_name == "ring_reset" && k == 2)) begin
+-      if (test_name == "shadow_reset" && slot_config[k] != slot_config[k - 1] && !shadow_reset_armed) begin
++      end else if (test_name == "shadow_reset" && slot_config[k] != slot_config[k - 1] && !shadow_reset_armed) begin
+         commit_into_ring_reset(k);
+-      end else if (slot_config[k] != slot_config[k - 1] || (test_name == "ring_reset" && k == 2)) begin
 +      end else if (slot_config[k] != slot_config[k - 1]) begin
          change_config(k);
        end
        if (test_name == "late_table" && k == 2) begin
-@@ -1321,6 +1537,7 @@ module udine_ulgb_tb;
+@@ -1536,6 +1752,7 @@ module udine_ulgb_tb;
  
      wait_beats(n_beats);
      wait_cycles(TAIL_CYCLES);
