@@ -443,6 +443,17 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not routed
      - not synthesized
      - not synthesized
+   * - :doc:`r09_resync_and_reset_edges`
+     - 07eb6fb
+     - RTL bench only: ``make bench-faults``, 14 runs at FIFO depths 4 and 12, all pass on b0c11a1's RTL and all
+       fail on faba37d's; the same 14 pass on the fix revision
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - not synthesized
    * - :doc:`a01_repair_attribution`
      - 2c3a33a on a2bbf49
      - diagnostic build of the release 1.3 placement, electrical repair at the limits only, no setup or hold
