@@ -486,7 +486,7 @@ class StreamReader:
         return self.words[self.position]
 
     def begin_slot(self, slot, slot_index):
-        """Discard words that are not a start of slot, and starts of an older slot, up to the first current or later start.
+        """Discard words that are not a start of slot, and older starts, up to the first current or later start.
 
         Words that the source holds past the first IFFT beat of this slot are not there to discard yet.
         """

@@ -1268,9 +1268,9 @@ module udine_ulgb_tb;
     reset_seen = 1'b1;
     #0.005;
     level_after = {ifft_tvalid, pusch0_tready, pusch1_tready, ref_tready, pucch_tready, srs_tready, desc_tready};
-    edge_check(level_after === 7'd0, $sformatf(
-        "core: rst_n fell %0d ps after a clk edge, {ifft_tvalid, pusch0, pusch1, ref, pucch, srs, desc tready} %b before and %b 5 ps after",
-        offset_ps, level_before, level_after));
+    edge_check(level_after === 7'd0, $sformatf({"core: rst_n fell %0d ps after a clk edge, ",
+        "{ifft_tvalid, pusch0, pusch1, ref, pucch, srs, desc tready} %b before and %b 5 ps after"}, offset_ps,
+        level_before, level_after));
     note($sformatf("core reset at %s", beat_place(next_beat)));
     wait_cycles(3);
     release_table(k);
@@ -1310,8 +1310,8 @@ module udine_ulgb_tb;
       fail("bench: ring_out_valid was not high when the ring reset fell, the check proves nothing");
     end
     edge_check(level_after === 1'b0, $sformatf(
-        "ring: ring_rst_n fell 3333 ps after a ring_clk edge, ring_out_valid %b before and %b 5 ps after", level_before,
-        level_after));
+        "ring: ring_rst_n fell 3333 ps after a ring_clk edge, ring_out_valid %b before and %b 5 ps after",
+        level_before, level_after));
     repeat (3) @(posedge ring_clk);
     release_ring_reset("ring reset between edges");
     if (edge_errors != 0) begin
@@ -1484,7 +1484,7 @@ module udine_ulgb_tb;
       #0.05;
       edge_check({ifft_tvalid, pusch0_tready, pusch1_tready, ref_tready, pucch_tready, srs_tready, desc_tready,
                   ring_out_valid} === 8'd0, $sformatf(
-          "power-up: 50 ps after both resets fell, before any clock edge, {ifft_tvalid, tready x6, ring_out_valid} %b",
+          "power-up: 50 ps after both resets fell, before any edge, {ifft_tvalid, tready x6, ring_out_valid} %b",
           {ifft_tvalid, pusch0_tready, pusch1_tready, ref_tready, pucch_tready, srs_tready, desc_tready,
            ring_out_valid}));
     end

@@ -39,8 +39,10 @@ source, rtl = sys.argv[1:]
 design = json.load(open("design.json"))
 for name in design["files"]:
     print(os.path.join(rtl, os.path.relpath(name, "rtl")) if name.startswith("rtl/") else os.path.join(source, name))
-for name in sorted(glob.glob(os.path.join(source, "tb/models/*.sv"))) + [os.path.join(source, name) for name in design["bench"]["files"]]:
+for name in sorted(glob.glob(os.path.join(source, "tb/models/*.sv"))):
     print(name)
+for name in design["bench"]["files"]:
+    print(os.path.join(source, name))
 PYTHON
 )
 TOP=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')

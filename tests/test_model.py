@@ -237,7 +237,7 @@ def test_table_errors():
 # Resynchronization at every slot start
 
 def srs_run(slots, srs_slots, lost=(), restart=None):
-    """Tables of SRS on PRB 0 in symbol 0 for the SRS slots and empty ones otherwise, the lost ones with a bad header."""
+    """SRS on PRB 0 in symbol 0 of the SRS slots, empty tables otherwise, and a bad header on the lost ones."""
     entry = Entry(channel=SRS, rb_start=0, rb_len=1, sym_count=1)
     table_slots = [slot for slot in slots if slot not in lost]
     desc = []

@@ -1,5 +1,5 @@
 diff --git a/model/ulgb_model.py b/model/ulgb_model.py
-index 1ca0a71..b275b52 100644
+index 3a81ff9..f5f4b18 100644
 --- a/model/ulgb_model.py
 +++ b/model/ulgb_model.py
 @@ -27,8 +27,23 @@ GROUPS = {
@@ -227,7 +227,7 @@ index feac557..e3ee849 100755
  
  
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 0c3ca72..ed23b1f 100644
+index d626a45..8efbb5f 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -7,8 +7,9 @@ import traceback

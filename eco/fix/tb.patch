@@ -1,5 +1,5 @@
 diff --git a/tb/udine_ulgb_tb.sv b/tb/udine_ulgb_tb.sv
-index 05806d4..f60caf3 100644
+index 277f3a3..db0e995 100644
 --- a/tb/udine_ulgb_tb.sv
 +++ b/tb/udine_ulgb_tb.sv
 @@ -23,8 +23,10 @@ module udine_ulgb_tb;
