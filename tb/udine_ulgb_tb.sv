@@ -1268,9 +1268,8 @@ module udine_ulgb_tb;
     reset_seen = 1'b1;
     #0.005;
     level_after = {ifft_tvalid, pusch0_tready, pusch1_tready, ref_tready, pucch_tready, srs_tready, desc_tready};
-    edge_check(level_after === 7'd0, $sformatf({"core: rst_n fell %0d ps after a clk edge, ",
-        "{ifft_tvalid, pusch0, pusch1, ref, pucch, srs, desc tready} %b before and %b 5 ps after"}, offset_ps,
-        level_before, level_after));
+    edge_check(level_after === 7'd0, $sformatf("core: rst_n fell %0d ps after a clk edge, %s %b before and %b 5 ps after",
+        offset_ps, "{ifft_tvalid, pusch0, pusch1, ref, pucch, srs, desc tready}", level_before, level_after));
     note($sformatf("core reset at %s", beat_place(next_beat)));
     wait_cycles(3);
     release_table(k);
