@@ -137,7 +137,9 @@ first column. Times are wall clock per run on RTL, and the target took 46 s with
 
 The vectors of the existing cases, the twelve runs of ``design.json`` with the internal checks, the
 ``map_groups`` run, the gating checks (13 of 13) and the SRAM edge count still pass, and so does
-``make fix-function`` (design 14 of 14, bench 16 of 16) with the model and bench patches written again.
+``make fix-function`` (design 14 of 14, bench 16 of 16) with the model and bench patches written again. On the
+base, ``signoff run signoff/udine_ulgb.toml --only design,bench`` passes design 14 of 14 and bench 16 of 16 with
+the changed bench.
 
 What is not covered
 -------------------
