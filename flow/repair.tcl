@@ -81,6 +81,28 @@ proc read_extraction {name} {
   read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
 }
 
+# OpenROAD's extraction of the layout with the cuts' resistances, as sign-off extracts it. The router's own
+# extractor gives a via no resistance: on release 1.5's base it read 98.2 ps at load_slew112334/A, where
+# sign-off read 100.4 ps.
+proc read_signoff_extraction {name} {
+  set def $::env(RESULTS_DIR)/${name}_extract.def
+  set spef $::env(RESULTS_DIR)/${name}_extract.spef
+  set log $::env(RESULTS_DIR)/logs/${name}_extract.log
+  file delete -force $spef
+  write_def $def
+  set ::env(ECO_EXTRACT_DEF) $def
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  set ::env(ECO_EXTRACT_LEFS) $::env(FLOW_LEF_FILES)
+  if {[catch {exec {*}$::env(EXTRACT_RUN) $::env(FLOW_DIR)/../eco/eco_extract.tcl >& $log} failure]} {
+    error "read_signoff_extraction: extraction of $name failed ($failure), see $log"
+  }
+  if {![file exists $spef]} {
+    error "read_signoff_extraction: extraction of $name wrote no SPEF, see $log"
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 # The database keeps the brackets of flattened names escaped
 proc db_net {name} {
   set block [ord::get_db_block]

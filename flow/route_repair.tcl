@@ -72,6 +72,8 @@ read_extraction 5_3_route_repair
 # southern pair channels, routed round the banks in three times their
 # distance, where no buffer can stand. Double width halves their resistance,
 # which only speeds the path up, so setup is not repaired again after it.
+# These rounds judge slew on sign-off's extraction, vias included.
+read_signoff_extraction 5_3_route_repair
 create_ndr -name wide_signal -width *2 -spacing *2
 foreach round {1 2 3} {
   set nets [slew_violating_nets]
@@ -87,7 +89,7 @@ foreach round {1 2 3} {
   }
   global_route -end_incremental
   detailed_route_closed $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt
-  read_extraction 5_3_route_repair
+  read_signoff_extraction 5_3_route_repair
 }
 report_stage 5_3_route_repair
 
