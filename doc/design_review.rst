@@ -343,12 +343,12 @@ fix revision's change over unchanged.
      - New synthesis settings can map a reset term as an AND with the inverted reset, an OR, or an AOI merged
        with the write select, so the fix's change names nets that are gone or wrong
      - high
-     - Release 1.4 changes no synthesis setting, so the synthesized netlist, and with it the change and its count
-       by spare kind, are those of release 1.3. The fix is rebuilt on the new stepping with its
-       ``nets_rerouted`` goal at what it touches there, and the ring's input nets are kept below M6 so that the
-       fix reads them from their port buffers
+     - Release 1.4 changes no synthesis setting. Where the RTL changes (release 1.5), each net that the change
+       names is traced again to the same function in the new synthesized netlist. The fix is rebuilt on each new
+       stepping with its ``nets_rerouted`` goal at what it touches there, and the ring's input nets are kept
+       below M6 so that the fix reads them from their port buffers
      - the spare map's count check (``make check-spare_map``) and the fix level's sign-off (equiv against the
-       patched synthesis, ``nets_rerouted`` at 124)
+       patched synthesis, ``nets_rerouted`` at 118 on release 1.5's stepping)
    * - R5
      - The stepping adds about 300 cells, some 30 um2 and 0.1 mW, so a base at 8,890 um2 or 17.95 mW fails the
        stepping's identical goals

@@ -364,6 +364,11 @@ Release 1.3 keeps that freeze. The base and the stepping are built from the RTL 
 locked bench. The fix revision's change of function lives only in patches under ``eco/fix/``, which make applies
 to copies under ``build/udine_ulgb_fix/src/`` (`Revisions`_).
 
+Release 1.5 changes the RTL once more, at commit b0c11a1, for three faults that the ports showed: stale starts of
+slot, outputs that fell only at the edge after their reset, and the shadow's reset (``runs/r09_resync_and_reset_edges.rst``).
+All three revisions carry the mends, so each is laid out again from that RTL. The bench under ``tb/`` gains the
+runs of ``make bench-faults`` beside its twelve runs.
+
 Cell budget
 -----------
 
@@ -539,7 +544,7 @@ configuration (``signoff/LEVEL.toml``).
      - Carries
    * - base
      - ``udine_ulgb``
-     - the RTL of 407345f
+     - the RTL of b0c11a1
      - this specification's, 5 ps hold uncertainty and 100 ps data transition
      - release 1.2's function, and the spare clusters
    * - stepping
