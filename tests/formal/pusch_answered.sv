@@ -192,14 +192,14 @@ endmodule
 `define MAPPER_ANSWER(m) {m.state, m.answered, m.done}
 `define MAPPER_REST(m) {m.own_finished, m.keep, m.dmrs, m.ptrs, m.ptrs_k4, m.two_ports, m.port2, m.slot, m.third, \
   m.group, m.prbs_left, m.prb, m.word, m.odd_word, m.ref_index, m.read_index, m.half_low, m.half_high, m.out_active, \
-  m.write_high, m.fill, m.u_frame.remaining, m.u_frame.align, m.u_frame.stopped, m.u_frame.error, \
+  m.write_high, m.fill, m.u_frame.remaining, m.u_frame.slot_known, m.u_frame.align, m.u_frame.stopped, m.u_frame.error, \
   m.u_write_port.wr_req, m.u_write_port.skid_valid, m.u_write_port.wr_data, m.u_write_port.wr_bank, \
   m.u_write_port.wr_row, m.u_write_port.wr_last, m.u_write_port.skid_data, m.u_write_port.skid_bank, \
   m.u_write_port.skid_row, m.u_write_port.skid_last, m.u_map_port.marked, m.u_map_port.unwinding, \
   m.u_map_port.map_valid, m.u_map_port.map_value, m.u_map_port.map_buffer, m.u_map_port.first_prb, \
   m.u_map_port.map_prb}
 `define SHARE_REGISTERS(s) {s.slot, s.ref_data, s.head_last, s.state, s.keep, s.due, s.taken, s.head_valid, \
-  s.ref_done, s.u_frame.remaining, s.u_frame.align, s.u_frame.stopped, s.u_frame.error}
+  s.ref_done, s.u_frame.remaining, s.u_frame.slot_known, s.u_frame.align, s.u_frame.stopped, s.u_frame.error}
 `define CONTROL_REGISTERS(c) {c.buffer_state[0], c.buffer_state[1], c.done_seen, c.drain_next}
 
 // Both groups share every input. The first cycle resets, and both start from the same register values.
