@@ -419,10 +419,12 @@ for net, connections in design.nets.items():
             loads[net].append(instance)
 
 
+# On the fix's layout the spares that it wired drive the registers' D pins, so the cone goes on through them to
+# the logic behind, as it does on the stepping, rather than stop at the registers.
 def is_logic(instance):
     component = design.components.get(instance)
     return component is not None and not REGISTER.match(component.master) and component.master not in MACROS \
-        and not instance.startswith("spare_")
+        and (not instance.startswith("spare_") or instance in used)
 
 
 def fan_in(registers, depth):
