@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Udine-ULGB 1.5
+--------------
+
+Release 1.5 is the design of commit ff5c54b, built and judged by run 31, one ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout (``runs/l09_release_1_5.rst``). It mends three faults of
+the RTL that the ports showed, in all three revisions, and lays the three revisions out again from the mended RTL
+of commit b0c11a1. Every target of the specification is met in all three revisions. The two goals of release 1.4,
+standard-cell power at most 18.0 mW and standard-cell area at most 8,900 um2, stay missed and stand in
+``signoff/pending``, so each level ends ``SIGNOFF OPEN`` and the release bars are not met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Run 31
+   * - base
+     - ``udine_ulgb``
+     - ``SIGNOFF OPEN udine_ulgb: 27 passed; open: goals``
+   * - stepping
+     - ``udine_ulgb_eco``
+     - ``SIGNOFF OPEN udine_ulgb_eco: 28 passed; open: goals``
+   * - fix
+     - ``udine_ulgb_fix``
+     - ``SIGNOFF OPEN udine_ulgb_fix: 28 passed; open: goals``
+
+What changed against 1.4:
+
+- A start of slot that a stream holds for a slot that the block has passed is discarded from the next slot start,
+  on every stream, whether it owes words or not. Before, it waited for the stream's next allocation, up to 16
+  slots later, where its 4-bit number could read as a later slot and stop the stream's group, or as the current
+  slot and put a passed slot's words into the grid. The interface states the rule and the window of slots that a
+  source must keep.
+- Every input ``tready``, ``ifft_tvalid`` and ``ring_out_valid`` is low from the moment its domain's reset is
+  asserted, and from power-up while the reset is held, instead of from the next clock edge.
+- The configuration shadow has no reset, so a ring reset that reaches it and not ``cfg_req`` at the edge where the
+  request rises no longer hands the core the ring's reset values. The status snapshot had none already.
+- The interface gives twelve points more exactly: hopping on every channel, fields ignored on other channels, the
+  edge at which a symbol turns full, the pause between symbols (at most four cycles), the status lag (at most ten
+  ring cycles), the flags after a reset, queued commits, and how software lines up a change of ``K``, ``L`` or the
+  PTRS ports with a slot.
+- The bench gains fourteen runs on RTL (``make bench-faults``, ``make fix-bench-faults``), each failing on the RTL
+  before the mends (``runs/r09_resync_and_reset_edges.rst``). The reference model follows the new framing rule.
+- The fix revision's change names the new synthesized netlist's nets and has 47 gates, four fewer, since the
+  shadow has no reset value to change. It touches 118 nets on the new stepping.
+- The base's last slew rounds judge slew on sign-off's extraction, vias included, after run 30 found one pin at
+  100.4 ps that the router's extraction put at 98.2 ps.
+- The constraints give the status crossing's true reason: the ring captures the word two or more of its edges
+  after the request arrives.
+
+Against release 1.4 the base's setup margin at SS fell from +8.5 to +1.5 ps, and the fix's is +0.4 ps. Its standard
+cells moved from 19.66 to 19.72 mW and from 9,054.7 to 9,031.4 um2. Release 1.4's fix change (51 gates) runs at
+commit faba37d.
+
 Udine-ULGB 1.4
 --------------
 

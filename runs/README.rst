@@ -444,7 +444,7 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not synthesized
      - not synthesized
    * - :doc:`r09_resync_and_reset_edges`
-     - 07eb6fb
+     - 5613103
      - RTL bench only: ``make bench-faults``, 14 runs at FIFO depths 4 and 12, all pass on b0c11a1's RTL and all
        fail on faba37d's; the same 14 pass on the fix revision
      - not timed
@@ -668,5 +668,27 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 59,424 (base), 59,549 (stepping and fix)
      - 9,055 (base), 9,062 (stepping and fix)
+   * - :doc:`l09_release_1_5`
+     - 9648b7a
+     - run 30, ``make signoff`` on the working build: stepping and fix open on the goals (the stepping failed the
+       record alone, since its figures moved); the base failed ``electrical`` on one pin at 100.4 ps
+     - +1.5 (base), +0.4 (stepping), +0.4 (fix)
+     - 0
+     - +7.8 (base), +6.1 (stepping and fix, 10 ps)
+     - none
+     - 0
+     - 59,336 (base), 59,521 (stepping)
+     - 9,031 (base), 9,043 (stepping and fix)
+   * - :doc:`l09_release_1_5`
+     - ff5c54b
+     - run 31, clean ``make signoff --record``: SIGNOFF OPEN at all three levels (27, 28 and 28 passed), open on
+       the two goals alone; every project check passed but the fix layout's spare map, mended after it (ae7a242)
+     - +1.5 (base), +1.5 (stepping), +0.4 (fix)
+     - 0
+     - +7.8 (base), +6.1 (stepping and fix, 10 ps)
+     - none
+     - 0
+     - 59,336 (base), 59,526 (stepping and fix)
+     - 9,031 (base), 9,043 (stepping and fix)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.
