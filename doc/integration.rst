@@ -7,16 +7,21 @@ PUSCH, reference, PUCCH, SRS and descriptor streams and sends finished OFDM symb
 clocks, resets and supply, the two instances share only the modem's configuration ring. The die is 317.52 x 200.88 um,
 signals use M1 to M7, and the supply pins are straps on M9.
 
-Figures on this page come from |run|, release 1.4, from its full sign-off run and from our own checks on its
-layouts (``runs/l06_clean_rebuilds.rst``), unless a table says otherwise. Every level of run 28 met every target
-of the specification and ended open only on the two goals of release 1.4, standard-cell power and area
-(``SIGNOFF OPEN udine_ulgb: 27 passed; open: goals``, and 28 passed for the stepping and the fix revision), and
-every one of our own checks passed on the three layouts. The hand-off views quoted here were built by ``make
-views`` on these layouts (``runs/h01_handoff_views.rst``). Release 1.4 changes the layout flow alone, with the
-function, pins, ports, budgets, outline and grid of release 1.3; its clock arrival, timing models, drop and power
+Figures on this page come from |run|, release 1.5, from its full sign-off run and from our own checks on its
+layouts (``runs/l09_release_1_5.rst``), unless a table says otherwise. Every level of run 31 met every target of
+the specification and ended open only on the two goals of release 1.4, standard-cell power and area (``SIGNOFF OPEN
+udine_ulgb: 27 passed; open: goals``, and 28 passed for the stepping and the fix revision). Our own checks passed on
+the three layouts, except the spare map on the fix revision's layout, whose walk of the fix's logic stopped at the
+spares that the fix had wired. The mended check (commit ae7a242) passes on run 31's fix layout. The hand-off views
+quoted here were built by ``make views`` on these layouts (``runs/h01_handoff_views.rst``).
+
+Release 1.5 changes the RTL, and with it the function at the ports as :doc:`interface` states. Stale starts of
+slot are discarded on every stream from each slot start, every input ``tready``, ``ifft_tvalid`` and
+``ring_out_valid`` falls as soon as its domain's reset is asserted, and the configuration shadow has no reset. The
+pins, ports, budgets, outline and grid are those of release 1.4. The clock arrival, timing models, drop and power
 changed.
 
-.. |run| replace:: run 28 (commit 96d40fe)
+.. |run| replace:: run 31 (commit ff5c54b)
 
 Pins and port budgets
 ---------------------
@@ -122,39 +127,39 @@ insertion delay. Skew left between the two sides comes out of the chip's part of
      - Earliest to latest sink (our check)
    * - ``clk``
      - SS
-     - 316.1 ps
-     - 272.8 to 341.7 ps
+     - 314.6 ps
+     - 268.1 to 336.9 ps
    * - ``clk``
      - TT
-     - 242.5 ps
-     - 208.9 to 263.9 ps
+     - 240.6 ps
+     - 202.5 to 258.1 ps
    * - ``clk``
      - FF
-     - 201.1 ps
-     - 172.9 to 219.3 ps
+     - 199.0 ps
+     - 165.9 to 213.6 ps
    * - ``ring_clk``
      - SS
-     - 77.0 ps
-     - 76.8 to 78.2 ps
+     - 69.0 ps
+     - 65.3 to 71.1 ps
    * - ``ring_clk``
      - TT
-     - 57.5 ps
-     - 56.4 to 57.8 ps
+     - 50.8 ps
+     - 47.6 to 51.7 ps
    * - ``ring_clk``
      - FF
-     - 46.6 ps
-     - 45.0 to 46.4 ps
+     - 40.6 ps
+     - 37.5 to 40.7 ps
 
 The mean arrival is sign-off's own figure, and the port budgets are counted from it. Our own check
-(``build/checks/6_final_clock_tree.log``) covers all 11,345 registers and 18 SRAM clock pins on ``clk`` and the
+(``build/checks/6_final_clock_tree.log``) covers all 11,350 registers and 18 SRAM clock pins on ``clk`` and the
 181 registers on ``ring_clk``. The clock pins of the 116 spare flops are tied low and are no sinks. The check leaves
 the OCV derates out, so its figures can differ from sign-off's by a few picoseconds. The registers behind the ports
-lie within 28.3 ps of the mean at SS by sign-off, against 47 ps (5% of the period). Against release 1.3 the mean
-arrival at SS is 10.8 ps later on ``clk`` (316.1 against 305.3 ps) and 8.8 ps later on ``ring_clk`` (77.0 against
-68.2 ps). A chip tree balanced to release 1.3's figures must move by that much.
+lie within 24.3 ps of the mean at SS by sign-off, against 47 ps (5% of the period). Against release 1.4 the mean
+arrival at SS is 1.5 ps earlier on ``clk`` (314.6 against 316.1 ps) and 8.0 ps earlier on ``ring_clk`` (69.0
+against 77.0 ps). A chip tree balanced to release 1.4's figures must move by that much.
 
 The stepping and the fix revision keep the base's clock tree. Their sign-off gives the same mean arrival as the
-base's to 0.1 ps at every corner, so one chip tree serves all three revisions.
+base's to 0.3 ps at every corner, so one chip tree serves all three revisions.
 
 Resets
 ------
@@ -192,18 +197,17 @@ Software therefore addresses the first instance by its hop count from the ring m
 the first directly, by one more. Both instances return the same ``ID`` (0x554C4742), and the block has no strap pins.
 
 The ring ports have 4 ns each way on ``ring_clk``, counted from its mean arrival. The two instances may be wired
-directly. In the base's timing models of |run|, an output leaves at most 467.0 ps after ``ring_clk`` at the pin at
-SS, and an input needs at most 483.5 ps of setup, so about 9 ns are left for the wire between them. At FF an output
-changes at the earliest 90.2 ps after ``ring_clk`` at its pin, and an input must hold for at most 22.7 ps.
-``ring_clk`` must therefore reach the second instance's pin no more than about 67 ps after the first's, less the
-chip's hold uncertainty. These figures are the extremes of the models' tables over transition and load (``make
-ring-extremes``).
+directly. In the base's timing models of |run|, an output leaves at most 535.6 ps after ``ring_clk`` at the pin at
+SS (``ring_out_valid``, which now falls with the ring's synchronized reset), and an input needs at most 481.3 ps
+of setup, so about 9 ns are left for the wire between them. At FF an output changes at the earliest 86.4 ps after
+``ring_clk`` at its pin, and an input must hold for at most 16.8 ps. ``ring_clk`` must therefore reach the second
+instance's pin no more than about 69 ps after the first's, less the chip's hold uncertainty. These figures are the
+extremes of the models' tables over transition and load (``make ring-extremes``).
 
-In the fix revision the ``REVISION`` response adds an OR gate in front of bit 0 of the outgoing beat register, which
-ends the ring inputs' longest path, so its models ask more setup of them. The worst input, ``ring_in_data[42]``,
-needs 544.5 ps at SS against the base's 483.5 ps, which still leaves about 9 ns for the wire. Its other ring
-figures are within 2 ps of the base's (465.3 ps out at SS, 90.3 ps out and 22.1 ps of hold at FF), and the
-stepping's are within 6 ps of the base's.
+The fix revision's models ask more setup of the ring inputs. The worst, ``ring_in_data[40]`` as in the base, needs
+503.8 ps at SS against the base's 481.3 ps, which still leaves about 9 ns for the wire. The path behind it was not
+traced on run 31. Its other ring figures are within 1.1 ps of the base's (534.5 ps out at SS, 86.5 ps out and
+15.9 ps of hold at FF), and the stepping's are within 3 ps of the base's.
 
 Test
 ----
@@ -221,16 +225,16 @@ a chain. The scan flops have only an inverted output, so a chain with an odd num
      - Clock
      - Flops
      - ``scan_out`` is
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - ``clk``
-     - 1,417
-     - inverted
-   * - 1 to 7
-     - ``scan_in[7:1]``, ``scan_out[7:1]``
+   * - 0, 2, 4, 6
+     - ``scan_in[0]``, ``scan_out[0]`` and so on
      - ``clk``
      - 1,418 each
      - not inverted
+   * - 1, 3, 5, 7
+     - ``scan_in[1]``, ``scan_out[1]`` and so on
+     - ``clk``
+     - 1,419 each
+     - inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
@@ -272,20 +276,20 @@ grid up to the landing points.
      - Left to the chip's grid
      - Worst point
    * - VDD
-     - 1.25% (8.7 mV)
-     - 1.75% (12.3 mV)
-     - clock leaf buffer ``clkbuf_leaf_0_clock_tap_5_out``, (173.1, 113.1) um
+     - 1.23% (8.6 mV)
+     - 1.77% (12.4 mV)
+     - clock leaf buffer ``clkbuf_leaf_6_clock_tap_5_out``, (183.2, 153.6) um
    * - VSS
-     - 1.22% (8.5 mV)
-     - 1.78% (12.5 mV)
-     - slew buffer ``load_slew115897``, (225.6, 5.4) um
+     - 1.21% (8.5 mV)
+     - 1.79% (12.5 mV)
+     - clock trunk buffer ``clock_trunk_east``, (220.8, 100.4) um
 
-The workload's power is 80.8 mW at TT (release 1.3: 81.3 mW), of which the SRAMs take 61.1 mW and the standard
-cells 19.7 mW (release 1.3: 20.2 mW). The stepping's sign-off gives 80.8 mW and the fix revision's 80.7 mW, and
-both give the base's drops to 0.01 points. The SRAM power comes from their typical-only views, which charge the clock pin on every edge, and
-the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both drops are estimates. A
-compiled memory with its enable low draws less, so the saving of the SRAM clock gates on silicon would be smaller
-than these figures show.
+The workload's power is 80.8 mW at TT (release 1.4: 80.8 mW), of which the SRAMs take 61.1 mW and the standard
+cells 19.72 mW (release 1.4: 19.66 mW). The stepping's sign-off gives 80.8 mW and the fix revision's 80.7 mW, and
+both give the base's drops to 0.01 points. The SRAM power comes from their typical-only views, which charge the
+clock pin on every edge, and the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both
+drops are estimates. A compiled memory with its enable low draws less, so the saving of the SRAM clock gates on
+silicon would be smaller than these figures show.
 
 Sign-off figures
 ----------------
@@ -300,46 +304,49 @@ Timing is on sign-off's extracted parasitics, in both modes at SS, TT and FF, wi
      - Measured
    * - setup, functional, SS, TT, FF
      - 0 ps or more
-     - +8.5 ps, +146.9 ps, +201.5 ps
+     - +1.5 ps, +154.1 ps, +209.9 ps
    * - hold, functional, SS, TT, FF
      - 0 ps or more
-     - +22.8 ps, +14.1 ps, +7.6 ps
+     - +22.0 ps, +13.0 ps, +7.8 ps
    * - setup and hold, shift
      - 0 ps or more
-     - +683.2 ps (SS), +7.6 ps (FF)
+     - +743.9 ps (SS), +7.8 ps (FF)
    * - ``clk`` insertion (mean arrival) at SS, skew
      - 350 ps, 80 ps
-     - 316.1 ps, 61.4 ps
+     - 314.6 ps, 57.1 ps
    * - registers behind ports from the mean, SS
      - 47 ps
-     - 28.3 ps
+     - 24.3 ps
    * - clock pin transition at TT
      - 60 ps
-     - 47.0 ps
+     - 49.9 ps
    * - worst data transition, SS
      - 100 ps
-     - 84.6 ps
+     - 99.4 ps
    * - static IR drop, VDD and VSS
      - 3%, shared with the chip
-     - 1.25%, 1.22% (estimates)
+     - 1.23%, 1.21% (estimates)
    * - power, workload at TT
      - 100 mW, and the goal of release 1.4 of 18.0 mW for the standard cells
      - 80.8 mW, standard cells 19.7 mW (the goal is open), SRAMs 61.1 mW (estimate)
    * - standard-cell area
      - the goal of release 1.4 of 8,900 um2
-     - 9,054.7 um2 (the goal is open)
+     - 9,031.4 um2 (the goal is open)
    * - placed standard cells, utilization
      - about 50,000 planned, 53%
-     - 59,424 (2,088 of them spares), 52.9%
+     - 59,336 (2,088 of them spares), 52.8%
    * - hold buffers, share of standard-cell area (our check)
      - under 10%
-     - 6.42%
+     - 5.84%
 
-The worst functional setup at SS (+8.5 ps) runs from the drain's word counter ``u_drain.word[0]`` to the
-address register ``u_xbar0.g_bank[7].addr[7]`` of a bank. Release 1.4's power recovery gives the slack above its
-floor to power and area, so the block's setup margin is this much smaller than release 1.3's +74.4 ps; the worst
-input port path is no longer the worst path. The worst hold at FF (+7.6 ps) lies on the scan connection from
-``u_xbar0.g_bank[4].g_data[1].data_bits[12]`` to a capture register of the same bank and does not cross a port.
+The worst functional setup at SS (+1.5 ps) is a port path. It runs from ``ifft_tready``, which arrives at its
+380 ps budget, through the drain's output enable to the output register ``u_drain.ifft_tdata[2]``, and crosses no
+SRAM. The IFFT's ``tready`` must therefore reach the pin within its budget, because the block has only 1.5 ps to
+spare on it. The power recovery of release 1.4, which release 1.5 keeps, gives the slack above its floor to power
+and area, so the block keeps little setup margin (release 1.4: +8.5 ps). The worst data pin at SS, the input of
+the slew buffer ``load_slew118283``, is 0.6 ps inside its 100 ps limit. The worst hold at FF (+7.8 ps) lies on the
+scan connection from ``u_xbar0.g_bank[2].g_capture[3].capture_bits[1]`` to a capture register of bank 3 and does
+not cross a port.
 
 Estimates
 ---------
@@ -356,7 +363,7 @@ The worst slacks named above start and end at registers or ports outside the SRA
 Revisions
 ---------
 
-Release 1.4 delivers three revisions of the block, all with the same ports, pins, outline and abstract.
+Release 1.5 delivers three revisions of the block, all with the same ports, pins, outline and abstract.
 
 - The base (``udine_ulgb``) is built from the RTL. It holds 116 spare clusters of 18 cells each (2,088 cells,
   218.2 um2), placed over the whole standard-cell area with every input tied low and every output open, so that a
@@ -393,14 +400,14 @@ every revision. The registers are in :doc:`interface`.
 
 The stepping's sign-off keeps logic, clock tree, pins, ports and outline frozen to the base (the ``[frozen]`` table
 of ``signoff/udine_ulgb_eco.toml``), proves its netlist equal to the base's, allows at most 4% of the base's cells
-to be added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO changed 135 of the base's
-59,424 instances by sign-off's count (0.23%): it added 125 hold buffers, resized 9 cells and moved one. It changed
-no spare and left the clock tree alone.
+to be added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO changed 218 of the base's
+59,336 instances by sign-off's count (0.37%): it added 190 cells, resized 22 and moved 6. By the ECO's own report
+the added cells are 179 hold buffers and 11 slew buffers. It changed no spare and left the clock tree alone.
 
 The fix revision changes only metal and via layers. Every cell, filler and tap stays where the stepping has it, so
 the fix has the stepping's cells, fill, pins, outline and clock tree, and the wires and vias of M6 to M9 are
-untouched (the ``[frozen]`` table of ``signoff/udine_ulgb_fix.toml``). The change takes 51 spare gates and 17 spare
-buffers from 15 clusters near the ring node and the descriptor engine, and routes the 124 nets that it touches on
+untouched (the ``[frozen]`` table of ``signoff/udine_ulgb_fix.toml``). The change takes 47 spare gates and 17 spare
+buffers from 17 clusters near the ring node and the descriptor engine, and routes the 118 nets that it touches on
 M2 to M5. In |run|, sign-off's frozen check found no change to the stepping's cells, clock tree, pins, ports and
 outline, nor on M6 to M9 and their vias, and the fix's own comparison of the two layouts found no other net changed.
 Sign-off proved the fix netlist equal to the synthesis of the patched RTL, and the patched bench passed on the
@@ -447,31 +454,34 @@ The stepping's and the fix revision's own sign-off figures, where they differ fr
      - Stepping, |run|
      - Fix revision, |run|
    * - setup, functional, SS
-     - +8.5 ps
-     - +8.5 ps
+     - +1.5 ps
+     - +0.4 ps
    * - hold, functional, FF, with 10 ps of uncertainty
-     - +6.0 ps
-     - +6.0 ps
+     - +6.1 ps
+     - +6.1 ps
    * - worst data transition, SS (80 ps)
-     - 75.8 ps
-     - 75.8 ps
+     - 75.5 ps
+     - 78.6 ps
    * - clock pin transition at TT
-     - 47.0 ps
-     - 47.0 ps
+     - 50.0 ps
+     - 50.0 ps
    * - power, workload at TT (estimate)
      - 80.8 mW
      - 80.7 mW
 
-Both worst setup paths are the base's. The fix revision's worst data transition is the stepping's
-(``load_slew114546/Y``). On the nets that the fix added, the worst transition at SS is 68.7 ps, and on the
-stepping's nets that it touched 68.9 ps (``make fix-report``).
+Both worst setup paths are the base's, from ``ifft_tready`` to ``u_drain.ifft_tdata[2]``. The stepping's worst
+data transition is at the scan enable of ``u_drain.word_mask[9]``. The fix revision's is on a net that the fix
+touched, ``u_desc_engine._0125_``, at the input of the spare buffer ``spare_x067_y150_buf_1`` that taps it. On
+the nets that the fix added, the worst transition at SS is 57.1 ps, and on the stepping's nets that it touched
+78.6 ps (``make fix-report``).
 
 For the chip, the abstract, the pins and the outline are therefore the same in all three revisions, and the GDS, the
 netlist, the parasitics and the timing models differ. The LEF views that ``make views`` wrote for the three are the
 same file byte for byte. The fix revision's constraint views are the stepping's.
 
-All three revisions keep little hold margin at FF beyond their uncertainty (+7.6 ps in the base, +6.0 ps in the
-stepping and the fix revision), on scan connections between the bank channels' registers. A chip's flat timing that
+All three revisions keep little hold margin at FF beyond their uncertainty (+7.8 ps in the base, +6.1 ps in the
+stepping and the fix revision), on scan connections, between capture registers of two banks in the base and
+between entries of the ``pusch1_`` input FIFO in the stepping and the fix revision. A chip's flat timing that
 reads hold inside the block a few picoseconds worse than the block's own sign-off, as flat timing with other
 parasitics and derates can, would show that first. It was not run here.
 
@@ -508,23 +518,24 @@ back by the program that uses it, and a view that cannot be read fails the targe
      - ``udine_ulgb_SS.spef``, ``_TT.spef``, ``_FF.spef``, sign-off's extraction
      - the timer, with parasitics on every driver that has a load
 
-On release 1.4's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
+On release 1.5's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
 The open outputs of the spares are on no net, so the timing read-back counts them as unconnected drivers without
-parasitics, 1,994 in the base and the stepping and 1,926 in the fix revision, none of them with a load.
+parasitics, 1,994 in the base and the stepping and 1,930 in the fix revision, none of them with a load.
 
 Each model is written in the functional mode, in a session that holds only its corner's libraries, and from
 constraints without ``set_driving_cell``, so that the chip's own drivers are counted once. The models carry the
 block's 5% OCV derate and the SRAMs' 10%, so the chip should not derate the block's arcs again. They have no scan
 arcs. The constraint files source the sign-off command's SDC helper, which counts port budgets from the mean clock
 arrival. The SRAM views are typical only, and the SS and FF models take the SRAM delays from them, so every model
-arc and every slack of a path through an SRAM is an estimate. On the base layout of |run| the SS model gives 126.1
-to 325.3 ps from clock to output and the FF model 79.5 to 160.0 ps. An input needs at most 383.5 ps of setup in the
-SS model and 205.2 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
--108.9 ps at SS and -76.3 ps at FF). The SS model's minimum period on ``clk`` is 937.9 ps, inside the 941 ps cycle
-by 3.1 ps (release 1.3: 850.3 ps), since the power recovery spent the slack above its floor, and the FF model's is
-597.4 ps. All of these are estimates. The delays and the setup and hold figures are those
-that ``make views`` read back (``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the
-minimum periods are the models' own ``minimum_period`` values. The stepping's and the fix revision's models give
-these figures to within 0.2 ps (``runs/h01_handoff_views.rst``), but for their minimum periods on ``clk`` at SS,
-933.3 and 933.7 ps, and the fix revision's ring inputs, as given under `Configuration ring`_. The three SPEF files are the same, because the kit has one set of
-extraction rules.
+arc and every slack of a path through an SRAM is an estimate. On the base layout of |run| the SS model gives 140.2
+to 402.3 ps from clock to output and the FF model 78.8 to 204.3 ps. An input needs at most 455.9 ps of setup in the
+SS model and 243.0 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
+-102.3 ps at SS and -69.6 ps at FF). Against release 1.4 the SS model's latest output is 77.0 ps later and its
+largest input setup 72.4 ps more (325.3 and 383.5 ps). The SS model's minimum period on ``clk`` is 938.9 ps,
+inside the 941 ps cycle by 2.1 ps (release 1.4: 937.9 ps), and the FF model's is 590.2 ps. All of these are
+estimates. The delays and the setup and hold figures are those that ``make views`` read back
+(``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the minimum periods are the
+models' own ``minimum_period`` values. The stepping's and the fix revision's models give these figures to within
+0.2 ps (``runs/h01_handoff_views.rst``), but for their minimum periods on ``clk``, 932.6 ps at SS in both and
+590.7 ps at FF in the fix revision, and the fix revision's ring inputs, as given under `Configuration ring`_. The
+three SPEF files of a revision are the same, because the kit has one set of extraction rules.
