@@ -392,3 +392,104 @@ reads from the written Liberty files (``views/ring_extremes.py``, which fails on
      - 22.7 ps
      - 21.9 ps
      - 22.1 ps
+
+On run 31's layouts (release 1.5)
+---------------------------------
+
+``make views THREADS=8`` ran in run 31's checkout at ff5c54b after its ``make signoff``, on the three levels'
+layouts and sign-off extractions. All 24 read-backs passed in 11 minutes with no timer warning beyond the known
+ones, and the target ended with exit 0. The LEF line is release 1.4's, and the three LEF files are the same file
+byte for byte. The fix revision's constraint views are the stepping's, and within each revision the SS, TT and FF
+SPEF files are the same. The GDS holds 194 cells in each revision (release 1.4: 181 in the base, 182 in the
+stepping). The base's lines:
+
+.. code-block:: text
+
+   LEF udine_ulgb: 317.52 x 200.88 um, signal pins by edge W 408 N 439 E 260 S 23, supply pins VDD 15 VSS 15, obstructions by layer M1 1 M2 1 M3 1 M4 1 M5 1 M6 1 M7 1 M8 18
+   GDS udine_ulgb: top cells ['udine_ulgb'], outline 317.52 x 200.88 um, 194 cells, 47 layers
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 140.2 to 402.3 ps, input setup 455.9 ps, input hold -102.3 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 78.8 to 204.3 ps, input setup 243.0 ps, input hold -69.6 ps
+   timing func SS: setup 0.4 ps (0 endpoints below 0), hold 22.0 ps (0 below 0), 1994 unconnected drivers without parasitics
+   timing func TT: setup 154.1 ps (0 endpoints below 0), hold 13.0 ps (0 below 0), 1994 unconnected drivers without parasitics
+   timing func FF: setup 210.0 ps (0 endpoints below 0), hold 7.8 ps (0 below 0), 1994 unconnected drivers without parasitics
+   timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 10.0 ps (0 below 0), 1994 unconnected drivers without parasitics
+
+The stepping's and the fix revision's models give the base's figures to within 0.2 ps. Their timing read-backs,
+at 10 ps of hold uncertainty:
+
+.. code-block:: text
+
+   stepping  timing func SS: setup 0.5 ps (0 endpoints below 0), hold 19.6 ps (0 below 0), 1994 unconnected drivers without parasitics
+   stepping  timing func TT: setup 154.0 ps (0 endpoints below 0), hold 11.8 ps (0 below 0), 1994 unconnected drivers without parasitics
+   stepping  timing func FF: setup 210.0 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1994 unconnected drivers without parasitics
+   stepping  timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1994 unconnected drivers without parasitics
+   fix       timing func SS: setup 1.6 ps (0 endpoints below 0), hold 19.6 ps (0 below 0), 1930 unconnected drivers without parasitics
+   fix       timing func TT: setup 153.8 ps (0 endpoints below 0), hold 11.8 ps (0 below 0), 1930 unconnected drivers without parasitics
+   fix       timing func FF: setup 209.7 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1930 unconnected drivers without parasitics
+   fix       timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 6.2 ps (0 below 0), 1930 unconnected drivers without parasitics
+
+The fix revision wires 64 spares, so it counts 64 unconnected drivers fewer than the base. The setup read-back at
+SS no longer follows sign-off exactly. It reads 0.4 ps on the base and 1.6 ps on the fix revision, where sign-off
+reads +1.5 and +0.4 ps. We did not look into the difference of about 1 ps. The read-back shows that the views load
+and time, and sign-off's figures are the block's.
+
+.. list-table:: Base views, release 1.4 (run 28) against release 1.5 (run 31)
+   :header-rows: 1
+
+   * - Figure
+     - Run 28
+     - Run 31
+   * - clock to output, SS model
+     - 126.1 to 325.3 ps
+     - 140.2 to 402.3 ps
+   * - largest input setup, SS model
+     - 383.5 ps
+     - 455.9 ps
+   * - clock to output, FF model
+     - 79.5 to 160.0 ps
+     - 78.8 to 204.3 ps
+   * - largest input setup, FF model
+     - 205.2 ps
+     - 243.0 ps
+   * - minimum period on ``clk``, SS and FF models
+     - 937.9 ps, 597.4 ps
+     - 938.9 ps, 590.2 ps
+   * - timing read-back, hold at FF, func and shift
+     - 7.6 ps, 9.0 ps
+     - 7.8 ps, 10.0 ps
+
+The stepping's and the fix revision's models have minimum periods on ``clk`` of 932.6 ps at SS, and 590.2 and
+590.7 ps at FF. For the ring ports, ``views/ring_extremes.py``, the script of ``make ring-extremes``, read the
+extremes of the models' tables over transition and load from the written Liberty files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring ports
+     - Base
+     - Stepping
+     - Fix revision
+   * - latest clock to output, SS (``ring_out_valid``)
+     - 535.6 ps
+     - 533.8 ps
+     - 534.5 ps
+   * - largest input setup, SS (``ring_in_data[40]``)
+     - 481.3 ps
+     - 478.4 ps
+     - 503.8 ps
+   * - earliest clock to output, FF (``ring_out_data[14]``)
+     - 86.4 ps
+     - 86.4 ps
+     - 86.5 ps
+   * - largest input hold, FF
+     - 16.8 ps (``ring_in_data[15]``)
+     - 16.0 ps (``ring_in_data[15]``)
+     - 15.9 ps (``ring_in_data[9]``)
+
+Against release 1.4 the latest ring output at SS is 68.6 ps later (467.0 ps then). It is ``ring_out_valid``,
+which release 1.5 ANDs with the ring's synchronized reset. The fix revision's largest ring input setup fell from
+544.5 to 503.8 ps. Every figure through an SRAM rests on the typical-only views and is an estimate.
+
+Not checked: ``make views-faults`` was not run on release 1.5's views. The read-back's model figures come from the
+small top with an ideal clock, and which port sets each of them was not recorded. The path behind the fix
+revision's ``ring_in_data[40]`` setup was not traced.
