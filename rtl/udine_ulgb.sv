@@ -178,12 +178,20 @@ module udine_ulgb
     .out_data  (srs_word)
   );
 
+  // The descriptor engine opens the input one table at a time.
+  logic desc_in_open;
+  logic desc_fifo_ready;
+  logic desc_in_end;
+
+  assign desc_tready = desc_fifo_ready && desc_in_open;
+  assign desc_in_end = desc_tvalid && desc_tready && desc_tlast;
+
   ulgb_in_fifo #(.WIDTH(DESC_WIDTH), .DEPTH(FIFO_DEPTH)) u_fifo_desc (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .in_valid  (desc_tvalid),
-    .in_ready  (desc_tready),
+    .in_valid  (desc_tvalid && desc_in_open),
+    .in_ready  (desc_fifo_ready),
     .in_data   ({desc_tuser, desc_tlast, desc_tdata}),
     .out_valid (desc_valid),
     .out_ready (desc_ready),
@@ -263,7 +271,9 @@ module udine_ulgb
   logic     drain_idle;
   logic     drain_start;
   logic     drain_buffer;
+  logic     drain_first;
   logic     drain_free;
+  logic     slot_begun;
 
   ulgb_desc_engine u_desc_engine (
     .clk              (clk),
@@ -274,6 +284,9 @@ module udine_ulgb
     .desc_data        (desc_word[63:0]),
     .desc_last        (desc_word[64]),
     .desc_user        (desc_word[69:65]),
+    .desc_in_end      (desc_in_end),
+    .desc_in_open     (desc_in_open),
+    .slot_begun       (slot_begun),
     .cfg              (cfg),
     .cfg_ready        (cfg_ready),
     .slot_start       (slot_start),
@@ -293,6 +306,7 @@ module udine_ulgb
     .rst_n            (core_rst_n),
     .sym_cmd_valid    (sym_cmd_valid),
     .sym_cmd_buffer   (sym_cmd.buffer),
+    .sym_cmd_first    (sym_cmd.symbol == 4'd0),
     .sym_issue_ok     (sym_issue_ok),
     .sym_issue_buffer (sym_issue_buffer),
     .pusch0_done      (pusch0_done),
@@ -302,6 +316,7 @@ module udine_ulgb
     .drain_idle       (drain_idle),
     .drain_start      (drain_start),
     .drain_buffer     (drain_buffer),
+    .drain_first      (drain_first),
     .drain_free       (drain_free)
   );
 
@@ -529,6 +544,7 @@ module udine_ulgb
     .rst_n            (core_rst_n),
     .drain_start      (drain_start),
     .drain_buffer     (drain_buffer),
+    .drain_first      (drain_first),
     .drain_idle       (drain_idle),
     .drain_free       (drain_free),
     .rd_req           (rd_req),
@@ -546,7 +562,8 @@ module udine_ulgb
     .ifft_tdata       (ifft_tdata),
     .ifft_tlast       (ifft_tlast),
     .ifft_tuser       (ifft_tuser),
-    .evt_symbol       (evt_symbol)
+    .evt_symbol       (evt_symbol),
+    .slot_begun       (slot_begun)
   );
 
 endmodule

@@ -15,6 +15,9 @@ module ulgb_desc_engine
   input  logic [63:0] desc_data,
   input  logic        desc_last,
   input  logic [4:0]  desc_user,
+  input  logic        desc_in_end,
+  output logic        desc_in_open,
+  input  logic        slot_begun,
 
   // working configuration
   input  cfg_t        cfg,
@@ -117,6 +120,10 @@ module ulgb_desc_engine
   logic [3:0]  rank [3];
   logic [2:0]  keep_next;
 
+  // descriptor input
+  logic        output_begun;
+  logic        end_queued;
+
   // slot and symbol sequence
   logic        issue;
   logic        slot_done;
@@ -146,6 +153,30 @@ module ulgb_desc_engine
     .table_taken     (table_taken),
     .evt_table_error (evt_table_error)
   );
+
+  // The input takes one table ahead of the slot whose first IFFT beat went out last, and takes nothing more
+  // until that table's slot has begun its output or the table has been discarded. A core reset then drops at most
+  // that table, so the sources' starts of slot stay within the window that the 4-bit slot number can tell.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_begun <= 1'b1;
+      end_queued <= 1'b0;
+    end else begin
+      if (begin_slot) begin
+        output_begun <= 1'b0;
+      end else if (slot_begun) begin
+        output_begun <= 1'b1;
+      end
+
+      if (desc_in_end) begin
+        end_queued <= 1'b1;
+      end else if (desc_valid && desc_ready && desc_last) begin
+        end_queued <= 1'b0;
+      end
+    end
+  end
+
+  assign desc_in_open = output_begun && !end_queued && !table_complete;
 
   // The current table is read by the scan, and the other one is written by the loader.
   ulgb_desc_ram u_table0 (

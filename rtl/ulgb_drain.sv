@@ -11,6 +11,7 @@ module ulgb_drain
   // symbol control
   input  logic                        drain_start,
   input  logic                        drain_buffer,
+  input  logic                        drain_first,
   output logic                        drain_idle,
   output logic                        drain_free,
 
@@ -37,7 +38,8 @@ module ulgb_drain
   output logic                        ifft_tlast,
   output logic                        ifft_tuser,
 
-  output logic                        evt_symbol
+  output logic                        evt_symbol,
+  output logic                        slot_begun
 );
 
   localparam logic [9:0] LAST_WORD = 10'(WORDS_PER_SYMBOL - 1);
@@ -69,6 +71,7 @@ module ulgb_drain
   logic                       take;
   logic [127:0]               beat0;
   logic [127:0]               beat1;
+  logic                       slot_first;
 
   // request register
   assign next_bank = word[2:0] + 3'd1;
@@ -224,12 +227,22 @@ module ulgb_drain
     end
   end
 
-  // symbol sent
+  // symbol sent, and first beat of a slot sent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_first <= 1'b0;
+    end else if (drain_start) begin
+      slot_first <= drain_first;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evt_symbol <= 1'b0;
+      slot_begun <= 1'b0;
     end else begin
       evt_symbol <= output_valid && ifft_tready && ifft_tlast;
+      slot_begun <= output_valid && ifft_tready && ifft_tuser && slot_first;
     end
   end
 

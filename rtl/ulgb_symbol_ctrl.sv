@@ -8,6 +8,7 @@ module ulgb_symbol_ctrl (
   // symbol commands
   input  logic sym_cmd_valid,
   input  logic sym_cmd_buffer,
+  input  logic sym_cmd_first,
   output logic sym_issue_ok,
   output logic sym_issue_buffer,
 
@@ -21,6 +22,7 @@ module ulgb_symbol_ctrl (
   input  logic drain_idle,
   output logic drain_start,
   output logic drain_buffer,
+  output logic drain_first,
   input  logic drain_free
 );
 
@@ -40,6 +42,7 @@ module ulgb_symbol_ctrl (
   logic [1:0]    filling;
   logic [1:0]    full;
   logic [1:0]    turns_full;
+  logic [1:0]    first_symbol;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -71,6 +74,20 @@ module ulgb_symbol_ctrl (
   // drain
   assign drain_start = full[drain_next] && drain_idle;
   assign drain_buffer = drain_next;
+  assign drain_first = first_symbol[drain_next];
+
+  // symbol 0 of a slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_symbol <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (sym_cmd_valid && sym_cmd_buffer == 1'(b)) begin
+          first_symbol[b] <= sym_cmd_first;
+        end
+      end
+    end
+  end
 
   // The buffer that turns full drains next unless the other one is full and still waiting, and that one goes
   // next once the drain takes the other.
