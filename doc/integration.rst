@@ -174,7 +174,8 @@ input ``tready`` and ``ifft_tvalid`` are low, and a symbol being sent is cut sho
 must then restart at the next ``ifft_tuser``. From the moment a ring reset is asserted ``ring_out_valid`` is low,
 and input beats are ignored. The sources, the reference generator and the L1 controller are not reset with the
 core. Their streams realign at the first slot after the reset, provided that each source keeps within the slot
-window that :doc:`interface` gives. In the first cycle after a core reset ends, an input ``tready`` may already be
+window that :doc:`interface` gives. The block takes one table ahead of the slot whose output has begun, so a core
+reset drops at most one table beyond it and the L1 controller goes on with the next. In the first cycle after a core reset ends, an input ``tready`` may already be
 high.
 
 Either reset may be asserted and released alone, and the two may be released in either order. A core reset keeps

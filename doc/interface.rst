@@ -114,6 +114,12 @@ Descriptor tables
 The L1 controller sends one table per slot, in slot order. A table is a header word followed by ``N`` entry
 words, with ``tuser[0]`` high on the header and ``tlast`` high on the last word (on the header when ``N`` is 0).
 
+The block takes at most one table ahead of the slot whose output has begun. From the edge that takes the last
+word of a table, ``desc_tready`` stays low until the edge after the one that sends the first IFFT beat of that
+table's slot, or until the table is discarded as a table error. From a core reset until its first slot
+begins, the block takes one table. So during slot ``t`` the table of slot ``t + 1`` is taken only after the first
+IFFT beat of slot ``t``, however far ahead the L1 controller is and at every ``FIFO_DEPTH``.
+
 .. list-table:: Header word
    :header-rows: 1
 
@@ -342,10 +348,20 @@ stream, and counts as a framing error. A start of slot with the table's number o
 that slot stays at the head until the next slot begins, and is then discarded as older. Nothing is discarded from
 a core reset until the first slot after it begins.
 
-Slot numbers are four bits wide, so a source must keep within a window of the block's slot. It must not send the
-start of slot of slot ``n`` before the first IFFT beat of slot ``n - 7``, and it must send every word of slot ``n``
-before the first IFFT beat of slot ``n + 8``. A start of slot sent earlier can be judged older and discarded, and one
-sent later can be judged later or current.
+Slot numbers are four bits wide, so a source must keep within a window of the block's slots. It must not send the
+start of slot of slot ``n`` while the block may still run a slot before ``n - 7``, that is before the first IFFT
+beat of slot ``n - 7`` or of a later slot. After a core reset it may send it from the release of the reset when
+the first table after the reset is for slot ``n - 7`` or later. It must send every word of slot ``n`` before the
+first IFFT beat of slot ``n + 7`` or of a later slot. A slot whose table is lost or dropped by a reset has no IFFT
+beat, so the bounds also count later slots. A start of slot sent earlier can be judged older and discarded, and
+one sent later can be judged later or current.
+
+Within the window, every start of slot at a stream's head during slot ``t`` lies between ``t - 8`` and ``t + 7``,
+provided that ``t`` is at most two slots after the last slot whose first IFFT beat has been sent. The one-table
+limit under `Descriptor tables`_ keeps that, also across a core reset, which drops at most one table after that
+slot. It does not hold after two lost tables in a row, after a table lost since the last slot's first IFFT beat
+when a core reset follows before the next one, or after a second core reset before the first IFFT beat of the
+first slot after the previous one. A stale start of slot can then be taken in a later slot with the same number.
 
 A framing error is a ``tlast`` missing on the expected last word, a ``tlast`` on any other word, a start of slot
 where none is expected, or a later slot at alignment. The word with the wrong ``tlast`` is taken. An unexpected
@@ -545,7 +561,8 @@ Where requests meet
    * - A commit during a transfer
      - queued, sent after the transfer ends
    * - Traffic and a core reset
-     - the core drops all that it holds; streams realign at the first table received after the reset
+     - the core drops all that it holds, at most one table after the last slot whose output began; streams
+       realign at the first slot after the reset
    * - Traffic and a ring reset
      - no effect on traffic
    * - Writes of different channels to one buffer

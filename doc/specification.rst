@@ -35,7 +35,8 @@ Units
    * - ``u_desc_engine``
      - ``ulgb_desc_engine``
      - loads and checks tables into ``u_table0`` and ``u_table1`` (``ulgb_desc_ram``), walks the current table one
-       symbol ahead of the fill, issues symbol commands
+       symbol ahead of the fill, issues symbol commands, opens ``desc_`` one table ahead of the slot whose output
+       has begun
    * - ``u_symbol_ctrl``
      - ``ulgb_symbol_ctrl``
      - the two buffers' states, free, filling, full and draining
@@ -162,6 +163,12 @@ and skip the group's later symbols of the slot. ``u_ref_share`` likewise stops. 
 ``ulgb_stream_frame`` discards stale words from every slot start until its stream takes a word, whether or not the
 stream owes words in that slot, so a passed slot's start of slot never waits at a head for the stream's next
 allocation.
+
+The engine bounds how far the streams can lag the slot that it runs. After ``desc_`` has taken a table's last
+word, ``desc_tready`` stays low until the drain reports the first beat of that table's slot (``slot_begun``, one
+cycle after the beat, from the symbol-0 flag that ``u_symbol_ctrl`` keeps per buffer) or the loader discards the
+table. A core reset therefore loses at most one table beyond the last slot sent, and the stale starts left in
+the streams read older at the first slot after it.
 
 Floorplan
 ---------
@@ -615,7 +622,7 @@ on named pins of the synthesized netlist. Each line gives the gate's function, t
   PUCCH level bit 0) now reset to 1 and bits 9 and 8 to 0. Each register keeps its next state outside reset, so
   an OR2 with the ring domain's reset, or an AND2 with its complement, in front of the D pin is enough.
 - ``REVISION``, 8 gates. They take the ring node's own decode of a beat to execute here (``ring_in_valid``,
-  ``op[1]`` low and ``hop`` 0, on ``u_ring_node._0499_/Y``) and match the address bits ``ring_in_data[39:32]``
+  ``op[1]`` low and ``hop`` 0, on ``u_ring_node._0507_/Y``) and match the address bits ``ring_in_data[39:32]``
   against 0x09. The six zero bits go through two NOR2 gates and an AOI22 with its inputs in pairs, which works as a
   third NOR2. Two AND3 gates and a NAND2 combine the results, and an INVx2 carries the hit to an OR2 in front of
   bit 0 of the ring node's outgoing beat register. Without the fix that response carries zero data, so setting bit
