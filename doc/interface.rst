@@ -115,8 +115,8 @@ The L1 controller sends one table per slot, in slot order. A table is a header w
 words, with ``tuser[0]`` high on the header and ``tlast`` high on the last word (on the header when ``N`` is 0).
 
 The block takes at most one table ahead of the slot whose output has begun. From the edge that takes the last
-word of a table, ``desc_tready`` stays low until the edge after the one that sends the first IFFT beat of that
-table's slot, or until the table is discarded as a table error. From a core reset until its first slot
+word of a table, ``desc_tready`` is low. It rises at the edge after the one that sends the first IFFT beat of that
+table's slot, or soon after the table is discarded as a table error. From a core reset until its first slot
 begins, the block takes one table. So during slot ``t`` the table of slot ``t + 1`` is taken only after the first
 IFFT beat of slot ``t``, however far ahead the L1 controller is and at every ``FIFO_DEPTH``.
 
