@@ -10,6 +10,7 @@ read_constraints
 
 set_routing_resources
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
+reserve_trunk_rows
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
@@ -17,6 +18,8 @@ repair_stage
 detailed_placement
 global_connect
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
+
+straighten_trunk_guides
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt

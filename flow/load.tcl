@@ -24,6 +24,8 @@ proc clock_tree_options {} {
 }
 proc keep_net_layers {nets layers} {
 }
+proc keep_net_length {nets length} {
+}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
@@ -189,6 +191,181 @@ proc set_routing_resources {} {
     set_global_routing_region_adjustment $box -layer M6 -adjustment $::env(CHANNEL_MOUTH_ADJUSTMENT)
     puts "channel mouth $box: M6 adjustment $::env(CHANNEL_MOUTH_ADJUSTMENT)"
   }
+
+  # The trunk nets go first in both routers, held to 10% over their shortest tree (a rectilinear spanning tree of
+  # their pins) plus 5 um.
+  foreach net [trunk_nets] {
+    set tree [spanning_length [net_points $net]]
+    set length [expr {round(1.1 * $tree / $dbu + 5)}]
+    keep_net_length [get_nets [$net getName]] $length
+    puts "clock trunk [$net getName]: tree [format %.1f [expr {$tree / double($dbu)}]] um, at most $length um"
+  }
+}
+
+# Each trunk along the channel keeps its row of gcells, where the global router leaves it half of M6. The
+# gcells exist once the global router has run.
+proc reserve_trunk_rows {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  set size [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+  foreach backbone [trunk_backbones] {
+    lassign $backbone name row first last
+    set box [list [expr {$first * $size / double($dbu)}] [expr {$row * $size / double($dbu)}] \
+      [expr {($last + 1) * $size / double($dbu)}] [expr {($row + 1) * $size / double($dbu)}]]
+    set_global_routing_region_adjustment $box -layer M6 -adjustment $::env(TRUNK_ROW_ADJUSTMENT)
+    puts "clock trunk $name: M6 row $box, adjustment $::env(TRUNK_ROW_ADJUSTMENT)"
+  }
+}
+
+# Output nets of the clock trunk's buffers
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+
+# The trunk's buffers sit on the channel's centre line, under a pair of M6 straps. Routed among the banks' wires,
+# the branch from the hub to the east wove between gcell rows, one via pair a step, and its buffer's input slew
+# reached 85 to 93 ps at SS, over the stepping's 80 ps and the 60 ps clock limit, on a tree that the stepping and
+# the fix revision cannot change. Each trunk whose pins lie within 2 um of one line and span 20 um or more
+# therefore gets one gcell row free of M6 straps, the nearest to its pins that no other trunk has taken, as
+# {net row first_column last_column}.
+proc trunk_backbones {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set size [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+        lappend straps [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set taken {}
+  set backbones {}
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [trunk_nets]] {
+    set points [net_points $net]
+    if {[llength $points] < 2} continue
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set dbu [$block getDbUnitsPerMicron]
+    if {[lindex $ys end] - [lindex $ys 0] > 2 * $dbu || [lindex $xs end] - [lindex $xs 0] < 20 * $dbu} continue
+    set middle [lindex $ys [expr {[llength $ys] / 2}]]
+    set best {}
+    foreach row [lsort -unique [lmap point $points {expr {[lindex $point 1] / $size}}]] {
+      foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+        set candidate [expr {$row + $step}]
+        if {$candidate in $taken} continue
+        set low [expr {$candidate * $size}]
+        set high [expr {$low + $size}]
+        set clear 1
+        foreach strap $straps {
+          if {[lindex $strap 0] < $high && [lindex $strap 1] > $low} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        set distance [expr {abs($low + $size / 2 - $middle)}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+          set best [list $candidate $distance]
+        }
+      }
+    }
+    if {$best eq {}} continue
+    lappend taken [lindex $best 0]
+    lappend backbones [list [$net getName] [lindex $best 0] [expr {[lindex $xs 0] / $size}] \
+      [expr {[lindex $xs end] / $size}]]
+  }
+  return $backbones
+}
+
+# After global routing, each backbone trunk's guides on M5 to M7 become its row plus one column from each pin's
+# gcell (and the rows next to it, where the way into the pin may lie) to the row, so that the detailed router lays it on one track with a via pair at each pin only.
+proc straighten_trunk_guides {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set size [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+  foreach backbone [trunk_backbones] {
+    lassign $backbone name row first last
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] in {M5 M6 M7}} {
+        odb::dbGuide_destroy $guide
+      }
+    }
+    set boxes [list [list M6 $first $row $last $row]]
+    foreach point [net_points $net] {
+      set column [expr {[lindex $point 0] / $size}]
+      set pin_row [expr {[lindex $point 1] / $size}]
+      foreach layer {M5 M6 M7} {
+        lappend boxes [list $layer $column [expr {min($row, $pin_row - 1)}] $column [expr {max($row, $pin_row + 1)}]]
+      }
+    }
+    foreach box $boxes {
+      lassign $box layer_name column_low row_low column_high row_high
+      set layer [$tech findLayer $layer_name]
+      set rect [odb::Rect]
+      $rect init [expr {$column_low * $size}] [expr {$row_low * $size}] [expr {($column_high + 1) * $size}] \
+        [expr {($row_high + 1) * $size}]
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+    puts "clock trunk $name: guides on M5 to M7 replaced by row $row, columns $first to $last"
+  }
+}
+
+# Rectilinear minimum spanning tree of points {x y}, in the points' units
+proc spanning_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0
+  }
+  set reached [lrepeat $count 0]
+  set distance [lrepeat $count inf]
+  lset distance 0 0
+  set total 0
+  for {set step 0} {$step < $count} {incr step} {
+    set best -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $reached $index]} continue
+      if {$best < 0 || [lindex $distance $index] < [lindex $distance $best]} {
+        set best $index
+      }
+    }
+    lset reached $best 1
+    set total [expr {$total + [lindex $distance $best]}]
+    lassign [lindex $points $best] best_x best_y
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $reached $index]} continue
+      lassign [lindex $points $index] x y
+      set span [expr {abs($x - $best_x) + abs($y - $best_y)}]
+      if {$span < [lindex $distance $index]} {
+        lset distance $index $span
+      }
+    }
+  }
+  return $total
 }
 
 # Test pins under case analysis
