@@ -453,19 +453,54 @@ class StreamEnded(Exception):
     """A stream ran out of words that the table owes, so the block would wait for ever."""
 
 
+# sources' window, in slots on either side of the block's
+WINDOW_SLOTS = SLOT_NUMBERS // 2 - 1
+
+
+def first_table_from(sequence, table_sequences):
+    for index, table_sequence in enumerate(table_sequences):
+        if table_sequence >= sequence:
+            return index
+    return len(table_sequences)
+
+
 def window_release(slot_sequence, table_sequences):
     """Table index at whose first IFFT beat a source may send its start of a slot, from slot numbers not wrapped.
 
     The start of slot n waits for the first beat of slot n - 7, or of the first later slot that has a table, and
-    needs no wait when slot n - 7 comes before the first table.
+    needs no wait when slot n - 7 comes before the first table. After a core reset the source may send it as soon
+    as the reset ends when the first table after the reset is that table or a later one, so the model takes such
+    words as there when the first slot after the reset begins.
     """
-    earliest = slot_sequence - (SLOT_NUMBERS // 2 - 1)
+    earliest = slot_sequence - WINDOW_SLOTS
     if earliest < table_sequences[0]:
         return -1
-    for index, sequence in enumerate(table_sequences):
-        if sequence >= earliest:
-            return index
-    return len(table_sequences)
+    return first_table_from(earliest, table_sequences)
+
+
+def window_deadline(slot_sequence, table_sequences):
+    """Table index at whose first IFFT beat a source must have sent every word of a slot.
+
+    That is slot n + 7, or the first later slot that has a table. A source that still holds words of slot n
+    after that beat has left the window.
+    """
+    return first_table_from(slot_sequence + WINDOW_SLOTS, table_sequences)
+
+
+def reset_restarts(last_begun, table_sequences):
+    """Tables at which the output may restart after a core reset during the slot of table last_begun.
+
+    The block holds at most one table past the slot whose output began last, so the reset drops that one or
+    none. Beyond two slots the streams are not sure to realign, which happens where tables are lost.
+    """
+    restarts = []
+    for first in (last_begun + 1, last_begun + 2):
+        if first >= len(table_sequences):
+            continue
+        if table_sequences[first] - table_sequences[last_begun] > 2:
+            raise ValueError(f"table {first} is more than two slots after table {last_begun}")
+        restarts.append(first)
+    return restarts
 
 
 class StreamReader:
@@ -581,7 +616,8 @@ def run(desc_words, configs, streams, restart=None):
     """Run tables and streams through the block; configs give the configuration of each processed table.
 
     restart is a core reset ahead of a table: the table's index and the word at which each stream stands then.
-    The result then holds that table's slot and the later ones.
+    The result then holds that table's slot and the later ones. Which table that is the block decides, within
+    reset_restarts().
     """
     tables, table_errors = read_tables(desc_words)
     if len(configs) < len(tables):

@@ -8,7 +8,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from ulgb_model import (  # noqa: E402
     Config, Entry, PTRS, PUCCH, PUSCH, SRS, STREAMS, Table, WORDS_PER_SYMBOL, Word,
-    allocate, join_word, plan_symbol, ptrs_prbs, run, split_word, window_release, words_owed,
+    allocate, join_word, plan_symbol, ptrs_prbs, reset_restarts, run, split_word, window_deadline, window_release,
+    words_owed,
 )
 
 
@@ -303,6 +304,36 @@ def test_window_release():
     assert window_release(7, [0, 1, 2, 3]) == 0
     assert window_release(9, [0, 2, 3]) == 1
     assert window_release(17, [0, 2, 3]) == 3
+
+
+def test_window_deadline():
+    assert window_deadline(0, list(range(10))) == 7
+    assert window_deadline(2, [0, 1] + list(range(3, 12))) == 8
+    assert window_deadline(5, [0, 1, 2]) == 3
+
+
+def test_reset_restarts_one_or_two_tables_later():
+    assert reset_restarts(4, [0, 1] + list(range(3, 21))) == [5, 6]
+    assert reset_restarts(19, list(range(21))) == [20]
+    try:
+        reset_restarts(1, [0, 1, 3, 4])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a restart three slots on after a lost table was allowed")
+
+
+def test_stale_start_after_reset_and_lost_table():
+    # slot 2's table lost and its SRS words held past a reset in slot 5 (table 4); both starts carry 2
+    for first_table in (5, 6):
+        result = srs_run(range(21), {2, 18}, lost={2}, restart=(first_table, {"srs": 0}))
+        assert result.status.frame_errors == 0
+        assert beat(result, 17 - first_table, 0, 1).layer0 == 0x1201
+
+    # restarted at slot 11, the stale start reads as later there and slot 18 takes it
+    result = srs_run(range(21), {2, 18}, lost={2}, restart=(10, {"srs": 0}))
+    assert result.status.frame_errors == 0
+    assert beat(result, 17 - 10, 0, 1).layer0 == 0x201
 
 
 def test_status_registers():

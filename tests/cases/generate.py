@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(CASES_DIRECTORY, "..", "..", "model"))
 
 from ulgb_model import (  # noqa: E402
     GROUPS, IGNORED, PRBS, PUCCH, PUSCH, SLOT_NUMBERS, SRS, STREAMS, SYMBOLS_PER_SLOT, WORDS_PER_SYMBOL,
-    Config, Entry, Table, Word, plan_symbol, run, window_release, words_owed,
+    Config, Entry, Table, Word, plan_symbol, reset_restarts, run, window_deadline, window_release, words_owed,
 )
 
 DEFAULT = Config()
@@ -155,16 +155,34 @@ def window_lines(streams, slots):
     return lines
 
 
-def check_restart(name, desc, configs, streams, result, restart):
-    """The bench checks the slots after a core reset against the run without it, so both must agree."""
-    first_table, positions = restart
-    resumed = run(desc, configs, streams, restart=restart)
-    first_beat = first_table * SYMBOLS_PER_SLOT * WORDS_PER_SYMBOL
-    if resumed.beats != result.beats[first_beat:] or resumed.status.frame_errors != result.status.frame_errors:
-        raise ValueError(f"{name}: the slots after the core reset differ from the run without it")
+def slot_of_word(layout, stream, position):
+    for (slot_index, _, name), (first, count) in layout.items():
+        if name == stream and first <= position < first + count:
+            return slot_index
+    return None
 
 
-def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=False, lost=(), restart=None):
+def check_restart(name, desc, configs, streams, layout, table_sequences, result, reset):
+    """The bench checks the slots after a core reset against the run without it, so both must agree.
+
+    reset gives the table in whose slot the reset comes and the word at which each stream stands then. The
+    output restarts one or two tables later, as the block decides, and both must give the same slots.
+    """
+    last_begun, positions = reset
+    for stream, position in positions.items():
+        slot_index = slot_of_word(layout, stream, position)
+        if slot_index is not None and window_deadline(slot_index, table_sequences) <= last_begun:
+            raise ValueError(f"{name}: {stream} still holds words of slot {slot_index} past its window")
+
+    for first_table in reset_restarts(last_begun, table_sequences):
+        resumed = run(desc, configs, streams, restart=(first_table, positions))
+        first_beat = first_table * SYMBOLS_PER_SLOT * WORDS_PER_SYMBOL
+        if resumed.beats != result.beats[first_beat:] or resumed.status.frame_errors != result.status.frame_errors:
+            raise ValueError(f"{name}: the slots after a core reset that restarts at table {first_table} differ "
+                             "from the run without it")
+
+
+def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=False, lost=(), reset=None):
     for index, table in enumerate(tables[1:], start=1):
         if table.slot != (tables[0].slot + index) % SLOT_NUMBERS:
             raise ValueError(f"{name}: table {index} is not the slot after table {index - 1}")
@@ -178,8 +196,9 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
     result = run(desc, configs, streams)
     if len(result.tables) != len(configs):
         raise ValueError(f"{name}: {len(result.tables)} tables processed for {len(configs)} configurations")
-    if restart:
-        check_restart(name, desc, configs, streams, result, restart)
+    if reset:
+        table_sequences = [index for index in range(len(tables)) if index not in lost]
+        check_restart(name, desc, configs, streams, layout, table_sequences, result, reset(streams, layout))
 
     folder = os.path.join(CASES_DIRECTORY, name)
     os.makedirs(folder, exist_ok=True)
@@ -613,31 +632,89 @@ rest of slot 0's SRS words, so SRS of slot 2 is written. Judged at slot 2 it wou
     write_case("unexpected_start", about, tables, [RESYNC_CONFIG] * len(tables), seed=15, fault=fault)
 
 
+def words_from_slot(streams, layout, slot_index):
+    """Where each stream stands at its first word of a slot, or of the first later slot in which it sends."""
+    positions = {}
+    for stream in STREAMS:
+        places = [first for (slot, _, name), (first, _) in layout.items() if slot >= slot_index and name == stream]
+        positions[stream] = min(places, default=len(streams[stream]))
+    return positions
+
+
 def reset_stale():
     tables = resync_tables(3, 13, srs_slots=(1, 11))
 
     # the core reset may find each stream anywhere in slot 1, and from its start the most words are left over
-    def first_words(streams, layout):
-        positions = {}
-        for stream in STREAMS:
-            places = [first for (slot, _, name), (first, _) in layout.items() if slot == 1 and name == stream]
-            positions[stream] = min(places, default=len(streams[stream]))
-        return positions
+    def reset(streams, layout):
+        return 1, words_from_slot(streams, layout, 1)
 
-    rng = random.Random(16)
-    streams, layout = play_sources(tables, [RESYNC_CONFIG] * len(tables), rng)
     about = """
 Thirteen slots (slot numbers 3 to 15) with the tables of lost_table_10, none lost, for the core reset run
 (+test=resync_reset), which resets the core for 20 cycles in symbol 5 of slot 1 and restarts at slot 3. The SRS
 source holds slot 1's words until the reset has ended, so they stand at the head of the stream after it. The
 block must drop them at the start of slot 3, the first slot after the reset, or they would stop SRS in slot 11.
 """
-    write_case("reset_stale", about, tables, [RESYNC_CONFIG] * len(tables), seed=16,
-               restart=(3, first_words(streams, layout)))
+    write_case("reset_stale", about, tables, [RESYNC_CONFIG] * len(tables), seed=16, reset=reset)
+
+
+# Core reset with tables taken ahead
+
+def reset_tables(slots, pusch_slots, srs_slots):
+    tables = []
+    for index in range(slots):
+        entries = []
+        if index in pusch_slots:
+            entries.append(pusch(rb_start=0, rb_len=20, sym_count=14))
+        if index in srs_slots:
+            entries.append(srs(rb_start=100, rb_len=8, sym_start=12, sym_count=2))
+        tables.append(Table(index % 16, entries))
+    return tables
+
+
+def reset_lost_table():
+    tables = reset_tables(21, pusch_slots=(0, 1, 2, 3, 4, 5, 18, 19, 20), srs_slots=(2, 18))
+
+    # The reset comes in slot 5, table 4 once slot 2 is lost, while the SRS source still holds slot 2's words.
+    def reset(streams, layout):
+        positions = words_from_slot(streams, layout, 5)
+        positions["srs"] = 0
+        return 4, positions
+
+    about = """
+Twenty-one slots (slot numbers 0 to 15, then 0 to 4) for +test=reset_tables +reset_slot=5, with PRIORITY 0x06 and
+PUSCH_CFG 0. Slots 0 to 5 and 18 to 20 have a one-layer PUSCH on PRBs 0 to 19 in all 14 symbols, and slots 2 and
+18, both numbered 2, add SRS on PRBs 100 to 107 in symbols 12 and 13. Slots 6 to 17 have empty tables, a header
+alone. The header of slot 2's table has a slot field one above its tuser[4:1], so the block discards the table and
+counts a table error. The SRS source holds slot 2's 48 words until a core reset of 20 cycles in slot 5 has ended.
+The block holds at most one table past slot 5 then, so the first slot after the reset is slot 6 or 7, where the
+start of slot 2 reads as older and is dropped. A block that still held the tables up to slot 10 would restart at
+slot 11, where the start reads as later, and slot 18 would take slot 2's words without a framing error.
+"""
+    write_case("reset_lost_table", about, tables, [RESYNC_CONFIG] * len(tables), seed=17, lost=(2,),
+               reset=reset)
+
+
+def reset_tables_ahead():
+    tables = reset_tables(22, pusch_slots=(0, 1, 2, 3, 4, 5, 21), srs_slots=(5, 21))
+
+    def reset(streams, layout):
+        return 5, words_from_slot(streams, layout, 5)
+
+    about = """
+Twenty-two slots (slot numbers 0 to 15, then 0 to 5) for +test=reset_tables +reset_slot=5, with PRIORITY 0x06 and
+PUSCH_CFG 0. Slots 0 to 5 and 21 have a one-layer PUSCH on PRBs 0 to 19 in all 14 symbols, and slots 5 and 21,
+both numbered 5, add SRS on PRBs 100 to 107 in symbols 12 and 13. Slots 6 to 20 have empty tables, a header alone,
+and no table is lost. The SRS source holds slot 5's 48 words until a core reset of 20 cycles in that slot has
+ended. The block holds at most one table past slot 5 then, so the first slot after the reset is slot 6 or 7, where
+the start of slot 5 reads as older and is dropped. A block that still held the tables up to slot 18 would restart
+at slot 19, where the start reads as later, and slot 21 would take slot 5's words without a framing error.
+"""
+    write_case("reset_tables_ahead", about, tables, [RESYNC_CONFIG] * len(tables), seed=18, reset=reset)
 
 
 CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split, reset_flags,
-         map_groups, ring_reset, lost_table_10, lost_table_16, lost_table_pusch1, unexpected_start, reset_stale)
+         map_groups, ring_reset, lost_table_10, lost_table_16, lost_table_pusch1, unexpected_start, reset_stale,
+         reset_lost_table, reset_tables_ahead)
 
 
 def main():
