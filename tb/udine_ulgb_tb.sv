@@ -340,6 +340,10 @@ module udine_ulgb_tb;
   // index of each stream's start of slot, by slot number, -1 where the stream sends nothing in that slot
   int slot_start_word [0:4][0:15];
 
+  // the same by table, with slot numbers counted on across the wrap
+  int table_sequence [0:MAX_TABLES-1];
+  int table_start_word [0:4][0:MAX_TABLES-1];
+
   // late tables that the run causes, the end of the case included, and bad tables that it adds
   int expected_late = 1;
   int expected_table_errors = 0;
@@ -571,18 +575,36 @@ module udine_ulgb_tb;
 
     slot_number = table_slot[k];
     for (int s = 0; s < 5; s++) begin
-      if (slot_start_word[s][slot_number] >= 0 && sent_at_reset[s] > slot_start_word[s][slot_number]) begin
+      if (table_start_word[s][k] >= 0 && sent_at_reset[s] > table_start_word[s][k]) begin
         fail($sformatf("bench: stream %0d had passed the start of table %0d before the core reset", s, k));
       end
     end
     if (reset_seen) begin
-      note($sformatf("core reset: output restarts at table %0d (slot number %0d)", k, slot_number));
+      note($sformatf("core reset: output restarts at table %0d (slot number %0d), %0d after table %0d, %s", k,
+                     slot_number, k - begun_table, begun_table, "whose output began last"));
     end
   endtask
 
+  // After a core reset a source may send the starts of slot that the first table after it releases. That table
+  // is the one after the last that the block took, since the L1 controller goes on from there.
+  int reset_next_table = -1;
+  int window_table;
+
+  always @(posedge rst_n) begin
+    if (reset_seen) begin
+      reset_next_table = n_tables;
+      for (int k = n_tables - 1; k >= 0; k--) begin
+        if (table_start[k] >= desc_sent) begin
+          reset_next_table = k;
+        end
+      end
+    end
+  end
+
   always_comb begin
+    window_table = (reset_next_table > begun_table) ? reset_next_table : begun_table;
     for (int s = 0; s < 5; s++) begin
-      window_limit[s] = int'(window_words[begun_table + 1][32 * (4 - s) +: 32]);
+      window_limit[s] = int'(window_words[window_table + 1][32 * (4 - s) +: 32]);
     end
   end
 
@@ -782,6 +804,8 @@ module udine_ulgb_tb;
     logic [135:0] word;
     logic [71:0] desc_word;
     int slot_number;
+    int previous_number;
+    int counted_slot;
 
     names[PUSCH0] = "pusch0.hex";
     names[PUSCH1] = "pusch1.hex";
@@ -885,6 +909,44 @@ module udine_ulgb_tb;
           slot_number = int'(word[132:129]);
           if (slot_start_word[s][slot_number] < 0) begin
             slot_start_word[s][slot_number] = i;
+          end
+        end
+      end
+    end
+
+    // Each start of slot steps 1 to 16 slots on from the one before it, and a stream's first start is taken to
+    // lie within 16 slots of the first table. An unexpected start throws off the count for the starts after it,
+    // and no case with a core reset has one.
+    table_sequence[0] = table_slot[0];
+    for (int k = 1; k < n_tables; k++) begin
+      table_sequence[k] = table_sequence[k - 1] + 1 + ((table_slot[k] - table_slot[k - 1] - 1) & 15);
+    end
+    for (int s = 0; s < 5; s++) begin
+      for (int k = 0; k < MAX_TABLES; k++) begin
+        table_start_word[s][k] = -1;
+      end
+      counted_slot = -1;
+      previous_number = 0;
+      for (int i = 0; i < n_words[s]; i++) begin
+        case (s)
+          PUSCH0: word = u_pusch0.word(i);
+          PUSCH1: word = u_pusch1.word(i);
+          REF: word = u_ref.word(i);
+          PUCCH: word = u_pucch.word(i);
+          default: word = u_srs.word(i);
+        endcase
+        if (word[128]) begin
+          slot_number = int'(word[132:129]);
+          if (counted_slot < 0) begin
+            counted_slot = table_sequence[0] + ((slot_number - table_slot[0]) & 15);
+          end else begin
+            counted_slot = counted_slot + 1 + ((slot_number - previous_number - 1) & 15);
+          end
+          previous_number = slot_number;
+          for (int k = 0; k < n_tables; k++) begin
+            if (table_sequence[k] == counted_slot && table_start_word[s][k] < 0) begin
+              table_start_word[s][k] = i;
+            end
           end
         end
       end
@@ -1009,9 +1071,44 @@ module udine_ulgb_tb;
     ring_expect(ADDR_STAT_ERRORS, 32'd0, "STAT_ERRORS after reset");
   endtask
 
+  // The L1 controller of the reset_tables runs keeps desc_tvalid high and offers each table as the block takes
+  // it. Until the core reset it can be held to tables_ahead tables past the slot whose output began last.
+  bit tables_as_taken = 1'b0;
+  int tables_ahead = 0;
+
   task automatic release_table(input int k);
-    desc_limit = table_start[k + 1];
+    if (!tables_as_taken) begin
+      desc_limit = table_start[k + 1];
+    end
   endtask
+
+  always @(posedge clk) begin
+    int last;
+
+    if (tables_as_taken) begin
+      last = begun_table + tables_ahead;
+      if (tables_ahead > 0 && !reset_seen && last + 1 < n_tables) begin
+        desc_limit <= table_start[last + 1];
+      end else begin
+        desc_limit <= n_desc;
+      end
+    end
+  end
+
+  // lost tables in the desc stream from a word on, each of which counts a table error
+  function automatic int lost_tables_from(input int first);
+    logic [71:0] desc_word;
+    int lost;
+
+    lost = 0;
+    for (int i = first; i < n_desc; i++) begin
+      desc_word = u_desc.word(i);
+      if (desc_word[64] && desc_word[3:0] != desc_word[68:65]) begin
+        lost = lost + 1;
+      end
+    end
+    return lost;
+  endfunction
 
   // A change for slot k is committed once the core has begun slot k - 1, and table k waits for the
   // acknowledgement, so the change lands at the start of slot k and nowhere else.
@@ -1235,6 +1332,43 @@ module udine_ulgb_tb;
     commit_idle("short core reset");
   endtask
 
+  // rst_n alone for 20 cycles in the slot of table r, once its symbol 3 has gone out, while the L1 controller
+  // offers tables as the block takes them and the SRS source holds its first slot's words. Which tables the reset
+  // drops is the block's choice. The controller goes on with the table after the last one taken, and the output
+  // is checked from wherever it restarts. The SRS source offers its words from the first cycle after the reset.
+  task automatic reset_with_tables_taken(input int r);
+    logic [71:0] desc_word;
+    string place;
+    int taken;
+
+    wait_beats(r * BEATS_PER_SLOT + 4 * WORDS_PER_SYMBOL);
+    if (sent[SRS] != 0) begin
+      fail($sformatf("bench: the SRS source sent %0d words before the core reset", sent[SRS]));
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_seen = 1'b1;
+    taken = -1;
+    for (int k = 0; k < n_tables; k++) begin
+      if (table_start[k] < desc_sent) begin
+        taken = k;
+      end
+    end
+    desc_word = u_desc.word(desc_sent - 1);
+    place = desc_word[69] ? "its last" : "inside";
+    note($sformatf("core reset for 20 cycles at %s, with desc word %0d taken, %s word of table %0d (slot number %0d)",
+                   beat_place(next_beat), desc_sent - 1, place, taken, table_slot[taken]));
+    wait_cycles(20);
+    @(negedge clk);
+    for (int s = 0; s < 5; s++) begin
+      sent_at_reset[s] = sent[s];
+    end
+    rst_n = 1'b1;
+    hold_limit[SRS] = MAX_WORDS;
+    commit_idle("core reset with tables taken");
+    note($sformatf("SRS source sent %0d words by the end of the reset's commit check", sent[SRS]));
+  endtask
+
   // The three reset edge checks each print their line, and the run fails after the last of them.
   int edge_errors = 0;
 
@@ -1343,10 +1477,42 @@ module udine_ulgb_tb;
     end
   endtask
 
+  // The core reset comes in the first table numbered reset_slot, and the SRS source holds its words from the start
+  // until the reset ends.
+  int reset_slot = -1;
+  int reset_table = -1;
+
+  task automatic prepare_reset_tables();
+    logic [135:0] word;
+
+    if (!$value$plusargs("reset_slot=%d", reset_slot)) begin
+      fail("bench: reset_tables needs +reset_slot=N");
+    end
+    for (int k = n_tables - 1; k >= 0; k--) begin
+      if (table_slot[k] == reset_slot) begin
+        reset_table = k;
+      end
+    end
+    if (reset_table < 1 || reset_table + 2 >= n_tables) begin
+      fail($sformatf("bench: no table numbered %0d with a table before it and two after it", reset_slot));
+    end
+    word = u_srs.word(0);
+    if (n_words[SRS] == 0 || !word[128]) begin
+      fail("bench: reset_tables needs SRS words that begin with a start of slot");
+    end
+    void'($value$plusargs("tables_ahead=%d", tables_ahead));
+    hold_limit[SRS] = 0;
+    tables_as_taken = 1'b1;
+    note($sformatf("core reset planned in table %0d (slot number %0d), L1 controller %s", reset_table, reset_slot,
+                   tables_ahead > 0 ? $sformatf("at most %0d tables ahead until then", tables_ahead)
+                                    : "offering every table"));
+  endtask
+
   task automatic check_final_status();
     logic [31:0] value;
     logic [63:0] last_config;
     int symbols;
+    int table_errors;
 
     last_config = slot_config[n_slots - 1];
     ring_expect(ADDR_ID, ID_VALUE, "ID at the end");
@@ -1354,8 +1520,10 @@ module udine_ulgb_tb;
     ring_expect(ADDR_PUSCH_CFG, last_config[31:0] & PUSCH_CFG_MASK, "PUSCH_CFG at the end");
     ring_expect(ADDR_COMMIT, 32'd0, "COMMIT at the end");
 
+    table_errors = expected_status[4] + expected_table_errors;
     if (reset_seen) begin
       // counters restart at the core reset, so only what follows it is known
+      table_errors = lost_tables_from(table_start[restart_table]);
       symbols = (n_slots - restart_table) * SYMBOLS_PER_SLOT;
       ring_expect(ADDR_STAT_SYMBOLS, symbols, "STAT_SYMBOLS");
       ring_read(ADDR_STAT_DROPS, value);
@@ -1372,8 +1540,7 @@ module udine_ulgb_tb;
       ring_expect(ADDR_STAT_DROPS, expected_status[1] & 32'hFFFF, "STAT_DROPS");
       ring_expect(ADDR_STAT_REJECTS, expected_status[2] & 32'hFFFF, "STAT_REJECTS");
     end
-    ring_expect(ADDR_STAT_ERRORS, {expected_status[5][15:0], expected_status[4][7:0] + 8'(expected_table_errors),
-                                   8'(expected_late)}, "STAT_ERRORS");
+    ring_expect(ADDR_STAT_ERRORS, {expected_status[5][15:0], 8'(table_errors), 8'(expected_late)}, "STAT_ERRORS");
     ring_expect(ADDR_STAT_FLAGS, {26'd0, 1'b1, expected_status[6][4:0]}, "STAT_FLAGS");
   endtask
 
@@ -1426,6 +1593,8 @@ module udine_ulgb_tb;
         case_name = "lost_table_10";
       "resync_reset":
         case_name = "reset_stale";
+      "reset_tables":
+        case_name = "reset_lost_table";
       "reset_edges":
         case_name = "multi";
       "shadow_reset":
@@ -1464,6 +1633,9 @@ module udine_ulgb_tb;
         fail("bench: resync_reset needs a case with SRS in slot 1");
       end
       hold_limit[SRS] = slot_start_word[SRS][table_slot[1]];
+    end
+    if (test_name == "reset_tables") begin
+      prepare_reset_tables();
     end
     if (test_name == "reset_edges") begin
       void'($value$plusargs("reset_offset_ps=%d", reset_offset_ps));
@@ -1525,6 +1697,9 @@ module udine_ulgb_tb;
       end
       if (test_name == "resync_reset" && k == 3) begin
         short_core_reset(k);
+      end
+      if (test_name == "reset_tables" && k == 1) begin
+        reset_with_tables_taken(reset_table);
       end
       if (test_name == "reset_edges" && k == 3) begin
         core_reset_between_edges(k, reset_offset_ps);

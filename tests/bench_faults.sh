@@ -1,5 +1,6 @@
 #!/bin/bash
-# Testbench runs on RTL alone for resynchronization, reset edges and the shadow's reset, at FIFO depths 4 and 12.
+# Testbench runs on RTL alone for resynchronization, reset edges, the shadow's reset and the tables that a core
+# reset drops, at FIFO depths 4 and 12.
 # SRC is the folder that holds rtl/, tb/ and tests/cases (the fix revision's patched copy, for one), RTL may point
 # at another rtl/ folder, and each argument is one run as "depth plusargs", else every run below.
 
@@ -27,6 +28,10 @@ RUNS=(
   "4 +test=reset_edges +reset_offset_ps=800"
   "12 +test=reset_edges +reset_offset_ps=450 +verilator+rand+reset+1"
   "4 +test=shadow_reset"
+  "4 +test=reset_tables +case=reset_lost_table +reset_slot=5"
+  "12 +test=reset_tables +case=reset_lost_table +reset_slot=5 +tables_ahead=5"
+  "4 +test=reset_tables +case=reset_tables_ahead +reset_slot=5"
+  "12 +test=reset_tables +case=reset_tables_ahead +reset_slot=5"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
@@ -103,7 +108,7 @@ for run in "${RUNS[@]}"; do
       "$(grep -m 1 -E '%Error|BENCH FAIL' "$log" || tail -n 1 "$log")"
     failures=$((failures + 1))
   fi
-  grep -E "^(RESET EDGE|SHADOW RESET)" "$log" | sed 's/^/      /'
+  grep -E "^(RESET EDGE|SHADOW RESET|core reset)" "$log" | sed 's/^/      /'
 done
 
 if [ $failures -ne 0 ]; then
