@@ -1,5 +1,5 @@
 diff --git a/model/ulgb_model.py b/model/ulgb_model.py
-index 3a81ff9..f5f4b18 100644
+index 1d107e7..8ada1a0 100644
 --- a/model/ulgb_model.py
 +++ b/model/ulgb_model.py
 @@ -27,8 +27,23 @@ GROUPS = {
@@ -68,7 +68,7 @@ index 3a81ff9..f5f4b18 100644
  
  ENTRY_FIELDS = (
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index feac557..e3ee849 100755
+index 94219fe..6db9d08 100755
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
 @@ -137,6 +137,25 @@ def desc_line(word):
@@ -97,7 +97,7 @@ index feac557..e3ee849 100755
  def ifft_line(beat):
      value = int(beat.user) << 257 | int(beat.last) << 256 | beat.layer1 << 128 | beat.layer0
      return f"{value:065x}" if value else "0"
-@@ -194,6 +213,9 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
+@@ -213,6 +232,9 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
      write_lines(os.path.join(folder, "ifft.hex"), [ifft_line(beat) for beat in result.beats])
      write_lines(os.path.join(folder, "status.hex"), [f"{value:08x}" for value in result.status.registers()])
      write_lines(os.path.join(folder, "window.hex"), window_lines(streams, len(configs)))
@@ -107,7 +107,7 @@ index feac557..e3ee849 100755
  
      generated = (
          "Every file here is written by tests/cases/generate.py with a fixed seed, from compliant sources "
-@@ -327,9 +349,46 @@ in symbols 7 to 13, where the PTRS ports are limited to one.
+@@ -346,9 +368,46 @@ in symbols 7 to 13, where the PTRS ports are limited to one.
      write_case("dmrs_ptrs_two", about, tables, [config] * 2, seed=4)
  
  
@@ -154,7 +154,7 @@ index feac557..e3ee849 100755
          Table(9, [
              pusch(two_layers=1, rb_start=20, rb_len=50, sym_count=14, hop=1, rb_offset=180, dmrs_mask=mask(0, 7)),
              srs(rb_start=192, rb_len=64, sym_start=13, sym_count=1),
-@@ -342,14 +401,17 @@ def hopping():
+@@ -361,14 +420,17 @@ def hopping():
          ]),
      ]
      about = """
@@ -180,7 +180,7 @@ index feac557..e3ee849 100755
  
  
  def mixed():
-@@ -384,14 +446,14 @@ def mixed():
+@@ -403,14 +465,14 @@ def mixed():
      ]
      configs = [DEFAULT, Config(priority=0x36), Config(priority=0x3F)]
      about = """
@@ -198,7 +198,7 @@ index feac557..e3ee849 100755
  """
      write_case("mixed", about, tables, configs, seed=6, ignored_bits=True)
  
-@@ -467,13 +529,22 @@ def config_split():
+@@ -486,13 +548,22 @@ def config_split():
          pucch(rb_start=200, rb_len=3, sym_count=14),
      ]
      tables = [Table(slot, entries) for slot in (4, 5, 6)]
@@ -227,22 +227,23 @@ index feac557..e3ee849 100755
  
  
 diff --git a/tests/test_model.py b/tests/test_model.py
-index d626a45..8efbb5f 100644
+index 0a62f4b..d2410d5 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -7,8 +7,9 @@ import traceback
+@@ -7,9 +7,9 @@ import traceback
  sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
  
  from ulgb_model import (  # noqa: E402
 -    Config, Entry, PTRS, PUCCH, PUSCH, SRS, STREAMS, Table, WORDS_PER_SYMBOL, Word,
--    allocate, join_word, plan_symbol, ptrs_prbs, run, split_word, window_release, words_owed,
+-    allocate, join_word, plan_symbol, ptrs_prbs, reset_restarts, run, split_word, window_deadline, window_release,
+-    words_owed,
 +    ADDRESS_ID, ADDRESS_PRIORITY, ADDRESS_REVISION, Config, Entry, PTRS, PUCCH, PUSCH, SRS, STREAMS, RingRegisters,
-+    Table, WORDS_PER_SYMBOL, Word, allocate, join_word, plan_symbol, ptrs_prbs, run, split_word, window_release,
-+    words_owed,
++    Table, WORDS_PER_SYMBOL, Word, allocate, join_word, plan_symbol, ptrs_prbs, reset_restarts, run, split_word,
++    window_deadline, window_release, words_owed,
  )
  
  
-@@ -60,19 +61,67 @@ def test_hop_past_last_prb_is_rejected():
+@@ -61,19 +61,67 @@ def test_hop_past_last_prb_is_rejected():
  
  # Priority
  
@@ -316,7 +317,7 @@ index d626a45..8efbb5f 100644
  def test_second_entry_rejected_and_sends_nothing():
      table = Table(0, [
          Entry(channel=PUCCH, rb_start=10, rb_len=2, sym_start=0, sym_count=4),
-@@ -178,6 +227,24 @@ def test_dmrs_layer1_port2():
+@@ -179,6 +227,24 @@ def test_dmrs_layer1_port2():
      assert split_word(beat(result, 0, 0, 2).layer1) == [0, 5, 0, 6]
  
  
