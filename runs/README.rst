@@ -454,6 +454,17 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - not routed
      - not synthesized
      - not synthesized
+   * - :doc:`r10_reset_stale_starts`
+     - 51a66d0 (RTL)
+     - RTL bench only: ``make bench-faults``, 18 runs at FIFO depths 4 and 12, all pass on 51a66d0's RTL, and three
+       of the four new core reset runs fail on e792f07's; the same 18 pass on the fix revision
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - not synthesized
    * - :doc:`a01_repair_attribution`
      - 2c3a33a on a2bbf49
      - diagnostic build of the release 1.3 placement, electrical repair at the limits only, no setup or hold
