@@ -58,9 +58,9 @@ Runs
 
 The bench takes twelve runs at most in ``design.json``, and it has twelve, so the new runs are kept out of it.
 ``make bench-faults`` (``tests/bench_faults.sh``) builds the bench at ``FIFO_DEPTH`` 4 and 12 with
-``tb/ulgb_tb_shadow_reset.sv`` added and runs the 14 runs below on RTL. It fails when any run fails, and
-``make ci`` calls it, as well as ``make fix-bench-faults``, which runs the same 14 runs with the fix revision's
-patched bench on its patched RTL.
+``tb/ulgb_tb_shadow_reset.sv`` added and runs the 14 runs below on RTL (18 since :doc:`r10_reset_stale_starts`).
+It fails when any run fails, and ``make ci`` calls it, as well as ``make fix-bench-faults``, which runs the same
+runs with the fix revision's patched bench on its patched RTL.
 
 .. list-table::
    :header-rows: 1
