@@ -56,7 +56,8 @@
     "files": [
       "tb/ulgb_tb_source.sv",
       "tb/ulgb_tb_ring_agent.sv",
-      "tb/udine_ulgb_tb.sv"
+      "tb/udine_ulgb_tb.sv",
+      "tb/ulgb_tb_desc_window.sv"
     ],
     "inc": [],
     "data": [

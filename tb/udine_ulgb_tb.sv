@@ -299,6 +299,9 @@ module udine_ulgb_tb;
     .ring_out_data  (ring_out_data)
   );
 
+  // one-table limit on desc_
+  ulgb_tb_desc_window u_desc_window ();
+
   // A source offers a word once the run lets it, the window of slots allows it and no test holds it back.
   always_comb begin
     for (int s = 0; s < 5; s++) begin
