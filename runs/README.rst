@@ -701,5 +701,48 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 59,336 (base), 59,526 (stepping and fix)
      - 9,031 (base), 9,043 (stepping and fix)
+   * - :doc:`l10_release_1_6`
+     - 51a66d0
+     - run 32, ``make gds`` on the mended RTL: setup met; ``clock_trunk_east/A`` 81.1 ps at SS (flow's report),
+       85.1 ps on the stepping's extraction, the hub's net detoured by the global router
+     - +20.5 (flow's report)
+     - 0
+     - +7.9 (flow's report)
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - :doc:`l10_release_1_6`
+     - 51a66d0 and a length bound on the trunk
+     - run 33, ``make gds``: the trunk stepped between tracks, ``clock_trunk_east/A`` 92.7 ps at SS (flow's report)
+     - +18.1 (flow's report)
+     - 0
+     - +7.9 (flow's report)
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - :doc:`l10_release_1_6`
+     - 983b2c5
+     - run 34, ``make gds`` and ``make signoff`` on the working build: the trunk on its own rows,
+       ``clock_trunk_east/A`` 64.1 ps (flow's report); every level open on the goals and failing ``record`` alone
+     - +24.4 (base), +24.4 (stepping), +23.8 (fix)
+     - 0
+     - +8.0 (base), +6.1 (stepping), +6.0 (fix, 10 ps)
+     - none
+     - 0
+     - 59,638 (base), 59,934 (stepping and fix)
+     - 9,004 (base), 9,022 (stepping and fix)
+   * - :doc:`l10_release_1_6`
+     - 23e70db
+     - run 35, clean ``make signoff --record``: SIGNOFF OPEN at all three levels (27, 28 and 28 passed), open on
+       the two goals alone; every project check passed
+     - +24.4 (base), +24.4 (stepping), +23.8 (fix)
+     - 0
+     - +8.0 (base), +6.1 (stepping), +6.0 (fix, 10 ps)
+     - none
+     - 0
+     - 59,638 (base), 59,934 (stepping and fix)
+     - 9,004 (base), 9,022 (stepping and fix)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

@@ -122,11 +122,47 @@ passed design 14 of 14 and bench 16 of 16 (``bench_fill_cycles`` 828), and ``tes
 12 of 12 on both RTL versions. ``+test=core_reset`` and ``reset_tables_ahead`` at depth 4 also pass in the
 four-state simulator on e792f07.
 
+The ``desc_tready`` rule in every run
+-------------------------------------
+
+Sign-off's mutant draw on 51a66d0's RTL left two survivors in the new logic: mutant 20 inverts bit 1 of the
+symbol in ``sym_cmd.symbol == 4'd0`` (the input would open after the first beat of symbol 2), and mutant 101 holds
+the beat term of ``slot_begun`` at 1 (it would open when symbol 0 starts to drain, before its first beat is sent).
+Commit 23e70db adds ``tb/ulgb_tb_desc_window.sv`` to the bench, so it runs in all twelve runs of sign-off's bench and
+in ``make bench-faults``. For every table that the bench sends well formed, ``desc_tready`` must be low from the
+edge after the one that takes the table's last word to the edge after the first IFFT beat of its slot, and high at
+the edge after that. Tables are counted from the last core reset, and a reset drops the open window. Malformed
+tables open none, and the rise after a table error is not checked, since the interface gives it no bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - the twelve runs of ``design.json`` at ``FIFO_DEPTH`` 4, 8 and 12
+     - 36 of 36 pass
+   * - the same twelve runs with mutant 20 planted in a copy of the RTL, depth 4
+     - 12 of 12 fail, for example ``desc_tready read 0 at edge 1627, but the slot of table 0 (slot number 0) sent
+       its first IFFT beat at edge 1625, so desc_tready must rise at edge 1626``
+   * - with mutant 101 planted
+     - 12 of 12 fail, ``desc_tready read 1 at edge 1623, but the last word of table 0 (slot number 0) was taken at
+       edge 776 and its slot has sent no IFFT beat yet``
+   * - with the rise moved one edge early, or one edge late
+     - 12 of 12 fail each
+   * - ``make bench-faults`` with the reset runs above
+     - 18 of 18 pass
+
+``signoff run signoff/udine_ulgb.toml --only lock,design,bench,coverage,mutants`` gave 90.0% (27 of 30) and 75.0%
+(15 of 20) of the control mutants on 51a66d0's bench and 93.3% (28 of 30) and 80.0% (16 of 20) with the check,
+with survivors 20 and 101 killed and no other verdict changed.
+
 What is not covered
 -------------------
 
-- No run checks the ``desc_tready`` rule at its edges. The runs check only what it buys, and
-  ``reset_tables_ahead`` at depth 4 passes on e792f07, which holds five tables past the slot of the reset.
+- The check reads ``desc_tready`` at the edge after the rise only, not until the next table, and after a core
+  reset it does not ask for ``desc_tready`` before the first table. No run takes a table's header before a reset
+  and its last word after it, so that branch of the check never ran.
+- ``reset_tables_ahead`` at depth 4 passes on e792f07, which holds five tables past the slot of the reset.
 - Every reset run restarts two tables after the slot of the reset. A restart one table after it, a reset before
   the first IFFT beat of its slot, is checked in the model only.
 - The three cases that the interface leaves out (two lost tables in a row, a lost table and then a reset before
