@@ -2,26 +2,25 @@ Integration notes
 =================
 
 Udine-ULGB builds the uplink resource grid of one carrier, so the modem holds two instances of it, one per uplink
-carrier. Both are the same hard block with the same GDS, abstract and timing models. Each instance takes its carrier's
-PUSCH, reference, PUCCH, SRS and descriptor streams and sends finished OFDM symbols to that carrier's IFFT. Besides
-clocks, resets and supply, the two instances share only the modem's configuration ring. The die is 317.52 x 200.88 um,
-signals use M1 to M7, and the supply pins are straps on M9.
+carrier. Both are the same hard block with the same GDS, abstract and timing models. Each instance takes its
+carrier's PUSCH, reference, PUCCH, SRS and descriptor streams and sends finished OFDM symbols to that carrier's
+IFFT. Besides clocks, resets and supply, the two instances share only the modem's configuration ring. The die is
+317.52 x 200.88 um, signals use M1 to M7, and the supply pins are straps on M9.
 
-Figures on this page come from |run|, release 1.5, from its full sign-off run and from our own checks on its
-layouts (``runs/l09_release_1_5.rst``), unless a table says otherwise. Every level of run 31 met every target of
+Figures on this page come from |run|, release 1.6, from its full sign-off run and from our own checks on its
+layouts (``runs/l10_release_1_6.rst``), unless a table says otherwise. Every level of run 35 met every target of
 the specification and ended open only on the two goals of release 1.4, standard-cell power and area (``SIGNOFF OPEN
 udine_ulgb: 27 passed; open: goals``, and 28 passed for the stepping and the fix revision). Our own checks passed on
-the three layouts, except the spare map on the fix revision's layout, whose walk of the fix's logic stopped at the
-spares that the fix had wired. The mended check (commit ae7a242) passes on run 31's fix layout. The hand-off views
-quoted here were built by ``make views`` on these layouts (``runs/h01_handoff_views.rst``).
+the three layouts. The hand-off views quoted here were built by ``make views`` on these layouts
+(``runs/h01_handoff_views.rst``).
 
-Release 1.5 changes the RTL, and with it the function at the ports as :doc:`interface` states. Stale starts of
-slot are discarded on every stream from each slot start, every input ``tready``, ``ifft_tvalid`` and
-``ring_out_valid`` falls as soon as its domain's reset is asserted, and the configuration shadow has no reset. The
-pins, ports, budgets, outline and grid are those of release 1.4. The clock arrival, timing models, drop and power
+Release 1.6 changes the RTL, and with it the function at ``desc_`` as :doc:`interface` states: the block takes one
+table ahead of the slot whose output has begun, so ``desc_tready`` is low from a table's last word until the edge
+after the first IFFT beat of that table's slot, and the sources' window of slots is one slot tighter. The pins,
+ports, budgets, outline and grid are those of release 1.5. The clock arrival, timing models, drop and power
 changed.
 
-.. |run| replace:: run 31 (commit ff5c54b)
+.. |run| replace:: run 35 (commit 23e70db)
 
 Pins and port budgets
 ---------------------
@@ -127,36 +126,36 @@ insertion delay. Skew left between the two sides comes out of the chip's part of
      - Earliest to latest sink (our check)
    * - ``clk``
      - SS
-     - 314.6 ps
-     - 268.1 to 336.9 ps
+     - 307.6 ps
+     - 275.0 to 335.5 ps
    * - ``clk``
      - TT
-     - 240.6 ps
-     - 202.5 to 258.1 ps
+     - 236.0 ps
+     - 207.8 to 259.4 ps
    * - ``clk``
      - FF
-     - 199.0 ps
-     - 165.9 to 213.6 ps
+     - 195.7 ps
+     - 170.1 to 216.5 ps
    * - ``ring_clk``
      - SS
-     - 69.0 ps
-     - 65.3 to 71.1 ps
+     - 80.5 ps
+     - 80.1 to 82.1 ps
    * - ``ring_clk``
      - TT
-     - 50.8 ps
-     - 47.6 to 51.7 ps
+     - 60.3 ps
+     - 59.1 to 61.0 ps
    * - ``ring_clk``
      - FF
-     - 40.6 ps
-     - 37.5 to 40.7 ps
+     - 49.0 ps
+     - 47.1 to 49.3 ps
 
 The mean arrival is sign-off's own figure, and the port budgets are counted from it. Our own check
-(``build/checks/6_final_clock_tree.log``) covers all 11,350 registers and 18 SRAM clock pins on ``clk`` and the
+(``build/checks/6_final_clock_tree.log``) covers all 11,356 registers and 18 SRAM clock pins on ``clk`` and the
 181 registers on ``ring_clk``. The clock pins of the 116 spare flops are tied low and are no sinks. The check leaves
 the OCV derates out, so its figures can differ from sign-off's by a few picoseconds. The registers behind the ports
-lie within 24.3 ps of the mean at SS by sign-off, against 47 ps (5% of the period). Against release 1.4 the mean
-arrival at SS is 1.5 ps earlier on ``clk`` (314.6 against 316.1 ps) and 8.0 ps earlier on ``ring_clk`` (69.0
-against 77.0 ps). A chip tree balanced to release 1.4's figures must move by that much.
+lie within 27.8 ps of the mean at SS by sign-off, against 47 ps (5% of the period). Against release 1.5 the mean
+arrival at SS is 7.0 ps earlier on ``clk`` (307.6 against 314.6 ps) and 11.5 ps later on ``ring_clk`` (80.5
+against 69.0 ps). A chip tree balanced to release 1.5's figures must move by that much.
 
 The stepping and the fix revision keep the base's clock tree. Their sign-off gives the same mean arrival as the
 base's to 0.3 ps at every corner, so one chip tree serves all three revisions.
@@ -172,11 +171,11 @@ clock. The block's constraints bound only the wire from each pin to its synchron
 No port accepts a transfer while the logic behind it is in reset. From the moment a core reset is asserted every
 input ``tready`` and ``ifft_tvalid`` are low, and a symbol being sent is cut short without ``ifft_tlast``. The IFFT
 must then restart at the next ``ifft_tuser``. From the moment a ring reset is asserted ``ring_out_valid`` is low,
-and input beats are ignored. The sources, the reference generator and the L1 controller are not reset with the
-core. Their streams realign at the first slot after the reset, provided that each source keeps within the slot
-window that :doc:`interface` gives. The block takes one table ahead of the slot whose output has begun, so a core
-reset drops at most one table beyond it and the L1 controller goes on with the next. In the first cycle after a core reset ends, an input ``tready`` may already be
-high.
+and input beats are ignored. The sources, the reference generator and the L1 controller are not reset with the core.
+Their streams realign at the first slot after the reset, provided that each source keeps within the slot window that
+:doc:`interface` gives. The block takes one table ahead of the slot whose output has begun, so a core reset drops at
+most one table beyond it and the L1 controller goes on with the next. In the first cycle after a core reset ends, an
+input ``tready`` may already be high.
 
 Either reset may be asserted and released alone, and the two may be released in either order. A core reset keeps
 the ring's registers, and a ring reset keeps the core's working configuration and its traffic. After its own reset
@@ -190,25 +189,27 @@ cycles after the core and checks the first slot against the reset values. The re
 Configuration ring
 ------------------
 
-The two instances sit on the modem's configuration ring in series, with ``ring_out_*`` of one driving ``ring_in_*`` of
-the next node. A beat is 47 bits (``ring_*_valid`` and 46 data bits). Each node registers its output, so a beat takes
-one ``ring_clk`` cycle per node, and the ring has no flow control. A read or write beat carries the number of nodes it
-must still pass. A node passes a beat with a count above zero on, one lower, and executes a beat with a count of zero.
-Software therefore addresses the first instance by its hop count from the ring master, and the second, when it follows
-the first directly, by one more. Both instances return the same ``ID`` (0x554C4742), and the block has no strap pins.
+The two instances sit on the modem's configuration ring in series, with ``ring_out_*`` of one driving ``ring_in_*``
+of the next node. A beat is 47 bits (``ring_*_valid`` and 46 data bits). Each node registers its output, so a beat
+takes one ``ring_clk`` cycle per node, and the ring has no flow control. A read or write beat carries the number of
+nodes it must still pass. A node passes a beat with a count above zero on, one lower, and executes a beat with a
+count of zero. Software therefore addresses the first instance by its hop count from the ring master, and the
+second, when it follows the first directly, by one more. Both instances return the same ``ID`` (0x554C4742), and the
+block has no strap pins.
 
 The ring ports have 4 ns each way on ``ring_clk``, counted from its mean arrival. The two instances may be wired
-directly. In the base's timing models of |run|, an output leaves at most 535.6 ps after ``ring_clk`` at the pin at
-SS (``ring_out_valid``, which now falls with the ring's synchronized reset), and an input needs at most 481.3 ps
-of setup, so about 9 ns are left for the wire between them. At FF an output changes at the earliest 86.4 ps after
-``ring_clk`` at its pin, and an input must hold for at most 16.8 ps. ``ring_clk`` must therefore reach the second
-instance's pin no more than about 69 ps after the first's, less the chip's hold uncertainty. These figures are the
+directly. In the base's timing models of |run|, an output leaves at most 547.4 ps after ``ring_clk`` at the pin at
+SS (``ring_out_valid``, which falls with the ring's synchronized reset), and an input needs at most 565.8 ps
+of setup (``ring_in_data[42]``), so about 8.9 ns are left for the wire between them. At FF an output changes at the
+earliest 93.7 ps after ``ring_clk`` at its pin, and an input must hold for at most 28.7 ps. ``ring_clk`` must
+therefore reach the second instance's pin no more than about 65 ps after the first's, less the chip's hold
+uncertainty. These figures are the
 extremes of the models' tables over transition and load (``make ring-extremes``).
 
-The fix revision's models ask more setup of the ring inputs. The worst, ``ring_in_data[40]`` as in the base, needs
-503.8 ps at SS against the base's 481.3 ps, which still leaves about 9 ns for the wire. The path behind it was not
-traced on run 31. Its other ring figures are within 1.1 ps of the base's (534.5 ps out at SS, 86.5 ps out and
-15.9 ps of hold at FF), and the stepping's are within 3 ps of the base's.
+The fix revision's models ask more setup of the ring inputs. The worst, ``ring_in_data[42]`` as in the base, needs
+589.1 ps at SS against the base's 565.8 ps, which still leaves about 8.8 ns for the wire. The path behind it was not
+traced on run 35. Its other ring figures are within 1.5 ps of the base's (547.1 ps out at SS, 93.9 ps out and
+27.2 ps of hold at FF), and the stepping's are within 4 ps of the base's.
 
 Test
 ----
@@ -226,16 +227,16 @@ a chain. The scan flops have only an inverted output, so a chain with an odd num
      - Clock
      - Flops
      - ``scan_out`` is
-   * - 0, 2, 4, 6
+   * - 0, 1, 2, 4, 5, 6
      - ``scan_in[0]``, ``scan_out[0]`` and so on
-     - ``clk``
-     - 1,418 each
-     - not inverted
-   * - 1, 3, 5, 7
-     - ``scan_in[1]``, ``scan_out[1]`` and so on
      - ``clk``
      - 1,419 each
      - inverted
+   * - 3, 7
+     - ``scan_in[3]``, ``scan_out[3]`` and so on
+     - ``clk``
+     - 1,420 each
+     - not inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
@@ -277,16 +278,16 @@ grid up to the landing points.
      - Left to the chip's grid
      - Worst point
    * - VDD
+     - 1.22% (8.5 mV)
+     - 1.78% (12.5 mV)
+     - clock leaf buffer ``clkbuf_leaf_7_clock_tap_6_out``, (232.7, 124.5) um
+   * - VSS
      - 1.23% (8.6 mV)
      - 1.77% (12.4 mV)
-     - clock leaf buffer ``clkbuf_leaf_6_clock_tap_5_out``, (183.2, 153.6) um
-   * - VSS
-     - 1.21% (8.5 mV)
-     - 1.79% (12.5 mV)
      - clock trunk buffer ``clock_trunk_east``, (220.8, 100.4) um
 
-The workload's power is 80.8 mW at TT (release 1.4: 80.8 mW), of which the SRAMs take 61.1 mW and the standard
-cells 19.72 mW (release 1.4: 19.66 mW). The stepping's sign-off gives 80.8 mW and the fix revision's 80.7 mW, and
+The workload's power is 80.6 mW at TT (release 1.5: 80.8 mW), of which the SRAMs take 61.1 mW and the standard
+cells 19.45 mW (release 1.5: 19.72 mW). The stepping's sign-off gives 80.6 mW and the fix revision's 80.5 mW, and
 both give the base's drops to 0.01 points. The SRAM power comes from their typical-only views, which charge the
 clock pin on every edge, and the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both
 drops are estimates. A compiled memory with its enable low draws less, so the saving of the SRAM clock gates on
@@ -305,49 +306,50 @@ Timing is on sign-off's extracted parasitics, in both modes at SS, TT and FF, wi
      - Measured
    * - setup, functional, SS, TT, FF
      - 0 ps or more
-     - +1.5 ps, +154.1 ps, +209.9 ps
+     - +24.4 ps, +151.1 ps, +204.7 ps
    * - hold, functional, SS, TT, FF
      - 0 ps or more
-     - +22.0 ps, +13.0 ps, +7.8 ps
+     - +20.2 ps, +12.2 ps, +8.0 ps
    * - setup and hold, shift
      - 0 ps or more
-     - +743.9 ps (SS), +7.8 ps (FF)
+     - +748.7 ps (SS), +8.0 ps (FF)
    * - ``clk`` insertion (mean arrival) at SS, skew
      - 350 ps, 80 ps
-     - 314.6 ps, 57.1 ps
+     - 307.6 ps, 59.5 ps
    * - registers behind ports from the mean, SS
      - 47 ps
-     - 24.3 ps
+     - 27.8 ps
    * - clock pin transition at TT
      - 60 ps
-     - 49.9 ps
+     - 45.4 ps
    * - worst data transition, SS
      - 100 ps
      - 99.4 ps
    * - static IR drop, VDD and VSS
      - 3%, shared with the chip
-     - 1.23%, 1.21% (estimates)
+     - 1.22%, 1.23% (estimates)
    * - power, workload at TT
      - 100 mW, and the goal of release 1.4 of 18.0 mW for the standard cells
-     - 80.8 mW, standard cells 19.7 mW (the goal is open), SRAMs 61.1 mW (estimate)
+     - 80.6 mW, standard cells 19.45 mW (the goal is open), SRAMs 61.1 mW (estimate)
    * - standard-cell area
      - the goal of release 1.4 of 8,900 um2
-     - 9,031.4 um2 (the goal is open)
+     - 9,004.4 um2 (the goal is open)
    * - placed standard cells, utilization
      - about 50,000 planned, 53%
-     - 59,336 (2,088 of them spares), 52.8%
+     - 59,638 (2,088 of them spares), 52.8%
    * - hold buffers, share of standard-cell area (our check)
      - under 10%
-     - 5.84%
+     - 6.21%
 
-The worst functional setup at SS (+1.5 ps) is a port path. It runs from ``ifft_tready``, which arrives at its
-380 ps budget, through the drain's output enable to the output register ``u_drain.ifft_tdata[2]``, and crosses no
-SRAM. The IFFT's ``tready`` must therefore reach the pin within its budget, because the block has only 1.5 ps to
-spare on it. The power recovery of release 1.4, which release 1.5 keeps, gives the slack above its floor to power
-and area, so the block keeps little setup margin (release 1.4: +8.5 ps). The worst data pin at SS, the input of
-the slew buffer ``load_slew118283``, is 0.6 ps inside its 100 ps limit. The worst hold at FF (+7.8 ps) lies on the
-scan connection from ``u_xbar0.g_bank[2].g_capture[3].capture_bits[1]`` to a capture register of bank 3 and does
-not cross a port.
+The worst functional setup at SS (+24.4 ps) is a port path, from the core's reset synchronizer through the AND
+with the reset to ``ifft_tvalid``, counted against the 380 ps output budget, and it crosses no SRAM. The worst path
+between registers has +26.8 ps (``u_drain.word[2]`` to a PUCCH write register). The power recovery of release 1.4
+gives the slack above its floor to power and area, so the block keeps a modest setup margin. The worst data pin at
+SS, the input of the slew buffer ``load_slew135924``, is 0.6 ps inside its 100 ps limit. The worst hold at FF
+(+8.0 ps) lies on the scan connection from ``u_xbar0.g_bank[2].g_data[3].data_bits[3]`` to a data register of bank 2
+and does not cross a port. The input of the clock trunk's east buffer, ``clock_trunk_east/A``, reads 67.6 to 69.4 ps
+at TT and FF in the stepping's sign-off, over the 60 ps of the constraints on clock paths, which sign-off judges at
+the registers' clock pins only (45.4 ps at TT).
 
 Estimates
 ---------
@@ -401,14 +403,14 @@ every revision. The registers are in :doc:`interface`.
 
 The stepping's sign-off keeps logic, clock tree, pins, ports and outline frozen to the base (the ``[frozen]`` table
 of ``signoff/udine_ulgb_eco.toml``), proves its netlist equal to the base's, allows at most 4% of the base's cells
-to be added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO changed 218 of the base's
-59,336 instances by sign-off's count (0.37%): it added 190 cells, resized 22 and moved 6. By the ECO's own report
-the added cells are 179 hold buffers and 11 slew buffers. It changed no spare and left the clock tree alone.
+to be added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO changed 306 of the base's
+59,638 instances by sign-off's count (0.51%): it added 296 cells, resized 8 and moved 2. By the ECO's own report
+the added cells are 294 hold buffers and 2 slew buffers. It changed no spare and left the clock tree alone.
 
 The fix revision changes only metal and via layers. Every cell, filler and tap stays where the stepping has it, so
 the fix has the stepping's cells, fill, pins, outline and clock tree, and the wires and vias of M6 to M9 are
 untouched (the ``[frozen]`` table of ``signoff/udine_ulgb_fix.toml``). The change takes 47 spare gates and 17 spare
-buffers from 17 clusters near the ring node and the descriptor engine, and routes the 118 nets that it touches on
+buffers from 15 clusters near the ring node and the descriptor engine, and routes the 116 nets that it touches on
 M2 to M5. In |run|, sign-off's frozen check found no change to the stepping's cells, clock tree, pins, ports and
 outline, nor on M6 to M9 and their vias, and the fix's own comparison of the two layouts found no other net changed.
 Sign-off proved the fix netlist equal to the synthesis of the patched RTL, and the patched bench passed on the
@@ -455,26 +457,25 @@ The stepping's and the fix revision's own sign-off figures, where they differ fr
      - Stepping, |run|
      - Fix revision, |run|
    * - setup, functional, SS
-     - +1.5 ps
-     - +0.4 ps
+     - +24.4 ps
+     - +23.8 ps
    * - hold, functional, FF, with 10 ps of uncertainty
      - +6.1 ps
-     - +6.1 ps
+     - +6.0 ps
    * - worst data transition, SS (80 ps)
-     - 75.5 ps
-     - 78.6 ps
+     - 76.5 ps
+     - 76.5 ps
    * - clock pin transition at TT
-     - 50.0 ps
-     - 50.0 ps
+     - 45.4 ps
+     - 45.4 ps
    * - power, workload at TT (estimate)
-     - 80.8 mW
-     - 80.7 mW
+     - 80.6 mW
+     - 80.5 mW
 
-Both worst setup paths are the base's, from ``ifft_tready`` to ``u_drain.ifft_tdata[2]``. The stepping's worst
-data transition is at the scan enable of ``u_drain.word_mask[9]``. The fix revision's is on a net that the fix
-touched, ``u_desc_engine._0125_``, at the input of the spare buffer ``spare_x067_y150_buf_1`` that taps it. On
-the nets that the fix added, the worst transition at SS is 57.1 ps, and on the stepping's nets that it touched
-78.6 ps (``make fix-report``).
+Both worst setup paths are the base's, from the core's reset synchronizer to ``ifft_tvalid``. The worst data
+transition of both is the base's slew buffer ``load_slew135924``, which the stepping's rounds brought to 76.5 ps. On
+the nets that the fix added, the worst transition at SS is 57.7 ps, and on the stepping's nets that it touched
+68.1 ps (``make fix-report``).
 
 For the chip, the abstract, the pins and the outline are therefore the same in all three revisions, and the GDS, the
 netlist, the parasitics and the timing models differ. The LEF views that ``make views`` wrote for the three are the
@@ -519,7 +520,7 @@ back by the program that uses it, and a view that cannot be read fails the targe
      - ``udine_ulgb_SS.spef``, ``_TT.spef``, ``_FF.spef``, sign-off's extraction
      - the timer, with parasitics on every driver that has a load
 
-On release 1.5's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
+On release 1.6's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
 The open outputs of the spares are on no net, so the timing read-back counts them as unconnected drivers without
 parasitics, 1,994 in the base and the stepping and 1,930 in the fix revision, none of them with a load.
 
@@ -528,15 +529,15 @@ constraints without ``set_driving_cell``, so that the chip's own drivers are cou
 block's 5% OCV derate and the SRAMs' 10%, so the chip should not derate the block's arcs again. They have no scan
 arcs. The constraint files source the sign-off command's SDC helper, which counts port budgets from the mean clock
 arrival. The SRAM views are typical only, and the SS and FF models take the SRAM delays from them, so every model
-arc and every slack of a path through an SRAM is an estimate. On the base layout of |run| the SS model gives 140.2
-to 402.3 ps from clock to output and the FF model 78.8 to 204.3 ps. An input needs at most 455.9 ps of setup in the
-SS model and 243.0 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is
--102.3 ps at SS and -69.6 ps at FF). Against release 1.4 the SS model's latest output is 77.0 ps later and its
-largest input setup 72.4 ps more (325.3 and 383.5 ps). The SS model's minimum period on ``clk`` is 938.9 ps,
-inside the 941 ps cycle by 2.1 ps (release 1.4: 937.9 ps), and the FF model's is 590.2 ps. All of these are
-estimates. The delays and the setup and hold figures are those that ``make views`` read back
+arc and every slack of a path through an SRAM is an estimate. On the base layout of |run| the SS model gives 132.6
+to 441.3 ps from clock to output and the FF model 82.6 to 223.9 ps. An input needs at most 418.2 ps of setup in the
+SS model and 217.8 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is -118.7
+ps at SS and -78.1 ps at FF). Against release 1.5 the SS model's latest output is 39.0 ps later and its largest
+input setup 37.7 ps less (402.3 and 455.9 ps). The SS model's minimum period on ``clk`` is 914.6 ps, inside the 941
+ps cycle by 26.4 ps (release 1.5: 938.9 ps), and the FF model's is 582.4 ps. All of these are estimates. The delays
+and the setup and hold figures are those that ``make views`` read back
 (``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the minimum periods are the
-models' own ``minimum_period`` values. The stepping's and the fix revision's models give these figures to within
-0.2 ps (``runs/h01_handoff_views.rst``), but for their minimum periods on ``clk``, 932.6 ps at SS in both and
-590.7 ps at FF in the fix revision, and the fix revision's ring inputs, as given under `Configuration ring`_. The
-three SPEF files of a revision are the same, because the kit has one set of extraction rules.
+models' own ``minimum_period`` values. The stepping's and the fix revision's models give these figures to within 0.2
+ps (``runs/h01_handoff_views.rst``), and their minimum periods on ``clk`` to within 0.2 ps as well, but for the fix
+revision's latest outputs (441.9 ps at SS, 224.2 ps at FF) and its ring inputs, as given under `Configuration
+ring`_. The three SPEF files of a revision are the same, because the kit has one set of extraction rules.

@@ -493,3 +493,56 @@ which release 1.5 ANDs with the ring's synchronized reset. The fix revision's la
 Not checked: ``make views-faults`` was not run on release 1.5's views. The read-back's model figures come from the
 small top with an ideal clock, and which port sets each of them was not recorded. The path behind the fix
 revision's ``ring_in_data[40]`` setup was not traced.
+
+On run 35's layouts (release 1.6)
+---------------------------------
+
+``make views THREADS=8`` ran in run 35's checkout at 23e70db after its ``make signoff``, on the three levels'
+layouts and sign-off extractions. All 24 read-backs passed in 11 minutes, and the target ended with exit 0. The LEF
+line is release 1.5's. The GDS holds 186 cells in each revision (release 1.5: 194). The base's lines:
+
+.. code-block:: text
+
+   GDS udine_ulgb: top cells ['udine_ulgb'], outline 317.52 x 200.88 um, 186 cells, 47 layers
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 132.6 to 441.3 ps, input setup 418.2 ps, input hold -118.7 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 82.6 to 223.9 ps, input setup 217.8 ps, input hold -78.1 ps
+   timing func SS: setup 24.4 ps (0 endpoints below 0), hold 20.2 ps (0 below 0), 1994 unconnected drivers without parasitics
+   timing func TT: setup 154.7 ps (0 endpoints below 0), hold 12.2 ps (0 below 0), 1994 unconnected drivers without parasitics
+   timing func FF: setup 208.5 ps (0 endpoints below 0), hold 8.0 ps (0 below 0), 1994 unconnected drivers without parasitics
+   timing shift FF: setup 840.4 ps (0 endpoints below 0), hold 10.3 ps (0 below 0), 1994 unconnected drivers without parasitics
+
+The stepping's and the fix revision's timing read-backs give setup 24.4 ps at SS and hold 16.4, 10.4 and 6.1 ps
+(stepping) and 6.0 ps at FF (fix revision), with 1,930 unconnected drivers in the fix. The setup read-back at SS
+equals sign-off's +24.4 ps on this layout; at TT and FF it reads 3.6 ps more and 3.8 ps more than sign-off
+(+151.1 and +204.7 ps), which we did not look into.
+
+.. list-table:: Base views, release 1.5 (run 31) against release 1.6 (run 35)
+   :header-rows: 1
+
+   * - Figure
+     - Run 31
+     - Run 35
+   * - clock to output, SS model
+     - 140.2 to 402.3 ps
+     - 132.6 to 441.3 ps
+   * - largest input setup, SS model
+     - 455.9 ps
+     - 418.2 ps
+   * - clock to output, FF model
+     - 78.8 to 204.3 ps
+     - 82.6 to 223.9 ps
+   * - largest input setup, FF model
+     - 243.0 ps
+     - 217.8 ps
+   * - minimum period on ``clk``, SS and FF models
+     - 938.9 ps, 590.2 ps
+     - 914.6 ps, 582.4 ps
+   * - ring ports, latest output and largest setup at SS (``make ring-extremes``)
+     - 535.6 ps, 481.3 ps
+     - 547.4 ps, 565.8 ps
+   * - ring ports, earliest output and largest hold at FF
+     - 86.4 ps, 16.8 ps
+     - 93.7 ps, 28.7 ps
+
+The fix revision's ring inputs need at most 589.1 ps of setup at SS (``ring_in_data[42]``). ``make views-faults``
+was not run on these views.
