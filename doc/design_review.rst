@@ -348,7 +348,8 @@ fix revision's change over unchanged.
        stepping with its ``nets_rerouted`` goal at what it touches there, and the ring's input nets are kept
        below M6 so that the fix reads them from their port buffers
      - the spare map's count check (``make check-spare_map``) and the fix level's sign-off (equiv against the
-       patched synthesis, ``nets_rerouted`` at 118 on release 1.5's stepping)
+       patched synthesis, ``nets_rerouted`` at most 118, set on release 1.5's stepping; release 1.6's stepping
+       takes 116)
    * - R5
      - The stepping adds about 300 cells, some 30 um2 and 0.1 mW, so a base at 8,890 um2 or 17.95 mW fails the
        stepping's identical goals

@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Udine-ULGB 1.6
+--------------
+
+Release 1.6 is the design of commit 23e70db, built and judged by run 35, one ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout (``runs/l10_release_1_6.rst``). It mends one more fault of
+the RTL in all three revisions: after a core reset, a start of slot that a source still held could lie so far
+before the first slot after the reset that its 4-bit number read as a later or the current slot, and a passed
+slot's words went into a later slot. The three revisions were laid out again from the mended RTL of commit
+51a66d0. Every target of the specification is met in all three revisions. The two goals of release 1.4 stay
+missed and stand in ``signoff/pending``, so each level ends ``SIGNOFF OPEN`` and the release bars are not met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Run 35
+   * - base
+     - ``udine_ulgb``
+     - ``SIGNOFF OPEN udine_ulgb: 27 passed; open: goals``
+   * - stepping
+     - ``udine_ulgb_eco``
+     - ``SIGNOFF OPEN udine_ulgb_eco: 28 passed; open: goals``
+   * - fix
+     - ``udine_ulgb_fix``
+     - ``SIGNOFF OPEN udine_ulgb_fix: 28 passed; open: goals``
+
+What changed against 1.5:
+
+- The block takes one table ahead of the slot whose output has begun. After the last word of a table,
+  ``desc_tready`` is low until the edge after the first IFFT beat of that table's slot, or until the table is
+  discarded as a table error. A core reset therefore drops at most one table beyond the last slot sent, at every
+  ``FIFO_DEPTH``, where it dropped the next table and up to ``FIFO_DEPTH`` one-word tables before.
+- The sources' window is one slot tighter: every word of slot ``n`` before the first IFFT beat of slot ``n + 7`` or
+  of a later slot. A start of slot ``n`` may be sent once the block can no longer run a slot before ``n - 7``,
+  which after a core reset holds from the release when the first table after it is for slot ``n - 7`` or later.
+  Both bounds now also count later slots, since a lost or dropped slot has no IFFT beat. The interface states the
+  three cases in which realignment is not promised (two lost tables in a row, a table lost before a core reset in
+  the same slot's output, a second core reset before the first slot's output).
+- The bench gains four runs with a core reset and tables taken ahead (``make bench-faults``, 18 runs), which fail
+  on release 1.5's RTL, and a check in every run of the bench that ``desc_tready`` falls and rises as the
+  interface states (``runs/r10_reset_stale_starts.rst``).
+- The fix revision's change names the new synthesized netlist's nets, with the same 47 gates. It touches 116 nets.
+- The clock trunk is routed first, and the hub's and the east branch's nets each keep a gcell row free of the M6
+  straps beside the channel's centre line. On the new netlist the east branch's input had reached 85 to 93 ps at
+  SS, over the stepping's 80 ps.
+
+Against release 1.5 the setup margin at SS rose from +1.5 to +24.4 ps in the base and the stepping, and from
++0.4 to +23.8 ps in the fix. The standard cells moved from 19.72 to 19.45 mW and from 9,031.4 to 9,004.4 um2.
+Release 1.5's fix change (the nets of run 31's netlist) runs at commit e792f07.
+
 Udine-ULGB 1.5
 --------------
 

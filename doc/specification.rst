@@ -834,12 +834,12 @@ with scan held off because the scan flops and chains come from the base's layout
 on the patched RTL and in gate simulation on the fix netlist, and checks the stepping's limits. Its ``[frozen]``
 table starts from the stepping's DEF, keeps the base layers, clock tree, pins, ports and outline, and lists M6 to
 M9 with their vias as frozen wiring. A goal holds ``nets_rerouted`` to the nets that the change touches, at most
-118:
+118 (116 on release 1.6's stepping):
 
 - the 47 nets that its gates drive and the 17 that its buffers drive,
 - 37 nets of the layout that it reads or whose register pin it takes over (the 17 buffered nets, the old D nets of
   12 registers and the copies of the 8 address bits),
-- the tie-low nets of the 17 clusters whose spares it uses.
+- the tie-low nets of the clusters whose spares it uses (17 on release 1.5's stepping, 15 on release 1.6's).
 
 The project's checks, the clock tree's insertion and skew among them, run on the fix layout in the same target.
 The spare map check there lets the spares named in the fix's spare list (``reports/fix_spares.tsv``) be wired and
