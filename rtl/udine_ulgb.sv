@@ -99,21 +99,27 @@ module udine_ulgb
   assign scan_out = '0;
 
   // input FIFOs
+  logic                    slot_begun;
   logic                    pusch0_valid;
   logic                    pusch0_ready;
   logic [STREAM_WIDTH-1:0] pusch0_word;
+  logic                    pusch0_early;
   logic                    pusch1_valid;
   logic                    pusch1_ready;
   logic [STREAM_WIDTH-1:0] pusch1_word;
+  logic                    pusch1_early;
   logic                    ref_valid;
   logic                    ref_ready;
   logic [STREAM_WIDTH-1:0] ref_word;
+  logic                    ref_early;
   logic                    pucch_valid;
   logic                    pucch_ready;
   logic [STREAM_WIDTH-1:0] pucch_word;
+  logic                    pucch_early;
   logic                    srs_valid;
   logic                    srs_ready;
   logic [STREAM_WIDTH-1:0] srs_word;
+  logic                    srs_early;
   logic                    desc_valid;
   logic                    desc_ready;
   logic [DESC_WIDTH-1:0]   desc_word;
@@ -127,7 +133,9 @@ module udine_ulgb
     .in_data   ({pusch0_tuser, pusch0_tlast, pusch0_tdata}),
     .out_valid (pusch0_valid),
     .out_ready (pusch0_ready),
-    .out_data  (pusch0_word)
+    .out_data  (pusch0_word),
+    .slot_begun(slot_begun),
+    .out_early (pusch0_early)
   );
 
   ulgb_in_fifo #(.WIDTH(STREAM_WIDTH), .DEPTH(FIFO_DEPTH)) u_fifo_pusch1 (
@@ -139,7 +147,9 @@ module udine_ulgb
     .in_data   ({pusch1_tuser, pusch1_tlast, pusch1_tdata}),
     .out_valid (pusch1_valid),
     .out_ready (pusch1_ready),
-    .out_data  (pusch1_word)
+    .out_data  (pusch1_word),
+    .slot_begun(slot_begun),
+    .out_early (pusch1_early)
   );
 
   ulgb_in_fifo #(.WIDTH(STREAM_WIDTH), .DEPTH(FIFO_DEPTH)) u_fifo_ref (
@@ -151,7 +161,9 @@ module udine_ulgb
     .in_data   ({ref_tuser, ref_tlast, ref_tdata}),
     .out_valid (ref_valid),
     .out_ready (ref_ready),
-    .out_data  (ref_word)
+    .out_data  (ref_word),
+    .slot_begun(slot_begun),
+    .out_early (ref_early)
   );
 
   ulgb_in_fifo #(.WIDTH(STREAM_WIDTH), .DEPTH(FIFO_DEPTH)) u_fifo_pucch (
@@ -163,7 +175,9 @@ module udine_ulgb
     .in_data   ({pucch_tuser, pucch_tlast, pucch_tdata}),
     .out_valid (pucch_valid),
     .out_ready (pucch_ready),
-    .out_data  (pucch_word)
+    .out_data  (pucch_word),
+    .slot_begun(slot_begun),
+    .out_early (pucch_early)
   );
 
   ulgb_in_fifo #(.WIDTH(STREAM_WIDTH), .DEPTH(FIFO_DEPTH)) u_fifo_srs (
@@ -175,7 +189,9 @@ module udine_ulgb
     .in_data   ({srs_tuser, srs_tlast, srs_tdata}),
     .out_valid (srs_valid),
     .out_ready (srs_ready),
-    .out_data  (srs_word)
+    .out_data  (srs_word),
+    .slot_begun(slot_begun),
+    .out_early (srs_early)
   );
 
   // The descriptor engine opens the input one table at a time.
@@ -195,7 +211,9 @@ module udine_ulgb
     .in_data   ({desc_tuser, desc_tlast, desc_tdata}),
     .out_valid (desc_valid),
     .out_ready (desc_ready),
-    .out_data  (desc_word)
+    .out_data  (desc_word),
+    .slot_begun(1'b0),
+    .out_early ()
   );
 
   // configuration ring and crossing
@@ -273,7 +291,6 @@ module udine_ulgb
   logic     drain_buffer;
   logic     drain_first;
   logic     drain_free;
-  logic     slot_begun;
 
   ulgb_desc_engine u_desc_engine (
     .clk              (clk),
@@ -356,12 +373,14 @@ module udine_ulgb
     .rst_n           (core_rst_n),
     .sym_cmd         (sym_cmd),
     .sym_cmd_valid   (sym_cmd_valid),
+    .slot_begun      (slot_begun),
     .done            (pusch0_done),
     .in_valid        (pusch0_valid),
     .in_ready        (pusch0_ready),
     .in_data         (pusch0_word[127:0]),
     .in_last         (pusch0_word[128]),
     .in_user         (pusch0_word[133:129]),
+    .in_early        (pusch0_early),
     .ref_valid       (ref_share_valid[0]),
     .ref_data        (ref_share_data),
     .ref_take        (ref_share_take[0]),
@@ -388,12 +407,14 @@ module udine_ulgb
     .rst_n           (core_rst_n),
     .sym_cmd         (sym_cmd),
     .sym_cmd_valid   (sym_cmd_valid),
+    .slot_begun      (slot_begun),
     .done            (pusch1_done),
     .in_valid        (pusch1_valid),
     .in_ready        (pusch1_ready),
     .in_data         (pusch1_word[127:0]),
     .in_last         (pusch1_word[128]),
     .in_user         (pusch1_word[133:129]),
+    .in_early        (pusch1_early),
     .ref_valid       (ref_share_valid[1]),
     .ref_data        (ref_share_data),
     .ref_take        (ref_share_take[1]),
@@ -420,12 +441,14 @@ module udine_ulgb
     .rst_n           (core_rst_n),
     .sym_cmd         (sym_cmd),
     .sym_cmd_valid   (sym_cmd_valid),
+    .slot_begun      (slot_begun),
     .ref_done        (ref_done),
     .in_valid        (ref_valid),
     .in_ready        (ref_ready),
     .in_data         (ref_word[127:0]),
     .in_last         (ref_word[128]),
     .in_user         (ref_word[133:129]),
+    .in_early        (ref_early),
     .ref_valid       (ref_share_valid),
     .ref_data        (ref_share_data),
     .ref_take        (ref_share_take),
@@ -440,12 +463,14 @@ module udine_ulgb
     .rst_n           (core_rst_n),
     .sym_cmd         (sym_cmd),
     .sym_cmd_valid   (sym_cmd_valid),
+    .slot_begun      (slot_begun),
     .done            (pucch_done),
     .in_valid        (pucch_valid),
     .in_ready        (pucch_ready),
     .in_data         (pucch_word[127:0]),
     .in_last         (pucch_word[128]),
     .in_user         (pucch_word[133:129]),
+    .in_early        (pucch_early),
     .wr_req          (layer0_req[1]),
     .wr_bank         (layer0_bank[1]),
     .wr_row          (layer0_row[1]),
@@ -463,12 +488,14 @@ module udine_ulgb
     .rst_n           (core_rst_n),
     .sym_cmd         (sym_cmd),
     .sym_cmd_valid   (sym_cmd_valid),
+    .slot_begun      (slot_begun),
     .done            (srs_done),
     .in_valid        (srs_valid),
     .in_ready        (srs_ready),
     .in_data         (srs_word[127:0]),
     .in_last         (srs_word[128]),
     .in_user         (srs_word[133:129]),
+    .in_early        (srs_early),
     .wr_req          (layer0_req[2]),
     .wr_bank         (layer0_bank[2]),
     .wr_row          (layer0_row[2]),

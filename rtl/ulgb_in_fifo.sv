@@ -1,7 +1,8 @@
 // Input FIFO of one stream. Each entry is loaded straight from the port through its own clock gate, so the port
 // side is only the gate enable and the entry flops. The head is read through a mux, and in_ready and out_valid
 // come from registers that are set from the occupancy one cycle ahead. in_ready is ANDed with the reset, so it
-// falls when the reset is asserted rather than at the next edge.
+// falls when the reset is asserted rather than at the next edge. out_early tells that the head came in before the
+// last first IFFT beat of a slot.
 module ulgb_in_fifo #(
   parameter int WIDTH = 134,
   parameter int DEPTH = 8
@@ -18,7 +19,11 @@ module ulgb_in_fifo #(
   // mapper side
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+
+  // first IFFT beat of a slot, the cycle after it
+  input  logic             slot_begun,
+  output logic             out_early
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -34,6 +39,9 @@ module ulgb_in_fifo #(
   logic                    push;
   logic                    pop;
   logic [WIDTH-1:0]        storage [DEPTH];
+  logic                    pushed;
+  logic [COUNT_BITS-1:0]   early_count;
+  logic [COUNT_BITS-1:0]   early_now;
 
   // The entries and pointers are reset at the next edge anyway, so push may use the register alone and keeps
   // the reset out of the clock gate enables.
@@ -62,6 +70,21 @@ module ulgb_in_fifo #(
   end
 
   assign out_data = storage[read_pointer];
+
+  // entries ahead of the beat
+  // A word pushed on the beat's own edge may already be of the slot seven later, so it is not early.
+  assign early_now = slot_begun ? count - COUNT_BITS'(pushed) : early_count;
+  assign out_early = early_now != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pushed <= 1'b0;
+      early_count <= '0;
+    end else begin
+      pushed <= push;
+      early_count <= early_now - COUNT_BITS'(pop && out_early);
+    end
+  end
 
   // pointers and flags
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module ulgb_ref_share
   // symbol command
   input  sym_cmd_t     sym_cmd,
   input  logic         sym_cmd_valid,
+  input  logic         slot_begun,
   output logic         ref_done,
 
   // stream from the input FIFO
@@ -18,6 +19,7 @@ module ulgb_ref_share
   input  logic [127:0] in_data,
   input  logic         in_last,
   input  logic [4:0]   in_user,
+  input  logic         in_early,
 
   // reference word, bit 0 for layer 0
   output logic [1:0]   ref_valid,
@@ -105,6 +107,8 @@ module ulgb_ref_share
     .in_ready    (in_ready),
     .in_last     (in_last),
     .in_user     (in_user),
+    .in_early    (in_early),
+    .slot_begun  (slot_begun),
     .take        (take),
     .take_last   (take_last),
     .stopped     (stopped),

@@ -8,6 +8,7 @@ module ulgb_srs_mapper
   // symbol command
   input  sym_cmd_t     sym_cmd,
   input  logic         sym_cmd_valid,
+  input  logic         slot_begun,
   output logic         done,
 
   // stream from the input FIFO
@@ -16,6 +17,7 @@ module ulgb_srs_mapper
   input  logic [127:0] in_data,
   input  logic         in_last,
   input  logic [4:0]   in_user,
+  input  logic         in_early,
 
   // grid write
   output logic         wr_req,
@@ -47,6 +49,8 @@ module ulgb_srs_mapper
     .in_data         (in_data),
     .in_last         (in_last),
     .in_user         (in_user),
+    .in_early        (in_early),
+    .slot_begun      (slot_begun),
     .wr_req          (wr_req),
     .wr_bank         (wr_bank),
     .wr_row          (wr_row),

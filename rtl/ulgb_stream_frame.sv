@@ -2,7 +2,8 @@
 // word, it discards words that are not a start of slot and starts of slot older than the table's, whether or not
 // the stream owes words yet. Once it owes words it takes a start of slot with the table's number, then counts the
 // owed words and checks tuser and tlast on each. A framing error stops the stream until the next slot begins, and
-// a start of slot that is not taken stays at the head of the stream.
+// a start of slot that is not taken stays at the head of the stream. A start of slot that reads 7 later and came
+// in before the first IFFT beat of the table's slot is stale (its slot is nine before the table's) and discarded.
 module ulgb_stream_frame (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,12 +15,14 @@ module ulgb_stream_frame (
   input  logic [3:0]  slot,
   input  logic        group_abort,
   input  logic        space,
+  input  logic        slot_begun,
 
   // stream head
   input  logic        in_valid,
   output logic        in_ready,
   input  logic        in_last,
   input  logic [4:0]  in_user,
+  input  logic        in_early,
 
   // status
   output logic        take,
@@ -34,6 +37,9 @@ module ulgb_stream_frame (
   logic [3:0]  slot_difference;
   logic        older;
   logic        later;
+  logic        beat_seen;
+  logic        early;
+  logic        stale;
   logic        active;
   logic        final_word;
   logic        discard;
@@ -45,10 +51,14 @@ module ulgb_stream_frame (
   assign older = slot_difference[3];
   assign later = slot_difference != 4'd0 && !slot_difference[3];
 
+  // The FIFO's early flag counts from the edge of the beat, and slot_begun is high in the cycle after it.
+  assign early = !(beat_seen || slot_begun) || in_early;
+  assign stale = in_user[0] && slot_difference == 4'd7 && early;
+
   assign active = remaining != 11'd0;
   assign final_word = remaining == 11'd1;
-  assign discard = align && slot_known && (!in_user[0] || older);
-  assign bad_start = in_user[0] && (!align || later);
+  assign discard = align && slot_known && (!in_user[0] || older || stale);
+  assign bad_start = in_user[0] && (!align || (later && !stale));
 
   // A stream that owes nothing yet still discards, so a start of slot that the block has passed cannot wait at
   // the head until its 4-bit number looks later or current again.
@@ -64,8 +74,15 @@ module ulgb_stream_frame (
       align <= 1'b1;
       stopped <= 1'b0;
       error <= 1'b0;
+      beat_seen <= 1'b0;
     end else begin
       error <= error_now;
+
+      if (new_slot) begin
+        beat_seen <= 1'b0;
+      end else if (slot_begun) begin
+        beat_seen <= 1'b1;
+      end
 
       if (new_slot) begin
         slot_known <= 1'b1;

@@ -9,6 +9,7 @@ module ulgb_word_mapper
 
   // symbol command
   input  logic         sym_cmd_valid,
+  input  logic         slot_begun,
   input  chan_cmd_t    cmd_channel,
   input  logic         cmd_buffer,
   input  logic [3:0]   cmd_slot,
@@ -21,6 +22,7 @@ module ulgb_word_mapper
   input  logic [127:0] in_data,
   input  logic         in_last,
   input  logic [4:0]   in_user,
+  input  logic         in_early,
 
   // grid write
   output logic         wr_req,
@@ -87,6 +89,8 @@ module ulgb_word_mapper
     .in_ready    (in_ready),
     .in_last     (in_last),
     .in_user     (in_user),
+    .in_early    (in_early),
+    .slot_begun  (slot_begun),
     .take        (take),
     .take_last   (take_last),
     .stopped     (stopped),
