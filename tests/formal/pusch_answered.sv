@@ -17,6 +17,8 @@ module ulgb_pusch_outputs
   input  logic [2:0]            in_valid,
   input  logic [2:0]            in_last,
   input  logic [2:0][4:0]       in_user,
+  input  logic [2:0]            in_early,
+  input  logic                  slot_begun,
   input  logic [2:0][127:0]     in_data,
   input  logic [1:0]            wr_grant,
   output logic                  sym_issue_ok,
@@ -72,12 +74,14 @@ module ulgb_pusch_outputs
     .rst_n           (rst_n),
     .sym_cmd         (sym_cmd),
     .sym_cmd_valid   (sym_cmd_valid),
+    .slot_begun      (slot_begun),
     .done            (pusch0_done),
     .in_valid        (in_valid[0]),
     .in_ready        (in_ready[0]),
     .in_data         (in_data[0]),
     .in_last         (in_last[0]),
     .in_user         (in_user[0]),
+    .in_early        (in_early[0]),
     .ref_valid       (ref_share_valid[0]),
     .ref_data        (ref_share_data),
     .ref_take        (ref_share_take[0]),
@@ -106,12 +110,14 @@ module ulgb_pusch_outputs
       .rst_n           (rst_n),
       .sym_cmd         (sym_cmd),
       .sym_cmd_valid   (sym_cmd_valid),
+      .slot_begun      (slot_begun),
       .done            (pusch1_done),
       .in_valid        (in_valid[1]),
       .in_ready        (in_ready[1]),
       .in_data         (in_data[1]),
       .in_last         (in_last[1]),
       .in_user         (in_user[1]),
+      .in_early        (in_early[1]),
       .ref_valid       (ref_share_valid[1]),
       .ref_data        (ref_share_data),
       .ref_take        (ref_share_take[1]),
@@ -138,12 +144,14 @@ module ulgb_pusch_outputs
       .rst_n           (rst_n),
       .sym_cmd         (sym_cmd),
       .sym_cmd_valid   (sym_cmd_valid),
+      .slot_begun      (slot_begun),
       .done            (pusch1_done),
       .in_valid        (in_valid[1]),
       .in_ready        (in_ready[1]),
       .in_data         (in_data[1]),
       .in_last         (in_last[1]),
       .in_user         (in_user[1]),
+      .in_early        (in_early[1]),
       .ref_valid       (ref_share_valid[1]),
       .ref_data        (ref_share_data),
       .ref_take        (ref_share_take[1]),
@@ -171,12 +179,14 @@ module ulgb_pusch_outputs
     .rst_n           (rst_n),
     .sym_cmd         (sym_cmd),
     .sym_cmd_valid   (sym_cmd_valid),
+    .slot_begun      (slot_begun),
     .ref_done        (ref_done),
     .in_valid        (in_valid[2]),
     .in_ready        (in_ready[2]),
     .in_data         (in_data[2]),
     .in_last         (in_last[2]),
     .in_user         (in_user[2]),
+    .in_early        (in_early[2]),
     .ref_valid       (ref_share_valid),
     .ref_data        (ref_share_data),
     .ref_take        (ref_share_take),
@@ -192,14 +202,14 @@ endmodule
 `define MAPPER_ANSWER(m) {m.state, m.answered, m.done}
 `define MAPPER_REST(m) {m.own_finished, m.keep, m.dmrs, m.ptrs, m.ptrs_k4, m.two_ports, m.port2, m.slot, m.third, \
   m.group, m.prbs_left, m.prb, m.word, m.odd_word, m.ref_index, m.read_index, m.half_low, m.half_high, m.out_active, \
-  m.write_high, m.fill, m.u_frame.remaining, m.u_frame.slot_known, m.u_frame.align, m.u_frame.stopped, m.u_frame.error, \
+  m.write_high, m.fill, m.u_frame.remaining, m.u_frame.slot_known, m.u_frame.align, m.u_frame.stopped, m.u_frame.error, m.u_frame.beat_seen, \
   m.u_write_port.wr_req, m.u_write_port.skid_valid, m.u_write_port.wr_data, m.u_write_port.wr_bank, \
   m.u_write_port.wr_row, m.u_write_port.wr_last, m.u_write_port.skid_data, m.u_write_port.skid_bank, \
   m.u_write_port.skid_row, m.u_write_port.skid_last, m.u_map_port.marked, m.u_map_port.unwinding, \
   m.u_map_port.map_valid, m.u_map_port.map_value, m.u_map_port.map_buffer, m.u_map_port.first_prb, \
   m.u_map_port.map_prb}
 `define SHARE_REGISTERS(s) {s.slot, s.ref_data, s.head_last, s.state, s.keep, s.due, s.taken, s.head_valid, \
-  s.ref_done, s.u_frame.remaining, s.u_frame.slot_known, s.u_frame.align, s.u_frame.stopped, s.u_frame.error}
+  s.ref_done, s.u_frame.remaining, s.u_frame.slot_known, s.u_frame.align, s.u_frame.stopped, s.u_frame.error, s.u_frame.beat_seen}
 `define CONTROL_REGISTERS(c) {c.buffer_state[0], c.buffer_state[1], c.done_seen, c.drain_next}
 
 // Both groups share every input. The first cycle resets, and both start from the same register values.
@@ -217,6 +227,8 @@ module ulgb_pusch_answered
   input  logic [2:0]            in_valid,
   input  logic [2:0]            in_last,
   input  logic [2:0][4:0]       in_user,
+  input  logic [2:0]            in_early,
+  input  logic                  slot_begun,
   input  logic [2:0][127:0]     in_data,
   input  logic [1:0]            wr_grant
 );
@@ -238,6 +250,8 @@ module ulgb_pusch_answered
     .in_valid         (in_valid),
     .in_last          (in_last),
     .in_user          (in_user),
+    .in_early         (in_early),
+    .slot_begun       (slot_begun),
     .in_data          (in_data),
     .wr_grant         (wr_grant),
     .sym_issue_ok     (original_out[0]),
@@ -268,6 +282,8 @@ module ulgb_pusch_answered
     .in_valid         (in_valid),
     .in_last          (in_last),
     .in_user          (in_user),
+    .in_early         (in_early),
+    .slot_begun       (slot_begun),
     .in_data          (in_data),
     .wr_grant         (wr_grant),
     .sym_issue_ok     (changed_out[0]),

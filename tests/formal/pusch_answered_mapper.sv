@@ -11,6 +11,7 @@ module ulgb_pusch_mapper_idle_clear
   // symbol command
   input  sym_cmd_t     sym_cmd,
   input  logic         sym_cmd_valid,
+  input  logic         slot_begun,
   output logic         done,
 
   // stream from the input FIFO
@@ -19,6 +20,7 @@ module ulgb_pusch_mapper_idle_clear
   input  logic [127:0] in_data,
   input  logic         in_last,
   input  logic [4:0]   in_user,
+  input  logic         in_early,
 
   // reference word
   input  logic         ref_valid,
@@ -300,6 +302,8 @@ module ulgb_pusch_mapper_idle_clear
     .in_ready    (in_ready),
     .in_last     (in_last),
     .in_user     (in_user),
+    .in_early    (in_early),
+    .slot_begun  (slot_begun),
     .take        (take),
     .take_last   (take_last),
     .stopped     (stopped),
