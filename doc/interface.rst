@@ -351,17 +351,20 @@ a core reset until the first slot after it begins.
 Slot numbers are four bits wide, so a source must keep within a window of the block's slots. It must not send the
 start of slot of slot ``n`` while the block may still run a slot before ``n - 7``, that is before the first IFFT
 beat of slot ``n - 7`` or of a later slot. After a core reset it may send it from the release of the reset when
-the first table after the reset is for slot ``n - 7`` or later. It must send every word of slot ``n`` before the
-first IFFT beat of slot ``n + 7`` or of a later slot. A slot whose table is lost or dropped by a reset has no IFFT
-beat, so the bounds also count later slots. A start of slot sent earlier can be judged older and discarded, and
-one sent later can be judged later or current.
+the first table after the reset is for slot ``n - 6`` or later. It must send every word of slot ``n`` before the
+first IFFT beat of slot ``n + 7`` or of a later slot, and it must send none after the release of a core reset when
+the first table after the reset is for slot ``n + 10`` or later. A slot whose table is lost or dropped by a reset
+has no IFFT beat, so the bounds also count later slots. Each bound is one that a source can keep from the IFFT
+beats, the resets and the tables it sees, and none of them waits for a beat of a slot that the block does not run.
 
-Within the window, every start of slot at a stream's head during slot ``t`` lies between ``t - 8`` and ``t + 7``,
-provided that ``t`` is at most two slots after the last slot whose first IFFT beat has been sent. The one-table
-limit under `Descriptor tables`_ keeps that, also across a core reset, which drops at most one table after that
-slot. It does not hold after two lost tables in a row, after a table lost since the last slot's first IFFT beat
-when a core reset follows before the next one, or after a second core reset before the first IFFT beat of the
-first slot after the previous one. A stale start of slot can then be taken in a later slot with the same number.
+Within the window, every start of slot at a stream's head during slot ``t`` lies between ``t - 9`` and ``t + 7``,
+and one of slot ``t - 9`` came in before the first IFFT beat of slot ``t``, while one of slot ``t + 7`` came in from
+that beat on. The block therefore also discards, at alignment, a start of slot whose number reads 7 later than the
+table's and that the stream's FIFO took before the first IFFT beat of the table's slot. This holds after any number
+of core resets, because the bounds after a reset count from the first table after it. Lost tables are the L1
+controller's fault and move the block's slots on without IFFT beats. The range holds when at most two tables in a
+row are lost after the last slot whose first IFFT beat was sent, and when no table is lost between a core reset and
+the first IFFT beat after it. Beyond that, a stale start of slot can be taken in a later slot with the same number.
 
 A framing error is a ``tlast`` missing on the expected last word, a ``tlast`` on any other word, a start of slot
 where none is expected, or a later slot at alignment. The word with the wrong ``tlast`` is taken. An unexpected
