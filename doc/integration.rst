@@ -174,7 +174,8 @@ must then restart at the next ``ifft_tuser``. From the moment a ring reset is as
 and input beats are ignored. The sources, the reference generator and the L1 controller are not reset with the core.
 Their streams realign at the first slot after the reset, provided that each source keeps within the slot window that
 :doc:`interface` gives. The block takes one table ahead of the slot whose output has begun, so a core reset drops at
-most one table beyond it and the L1 controller goes on with the next. In the first cycle after a core reset ends, an
+most one table beyond it and the L1 controller goes on with the next. The streams realign after any number of
+core resets in a row, because the window's bounds after a reset count from the first table after it. In the first cycle after a core reset ends, an
 input ``tready`` may already be high.
 
 Either reset may be asserted and released alone, and the two may be released in either order. A core reset keeps
@@ -366,7 +367,7 @@ The worst slacks named above start and end at registers or ports outside the SRA
 Revisions
 ---------
 
-Release 1.5 delivers three revisions of the block, all with the same ports, pins, outline and abstract.
+Release 1.7 delivers three revisions of the block, all with the same ports, pins, outline and abstract.
 
 - The base (``udine_ulgb``) is built from the RTL. It holds 116 spare clusters of 18 cells each (2,088 cells,
   218.2 um2), placed over the whole standard-cell area with every input tied low and every output open, so that a

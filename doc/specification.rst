@@ -167,8 +167,14 @@ allocation.
 The engine bounds how far the streams can lag the slot that it runs. After ``desc_`` has taken a table's last
 word, ``desc_tready`` stays low until the drain reports the first beat of that table's slot (``slot_begun``, one
 cycle after the beat, from the symbol-0 flag that ``u_symbol_ctrl`` keeps per buffer) or the loader discards the
-table. A core reset therefore loses at most one table beyond the last slot sent, and the stale starts left in
-the streams read older at the first slot after it.
+table. A core reset therefore loses at most one table beyond the last slot sent.
+
+Each core reset that comes before a slot's output drops one more table, so the first slot after a run of resets
+can lie far past the last slot sent. The window of :doc:`interface` bounds what a source may still send then, and
+leaves one case that the slot number alone cannot tell: a stale start of the slot nine before the table's, which
+reads 7 later. Each stream FIFO therefore counts its entries that came in before the last first IFFT beat of a
+slot (``slot_begun`` again, with a word pushed on the beat's own edge left out), and the frame discards a start
+that reads 7 later while its slot's first beat has not been sent or while the head is one of those entries.
 
 Floorplan
 ---------
@@ -375,6 +381,10 @@ Release 1.5 changes the RTL once more, at commit b0c11a1, for three faults that 
 slot, outputs that fell only at the edge after their reset, and the shadow's reset (``runs/r09_resync_and_reset_edges.rst``).
 All three revisions carry the mends, so each is laid out again from that RTL. The bench under ``tb/`` gains the
 runs of ``make bench-faults`` beside its twelve runs.
+
+Releases 1.6 and 1.7 change it again, at commits 51a66d0 and 7891233, for stale starts of slot after one core
+reset and after several in a row (``runs/r10_reset_stale_starts.rst``, ``runs/r11_repeated_resets.rst``). Each
+release lays out the three revisions again from its RTL.
 
 Cell budget
 -----------
