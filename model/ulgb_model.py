@@ -41,8 +41,12 @@ class Word(NamedTuple):
     user: int = 0
 
     # The source keeps within the window of slots by holding the word until the first IFFT beat of this table
-    # (an index among the processed tables), -1 for no hold. A word is never sent ahead of the words before it.
-    release: int = -1
+    # (an index among the processed tables), or until the release of a core reset (reset_time), -1 for no hold. A
+    # word is never sent ahead of the words before it.
+    release: float = -1
+
+    # slot of the word as the source counts it, without the wrap, -1 for a word of no slot
+    sequence: int = -1
 
     @property
     def start_of_slot(self):
@@ -456,49 +460,99 @@ class StreamEnded(Exception):
 # sources' window, in slots on either side of the block's
 WINDOW_SLOTS = SLOT_NUMBERS // 2 - 1
 
+# After a core reset the start of slot n may be sent when the first table is for slot n - 6 or later, and no word
+# of slot n once it is for slot n + 10 or later.
+RESET_RELEASE_SLOTS = WINDOW_SLOTS - 1
+RESET_DROP_SLOTS = WINDOW_SLOTS + 3
 
-def first_table_from(sequence, table_sequences):
-    for index, table_sequence in enumerate(table_sequences):
-        if table_sequence >= sequence:
+
+class Reset(NamedTuple):
+    """A core reset: the first table whose slot had not begun, the first table taken after the release, and the
+    word at which each stream stands when the reset comes (the words that the block took before it).
+
+    The tables from stop up to first_table are dropped and send nothing.
+    """
+    stop: int
+    first_table: int
+    positions: dict = {}
+
+
+def reset_time(first_table):
+    """The release of a core reset on the scale of Word.release: after the first IFFT beat of every table before
+    first_table and before the first table's own."""
+    return first_table - 0.5
+
+
+def running_tables(count, resets=()):
+    """Tables among count whose slots send their first IFFT beat."""
+    running = set(range(count))
+    for reset in resets:
+        running -= set(range(reset.stop, reset.first_table))
+    return sorted(running)
+
+
+def first_table_from(sequence, table_sequences, tables=None):
+    for index in tables if tables is not None else range(len(table_sequences)):
+        if table_sequences[index] >= sequence:
             return index
     return len(table_sequences)
 
 
-def window_release(slot_sequence, table_sequences):
-    """Table index at whose first IFFT beat a source may send its start of a slot, from slot numbers not wrapped.
+def window_release(slot_sequence, table_sequences, resets=()):
+    """Time at which a source may send its start of a slot, from slot numbers not wrapped.
 
-    The start of slot n waits for the first beat of slot n - 7, or of the first later slot that has a table, and
-    needs no wait when slot n - 7 comes before the first table. After a core reset the source may send it as soon
-    as the reset ends when the first table after the reset is that table or a later one, so the model takes such
-    words as there when the first slot after the reset begins.
+    The start of slot n waits for the first beat of slot n - 7, or of the first later slot that runs, and needs no
+    wait when slot n - 7 comes before the first table. A core reset whose first table is for slot n - 6 or later
+    lets the source send it from the release. The model takes words released by the first beat of a table as
+    there when that table's slot begins.
     """
     earliest = slot_sequence - WINDOW_SLOTS
     if earliest < table_sequences[0]:
         return -1
-    return first_table_from(earliest, table_sequences)
+    times = [first_table_from(earliest, table_sequences, running_tables(len(table_sequences), resets))]
+    for reset in resets:
+        if reset.first_table < len(table_sequences) \
+                and table_sequences[reset.first_table] >= slot_sequence - RESET_RELEASE_SLOTS:
+            times.append(reset_time(reset.first_table))
+    return min(times)
 
 
-def window_deadline(slot_sequence, table_sequences):
+def window_deadline(slot_sequence, table_sequences, resets=()):
     """Table index at whose first IFFT beat a source must have sent every word of a slot.
 
-    That is slot n + 7, or the first later slot that has a table. A source that still holds words of slot n
-    after that beat has left the window.
+    That is slot n + 7, or the first later slot that runs. A source that still holds words of slot n after that
+    beat has left the window.
     """
-    return first_table_from(slot_sequence + WINDOW_SLOTS, table_sequences)
+    running = running_tables(len(table_sequences), resets)
+    return first_table_from(slot_sequence + WINDOW_SLOTS, table_sequences, running)
 
 
-def reset_restarts(last_begun, table_sequences):
-    """Tables at which the output may restart after a core reset during the slot of table last_begun.
+def source_drops(words, position, first_sequence):
+    """Where a source goes on after a core reset whose first table is for slot first_sequence.
 
-    The block holds at most one table past the slot whose output began last, so the reset drops that one or
-    none. Beyond two slots the streams are not sure to realign, which happens where tables are lost.
+    It sends no word of a slot ten or more before that one, so it passes over such words from where it stood.
+    """
+    while position < len(words) and words[position].sequence <= first_sequence - RESET_DROP_SLOTS:
+        position += 1
+    return position
+
+
+def reset_restarts(stop, table_sequences):
+    """Tables at which the output may restart after a core reset, where stop is the first table whose slot had not
+    begun when it came.
+
+    The block holds at most one table past the slot whose output began last, and takes one table from a core
+    reset until its first slot begins, so the reset drops that one or none. Streams are sure to realign only
+    while at most two tables in a row are lost after the last slot that began.
     """
     restarts = []
-    for first in (last_begun + 1, last_begun + 2):
+    for first in (stop, stop + 1):
         if first >= len(table_sequences):
             continue
-        if table_sequences[first] - table_sequences[last_begun] > 2:
-            raise ValueError(f"table {first} is more than two slots after table {last_begun}")
+        if stop > 0:
+            lost = table_sequences[first] - table_sequences[stop - 1] - (first - stop + 1)
+            if lost > 2:
+                raise ValueError(f"{lost} tables lost in a row before table {first}")
         restarts.append(first)
     return restarts
 
@@ -523,13 +577,21 @@ class StreamReader:
     def begin_slot(self, slot, slot_index):
         """Discard words that are not a start of slot, and older starts, up to the first current or later start.
 
-        Words that the source holds past the first IFFT beat of this slot are not there to discard yet.
+        Words that the source holds past the first IFFT beat of this slot are not there to discard yet. A start
+        that reads 7 later and came in before that beat is discarded too, since its slot is nine before this one.
+        The model takes a word as taken by the block when its source may send it.
         """
         while self.position < len(self.words) and self.release[self.position] <= slot_index:
             word = self.words[self.position]
-            if word.start_of_slot and (word.slot - slot) % SLOT_NUMBERS < SLOT_NUMBERS // 2:
+            difference = (word.slot - slot) % SLOT_NUMBERS
+            stale = difference == WINDOW_SLOTS and self.release[self.position] < slot_index
+            if word.start_of_slot and difference < SLOT_NUMBERS // 2 and not stale:
                 return
             self.position += 1
+
+    def restart(self, position, first_sequence):
+        self.position = source_drops(self.words, position, first_sequence)
+        self.current_slot = None
 
     def read(self, count, slot_index, slot):
         words = []
@@ -612,16 +674,41 @@ class Result:
     tables: list = field(default_factory=list)
 
 
-def run(desc_words, configs, streams, restart=None):
+def table_sequences_of(tables):
+    """Slot numbers of the processed tables counted on across the wrap, table 0 as slot 0."""
+    sequences = []
+    for index, table in enumerate(tables):
+        if index == 0:
+            sequences.append(0)
+        else:
+            step = (table.slot - tables[index - 1].slot - 1) % SLOT_NUMBERS + 1
+            sequences.append(sequences[-1] + step)
+    return sequences
+
+
+def run(desc_words, configs, streams, restart=None, resets=(), sequences=None):
     """Run tables and streams through the block; configs give the configuration of each processed table.
 
     restart is a core reset ahead of a table: the table's index and the word at which each stream stands then.
     The result then holds that table's slot and the later ones. Which table that is the block decides, within
     reset_restarts().
+
+    resets is a sequence of core resets (Reset) in order, and the result then holds a slot for every table. A slot
+    that a reset cuts short is given whole, and the dropped tables' slots, which the block does not send, are
+    zeros. The status counts from the last reset on. Each source passes over the words that it drops at a reset,
+    by its words' sequence against the first table's slot in sequences (by default counted from table 0).
     """
     tables, table_errors = read_tables(desc_words)
     if len(configs) < len(tables):
         raise ValueError(f"{len(tables)} tables but {len(configs)} configurations")
+    if restart and resets:
+        raise ValueError("restart and resets together")
+    if sequences is None:
+        sequences = table_sequences_of(tables)
+    pending = list(resets)
+    for earlier, later in zip(pending, pending[1:]):
+        if not earlier.first_table <= later.stop <= later.first_table:
+            raise ValueError(f"reset at table {later.stop} comes before the tables of the one before it")
 
     result = Result(tables=tables)
     result.status.table_errors = table_errors
@@ -629,8 +716,19 @@ def run(desc_words, configs, streams, restart=None):
     readers = {name: StreamReader(name, streams.get(name, []), positions.get(name, 0)) for name in STREAMS}
 
     for slot_index, table in enumerate(tables):
+
+        # every stream restarts where the reset found it, less the words that its source drops
+        while pending and pending[0].stop <= slot_index:
+            reset = pending.pop(0)
+            first_table = reset.first_table
+            for name, reader in readers.items():
+                reader.restart(reset.positions.get(name, 0), sequences[first_table])
+            result.status = Status(table_errors=table_errors)
         if slot_index < first_table:
+            if resets:
+                result.beats.extend(Grid().beats() * SYMBOLS_PER_SLOT)
             continue
+
         config = configs[slot_index]
         stopped = set()
 

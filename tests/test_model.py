@@ -7,9 +7,9 @@ import traceback
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from ulgb_model import (  # noqa: E402
-    Config, Entry, PTRS, PUCCH, PUSCH, SRS, STREAMS, Table, WORDS_PER_SYMBOL, Word,
-    allocate, join_word, plan_symbol, ptrs_prbs, reset_restarts, run, split_word, window_deadline, window_release,
-    words_owed,
+    Config, Entry, PTRS, PUCCH, PUSCH, Reset, SRS, STREAMS, Table, WORDS_PER_SYMBOL, Word,
+    allocate, join_word, plan_symbol, ptrs_prbs, reset_restarts, reset_time, run, source_drops, split_word,
+    window_deadline, window_release, words_owed,
 )
 
 
@@ -237,8 +237,12 @@ def test_table_errors():
 
 # Resynchronization at every slot start
 
-def srs_run(slots, srs_slots, lost=(), restart=None):
-    """SRS on PRB 0 in symbol 0 of the SRS slots, empty tables otherwise, and a bad header on the lost ones."""
+def srs_run(slots, srs_slots, lost=(), restart=None, resets=(), held=None):
+    """SRS on PRB 0 in symbol 0 of the SRS slots, empty tables otherwise, and a bad header on the lost ones.
+
+    held gives the time until which the SRS source holds a slot's words, where it holds them past the window's
+    release.
+    """
     entry = Entry(channel=SRS, rb_start=0, rb_len=1, sym_count=1)
     table_slots = [slot for slot in slots if slot not in lost]
     desc = []
@@ -250,11 +254,11 @@ def srs_run(slots, srs_slots, lost=(), restart=None):
             words[0] = words[0]._replace(data=words[0].data ^ 1)
         desc += words
         if slot in srs_slots:
-            release = window_release(slot, table_slots)
+            release = (held or {}).get(slot, window_release(slot, table_slots, resets))
             words = channel_symbol([0x100 * slot + word for word in range(3)], slot=slot % 16)
-            srs += [word._replace(release=release) for word in words]
+            srs += [word._replace(release=release, sequence=slot) for word in words]
     kept = len(slots) - len(lost)
-    return run(desc, [Config()] * kept, {"srs": srs}, restart=restart)
+    return run(desc, [Config()] * kept, {"srs": srs}, restart=restart, resets=resets, sequences=table_slots)
 
 
 def test_lost_table_start_discarded_before_later_slot():
@@ -313,14 +317,18 @@ def test_window_deadline():
 
 
 def test_reset_restarts_one_or_two_tables_later():
-    assert reset_restarts(4, [0, 1] + list(range(3, 21))) == [5, 6]
-    assert reset_restarts(19, list(range(21))) == [20]
+    assert reset_restarts(5, [0, 1] + list(range(3, 21))) == [5, 6]
+    assert reset_restarts(20, list(range(21))) == [20]
+
+    # a second reset before any slot begins restarts at the table after the first one's, or at that table
+    assert reset_restarts(11, list(range(20))) == [11, 12]
+    assert reset_restarts(2, [0, 1, 3, 4]) == [2, 3]
     try:
-        reset_restarts(1, [0, 1, 3, 4])
+        reset_restarts(2, [0, 1, 5, 6])
     except ValueError:
         pass
     else:
-        raise AssertionError("a restart three slots on after a lost table was allowed")
+        raise AssertionError("a restart after three lost tables in a row was allowed")
 
 
 def test_stale_start_after_reset_and_lost_table():
@@ -330,10 +338,66 @@ def test_stale_start_after_reset_and_lost_table():
         assert result.status.frame_errors == 0
         assert beat(result, 17 - first_table, 0, 1).layer0 == 0x1201
 
-    # restarted at slot 11, the stale start reads as later there and slot 18 takes it
+    # restarted at slot 11, the stale start reads 7 later there, and it came in before the slot's first beat
     result = srs_run(range(21), {2, 18}, lost={2}, restart=(10, {"srs": 0}))
     assert result.status.frame_errors == 0
-    assert beat(result, 17 - 10, 0, 1).layer0 == 0x201
+    assert beat(result, 17 - 10, 0, 1).layer0 == 0x1201
+
+
+# Repeated core resets
+
+# Resets in slots 2 and 9 once their symbol 3 has gone out, each dropping the table taken ahead, and a third one
+# after slot 11's table was taken and before its output. No slot begins between the last two.
+REPEATED = [Reset(3, 4), Reset(10, 11), Reset(11, 12)]
+
+
+def test_window_release_after_reset():
+    sequences = list(range(20))
+    assert window_release(19, sequences, REPEATED) == 12
+    assert window_release(18, sequences, REPEATED) == reset_time(12)
+    assert window_release(17, sequences, REPEATED) == reset_time(11)
+    assert window_release(10, sequences, REPEATED) == reset_time(4)
+    assert window_release(9, sequences, REPEATED) == 2
+    assert window_release(19, sequences) == 12
+
+
+def test_window_deadline_counts_dropped_slots():
+    sequences = list(range(20))
+    assert window_deadline(3, sequences, REPEATED) == 12
+    assert window_deadline(2, sequences, REPEATED) == 9
+    assert window_deadline(3, sequences) == 10
+
+
+def test_source_drops_ten_slots_back():
+    words = [Word(0, sequence=sequence) for sequence in (2, 2, 3, 3, 12)]
+    assert source_drops(words, 0, 12) == 2
+    assert source_drops(words, 0, 13) == 4
+    assert source_drops(words, 3, 11) == 3
+
+
+def test_repeated_resets_stale_start_discarded():
+    # slot 3's words held until the last release, so that slot 12 finds them ahead of slot 19's start
+    result = srs_run(range(20), {3, 19}, resets=REPEATED, held={3: reset_time(12)})
+    assert result.status.frame_errors == 0
+    assert result.status.symbols == 14 * 8
+    assert beat(result, 19, 0, 0).layer0 == 0x1300
+    assert beat(result, 19, 0, 2).layer0 == 0x1302
+
+
+def test_repeated_resets_start_on_the_beat_kept():
+    # the same start of slot taken at slot 12's first beat is not early, so slot 19 takes it
+    result = srs_run(range(20), {3, 19}, resets=REPEATED, held={3: 12})
+    assert result.status.frame_errors == 0
+    assert beat(result, 19, 0, 0).layer0 == 0x300
+
+
+def test_repeated_resets_words_ten_slots_back_dropped():
+    # held past a release whose first table is slot 13, the source drops slot 3's words
+    resets = [Reset(3, 4), Reset(10, 11), Reset(12, 13)]
+    result = srs_run(range(20), {3, 19}, resets=resets, held={3: reset_time(13)})
+    assert result.status.frame_errors == 0
+    assert beat(result, 19, 0, 1).layer0 == 0x1301
+    assert result.beats[12 * 14 * WORDS_PER_SYMBOL].layer0 == 0
 
 
 def test_status_registers():
