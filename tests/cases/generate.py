@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.join(CASES_DIRECTORY, "..", "..", "model"))
 
 from ulgb_model import (  # noqa: E402
     GROUPS, IGNORED, PRBS, PUCCH, PUSCH, SLOT_NUMBERS, SRS, STREAMS, SYMBOLS_PER_SLOT, WORDS_PER_SYMBOL,
-    Config, Entry, Table, Word, plan_symbol, reset_restarts, run, window_deadline, window_release, words_owed,
+    Config, Entry, Reset, Table, Word, plan_symbol, reset_restarts, reset_time, run, source_drops, window_deadline,
+    window_release, words_owed,
 )
 
 DEFAULT = Config()
@@ -39,18 +40,19 @@ def random_word(rng, stream):
     return data
 
 
-def play_sources(tables, configs, rng, lost=()):
+def play_sources(tables, configs, rng, lost=(), resets=()):
     """Return the words that each source sends, and where each channel-symbol sits in its stream.
 
     The tables follow each other slot by slot, and the sources send the words of a lost table too. Each slot's
-    words carry the release of its start of slot, so that the source keeps within the window of slots.
+    words carry the release of its start of slot, so that the source keeps within the window of slots, also
+    across the core resets of the case, and the slot's index as their sequence.
     """
     streams = {name: [] for name in STREAMS}
     layout = {}
     table_sequences = [index for index in range(len(tables)) if index not in lost]
 
     for slot_index, (table, config) in enumerate(zip(tables, configs)):
-        release = window_release(slot_index, table_sequences)
+        release = window_release(slot_index, table_sequences, resets)
         started = set()
         for symbol in range(SYMBOLS_PER_SLOT):
             plan = plan_symbol(table, symbol, config)
@@ -63,7 +65,8 @@ def play_sources(tables, configs, rng, lost=()):
                         if stream not in started:
                             user = 1 | table.slot << 1
                             started.add(stream)
-                        word = Word(random_word(rng, stream), last=index == count - 1, user=user, release=release)
+                        word = Word(random_word(rng, stream), last=index == count - 1, user=user, release=release,
+                                    sequence=slot_index)
                         streams[stream].append(word)
 
     return streams, layout
@@ -143,13 +146,15 @@ def ifft_line(beat):
 
 
 def window_lines(streams, slots):
-    """Words that each source may offer before the first IFFT beat, and once each table's first beat has gone."""
+    """Words that each source may offer before the first IFFT beat, once each table's first beat has gone, and
+    then from the release of a core reset whose first table is each table."""
+    times = list(range(-1, slots)) + [reset_time(table_index) for table_index in range(slots)]
     lines = []
-    for table_index in range(-1, slots):
+    for time in times:
         limits = []
         for stream in STREAMS:
             words = streams[stream]
-            held = [index for index, word in enumerate(words) if word.release > table_index]
+            held = [index for index, word in enumerate(words) if word.release > time]
             limits.append(held[0] if held else len(words))
         lines.append("".join(f"{limit:08x}" for limit in limits))
     return lines
@@ -174,7 +179,7 @@ def check_restart(name, desc, configs, streams, layout, table_sequences, result,
         if slot_index is not None and window_deadline(slot_index, table_sequences) <= last_begun:
             raise ValueError(f"{name}: {stream} still holds words of slot {slot_index} past its window")
 
-    for first_table in reset_restarts(last_begun, table_sequences):
+    for first_table in reset_restarts(last_begun + 1, table_sequences):
         resumed = run(desc, configs, streams, restart=(first_table, positions))
         first_beat = first_table * SYMBOLS_PER_SLOT * WORDS_PER_SYMBOL
         if resumed.beats != result.beats[first_beat:] or resumed.status.frame_errors != result.status.frame_errors:
@@ -182,22 +187,52 @@ def check_restart(name, desc, configs, streams, layout, table_sequences, result,
                              "from the run without it")
 
 
-def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=False, lost=(), reset=None):
+def check_window(name, streams, table_sequences, resets):
+    """Every word of a slot is sent before the first IFFT beat of the slot seven later, or of the next that runs."""
+    for stream in STREAMS:
+        latest = -1
+        for index, word in enumerate(streams[stream]):
+            latest = max(latest, word.release)
+            if word.sequence >= 0 and latest >= window_deadline(word.sequence, table_sequences, resets):
+                raise ValueError(f"{name}: {stream} word {index} of slot {word.sequence} is held past its window")
+
+
+def check_resets(name, streams, table_sequences, resets):
+    """The bench's sources drop no words at a release, so a case whose sources would have to is refused.
+
+    A reset's positions are the fewest words that the block can have taken by then.
+    """
+    for reset in resets:
+        first_sequence = table_sequences[reset.first_table]
+        for stream, position in reset.positions.items():
+            if source_drops(streams[stream], position, first_sequence) != position:
+                raise ValueError(f"{name}: {stream} would drop words at the release of the reset before table "
+                                 f"{reset.first_table}")
+
+
+def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=False, lost=(), reset=None,
+               resets=(), positions=None):
+    """resets are core resets (Reset) without positions, which positions(streams, layout) then gives, one dict a
+    reset. The output is then that of the resets, every slot given whole, and the dropped ones as zeros."""
     for index, table in enumerate(tables[1:], start=1):
         if table.slot != (tables[0].slot + index) % SLOT_NUMBERS:
             raise ValueError(f"{name}: table {index} is not the slot after table {index - 1}")
+    table_sequences = [index for index in range(len(tables)) if index not in lost]
     rng = random.Random(seed)
-    streams, layout = play_sources(tables, configs, rng, lost)
+    streams, layout = play_sources(tables, configs, rng, lost, resets)
     if fault:
         fault(streams, layout)
     desc = descriptor_words(tables, rng, ignored_bits, lost)
+    check_window(name, streams, table_sequences, resets)
+    if resets:
+        resets = [reset._replace(positions=place) for reset, place in zip(resets, positions(streams, layout))]
+        check_resets(name, streams, table_sequences, resets)
 
     configs = [config for index, config in enumerate(configs) if index not in lost]
-    result = run(desc, configs, streams)
+    result = run(desc, configs, streams, resets=resets, sequences=table_sequences)
     if len(result.tables) != len(configs):
         raise ValueError(f"{name}: {len(result.tables)} tables processed for {len(configs)} configurations")
     if reset:
-        table_sequences = [index for index in range(len(tables)) if index not in lost]
         check_restart(name, desc, configs, streams, layout, table_sequences, result, reset(streams, layout))
 
     folder = os.path.join(CASES_DIRECTORY, name)
@@ -225,6 +260,7 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
     print(f"{name}: {len(configs)} slots, {len(desc)} desc words, "
           + ", ".join(f"{stream} {len(streams[stream])}" for stream in STREAMS)
           + f", drops {status.drops}, rejects {status.rejects}, frame errors {status.frame_errors}")
+    return streams, result
 
 
 def pusch(**fields):
@@ -712,9 +748,54 @@ at slot 19, where the start reads as later, and slot 21 would take slot 5's word
     write_case("reset_tables_ahead", about, tables, [RESYNC_CONFIG] * len(tables), seed=18, reset=reset)
 
 
+# Repeated core resets
+
+def reset_repeat():
+    tables = reset_tables(20, pusch_slots=range(20), srs_slots=())
+    for index in (3, 19):
+        tables[index].entries.append(srs(rb_start=100, rb_len=1, sym_start=13, sym_count=1))
+
+    # Resets in slots 2 and 9 after symbol 3, each dropping the table taken ahead, and one after slot 11's table
+    # was taken, before its output. Slot 12 is the first to send output after the last.
+    resets = [Reset(3, 4), Reset(10, 11), Reset(11, 12)]
+
+    # the SRS source holds slot 3's words until the last release
+    def hold(streams, layout):
+        first, count = layout[(3, 13, "srs")]
+        for index in range(first, first + count):
+            streams["srs"][index] = streams["srs"][index]._replace(release=reset_time(12))
+
+    def positions(streams, layout):
+        places = []
+        for slot_index in (2, 9, 9):
+            place = words_from_slot(streams, layout, slot_index)
+            place["srs"] = 0
+            places.append(place)
+        return places
+
+    about = """
+Twenty slots (slot numbers 0 to 15, then 0 to 3) for +test=reset_repeat, with PRIORITY 0x06 and PUSCH_CFG 0.
+Every slot has a one-layer PUSCH on PRBs 0 to 19 in all 14 symbols, and slots 3 and 19, both numbered 3, add SRS
+on PRB 100 in symbol 13, three words each. Three core resets of 20 cycles come in the run: in slot 2 once its
+symbol 3 has gone out, which drops slot 3's table, in slot 9 once its symbol 3 has gone out, which drops slot 10's,
+and two cycles after the block has taken slot 11's table, before any of its output, which drops it. Slot 12 is
+the first slot with output after the last reset. The SRS source holds slot 3's words until that reset ends, and
+the block takes them before slot 12's first IFFT beat. Slot 19's start of slot may be sent only from that beat,
+since slot 12 is not for slot 13 or later. At slot 12 slot 3's start reads 7 later, and the block must discard it
+because it came in before the slot's first beat, so that slot 19 takes its own SRS words. The slots that the
+resets drop are zeros in ifft.hex and are never sent, and the status is that after the last reset.
+"""
+    streams, result = write_case("reset_repeat", about, tables, [RESYNC_CONFIG] * len(tables), seed=19,
+                                 fault=hold, resets=resets, positions=positions)
+    first = (19 * SYMBOLS_PER_SLOT + 13) * WORDS_PER_SYMBOL + 3 * 100
+    own = [word.data for word in streams["srs"][3:6]]
+    if [beat.layer0 for beat in result.beats[first:first + 3]] != own or result.status.frame_errors:
+        raise ValueError("reset_repeat: slot 19 does not carry its own SRS words")
+
+
 CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split, reset_flags,
          map_groups, ring_reset, lost_table_10, lost_table_16, lost_table_pusch1, unexpected_start, reset_stale,
-         reset_lost_table, reset_tables_ahead)
+         reset_lost_table, reset_tables_ahead, reset_repeat)
 
 
 def main():
