@@ -327,8 +327,9 @@ module udine_ulgb_tb;
   logic [63:0] slot_config [0:MAX_TABLES-1];
   logic [31:0] expected_status [0:6];
 
-  // words that each source may offer before the first IFFT beat (line 0) and once table k's first beat has gone
-  logic [159:0] window_words [0:MAX_TABLES];
+  // words that each source may offer before the first IFFT beat (line 0), once table k's first beat has gone
+  // (line k + 1), and from the release of a core reset whose first table is k (line n_slots + 1 + k)
+  logic [159:0] window_words [0:2*MAX_TABLES];
   int begun_table = -1;
   logic [259:0] expected_beats [0:MAX_BEATS-1];
 
@@ -456,6 +457,9 @@ module udine_ulgb_tb;
   int ready_stall = 0;
   bit long_stalls = 1'b0;
 
+  // ifft_tready held low by a test, so that it knows the edge of the next beat ahead
+  bit ready_hold = 1'b0;
+
   always @(posedge clk) begin
     int unsigned state;
 
@@ -479,7 +483,7 @@ module udine_ulgb_tb;
       ready_phase <= (ready_phase + 1) % 4;
       ready_state <= state;
     end else begin
-      ifft_tready <= 1'b1;
+      ifft_tready <= !ready_hold;
     end
   end
 
@@ -591,7 +595,7 @@ module udine_ulgb_tb;
   // After a core reset a source may send the starts of slot that the first table after it releases. That table
   // is the one after the last that the block took, since the L1 controller goes on from there.
   int reset_next_table = -1;
-  int window_table;
+  int reset_window;
 
   always @(posedge rst_n) begin
     if (reset_seen) begin
@@ -604,10 +608,21 @@ module udine_ulgb_tb;
     end
   end
 
+  // A test can open a stream's window ahead of the first beat's edge, for a word that is taken on that edge.
+  int edge_window [0:4];
+
   always_comb begin
-    window_table = (reset_next_table > begun_table) ? reset_next_table : begun_table;
     for (int s = 0; s < 5; s++) begin
-      window_limit[s] = int'(window_words[window_table + 1][32 * (4 - s) +: 32]);
+      window_limit[s] = int'(window_words[begun_table + 1][32 * (4 - s) +: 32]);
+      if (edge_window[s] > window_limit[s]) begin
+        window_limit[s] = edge_window[s];
+      end
+      if (reset_next_table >= 0 && reset_next_table < n_slots) begin
+        reset_window = int'(window_words[n_slots + 1 + reset_next_table][32 * (4 - s) +: 32]);
+        if (reset_window > window_limit[s]) begin
+          window_limit[s] = reset_window;
+        end
+      end
     end
   end
 
@@ -852,9 +867,9 @@ module udine_ulgb_tb;
       window_words[i] = '1;
     end
     $readmemh(case_file("window.hex"), window_words);
-    for (int i = 0; i <= n_slots; i++) begin
+    for (int i = 0; i <= 2 * n_slots; i++) begin
       if ($isunknown(window_words[i]) || window_words[i] == '1) begin
-        fail($sformatf("window.hex has no line for table %0d", i - 1));
+        fail($sformatf("window.hex has no line %0d", i));
       end
     end
     for (int i = 0; i < n_slots; i++) begin
@@ -1372,6 +1387,122 @@ module udine_ulgb_tb;
     note($sformatf("SRS source sent %0d words by the end of the reset's commit check", sent[SRS]));
   endtask
 
+  // The reset_repeat runs reset the core three times while the L1 controller offers each table as the block takes
+  // it: in the slots of tables 2 and 9 once their symbol 3 has gone out, with the next table taken, and two cycles
+  // after the edge that takes table 11's last word, before any output of its slot. The SRS source holds its first
+  // slot's words until the last reset ends, and the block must take them before the first beat of table 12's slot.
+  // The next start of slot on srs_ reads 7 later there too, and may be sent only from that beat. With
+  // +start_edge=on it is taken exactly on the beat's edge, which ifft_tready held low makes known ahead.
+  int repeat_start_word = -1;
+  bit repeat_released = 1'b0;
+  bit repeat_on_edge = 1'b0;
+  longint repeat_beat_edge = -1;
+  longint repeat_start_edge = -1;
+  int repeat_words_at_beat = -1;
+
+  always @(posedge clk) begin
+    if (repeat_released && rst_n) begin
+      if (srs_tvalid && srs_tready && sent[SRS] == repeat_start_word && repeat_start_edge < 0) begin
+        repeat_start_edge <= cycle;
+      end
+      if (ifft_tvalid === 1'b1 && ifft_tready && restart_pending && repeat_beat_edge < 0) begin
+        repeat_beat_edge <= cycle;
+        repeat_words_at_beat <= sent[SRS];
+      end
+    end
+  end
+
+  task automatic prepare_reset_repeat();
+    string edge_name;
+
+    if (n_tables != 20 || table_start_word[SRS][3] != 0 || table_start_word[SRS][19] < 1) begin
+      fail("bench: reset_repeat needs 20 tables and SRS in the slots of tables 3 and 19 alone");
+    end
+    repeat_start_word = table_start_word[SRS][19];
+    edge_name = "after";
+    void'($value$plusargs("start_edge=%s", edge_name));
+    if (edge_name != "on" && edge_name != "after") begin
+      fail($sformatf("bench: +start_edge=%s, expected on or after", edge_name));
+    end
+    repeat_on_edge = (edge_name == "on");
+    hold_limit[SRS] = 0;
+    tables_as_taken = 1'b1;
+    if (repeat_on_edge) begin
+      edge_name = "exactly on";
+    end
+    note($sformatf("three core resets planned, SRS start of table 19 (word %0d) taken %s the first beat's edge",
+                   repeat_start_word, edge_name));
+  endtask
+
+  // rst_n low for 20 cycles, and the first table that the block must take after it
+  task automatic repeat_reset(input int restart, input bit last);
+    logic [71:0] desc_word;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_seen = 1'b1;
+    desc_word = u_desc.word(desc_sent - 1);
+    note($sformatf("core reset for 20 cycles at %s, with desc word %0d taken (%s)", beat_place(next_beat),
+                   desc_sent - 1, desc_word[69] ? "a table's last" : "inside a table"));
+    if (desc_sent != table_start[restart] || !desc_word[69]) begin
+      fail($sformatf("bench: the block had taken %0d desc words at the reset, not table %0d's last", desc_sent,
+                     restart - 1));
+    end
+    wait_cycles(20);
+    @(negedge clk);
+    for (int s = 0; s < 5; s++) begin
+      sent_at_reset[s] = sent[s];
+    end
+    if (last) begin
+      hold_limit[SRS] = MAX_WORDS;
+      ready_hold = repeat_on_edge;
+      repeat_released = 1'b1;
+    end
+    rst_n = 1'b1;
+    wait (restart_table >= 0);
+    if (restart_table != restart) begin
+      fail($sformatf("bench: the block took table %0d first after the reset, not table %0d", restart_table, restart));
+    end
+  endtask
+
+  task automatic repeated_resets();
+    wait_beats(2 * BEATS_PER_SLOT + 4 * WORDS_PER_SYMBOL);
+    repeat_reset(4, 1'b0);
+    commit_idle("first core reset");
+
+    wait_beats(9 * BEATS_PER_SLOT + 4 * WORDS_PER_SYMBOL);
+    repeat_reset(11, 1'b0);
+    wait (desc_sent >= table_start[12]);
+    repeat (2) @(posedge clk);
+    if (!restart_pending) begin
+      fail("bench: table 11's slot sent output before the third core reset");
+    end
+    repeat_reset(12, 1'b1);
+
+    // The beat is presented and held, so ifft_tready and the SRS word offered from the next edge meet it at the
+    // edge after.
+    if (repeat_on_edge) begin
+      do begin
+        @(negedge clk);
+      end while (ifft_tvalid !== 1'b1);
+      ready_hold = 1'b0;
+      edge_window[SRS] = repeat_start_word + 1;
+    end
+    commit_idle("third core reset");
+
+    wait (repeat_beat_edge >= 0 && repeat_start_edge >= 0);
+    note($sformatf("SRS source: %0d words taken before the first beat of table 12 at edge %0d, start of table 19 %s",
+                   repeat_words_at_beat, repeat_beat_edge, $sformatf("taken at edge %0d", repeat_start_edge)));
+    if (repeat_words_at_beat != repeat_start_word) begin
+      fail($sformatf("bench: the block took %0d SRS words before the first beat of table 12, not %0d",
+                     repeat_words_at_beat, repeat_start_word));
+    end
+    if (repeat_on_edge ? repeat_start_edge != repeat_beat_edge : repeat_start_edge <= repeat_beat_edge) begin
+      fail($sformatf("bench: the start of table 19 was taken at edge %0d, the first beat of table 12 at %0d",
+                     repeat_start_edge, repeat_beat_edge));
+    end
+  endtask
+
   // The three reset edge checks each print their line, and the run fails after the last of them.
   int edge_errors = 0;
 
@@ -1571,6 +1702,7 @@ module udine_ulgb_tb;
     for (int s = 0; s < 5; s++) begin
       sent_at_reset[s] = 0;
       hold_limit[s] = MAX_WORDS;
+      edge_window[s] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1598,6 +1730,8 @@ module udine_ulgb_tb;
         case_name = "reset_stale";
       "reset_tables":
         case_name = "reset_lost_table";
+      "reset_repeat":
+        case_name = "reset_repeat";
       "reset_edges":
         case_name = "multi";
       "shadow_reset":
@@ -1639,6 +1773,9 @@ module udine_ulgb_tb;
     end
     if (test_name == "reset_tables") begin
       prepare_reset_tables();
+    end
+    if (test_name == "reset_repeat") begin
+      prepare_reset_repeat();
     end
     if (test_name == "reset_edges") begin
       void'($value$plusargs("reset_offset_ps=%d", reset_offset_ps));
@@ -1703,6 +1840,9 @@ module udine_ulgb_tb;
       end
       if (test_name == "reset_tables" && k == 1) begin
         reset_with_tables_taken(reset_table);
+      end
+      if (test_name == "reset_repeat" && k == 1) begin
+        repeated_resets();
       end
       if (test_name == "reset_edges" && k == 3) begin
         core_reset_between_edges(k, reset_offset_ps);

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Testbench runs on RTL alone for resynchronization, reset edges, the shadow's reset and the tables that a core
-# reset drops, at FIFO depths 4 and 12.
+# Testbench runs on RTL alone for resynchronization, reset edges, the shadow's reset, the tables that a core
+# reset drops and repeated core resets, at FIFO depths 4 and 12.
 # SRC is the folder that holds rtl/, tb/ and tests/cases (the fix revision's patched copy, for one), RTL may point
 # at another rtl/ folder, and each argument is one run as "depth plusargs", else every run below.
 
@@ -32,6 +32,10 @@ RUNS=(
   "12 +test=reset_tables +case=reset_lost_table +reset_slot=5 +tables_ahead=5"
   "4 +test=reset_tables +case=reset_tables_ahead +reset_slot=5"
   "12 +test=reset_tables +case=reset_tables_ahead +reset_slot=5"
+  "4 +test=reset_repeat"
+  "12 +test=reset_repeat"
+  "4 +test=reset_repeat +start_edge=on"
+  "12 +test=reset_repeat +start_edge=on"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
