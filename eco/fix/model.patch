@@ -1,5 +1,5 @@
 diff --git a/model/ulgb_model.py b/model/ulgb_model.py
-index 1d107e7..8ada1a0 100644
+index b93d1f1..261b246 100644
 --- a/model/ulgb_model.py
 +++ b/model/ulgb_model.py
 @@ -27,8 +27,23 @@ GROUPS = {
@@ -28,7 +28,7 @@ index 1d107e7..8ada1a0 100644
  
  
  def ceil_div(numerator, denominator):
-@@ -55,8 +70,8 @@ class Word(NamedTuple):
+@@ -59,8 +74,8 @@ class Word(NamedTuple):
  
  @dataclass(frozen=True)
  class Config:
@@ -39,7 +39,7 @@ index 1d107e7..8ada1a0 100644
  
      # PRIORITY holds a two-bit level per channel code
      def level(self, channel):
-@@ -86,6 +101,27 @@ class Config:
+@@ -90,6 +105,27 @@ class Config:
          return 2 if self.layer1_dmrs_port == 1 else 6
  
  
@@ -68,10 +68,10 @@ index 1d107e7..8ada1a0 100644
  
  ENTRY_FIELDS = (
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index 94219fe..6db9d08 100755
+index 0e23ceb..cd06c07 100755
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -137,6 +137,25 @@ def desc_line(word):
+@@ -140,6 +140,25 @@ def desc_line(word):
      return f"{int(word.last) << 69 | word.user << 64 | word.data:018x}"
  
  
@@ -97,7 +97,7 @@ index 94219fe..6db9d08 100755
  def ifft_line(beat):
      value = int(beat.user) << 257 | int(beat.last) << 256 | beat.layer1 << 128 | beat.layer0
      return f"{value:065x}" if value else "0"
-@@ -213,6 +232,9 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
+@@ -248,6 +267,9 @@ def write_case(name, about, tables, configs, seed, fault=None, ignored_bits=Fals
      write_lines(os.path.join(folder, "ifft.hex"), [ifft_line(beat) for beat in result.beats])
      write_lines(os.path.join(folder, "status.hex"), [f"{value:08x}" for value in result.status.registers()])
      write_lines(os.path.join(folder, "window.hex"), window_lines(streams, len(configs)))
@@ -107,7 +107,7 @@ index 94219fe..6db9d08 100755
  
      generated = (
          "Every file here is written by tests/cases/generate.py with a fixed seed, from compliant sources "
-@@ -346,9 +368,46 @@ in symbols 7 to 13, where the PTRS ports are limited to one.
+@@ -382,9 +404,46 @@ in symbols 7 to 13, where the PTRS ports are limited to one.
      write_case("dmrs_ptrs_two", about, tables, [config] * 2, seed=4)
  
  
@@ -154,7 +154,7 @@ index 94219fe..6db9d08 100755
          Table(9, [
              pusch(two_layers=1, rb_start=20, rb_len=50, sym_count=14, hop=1, rb_offset=180, dmrs_mask=mask(0, 7)),
              srs(rb_start=192, rb_len=64, sym_start=13, sym_count=1),
-@@ -361,14 +420,17 @@ def hopping():
+@@ -397,14 +456,17 @@ def hopping():
          ]),
      ]
      about = """
@@ -180,7 +180,7 @@ index 94219fe..6db9d08 100755
  
  
  def mixed():
-@@ -403,14 +465,14 @@ def mixed():
+@@ -439,14 +501,14 @@ def mixed():
      ]
      configs = [DEFAULT, Config(priority=0x36), Config(priority=0x3F)]
      about = """
@@ -198,7 +198,7 @@ index 94219fe..6db9d08 100755
  """
      write_case("mixed", about, tables, configs, seed=6, ignored_bits=True)
  
-@@ -486,13 +548,22 @@ def config_split():
+@@ -522,13 +584,22 @@ def config_split():
          pucch(rb_start=200, rb_len=3, sym_count=14),
      ]
      tables = [Table(slot, entries) for slot in (4, 5, 6)]
@@ -227,19 +227,19 @@ index 94219fe..6db9d08 100755
  
  
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 0a62f4b..d2410d5 100644
+index 4b00c23..5b10630 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -7,9 +7,9 @@ import traceback
  sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
  
  from ulgb_model import (  # noqa: E402
--    Config, Entry, PTRS, PUCCH, PUSCH, SRS, STREAMS, Table, WORDS_PER_SYMBOL, Word,
--    allocate, join_word, plan_symbol, ptrs_prbs, reset_restarts, run, split_word, window_deadline, window_release,
--    words_owed,
-+    ADDRESS_ID, ADDRESS_PRIORITY, ADDRESS_REVISION, Config, Entry, PTRS, PUCCH, PUSCH, SRS, STREAMS, RingRegisters,
-+    Table, WORDS_PER_SYMBOL, Word, allocate, join_word, plan_symbol, ptrs_prbs, reset_restarts, run, split_word,
-+    window_deadline, window_release, words_owed,
+-    Config, Entry, PTRS, PUCCH, PUSCH, Reset, SRS, STREAMS, Table, WORDS_PER_SYMBOL, Word,
+-    allocate, join_word, plan_symbol, ptrs_prbs, reset_restarts, reset_time, run, source_drops, split_word,
+-    window_deadline, window_release, words_owed,
++    ADDRESS_ID, ADDRESS_PRIORITY, ADDRESS_REVISION, Config, Entry, PTRS, PUCCH, PUSCH, Reset, SRS, STREAMS,
++    RingRegisters, Table, WORDS_PER_SYMBOL, Word, allocate, join_word, plan_symbol, ptrs_prbs, reset_restarts,
++    reset_time, run, source_drops, split_word, window_deadline, window_release, words_owed,
  )
  
  

@@ -1,5 +1,5 @@
 diff --git a/tb/udine_ulgb_tb.sv b/tb/udine_ulgb_tb.sv
-index e5c95b9..4b77166 100644
+index be0e209..e57f39e 100644
 --- a/tb/udine_ulgb_tb.sv
 +++ b/tb/udine_ulgb_tb.sv
 @@ -23,8 +23,10 @@ module udine_ulgb_tb;
@@ -14,7 +14,7 @@ index e5c95b9..4b77166 100644
    localparam logic [31:0] PRIORITY_MASK = 32'h0000_003F;
    localparam logic [31:0] PUSCH_CFG_MASK = 32'h0000_001F;
  
-@@ -318,6 +320,7 @@ module udine_ulgb_tb;
+@@ -321,6 +323,7 @@ module udine_ulgb_tb;
    string test_name = "workload";
    int reset_offset_ps = 350;
    string case_name = "";
@@ -22,15 +22,15 @@ index e5c95b9..4b77166 100644
    int ready_mode = 0;
  
    logic [31:0] counts [0:7];
-@@ -328,6 +331,7 @@ module udine_ulgb_tb;
-   logic [159:0] window_words [0:MAX_TABLES];
+@@ -332,6 +335,7 @@ module udine_ulgb_tb;
+   logic [159:0] window_words [0:2*MAX_TABLES];
    int begun_table = -1;
    logic [259:0] expected_beats [0:MAX_BEATS-1];
 +  logic [7:0] symbol_plan [0:MAX_TABLES*SYMBOLS_PER_SLOT-1];
  
    int n_desc = 0;
    int n_words [0:4];
-@@ -504,6 +508,45 @@ module udine_ulgb_tb;
+@@ -511,6 +515,45 @@ module udine_ulgb_tb;
      return $sformatf("beat %0d (slot %0d symbol %0d word %0d, PRB %0d)", index, slot, symbol, word, word / 3);
    endfunction
  
@@ -76,7 +76,7 @@ index e5c95b9..4b77166 100644
    task automatic check_beat(input int index);
      logic [259:0] expected;
      logic [257:0] got;
-@@ -524,8 +567,8 @@ module udine_ulgb_tb;
+@@ -531,8 +574,8 @@ module udine_ulgb_tb;
          end
        end
        layer = first_bit / 128;
@@ -87,7 +87,7 @@ index e5c95b9..4b77166 100644
      end
    endtask
  
-@@ -713,6 +756,38 @@ module udine_ulgb_tb;
+@@ -731,6 +774,38 @@ module udine_ulgb_tb;
      end
    endtask
  
@@ -126,7 +126,7 @@ index e5c95b9..4b77166 100644
    task automatic ring_write(input logic [7:0] address, input logic [31:0] data, input logic [31:0] expected,
                              input string what);
      logic [31:0] value;
-@@ -785,7 +860,7 @@ module udine_ulgb_tb;
+@@ -803,7 +878,7 @@ module udine_ulgb_tb;
    endtask
  
    function automatic string case_file(input string name);
@@ -135,8 +135,8 @@ index e5c95b9..4b77166 100644
    endfunction
  
    task automatic require_file(input string path);
-@@ -854,6 +929,14 @@ module udine_ulgb_tb;
-         fail($sformatf("window.hex has no line for table %0d", i - 1));
+@@ -872,6 +947,14 @@ module udine_ulgb_tb;
+         fail($sformatf("window.hex has no line %0d", i));
        end
      end
 +    require_file(case_file("plan.hex"));
@@ -150,7 +150,7 @@ index e5c95b9..4b77166 100644
      for (int i = 0; i < n_slots; i++) begin
        if ($isunknown(slot_config[i]) || slot_config[i] == '1) begin
          fail($sformatf("config.hex has no line for slot %0d", i));
-@@ -1044,9 +1127,10 @@ module udine_ulgb_tb;
+@@ -1062,9 +1145,10 @@ module udine_ulgb_tb;
    // registers, pass-through and reserved beats, from ring reset values
    task automatic check_ring_node();
      ring_expect(ADDR_ID, ID_VALUE, "ID");
@@ -163,7 +163,7 @@ index e5c95b9..4b77166 100644
      ring_expect(8'hFF, 32'd0, "unused address");
      ring_write(ADDR_ID, 32'h1234_5678, ID_VALUE, "write to ID");
      ring_write(8'h40, 32'hFFFF_FFFF, 32'd0, "write to an unused address");
-@@ -1061,7 +1145,7 @@ module udine_ulgb_tb;
+@@ -1079,7 +1163,7 @@ module udine_ulgb_tb;
                         ring_beat(OP_RESPONSE, 4'd5, ADDR_PRIORITY, 32'h0000_0030), "response beat");
      ring_expect_passed(ring_beat(OP_RESERVED, 4'd0, ADDR_PRIORITY, 32'h0000_0030),
                         ring_beat(OP_RESERVED, 4'd0, ADDR_PRIORITY, 32'h0000_0030), "reserved beat");
@@ -172,7 +172,7 @@ index e5c95b9..4b77166 100644
    endtask
  
    task automatic check_status_zero();
-@@ -1111,8 +1195,9 @@ module udine_ulgb_tb;
+@@ -1129,8 +1213,9 @@ module udine_ulgb_tb;
    endfunction
  
    // A change for slot k is committed once the core has begun slot k - 1, and table k waits for the
@@ -184,7 +184,7 @@ index e5c95b9..4b77166 100644
      int started;
  
      if (test_name == "config_split") begin
-@@ -1127,7 +1212,7 @@ module udine_ulgb_tb;
+@@ -1145,7 +1230,7 @@ module udine_ulgb_tb;
        note($sformatf("PUSCH_CFG of slot %0d written in slot %0d", k, k - 1));
      end else begin
        wait_beats((k - 1) * BEATS_PER_SLOT + 1);
@@ -193,7 +193,7 @@ index e5c95b9..4b77166 100644
      end
      commit($sformatf("commit for slot %0d", k));
      started = next_beat;
-@@ -1250,10 +1335,15 @@ module udine_ulgb_tb;
+@@ -1268,10 +1353,15 @@ module udine_ulgb_tb;
    endtask
  
    // ring_rst_n alone during slot k - 2, after the commit for slot k - 1 has reached the core. Nothing is committed
@@ -211,7 +211,7 @@ index e5c95b9..4b77166 100644
  
      wait_beats((k - 2) * BEATS_PER_SLOT + 2 * WORDS_PER_SYMBOL + 300);
      @(negedge ring_clk);
-@@ -1263,12 +1353,34 @@ module udine_ulgb_tb;
+@@ -1281,12 +1371,34 @@ module udine_ulgb_tb;
      @(negedge ring_clk);
      u_ring.drive(ring_beat(OP_WRITE, 4'd0, ADDR_PRIORITY, 32'h3F), 1'b0);
      repeat (3) @(posedge ring_clk);
@@ -247,7 +247,7 @@ index e5c95b9..4b77166 100644
    endtask
  
    // Both resets together after a decoy configuration has reached the core, and the ring released RING_HOLD_CYCLES
-@@ -1302,7 +1414,7 @@ module udine_ulgb_tb;
+@@ -1320,7 +1432,7 @@ module udine_ulgb_tb;
      end
  
      release_ring_reset("ring released after the core");
@@ -256,7 +256,7 @@ index e5c95b9..4b77166 100644
      ring_expect(ADDR_PUSCH_CFG, 32'd0, "PUSCH_CFG after a ring reset longer than the core's");
      commit_idle("the core's request after a ring reset longer than the core's");
    endtask
-@@ -1508,6 +1620,93 @@ module udine_ulgb_tb;
+@@ -1642,6 +1754,93 @@ module udine_ulgb_tb;
                                      : "offering every table"));
    endtask
  
@@ -350,7 +350,7 @@ index e5c95b9..4b77166 100644
    task automatic check_final_status();
      logic [31:0] value;
      logic [63:0] last_config;
-@@ -1516,6 +1715,7 @@ module udine_ulgb_tb;
+@@ -1650,6 +1849,7 @@ module udine_ulgb_tb;
  
      last_config = slot_config[n_slots - 1];
      ring_expect(ADDR_ID, ID_VALUE, "ID at the end");
@@ -358,7 +358,7 @@ index e5c95b9..4b77166 100644
      ring_expect(ADDR_PRIORITY, last_config[63:32] & PRIORITY_MASK, "PRIORITY at the end");
      ring_expect(ADDR_PUSCH_CFG, last_config[31:0] & PUSCH_CFG_MASK, "PUSCH_CFG at the end");
      ring_expect(ADDR_COMMIT, 32'd0, "COMMIT at the end");
-@@ -1588,7 +1788,7 @@ module udine_ulgb_tb;
+@@ -1723,7 +1923,7 @@ module udine_ulgb_tb;
        "backpressure":
          case_name = (seed == 1) ? "multi" : "mixed";
        "ring_reset":
@@ -367,7 +367,7 @@ index e5c95b9..4b77166 100644
        "resync":
          case_name = "lost_table_10";
        "resync_reset":
-@@ -1605,6 +1805,7 @@ module udine_ulgb_tb;
+@@ -1742,6 +1942,7 @@ module udine_ulgb_tb;
        end
      endcase
      void'($value$plusargs("case=%s", case_name));
@@ -375,7 +375,7 @@ index e5c95b9..4b77166 100644
      if (test_name == "backpressure") begin
        ready_mode = 1;
        gap_percent = 25;
-@@ -1616,6 +1817,10 @@ module udine_ulgb_tb;
+@@ -1753,6 +1954,10 @@ module udine_ulgb_tb;
      if (test_name == "hopping" || test_name == "mixed" || test_name == "backpressure") begin
        scramble_user = 1'b1;
      end
@@ -386,7 +386,7 @@ index e5c95b9..4b77166 100644
      $display("test %s, case %s, seed %0d, clk period %0.3f ns, source gaps %0d%%, random tuser[4:1] %0d", test_name,
               case_name, seed, period_ns, gap_percent, scramble_user);
  
-@@ -1645,7 +1850,8 @@ module udine_ulgb_tb;
+@@ -1785,7 +1990,8 @@ module udine_ulgb_tb;
      end
  
      // Both resets fall just after time 0, so that flops with an asynchronous clear see an edge. The sources offer
@@ -396,7 +396,7 @@ index e5c95b9..4b77166 100644
      #0.1;
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
-@@ -1660,7 +1866,7 @@ module udine_ulgb_tb;
+@@ -1800,7 +2006,7 @@ module udine_ulgb_tb;
             ring_out_valid}));
      end
      wait_cycles(4);
@@ -405,7 +405,7 @@ index e5c95b9..4b77166 100644
        stream_limit = MAX_WORDS;
      end
      wait_cycles(8);
-@@ -1670,22 +1876,32 @@ module udine_ulgb_tb;
+@@ -1810,22 +2016,32 @@ module udine_ulgb_tb;
      release_ring_reset("start");
      check_ring_node();
      check_status_zero();
@@ -441,7 +441,7 @@ index e5c95b9..4b77166 100644
          change_config(k);
        end
        if (test_name == "late_table" && k == 2) begin
-@@ -1710,6 +1926,7 @@ module udine_ulgb_tb;
+@@ -1853,6 +2069,7 @@ module udine_ulgb_tb;
  
      wait_beats(n_beats);
      wait_cycles(TAIL_CYCLES);
