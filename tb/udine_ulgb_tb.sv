@@ -1392,18 +1392,28 @@ module udine_ulgb_tb;
   // after the edge that takes table 11's last word, before any output of its slot. The SRS source holds its first
   // slot's words until the last reset ends, and the block must take them before the first beat of table 12's slot.
   // The next start of slot on srs_ reads 7 later there too, and may be sent only from that beat. With
-  // +start_edge=on it is taken exactly on the beat's edge, which ifft_tready held low makes known ahead.
+  // +start_edge=on it is taken exactly on the beat's edge, which ifft_tready held low makes known ahead. With
+  // +start_edge=late the held words are taken on the three edges before the beat's, the latest that the window
+  // allows.
   int repeat_start_word = -1;
   bit repeat_released = 1'b0;
   bit repeat_on_edge = 1'b0;
+  bit repeat_late = 1'b0;
   longint repeat_beat_edge = -1;
   longint repeat_start_edge = -1;
+  longint repeat_held_edge [0:1] = '{-1, -1};
   int repeat_words_at_beat = -1;
 
   always @(posedge clk) begin
     if (repeat_released && rst_n) begin
       if (srs_tvalid && srs_tready && sent[SRS] == repeat_start_word && repeat_start_edge < 0) begin
         repeat_start_edge <= cycle;
+      end
+      if (srs_tvalid && srs_tready && sent[SRS] == 0) begin
+        repeat_held_edge[0] <= cycle;
+      end
+      if (srs_tvalid && srs_tready && sent[SRS] == repeat_start_word - 1) begin
+        repeat_held_edge[1] <= cycle;
       end
       if (ifft_tvalid === 1'b1 && ifft_tready && restart_pending && repeat_beat_edge < 0) begin
         repeat_beat_edge <= cycle;
@@ -1421,14 +1431,18 @@ module udine_ulgb_tb;
     repeat_start_word = table_start_word[SRS][19];
     edge_name = "after";
     void'($value$plusargs("start_edge=%s", edge_name));
-    if (edge_name != "on" && edge_name != "after") begin
-      fail($sformatf("bench: +start_edge=%s, expected on or after", edge_name));
+    if (edge_name != "on" && edge_name != "after" && edge_name != "late") begin
+      fail($sformatf("bench: +start_edge=%s, expected on, after or late", edge_name));
     end
     repeat_on_edge = (edge_name == "on");
+    repeat_late = (edge_name == "late");
     hold_limit[SRS] = 0;
     tables_as_taken = 1'b1;
     if (repeat_on_edge) begin
       edge_name = "exactly on";
+    end
+    if (repeat_late) begin
+      edge_name = "after";
     end
     note($sformatf("three core resets planned, SRS start of table 19 (word %0d) taken %s the first beat's edge",
                    repeat_start_word, edge_name));
@@ -1454,8 +1468,8 @@ module udine_ulgb_tb;
       sent_at_reset[s] = sent[s];
     end
     if (last) begin
-      hold_limit[SRS] = MAX_WORDS;
-      ready_hold = repeat_on_edge;
+      hold_limit[SRS] = repeat_late ? 0 : MAX_WORDS;
+      ready_hold = repeat_on_edge || repeat_late;
       repeat_released = 1'b1;
     end
     rst_n = 1'b1;
@@ -1488,14 +1502,32 @@ module udine_ulgb_tb;
       ready_hold = 1'b0;
       edge_window[SRS] = repeat_start_word + 1;
     end
+
+    // the held words offered from the next edge are taken on the three after it, and the beat on the fourth
+    if (repeat_late) begin
+      do begin
+        @(negedge clk);
+      end while (ifft_tvalid !== 1'b1);
+      hold_limit[SRS] = repeat_start_word;
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      ready_hold = 1'b0;
+      hold_limit[SRS] = MAX_WORDS;
+    end
     commit_idle("third core reset");
 
     wait (repeat_beat_edge >= 0 && repeat_start_edge >= 0);
-    note($sformatf("SRS source: %0d words taken before the first beat of table 12 at edge %0d, start of table 19 %s",
-                   repeat_words_at_beat, repeat_beat_edge, $sformatf("taken at edge %0d", repeat_start_edge)));
+    note($sformatf("SRS source: %0d words taken before the first beat of table 12 at edge %0d, %s, %s",
+                   repeat_words_at_beat, repeat_beat_edge, $sformatf("from edge %0d to %0d", repeat_held_edge[0],
+                   repeat_held_edge[1]), $sformatf("start of table 19 taken at edge %0d", repeat_start_edge)));
     if (repeat_words_at_beat != repeat_start_word) begin
       fail($sformatf("bench: the block took %0d SRS words before the first beat of table 12, not %0d",
                      repeat_words_at_beat, repeat_start_word));
+    end
+    if (repeat_late && (repeat_held_edge[0] != repeat_beat_edge - repeat_start_word
+                        || repeat_held_edge[1] != repeat_beat_edge - 1)) begin
+      fail($sformatf("bench: the held SRS words were taken from edge %0d to %0d, the first beat of table 12 at %0d",
+                     repeat_held_edge[0], repeat_held_edge[1], repeat_beat_edge));
     end
     if (repeat_on_edge ? repeat_start_edge != repeat_beat_edge : repeat_start_edge <= repeat_beat_edge) begin
       fail($sformatf("bench: the start of table 19 was taken at edge %0d, the first beat of table 12 at %0d",

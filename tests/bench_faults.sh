@@ -22,6 +22,8 @@ RUNS=(
   "12 +test=resync +case=lost_table_pusch1"
   "4 +test=resync +case=unexpected_start"
   "12 +test=resync +case=unexpected_start"
+  "4 +test=resync +case=ref_seven_later"
+  "12 +test=resync +case=ref_seven_later"
   "4 +test=resync_reset"
   "12 +test=resync_reset"
   "4 +test=reset_edges +reset_offset_ps=100 +verilator+rand+reset+1"
@@ -36,6 +38,8 @@ RUNS=(
   "12 +test=reset_repeat"
   "4 +test=reset_repeat +start_edge=on"
   "12 +test=reset_repeat +start_edge=on"
+  "4 +test=reset_repeat +start_edge=late"
+  "12 +test=reset_repeat +start_edge=late"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")

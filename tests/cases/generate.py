@@ -748,6 +748,18 @@ at slot 19, where the start reads as later, and slot 21 would take slot 5's word
     write_case("reset_tables_ahead", about, tables, [RESYNC_CONFIG] * len(tables), seed=18, reset=reset)
 
 
+def ref_seven_later():
+    tables = resync_tables(5, 8)
+    tables[7].entries[0] = pusch(rb_start=0, rb_len=20, sym_count=14, dmrs_mask=mask(2))
+    about = """
+Eight slots (slot numbers 5 to 12) with PRIORITY 0x06, each with a one-layer PUSCH on PRBs 0 to 19 in all 14
+symbols, and DMRS in symbol 2 of slot 7 alone, so the reference stream carries words in that slot only. Its source
+sends slot 7's start of slot from slot 0's first IFFT beat, while the reference stream still aligns in slot 0,
+where the start reads 7 later. The block must keep it, since it came in from that beat on, and slot 7 takes it.
+"""
+    write_case("ref_seven_later", about, tables, [RESYNC_CONFIG] * len(tables), seed=20)
+
+
 # Repeated core resets
 
 def reset_repeat():
@@ -795,7 +807,7 @@ resets drop are zeros in ifft.hex and are never sent, and the status is that aft
 
 CASES = (workload, multi, dmrs_ptrs_one, dmrs_ptrs_two, hopping, mixed, short_source, config_split, reset_flags,
          map_groups, ring_reset, lost_table_10, lost_table_16, lost_table_pusch1, unexpected_start, reset_stale,
-         reset_lost_table, reset_tables_ahead, reset_repeat)
+         ref_seven_later, reset_lost_table, reset_tables_ahead, reset_repeat)
 
 
 def main():
