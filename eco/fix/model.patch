@@ -68,7 +68,7 @@ index b93d1f1..261b246 100644
  
  ENTRY_FIELDS = (
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index 0e23ceb..cd06c07 100755
+index 1e36d14..5979547 100755
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
 @@ -140,6 +140,25 @@ def desc_line(word):

@@ -1,5 +1,5 @@
 diff --git a/tb/udine_ulgb_tb.sv b/tb/udine_ulgb_tb.sv
-index be0e209..e57f39e 100644
+index 0d51709..a3d22e8 100644
 --- a/tb/udine_ulgb_tb.sv
 +++ b/tb/udine_ulgb_tb.sv
 @@ -23,8 +23,10 @@ module udine_ulgb_tb;
@@ -256,7 +256,7 @@ index be0e209..e57f39e 100644
      ring_expect(ADDR_PUSCH_CFG, 32'd0, "PUSCH_CFG after a ring reset longer than the core's");
      commit_idle("the core's request after a ring reset longer than the core's");
    endtask
-@@ -1642,6 +1754,93 @@ module udine_ulgb_tb;
+@@ -1674,6 +1786,93 @@ module udine_ulgb_tb;
                                      : "offering every table"));
    endtask
  
@@ -350,7 +350,7 @@ index be0e209..e57f39e 100644
    task automatic check_final_status();
      logic [31:0] value;
      logic [63:0] last_config;
-@@ -1650,6 +1849,7 @@ module udine_ulgb_tb;
+@@ -1682,6 +1881,7 @@ module udine_ulgb_tb;
  
      last_config = slot_config[n_slots - 1];
      ring_expect(ADDR_ID, ID_VALUE, "ID at the end");
@@ -358,7 +358,7 @@ index be0e209..e57f39e 100644
      ring_expect(ADDR_PRIORITY, last_config[63:32] & PRIORITY_MASK, "PRIORITY at the end");
      ring_expect(ADDR_PUSCH_CFG, last_config[31:0] & PUSCH_CFG_MASK, "PUSCH_CFG at the end");
      ring_expect(ADDR_COMMIT, 32'd0, "COMMIT at the end");
-@@ -1723,7 +1923,7 @@ module udine_ulgb_tb;
+@@ -1755,7 +1955,7 @@ module udine_ulgb_tb;
        "backpressure":
          case_name = (seed == 1) ? "multi" : "mixed";
        "ring_reset":
@@ -367,7 +367,7 @@ index be0e209..e57f39e 100644
        "resync":
          case_name = "lost_table_10";
        "resync_reset":
-@@ -1742,6 +1942,7 @@ module udine_ulgb_tb;
+@@ -1774,6 +1974,7 @@ module udine_ulgb_tb;
        end
      endcase
      void'($value$plusargs("case=%s", case_name));
@@ -375,7 +375,7 @@ index be0e209..e57f39e 100644
      if (test_name == "backpressure") begin
        ready_mode = 1;
        gap_percent = 25;
-@@ -1753,6 +1954,10 @@ module udine_ulgb_tb;
+@@ -1785,6 +1986,10 @@ module udine_ulgb_tb;
      if (test_name == "hopping" || test_name == "mixed" || test_name == "backpressure") begin
        scramble_user = 1'b1;
      end
@@ -386,7 +386,7 @@ index be0e209..e57f39e 100644
      $display("test %s, case %s, seed %0d, clk period %0.3f ns, source gaps %0d%%, random tuser[4:1] %0d", test_name,
               case_name, seed, period_ns, gap_percent, scramble_user);
  
-@@ -1785,7 +1990,8 @@ module udine_ulgb_tb;
+@@ -1817,7 +2022,8 @@ module udine_ulgb_tb;
      end
  
      // Both resets fall just after time 0, so that flops with an asynchronous clear see an edge. The sources offer
@@ -396,7 +396,7 @@ index be0e209..e57f39e 100644
      #0.1;
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
-@@ -1800,7 +2006,7 @@ module udine_ulgb_tb;
+@@ -1832,7 +2038,7 @@ module udine_ulgb_tb;
             ring_out_valid}));
      end
      wait_cycles(4);
@@ -405,7 +405,7 @@ index be0e209..e57f39e 100644
        stream_limit = MAX_WORDS;
      end
      wait_cycles(8);
-@@ -1810,22 +2016,32 @@ module udine_ulgb_tb;
+@@ -1842,22 +2048,32 @@ module udine_ulgb_tb;
      release_ring_reset("start");
      check_ring_node();
      check_status_zero();
@@ -441,7 +441,7 @@ index be0e209..e57f39e 100644
          change_config(k);
        end
        if (test_name == "late_table" && k == 2) begin
-@@ -1853,6 +2069,7 @@ module udine_ulgb_tb;
+@@ -1885,6 +2101,7 @@ module udine_ulgb_tb;
  
      wait_beats(n_beats);
      wait_cycles(TAIL_CYCLES);
