@@ -127,6 +127,8 @@ beat above), and mutant 25 with ``+test=resync +case=ref_seven_later`` (``no pro
 
 The fix revision's bench and model patches were written again, with only context and the model test's import list
 changed. ``make fix-bench-faults`` passed 26 of 26, and ``make fix-function`` design 14 of 14 and bench 16 of 16.
+``tests/internal_checks.sh`` at 701bc92 passed 16 of 16, the twelve runs of ``design.json`` and the three
+``reset_repeat`` runs and ``ref_seven_later`` at depth 4.
 
 What is not covered
 -------------------
