@@ -29,8 +29,11 @@ tables in a row. ``tests/test_model.py`` passes 29 of 29. The six new tests impo
 and with the new discard switched off two of them fail (slot 19 reads ``0x300``, slot 3's word).
 
 The generator checks every case against the window and refuses a reset case whose sources would have to drop
-words, since the bench's sources do not. ``window.hex`` gains one line for the release of a reset before each
-table, so every case folder changed in that file alone.
+words, since the bench's sources do not. Both checks refused a probe of ``reset_repeat`` (not kept): with slot 3's
+words held half a table past slot 12's first beat, ``srs word 0 of slot 3 is held past its window``, and with the
+last reset's first table moved to slot 13, ``srs would drop words at the release of the reset before table 13``.
+``window.hex`` gains one line for the release of a reset before each table, so every case folder changed in that
+file alone.
 
 .. list-table::
    :header-rows: 1
