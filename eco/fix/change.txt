@@ -13,22 +13,21 @@
 # Registers are named as in the RTL (module instance, register, bit).
 #
 # Functions of the nets taken from the synthesized netlist:
-#   _09586_/Y              ring_clk reset asserted (synchronized ring_rst_n low and test_mode low)
-#   _09570_/Y              clk reset asserted (synchronized rst_n low and test_mode low)
-#   u_ring_node._0507_/Y   a beat to execute here: ring_in_valid, op[1] low and hop 0
-#   u_desc_engine._2233_/Y descriptor engine in STATE_KEEP, or clk reset asserted
+#   _09716_/Y              ring_clk reset asserted (synchronized ring_rst_n low and test_mode low)
+#   u_ring_node._0500_/Y   a beat to execute here: ring_in_valid, op[1] low and hop 0
+#   u_desc_engine._2272_/Y descriptor engine in STATE_KEEP and clk reset not asserted
 
 # PRIORITY reset value 0x09 -> 0x06 in the working and committed registers of the ring node. Bits 10
 # and 7 (PUSCH level bit 1, PUCCH level bit 0) now reset to 1, bits 9 and 8 to 0. Each register keeps its next
 # state outside reset, so an OR with the reset or an AND with its complement in front of D is enough.
-gate prio_working_10   OR2  ring d:u_ring_node.working[10]    d:u_ring_node.working[10]    pin:_09586_/Y
-gate prio_working_9    AND2 ring d:u_ring_node.working[9]     d:u_ring_node.working[9]     not:_09586_/Y
-gate prio_working_8    AND2 ring d:u_ring_node.working[8]     d:u_ring_node.working[8]     not:_09586_/Y
-gate prio_working_7    OR2  ring d:u_ring_node.working[7]     d:u_ring_node.working[7]     pin:_09586_/Y
-gate prio_committed_10 OR2  ring d:u_ring_node.committed[10]  d:u_ring_node.committed[10]  pin:_09586_/Y
-gate prio_committed_9  AND2 ring d:u_ring_node.committed[9]   d:u_ring_node.committed[9]   not:_09586_/Y
-gate prio_committed_8  AND2 ring d:u_ring_node.committed[8]   d:u_ring_node.committed[8]   not:_09586_/Y
-gate prio_committed_7  OR2  ring d:u_ring_node.committed[7]   d:u_ring_node.committed[7]   pin:_09586_/Y
+gate prio_working_10   OR2  ring d:u_ring_node.working[10]    d:u_ring_node.working[10]    pin:_09716_/Y
+gate prio_working_9    AND2 ring d:u_ring_node.working[9]     d:u_ring_node.working[9]     not:_09716_/Y
+gate prio_working_8    AND2 ring d:u_ring_node.working[8]     d:u_ring_node.working[8]     not:_09716_/Y
+gate prio_working_7    OR2  ring d:u_ring_node.working[7]     d:u_ring_node.working[7]     pin:_09716_/Y
+gate prio_committed_10 OR2  ring d:u_ring_node.committed[10]  d:u_ring_node.committed[10]  pin:_09716_/Y
+gate prio_committed_9  AND2 ring d:u_ring_node.committed[9]   d:u_ring_node.committed[9]   not:_09716_/Y
+gate prio_committed_8  AND2 ring d:u_ring_node.committed[8]   d:u_ring_node.committed[8]   not:_09716_/Y
+gate prio_committed_7  OR2  ring d:u_ring_node.committed[7]   d:u_ring_node.committed[7]   pin:_09716_/Y
 
 # REVISION at 0x09 reads 1: an executed beat (valid, op[1] low, hop 0) at address 0x09 sets bit 0 of the
 # response, which the outgoing beat register takes. The ring node already decodes the executed beat; the address
@@ -39,7 +38,7 @@ gate rev_zero_a        NOR2  ring n:rev_zero_a  port:ring_in_data[39] port:ring_
 gate rev_zero_b        NOR2  ring n:rev_zero_b  port:ring_in_data[37] port:ring_in_data[36]
 gate rev_zero_c        AOI22 ring n:rev_zero_c  port:ring_in_data[34] port:ring_in_data[34] port:ring_in_data[33] port:ring_in_data[33]
 gate rev_zero          AND3  ring n:rev_zero    n:rev_zero_a n:rev_zero_b n:rev_zero_c
-gate rev_ones          AND3  ring n:rev_ones    pin:u_ring_node._0507_/Y port:ring_in_data[35] port:ring_in_data[32]
+gate rev_ones          AND3  ring n:rev_ones    pin:u_ring_node._0500_/Y port:ring_in_data[35] port:ring_in_data[32]
 gate rev_miss          NAND2 ring n:rev_miss    n:rev_zero n:rev_ones
 gate rev_hit           INV   ring n:rev_hit     n:rev_miss
 gate rev_bit0          OR2   ring d:u_ring_node.ring_out_data[0] d:u_ring_node.ring_out_data[0] n:rev_hit
@@ -58,7 +57,7 @@ gate rank_v0           INV  overlap n:rank_v0 qn:u_desc_engine.range_valid[0]
 gate rank_v1           INV  overlap n:rank_v1 qn:u_desc_engine.range_valid[1]
 gate rank_v2           INV  overlap n:rank_v2 qn:u_desc_engine.range_valid[2]
 gate rank_sel_a        AND3 overlap n:rank_sel_a n:rank_equal n:rank_o0 n:rank_v0
-gate rank_sel_b        AND3 overlap n:rank_sel_b n:rank_v1 pin:u_desc_engine._2233_/Y not:_09570_/Y
+gate rank_sel_b        AND2 overlap n:rank_sel_b n:rank_v1 pin:u_desc_engine._2272_/Y
 gate rank_sel_raw      AND2 overlap n:rank_sel_raw n:rank_sel_a n:rank_sel_b
 gate rank_sel_n        INV  overlap n:rank_sel_n n:rank_sel_raw
 gate rank_sel          INV  overlap n:rank_sel n:rank_sel_n

@@ -597,10 +597,14 @@ proc rewire {iterm net} {
 # Weak drivers such as a register's QN or a hold buffer, with the wire to
 # spares 10 to 30 um away, otherwise passed 80 ps: on the first spare base
 # the QN of u_desc_engine.range_valid[2] went from 50 to 116 ps at SS.
+# A port whose only clean copies sit behind hold buffers is tapped too: on
+# release 1.7's stepping ring_in_data[34] read from an HB1 reached 160 ps.
 set taps {}
 dict for {signal entry} $signals {
-  if {[string match d:* $signal] || [string match port:* $signal]} continue
+  if {[string match d:* $signal]} continue
   lassign $entry net cells
+  if {[string match port:* $signal]
+      && ![llength [lsearch -all -inline -glob [lmap cell $cells {[$cell getMaster] getName}] HB*]]} continue
   lassign [mean [lmap cell [driver_cells $net] {location $cell}]] x y
   lassign [nearest_spare buf $x $y] spare distance
   if {$spare eq ""} {
