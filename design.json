@@ -76,7 +76,9 @@
       "+test=backpressure +seed=1",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+    "+test=reset_repeat",
+    "+test=resync +case=ref_seven_later"
     ],
     "timescale": "1ns/1ps"
   },
