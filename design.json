@@ -74,9 +74,7 @@
       "+test=config_split",
       "+test=late_table",
       "+test=backpressure +seed=1",
-      "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure +seed=2",
     "+test=reset_repeat",
     "+test=resync +case=ref_seven_later"
     ],

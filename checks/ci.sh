@@ -31,6 +31,8 @@ step internal_checks env OUT="$OUT/internal_checks" bash tests/internal_checks.s
 step gating_checks env OUT="$OUT/gating" JOBS=4 bash tests/gating/run.sh
 step sram_edges_gated python3 tests/power/sram_edges.py --out "$OUT/sram_edges" --gated
 step map_groups_case env OUT="$OUT/map_groups" bash tests/internal_checks.sh "+test=mixed +case=map_groups"
+step bench_runs_outside_signoff env OUT="$OUT/bench_runs_outside_signoff" bash tests/internal_checks.sh \
+  "+test=core_reset" "+test=backpressure +seed=2"
 step bench_faults make bench-faults
 step formal_word_mapper_unwind sby -f tests/formal/word_mapper_unwind.sby -d "$OUT/word_mapper_unwind"
 step formal_pucch_align sby -f tests/formal/pucch_align.sby --prefix "$OUT/pucch_align"
