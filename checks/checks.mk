@@ -19,6 +19,7 @@ SLVT_MAX_PERCENT      = 25
 HOLD_BUFFER_MAX_PERCENT = 10
 CLOCK_MAX_INSERTION   = 350
 CLOCK_MAX_SKEW        = 80
+CLOCK_MAX_TRANSITION  = 60
 ECO_HOLD_MARGIN       = 5
 ECO_SLEW_WINDOW       = 80 100
 ECO_BUDGET_PERCENT    = 4
@@ -40,7 +41,7 @@ SPARE_MAP_ARGS = --change-count $(SPARE_CHANGE_COUNT) \
   --logic ring 'u_ring_node\.((working|committed)\[([7-9]|10)\]|ring_out_data\[0\]).*' \
   --logic overlap 'u_desc_engine\.(keep|overlap|range_valid)\[.*' 'u_cfg_link\.cfg\[([5-9]|10)\].*'
 
-CHECKS = utilization slvt_share hold_buffers clock_tree eco_population scan_shift spare_map
+CHECKS = utilization slvt_share hold_buffers clock_tree clock_slew eco_population scan_shift spare_map
 CHECK_LOG = $(CHECKS_DIR)/$(CHECKS_STAGE)_$(1).log
 # Runs one check into its log and prints the summary line, keeping the check's exit status
 RUN_CHECK = mkdir -p $(CHECKS_DIR) && export STA_RUN="$(CHECKS_STA_RUN)"; \
@@ -77,6 +78,10 @@ check-hold_buffers:
 check-clock_tree:
 	@$(call RUN_CHECK,clock_tree,--def $(CHECKS_DEF) --sdc $(CHECKS_FUNC_SDC) \
 	  --out $(CHECKS_DIR)/$(CHECKS_STAGE)_clock_tree --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW))
+
+check-clock_slew:
+	@$(call RUN_CHECK,clock_slew,--def $(CHECKS_DEF) --sdc $(CHECKS_FUNC_SDC) \
+	  --out $(CHECKS_DIR)/$(CHECKS_STAGE)_clock_slew --max-transition $(CLOCK_MAX_TRANSITION))
 
 check-eco_population:
 	@$(call RUN_CHECK,eco_population,--def $(CHECKS_DEF) --func-sdc $(CHECKS_FUNC_SDC) \
