@@ -211,11 +211,16 @@ proc trunk_buffer {name x y input_net} {
 
 set clock_port [$block findBTerm clk]
 lassign [list [expr {[[$clock_port getBBox] xCenter] / double($dbu)}] [expr {[[$clock_port getBBox] yCenter] / double($dbu)}]] pin_x pin_y
-set hub_x [expr {$bank_west - 6.0}]
 set west_x [expr {($core_x0 + $bank_west) / 2}]
 set east_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
 
-# The root stands at the pin. About 200 um of wire lie between it and the
+# The trunk's wires are drawn at the least width of M6 and M7, about 12 ohm/um, whatever width their rule asks.
+# With the hub at the west end of the banks, the east branch's input lay 115 um away and read 68 ps at SS, over
+# the 60 ps clock limit. The hub now stands halfway between the branches, about 80 um from each, and the
+# first channel's tap, which it passes, hangs on its net.
+set hub_x [expr {($west_x + $east_x) / 2}]
+
+# The root stands at the pin. About 230 um of wire lie between it and the
 # hub, too much for one stage within the 60 ps clock slew limit, so a feed
 # buffer halfway takes the hub and the clock gates' branch.
 set root_x [expr {max($pin_x, $core_x0 + 2.0)}]
@@ -277,7 +282,11 @@ foreach fraction_y {0.25 0.75} {
   }
 }
 foreach x $columns {
-  lappend taps [list column $x $middle_y [trunk_buffer clock_tap_$tap_index $x $middle_y $east_branch]]
+  set branch [expr {$x == [lindex $columns 0] ? $hub : $east_branch}]
+  lappend taps [list column $x $middle_y [trunk_buffer clock_tap_$tap_index $x $middle_y $branch]]
+  if {$branch eq $hub} {
+    set hub_tap clock_tap_${tap_index}_out
+  }
   incr tap_index
 }
 
@@ -457,6 +466,11 @@ set latest [tcl::mathfunc::max {*}[dict values $tap_arrivals]]
 set delay_step 20.0
 dict for {net_name arrival} $tap_arrivals {
   set stages [expr {int(($latest - $arrival) / $delay_step)}]
+  # The tap on the hub's net feeds SRAMs that are clocked about 60 ps ahead of its registers. Rounded down, its
+  # delay stages left those SRAMs 30 ps ahead of every register, and the skew at 80.1 ps at SS.
+  if {$net_name eq $hub_tap} {
+    set stages [expr {int(ceil(($latest - $arrival) / $delay_step))}]
+  }
   set tap_cell [[driver_of [$block findNet $net_name]] getInst]
   set location [lmap value [iterm_place [$tap_cell findITerm A]] {expr {$value + 1.0}}]
   for {set stage 0} {$stage < $stages} {incr stage} {
@@ -546,7 +560,9 @@ dict for {tap_name srams} $sram_taps {
   set tap_net [$block findNet $tap_name]
   set tap_cell [[driver_of $tap_net] getInst]
 
-  # One feed for each row of banks, at the middle of its SRAMs' clock pins
+  # One feed for each row of banks, halfway from the tap to the middle of its SRAMs' clock pins. At the pins
+  # themselves the northern feeds lay 98 um from their taps, and the feed's input read 57 to 62 ps at SS.
+  lassign [iterm_place [$tap_cell findITerm Y]] tap_x tap_y
   set rows {}
   foreach sram_entry $srams {
     set iterm [lindex $sram_entry 0]
@@ -558,6 +574,8 @@ dict for {tap_name srams} $sram_taps {
   }
   dict for {row pins} $rows {
     lassign [group_centre $pins] feed_x feed_y
+    set feed_x [expr {($tap_x + $feed_x) / 2}]
+    set feed_y [expr {($tap_y + $feed_y) / 2}]
     set feed [trunk_buffer [$tap_cell getName]_sram_$row $feed_x $feed_y $tap_net]
     lappend feed_nets [$feed getName]
     foreach pin $pins {
