@@ -163,6 +163,39 @@ def fault_clock_tree():
         ["clock_tree.py", "--sdc", arguments.func_sdc, "--out", os.path.join(arguments.out, "clock_tree"), "--def"]
 
 
+# Clock slew: the registers of ten leaf nets of clk joined onto the first of them, whose buffer then drives them all
+def fault_clock_slew():
+    nets = net_connections(layout)
+    leaves = sorted(net for net in nets if net.startswith("clknet_leaf_") and "ring_clk" not in net)[:10]
+    if len(leaves) < 10:
+        raise SystemExit("the layout has fewer than ten leaf nets")
+    target = leaves[0]
+    changed = {net: None for net in leaves[1:]}
+    changed[target] = list(nets[target])
+    for net in leaves[1:]:
+        changed[target] += [pin for pin in nets[net] if pin[1] == "CLK"]
+    text, _, _ = rewrite_nets(layout, changed)
+    loads = len(changed[target]) - 1
+    return f"the sinks of {len(leaves)} leaf nets joined onto {target} ({loads} loads)", \
+        write("clock_slew.def", text, "leaf nets joined"), \
+        ["clock_slew.py", "--sdc", arguments.func_sdc, "--corners", "SS", "--out",
+         os.path.join(arguments.out, "clock_slew"), "--def"]
+
+
+# Clock slew: the limit given below the figures of a sound layout
+def fault_clock_slew_limit():
+    return "limit given as 30 ps", arguments.def_file, \
+        ["clock_slew.py", "--sdc", arguments.func_sdc, "--corners", "FF", "--max-transition", "30", "--out",
+         os.path.join(arguments.out, "clock_slew_limit"), "--def"]
+
+
+# Clock slew: a corner that the kit has no libraries for, so it cannot run
+def fault_clock_slew_corner():
+    return "corners SS and XX", arguments.def_file, \
+        ["clock_slew.py", "--sdc", arguments.func_sdc, "--corners", "SS XX", "--out",
+         os.path.join(arguments.out, "clock_slew_corner"), "--def"]
+
+
 # ECO population: every hold buffer taken out and its loads put back on its input net
 def fault_eco_population():
     nets = net_connections(layout)
