@@ -1,0 +1,152 @@
+l11 Clock-net transition: the hub's place and a check of every clock net
+========================================================================
+
+The specification caps transition at 60 ps on clock nets. Sign-off judges clock slew at the registers' clock
+pins alone, at TT, and holds the trunk to the data limit, so the input of ``clock_trunk_east`` stood at 69.4 ps
+at TT in release 1.6's stepping with no project check to see it. We added one (``checks/clock_slew.py``, run by
+``make checks`` on all three revisions) and moved the clock hub. Every layout run below is ``make gds
+THREADS=8`` in the same build folder, from synthesis for run 36 and from the clock tree on for the others.
+Figures are on OpenROAD's extraction of the routed wires, as the other layout checks read them.
+
+The check
+---------
+
+``checks/clock_slew.py`` walks each clock's tree from its port (``clk``, ``ring_clk``) through buffers,
+inverters and clock gates (CLK to GCLK) down to the register and SRAM clock pins, and reads the worse of rise
+and fall at every driver and load pin of every net on the way, at SS, TT and FF. The scan shift clock is
+``clk`` through the same tree, so it is covered too. It fails above the limit, on a corner that did not run, a
+line of the timer's output that it cannot read, and on a clocked register that the walk did not reach. On the
+layouts below it walked 727 to 735 nets and about 12,800 pins of ``clk``, and 13 nets and 206 pins of
+``ring_clk``.
+
+Run 36, a clean rebuild of release 1.6 (65a8596), failed it:
+
+.. code-block:: text
+
+   fail SS: clock_trunk_east/A (BUFx16f_ASAP7_75t_L, load on clock_trunk_hub_out) 67.8 ps, over 60
+   fail TT: clock_trunk_east/A (BUFx16f_ASAP7_75t_L, load on clock_trunk_hub_out) 62.3 ps, over 60
+   fail FF: clock_trunk_east/A (BUFx16f_ASAP7_75t_L, load on clock_trunk_hub_out) 60.3 ps, over 60
+   FAIL clock-net transition at SS/TT/FF: clk 67.8 ps (SS, clock_trunk_east/A), ring_clk 22.8 ps (SS,
+   clkbuf_0_ring_clk/A); limit 60 ps; routed, parasitics read from build/checks/before_clock_slew/CORNER.spef
+
+Run 36 repeats run 35's clock figures exactly (insertion 335.5 ps, skew 60.5 ps at SS). ``tests/check_faults.py``
+keeps three faults for the check: the sinks of ten leaf nets joined onto one buffer, a limit of 30 ps given on a
+sound layout, and a corner that has no libraries.
+
+Cause
+-----
+
+The hub stood 6 um west of the banks and drove two loads on the channel's centre line, ``clock_trunk_west``
+48 um to the west and ``clock_trunk_east`` 116 um to the east, the latter at the middle of the channel taps.
+The trunk's rule asks for twice the width, but the router drew every trunk wire at the least width of M6 and
+M7, since that layer's table of widths has no such width. The extraction gives the east leg 1.42 kOhm and the
+net 27.2 fF, about 12 ohm/um. The hub's own output switched in 32 ps and the far end of the east leg in 68 ps at
+SS. The east branch then drove 175 um of wire back west to the first channel's tap (``clock_tap_4``, 29 um from
+the hub) and east to the strip, 57.3 ps at the first tap's input. The northern SRAM feeds stood at their clock
+pins on the core's north edge, 98 um from their taps, and the feed on ``clock_tap_5_out`` read 56.9 ps.
+
+Attempts
+--------
+
+Run 37 put a repeater halfway between the hub and the east branch. The east branch's input fell to 29.8 ps, but
+the east taps took one stage more, the insertion reached 350.4 ps at SS (over 350) and setup at SS in the flow's
+final report fell to -25.0 ps. The feed on ``clock_tap_5_out`` routed differently and read 62.0 ps.
+
+Run 38 placed that buffer (``clock_trunk_middle``) between the first two channel taps, hung the first channel's
+tap on it and stood the east branch at the middle of the taps beyond, and placed each SRAM feed halfway from its
+tap to its SRAMs. Every clock net met the check, 54.8 ps at worst, and the insertion was 343.0 ps, but the skew
+grew to 70.5 ps and setup fell to -32.1 ps (``u_drain.word[1]`` to the PUCCH mapper's write port, launched 21 ps
+later than in run 36 and captured 14 ps later).
+
+Run 39 took the extra stage out again. The hub stands halfway between the two branch buffers (x 138.2 um
+instead of 104.0 um), about 82 um from each, and the first channel's tap, which the hub's net passes, hangs on
+that net. The east branch keeps its place and drives the four other taps, 128 um of wire instead of 175. The
+total wire from the root to each channel tap is the same as before, split into more even legs, and the SRAM
+feeds stay halfway. Every clock net met the check (trunk 51.8 ps at worst) with setup at +18.4 ps, but the skew
+read 80.1 ps at SS: the first channel's tap, a stage ahead, got two delay stages, and its southern SRAMs, clocked
+about 60 ps ahead of its registers by design, came 30 ps ahead of every register (245.8 ps).
+
+Run 40 rounds that tap's delay stages up, three instead of two. Its southern SRAMs moved to 258.7 ps, the
+skew to 63.9 ps, and every other figure held (below).
+
+Figures
+-------
+
+Run 40's check reads 49.0 ps at ``clock_trunk_east/A``, 48.4 ps at ``clock_tap_8/A`` and 46.6 ps at
+``clock_trunk_hub/A`` at SS. Its worst clock pin is a leaf of the crossbar's data registers:
+
+.. code-block:: text
+
+   worst nets at SS:
+        55.3 ps  u_xbar0._2205_   u_xbar0.g_bank\[7\].g_data\[0\].data_bits\[25\]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L, clk)
+   PASS clock-net transition at SS/TT/FF: clk 55.3 ps (SS, u_xbar0.g_bank\[7\].g_data\[0\].data_bits\[25\]$_DFF_P_/CLK),
+   ring_clk 22.4 ps (SS, clkbuf_0_ring_clk/A); limit 60 ps; routed, parasitics extracted from the routed wires
+   PASS clock tree at SS/TT/FF: clk insertion 322.7 ps, skew 63.9 ps (SS), ring_clk insertion 81.8 ps, skew 2.1 ps
+   (FF); limits 350 and 80 ps; routed
+
+.. list-table:: Base layout, clock figures at SS unless named (project checks), timing from the flow's final report
+   :header-rows: 1
+
+   * - Figure
+     - Run 36 (before)
+     - Run 37
+     - Run 38
+     - Run 39
+     - Run 40 (after)
+   * - ``clock_trunk_east/A``, SS, TT, FF (ps)
+     - 67.8, 62.3, 60.3
+     - 29.8 (SS)
+     - 43.1, 37.5, 35.2
+     - 51.8, 44.2, 41.0
+     - 49.0, 41.8, 38.7
+   * - worst trunk or tap net (ps)
+     - 67.8
+     - 62.0 (``clock_tap_5_sram_north/A``)
+     - 47.8 (``clock_tap_5/A``)
+     - 51.8
+     - 49.0
+   * - worst clock pin, SS, TT, FF (ps)
+     - 67.8, 62.3, 60.3
+     - 62.0, 56.1, not kept
+     - 54.8, 39.7, not kept
+     - 56.3, 44.2, 41.9
+     - 55.3, 42.3, 40.7
+   * - ``clk`` insertion, skew (ps)
+     - 335.5, 60.5
+     - 350.4, 61.6
+     - 343.0, 70.5
+     - 325.9, 80.1
+     - 322.7, 63.9
+   * - setup WNS, hold WNS (ps)
+     - +7.6, +8.4
+     - -25.0, +8.3
+     - -32.1, +8.0
+     - +18.4, +7.9
+     - +18.3, +7.7
+   * - standard cells, area (um2)
+     - 59,638, 9,004.4
+     - 59,714, 9,027.8
+     - 59,339, 8,999.2
+     - 59,580, 9,001.5
+     - 59,344, 8,996.3
+   * - ``make gds`` time
+     - 7 min 16 s (from synthesis)
+     - 5 min 24 s
+     - 7 min 53 s
+     - 5 min 42 s
+     - 7 min 0 s
+
+Run 40's northern SRAM feeds read 32 to 41 ps at SS, against 57 to 62 ps with the feeds at their pins. The check
+took 2.5 to 5 minutes a layout for the three corners, most of it the extraction and the timer's update.
+
+Not checked
+-----------
+
+The stepping (ECO) and fix revisions were not rebuilt on the new base, so their clock figures rest on the base
+tree, which they keep. No sign-off run (``--only clocks,electrical``) read the new base, whose extraction read 4
+to 10 ps over the flow's on this net in release 1.6. The leaf nets of the crossbar's data registers, built by the
+tree builder, read 52 to 56 ps at SS and were not changed. The DRC and hold figures are the flow's own reports.
+The runs table (``runs/README.rst``) does not list runs 36 to 40 yet. The trunk's
+double-width rule still stands in ``flow/cts.tcl`` and still gives no wider wire, and no trunk net was tried on a
+width that M6's table holds (0.16 um). No fault test plants an unreadable line of the timer's output, which the
+check fails on by its code alone. The README's targets table still gives run 35's figures.
