@@ -139,11 +139,23 @@ Run 40's check reads 49.0 ps at ``clock_trunk_east/A``, 48.4 ps at ``clock_tap_8
 Run 40's northern SRAM feeds read 32 to 41 ps at SS, against 57 to 62 ps with the feeds at their pins. The check
 took 2.5 to 5 minutes a layout for the three corners, most of it the extraction and the timer's update.
 
+The stepping
+------------
+
+``make eco THREADS=8`` on run 40's base took about 3 minutes. It changed 122 of 59,362 instances (0.21%, 115 of
+them for hold, no spare), with setup at +18.3 ps at SS and hold at +5.5 ps at FF under 10 ps of uncertainty in its
+own report. The check on its layout, with the stepping's constraints, read the base's figures (4 minutes):
+
+.. code-block:: text
+
+   PASS clock-net transition at SS/TT/FF: clk 55.3 ps (SS, u_xbar0.g_bank\[7\].g_data\[0\].data_bits\[25\]$_DFF_P_/CLK),
+   ring_clk 22.4 ps (SS, clkbuf_0_ring_clk/A); limit 60 ps; routed, parasitics extracted from the routed wires
+
 Not checked
 -----------
 
-The stepping (ECO) and fix revisions were not rebuilt on the new base, so their clock figures rest on the base
-tree, which they keep. No sign-off run (``--only clocks,electrical``) read the new base, whose extraction read 4
+The fix revision was not rebuilt on the new stepping, so its clock figures rest on the tree that it keeps. The
+stepping's other project checks and sign-off were not run. No sign-off run (``--only clocks,electrical``) read the new base, whose extraction read 4
 to 10 ps over the flow's on this net in release 1.6. The leaf nets of the crossbar's data registers, built by the
 tree builder, read 52 to 56 ps at SS and were not changed. The DRC and hold figures are the flow's own reports.
 The runs table (``runs/README.rst``) does not list runs 36 to 40 yet. The trunk's
