@@ -466,10 +466,12 @@ set latest [tcl::mathfunc::max {*}[dict values $tap_arrivals]]
 set delay_step 20.0
 dict for {net_name arrival} $tap_arrivals {
   set stages [expr {int(($latest - $arrival) / $delay_step)}]
-  # The tap on the hub's net feeds SRAMs that are clocked about 60 ps ahead of its registers. Rounded down, its
-  # delay stages left those SRAMs 30 ps ahead of every register, and the skew at 80.1 ps at SS.
+  # The tap on the hub's net feeds SRAMs that are clocked about 60 ps ahead of its registers, and they set the
+  # earliest sink of the whole tree. It takes one stage more than its registers alone ask: rounded down, its
+  # stages left the skew at 80.1 ps at SS, and rounded up at 85.4 ps on release 1.7's netlist, both from these
+  # SRAMs.
   if {$net_name eq $hub_tap} {
-    set stages [expr {int(ceil(($latest - $arrival) / $delay_step))}]
+    set stages [expr {int(ceil(($latest - $arrival) / $delay_step)) + 1}]
   }
   set tap_cell [[driver_of [$block findNet $net_name]] getInst]
   set location [lmap value [iterm_place [$tap_cell findITerm A]] {expr {$value + 1.0}}]
