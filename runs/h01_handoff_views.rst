@@ -546,3 +546,66 @@ equals sign-off's +24.4 ps on this layout; at TT and FF it reads 3.6 ps more and
 
 The fix revision's ring inputs need at most 589.1 ps of setup at SS (``ring_in_data[42]``). ``make views-faults``
 was not run on these views.
+
+On run 42's layouts (release 1.7)
+---------------------------------
+
+Run 42 is release 1.7's record run, one clean ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` at 9d6a53e. In its
+checkout ``make views THREADS=8`` ran for each revision as soon as that level's sign-off had ended, on the level's
+layout and sign-off extraction. The stepping's views were written and read back between 22:07 and 22:15 by the
+files' times, and all eight of its read-backs passed. Its LEF line is release 1.6's, and its GDS holds 194 cells
+(release 1.6: 186). The stepping's lines:
+
+.. code-block:: text
+
+   GDS udine_ulgb: top cells ['udine_ulgb'], outline 317.52 x 200.88 um, 194 cells, 47 layers
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 151.7 to 418.6 ps, input setup 398.0 ps, input hold -111.2 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 93.1 to 247.4 ps, input setup 219.3 ps, input hold -56.7 ps
+   timing func SS: setup 7.5 ps (0 endpoints below 0), hold 15.4 ps (0 below 0), 1995 unconnected drivers without parasitics
+   timing func TT: setup 137.6 ps (0 endpoints below 0), hold 11.7 ps (0 below 0), 1995 unconnected drivers without parasitics
+   timing func FF: setup 197.6 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1995 unconnected drivers without parasitics
+   timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 6.2 ps (0 below 0), 1995 unconnected drivers without parasitics
+
+The setup read-back equals the stepping's sign-off at SS and FF (+7.5 and +197.6 ps) and reads 0.2 ps more at TT
+(+137.4 ps), and the hold read-back at FF equals sign-off's +6.1 ps. The SS model's minimum period on ``clk`` is
+933.8 ps, 7.2 ps inside the 941 ps cycle, and the FF model's is 559.8 ps. For the ring ports,
+``views/ring_extremes.py``, the script of ``make ring-extremes``, read these extremes from the stepping's Liberty
+files:
+
+The fix revision's views followed between 23:03 and 23:09, and all eight of its read-backs passed. Its LEF and
+constraint views are the stepping's byte for byte, and its GDS also holds 194 cells. Its timing read-backs:
+
+.. code-block:: text
+
+   fix  timing func SS: setup 7.5 ps (0 endpoints below 0), hold 15.4 ps (0 below 0), 1930 unconnected drivers without parasitics
+   fix  timing func TT: setup 137.6 ps (0 endpoints below 0), hold 11.7 ps (0 below 0), 1930 unconnected drivers without parasitics
+   fix  timing func FF: setup 197.4 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1930 unconnected drivers without parasitics
+   fix  timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 6.2 ps (0 below 0), 1930 unconnected drivers without parasitics
+
+The fix revision wires 65 spares, so it counts 65 unconnected drivers fewer than the stepping. Its models give the
+stepping's figures to within 0.1 ps (151.7 to 418.7 ps out and 398.0 ps setup at SS, 93.1 to 247.5 ps out and
+219.3 ps setup at FF) and the same minimum periods on ``clk`` to 0.1 ps (933.8 and 559.8 ps), but for the ring ports:
+
+.. list-table:: Ring ports in the models of run 42
+   :header-rows: 1
+
+   * - Ring ports
+     - Stepping
+     - Fix revision
+   * - latest clock to output, SS
+     - 574.3 ps (``ring_out_valid``)
+     - 576.7 ps (``ring_out_valid``)
+   * - largest input setup, SS
+     - 436.7 ps (``ring_in_data[40]``)
+     - 502.8 ps (``ring_in_data[33]``)
+   * - earliest clock to output, FF
+     - 93.9 ps (``ring_out_data[17]``)
+     - 93.9 ps (``ring_out_data[17]``)
+   * - largest input hold, FF
+     - 27.6 ps (``ring_in_data[0]``)
+     - 26.7 ps (``ring_in_data[2]``)
+
+The base's sign-off had not ended when this record was written, so its views had not been made, and 16 of the 24
+read-backs are recorded here. Not checked: ``make views-faults`` was not
+run on release 1.7's views. The read-back's model figures come from the small top with an ideal clock, and the paths
+behind the ring figures were not traced.
