@@ -7,18 +7,24 @@ carrier's PUSCH, reference, PUCCH, SRS and descriptor streams and sends finished
 IFFT. Besides clocks, resets and supply, the two instances share only the modem's configuration ring. The die is
 317.52 x 200.88 um, signals use M1 to M7, and the supply pins are straps on M9.
 
-Figures on this page come from |run|, release 1.6, from its full sign-off run and from our own checks on its
-layouts (``runs/l10_release_1_6.rst``), unless a table says otherwise. Every level of run 35 met every target of
-the specification and ended open only on the two goals of release 1.4, standard-cell power and area (``SIGNOFF OPEN
-udine_ulgb: 27 passed; open: goals``, and 28 passed for the stepping and the fix revision). Our own checks passed on
-the three layouts. The hand-off views quoted here were built by ``make views`` on these layouts
+Release 1.7's record run is run 42 (commit 9d6a53e), one clean ``make signoff SIGNOFF_FLAGS=--record THREADS=8``. Its
+stepping and its fix revision ended ``SIGNOFF OPEN udine_ulgb_eco: 28 passed; open: goals`` and the same for
+``udine_ulgb_fix``, open only on the two goals of release 1.4, standard-cell power and area, and our own checks passed
+on the stepping's layout. The base's sign-off had not ended when this page was last updated. Figures of the stepping
+and the fix revision that name run 42 are therefore release 1.7's, and every other figure on this page still comes
+from |run|, release 1.6, from its full sign-off run and from our own checks on its layouts
+(``runs/l10_release_1_6.rst``). Every level of run 35 met every target of the specification and ended open only on the
+same two goals (``SIGNOFF OPEN udine_ulgb: 27 passed; open: goals``, and 28 passed for the stepping and the fix
+revision). The hand-off views quoted here were built by ``make views`` on these layouts
 (``runs/h01_handoff_views.rst``).
 
-Release 1.6 changes the RTL, and with it the function at ``desc_`` as :doc:`interface` states: the block takes one
-table ahead of the slot whose output has begun, so ``desc_tready`` is low from a table's last word until the edge
-after the first IFFT beat of that table's slot, and the sources' window of slots is one slot tighter. The pins,
-ports, budgets, outline and grid are those of release 1.5. The clock arrival, timing models, drop and power
-changed.
+Release 1.7 changes the RTL, and with it the sources' window of slots as :doc:`interface` states. After a core
+reset the window counts from the first table after the release, so the streams realign after any number of core
+resets in a row. Each stream's framing also discards a start of slot that reads seven slots later and came in
+before the first IFFT beat of its table's slot. The clock tree was rebuilt, with the hub halfway between the trunk's
+two branch buffers and each SRAM clock feed halfway between its tap and its SRAMs, so that every clock net keeps
+within 60 ps. The pins, ports, budgets, outline and grid are those of release 1.6, and the clock arrival, timing
+models, drop and power changed.
 
 .. |run| replace:: run 35 (commit 23e70db)
 
@@ -157,8 +163,12 @@ lie within 27.8 ps of the mean at SS by sign-off, against 47 ps (5% of the perio
 arrival at SS is 7.0 ps earlier on ``clk`` (307.6 against 314.6 ps) and 11.5 ps later on ``ring_clk`` (80.5
 against 69.0 ps). A chip tree balanced to release 1.5's figures must move by that much.
 
-The stepping and the fix revision keep the base's clock tree. Their sign-off gives the same mean arrival as the
-base's to 0.3 ps at every corner, so one chip tree serves all three revisions.
+The stepping and the fix revision keep the base's clock tree. In run 35 their sign-off gave the same mean arrival as
+the base's to 0.3 ps at every corner, so one chip tree serves all three revisions. On release 1.7's tree the
+stepping's sign-off in run 42 gives a mean arrival of 301.0, 230.9 and 191.0 ps on ``clk`` and 81.1, 60.7 and
+49.2 ps on ``ring_clk`` at SS, TT and FF, with the registers behind the ports within 26.5 ps of the mean at SS. At
+SS that is 6.6 ps earlier on ``clk`` and 0.6 ps later on ``ring_clk`` than release 1.6's base. The fix revision's
+sign-off gives the stepping's mean arrival to 0.1 ps at every corner.
 
 Resets
 ------
@@ -207,10 +217,18 @@ therefore reach the second instance's pin no more than about 65 ps after the fir
 uncertainty. These figures are the
 extremes of the models' tables over transition and load (``make ring-extremes``).
 
-The fix revision's models ask more setup of the ring inputs. The worst, ``ring_in_data[42]`` as in the base, needs
-589.1 ps at SS against the base's 565.8 ps, which still leaves about 8.8 ns for the wire. The path behind it was not
-traced on run 35. Its other ring figures are within 1.5 ps of the base's (547.1 ps out at SS, 93.9 ps out and
-27.2 ps of hold at FF), and the stepping's are within 4 ps of the base's.
+In run 35 the fix revision's models asked more setup of the ring inputs. The worst, ``ring_in_data[42]`` as in the
+base, needed 589.1 ps at SS against the base's 565.8 ps, which still left about 8.8 ns for the wire. The path behind
+it was not traced. Its other ring figures were within 1.5 ps of the base's (547.1 ps out at SS, 93.9 ps out and
+27.2 ps of hold at FF), and the stepping's within 4 ps of the base's.
+
+On release 1.7's layout the stepping's models of run 42 give an output at most 574.3 ps after ``ring_clk`` at SS
+(``ring_out_valid``) and an input setup of at most 436.7 ps (``ring_in_data[40]``), which leaves about 9.0 ns for the
+wire. At FF they give an output at the earliest 93.9 ps after ``ring_clk`` and an input hold of at most 27.6 ps, so
+the second instance's ``ring_clk`` may come up to about 66 ps after the first's, less the chip's hold uncertainty. The
+fix revision's models give 576.7 ps out (``ring_out_valid``) and 502.8 ps of setup (``ring_in_data[33]``) at SS, which
+still leaves about 8.9 ns for the wire, and 93.9 ps out and 26.7 ps of hold at FF. The paths behind these figures were
+not traced.
 
 Test
 ----
@@ -246,8 +264,10 @@ a chain. The scan flops have only an inverted output, so a chain with an odd num
 
 The lengths and polarity come from our shift check (``build/checks/6_final_scan_shift.log``), which read the
 chains from ``reports/scan_chains.rpt`` and shifted 200 random bits through each of the nine chains of the final
-netlist unchanged. The check gives the same chains on the stepping and the fix revision. In shift every timed port,
-the scan ports included, has 3 ns each way on its chain's clock.
+netlist unchanged. In run 35 the check gave the same chains on the stepping and the fix revision. On release 1.7's
+stepping in run 42 (``build/checks_eco/6_final_scan_shift.log``) it shifted 200 bits unchanged through chains 0, 1,
+3, 4 and 6 of 1,422 flops each, not inverted, chains 2, 5 and 7 of 1,423 flops each, inverted, and chain 8 of 179
+flops, inverted. In shift every timed port, the scan ports included, has 3 ns each way on its chain's clock.
 Only shift is a mode of the constraints and of sign-off. Capture with ``scan_en`` low and ``test_mode`` high is not
 timed.
 
@@ -287,12 +307,15 @@ grid up to the landing points.
      - 1.77% (12.4 mV)
      - clock trunk buffer ``clock_trunk_east``, (220.8, 100.4) um
 
-The workload's power is 80.6 mW at TT (release 1.5: 80.8 mW), of which the SRAMs take 61.1 mW and the standard
-cells 19.45 mW (release 1.5: 19.72 mW). The stepping's sign-off gives 80.6 mW and the fix revision's 80.5 mW, and
-both give the base's drops to 0.01 points. The SRAM power comes from their typical-only views, which charge the
-clock pin on every edge, and the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both
-drops are estimates. A compiled memory with its enable low draws less, so the saving of the SRAM clock gates on
-silicon would be smaller than these figures show.
+In run 35 the workload's power was 80.6 mW at TT (release 1.5: 80.8 mW), of which the SRAMs took 61.1 mW and the
+standard cells 19.45 mW (release 1.5: 19.72 mW). The stepping's sign-off gave 80.6 mW and the fix revision's 80.5 mW,
+and both gave the base's drops to 0.01 points. On release 1.7's stepping, run 42's sign-off gives 80.6 mW, of which
+the SRAMs take 61.1 mW and the standard cells 19.53 mW, and drops of 1.35% (9.4 mV) on VDD at the clock leaf buffer
+``clkbuf_leaf_0_clock_tap_6_out`` and 1.18% (8.3 mV) on VSS at ``clkbuf_leaf_20_clock_tap_6_out``. The fix
+revision's gives 80.5 mW and the stepping's drops to 0.01 points. The SRAM power
+comes from their typical-only views, which charge the clock pin on every edge, and the 3 mW per bank and 1 mW per
+descriptor memory of the limits, so the power and both drops are estimates. A compiled memory with its enable low
+draws less, so the saving of the SRAM clock gates on silicon would be smaller than these figures show.
 
 Sign-off figures
 ----------------
@@ -342,15 +365,23 @@ Timing is on sign-off's extracted parasitics, in both modes at SS, TT and FF, wi
      - under 10%
      - 6.21%
 
-The worst functional setup at SS (+24.4 ps) is a port path, from the core's reset synchronizer through the AND
-with the reset to ``ifft_tvalid``, counted against the 380 ps output budget, and it crosses no SRAM. The worst path
-between registers has +26.8 ps (``u_drain.word[2]`` to a PUCCH write register). The power recovery of release 1.4
-gives the slack above its floor to power and area, so the block keeps a modest setup margin. The worst data pin at
-SS, the input of the slew buffer ``load_slew135924``, is 0.6 ps inside its 100 ps limit. The worst hold at FF
-(+8.0 ps) lies on the scan connection from ``u_xbar0.g_bank[2].g_data[3].data_bits[3]`` to a data register of bank 2
-and does not cross a port. The input of the clock trunk's east buffer, ``clock_trunk_east/A``, reads 67.6 to 69.4 ps
-at TT and FF in the stepping's sign-off, over the 60 ps of the constraints on clock paths, which sign-off judges at
-the registers' clock pins only (45.4 ps at TT).
+In run 35 the worst functional setup at SS (+24.4 ps) was a port path, from the core's reset synchronizer through
+the AND with the reset to ``ifft_tvalid``, counted against the 380 ps output budget, and it crossed no SRAM. The
+worst path between registers had +26.8 ps (``u_drain.word[2]`` to a PUCCH write register). The power recovery of
+release 1.4 gives the slack above its floor to power and area, so the block keeps a modest setup margin. The worst
+data pin at SS, the input of the slew buffer ``load_slew135924``, was 0.6 ps inside its 100 ps limit. The worst hold
+at FF (+8.0 ps) lay on the scan connection from ``u_xbar0.g_bank[2].g_data[3].data_bits[3]`` to a data register of
+bank 2 and did not cross a port.
+
+Sign-off judges clock transition at the registers' clock pins only, at TT. Our own check (``checks/clock_slew.py``)
+therefore reads every pin of the ``clk`` and ``ring_clk`` trees, from the port through the buffers and clock gates to
+the register and SRAM clock pins, at SS, TT and FF. On run 42's stepping and fix revision
+(``build/checks_eco/6_final_clock_slew.log`` and ``build/checks_fix/``) every clock net is within the specification's
+60 ps. The worst pin of ``clk`` reads 58.7 ps at SS, at the clock pin of ``u_xbar0.g_bank[6].g_data[2].data_bits[2]``
+on a gated leaf net of the crossbar, and 49.4 and 48.0 ps at TT and FF, and ``ring_clk`` reads at most 22.2 ps. The
+input of the trunk's east buffer, ``clock_trunk_east/A``, reads 47.6, 40.2 and 37.1 ps at SS, TT and FF, where release
+1.6's stepping read 67.6 to 69.4 ps at TT and FF in run 35's sign-off. The fix revision reads the same figures. The
+check had not run on run 42's base when this page was last updated.
 
 Estimates
 ---------
@@ -404,18 +435,26 @@ every revision. The registers are in :doc:`interface`.
 
 The stepping's sign-off keeps logic, clock tree, pins, ports and outline frozen to the base (the ``[frozen]`` table
 of ``signoff/udine_ulgb_eco.toml``), proves its netlist equal to the base's, allows at most 4% of the base's cells
-to be added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO changed 306 of the base's
-59,638 instances by sign-off's count (0.51%): it added 296 cells, resized 8 and moved 2. By the ECO's own report
-the added cells are 294 hold buffers and 2 slew buffers. It changed no spare and left the clock tree alone.
+to be added, resized or moved, and requires setup slack of 0 or more. In run 35 the ECO changed 306 of the base's
+59,638 instances by sign-off's count (0.51%). It added 296 cells, resized 8 and moved 2, and by its own report the
+added cells were 294 hold buffers and 2 slew buffers. In run 42, on release 1.7's base, it changed 181 instances by
+sign-off's count, 0.29% of the base's. It added 150 cells, resized 23 and moved 8, and by its own report the added
+cells are 126 hold buffers and 24 slew buffers, and every resized cell was resized for transition. Both times it
+changed no spare and left the clock tree alone.
 
 The fix revision changes only metal and via layers. Every cell, filler and tap stays where the stepping has it, so
 the fix has the stepping's cells, fill, pins, outline and clock tree, and the wires and vias of M6 to M9 are
-untouched (the ``[frozen]`` table of ``signoff/udine_ulgb_fix.toml``). The change takes 47 spare gates and 17 spare
-buffers from 15 clusters near the ring node and the descriptor engine, and routes the 116 nets that it touches on
-M2 to M5. In |run|, sign-off's frozen check found no change to the stepping's cells, clock tree, pins, ports and
-outline, nor on M6 to M9 and their vias, and the fix's own comparison of the two layouts found no other net changed.
-Sign-off proved the fix netlist equal to the synthesis of the patched RTL, and the patched bench passed on the
-patched RTL and, in gate simulation, on the fix netlist.
+untouched (the ``[frozen]`` table of ``signoff/udine_ulgb_fix.toml``). The change wires spare gates and spare
+buffers in clusters near the ring node and the descriptor engine, and routes the nets that it touches on M2 to M5.
+In run 42 it takes 47 spare gates and 18 spare buffers from 13 clusters and routes 114 nets, and the fix's own
+comparison of the two layouts found no other net changed and no wiring changed on M6 to M9
+(``build/udine_ulgb_fix/reports/fix_summary.rpt``). In run 35 it took 47 gates and 17 buffers from 15 clusters
+and routed 116 nets. Sign-off's frozen check of run 35 found no change to the stepping's cells, clock tree, pins,
+ports and outline, nor on M6 to M9 and their vias. Sign-off proved the fix netlist equal to the synthesis of the
+patched RTL, and the patched bench passed on the patched RTL and, in gate simulation, on the fix netlist. The fix
+revision's sign-off of run 42 repeats these findings. Its frozen check found no change to the stepping's cells,
+clock tree, pins, ports and outline, nor on M6 to M9 and their vias, and it proved the fix netlist equal to the
+synthesis of the patched RTL, with the patched bench passing on the RTL and in gate simulation.
 
 .. list-table::
    :header-rows: 1
@@ -455,36 +494,57 @@ The stepping's and the fix revision's own sign-off figures, where they differ fr
    :header-rows: 1
 
    * - Figure
-     - Stepping, |run|
-     - Fix revision, |run|
+     - Stepping, run 35
+     - Fix revision, run 35
+     - Stepping, run 42
+     - Fix revision, run 42
    * - setup, functional, SS
      - +24.4 ps
      - +23.8 ps
+     - +7.5 ps
+     - +7.5 ps
    * - hold, functional, FF, with 10 ps of uncertainty
      - +6.1 ps
      - +6.0 ps
+     - +6.1 ps
+     - +6.1 ps
    * - worst data transition, SS (80 ps)
      - 76.5 ps
      - 76.5 ps
+     - 76.6 ps
+     - 79.5 ps
    * - clock pin transition at TT
      - 45.4 ps
      - 45.4 ps
+     - 46.4 ps
+     - 46.4 ps
    * - power, workload at TT (estimate)
      - 80.6 mW
      - 80.5 mW
+     - 80.6 mW
+     - 80.5 mW
 
-Both worst setup paths are the base's, from the core's reset synchronizer to ``ifft_tvalid``. The worst data
-transition of both is the base's slew buffer ``load_slew135924``, which the stepping's rounds brought to 76.5 ps. On
-the nets that the fix added, the worst transition at SS is 57.7 ps, and on the stepping's nets that it touched
-68.1 ps (``make fix-report``).
+In run 35 both worst setup paths were the base's, from the core's reset synchronizer to ``ifft_tvalid``, and the
+worst data transition of both was at the base's slew buffer ``load_slew135924``, which the stepping's rounds
+brought to 76.5 ps. On the nets that the fix added, the worst transition at SS was 57.7 ps, and on the stepping's
+nets that it touched 68.1 ps (``make fix-report``).
+
+In run 42 the worst setup path at SS of both lies between registers, from ``u_drain.word[2]`` to
+``u_xbar0.g_bank[7].g_data[3].data_bits[6]``, and crosses no SRAM. The worst port path, from the core's reset
+synchronizer to ``ifft_tvalid``, has +53.2 ps in both. The stepping's worst data transition is at the input of the
+slew buffer ``load_slew132237``, and the fix revision's at input B1 of ``spare_x007_y186_aoi22_0``, a spare gate that
+the fix wires, 0.5 ps inside the 80 ps limit. On run 42's layouts the fix's own report gives 51.4 ps at SS on the nets
+that the fix added and 79.4 ps on the stepping's nets that it touched (``net111151``, 16.3 ps in the stepping), inside
+the 80 ps limit.
 
 For the chip, the abstract, the pins and the outline are therefore the same in all three revisions, and the GDS, the
-netlist, the parasitics and the timing models differ. The LEF views that ``make views`` wrote for the three are the
-same file byte for byte. The fix revision's constraint views are the stepping's.
+netlist, the parasitics and the timing models differ. In run 35 the LEF views that ``make views`` wrote for the three
+were the same file byte for byte, and the fix revision's constraint views are the stepping's.
 
-All three revisions keep little hold margin at FF beyond their uncertainty (+7.8 ps in the base, +6.1 ps in the
-stepping and the fix revision), on scan connections, between capture registers of two banks in the base and
-between entries of the ``pusch1_`` input FIFO in the stepping and the fix revision. A chip's flat timing that
+All three revisions keep little hold margin at FF beyond their uncertainty, on scan connections. In run 35 it was
++8.0 ps in the base, between data registers of bank 2, and +6.1 and +6.0 ps in the stepping and the fix revision.
+In run 42 the stepping and the fix revision keep +6.1 ps, from ``u_xbar1.g_bank[1].g_data[2].data_bits[5]`` to
+``u_xbar1.g_bank[1].g_data[3].data_bits[31]``. A chip's flat timing that
 reads hold inside the block a few picoseconds worse than the block's own sign-off, as flat timing with other
 parasitics and derates can, would show that first. It was not run here.
 
@@ -521,9 +581,11 @@ back by the program that uses it, and a view that cannot be read fails the targe
      - ``udine_ulgb_SS.spef``, ``_TT.spef``, ``_FF.spef``, sign-off's extraction
      - the timer, with parasitics on every driver that has a load
 
-On release 1.6's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
-The open outputs of the spares are on no net, so the timing read-back counts them as unconnected drivers without
-parasitics, 1,994 in the base and the stepping and 1,930 in the fix revision, none of them with a load.
+On release 1.6's layouts every read-back passed, 24 of 24 for the three revisions, and on run 42's stepping and fix
+revision all 16 of their read-backs pass (``runs/h01_handoff_views.rst``). The open outputs of the spares are on no
+net, so the timing read-back counts them as unconnected drivers without parasitics, none of them with a load. In run
+35 these were 1,994 in the base and the stepping and 1,930 in the fix revision, and in run 42 they are 1,995 in the
+stepping and 1,930 in the fix revision.
 
 Each model is written in the functional mode, in a session that holds only its corner's libraries, and from
 constraints without ``set_driving_cell``, so that the chip's own drivers are counted once. The models carry the
@@ -538,7 +600,14 @@ input setup 37.7 ps less (402.3 and 455.9 ps). The SS model's minimum period on 
 ps cycle by 26.4 ps (release 1.5: 938.9 ps), and the FF model's is 582.4 ps. All of these are estimates. The delays
 and the setup and hold figures are those that ``make views`` read back
 (``build/udine_ulgb/views_work/read_model_SS.log`` and ``read_model_FF.log``), and the minimum periods are the
-models' own ``minimum_period`` values. The stepping's and the fix revision's models give these figures to within 0.2
-ps (``runs/h01_handoff_views.rst``), and their minimum periods on ``clk`` to within 0.2 ps as well, but for the fix
-revision's latest outputs (441.9 ps at SS, 224.2 ps at FF) and its ring inputs, as given under `Configuration
-ring`_. The three SPEF files of a revision are the same, because the kit has one set of extraction rules.
+models' own ``minimum_period`` values. In run 35 the stepping's and the fix revision's models gave these figures to
+within 0.2 ps, and their minimum periods on ``clk`` to within 0.2 ps as well, but for the fix revision's latest
+outputs (441.9 ps at SS, 224.2 ps at FF) and its ring inputs, as given under `Configuration ring`_.
+
+On release 1.7's layout the stepping's models of run 42 give 151.7 to 418.6 ps from clock to output at SS and 93.1 to
+247.4 ps at FF, and an input needs at most 398.0 ps of setup at SS and 219.3 ps at FF. No input needs hold after the
+clock edge (the largest hold figure is -111.2 ps at SS and -56.7 ps at FF). The SS model's minimum period on ``clk``
+is 933.8 ps, inside the 941 ps cycle by 7.2 ps, and the FF model's is 559.8 ps. The fix revision's models give these
+figures to within 0.1 ps, but for its ring ports. These are estimates too (``build/udine_ulgb_eco/views_work/``,
+``runs/h01_handoff_views.rst``). The three SPEF files of a revision are the same, because the kit has one set of
+extraction rules.
