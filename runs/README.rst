@@ -744,5 +744,78 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 59,638 (base), 59,934 (stepping and fix)
      - 9,004 (base), 9,022 (stepping and fix)
+   * - :doc:`l11_clock_transition`
+     - 65a8596
+     - run 36, clean ``make gds`` of release 1.6 and the new clock-net check: ``clock_trunk_east/A`` 67.8 ps at
+       SS, the check fails
+     - +7.6 (flow's report)
+     - 0
+     - not counted
+     - none
+     - 0
+     - 59,638
+     - 9,004
+   * - :doc:`l11_clock_transition`
+     - 65a8596 and a repeater between the hub and the east branch
+     - run 37, ``make gds`` from the clock tree: east branch input 29.8 ps, an SRAM feed 62.0 ps, insertion 350.4 ps
+     - -25.0 (flow's report)
+     - not counted
+     - not counted
+     - none
+     - not counted
+     - not counted
+     - not counted
+   * - :doc:`l11_clock_transition`
+     - 65a8596, a middle buffer between the first channel taps, SRAM feeds halfway
+     - run 38, ``make gds`` from the clock tree: every clock net within 54.8 ps, skew 70.5 ps
+     - -32.1 (flow's report)
+     - not counted
+     - not counted
+     - none
+     - not counted
+     - not counted
+     - not counted
+   * - :doc:`l11_clock_transition`
+     - 65a8596, the hub halfway between the branches, SRAM feeds halfway
+     - run 39, ``make gds`` from the clock tree: clock nets within 56.3 ps, skew 80.1 ps
+     - +18.4 (flow's report)
+     - not counted
+     - not counted
+     - none
+     - not counted
+     - not counted
+     - not counted
+   * - :doc:`l11_clock_transition`
+     - 7cbd2f7 on 65a8596's RTL
+     - run 40, ``make gds`` from the clock tree: clock nets within 55.3 ps at SS, insertion 322.7 ps, skew 63.9 ps
+     - +18.3 (flow's report)
+     - 0
+     - +7.7 (flow's report)
+     - none
+     - 0
+     - 59,344
+     - 8,996
+   * - :doc:`l11_clock_transition`
+     - 7b2f5b7
+     - run 41, clean ``make signoff --record`` of release 1.7, stopped after the stepping: its sign-off OPEN on the
+       goals alone, the project's clock-tree check failed (skew 85.4 ps at SS)
+     - +7.8 (stepping)
+     - 0
+     - +6.1 (stepping, 10 ps)
+     - none
+     - 0
+     - 61,987 (stepping)
+     - 9,185 (stepping)
+   * - :doc:`l11_clock_transition`
+     - 9d6a53e
+     - run 42, clean ``make signoff --record``: SIGNOFF OPEN at all three levels (27, 28 and 28 passed), open on
+       the two goals alone; every project check passed, every clock net within 58.7 ps
+     - +8.2 (base), +7.5 (stepping), +7.5 (fix)
+     - 0
+     - +7.8 (base), +6.1 (stepping), +6.1 (fix, 10 ps)
+     - none
+     - 0
+     - 61,635 (base), 61,785 (stepping and fix)
+     - 9,150 (base), 9,160 (stepping and fix)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.

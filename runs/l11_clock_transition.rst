@@ -151,14 +151,80 @@ own report. The check on its layout, with the stepping's constraints, read the b
    PASS clock-net transition at SS/TT/FF: clk 55.3 ps (SS, u_xbar0.g_bank\[7\].g_data\[0\].data_bits\[25\]$_DFF_P_/CLK),
    ring_clk 22.4 ps (SS, clkbuf_0_ring_clk/A); limit 60 ps; routed, parasitics extracted from the routed wires
 
+On release 1.7's netlist
+------------------------
+
+Runs 36 to 40 ran on release 1.6's RTL. Run 41 was the first clean ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` of release 1.7 (commit 7b2f5b7, RTL of 7891233). Its stepping ended ``SIGNOFF OPEN udine_ulgb_eco: 28
+passed; open: goals``, and the clock-net check passed on it at 59.6 ps (SS, a gated leaf net of the crossbar's
+data registers, ``u_xbar0._2202_``), but the project's clock-tree check failed:
+
+.. code-block:: text
+
+   fail SS clk: skew 85.4 ps from u_xbar1.g_bank[0].u_ram.u_sram/clk to u_xbar1.g_bank[5].ce$_SDFF_PP0_/CLK, over 80
+
+On the new netlist the hub's tap (``clock_tap_4``) read 297.9 ps against the latest tap's 335.8 ps at the tree
+builder's estimate, so the rounded-up count gave it two delay stages where run 40 had three. Its SRAMs were the
+tree's earliest sinks, 243.0 ps, about 18 ps ahead of the next tap's SRAMs. We stopped run 41 there, before the
+fix revision and the base were judged. Commit 9d6a53e gives the hub's tap one stage more than its registers ask
+for. By run 41's own arrivals that moves the tap's sinks about 18 ps later, the skew to about 72 ps and the
+insertion to about 331 ps.
+
+Run 42 is the record run of release 1.7, one clean ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` at commit
+9d6a53e:
+
+.. code-block:: text
+
+   SIGNOFF OPEN udine_ulgb_eco (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN udine_ulgb_fix (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN udine_ulgb (not signed off): 27 passed; open: goals
+   PASS clock tree at SS/TT/FF: clk insertion 329.9 ps, skew 72.3 ps (SS), ring_clk insertion 82.3 ps, skew 1.6 ps (FF)
+   PASS clock-net transition at SS/TT/FF: clk 58.7 ps (SS, u_xbar0.g_bank\[6\].g_data\[2\].data_bits\[2\]$_DFF_P_/CLK),
+   ring_clk 22.2 ps (SS, clkbuf_0_ring_clk/A); limit 60 ps
+
+The hub's tap now has three delay stages. Every other project check passed on the three layouts. The trunk's east
+branch reads 47.6 ps at SS, 40.2 ps at TT and 37.1 ps at FF on the stepping, and the worst clock nets are the gated
+leaf nets of the crossbar's data registers, 58.7 ps at SS, which the clock gates drive and the tree builder left as
+they were. Sign-off's own clock check reads 46.3 ps at the registers' clock pins at TT.
+
+.. list-table:: Release 1.7's record run against release 1.6's, at SS unless named
+   :header-rows: 1
+
+   * - Figure
+     - Run 35 (release 1.6)
+     - Run 42 (release 1.7)
+   * - worst clock net (own check)
+     - not checked; ``clock_trunk_east/A`` 69.4 ps at TT in sign-off
+     - 58.7 ps
+   * - ``clk`` insertion, skew (own check)
+     - 335.5, 60.5 ps
+     - 329.9, 72.3 ps
+   * - setup, base, stepping, fix
+     - +24.4, +24.4, +23.8 ps
+     - +8.2, +7.5, +7.5 ps
+   * - hold at FF, base, stepping, fix
+     - +8.0, +6.1, +6.0 ps
+     - +7.8, +6.1, +6.1 ps
+   * - worst data pin, base, stepping, fix
+     - 99.4, 76.5, 76.5 ps
+     - 97.3, 76.6, 79.5 ps
+   * - standard cells, area (base)
+     - 59,638, 9,004.4 um2
+     - 61,635, 9,150.2 um2
+
+The setup margin went with the new netlist and tree: the worst path is now ``u_drain.word[2]`` to
+``u_xbar0.g_bank[7].g_data[3].data_bits[6]``, between registers, where run 35's was the reset path to
+``ifft_tvalid`` (now +52.9 ps). The base holds about 1,950 more slew and setup buffers than run 40, which had
+release 1.6's RTL and the new tree (14,984 against 13,028 by ``checks/utilization.py``); where they sit was not
+traced. The fix revision's worst data pin, 79.5 ps at SS at an input of the spare AOI22 that decodes
+``ring_in_data[33]``, is 0.5 ps inside the stepping's limit.
+
 Not checked
 -----------
 
-The fix revision was not rebuilt on the new stepping, so its clock figures rest on the tree that it keeps. The
-stepping's other project checks and sign-off were not run. No sign-off run (``--only clocks,electrical``) read the new base, whose extraction read 4
-to 10 ps over the flow's on this net in release 1.6. The leaf nets of the crossbar's data registers, built by the
-tree builder, read 52 to 56 ps at SS and were not changed. The DRC and hold figures are the flow's own reports.
-The runs table (``runs/README.rst``) does not list runs 36 to 40 yet. The trunk's
-double-width rule still stands in ``flow/cts.tcl`` and still gives no wider wire, and no trunk net was tried on a
-width that M6's table holds (0.16 um). No fault test plants an unreadable line of the timer's output, which the
-check fails on by its code alone. The README's targets table still gives run 35's figures.
+The leaf nets behind the crossbar's clock gates, built by the tree builder, are now the worst clock nets (58.7 ps
+at SS in run 42) and were not changed. The trunk's double-width rule still stands in ``flow/cts.tcl`` and still
+gives no wider wire, and no trunk net was tried on a width that M6's table holds (0.16 um). No fault test plants an
+unreadable line of the timer's output, which the check fails on by its code alone. The delay stages of the hub's
+tap rest on the tree builder's estimate of each tap's arrival, so a netlist that moves them can move the skew
+again; the clock-tree check, which runs on every revision, is what catches it.

@@ -143,6 +143,11 @@ What is not covered
 - No run has a source that must drop words at a release. The generator refuses such a case, and the drop is
   checked in the model alone.
 - Lost tables together with repeated resets are not tried.
-- The new runs are not in ``design.json``, so sign-off runs none of them on netlists, and coverage and mutants do
-  not count them. Mutants 25 and 103 stay survivors in sign-off's draw until one of its runs has a stale start.
+- Sign-off's bench takes twelve runs at most. ``design.json`` now names ``+test=reset_repeat`` and
+  ``+test=resync +case=ref_seven_later`` in place of ``+test=core_reset`` and ``+test=backpressure +seed=2``,
+  which CI runs beside them (``bench_runs_outside_signoff``). ``signoff run signoff/udine_ulgb.toml --only
+  lock,design,bench,coverage,mutants`` at a727fcb passed: mutants 93.3% (28 of 30) and 80% (16 of 20), lines
+  99.3% and branches 99.3%, with mutants 25 and 103 caught. The survivors are 4, 19, 95, 96, 97 and 110 (the
+  reset term of the PUCCH FIFO's ``tready``, release 1.6's survivor 109 under a new number). The other runs of
+  ``make bench-faults`` are not in sign-off's draw, nor in its gate simulation.
 - Every reset comes after a table's last word.
