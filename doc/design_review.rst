@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding
 below came with a failing case, and the plan was corrected for each. The last column names the bench run
-(``+test=NAME`` of ``tb/udine_ulgb_tb.sv``), script or flow run that covers it.
+(``+test=NAME`` of ``tb/udine_ulgb_tb.sv``), script or flow run that covers it. Sign-off's bench takes twelve of
+those runs. ``core_reset`` and the second ``backpressure`` seed run in CI beside them, on RTL alone.
 
 First review
 ------------
@@ -348,8 +349,9 @@ fix revision's change over unchanged.
        stepping with its ``nets_rerouted`` goal at what it touches there, and the ring's input nets are kept
        below M6 so that the fix reads them from their port buffers
      - the spare map's count check (``make check-spare_map``) and the fix level's sign-off (equiv against the
-       patched synthesis, ``nets_rerouted`` at most 118, set on release 1.5's stepping; release 1.6's stepping
-       takes 116)
+       patched synthesis, ``nets_rerouted`` at most 118, set on release 1.5's stepping; release 1.7's stepping
+       takes 114, with ``ring_in_data[34]``, whose clean copies all lie behind hold buffers, read through a
+       spare buffer)
    * - R5
      - The stepping adds about 300 cells, some 30 um2 and 0.1 mW, so a base at 8,890 um2 or 17.95 mW fails the
        stepping's identical goals

@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Udine-ULGB 1.7
+--------------
+
+Release 1.7 is the design of commit 9d6a53e, built and judged by run 41, one ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout (``runs/l11_clock_transition.rst``). It mends one more
+fault of the RTL in all three revisions: after several core resets in a row, a start of slot that a source still
+held within the window could carry the same 4-bit number as a slot seven ahead of the first slot after the last
+reset, and a later slot took the passed slot's words. It also brings every clock net within the specification's
+60 ps, which no check had measured on the trunk. The three revisions were laid out again from the mended RTL of
+commit 7891233. Every target of the specification is met in all three revisions, every clock net within 60 ps among them. The two goals of release 1.4 stay missed and stand in ``signoff/pending``, so each level ends ``SIGNOFF OPEN`` and the release bars are not met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Run 41
+   * - base
+     - ``udine_ulgb``
+     - ``SIGNOFF OPEN udine_ulgb: 27 passed; open: goals``
+   * - stepping
+     - ``udine_ulgb_eco``
+     - ``SIGNOFF OPEN udine_ulgb_eco: 28 passed; open: goals``
+   * - fix
+     - ``udine_ulgb_fix``
+     - ``SIGNOFF OPEN udine_ulgb_fix: 28 passed; open: goals``
+
+What changed against 1.6:
+
+- The sources' window after a core reset counts from the first table after it: a start of slot ``n`` may be sent
+  from the release when that table is for slot ``n - 6`` or later, and a source sends no word of slot ``n`` after
+  a release whose first table is for slot ``n + 10`` or later. Every start at a stream's head during slot ``t``
+  then lies between ``t - 9`` and ``t + 7``, after any number of core resets.
+- Each stream FIFO counts the words that it took before the last first IFFT beat of a slot, and each stream's
+  framing discards, at alignment, a start of slot that reads 7 later and came in before the first IFFT beat of
+  the table's slot. Such a start is nine slots old.
+- The bench gains ``+test=reset_repeat`` (three core resets with the SRS source holding a slot's words until the
+  last release) at ``FIFO_DEPTH`` 4 and 12, on the edge of the beat and three edges before it, and the case
+  ``ref_seven_later``. The ``reset_repeat`` runs fail on release 1.6's RTL. ``make bench-faults`` runs 26 runs,
+  and sign-off's twelve runs take ``reset_repeat`` and ``ref_seven_later`` in place of ``core_reset`` and the
+  second ``backpressure`` seed, which CI still runs (``runs/r11_repeated_resets.rst``).
+- The clock hub stands halfway between the trunk's two branch buffers, the first channel's tap hangs on the hub's
+  net, and each SRAM clock feed stands halfway from its tap to its SRAMs. A new project check,
+  ``checks/clock_slew.py``, reads every pin of the ``clk`` and ``ring_clk`` trees at SS, TT and FF on all three
+  revisions.
+- The fix revision's change names the new synthesized netlist's nets, still 47 gates, and a port whose only clean
+  copies lie behind hold buffers is read through a spare buffer.
+
+Against release 1.6 the setup margin at SS fell from +24.4 to +8.2 ps in the base and to +7.5 ps in the stepping
+and the fix; the worst path is now the drain's word register to a bank's data register. The clock insertion is
+329.9 ps and the skew 72.3 ps at SS (335.5 and 60.5 ps), and the worst clock net 58.7 ps at SS, where the trunk's
+east branch read 69.4 ps at TT before. The standard cells moved from 19.45 to 19.52 mW and from 9,004.4 to
+9,150.2 um2, about 1,950 more slew and setup buffers on the new netlist. The fix revision's worst data pin reads
+79.5 ps at SS, against the stepping's 80 ps limit. Release 1.6's fix change (the nets of run 35's netlist) runs at
+commit 65a8596.
+
 Udine-ULGB 1.6
 --------------
 

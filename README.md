@@ -10,66 +10,67 @@ base's routed database that raises the hold uncertainty from 5 to 10 ps and caps
 of 100 ps; and the fix revision (`udine_ulgb_fix`), a change of function made in the metal and via layers of the
 stepping's routed database on spare cells, at the stepping's limits.
 
-![Routed base layout of release 1.6 (run 35): banks in back-to-back pairs along the north and south edges, the west region with FIFOs, mappers and descriptor memories](runs/l10_routed.png)
+![Routed base layout of release 1.7 (run 42): banks in back-to-back pairs along the north and south edges, the west region with FIFOs, mappers and descriptor memories](runs/l11_routed.png)
 
-**Release 1.6: every target is met in all three revisions; the two goals of standard-cell power and area stay open.**
-Release 1.6 mends one more fault of the RTL in every revision. A core reset used to drop the next table and up to
-`FIFO_DEPTH` one-word tables, so the first slot after the reset could lie so far past a start of slot that a
-source still held that its 4-bit number read as a later or the current slot, and a passed slot's words went into
-a later slot. The block now takes one table ahead of the slot whose output has begun (`desc_tready` is low from a
-table's last word to the edge after the first IFFT beat of its slot), and the sources' window is one slot tighter,
-so the streams realign at the first slot after a reset at every `FIFO_DEPTH`
-([runs/r10_reset_stale_starts.rst](runs/r10_reset_stale_starts.rst)). The RTL is that of commit 51a66d0, the
-interface states the new rules (doc/interface.rst, Descriptor tables and Framing checks), and the three revisions
-were laid out again from it, with the clock trunk now routed first on rows of its own
-([runs/l10_release_1_6.rst](runs/l10_release_1_6.rst)). Run 35, one `make signoff SIGNOFF_FLAGS=--record
-THREADS=8` from a clean checkout at commit 23e70db, ended `SIGNOFF OPEN udine_ulgb_eco: 28 passed; open: goals`,
-`SIGNOFF OPEN udine_ulgb_fix: 28 passed; open: goals` and `SIGNOFF OPEN udine_ulgb: 27 passed; open: goals`, and
-every project check passed on the three layouts. The standard cells take 19.45 mW and 9,004.4 um2 in the base,
-against goals of 18.0 mW and 8,900 um2, which three attempts in release 1.4 missed and `signoff/pending` lists for
-all three levels. The fix revision's change names the new synthesized netlist's nets; release 1.5's change (the
-nets of run 31's netlist) runs at commit e792f07 and release 1.4's (51 gates) at commit faba37d. Every SRAM part of
-a power or timing figure is an estimate on the kit's abstract views. Release 1.5 (commit ff5c54b, run 31) and
+**Release 1.7: every target is met in all three revisions, every clock net within 60 ps among them; the two goals of standard-cell power and area stay open.**
+Release 1.7 mends one more fault of the RTL in every revision. After several core resets in a row, the first slot
+after the last reset could lie so far past a slot whose words a source still held within the window that a start
+of slot of that passed slot carried the same 4-bit number as a slot seven ahead, and a later slot took the passed
+slot's words. The window after a core reset now counts from the first table after it, and each stream's framing
+discards a start of slot that reads 7 later and came in before the first IFFT beat of the table's slot, so the
+streams realign at the first slot after any number of core resets
+([runs/r11_repeated_resets.rst](runs/r11_repeated_resets.rst)). The RTL is that of commit 7891233 and the
+interface states the rule (doc/interface.rst, Framing checks and resynchronization). Release 1.7 also brings every
+clock net within the specification's 60 ps: the clock hub stands halfway between the trunk's branch buffers and
+the SRAM clock feeds halfway to their SRAMs, and a project check, `checks/clock_slew.py`, reads every pin of both
+clock trees at SS, TT and FF in all three revisions ([runs/l11_clock_transition.rst](runs/l11_clock_transition.rst)).
+Run 42, one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout at commit 9d6a53e, ended
+`SIGNOFF OPEN udine_ulgb_eco: 28 passed; open: goals`, `SIGNOFF OPEN udine_ulgb_fix: 28 passed; open: goals` and `SIGNOFF OPEN udine_ulgb: 27 passed; open: goals`, and every project check passed on the three layouts. The standard cells take 19.52 mW and 9,150.2 um2 in the base, against goals of 18.0 mW and 8,900 um2,
+which three attempts in release 1.4 missed and `signoff/pending` lists for all three levels. The fix revision's
+change names the new synthesized netlist's nets; release 1.6's change (the nets of run 35's netlist) runs at
+commit 65a8596, release 1.5's at commit e792f07 and release 1.4's (51 gates) at commit faba37d. Every SRAM part of
+a power or timing figure is an estimate on the kit's abstract views. Release 1.6 (commit 23e70db, run 35) and
 earlier releases are described in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-Every figure below comes from run 35 (commit 23e70db), at eight threads from a clean checkout with `build/` empty,
-unless the row says otherwise; the release 1.5 figure (run 31) stands in parentheses where it moved. Timing is on
+Every figure below comes from run 42 (commit 9d6a53e), at eight threads from a clean checkout with `build/` empty,
+unless the row says otherwise; the release 1.6 figure (run 35) stands in parentheses where it moved. Timing is on
 sign-off's extraction, in every mode at SS, TT and FF, with 5% OCV and 10% on the typical-only SRAM views, so every
 timing figure that crosses an SRAM is an estimate. The stepping and the fix are timed with 10 ps of hold
 uncertainty.
 
 | Target | Limit | Base | Stepping (`udine_ulgb_eco`) | Fix (`udine_ulgb_fix`) | Record |
 |---|---|---|---|---|---|
-| setup, func, 941 ps, 28 ps uncertainty | >= 0 | +24.4 ps (SS; 1.5: +1.5), +151.1 ps (TT), +204.7 ps (FF) | +24.4 ps (SS), +151.1 ps (TT), +204.7 ps (FF) | +23.8 ps (SS; 1.5: +0.4), +151.0 ps (TT), +204.7 ps (FF) | [l10](runs/l10_release_1_6.rst) |
-| hold, both modes | >= 0 at 5 ps (base), 10 ps (stepping, fix) | +20.2 ps (SS), +12.2 ps (TT), +8.0 ps (FF) | +16.4 ps (SS), +10.4 ps (TT), +6.1 ps (FF) | +16.4 ps (SS), +10.4 ps (TT), +6.0 ps (FF) | [l10](runs/l10_release_1_6.rst) |
-| setup, scan shift at 100 MHz | >= 0 | +748.7 ps (SS) | +748.7 ps (SS) | +748.6 ps (SS) | [l10](runs/l10_release_1_6.rst) |
-| the fix's own ends and nets | stepping's limits | | | new nets 57.7 ps, touched nets 68.1 ps at SS (1.5: 57.1 and 78.6) | [l10](runs/l10_release_1_6.rst) |
-| clock insertion and skew (`clk`) | <= 350 ps, <= 80 ps | 335.5 ps, 60.5 ps at SS (own check; 1.5: 336.9, 68.8); sign-off's mean arrival at the port registers 307.6 ps | 335.5 ps, 60.5 ps (own check); tree unchanged (frozen check) | 335.5 ps, 60.5 ps (own check); tree unchanged (frozen check) | [l10](runs/l10_release_1_6.rst) |
-| port registers around the mean arrival | within 47 ps | 27.8 ps (1.5: 24.3) | 27.8 ps | 27.8 ps | [l10](runs/l10_release_1_6.rst) |
-| max transition, data and clock | 100 ps (stepping and fix 80 ps), 60 ps | met at every corner (sign-off `electrical`), worst data pin 99.4 ps at SS; clock pins of the registers 45.4 ps at TT (sign-off `clocks`; 1.5: 49.9) | met, worst 76.5 ps; `clock_trunk_east/A` 69.4 ps at TT | met, worst 76.5 ps | [l10](runs/l10_release_1_6.rst) |
-| workload power at TT (`power_mw`) | <= 100 mW | 80.6 mW, SRAMs 61.1 mW of it (estimate) | 80.6 mW | 80.5 mW | [l10](runs/l10_release_1_6.rst) |
-| standard-cell power (`cell_power_mw`) | <= 18.0 mW (release 1.4 goal) | **19.45 mW, open** (1.5: 19.72) | **19.45 mW, open** (1.5: 19.73) | **19.41 mW, open** (1.5: 19.69) | [a02](runs/a02_repair_recovery.rst) |
-| standard-cell area (`cell_area_um2`) | <= 8,900 um2 (release 1.4 goal) | **9,004.4 um2, open** (1.5: 9,031.4) | **9,021.8 um2, open** (1.5: 9,043.3) | **9,021.8 um2, open** | [a02](runs/a02_repair_recovery.rst) |
-| static IR drop per rail | <= 3% | 1.23% (VSS, 8.6 mV), with 3 mW a bank and 1 mW a table (estimate) | 1.23% | 1.23% | [l10](runs/l10_release_1_6.rst) |
-| SLVT share of cells | <= 25% | 1.77% (own check; 1.5: 1.29%) | 1.77% (own check) | 1.77% (own check) | [l10](runs/l10_release_1_6.rst) |
-| hold buffers, share of cell area | < 10% | 6.21% (8,669 buffers, own check; 1.5: 5.84%) | 6.38% (8,960, own check) | 6.38% (own check) | [l10](runs/l10_release_1_6.rst) |
-| ECO changes | <= 4% of instances | | 0.51% (sign-off's count; 296 cells added, 294 of them hold buffers, 8 resized, 2 moved; 1.5: 0.37%); no spare changed (own count) | none: 0 cells added, removed, resized or moved; 116 nets rerouted against a goal of at most 118 | [l10](runs/l10_release_1_6.rst) |
-| spare clusters | every standard cell within the reach; three times the fix's count within reach of its logic | 116 clusters, 2,088 cells, 218.2 um2; farthest cell 22.4 um, 95th percentile 15.8 um, reach 25.7 um (own check) | unchanged, no spare touched | 64 spares used in 15 clusters, the rest free (own check) | [l10](runs/l10_release_1_6.rst) |
+| setup, func, 941 ps, 28 ps uncertainty | >= 0 | +8.2 ps (SS; 1.6: +24.4), +137.4 ps (TT), +197.6 ps (FF) | +7.5 ps (SS), +137.4 ps (TT), +197.6 ps (FF) | +7.5 ps (SS; 1.6: +23.8), +137.6 ps (TT), +196.2 ps (FF) | [l11](runs/l11_clock_transition.rst) |
+| hold, both modes | >= 0 at 5 ps (base), 10 ps (stepping, fix) | +20.4 ps (SS), +13.2 ps (TT), +7.8 ps (FF) | +15.4 ps (SS), +11.7 ps (TT), +6.1 ps (FF) | +15.4 ps (SS), +11.7 ps (TT), +6.1 ps (FF) | [l11](runs/l11_clock_transition.rst) |
+| setup, scan shift at 100 MHz | >= 0 | +740.3 ps (SS) | +740.3 ps (SS) | +740.3 ps (SS) | [l11](runs/l11_clock_transition.rst) |
+| the fix's own ends and nets | stepping's limits | | | new nets 51.4 ps, touched nets 79.4 ps at SS (1.6: 57.7 and 68.1), fix report | [l11](runs/l11_clock_transition.rst) |
+| clock insertion and skew (`clk`) | <= 350 ps, <= 80 ps | 329.9 ps, 72.3 ps at SS (own check; 1.6: 335.5, 60.5); sign-off's mean arrival at the port registers 301.0 ps | 329.9 ps, 72.3 ps (own check); tree unchanged (frozen check) | 329.9 ps, 72.3 ps (own check); tree unchanged (frozen check) | [l11](runs/l11_clock_transition.rst) |
+| port registers around the mean arrival | within 47 ps | 26.5 ps (1.6: 27.8) | 26.5 ps | 26.5 ps | [l11](runs/l11_clock_transition.rst) |
+| max transition, data | 100 ps (stepping and fix 80 ps) | met at every corner (sign-off `electrical`), worst 97.3 ps at SS | met, worst 76.6 ps | met, worst 79.5 ps at SS, an input of a spare that the fix wires | [l11](runs/l11_clock_transition.rst) |
+| max transition, clock | 60 ps on every clock net | @B_CLKSLEW@ (own check of every pin of both trees; 1.6: `clock_trunk_east/A` 69.4 ps at TT, unchecked); register clock pins 46.3 ps at TT (sign-off `clocks`) | 58.7 ps at SS, 49.4 ps TT, 48.0 ps FF (own check) | 58.7 ps at SS (own check) | [l11](runs/l11_clock_transition.rst) |
+| workload power at TT (`power_mw`) | <= 100 mW | 80.6 mW, SRAMs 61.1 mW of it (estimate) | 80.6 mW | 80.5 mW | [l11](runs/l11_clock_transition.rst) |
+| standard-cell power (`cell_power_mw`) | <= 18.0 mW (release 1.4 goal) | **19.52 mW, open** (1.6: 19.45) | **19.53 mW, open** (1.6: 19.45) | **19.49 mW, open** (1.6: 19.41) | [a02](runs/a02_repair_recovery.rst) |
+| standard-cell area (`cell_area_um2`) | <= 8,900 um2 (release 1.4 goal) | **9,150.2 um2, open** (1.6: 9,004.4) | **9,160.2 um2, open** (1.6: 9,021.8) | **9,160.2 um2, open** | [a02](runs/a02_repair_recovery.rst) |
+| static IR drop per rail | <= 3% | 1.35% (VDD, 9.4 mV), with 3 mW a bank and 1 mW a table (estimate) | 1.35% | 1.35% | [l11](runs/l11_clock_transition.rst) |
+| SLVT share of cells | <= 25% | 1.70% (1.6: 1.77%) (own check) | 1.72% (own check) | 1.72% (own check) | [l11](runs/l11_clock_transition.rst) |
+| hold buffers, share of cell area | < 10% | 6.07% (8,864 buffers; 1.6: 6.21%) (own check) | 6.13% (8,980, own check) | 6.13% (own check) | [l11](runs/l11_clock_transition.rst) |
+| ECO changes | <= 4% of instances | | 0.29% (sign-off's count; 150 cells added, 23 resized, 8 moved; 1.6: 0.51%); no spare changed | none: 0 cells added, removed, resized or moved; 114 nets rerouted against a goal of at most 118 | [l11](runs/l11_clock_transition.rst) |
+| spare clusters | every standard cell within the reach; three times the fix's count within reach of its logic | 116 clusters, 2,088 cells, 218.2 um2; farthest cell 22.7 um, 95th percentile 15.5 um, reach 25.7 um (own check) | unchanged, no spare touched | 65 spares used in 13 clusters, the rest free (fix report) | [l11](runs/l11_clock_transition.rst) |
 | fill of a two-layer 273-PRB symbol | < 850 cycles | 828 (`+test=workload`) | same RTL | 828 (patched bench) | [r05](runs/r05_boundary_and_survivors.rst), [f01](runs/f01_fix_bench.rst) |
-| placed standard cells | about 48,000 before tree and hold repair | 59,638 routed (1.5: 59,336), 2,088 of them spares | 59,934 routed | 59,934 routed | [l10](runs/l10_release_1_6.rst) |
-| utilization (cells, taps and macros over the core) | 53% +/- 1 | 52.77% (1.5: 52.81%) | 52.80% | 52.80% | [l10](runs/l10_release_1_6.rst) |
+| placed standard cells | about 48,000 before tree and hold repair | 61,635 routed (1.6: 59,638), 2,088 of them spares | 61,785 routed | 61,785 routed | [l11](runs/l11_clock_transition.rst) |
+| utilization (cells, taps and macros over the core) | 53% +/- 1 | 53.01% (1.6: 52.77%) | 53.02% | 53.02% | [l11](runs/l11_clock_transition.rst) |
 | outline, 1.6:1 | die 63,783 to 63,784 um2 | core 313.2 x 196.56 um, die 317.52 x 200.88 um (63,783.4 um2) | unchanged | unchanged | [l03](runs/l03_routed.rst) |
 | macro area | >= 23,190 um2 | 23,194 um2 | unchanged | unchanged | [l03](runs/l03_routed.rst) |
-| DRC, router violations, LVS | none beyond a stock block | 0, 0, clean | 0, 0, clean | 0, 0, clean | [l10](runs/l10_release_1_6.rst) |
-| bench, twelve runs on RTL and in gate simulation | all pass | all pass (sign-off `bench`, `gatesim`), with the `desc_tready` check in every run | all pass | the patched bench: all pass on the patched RTL and in gate simulation | [r10](runs/r10_reset_stale_starts.rst), [f01](runs/f01_fix_bench.rst) |
-| resynchronization, reset edges, shadow reset, resets with tables ahead (`make bench-faults`, 18 runs on RTL) | all pass, each failing on the RTL before its mend | 18 of 18 pass; the 4 new runs: 3 fail on e792f07's RTL (the fourth, by design, passes there), the 14 of release 1.5 fail on faba37d's | same RTL | 18 of 18 pass with the patched bench on the patched RTL (`make fix-bench-faults`) | [r09](runs/r09_resync_and_reset_edges.rst), [r10](runs/r10_reset_stale_starts.rst) |
+| DRC, router violations, LVS | none beyond a stock block | 0, 0, clean | 0, 0, clean | 0, 0, clean | [l11](runs/l11_clock_transition.rst) |
+| bench, twelve runs on RTL and in gate simulation | all pass | all pass (sign-off `bench`, `gatesim`), `reset_repeat` and `ref_seven_later` among them | all pass | the patched bench: all pass on the patched RTL and in gate simulation | [r11](runs/r11_repeated_resets.rst), [f01](runs/f01_fix_bench.rst) |
+| resynchronization, reset edges, shadow reset, resets with tables ahead, repeated resets (`make bench-faults`, 26 runs on RTL) | all pass, each failing on the RTL before its mend | 26 of 26 pass; the 6 `reset_repeat` runs fail on 65a8596's RTL, the runs of releases 1.5 and 1.6 on theirs | same RTL | 26 of 26 pass with the patched bench on the patched RTL (`make fix-bench-faults`) | [r10](runs/r10_reset_stale_starts.rst), [r11](runs/r11_repeated_resets.rst) |
 | clock-gating checks (P1 to P3), reset case, SRAM edges | all pass | 13 of 13 runs; every SRAM edge out of reset is an access | same RTL | 13 of 13 runs and every SRAM edge out of reset an access on the patched RTL (`make fix-gating`) | [r06](runs/r06_gating_checks.rst), [f01](runs/f01_fix_bench.rst) |
-| mutants over all modules, control logic | >= 85%, >= 70% | 93.3% (28 of 30), 80% (16 of 20), on a new draw; survivor 109 is release 1.5's survivor 108, which `make bench-faults` caught there (not planted again) | same RTL | 93.3% (28 of 30), 80% (16 of 20), the patched bench on the patched RTL | [r10](runs/r10_reset_stale_starts.rst) |
-| RTL coverage, lines and branches | >= 90% | 99.3%, 99.3% | same RTL | 99.3%, 99.3% (patched RTL) | [l10](runs/l10_release_1_6.rst) |
-| equivalence | proved | RTL to netlist | stepping to base netlist | fix netlist to the synthesis of the patched RTL, and to the patched RTL | [l10](runs/l10_release_1_6.rst) |
-| scan shift through all nine chains | flushes | 9 of 9 chains, 200 bits each (own check) | 9 of 9 chains (own check) | 9 of 9 chains (own check) | [l10](runs/l10_release_1_6.rst) |
+| mutants over all modules, control logic | >= 85%, >= 70% | 93.3% (28 of 30), 80% (16 of 20); survivor 110 is release 1.5's survivor 108, which `make bench-faults` caught there (not planted again) | same RTL | 93.3% (28 of 30), 80% (16 of 20), the patched bench on the patched RTL | [r11](runs/r11_repeated_resets.rst) |
+| RTL coverage, lines and branches | >= 90% | 99.3%, 99.3% | same RTL | 99.3%, 99.3% (patched RTL) | [l11](runs/l11_clock_transition.rst) |
+| equivalence | proved | RTL to netlist | stepping to base netlist | fix netlist to the synthesis of the patched RTL, and to the patched RTL | [l11](runs/l11_clock_transition.rst) |
+| scan shift through all nine chains | flushes | @B_SCAN@ | 9 of 9 chains (own check) | 9 of 9 chains (own check) | [l11](runs/l11_clock_transition.rst) |
 
 ## Closed and open
 
@@ -78,58 +79,62 @@ the spares and the fix revision, and R1 to R6 of the repair recovery; the refere
 bench with internal checks, the clock-gating checks and formal proofs for the mutant survivors; constraints of
 both modes for every revision; synthesis, scan, floorplan, power grid, spare clusters, placement, clock tree with
 the gates and the trunk's own rows, routing and GDS of the base, rebuilt by `make signoff` from a clean checkout
-(run 35); the RTL mend of release 1.6 in every revision (one table ahead on `desc_`, the window one slot tighter),
+(run 42); the RTL mend of release 1.7 in every revision (the window after a core reset counted from the first
+table after it, and the discard of a start of slot seven later that came in before the slot's first IFFT beat),
 with runs that fail on the RTL before it and pass after it at `FIFO_DEPTH` 4 and 12
-([runs/r10_reset_stale_starts.rst](runs/r10_reset_stale_starts.rst)), and the three mends of release 1.5
-([runs/r09_resync_and_reset_edges.rst](runs/r09_resync_and_reset_edges.rst)); the window of slots for slots that
-have no IFFT beat (doc/interface.rst); the stepping and the fix revision on the new base, the fix's change traced
-to the new synthesized netlist (47 gates, 116 nets rerouted) and proved equal to the synthesis of its patched RTL
-([runs/l10_release_1_6.rst](runs/l10_release_1_6.rst)); every target of the specification in every revision; the
-attribution of every repair cell and the repair recovery of release 1.4
+([runs/r11_repeated_resets.rst](runs/r11_repeated_resets.rst)), and the mends of releases 1.6 and 1.5
+([runs/r10_reset_stale_starts.rst](runs/r10_reset_stale_starts.rst),
+[runs/r09_resync_and_reset_edges.rst](runs/r09_resync_and_reset_edges.rst)); the 60 ps limit on every clock net,
+with a project check of every pin of both clock trees at SS, TT and FF in all three revisions
+([runs/l11_clock_transition.rst](runs/l11_clock_transition.rst)); the stepping and the fix revision on the new
+base, the fix's change traced to the new synthesized netlist (47 gates, 114 nets rerouted) and proved equal
+to the synthesis of its patched RTL and to the patched RTL; every target of the specification in every revision;
+the attribution of every repair cell and the repair recovery of release 1.4
 ([runs/a01_repair_attribution.rst](runs/a01_repair_attribution.rst),
 [runs/a02_repair_recovery.rst](runs/a02_repair_recovery.rst)); the fix's patched bench and gating checks on the
-patched RTL ([runs/f01_fix_bench.rst](runs/f01_fix_bench.rst)); the hand-off views and integration notes on run 35
+patched RTL ([runs/f01_fix_bench.rst](runs/f01_fix_bench.rst)); the hand-off views and integration notes on run 42
 ([doc/integration.rst](doc/integration.rst), [runs/h01_handoff_views.rst](runs/h01_handoff_views.rst)); releases
-1.5 to 1.1 before it ([doc/release_notes.rst](doc/release_notes.rst)).
+1.6 to 1.1 before it ([doc/release_notes.rst](doc/release_notes.rst)).
 
 Open: the goals of release 1.4, `cell_power_mw` at most 18.0 mW and `cell_area_um2` at most 8,900 um2, are missed
-in all three revisions (19.45 mW and 9,004.4 um2 in the base) after the three attempts of release 1.4: repair
+in all three revisions (19.52 mW and 9,150.2 um2 in the base) after the three attempts of release 1.4: repair
 recovery, placement and repair priced for power, and clock gates from synthesis on the enable registers
 ([runs/a02_repair_recovery.rst](runs/a02_repair_recovery.rst)). They stand in `signoff/pending`, so each level
 ends `SIGNOFF OPEN` and the release bars are not met. What is left is the switching of the crossbar, mapper and
-drain wires and the free-running clocks of about 2,700 enable registers. `signoff/pending` also holds the fix
-level's early-only row: the false path to `scan_out*` matches nothing in the synthesis of the patched RTL, which
-has no scan chains; whole runs judge it on the stitched layout, where it passes. The input of the clock trunk's
-east buffer reads 67.6 to 69.4 ps at TT and FF in the stepping's sign-off (within the 80 ps that sign-off applies,
-over the 60 ps of the constraints on clock paths, which sign-off judges at the registers' clock pins only; release
-1.5: 67.2 ps); no repeater or other hub place was tried. The streams' realignment is not promised after two lost
-tables in a row, a table lost before a core reset within the same slot's output, or a second core reset before the
-first slot's output, as the interface states, and no run tries those cases. The runs of `make bench-faults` run on
-RTL only: sign-off's bench takes twelve runs at most, so its gate simulation, coverage and mutants do not see them,
-and sign-off counts mutant 109 (the reset term of the PUCCH FIFO's `tready`, release 1.5's survivor 108) as a
-survivor, which `make bench-faults` caught when it was planted in release 1.5. The stale start after a reset is tried on `srs_` alone and no reset inside a table on
-`desc_` is tried; the shadow's reset run models one split of the reset at one commit; no stale start of slot is
-tried on `ref_` or `pucch_`; the sources' window is held by the same code in the model and the bench. The views'
-timing read-back differs from sign-off by 3.6 to 3.8 ps at TT and FF, and `make views-faults` was not run on
-release 1.6's views. No end of the fix needed hold repair, so repair with spare buffers was not exercised; the kit
-has no antenna rules, so antennas met by routing alone are not judged. Clusters in the nearly empty southwest
-corner are up to 110 um from the ungated leaf net that they name for a future spare flop. From release 1.2: the
-harnesses of the proofs for survivors 96 and 97 repeat the top level's wiring of the blocks that they hold, and
-the proof for survivor 19 takes the memory's step from its write pin to its read bit from the memory's behaviour,
-not proved ([runs/r05_boundary_and_survivors.rst](runs/r05_boundary_and_survivors.rst),
+drain wires and the free-running clocks of about 2,700 enable registers. Release 1.7's synthesized netlist takes
+about 1,950 more slew and setup buffers (about 160 um2) from the same layout flow than release 1.6's (run 42's base
+against run 40, which has release 1.6's RTL and the new clock tree); where they sit was not traced.
+`signoff/pending` also holds the fix level's early-only row: the false path to `scan_out*` matches nothing in the
+synthesis of the patched RTL, which has no scan chains; whole runs judge it on the stitched layout, where it
+passes. The worst clock net is a gated leaf net of the crossbar's data registers, 58.7 ps at SS against the
+60 ps limit, which the tree builder makes and no attempt changed. The streams' realignment is not promised after
+more than two lost tables in a row, or after a table lost between a core reset and the first IFFT beat after it,
+as the interface states, and no run tries lost tables together with core resets; no bench source has to drop
+words at a release (the model alone checks that rule), and no reset comes inside a table on `desc_`. Sign-off's
+bench takes twelve runs at most, so its gate simulation, coverage and mutants see only the runs of `design.json`;
+`core_reset`, the second `backpressure` seed and the other runs of `make bench-faults` run on RTL only. Sign-off
+counts mutant 110 (the reset term of the PUCCH FIFO's `tready`, release 1.5's survivor 108) as a survivor, which
+`make bench-faults` caught when it was planted in release 1.5. The shadow's reset run models one split of the
+reset at one commit; no stale start of slot is tried on `pucch_`; the sources' window is held by the same code in
+the model and the bench. @VIEWSOPEN@ No end of the fix needed hold repair, so repair with spare buffers was not
+exercised; the kit has no antenna rules, so antennas met by routing alone are not judged. Clusters in the nearly
+empty southwest corner are up to 110 um from the ungated leaf net that they name for a future spare flop. From
+release 1.2: the harnesses of the proofs for survivors 96 and 97 repeat the top level's wiring of the blocks that
+they hold, and the proof for survivor 19 takes the memory's step from its write pin to its read bit from the
+memory's behaviour, not proved ([runs/r05_boundary_and_survivors.rst](runs/r05_boundary_and_survivors.rst),
 [runs/r07_mutants_release_1_2.rst](runs/r07_mutants_release_1_2.rst)).
 
 ## Using the repository
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the reference model's self-test, checks
 that the committed vectors equal a fresh generation, runs the bench with the internal checks, the clock-gating
-checks with the reset case, the SRAM edge count on the workload, the map_groups case and the formal proofs for
+checks with the reset case, the SRAM edge count on the workload, the map_groups case, the two bench runs that sign-off does not take and the formal proofs for
 mutant survivors, runs `signoff run signoff/udine_ulgb.toml --only lock,design,bench,coverage,mutants`,
 builds synthesis through global placement with the spare clusters, and runs the floorplan and scan check, the
 equivalence check of the placed netlist and the early sign-off on the placed layout. For the fix revision it
 applies the patches to copies, runs the patched bench on the patched RTL (`make fix-function`) and the early
 sign-off on the synthesis of the patched RTL (`make fix-early`), and the clock-gating checks and SRAM edge count
-on the patched RTL (`make fix-gating`). It runs the eighteen runs of `make bench-faults` on the RTL and, with the
+on the patched RTL (`make fix-gating`). It runs the 26 runs of `make bench-faults` on the RTL and, with the
 patched bench, on the patched RTL (`make fix-bench-faults`). It ends with a count of passed and failed steps.
 
 | Target | What it does |
@@ -147,7 +152,7 @@ patched bench, on the patched RTL (`make fix-bench-faults`). It ends with a coun
 | `make power-groups POWER_REPORT=DIR` | the workload power of a sign-off run by class and unit |
 | `make repair-classes DEF=FILE` | every standard cell of a layout by the step that added it, with the net and the asking slew of each repair cell |
 | `make diagnostic` | the diagnostic build: a placement with electrical repair at the limits alone, through the tree, routing and sign-off's timing |
-| `make bench-faults`, `make fix-bench-faults` | the resynchronization, reset-edge, shadow-reset and reset-with-tables-ahead runs on RTL, at FIFO depths 4 and 12, for the base and the fix revision |
+| `make bench-faults`, `make fix-bench-faults` | the resynchronization, reset-edge, shadow-reset, reset-with-tables-ahead and repeated-reset runs on RTL, at FIFO depths 4 and 12, for the base and the fix revision |
 | `make ci` | every check of a landing |
 
 Every layout stage is redone when the content of its inputs, the settings or the program's version changes, and
