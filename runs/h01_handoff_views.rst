@@ -550,62 +550,133 @@ was not run on these views.
 On run 42's layouts (release 1.7)
 ---------------------------------
 
-Run 42 is release 1.7's record run, one clean ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` at 9d6a53e. In its
-checkout ``make views THREADS=8`` ran for each revision as soon as that level's sign-off had ended, on the level's
-layout and sign-off extraction. The stepping's views were written and read back between 22:07 and 22:15 by the
-files' times, and all eight of its read-backs passed. Its LEF line is release 1.6's, and its GDS holds 194 cells
-(release 1.6: 186). The stepping's lines:
+``make views-revision REVISION=NAME THREADS=4`` ran in run 42's checkout at 9d6a53e, each revision as soon as its sign-off had ended, on the
+three levels' layouts and sign-off extractions. All 24 read-backs passed (eight ``.pass`` files in each revision's
+``views_work``), and the views' files carry times from 22:07:02 to 23:54:34. The LEF line is release 1.6's. The GDS
+holds 194 cells in each revision (release 1.6: 186). The base's lines:
 
 .. code-block:: text
 
    GDS udine_ulgb: top cells ['udine_ulgb'], outline 317.52 x 200.88 um, 194 cells, 47 layers
-   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 151.7 to 418.6 ps, input setup 398.0 ps, input hold -111.2 ps
-   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 93.1 to 247.4 ps, input setup 219.3 ps, input hold -56.7 ps
-   timing func SS: setup 7.5 ps (0 endpoints below 0), hold 15.4 ps (0 below 0), 1995 unconnected drivers without parasitics
-   timing func TT: setup 137.6 ps (0 endpoints below 0), hold 11.7 ps (0 below 0), 1995 unconnected drivers without parasitics
-   timing func FF: setup 197.6 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1995 unconnected drivers without parasitics
-   timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 6.2 ps (0 below 0), 1995 unconnected drivers without parasitics
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 151.7 to 418.5 ps, input setup 398.2 ps, input hold -117.6 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 93.1 to 247.4 ps, input setup 219.4 ps, input hold -62.3 ps
+   timing func SS: setup 8.2 ps (0 endpoints below 0), hold 20.4 ps (0 below 0), 1995 unconnected drivers without parasitics
+   timing func TT: setup 137.6 ps (0 endpoints below 0), hold 13.2 ps (0 below 0), 1995 unconnected drivers without parasitics
+   timing func FF: setup 197.6 ps (0 endpoints below 0), hold 7.8 ps (0 below 0), 1995 unconnected drivers without parasitics
+   timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 10.2 ps (0 below 0), 1995 unconnected drivers without parasitics
 
-The setup read-back equals the stepping's sign-off at SS and FF (+7.5 and +197.6 ps) and reads 0.2 ps more at TT
-(+137.4 ps), and the hold read-back at FF equals sign-off's +6.1 ps. The SS model's minimum period on ``clk`` is
-933.8 ps, 7.2 ps inside the 941 ps cycle, and the FF model's is 559.8 ps. For the ring ports,
-``views/ring_extremes.py``, the script of ``make ring-extremes``, read these extremes from the stepping's Liberty
-files:
-
-The fix revision's views followed between 23:03 and 23:09, and all eight of its read-backs passed. Its LEF and
-constraint views are the stepping's byte for byte, and its GDS also holds 194 cells. Its timing read-backs:
+The stepping's and the fix revision's timing read-backs:
 
 .. code-block:: text
 
-   fix  timing func SS: setup 7.5 ps (0 endpoints below 0), hold 15.4 ps (0 below 0), 1930 unconnected drivers without parasitics
-   fix  timing func TT: setup 137.6 ps (0 endpoints below 0), hold 11.7 ps (0 below 0), 1930 unconnected drivers without parasitics
-   fix  timing func FF: setup 197.4 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1930 unconnected drivers without parasitics
-   fix  timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 6.2 ps (0 below 0), 1930 unconnected drivers without parasitics
+   stepping  timing func SS: setup 7.5 ps (0 endpoints below 0), hold 15.4 ps (0 below 0), 1995 unconnected drivers without parasitics
+   stepping  timing func TT: setup 137.6 ps (0 endpoints below 0), hold 11.7 ps (0 below 0), 1995 unconnected drivers without parasitics
+   stepping  timing func FF: setup 197.6 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1995 unconnected drivers without parasitics
+   stepping  timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 6.2 ps (0 below 0), 1995 unconnected drivers without parasitics
+   fix       timing func SS: setup 7.5 ps (0 endpoints below 0), hold 15.4 ps (0 below 0), 1930 unconnected drivers without parasitics
+   fix       timing func TT: setup 137.6 ps (0 endpoints below 0), hold 11.7 ps (0 below 0), 1930 unconnected drivers without parasitics
+   fix       timing func FF: setup 197.4 ps (0 endpoints below 0), hold 6.1 ps (0 below 0), 1930 unconnected drivers without parasitics
+   fix       timing shift FF: setup 836.5 ps (0 endpoints below 0), hold 6.2 ps (0 below 0), 1930 unconnected drivers without parasitics
 
-The fix revision wires 65 spares, so it counts 65 unconnected drivers fewer than the stepping. Its models give the
-stepping's figures to within 0.1 ps (151.7 to 418.7 ps out and 398.0 ps setup at SS, 93.1 to 247.5 ps out and
-219.3 ps setup at FF) and the same minimum periods on ``clk`` to 0.1 ps (933.8 and 559.8 ps), but for the ring ports:
+Against sign-off, the setup read-back differs by 0.0, +0.2 and 0.0 ps at SS, TT and FF in the base, 0.0, +0.2 and
+0.0 ps in the stepping and 0.0, 0.0 and +1.2 ps in the fix revision, and the hold read-back equals sign-off's. We
+did not look into the differences. The read-back shows that the views load and time, and sign-off's figures are the
+block's.
 
-.. list-table:: Ring ports in the models of run 42
+.. list-table:: Timing models of the three revisions, run 42
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Stepping
+     - Fix revision
+   * - clock to output, SS model
+     - 151.7 to 418.5 ps
+     - 151.7 to 418.6 ps
+     - 151.7 to 418.7 ps
+   * - largest input setup, SS model
+     - 398.2 ps
+     - 398.0 ps
+     - 398.0 ps
+   * - largest input hold, SS model
+     - -117.6 ps
+     - -111.2 ps
+     - -111.2 ps
+   * - clock to output, FF model
+     - 93.1 to 247.4 ps
+     - 93.1 to 247.4 ps
+     - 93.1 to 247.5 ps
+   * - largest input setup, FF model
+     - 219.4 ps
+     - 219.3 ps
+     - 219.3 ps
+   * - largest input hold, FF model
+     - -62.3 ps
+     - -56.7 ps
+     - -56.7 ps
+   * - minimum period on ``clk``, SS and FF models
+     - 933.1 ps, 559.8 ps
+     - 933.8 ps, 559.8 ps
+     - 933.8 ps, 559.8 ps
+
+
+.. list-table:: Base views, release 1.6 (run 35) against release 1.7 (run 42)
+   :header-rows: 1
+
+   * - Figure
+     - Run 35
+     - Run 42
+   * - clock to output, SS model
+     - 132.6 to 441.3 ps
+     - 151.7 to 418.5 ps
+   * - largest input setup, SS model
+     - 418.2 ps
+     - 398.2 ps
+   * - clock to output, FF model
+     - 82.6 to 223.9 ps
+     - 93.1 to 247.4 ps
+   * - largest input setup, FF model
+     - 217.8 ps
+     - 219.4 ps
+   * - minimum period on ``clk``, SS and FF models
+     - 914.6 ps, 582.4 ps
+     - 933.1 ps, 559.8 ps
+   * - ring ports, latest output and largest setup at SS (``make ring-extremes``)
+     - 547.4 ps, 565.8 ps
+     - 576.2 ps, 439.6 ps
+   * - ring ports, earliest output and largest hold at FF
+     - 93.7 ps, 28.7 ps
+     - 93.9 ps, 28.4 ps
+   * - timing read-back, hold at FF, func and shift
+     - 8.0 ps, 10.3 ps
+     - 7.8 ps, 10.2 ps
+
+For the ring ports, ``views/ring_extremes.py``, the script of ``make ring-extremes``, read the extremes of the models'
+tables over transition and load from the written Liberty files of the three revisions:
+
+.. list-table::
    :header-rows: 1
 
    * - Ring ports
+     - Base
      - Stepping
      - Fix revision
    * - latest clock to output, SS
+     - 576.2 ps (``ring_out_valid``)
      - 574.3 ps (``ring_out_valid``)
      - 576.7 ps (``ring_out_valid``)
    * - largest input setup, SS
+     - 439.6 ps (``ring_in_data[40]``)
      - 436.7 ps (``ring_in_data[40]``)
      - 502.8 ps (``ring_in_data[33]``)
    * - earliest clock to output, FF
      - 93.9 ps (``ring_out_data[17]``)
      - 93.9 ps (``ring_out_data[17]``)
+     - 93.9 ps (``ring_out_data[17]``)
    * - largest input hold, FF
+     - 28.4 ps (``ring_in_data[0]``)
      - 27.6 ps (``ring_in_data[0]``)
      - 26.7 ps (``ring_in_data[2]``)
 
-The base's sign-off had not ended when this record was written, so its views had not been made, and 16 of the 24
-read-backs are recorded here. Not checked: ``make views-faults`` was not
-run on release 1.7's views. The read-back's model figures come from the small top with an ideal clock, and the paths
-behind the ring figures were not traced.
+
+Not checked: ``make views-faults`` was not run on release 1.7's views. The read-back's model figures come from the small top with an ideal clock, and which port sets each of them was not recorded. The paths behind the ring figures were not traced.
