@@ -46,10 +46,10 @@ uncertainty.
 | hold, both modes | >= 0 at 5 ps (base), 10 ps (stepping, fix) | +20.4 ps (SS), +13.2 ps (TT), +7.8 ps (FF) | +15.4 ps (SS), +11.7 ps (TT), +6.1 ps (FF) | +15.4 ps (SS), +11.7 ps (TT), +6.1 ps (FF) | [l11](runs/l11_clock_transition.rst) |
 | setup, scan shift at 100 MHz | >= 0 | +740.3 ps (SS) | +740.3 ps (SS) | +740.3 ps (SS) | [l11](runs/l11_clock_transition.rst) |
 | the fix's own ends and nets | stepping's limits | | | new nets 51.4 ps, touched nets 79.4 ps at SS (1.6: 57.7 and 68.1), fix report | [l11](runs/l11_clock_transition.rst) |
-| clock insertion and skew (`clk`) | <= 350 ps, <= 80 ps | 329.9 ps, 72.3 ps at SS (own check; 1.6: 335.5, 60.5); sign-off's mean arrival at the port registers 301.0 ps | 329.9 ps, 72.3 ps (own check); tree unchanged (frozen check) | 329.9 ps, 72.3 ps (own check); tree unchanged (frozen check) | [l11](runs/l11_clock_transition.rst) |
+| clock insertion and skew (`clk`) | <= 350 ps, <= 80 ps | 329.9 ps, 72.4 ps at SS (own check; 1.6: 335.5, 60.5); sign-off's mean arrival at the port registers 301.0 ps | 329.9 ps, 72.3 ps (own check); tree unchanged (frozen check) | 329.9 ps, 72.3 ps (own check); tree unchanged (frozen check) | [l11](runs/l11_clock_transition.rst) |
 | port registers around the mean arrival | within 47 ps | 26.5 ps (1.6: 27.8) | 26.5 ps | 26.5 ps | [l11](runs/l11_clock_transition.rst) |
 | max transition, data | 100 ps (stepping and fix 80 ps) | met at every corner (sign-off `electrical`), worst 97.3 ps at SS | met, worst 76.6 ps | met, worst 79.5 ps at SS, an input of a spare that the fix wires | [l11](runs/l11_clock_transition.rst) |
-| max transition, clock | 60 ps on every clock net | @B_CLKSLEW@ (own check of every pin of both trees; 1.6: `clock_trunk_east/A` 69.4 ps at TT, unchecked); register clock pins 46.3 ps at TT (sign-off `clocks`) | 58.7 ps at SS, 49.4 ps TT, 48.0 ps FF (own check) | 58.7 ps at SS (own check) | [l11](runs/l11_clock_transition.rst) |
+| max transition, clock | 60 ps on every clock net | 58.7 ps at SS, 49.4 ps TT, 48.0 ps FF (own check of every pin of both trees; 1.6: `clock_trunk_east/A` 69.4 ps at TT, unchecked); register clock pins 46.3 ps at TT (sign-off `clocks`) | 58.7 ps at SS, 49.4 ps TT, 48.0 ps FF (own check) | 58.7 ps at SS (own check) | [l11](runs/l11_clock_transition.rst) |
 | workload power at TT (`power_mw`) | <= 100 mW | 80.6 mW, SRAMs 61.1 mW of it (estimate) | 80.6 mW | 80.5 mW | [l11](runs/l11_clock_transition.rst) |
 | standard-cell power (`cell_power_mw`) | <= 18.0 mW (release 1.4 goal) | **19.52 mW, open** (1.6: 19.45) | **19.53 mW, open** (1.6: 19.45) | **19.49 mW, open** (1.6: 19.41) | [a02](runs/a02_repair_recovery.rst) |
 | standard-cell area (`cell_area_um2`) | <= 8,900 um2 (release 1.4 goal) | **9,150.2 um2, open** (1.6: 9,004.4) | **9,160.2 um2, open** (1.6: 9,021.8) | **9,160.2 um2, open** | [a02](runs/a02_repair_recovery.rst) |
@@ -70,7 +70,7 @@ uncertainty.
 | mutants over all modules, control logic | >= 85%, >= 70% | 93.3% (28 of 30), 80% (16 of 20); survivor 110 is release 1.5's survivor 108, which `make bench-faults` caught there (not planted again) | same RTL | 93.3% (28 of 30), 80% (16 of 20), the patched bench on the patched RTL | [r11](runs/r11_repeated_resets.rst) |
 | RTL coverage, lines and branches | >= 90% | 99.3%, 99.3% | same RTL | 99.3%, 99.3% (patched RTL) | [l11](runs/l11_clock_transition.rst) |
 | equivalence | proved | RTL to netlist | stepping to base netlist | fix netlist to the synthesis of the patched RTL, and to the patched RTL | [l11](runs/l11_clock_transition.rst) |
-| scan shift through all nine chains | flushes | @B_SCAN@ | 9 of 9 chains (own check) | 9 of 9 chains (own check) | [l11](runs/l11_clock_transition.rst) |
+| scan shift through all nine chains | flushes | 9 of 9 chains, 200 bits each (own check) | 9 of 9 chains (own check) | 9 of 9 chains (own check) | [l11](runs/l11_clock_transition.rst) |
 
 ## Closed and open
 
@@ -116,7 +116,7 @@ bench takes twelve runs at most, so its gate simulation, coverage and mutants se
 counts mutant 110 (the reset term of the PUCCH FIFO's `tready`, release 1.5's survivor 108) as a survivor, which
 `make bench-faults` caught when it was planted in release 1.5. The shadow's reset run models one split of the
 reset at one commit; no stale start of slot is tried on `pucch_`; the sources' window is held by the same code in
-the model and the bench. @VIEWSOPEN@ No end of the fix needed hold repair, so repair with spare buffers was not
+the model and the bench. The views' timing read-back agrees with sign-off within 0.2 ps but for the fix revision's setup at FF (1.2 ps), and `make views-faults` was not run on release 1.7's views. No end of the fix needed hold repair, so repair with spare buffers was not
 exercised; the kit has no antenna rules, so antennas met by routing alone are not judged. Clusters in the nearly
 empty southwest corner are up to 110 um from the ungated leaf net that they name for a future spare flop. From
 release 1.2: the harnesses of the proofs for survivors 96 and 97 repeat the top level's wiring of the blocks that
