@@ -13,6 +13,25 @@ set parasitics $::env(CHECK_PARASITICS)
 if {$parasitics eq "spef"} {
   read_spef $::env(CHECK_SPEF)
 } elseif {$parasitics eq "extracted"} {
+  # The technology LEF gives the cuts no resistance; the platform's setRC.tcl does, and sign-off's extraction
+  # counts them.
+  set cuts 0
+  set stream [open $::env(CHECK_RC_SETTINGS)]
+  foreach line [split [read $stream] \n] {
+    # set_layer_rc -via V1 -resistance 1.72E-02, in kilohms
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
+      set layer [[ord::get_db_tech] findLayer $cut]
+      if {$layer eq "NULL"} {
+        error "setRC.tcl names $cut, which the technology lacks"
+      }
+      $layer setResistance [expr {$kohms * 1000.0}]
+      incr cuts
+    }
+  }
+  close $stream
+  if {$cuts < 7} {
+    error "setRC.tcl gave $cuts cut resistances, not V1 to V7 at least"
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(CHECK_RC_RULES)
   write_spef $::env(CHECK_SPEF)
