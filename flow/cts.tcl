@@ -252,6 +252,51 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: [llength $tree_gates] with a tree behind, [llength $leaf_gates] driving their flops"
 
+# A leaf gate drives its registers over one wire, with no buffer below it.
+# The crossbar's data registers of one bank and lane lie in a column along
+# the bank, up to 82 um tall, and unsplit the far ends of such nets read up
+# to 62 ps at SS on sign-off's extraction, over the 60 ps clock limit. A gate whose
+# registers spread over more than this span, in x plus y, is split: a copy of
+# it, on the same clock, enable and scan enable, takes the half of the
+# registers across the median of the longer side. Both stay sinks of a tap,
+# so the registers keep the same number of stages.
+set leaf_gate_span 50.0
+set split_gates {}
+foreach inst $leaf_gates {
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [concat [iterm_place $iterm] [list $iterm]]
+    }
+  }
+  set xs [lmap point $sinks {lindex $point 0}]
+  set ys [lmap point $sinks {lindex $point 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $leaf_gate_span || [llength $sinks] < 2} continue
+  lassign [split_groups $sinks [expr {([llength $sinks] + 1) / 2}]] kept moved
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach point $moved {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setPlacementStatus PLACED
+  lappend split_gates $copy
+  puts [format "leaf gate %s: registers over %.1f um, %d of %d moved to %s" [$inst getName] $span \
+    [llength $moved] [llength $sinks] [$copy getName]]
+}
+set leaf_gates [concat $leaf_gates $split_gates]
+puts "leaf gates split: [llength $split_gates]"
+
 # Placement pulls a leaf gate towards its enable's driver, away from its
 # registers, so each is moved to their centre.
 foreach inst $leaf_gates {
@@ -473,11 +518,23 @@ dict for {net_name arrival} $tap_arrivals {
   if {$net_name eq $hub_tap} {
     set stages [expr {int(ceil(($latest - $arrival) / $delay_step)) + 1}]
   }
+  # A tap's delay stages stand halfway between its branch buffer and the tap. Three west taps hang on one branch
+  # buffer about 75 um from each; with a tap's stages at the tap, the branch's net ran out to all three and read
+  # 60.1 ps at SS at its far end. Halfway, the stages take half of their leg onto a net of their own.
   set tap_cell [[driver_of [$block findNet $net_name]] getInst]
-  set location [lmap value [iterm_place [$tap_cell findITerm A]] {expr {$value + 1.0}}]
+  set tap_input [$tap_cell findITerm A]
+  lassign [iterm_place [driver_of [$tap_input getNet]]] branch_x branch_y
+  lassign [iterm_place $tap_input] tap_x tap_y
+  set location [list [expr {($branch_x + $tap_x) / 2}] [expr {($branch_y + $tap_y) / 2}]]
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list [get_pins [$tap_cell getName]/A]] \
       -location $location -buffer_name [$tap_cell getName]_delay -net_name [$tap_cell getName]_delay
+  }
+  # The last stage's net runs the rest of the leg, on the trunk's layers and rule
+  if {$stages > 0} {
+    set leg [[$tap_cell findITerm A] getNet]
+    assign_ndr -ndr clock_trunk -net [$leg getName]
+    keep_net_layers [$leg getName] M6-M7
   }
   puts [format "tap %s: registers at %.1f ps, latest %.1f, %d delay stages" $net_name $arrival $latest $stages]
 }
