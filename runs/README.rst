@@ -817,5 +817,49 @@ without taps, fill and decap. The record of each run is the ``.rst`` file named 
      - 0
      - 61,635 (base), 61,785 (stepping and fix)
      - 9,150 (base), 9,160 (stepping and fix)
+   * - :doc:`l12_clock_paths`
+     - 29cc3fd, with 595b9f0's check
+     - run 43, run 42's base rebuilt (``make gds``): the clock-net check on the cuts' resistances fails, 14 register
+       clock pins of five crossbar leaf nets over 60 ps at SS (62.1 ps at worst)
+     - +8.2 (run 42's sign-off)
+     - 0
+     - +7.8 (run 42's sign-off)
+     - none
+     - 0
+     - 61,635
+     - 9,150
+   * - :doc:`l12_clock_paths`
+     - e89592f's first half: 27 leaf gates split
+     - run 44, ``make gds`` from the clock tree: crossbar leaves within 47.2 ps, the west branch's net 60.1 ps
+     - +4.6 (sign-off ``--only``)
+     - 0
+     - +7.3 (sign-off ``--only``)
+     - none
+     - 0
+     - 62,171
+     - 9,192
+   * - :doc:`l12_clock_paths`
+     - e89592f
+     - run 45, ``make gds`` from the clock tree, delay stages halfway along their legs: every clock net within
+       55.7 ps, insertion 341.3 ps, skew 73.1 ps
+     - +58.7 (sign-off ``--only``)
+     - 0
+     - +7.7 (sign-off ``--only``)
+     - none
+     - 0
+     - 62,054
+     - 9,253
+   * - :doc:`l12_clock_paths`
+     - e89592f
+     - run 46, clean ``make signoff --record``: SIGNOFF OPEN at all three levels (27, 28 and 28 passed), open on
+       the two goals alone; every project check passed, every clock net within 55.8 ps on the cuts' resistances;
+       base identical to run 45's
+     - +58.7 (base), +58.5 (stepping), +57.5 (fix)
+     - 0
+     - +7.7 (base), +5.9 (stepping), +5.9 (fix, 10 ps)
+     - none
+     - 0
+     - 62,054 (base), 62,203 (stepping and fix)
+     - 9,253 (base), 9,263 (stepping and fix)
 
 The bench and mutant runs on the integrated RTL are recorded in :doc:`r03_bench_and_mutants`.
