@@ -1,10 +1,60 @@
 Release notes
 =============
 
+Udine-ULGB 1.8
+--------------
+
+Release 1.8 is the design of commit e89592f, built and judged by run 46, one ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout (``runs/l12_clock_paths.rst``). It changes the clock tree
+of all three revisions and keeps release 1.7's RTL (commit 7891233), constraints, pins, outline and grid. The SDC
+caps clock paths at 60 ps, a limit that sign-off's ``electrical`` check does not apply. On release 1.7's layout,
+extracted as sign-off extracts it, 14 register clock pins on five gated leaf nets of the crossbar read 60.0 to
+62.1 ps at SS, in both modes and all three revisions; the project's clock-net check had passed them at 58.7 ps,
+since it gave the vias no resistance. Every target of the specification is met in all three revisions, every clock
+pin within 55.8 ps among them. The two goals of release 1.4 stay missed and stand in ``signoff/pending``, so each
+level ends ``SIGNOFF OPEN`` and the release bars are not met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Run 46
+   * - base
+     - ``udine_ulgb``
+     - ``SIGNOFF OPEN udine_ulgb: 27 passed; open: goals``
+   * - stepping
+     - ``udine_ulgb_eco``
+     - ``SIGNOFF OPEN udine_ulgb_eco: 28 passed; open: goals``
+   * - fix
+     - ``udine_ulgb_fix``
+     - ``SIGNOFF OPEN udine_ulgb_fix: 28 passed; open: goals``
+
+What changed against 1.7:
+
+- The project's timing checks (clock nets, clock tree, ECO population) extract the routed wires with the cuts'
+  resistances from the platform's ``setRC.tcl``, as sign-off's extraction does. On run 46's base the clock-net
+  check then reads sign-off's own parasitics' figure at every clock pin at SS.
+- The clock tree splits each leaf clock gate whose registers spread over more than 50 um: a copy on the same
+  clock, enable and scan enable takes half of the registers. The 27 such gates are crossbar data lanes; no register
+  gains a stage.
+- Each tap's delay stages stand halfway between its branch buffer and the tap, and the rest of the leg runs on the
+  trunk's rule and layers, so the west branch's net no longer runs out to three taps.
+- The README lists, under Known issues, the sign-off items that leave the clock-path limit out, and what the
+  project's check reads for them.
+
+Against release 1.7 the worst clock pin fell from 62.1 to 55.7 ps at SS on sign-off's extraction (the trunk's east
+branch; every register clock pin is within 47.2 ps). The clock insertion reads 341.3 ps and the skew 73.1 ps at
+SS with the cuts' resistances. Setup at SS rose from +8.2 to +58.7 ps in the base and from +7.5 to +57.5 ps in the
+fix; hold at FF reads +7.7 ps in the base and +5.9 ps in the stepping and the fix. The standard cells moved from
+19.52 to 19.82 mW and from 9,150.2 to 9,253.5 um2. The fix revision's worst data pin reads 75.9 ps at SS (79.5 ps
+in release 1.7), and its change, still 47 gates, reroutes 114 nets. Release 1.7's layout is rebuilt at commit
+9d6a53e.
+
 Udine-ULGB 1.7
 --------------
 
-Release 1.7 is the design of commit 9d6a53e, built and judged by run 41, one ``make signoff
+Release 1.7 is the design of commit 9d6a53e, built and judged by run 42, one ``make signoff
 SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout (``runs/l11_clock_transition.rst``). It mends one more
 fault of the RTL in all three revisions: after several core resets in a row, a start of slot that a source still
 held within the window could carry the same 4-bit number as a slot seven ahead of the first slot after the last
@@ -17,7 +67,7 @@ commit 7891233. Every target of the specification is met in all three revisions,
 
    * - Revision
      - Level
-     - Run 41
+     - Run 42
    * - base
      - ``udine_ulgb``
      - ``SIGNOFF OPEN udine_ulgb: 27 passed; open: goals``

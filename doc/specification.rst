@@ -289,7 +289,10 @@ flops or fewer with no buffer under it, and it is a sink of the nearest tap's le
 least of all in the bank channels, where insertion is longest. Only the FIFO gates, each of which drives a whole
 entry of over a hundred flops, have a tree behind them. The wrapper's ``ICGx1_ASAP7_75t_L`` would give about
 290 ps of transition into 25 fF at SS, so the clock-tree stage sizes every SRAM gate and every gate that drives a
-cluster to ``ICGx8DC_ASAP7_75t_L`` (about 40 ps into 25 fF) and moves it to the centre of its flops. A capture
+cluster to ``ICGx8DC_ASAP7_75t_L`` (about 40 ps into 25 fF) and moves it to the centre of its flops. A gate whose
+flops spread over more than 50 um (x plus y), as a bank's data lane can along its bank, is split in two there: a
+copy on the same clock, enable and scan enable drives half of the flops from their centre, at the same depth of
+the tree, so that the leaf net keeps within the 60 ps clock-path limit on sign-off's extraction. A capture
 register's only pull towards its bank is the SRAM's read pin, while the drain's mux takes the same bit of all
 eight banks, and the data bits are drawn towards the writers' buses. Through both global placements, placement
 regions therefore hold each bank's capture register and its gates in the part of the pair channel beside the
