@@ -7,22 +7,21 @@ carrier's PUSCH, reference, PUCCH, SRS and descriptor streams and sends finished
 IFFT. Besides clocks, resets and supply, the two instances share only the modem's configuration ring. The die is
 317.52 x 200.88 um, signals use M1 to M7, and the supply pins are straps on M9.
 
-Figures on this page come from |run|, release 1.7, from its full sign-off run and from our own checks on its layouts
-(``runs/l11_clock_transition.rst``), unless a table says otherwise. Every level of run 42 met every target of the
+Figures on this page come from |run|, release 1.8, from its full sign-off run and from the project's own checks on its
+layouts (``runs/l12_clock_paths.rst``), unless a table says otherwise. Every level of run 46 met every target of the
 specification and ended open only on the two goals of release 1.4, standard-cell power and area (``SIGNOFF OPEN
-udine_ulgb: 27 passed; open: goals``, and 28 passed for the stepping and the fix revision). Our own checks
-passed on all three layouts. The hand-off views quoted here were built by ``make views`` on these layouts
+udine_ulgb: 27 passed; open: goals``, and 28 passed for the stepping and the fix revision). The project's own
+checks passed on all three layouts. The hand-off views quoted here were built by ``make views`` on these layouts
 (``runs/h01_handoff_views.rst``).
 
-Release 1.7 changes the RTL, and with it the sources' window of slots as :doc:`interface` states. After a core
-reset the window counts from the first table after the release, so the streams realign after any number of core
-resets in a row. Each stream's framing also discards a start of slot that reads seven slots later and came in
-before the first IFFT beat of its table's slot. The clock tree was rebuilt, with the hub halfway between the trunk's
-two branch buffers and each SRAM clock feed halfway between its tap and its SRAMs, so that every clock net keeps
-within 60 ps. The pins, ports, budgets, outline and grid are those of release 1.6. The clock arrival, timing
-models, drop and power changed.
+Release 1.8 keeps release 1.7's RTL, pins, ports, budgets, outline and grid, and changes the clock tree: each leaf
+clock gate whose registers spread over more than 50 um is split in two, and each tap's delay stages stand halfway
+along its leg, so that every clock pin keeps within the SDC's 60 ps clock-path limit on sign-off's extraction. The
+clock arrival, timing models, drop and power changed. Release 1.7 changed the RTL, and with it the sources' window
+of slots as :doc:`interface` states: after a core reset the window counts from the first table after the release,
+so the streams realign after any number of core resets in a row.
 
-.. |run| replace:: run 42 (commit 9d6a53e)
+.. |run| replace:: run 46 (commit e89592f)
 
 Pins and port budgets
 ---------------------
@@ -125,39 +124,39 @@ insertion delay. Skew left between the two sides comes out of the chip's part of
    * - Clock
      - Corner
      - Mean arrival at the registers (sign-off)
-     - Earliest to latest sink (our check)
+     - Earliest to latest sink (project check)
    * - ``clk``
      - SS
-     - 301.0 ps
-     - 257.5 to 329.9 ps
+     - 296.9 ps
+     - 268.2 to 341.3 ps
    * - ``clk``
      - TT
-     - 230.9 ps
-     - 192.8 to 246.2 ps
+     - 227.4 ps
+     - 205.1 to 258.9 ps
    * - ``clk``
      - FF
-     - 191.0 ps
-     - 155.9 to 198.8 ps
+     - 188.0 ps
+     - 169.6 to 212.4 ps
    * - ``ring_clk``
      - SS
-     - 81.1 ps
-     - 80.7 to 82.3 ps
+     - 81.0 ps
+     - 82.5 to 84.4 ps
    * - ``ring_clk``
      - TT
-     - 60.7 ps
-     - 59.5 to 61.0 ps
+     - 60.6 ps
+     - 61.3 to 63.2 ps
    * - ``ring_clk``
      - FF
-     - 49.2 ps
-     - 47.5 to 49.2 ps
+     - 49.1 ps
+     - 49.3 to 51.3 ps
 
-The mean arrival is sign-off's own figure, and the port budgets are counted from it. Our own check
+The mean arrival is sign-off's own figure, and the port budgets are counted from it. The project's check
 (``build/checks/6_final_clock_tree.log``) covers all 11,381 registers and 18 SRAM clock pins on ``clk`` and the
 181 registers on ``ring_clk``. The clock pins of the 116 spare flops are tied low and are no sinks. The check leaves
 the OCV derates out, so its figures can differ from sign-off's by a few picoseconds. The registers behind the ports
-lie within 26.5 ps of the mean at SS by sign-off, against 47 ps (5% of the period). Against release 1.6 the mean
-arrival at SS is 6.6 ps earlier on ``clk`` (301.0 against 307.6 ps) and 0.6 ps later on ``ring_clk`` (81.1
-against 80.5 ps). A chip tree balanced to release 1.6's figures must move by that much.
+lie within 33.0 ps of the mean at SS by sign-off, against 47 ps (5% of the period). Against release 1.7 the mean
+arrival at SS is 4.1 ps earlier on ``clk`` (296.9 against 301.0 ps) and 0.1 ps earlier on ``ring_clk`` (81.0
+against 81.1 ps). A chip tree balanced to release 1.7's figures must move by that much.
 
 The stepping and the fix revision keep the base's clock tree. Their sign-off gives the same mean arrival as the
 base's to 0.1 ps at every corner, so one chip tree serves all three revisions.
@@ -201,11 +200,11 @@ second, when it follows the first directly, by one more. Both instances return t
 block has no strap pins.
 
 The ring ports have 4 ns each way on ``ring_clk``, counted from its mean arrival. The two instances may be wired
-directly. In the base's timing models of |run|, an output leaves at most 576.2 ps after ``ring_clk`` at the pin at SS
-(``ring_out_valid``, which falls with the ring's synchronized reset), and an input needs at most 439.6 ps of setup
+directly. In the base's timing models of |run|, an output leaves at most 578.6 ps after ``ring_clk`` at the pin at SS
+(``ring_out_valid``, which falls with the ring's synchronized reset), and an input needs at most 447.1 ps of setup
 (``ring_in_data[40]``), so about 9.0 ns are left for the wire between them. At FF an output changes at the earliest
-93.9 ps after ``ring_clk`` at its pin, and an input must hold for at most 28.4 ps. ``ring_clk`` must therefore reach
-the second instance's pin no more than about 66 ps after the first's, less the chip's hold uncertainty. These figures
+94.0 ps after ``ring_clk`` at its pin, and an input must hold for at most 28.9 ps. ``ring_clk`` must therefore reach
+the second instance's pin no more than about 65 ps after the first's, less the chip's hold uncertainty. These figures
 are the extremes of the models' tables over transition and load (``make ring-extremes``).
 
 The three revisions' models give these ring figures:
@@ -218,24 +217,24 @@ The three revisions' models give these ring figures:
      - Stepping
      - Fix revision
    * - latest clock to output, SS
-     - 576.2 ps (``ring_out_valid``)
-     - 574.3 ps (``ring_out_valid``)
-     - 576.7 ps (``ring_out_valid``)
+     - 578.6 ps (``ring_out_valid``)
+     - 576.8 ps (``ring_out_valid``)
+     - 579.3 ps (``ring_out_valid``)
    * - largest input setup, SS
-     - 439.6 ps (``ring_in_data[40]``)
-     - 436.7 ps (``ring_in_data[40]``)
-     - 502.8 ps (``ring_in_data[33]``)
+     - 447.1 ps (``ring_in_data[40]``)
+     - 444.2 ps (``ring_in_data[40]``)
+     - 495.4 ps (``ring_in_data[33]``)
    * - earliest clock to output, FF
-     - 93.9 ps (``ring_out_data[17]``)
-     - 93.9 ps (``ring_out_data[17]``)
-     - 93.9 ps (``ring_out_data[17]``)
+     - 94.0 ps (``ring_out_data[17]``)
+     - 94.0 ps (``ring_out_data[17]``)
+     - 94.2 ps (``ring_out_data[17]``)
    * - largest input hold, FF
-     - 28.4 ps (``ring_in_data[0]``)
-     - 27.6 ps (``ring_in_data[0]``)
-     - 26.7 ps (``ring_in_data[2]``)
+     - 28.9 ps (``ring_in_data[2]``)
+     - 28.1 ps (``ring_in_data[2]``)
+     - 28.1 ps (``ring_in_data[2]``)
 
 The least time left for the wire is about 8.9 ns, in the fix revision, and the least window for ``ring_clk`` between
-the two pins is about 66 ps, in the base. The paths behind these figures were not traced on run 42.
+the two pins is about 65 ps, in the base. The paths behind these figures were not traced on run 46.
 
 Test
 ----
@@ -268,7 +267,8 @@ a chain. The scan flops have only an inverted output, so a chain with an odd num
      - ``ring_clk``
      - 179
      - inverted
-The lengths and polarity come from our shift check (``build/checks/6_final_scan_shift.log``), which read the
+
+The lengths and polarity come from the project's shift check (``build/checks/6_final_scan_shift.log``), which read the
 chains from ``reports/scan_chains.rpt`` and shifted 200 random bits through each of the nine chains of the final
 netlist unchanged. The check gives the same chains on the stepping and the fix revision. In shift every timed port,
 the scan ports included, has 3 ns each way on its chain's clock.
@@ -303,17 +303,17 @@ grid up to the landing points.
      - Left to the chip's grid
      - Worst point
    * - VDD
-     - 1.35% (9.4 mV)
-     - 1.65% (11.6 mV)
-     - clock leaf buffer ``clkbuf_leaf_0_clock_tap_6_out``, (232.4, 128.8) um
+     - 1.26% (8.8 mV)
+     - 1.74% (12.2 mV)
+     - clock leaf buffer ``clkbuf_leaf_9_clock_tap_5_out``, (183.5, 141.8) um
    * - VSS
-     - 1.18% (8.3 mV)
-     - 1.82% (12.7 mV)
-     - clock leaf buffer ``clkbuf_leaf_20_clock_tap_6_out``, (226.2, 64.8) um
+     - 1.14% (8.0 mV)
+     - 1.86% (13.0 mV)
+     - the trunk's east branch buffer ``clock_trunk_east``, (220.8, 100.4) um
 
-The workload's power is 80.6 mW at TT (release 1.6: 80.6 mW), of which the SRAMs take 61.1 mW and the standard
-cells 19.52 mW (release 1.6: 19.45 mW). The stepping's sign-off gives 80.6 mW and the fix revision's 80.5 mW, and
-both give the base's drops to 0.00 points. The SRAM power comes from their typical-only views, which charge the
+The workload's power is 80.9 mW at TT (release 1.7: 80.6 mW), of which the SRAMs take 61.1 mW and the standard
+cells 19.82 mW (release 1.7: 19.52 mW). The stepping's sign-off gives 80.9 mW and the fix revision's 80.8 mW, and
+both give the base's drops to within 0.01 points. The SRAM power comes from their typical-only views, which charge the
 clock pin on every edge, and the 3 mW per bank and 1 mW per descriptor memory of the limits, so the power and both
 drops are estimates. A compiled memory with its enable low draws less, so the saving of the SRAM clock gates on
 silicon would be smaller than these figures show.
@@ -331,57 +331,59 @@ Timing is on sign-off's extracted parasitics, in both modes at SS, TT and FF, wi
      - Measured
    * - setup, functional, SS, TT, FF
      - 0 ps or more
-     - +8.2 ps, +137.4 ps, +197.6 ps
+     - +58.7 ps, +157.0 ps, +211.7 ps
    * - hold, functional, SS, TT, FF
      - 0 ps or more
-     - +20.4 ps, +13.2 ps, +7.8 ps
+     - +22.1 ps, +12.9 ps, +7.7 ps
    * - setup and hold, shift
      - 0 ps or more
-     - +740.3 ps (SS), +7.8 ps (FF)
+     - +741.8 ps (SS), +7.7 ps (FF)
    * - ``clk`` insertion (mean arrival) at SS, skew
      - 350 ps, 80 ps
-     - 301.0 ps, 56.0 ps
+     - 296.9 ps, 57.9 ps
    * - registers behind ports from the mean, SS
      - 47 ps
-     - 26.5 ps
+     - 33.0 ps
    * - clock pin transition at TT
      - 60 ps
-     - 46.3 ps
+     - 34.2 ps
    * - worst data transition, SS
      - 100 ps
-     - 97.3 ps
+     - 96.3 ps
    * - static IR drop, VDD and VSS
      - 3%, shared with the chip
-     - 1.35%, 1.18% (estimates)
+     - 1.26%, 1.14% (estimates)
    * - power, workload at TT
      - 100 mW, and the goal of release 1.4 of 18.0 mW for the standard cells
-     - 80.6 mW, standard cells 19.52 mW (the goal is open), SRAMs 61.1 mW (estimate)
+     - 80.9 mW, standard cells 19.82 mW (the goal is open), SRAMs 61.1 mW (estimate)
    * - standard-cell area
      - the goal of release 1.4 of 8,900 um2
-     - 9,150.2 um2 (the goal is open)
+     - 9,253.5 um2 (the goal is open)
    * - placed standard cells, utilization
      - about 50,000 planned, 53%
-     - 61,635 (2,088 of them spares), 53.0%
-   * - hold buffers, share of standard-cell area (our check)
+     - 62,054 (2,088 of them spares), 53.2%
+   * - hold buffers, share of standard-cell area (project check)
      - under 10%
-     - 6.07%
+     - 6.20%
 
-The worst functional setup at SS (+8.2 ps) lies between registers, from ``u_drain.word[2]`` to
-``u_xbar0.g_bank[7].g_data[3].data_bits[6]``, and crosses no SRAM. The worst port path has +52.9 ps, from
-``u_core_reset_sync.second_stage`` to ``ifft_tvalid``, counted against the 380 ps output budget. The power recovery of
-release 1.4 gives the slack above its floor to power and area, so the block keeps little setup margin. The worst data
-pin at SS, the input of the cell ``u_drain._2517_``, is 2.7 ps inside its 100 ps limit. The worst hold at FF (+7.8 ps)
-lies on the scan connection from ``u_xbar1.g_bank[1].g_data[2].data_bits[3]`` to
-``u_xbar1.g_bank[1].g_data[1].data_bits[31]`` and does not cross a port.
+The worst functional setup at SS (+58.7 ps) is an input path, from ``desc_tvalid`` to the enable of a descriptor
+FIFO entry's clock gate (``u_fifo_desc.g_entry[3].u_clock_gate``), counted from the port's input budget; it crosses
+no SRAM. The worst path between registers was not traced on run 46. The power recovery of release 1.4 gives the
+slack above its floor to power and area. The worst data pin at SS, the input of the cell ``rebuffer111588``, is 3.7
+ps inside its 100 ps limit. The worst hold at FF (+7.7 ps) lies on the scan connection from
+``u_xbar1.g_bank[4].g_data[0].data_bits[31]`` to ``u_xbar1.g_bank[4].g_data[1].data_bits[2]`` and does not cross a
+port.
 
-Our clock-net check (``checks/clock_slew.py``) reads the transition at every pin of the ``clk`` and ``ring_clk``
-trees, from the clock port through the buffers and clock gates to the register and SRAM clock pins, at SS, TT and FF.
-On the three layouts of |run| every clock net is within the specification's 60 ps. The worst pin of ``clk`` reads 58.7
-ps at SS in the base (the clock pin of ``u_xbar0.g_bank[6].g_data[2].data_bits[2]``), 58.7 ps in the stepping and 58.7
-ps in the fix revision, and ``ring_clk`` reads at most 22.2 ps (``build/checks/6_final_clock_slew.log``,
-``build/checks_eco/`` and ``build/checks_fix/``). The input of the trunk's east buffer, ``clock_trunk_east/A``, reads
-47.6, 40.2 and 37.1 ps at SS, TT and FF in the base, against 67.6 to 69.4 ps at TT and FF in release 1.6's stepping
-(run 35). Sign-off judges clock transition at the registers' clock pins only, at TT (46.3 ps).
+The SDC caps clock paths at 60 ps (``set_max_transition -clock_path``), and sign-off's ``electrical`` check does not
+apply that limit; it judges clock transition at the registers' clock pins only, at TT (34.2 ps). The project's
+clock-net check (``checks/clock_slew.py``) reads the transition at every pin of the ``clk`` and ``ring_clk`` trees,
+from the clock port through the buffers and clock gates to the register and SRAM clock pins, at SS, TT and FF, on an
+extraction made as sign-off's is, the cuts' resistances included. On the three layouts of |run| every clock pin is
+within 60 ps. The worst pin of ``clk`` reads 55.7 ps at SS in the base (``clock_tap_8/A``, the far end of the
+trunk's east branch), 55.8 ps in the stepping and in the fix revision, and ``ring_clk`` reads at most 22.5 ps
+(``build/checks/6_final_clock_slew.log``, ``build/checks_eco/`` and ``build/checks_fix/``). The worst register clock
+pin reads 47.2 ps at SS. The input of the trunk's east buffer, ``clock_trunk_east/A``, reads 48.6, 41.8 and 39.1 ps
+at SS, TT and FF in the base.
 
 Estimates
 ---------
@@ -398,7 +400,7 @@ The worst slacks named above start and end at registers or ports outside the SRA
 Revisions
 ---------
 
-Release 1.7 delivers three revisions of the block, all with the same ports, pins, outline and abstract.
+Release 1.8 delivers three revisions of the block, all with the same ports, pins, outline and abstract.
 
 - The base (``udine_ulgb``) is built from the RTL. It holds 116 spare clusters of 18 cells each (2,088 cells,
   218.2 um2), placed over the whole standard-cell area with every input tied low and every output open, so that a
@@ -435,9 +437,9 @@ every revision. The registers are in :doc:`interface`.
 
 The stepping's sign-off keeps logic, clock tree, pins, ports and outline frozen to the base (the ``[frozen]`` table of
 ``signoff/udine_ulgb_eco.toml``), proves its netlist equal to the base's, allows at most 4% of the base's cells to be
-added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO changed 181 of the base's 61,635
-instances by sign-off's count (0.29%): it added 150 cells, resized 23 and moved 8. By the ECO's own report the added
-cells are 126 hold buffers and 24 slew buffers, and all 23 resized cells were resized for transition. It changed no
+added, resized or moved, and requires setup slack of 0 or more. In |run| the ECO changed 177 of the base's 62,054
+instances by sign-off's count (0.29%): it added 149 cells, resized 24 and moved 4. By the ECO's own report the added
+cells are 128 hold buffers and 21 slew buffers, and all 24 resized cells were resized for transition. It changed no
 spare and left the clock tree alone.
 
 The fix revision changes only metal and via layers. Every cell, filler and tap stays where the stepping has it, so the
@@ -490,14 +492,14 @@ The stepping's and the fix revision's own sign-off figures, where they differ fr
      - Stepping, |run|
      - Fix revision, |run|
    * - setup, functional, SS
-     - +7.5 ps
-     - +7.5 ps
+     - +58.5 ps
+     - +57.5 ps
    * - hold, functional, FF, with 10 ps of uncertainty
-     - +6.1 ps
-     - +6.1 ps
+     - +5.9 ps
+     - +5.9 ps
    * - worst data transition, SS (80 ps)
-     - 76.6 ps
-     - 79.5 ps
+     - 75.9 ps
+     - 75.9 ps
    * - clock pin transition at TT
      - 46.4 ps
      - 46.4 ps
@@ -554,9 +556,9 @@ back by the program that uses it, and a view that cannot be read fails the targe
      - ``udine_ulgb_SS.spef``, ``_TT.spef``, ``_FF.spef``, sign-off's extraction
      - the timer, with parasitics on every driver that has a load
 
-On release 1.7's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
+On release 1.8's layouts every read-back passes, 24 of 24 for the three revisions (``runs/h01_handoff_views.rst``).
 The open outputs of the spares are on no net, so the timing read-back counts them as unconnected drivers without
-parasitics, 1,995 in the base and the stepping and 1,930 in the fix revision, none of them with a load.
+parasitics, 1,997 in the base and the stepping and 1,932 in the fix revision, none of them with a load.
 
 Each model is written in the functional mode, in a session that holds only its corner's libraries, and from
 constraints without ``set_driving_cell``, so that the chip's own drivers are counted once. The models carry the
@@ -564,10 +566,10 @@ block's 5% OCV derate and the SRAMs' 10%, so the chip should not derate the bloc
 arcs. The constraint files source the sign-off command's SDC helper, which counts port budgets from the mean clock
 arrival. The SRAM views are typical only, and the SS and FF models take the SRAM delays from them, so every model
 arc and every slack of a path through an SRAM is an estimate. On the base layout of |run| the SS model gives
-151.7 to 418.5 ps from clock to output and the FF model 93.1 to 247.4 ps. An input needs at most
-398.2 ps of setup in the SS model and 219.4 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is -117.6 ps at SS and -62.3 ps at FF). Against release 1.6 the SS model's latest output is 22.8 ps earlier and its largest input setup 20.0 ps less (441.3 and 418.2 ps).
-The SS model's minimum period on ``clk`` is 933.1 ps, inside the 941 ps cycle by 7.9 ps
-(release 1.6: 914.6 ps), and the FF model's is 559.8 ps. All of these are estimates. The delays and the
+149.2 to 330.9 ps from clock to output and the FF model 87.2 to 202.7 ps. An input needs at most
+398.7 ps of setup in the SS model and 226.7 ps in the FF one, and no input needs hold after the clock edge (the largest hold figure is -126.5 ps at SS and -67.3 ps at FF). Against release 1.7 the SS model's latest output is 87.6 ps earlier (418.5 ps) and its largest input setup 0.5 ps more (398.2 ps); the paths behind that were not traced.
+The SS model's minimum period on ``clk`` is 864.9 ps, inside the 941 ps cycle by 76.1 ps
+(release 1.7: 933.1 ps), and the FF model's is 547.7 ps. All of these are estimates. The delays and the
 setup and hold figures are those that ``make views`` read back (``build/udine_ulgb/views_work/read_model_SS.log`` and
-``read_model_FF.log``), and the minimum periods are the models' own ``minimum_period`` values. The stepping's and the fix revision's models give these figures to within 6.4 ps, and their minimum periods on ``clk`` to within 0.7 ps (``runs/h01_handoff_views.rst``), and their ring figures are given under `Configuration ring`_.
+``read_model_FF.log``), and the minimum periods are the models' own ``minimum_period`` values. The stepping's and the fix revision's models give these figures to within 8.2 ps (the SS model's largest hold figure, -118.3 ps), and their minimum periods on ``clk`` to within 0.5 ps (``runs/h01_handoff_views.rst``), and their ring figures are given under `Configuration ring`_.
 The three SPEF files of a revision are the same, because the kit has one set of extraction rules.

@@ -680,3 +680,105 @@ tables over transition and load from the written Liberty files of the three revi
 
 
 Not checked: ``make views-faults`` was not run on release 1.7's views. The read-back's model figures come from the small top with an ideal clock, and which port sets each of them was not recorded. The paths behind the ring figures were not traced.
+
+On run 46's layouts (release 1.8)
+---------------------------------
+
+``make views-revision REVISION=NAME THREADS=4`` ran in run 46's checkout at e89592f, each revision once its sign-off
+had ended, on the three levels' layouts and sign-off extractions. All 24 read-backs passed (eight ``.pass`` files
+in each revision's ``views_work``). The LEF line is release 1.7's. The GDS holds 211 cells in each revision
+(release 1.7: 194). The base's lines:
+
+.. code-block:: text
+
+   GDS udine_ulgb: top cells ['udine_ulgb'], outline 317.52 x 200.88 um, 211 cells, 47 layers
+   model udine_ulgb_SS: cell udine_ulgb, 1130 port bits, clock to output 149.2 to 330.9 ps, input setup 398.7 ps, input hold -126.5 ps
+   model udine_ulgb_FF: cell udine_ulgb, 1130 port bits, clock to output 87.2 to 202.7 ps, input setup 226.7 ps, input hold -67.3 ps
+   timing func SS: setup 61.3 ps (0 endpoints below 0), hold 22.1 ps (0 below 0), 1997 unconnected drivers without parasitics
+   timing func TT: setup 157.4 ps (0 endpoints below 0), hold 12.9 ps (0 below 0), 1997 unconnected drivers without parasitics
+   timing func FF: setup 211.8 ps (0 endpoints below 0), hold 7.7 ps (0 below 0), 1997 unconnected drivers without parasitics
+   timing shift FF: setup 834.2 ps (0 endpoints below 0), hold 10.3 ps (0 below 0), 1997 unconnected drivers without parasitics
+
+The stepping's and the fix revision's timing read-backs:
+
+.. code-block:: text
+
+   stepping  timing func SS: setup 61.3 ps (0 endpoints below 0), hold 19.0 ps (0 below 0), 1997 unconnected drivers without parasitics
+   stepping  timing func TT: setup 157.4 ps (0 endpoints below 0), hold 11.1 ps (0 below 0), 1997 unconnected drivers without parasitics
+   stepping  timing func FF: setup 211.8 ps (0 endpoints below 0), hold 5.9 ps (0 below 0), 1997 unconnected drivers without parasitics
+   stepping  timing shift FF: setup 834.2 ps (0 endpoints below 0), hold 6.2 ps (0 below 0), 1997 unconnected drivers without parasitics
+   fix       timing func SS: setup 57.6 ps (0 endpoints below 0), hold 19.0 ps (0 below 0), 1932 unconnected drivers without parasitics
+   fix       timing func TT: setup 157.1 ps (0 endpoints below 0), hold 11.1 ps (0 below 0), 1932 unconnected drivers without parasitics
+   fix       timing func FF: setup 211.6 ps (0 endpoints below 0), hold 5.9 ps (0 below 0), 1932 unconnected drivers without parasitics
+   fix       timing shift FF: setup 834.2 ps (0 endpoints below 0), hold 6.2 ps (0 below 0), 1932 unconnected drivers without parasitics
+
+Against sign-off (+58.7, +157.0 and +211.7 ps in the base, +58.5, +157.1 and +211.7 ps in the stepping, +57.5,
++158.2 and +211.5 ps in the fix), the setup read-back differs by +2.6, +0.4 and +0.1 ps at SS, TT and FF in the
+base, +2.8, +0.3 and +0.1 ps in the stepping and +0.1, -1.1 and +0.1 ps in the fix revision, and the functional
+hold read-back equals sign-off's. Sign-off's worst setup path at SS starts at the input ``desc_tvalid``, and the
+read-back's constraints leave out ``set_driving_cell``; whether that accounts for the 2.6 and 2.8 ps was not
+traced. The read-back shows that the views load and time, and sign-off's figures are the block's.
+
+.. list-table:: Timing models of the three revisions, run 46
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Stepping
+     - Fix revision
+   * - clock to output, SS model
+     - 149.2 to 330.9 ps
+     - 149.2 to 330.8 ps
+     - 149.2 to 330.9 ps
+   * - largest input setup, SS model
+     - 398.7 ps
+     - 398.7 ps
+     - 398.7 ps
+   * - largest input hold, SS model
+     - -126.5 ps
+     - -118.3 ps
+     - -118.3 ps
+   * - clock to output, FF model
+     - 87.2 to 202.7 ps
+     - 87.2 to 202.7 ps
+     - 87.2 to 202.7 ps
+   * - largest input setup, FF model
+     - 226.7 ps
+     - 226.5 ps
+     - 226.5 ps
+   * - largest input hold, FF model
+     - -67.3 ps
+     - -63.5 ps
+     - -63.5 ps
+   * - minimum period on ``clk``, SS and FF models
+     - 864.9 ps, 547.7 ps
+     - 865.0 ps, 547.7 ps
+     - 865.3 ps, 547.9 ps
+
+.. list-table:: Ring ports (``make ring-extremes``), run 46
+   :header-rows: 1
+
+   * - Ring ports
+     - Base
+     - Stepping
+     - Fix revision
+   * - latest clock to output, SS
+     - 578.6 ps (``ring_out_valid``)
+     - 576.8 ps (``ring_out_valid``)
+     - 579.3 ps (``ring_out_valid``)
+   * - largest input setup, SS
+     - 447.1 ps (``ring_in_data[40]``)
+     - 444.2 ps (``ring_in_data[40]``)
+     - 495.4 ps (``ring_in_data[33]``)
+   * - earliest clock to output, FF
+     - 94.0 ps (``ring_out_data[17]``)
+     - 94.0 ps (``ring_out_data[17]``)
+     - 94.2 ps (``ring_out_data[17]``)
+   * - largest input hold, FF
+     - 28.9 ps (``ring_in_data[2]``)
+     - 28.1 ps (``ring_in_data[2]``)
+     - 28.1 ps (``ring_in_data[2]``)
+
+Against release 1.7 (run 42) the base's SS model's latest output is 87.6 ps earlier (418.5 ps) and its minimum
+period on ``clk`` 68.2 ps shorter (933.1 ps); the paths behind both were not traced. ``make views-faults`` was not
+run on these views.
