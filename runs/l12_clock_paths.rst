@@ -34,6 +34,10 @@ extraction:
    FAIL clock-net transition at SS/TT/FF: clk 62.1 ps (SS, u_xbar0.g_bank\[6\].g_data\[2\].data_bits\[2\]$_DFF_P_/CLK),
    ring_clk 22.5 ps (SS, clkbuf_0_ring_clk/A); limit 60 ps; routed, parasitics extracted from the routed wires
 
+``tests/check_faults.py --only clock_tree clock_slew clock_slew_limit clock_slew_corner eco_population``, the
+faults of the three checks that share this extraction, ran on run 45's base after the change: all five failed as
+they must (``5 passed, 0 failed``; the ten leaf nets joined onto one read 135.5 ps at SS).
+
 Fourteen register clock pins on five nets are over the limit at SS, in both modes, since the shift mode clocks
 through the same tree. ``signoff run --only electrical`` on the same layout passed (``slew/func/SS: 0 pins over;
 worst u_drain._2517_/A3 0.09726 ns (at most 0.1)``).
